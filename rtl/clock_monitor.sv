@@ -1,0 +1,147 @@
+// Gate control for one supervised clock.
+// The status input and the root's Gray activity counter are synchronized to clk_ref. The gate closes when the status
+// is low or when the counter has not moved for two cycles, and a stopped clock also gets a two-cycle kill pulse that
+// clears the root's enable synchronizer and activity counter. The gate reopens after two consecutive cycles with the
+// status high and the counter moving. Reset begins with a kill, which gives the counter a known value.
+
+module clock_monitor (
+  input  logic clk,
+  input  logic rst_a_n,
+  input  logic rst_b_n,
+  input  logic rst_c_n,
+  input  logic rst_d_n,
+  input  logic status,
+  input  logic [1:0] activity,
+  output logic enable,
+  output logic kill,
+  output logic vote_error
+);
+
+  typedef enum logic [1:0] {
+    OPEN    = 2'd0,
+    CLOSED  = 2'd1,
+    KILL    = 2'd2,
+    STOPPED = 2'd3
+  } state_t;
+
+  logic status_sync;
+  logic [1:0] activity_sync;
+  logic [1:0] activity_previous;
+  logic moving;
+  logic good;
+  logic inactive;
+
+  state_t state_q;
+  state_t state_d;
+  logic idle_q;
+  logic idle_d;
+  logic good_q;
+  logic good_d;
+  logic timer_q;
+  logic timer_d;
+  logic enable_d;
+  logic kill_d;
+  logic state_mismatch;
+  logic output_mismatch;
+
+  // Status and activity synchronizers
+  sync_2ff #(.RESET(1'b0)) u_status_sync (
+    .clk   (clk),
+    .rst_n (rst_d_n),
+    .d     (status),
+    .q     (status_sync)
+  );
+
+  sync_2ff #(.RESET(1'b0)) u_activity_sync_0 (
+    .clk   (clk),
+    .rst_n (rst_d_n),
+    .d     (activity[0]),
+    .q     (activity_sync[0])
+  );
+
+  sync_2ff #(.RESET(1'b0)) u_activity_sync_1 (
+    .clk   (clk),
+    .rst_n (rst_d_n),
+    .d     (activity[1]),
+    .q     (activity_sync[1])
+  );
+
+  // Movement detect
+  // The previous sample follows the cleared counter during a kill, so the clear is not taken for movement.
+  always_ff @(posedge clk or negedge rst_d_n) begin
+    if (!rst_d_n) begin
+      activity_previous <= 2'b00;
+    end else if (state_q == KILL) begin
+      activity_previous <= 2'b00;
+    end else begin
+      activity_previous <= activity_sync;
+    end
+  end
+
+  assign moving = activity_sync != activity_previous;
+  assign good = status_sync & moving;
+  assign inactive = ~moving & idle_q;
+
+  // Next state
+  always_comb begin
+    state_d = state_q;
+    idle_d = ~moving;
+    good_d = good;
+    timer_d = 1'b0;
+    case (state_q)
+      OPEN: begin
+        if (inactive) begin
+          state_d = KILL;
+        end else if (!status_sync) begin
+          state_d = CLOSED;
+        end
+      end
+      CLOSED: begin
+        if (inactive) begin
+          state_d = KILL;
+        end else if (good && good_q) begin
+          state_d = OPEN;
+        end
+      end
+      KILL: begin
+        idle_d = 1'b0;
+        good_d = 1'b0;
+        timer_d = 1'b1;
+        if (timer_q) begin
+          state_d = STOPPED;
+        end
+      end
+      default: begin
+        if (good && good_q) begin
+          state_d = OPEN;
+        end
+      end
+    endcase
+    enable_d = state_d == OPEN;
+    kill_d = state_d == KILL;
+  end
+
+  // Every output comes straight from a voted register because kill is an asynchronous clear in the root.
+  tmr_reg #(.WIDTH(5), .RESET({KILL, 3'b000})) u_state (
+    .clk      (clk),
+    .rst_a_n  (rst_a_n),
+    .rst_b_n  (rst_b_n),
+    .rst_c_n  (rst_c_n),
+    .d        ({state_d, idle_d, good_d, timer_d}),
+    .q        ({state_q, idle_q, good_q, timer_q}),
+    .mismatch (state_mismatch)
+  );
+
+  tmr_reg #(.WIDTH(2), .RESET(2'b00)) u_outputs (
+    .clk      (clk),
+    .rst_a_n  (rst_a_n),
+    .rst_b_n  (rst_b_n),
+    .rst_c_n  (rst_c_n),
+    .d        ({enable_d, kill_d}),
+    .q        ({enable, kill}),
+    .mismatch (output_mismatch)
+  );
+
+  assign vote_error = state_mismatch | output_mismatch;
+
+endmodule

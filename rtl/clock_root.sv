@@ -1,0 +1,69 @@
+// Clock root: scan mux, gate enable synchronizer, root gate and activity counter.
+// The supervisor's enable crosses into the root clock through two flops and drives the latch gate, so the gate
+// opens and closes on whole pulses. enable_kill clears the synchronizer asynchronously and is only raised while the
+// clock is stopped, so no edge can meet the clear.
+
+module clock_root (
+  input  logic clk_port,
+  input  logic clk_scan,
+  input  logic scan_mode,
+  input  logic enable_req,
+  input  logic enable_kill,
+  output logic clk_root,
+  output logic clk_gated,
+  output logic gate_open,
+  output logic restart,
+  output logic [1:0] activity
+);
+
+  logic clear_n;
+  logic gate_open_delayed;
+
+  assign clear_n = ~enable_kill;
+
+  // Scan mux
+  clock_mux u_mux (
+    .clk_func  (clk_port),
+    .clk_scan  (clk_scan),
+    .scan_mode (scan_mode),
+    .clk_out   (clk_root)
+  );
+
+  // Enable synchronizer
+  sync_2ff #(.RESET(1'b0)) u_enable_sync (
+    .clk   (clk_root),
+    .rst_n (clear_n),
+    .d     (enable_req),
+    .q     (gate_open)
+  );
+
+  // Root gate
+  clock_gate u_gate (
+    .clk         (clk_root),
+    .enable      (gate_open),
+    .test_enable (scan_mode),
+    .gclk        (clk_gated)
+  );
+
+  // Restart pulse
+  // The latch passes the first pulse one edge after gate_open rises, so restart covers the cycle that ends with it.
+  always_ff @(posedge clk_root or negedge clear_n) begin
+    if (!clear_n) begin
+      gate_open_delayed <= 1'b0;
+    end else begin
+      gate_open_delayed <= gate_open;
+    end
+  end
+
+  assign restart = gate_open & ~gate_open_delayed;
+
+  // Activity counter
+  always_ff @(posedge clk_root or negedge clear_n) begin
+    if (!clear_n) begin
+      activity <= 2'b00;
+    end else begin
+      activity <= {activity[0], ~activity[1]};
+    end
+  end
+
+endmodule

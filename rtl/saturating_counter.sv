@@ -1,0 +1,29 @@
+// 16-bit error counter that adds a small step each cycle and stops at all ones
+
+module saturating_counter #(
+  parameter int STEP_BITS = 1
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic clear,
+  input  logic [STEP_BITS-1:0] step,
+  output logic [15:0] count
+);
+
+  logic [16:0] sum;
+
+  assign sum = {1'b0, count} + 17'(step);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= 16'd0;
+    end else if (clear) begin
+      count <= 16'd0;
+    end else if (sum[16]) begin
+      count <= 16'hFFFF;
+    end else begin
+      count <= sum[15:0];
+    end
+  end
+
+endmodule
