@@ -42,7 +42,6 @@ module clock_monitor (
   logic enable_d;
   logic kill_d;
   logic state_mismatch;
-  logic output_mismatch;
 
   // Status and activity synchronizers
   sync_2ff #(.RESET(1'b0)) u_status_sync (
@@ -121,7 +120,6 @@ module clock_monitor (
     kill_d = state_d == KILL;
   end
 
-  // Every output comes straight from a voted register because kill is an asynchronous clear in the root.
   tmr_reg #(.WIDTH(5), .RESET({KILL, 3'b000})) u_state (
     .clk      (clk),
     .rst_a_n  (rst_a_n),
@@ -132,16 +130,20 @@ module clock_monitor (
     .mismatch (state_mismatch)
   );
 
-  tmr_reg #(.WIDTH(2), .RESET(2'b00)) u_outputs (
-    .clk      (clk),
-    .rst_a_n  (rst_a_n),
-    .rst_b_n  (rst_b_n),
-    .rst_c_n  (rst_c_n),
-    .d        ({enable_d, kill_d}),
-    .q        ({enable, kill}),
-    .mismatch (output_mismatch)
-  );
+  // Output flops
+  // Enable and kill leave from single flops after the vote, because a synchronizer's first stage and an
+  // asynchronous clear must see one register and never a voter that could glitch. An upset here closes the gate
+  // for a few cycles at most, since the voted state rewrites the flop at the next edge.
+  always_ff @(posedge clk or negedge rst_d_n) begin
+    if (!rst_d_n) begin
+      enable <= 1'b0;
+      kill <= 1'b0;
+    end else begin
+      enable <= enable_d;
+      kill <= kill_d;
+    end
+  end
 
-  assign vote_error = state_mismatch | output_mismatch;
+  assign vote_error = state_mismatch;
 
 endmodule
