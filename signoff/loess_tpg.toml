@@ -1,0 +1,102 @@
+include = "signoff/loess_tpg.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/loess_tpg/synth.v"
+def = "build/loess_tpg/final.def"
+gds = "build/loess_tpg/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/loess_tpg_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/loess_tpg_shift.sdc"]
+
+# Port environment
+[[timing.port]]
+name = ["*"]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
+# SRAM pins
+[[timing.macro_pin]]
+name = ["*.u_macro/addr0", "*.u_macro/addr1", "*.u_macro/wmask0"]
+reason = "The macro's Liberty limits its address and mask pins to 40 ps of slew, below what any sky130hd cell gives. Each pin has its own buf_8 beside it and is held to the design's 0.5 ns limit instead, which is also the Liberty's limit on the macro's other inputs."
+
+# SRAM views
+# The layout reads a copy of the kit's LEF with a gate area on every input pin, so that antenna repair sees them.
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/loess_tpg/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["sim/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Scan flip-flops are swapped in and stitched into chains during layout, so the synthesized netlist has none."
+
+# Asynchronous inputs
+[[crossing]]
+scheme = "synchroniser"
+from = ["pll_lock", "ser_trained"]
+reason = "The PLL and serializer status pins are asynchronous and each enters a two-flop synchronizer in the supervisor on clk_ref."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ro_n", "rst_ref_n"]
+modes = ["func"]
+reason = "Each reset port clears the four two-flop reset synchronizers of its domain, which release it on the domain's own clock."
+
+# Clock supervisor
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_root_core.activity", "u_root_ro.activity"]
+reason = "The activity counters count in Gray code on the ungated root clocks, and the supervisor samples each bit through a two-flop synchronizer on clk_ref."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_supervisor.u_core.enable", "u_supervisor.u_ro.enable"]
+to = ["u_root_core.u_enable_sync.stage1", "u_root_ro.u_enable_sync.stage1"]
+reason = "The supervisor's gate enable enters a two-flop synchronizer on the ungated root clock, whose output drives the root gate."
+
+[[crossing]]
+scheme = "reset"
+from = ["u_supervisor.u_core.kill", "u_supervisor.u_ro.kill"]
+reason = "The supervisor's kill clears the enable synchronizer and activity counter of a root. It is raised only once that root's activity counter has stood still for two clk_ref cycles and is held for two cycles, all within the stop of at least eight clk_ref cycles that the clock sources guarantee, so no clock edge meets either change."
+
+# Async FIFO
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_async_fifo.write_gray", "u_async_fifo.read_gray"]
+reason = "FIFO pointers cross in Gray code, one bit changing per push or pop, through two-flop synchronizers and a third stage on the far side."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_async_fifo.u_write_handshake.req_level", "u_async_fifo.u_write_handshake.ack_level", "u_async_fifo.u_read_handshake.req_level", "u_async_fifo.u_read_handshake.ack_level"]
+reason = "The FIFO reset handshake runs on levels from plain flops, each through a two-flop synchronizer on the other side."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_async_fifo.storage"]
+reason = "A FIFO word is written at the clk_core edge that moves the Gray write pointer past it, and the read side takes it only after that pointer has passed three clk_ro stages, so the word is stable for two read cycles at least."
+
+# Vote errors
+[[crossing]]
+scheme = "synchroniser"
+from = ["ro_vote_error_q", "ref_vote_error_q"]
+reason = "The readout and supervisor vote-error flags are registered in their own domains and counted on clk_core after a two-flop synchronizer."
