@@ -1,0 +1,186 @@
+==========================
+LOESS-TPG design review
+==========================
+
+Before design work started, the plan was given with the requirements, and nothing else, to reviewers who had no
+part in it. Three reads looked at ordinary operation, at limits, errors and mode changes, and at the budgets, and a
+fourth covered the whole plan. Each worked concrete cases through the plan and reported only faults it could show
+with a failing case, checked against the plan and the macro's LEF and Liberty. The plan was then fixed. A second
+review of the fixed plan found five more cases. Every fix below is in the plan and the interface specification.
+
+The tests are the testbench runs, named by their plusarg (``+test=NAME``), the message and pipeline models run by
+``make model``, the project's own check scripts, and the checks of the sign-off command. A test marked planned does
+not exist yet. Results are recorded in ``runs/``.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The header must carry the accepted crossing's trigger word, but no past trigger words were stored. Keeping 256
+       of them in flip-flops costs about 12,000 cells.
+     - serious
+     - trig(n) goes into pair 3's spare bits in the rows of crossing n+8, which the builder reads. Accepts come at
+       least 10 crossings after their crossing.
+     - test=latency (bursts at L = 10 and 160), every run checks word 1 against the port
+   * - R2
+     - Busy left room for one more event. With 11 events buffered, accepts in three consecutive crossings arrive
+       before busy reaches the pin, and the third finds no slot.
+     - serious
+     - Busy covers every accept that can arrive in the round trip, plus one (F - P < 5). Trigger rules TR1 to TR3
+       are specified, and an accept dropped anyway is counted and flagged.
+     - test=latency (accepts on consecutive crossings with ro_ready low)
+   * - R3
+     - Queued accepts age while the builder works. Twelve accepts in a row at L = 128 put the last five beyond the
+       256-crossing depth, and busy ignored age.
+     - serious
+     - Busy also follows the age rule L + 20 (P + 4) > 249. The supported L is 10 to 160.
+     - test=latency (bursts at 10, 64 and 160, and at 150 with a slow receiver), test=workload
+   * - R4
+     - While a root gate is closed and the outside clock runs (ref reset, reopen wait, warned stop), ro_valid stays
+       high on a frozen word and is taken again at every edge, trig_valid repeats a stale word and trig_busy stays
+       low.
+     - serious
+     - The enable flop of each root forces trig_valid low, trig_busy high and ro_valid low while the gate is closed.
+     - test=workload (20 stops of each clock, warned and unwarned, every word checked once)
+   * - R5
+     - A 64-cycle reopen wait used 64 crossings of the 16-crossing recovery budget, and the start of the count was
+       not defined.
+     - serious
+     - The gate opens after two clk_ref cycles of good status, the first gated edge comes within six crossings, and
+       recovery is counted from the port clock's first edge. Words in flight at a stop are dropped.
+     - test=workload (FIGURE restart_recovery_crossings, limit 16), netlist restart record planned
+   * - R6
+     - A core reset alone cleared only the FIFO write pointer. The read side then saw a fill of up to 29 in a
+       16-word FIFO and sent stale words, and a readout reset alone sent words 32 to 34 twice.
+     - serious
+     - Each reset reaches the other side through a handshake (see S4). The readout pads a cut event from its own
+       count, and the drain resumes at the next event boundary.
+     - test=resets, make model (both models)
+   * - R7
+     - After a core reset, BIST or power-up a requested crossing can hold an older valid codeword, or BIST's all-0 or
+       all-1 background, which passes SEC-DED unflagged.
+     - serious
+     - The raw writer counts crossings written since the last break, and the builder flags every older crossing
+       as stale.
+     - test=bist (event right after BIST), test=resets (accepts after a core reset), an accept in the first cycle
+       after a core reset and a netlist run from random SRAM contents planned
+   * - R8
+     - The reset port net fed all four synchronizers, so a port or repair buffer on it would be one cell shared by
+       the A, B and C trees.
+     - serious
+     - The port net reaches only the four clear pins, placed at the pin, with no buffer. The disjointness check
+       starts at the reset pin.
+     - reset-tree trace script on the routed design (planned), to be shown failing once on a planted shared buffer
+   * - R9
+     - A PLL that stops its clock at once leaves the enable synchronizer at 1, so the first edges after relock pass
+       the gate before the supervisor has judged the clock.
+     - serious
+     - The activity monitor on clk_ref clears the enable synchronizer asynchronously after two cycles without an
+       edge. The sources need only stop and restart with whole pulses.
+     - test=workload (unwarned stops), test=orbit (short pulses before the status rises)
+   * - R10
+     - A ref reset alone closed both gates for at least 68 crossings, while the plan said nothing was lost.
+     - serious
+     - The reopen wait is shorter (R5), outputs are forced while closed (R4), and the specification states what a
+       ref reset loses.
+     - test=resets (ref reset alone in mid-traffic)
+   * - R11
+     - The latency table had three spare cycles that did not exist. Counted as register levels, the look-ahead and a
+       copy register put the trigger word at 15 to 18.
+     - serious
+     - Each pin drives two input registers, cycles are register levels, and the look-ahead sits inside the peak
+       finder. trig_word is registered in cycle 11.
+     - test=workload (FIGURE trig_latency_cycles, limit 15), every run checks the latency of each word
+   * - R12
+     - clk_scan entered on the south edge, 1.6 mm from the roots, so its insertion reached about 3.65 ns and the three
+       trees differed by about 1.4 ns at ss in shift mode.
+     - serious
+     - clk_scan enters beside clk_core. In shift mode the trees are balanced to one latency and judged over all
+       clk_scan sinks. Chains stay inside one tree.
+     - skew and insertion script, both modes, every corner (planned)
+   * - R13
+     - Seven of nine port-1 address pins face away from the middle channel, and the 40 ps slew limit on address and
+       mask pins cannot be met from a distant driver.
+     - serious
+     - Every address and mask pin has its own buf_8, placed by script beside the pin.
+     - sign-off electrical check at ss on the SRAM pins, floorplan check script (planned)
+   * - R14
+     - Packet bytes carried raw 8-bit data, so a pedestal or CRC byte equal to the accept code decoded as an accept.
+     - minor
+     - Bit 7 separates commands from packet bytes.
+     - test=packets (payloads equal to every command code, no spurious accept)
+   * - R15
+     - A packet cut by a clock stop could be completed by the tail of a later packet and pass CRC-8 once in 256.
+     - minor
+     - The assembler is cleared on a restart (see also S3).
+     - test=packets (restart in mid-packet)
+   * - R16
+     - After a clk_core stop the header's bunch number is wrong until the next BC0, without a flag.
+     - minor
+     - Headers and STATUS[3] flag the bunch number as unsynchronized until the next BC0.
+     - test=orbit
+
+The first review found these sound: the uncertainty figures, the L area and the 46% estimate, the SEC-DED sizing, the
+78-word format, the half-cycle SRAM read, the multiply and tower-sum cycles, the port budgets, the readout capacity,
+the FIFO depth and the static IR drop estimate. It did not reach the routing capacity of the 60 um gaps, input hold
+fixing at ff, scan chain balance, the interlock between BIST and the drain, an upset in an enable synchronizer, or a
+glitch of the clock mux on entry to scan mode. These stay open for the layouts and the later reviews.
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - trig_busy watched the age of the oldest queued accept. The newest accept waits longest behind the others,
+       so it went stale first while busy stayed low.
+     - serious
+     - The age rule is taken over the newest accept that can still arrive, behind every queued accept and every
+       accept in flight (L + 20 (P + 4) > 249).
+     - test=latency (bursts at L = 160 and at 150 with a slow receiver, no stale flag)
+   * - S2
+     - Accepts already in flight when trig_busy rose were dropped, although room had been reserved for them, because
+       busy itself was the drop condition.
+     - serious
+     - Busy and the drop are separate. An accept is dropped only when no slot is left beyond the reserve (F - P < 1),
+       the queue is full, BIST is pending or it is the second of its crossing.
+     - make model (message model, accepts after busy), test=latency, test=workload (CNT_DROPPED checked against
+       the bench's own count)
+   * - S3
+     - After a restart in the middle of a packet the assembler could stay misaligned, so later packets were
+       assembled from the wrong bytes.
+     - serious
+     - Packet bytes carry a start mark in bit 6 and six payload bits. After a clear the assembler discards bytes
+       until a start mark.
+     - test=packets (restart in mid-packet, a start byte cut by a restart)
+   * - S4
+     - A reset of one domain cleared FIFO state asynchronously that live logic in the other domain was still
+       sampling.
+     - serious
+     - A reset handshake, in which the side in reset raises a level and each side clears its own pointer on its own
+       clock. The FIFO reopens only when both sides have seen the handshake complete.
+     - make model (both models, resets at any edge and either clock stopped), test=resets
+   * - S5
+     - The activity monitor could clear a root's enable synchronizer asynchronously after the clock had already
+       restarted.
+     - serious
+     - An integration rule that a stopped clock stays stopped at least 8 clk_ref cycles (200 ns), derived from the
+       monitor's worst response.
+     - test=workload (stops of 210 to 600 ns), a testbench check that the kill never meets a running clock
+       (planned)

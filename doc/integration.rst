@@ -1,0 +1,163 @@
+=========================
+LOESS-TPG integration
+=========================
+
+LOESS-TPG is a hard block of the front-end ASIC in sky130hd. It is an L of 7.51 mm2 that wraps the northeast notch
+where the PLL, the link receiver and the serializers sit, and it takes its three clocks from them. These notes say
+what the chip must provide: the clock and status behaviour of the PLL and the serializer, the notch, the pins and
+supplies, and the views that the block hands over. Port behaviour is specified in the interface specification.
+
+Outline and notch
+=================
+
+The die is the L with vertices (0, 0), (3775, 0), (3775, 1283), (1975, 1283), (1975, 2633) and (0, 2633) in um. The
+notch is the 1800 x 1350 um rectangle from (1975, 1283) to (3775, 2633). It belongs to the PLL, the link receiver and
+the serializers, and the block has no shape in it on any layer, power straps included, because metal over the PLL's
+inductor would shift its frequency. The chip must keep its own routing to the block's pins on the notch edges inside
+the notch.
+
+The block routes signals on met1 to met4 and its power grid on met4 and met5, with met5 straps across the whole L, so
+the chip routes nothing over the block.
+
+Pins
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Edge
+     - Ports, in order from the inner corner or from the low end
+     - Layer, pitch
+   * - West edge (x = 0)
+     - smp_frame, smp_data[209:0], centred on y = 1283
+     - met3, 2.72 um
+   * - Notch, west-facing edge (x = 1975)
+     - clk_core, clk_ref, clk_scan, rst_core_n, rst_ref_n, pll_lock from y = 1303, then fc_data[7:0], trig_valid,
+       trig_busy, trig_word[23:0] from y = 1383
+     - met3, 10 um
+   * - Notch, north-facing edge (y = 1283)
+     - clk_ro, rst_ro_n, ser_trained from x = 1995, then ro_ready, ro_valid, ro_sop, ro_eop, ro_data[31:0] from
+       x = 2055
+     - met2, 10 um
+   * - South edge (y = 0)
+     - scan_mode, scan_en, then scan_in[i] beside scan_out[i] for i = 0 to 7, centred on x = 1975
+     - met2, 10 um
+
+Each pin is 1.6 um long, on a routing track, inside the die with one end on its edge. The LEF abstract gives the exact
+positions.
+
+Port timing
+===========
+
+The budgets are counted from the mean clock arrival at the block's registers. The minimum delay is 0 ns on every data
+port. Each input is assumed to be driven by a sky130_fd_sc_hd__buf_4 and each output to carry 20 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 20 20 25
+
+   * - Ports
+     - Clock
+     - Direction
+     - Maximum delay outside the block
+   * - smp_data, smp_frame
+     - clk_core
+     - input
+     - 5.6 ns
+   * - fc_data
+     - clk_core
+     - input
+     - 6.2 ns
+   * - trig_word, trig_valid, trig_busy
+     - clk_core
+     - output
+     - 5.0 ns
+   * - ro_ready
+     - clk_ro
+     - input
+     - 7.8 ns
+   * - ro_data, ro_valid, ro_sop, ro_eop
+     - clk_ro
+     - output
+     - 6.3 ns
+   * - scan_in, scan_out (shift mode)
+     - clk_scan
+     - input, output
+     - 10.0 ns
+
+pll_lock, ser_trained and the three resets are asynchronous. Inside the block each reaches only its own synchronizers,
+placed at the pin.
+
+Clocks and status
+=================
+
+clk_core (80.16 MHz) comes from the PLL, clk_ro (64.0 MHz) from the readout serializer and clk_ref (40.08 MHz) from
+the link receiver. The block gates clk_core and clk_ro at their roots for a clean stop and restart, and it
+supervises them from clk_ref. It therefore needs the following of the clock sources.
+
+* clk_ref runs whenever the block is powered. The supervisor runs on it, and without it stops are not handled.
+* clk_core and clk_ro stop and restart with whole pulses. No high or low phase may be shorter than half a period,
+  because the root synchronizers see every pulse, and in an unwarned stop so does the core until the gate closes.
+* Every stop lasts at least 8 clk_ref cycles (200 ns), counted from the last edge before the stop to the first edge
+  after it. A pause longer than one clk_ref cycle may be taken for a stop, so it must then last the full 200 ns. The
+  plan derives this from the activity monitor's worst response. A shorter stop could let the monitor clear the root's
+  enable synchronizer after the clock has restarted.
+* For a warned stop, the PLL drops pll_lock (the serializer drops ser_trained) and keeps the clock running at least
+  5 clk_ref cycles (125 ns) longer, so that the gate has closed before the last edge. The status needs three clk_ref
+  cycles to reach the enable and the root synchronizer three clock cycles to close the gate, 112 ns for clk_core and
+  122 ns for clk_ro. A source that stops sooner, or without dropping its status, is handled as an unwarned stop.
+* The status input is high again no later than the clock's first edge after a restart. The gate opens two clk_ref
+  cycles after both are seen, and the recovery within 16 crossings is counted from that first edge, so a later status
+  rise delays the recovery by the same time.
+* A status input that stays low while its clock runs keeps that domain's gate closed, with the outputs forced as for
+  a stop. This is how the serializer holds the readout during link training.
+
+Resets
+======
+
+rst_core_n, rst_ro_n and rst_ref_n are active low. They may be asserted and released at any time, in any order, and
+with any clock stopped. Each is asserted asynchronously and released inside the block by its domain's own
+synchronizers, so the release of a reset whose clock is stopped takes effect at that clock's second edge. A reset of
+one domain alone has the outcome given in the interface specification.
+
+Supplies
+========
+
+The block has one supply pair. Its met5 straps (1.6 um wide, 27.2 um pitch) end in pins at the die edge. In the layout
+the nets are named VDD and VSS, and the chip connects them to vccd1 and vssd1, the supplies that the SRAM macros use
+inside the block. The block holds its own static IR drop to 3% per rail with 6 mW per macro. The chip's grid drop adds
+to it, so the chip's share of the chip-level budget must leave the block's 3% intact.
+
+Test
+====
+
+In shift mode (scan_mode = scan_en = 1) every register is clocked by clk_scan through the clock roots, every root gate
+is open and the reset synchronizers are bypassed. There are eight chains, six in the clk_core tree, one in the clk_ro
+tree and one in the clk_ref tree, from scan_in[i] to scan_out[i]. The functional inputs must be held steady and the
+functional outputs masked while the chains shift. The SRAM macros are deselected in scan mode.
+
+Hand-off views
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - View
+     - Content
+   * - GDS
+     - the routed layout with the ten SRAM macros merged in
+   * - LEF
+     - abstract with the L outline, pins and obstructions, including the notch free of shapes
+   * - Liberty
+     - timing model of the ports at the sign-off corners
+   * - Netlist
+     - the final Verilog netlist of ``loess_tpg`` with the SRAM macros as instances
+   * - SPEF
+     - parasitics extracted from the routed layout
+   * - SDC
+     - ``constraints/loess_tpg_func.sdc`` for functional mode and ``constraints/loess_tpg_shift.sdc`` for scan shift
+
+The project Makefile builds these views from the routed design. The README says whether they come from a signed-off
+run.

@@ -1,0 +1,659 @@
+======================
+LOESS-TPG interface
+======================
+
+This is what the outside world sees of ``loess_tpg``: the ports, the fast-command stream and its configuration
+packets, the registers, the trigger word and trig_busy, and the readout stream with its events and register replies.
+The design behind it is described in the plan. Everything here can be checked from the ports.
+
+Clocks and ports
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 18 67
+
+   * - Clock
+     - Period
+     - Use
+   * - clk_core
+     - 12.475 ns
+     - all datapath and both ports of the ten SRAM macros. A crossing lasts two core cycles.
+   * - clk_ro
+     - 15.625 ns
+     - readout side of the async FIFO and the readout output registers
+   * - clk_ref
+     - 24.950 ns
+     - free-running, clock supervisor
+   * - clk_scan
+     - 40.0 ns
+     - scan shift only, selected in every clock root when scan_mode = 1
+
+The three functional clocks are asynchronous to each other. In functional mode scan_mode and scan_en are 0. The
+module has one parameter, FIR_TAPS (4 to 6, default 5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 6 7 11 52
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - clk_core, clk_ro, clk_ref, clk_scan
+     - in
+     - 1
+     -
+     - clocks
+   * - rst_core_n, rst_ro_n, rst_ref_n
+     - in
+     - 1
+     - async
+     - active-low resets of the three domains, asserted asynchronously, released by the domain's own synchronizers
+   * - pll_lock
+     - in
+     - 1
+     - async
+     - PLL status for clk_core
+   * - ser_trained
+     - in
+     - 1
+     - async
+     - serializer status for clk_ro
+   * - smp_data
+     - in
+     - 210
+     - clk_core
+     - field i = smp_data[14i+13 : 14i] = {gain[1:0], adc[11:0]}, channel i when smp_frame = 1, channel i+15 when
+       smp_frame = 0
+   * - smp_frame
+     - in
+     - 1
+     - clk_core
+     - 1 in the cycle that carries channels 0 to 14 (first half), alternating 1, 0, 1, 0
+   * - fc_data
+     - in
+     - 8
+     - clk_core
+     - one fast-command byte per core cycle
+   * - trig_word
+     - out
+     - 24
+     - clk_core
+     - trigger word
+   * - trig_valid
+     - out
+     - 1
+     - clk_core
+     - high for one cycle per crossing when trig_word carries a new word
+   * - trig_busy
+     - out
+     - 1
+     - clk_core
+     - accepts should stop
+   * - ro_data
+     - out
+     - 32
+     - clk_ro
+     - readout word
+   * - ro_valid, ro_sop, ro_eop
+     - out
+     - 1
+     - clk_ro
+     - word valid, first word of a packet, last word of a packet
+   * - ro_ready
+     - in
+     - 1
+     - clk_ro
+     - the receiver takes the word at an edge where ro_valid and ro_ready are both 1
+   * - scan_mode, scan_en
+     - in
+     - 1
+     -
+     - test mode, shift enable
+   * - scan_in
+     - in
+     - 8
+     - clk_scan
+     - chain inputs
+   * - scan_out
+     - out
+     - 8
+     - clk_scan
+     - chain outputs, 0 until the chains are stitched in layout
+
+Every output comes from a register. trig_valid, trig_busy and ro_valid also pass one gate with the clock root's
+enable, so that they are forced while a root gate is closed (see Clock stops).
+
+Sampling and counters
+=====================
+
+At every clk_core edge with the core gate open, the block captures smp_data, smp_frame and fc_data together. A
+sampled crossing is a pair of captured cycles, the first half (smp_frame = 1) and then the second half. The crossing
+index X counts sampled crossings (12 bits, wrapping). A fast-command byte captured in either half of crossing X
+belongs to crossing X.
+
+The bunch number has 12 bits. A BC0 captured in crossing X gives X bunch number 0, and later crossings count up and
+wrap from 3563 to 0. After a core reset or a clk_core restart the bunch number keeps counting (from 0 after a reset,
+from where it stopped after a restart) but is unsynchronized, which the event header and STATUS[3] show, until the
+next BC0.
+
+The event number has 12 bits. Every accept that is taken (not dropped) gets the current value, which then increments.
+ECR sets it to 0, so the next accept taken gets number 0. A core reset also sets it to 0.
+
+Fast commands
+=============
+
+A byte with bit 7 = 0 is a command. A byte with bit 7 = 1 is one slice of a configuration packet. No packet byte can
+therefore decode as a command, and a command is never delayed by a packet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Byte
+     - Command
+   * - 0x00
+     - idle
+   * - 0x01
+     - BC0, the crossing gets bunch number 0
+   * - 0x02
+     - accept (see Accepts and trig_busy)
+   * - 0x03
+     - ECR, event counter reset
+   * - 0x04 to 0x7F
+     - ignored, as idle
+
+Configuration packets
+---------------------
+
+A packet byte is {1, start, payload[5:0]}. A packet is six packet bytes, the first with start = 1 and the other five
+with start = 0. Command bytes may come anywhere between the packet bytes and do not disturb the packet. Byte k
+(k = 0 to 5) carries P[35-6k : 30-6k] of the 36-bit payload
+
+::
+
+   P = {op[1:0], addr[9:0], data[15:0], crc[7:0]}
+
+crc is CRC-8 with polynomial x^8 + x^2 + x + 1 (0x07), initial value 0x00, no reflection and no final XOR, computed
+over P[35:8] (28 bits), most significant bit first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - op
+     - Action when the CRC is good
+   * - 01
+     - register write of data to addr
+   * - 10
+     - register read of addr, answered by a reply word in the readout stream
+   * - 00, 11
+     - none
+
+For example, writing 20 (0x0014) to ACCEPT_LATENCY gives P[35:8] = 0x4000014, crc = 0x34, and the bytes
+``D0 80 80 81 90 B4``. Reading STATUS gives crc = 0x12 and the bytes ``E0 90 80 80 80 92``.
+
+The assembler follows these rules:
+
+* After a core reset or a clk_core restart it discards packet bytes until one with start = 1. A packet cut by the
+  restart is discarded without being counted.
+* A byte with start = 1 always begins a new packet. A packet that it cuts short (fewer than six bytes) is discarded
+  and counted in CNT_CRC.
+* A packet with a bad CRC is discarded and counted in CNT_CRC.
+
+A write takes effect so that every crossing whose first half is captured 6 or more core cycles after the packet's last
+byte uses the new value. Units may switch sooner, never later. A register read answers with the value left by every
+earlier packet.
+
+Registers
+=========
+
+Registers have a 10-bit address and 16-bit data. Unlisted addresses read 0 and ignore writes, and so do writes to
+read-only registers. Control registers (TMR) are triplicated with voted feedback. Coefficients are held with one
+even-parity bit per field.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 17 11 42 14
+
+   * - Address
+     - Name
+     - Access
+     - Bits
+     - Reset
+   * - 0x000
+     - ACCEPT_LATENCY
+     - rw, TMR
+     - [7:0] accept latency L in crossings, supported 10 to 160
+     - 64
+   * - 0x001
+     - PEAK_THRESHOLD
+     - rw, TMR
+     - [15:0]
+     - 0
+   * - 0x002
+     - FG_THRESHOLD
+     - rw, TMR
+     - [15:0]
+     - 0xFFFF
+   * - 0x003
+     - INJECT
+     - rw, TMR
+     - [15] arm, [14] target (0 codeword, 1 coefficient), [13:12] pair p, [11:6] bit a, [5:0] bit b
+     - 0
+   * - 0x004
+     - INJECT_ROW
+     - rw, TMR
+     - [8] half h, [7:0] crossing row X[7:0]
+     - 0
+   * - 0x005
+     - COMMAND
+     - w, pulse
+     - [0] start BIST, [1] clear error counters. Reads 0.
+     -
+   * - 0x010
+     - STATUS
+     - r
+     - [0] BIST pending or running, [1] BIST done since reset, [2] BIST passed on every macro, [3] bunch number
+       unsynchronized, [4] FIFO closed by a reset handshake
+     - 0x0008
+   * - 0x011
+     - BIST_FAIL
+     - r
+     - [9:0] fail flag per macro, 2p for the low and 2p+1 for the high macro of raw pair p, 8 event even, 9 event
+       odd
+     - 0
+   * - 0x012
+     - CNT_CORRECTED
+     - r
+     - codewords corrected by the event builder
+     - 0
+   * - 0x013
+     - CNT_DOUBLE
+     - r
+     - codewords with an uncorrectable error
+     - 0
+   * - 0x014
+     - CNT_PARITY
+     - r
+     - half-crossings in which a linearizer used a coefficient with bad parity
+     - 0
+   * - 0x015
+     - CNT_DROPPED
+     - r
+     - accepts dropped
+     - 0
+   * - 0x016
+     - CNT_CRC
+     - r
+     - packets discarded, bad CRC or cut
+     - 0
+   * - 0x017
+     - CNT_VOTE
+     - r
+     - core cycles in which any triplicated register of any domain had a disagreeing copy
+     - 0
+   * - 0x018
+     - CNT_EVENTS
+     - r
+     - events written to the event buffer, wrapping
+     - 0
+   * - 0x019
+     - CNT_LOST
+     - r
+     - events abandoned by the drain after a readout reset
+     - 0
+   * - 0x100 + 8s + t
+     - WEIGHT
+     - rw, TMR
+     - [7:0] filter weight of strip s (0 to 5), tap t (0 to FIR_TAPS-1)
+     - 0
+   * - 0x200 + 16c + 4r + f
+     - COEF
+     - rw, parity
+     - channel c (0 to 29), gain range r (0 to 2), field f: 0 pedestal [11:0], 1 gain [9:0], 2 shift [2:0]
+     - 0
+
+The counters have 16 bits. All but CNT_EVENTS saturate at 0xFFFF. They are cleared by a core reset and by
+COMMAND[1]. STATUS[3] is 1 from reset until the first BC0, and STATUS[4] is 1 after any reset until the FIFO has
+reopened.
+
+Error injection
+---------------
+
+With INJECT.arm = 1 the next matching write is corrupted once, and arm then clears by itself.
+
+* With the codeword target (INJECT[14] = 0), when the raw writer next writes the row of INJECT_ROW (crossing row
+  X[7:0], half h), it flips bits a and b of the 64-bit codeword of pair p, a single flip when a = b.
+* With the coefficient target (INJECT[14] = 1), the next COEF write stores its field with data bit a flipped when a is
+  below the field width, or with its parity bit flipped otherwise.
+
+A read returns the value as stored, so a flipped coefficient reads back flipped. For example, INJECT = 0x80C3 flips
+codeword bit 3 of pair 0, which holds data bit 0 (bit 0 of the ADC value of channel 0 in half 0, or of channel 15 in
+half 1). The event then shows the four samples of that pair and half-crossing as corrected. INJECT = 0x80C5 flips
+bits 3 and 5 of the same codeword, a double error that zeroes and flags the four samples of that pair.
+
+BIST
+----
+
+A write of COMMAND[0] requests a March C- test of all ten macros. The request waits, with STATUS[0] = 1 and trig_busy
+high, until the accept queue is empty, no event is being built and the event buffer has been drained into the FIFO.
+The test then runs on every macro in parallel, writing through port 0 and reading through port 1, with all-0 and
+all-1 backgrounds. It takes at most 12,000 core cycles. When it ends, STATUS[0] = 0, STATUS[1] = 1,
+STATUS[2] = 1 if no macro failed, and BIST_FAIL holds a flag per failing macro. The end of BIST is a break, so every
+raw row written before it is stale. The raw writer does not write during BIST. A second request while one is pending
+or running is ignored.
+
+Trigger word
+============
+
+For each sample of channel c in half h with gain code g and ADC value adc, the gain range is r = g for g < 3 and r = 2
+for g = 3, and
+
+::
+
+   diff = max(adc - ped[c][r], 0)
+   lin  = min((diff * gain[c][r]) >> shift[c][r], 65535)
+
+A sample whose pedestal, gain or shift field fails parity still uses the stored values but carries a parity mark.
+Strip s holds channels 5s to 5s+4, strips 0 to 2 in the first half and 3 to 5 in the second.
+
+::
+
+   x_s(n)     = min(sum of the five lin of strip s, 65535)
+   f_s(n)     = min((sum over t = 0 .. FIR_TAPS-1 of w[s][t] * x_s(n-t)) >> 7, 65535)
+   peak_s(n)  = f_s(n) > f_s(n-1) and f_s(n) >= f_s(n+1) and f_s(n) >= PEAK_THRESHOLD
+   fg(n)      = f_s(n) >= FG_THRESHOLD for some strip s
+   tower(n)   = min(sum over s of f_s(n), 65535)
+   err(n)     = 1 if any crossing n-FIR_TAPS .. n+1 was not sampled since the last break,
+                or any sample of those crossings carried a parity mark
+
+A break here is a core reset or a clk_core restart, and history from before a break counts as not sampled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - trig_word bits
+     - Content
+   * - [23:8]
+     - tower(n)
+   * - [7:2]
+     - peak_5(n) in bit 7 down to peak_0(n) in bit 2
+   * - [1]
+     - fg(n)
+   * - [0]
+     - err(n)
+
+Cycle 0 is the cycle in which the first half of crossing n sits in the input registers. trig_word(n) is registered in
+cycle 11, the cycle in which the second half of crossing n+5 sits in the input registers, and trig_valid is high in
+that cycle only. trig_word keeps its value in the next cycle too. The latency trig_latency_cycles = 11 is counted from
+the edge that captures the first half of crossing n to the edge that launches trig_word(n).
+
+trig_valid comes for every sampled crossing, except that words whose cycle 11 would fall after a stop began are
+dropped, and nothing comes during a reset. After a restart or a reset release, the first crossing sampled gives
+trig_valid again at the fixed latency, with err = 1 because of its history.
+
+Accepts and trig_busy
+=====================
+
+An accept captured in crossing X requests the event of crossing n = X - L, with L = ACCEPT_LATENCY, and the event
+covers crossings n-2 to n+2.
+
+The trigger system must obey three rules, and with them no accept is dropped and every event is read out intact:
+
+* TR1: at most one accept per crossing.
+* TR2: L is 10 to 160 and does not change while accepts are queued.
+* TR3: once trig_busy = 1 is seen at a core edge, no accept is captured more than 4 core cycles after that edge, until
+  trig_busy = 0 is seen again.
+
+Let P be the accepts queued plus the events being built, and F the free event slots (13 in an empty buffer). An accept
+is taken if F - P >= 1, the accept queue (16 entries) has room, no BIST is pending or running, and it is the first
+accept of its crossing. Otherwise it is dropped, CNT_DROPPED increments, and the next event built carries the
+dropped flag.
+
+trig_busy = 1 when any of these holds:
+
+* F - P < 5
+* L + 20 (P + 4) > 249
+* a BIST is pending or running
+* the core domain is in reset
+* the core gate is closed
+
+trig_busy reflects an accept at most 4 core cycles after the accept is captured. The plan derives both thresholds.
+
+Raw buffer codewords
+====================
+
+The raw samples are visible only through the event, but the codeword layout defines what error injection does.
+Each codeword is an extended Hamming (64,57) code. Bit 0 is the even parity over all 64 bits. Bits 1 to 63 are Hamming
+positions, with the check bits at positions 1, 2, 4, 8, 16 and 32 (even parity over the positions whose index has that
+bit set) and data bits d[0] to d[56] at the other positions in increasing order (d0 at 3, d1 at 5, d2 at 6, d3 at 7,
+d4 at 9 and so on). The low macro of a pair holds codeword[31:0] and the high macro codeword[63:32].
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Pair
+     - Data of half h of crossing X
+   * - 0, 1, 2
+     - d[14k+13 : 14k] = field 4p+k (k = 0 to 3), d[56] = 0
+   * - 3
+     - d[14k+13 : 14k] = field 12+k (k = 0 to 2), d[54] present flag, d[53:42] trigger bits, d[56:55] = 0
+
+The trigger bits in the rows of crossing X belong to trig(X-8), with bits [11:0] in the half-0 row and [23:12] in
+the half-1 row. The present flag is 1 if trig(X-8) was produced, and otherwise d[54:42] = 0.
+
+The builder decodes each codeword it reads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Syndrome and parity
+     - Result
+   * - syndrome 0, parity good
+     - clean
+   * - parity wrong
+     - single error, corrected, also when it is in bit 0 or a check bit
+   * - syndrome not 0, parity good
+     - double error, data zeroed
+
+A crossing is stale when it was sampled before the last break (core reset, clk_core restart, end of BIST), or when it
+is 254 or more crossings older than the newest sampled crossing when it is read.
+
+Events
+======
+
+An event is 78 words.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Word
+     - Content
+   * - 0
+     - [31:28] 0xA, [27] bunch number unsynchronized, [26] an accept was dropped since the previous event, [25] some
+       crossing of the event or a trigger row is stale, [24] some codeword had a double error, [23:12] event number,
+       [11:0] bunch number of crossing n
+   * - 1
+     - [31] trigger word missing (not produced, stale or double error), [30] trigger word corrected, [29:24] 0,
+       [23:0] trig_word(n), 0 when missing
+   * - 2 to 76
+     - word k holds sample 2k-4 in [31:16] and sample 2k-3 in [15:0]
+   * - 77
+     - [31] cut, [30:24] corrected codewords in this event, [23:16] double-error codewords in this event, [15:0]
+       CRC-16
+
+Sample i = 30j + 15h + f belongs to crossing n-2+j (j = 0 to 4), half h, field f, which is channel f + 15h. Word 2
+thus holds channels 0 and 1 of crossing n-2, and word 76 holds channels 28 and 29 of crossing n+2. Each sample
+carries the status of its own pair's codeword.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 15 45
+
+   * - Sample
+     - [15]
+     - [14]
+     - [13:0]
+   * - clean
+     - 0
+     - 0
+     - {gain[1:0], adc[11:0]}
+   * - corrected
+     - 0
+     - 1
+     - corrected {gain, adc}
+   * - double error
+     - 1
+     - 0
+     - 0
+   * - stale
+     - 1
+     - 1
+     - 0
+
+The trailer counts cover the 40 sample-row reads and the 2 trigger-row reads of the event, at most 42 codewords, so
+they never saturate. The CRC-16 has polynomial 0x1021, initial value 0xFFFF, no reflection and no final XOR, and is
+computed over words 0 to 76, each fed most significant bit first.
+
+Readout stream
+==============
+
+Packets leave in order on ro_data. An event is 78 words with ro_sop on word 0 and ro_eop on word 77. A register reply
+is one word with ro_sop and ro_eop both 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reply bits
+     - Content
+   * - [31:28]
+     - 0x5
+   * - [27:26]
+     - 0
+   * - [25:16]
+     - address
+   * - [15:0]
+     - data
+
+ro_data, ro_sop and ro_eop hold while ro_valid = 1 and ro_ready = 0. A cut event (see Resets) is padded to 78 words
+with words of 0 and the trailer 0x80000000.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Meeting
+     - Outcome
+   * - Configuration write against the unit that reads the register
+     - Crossings captured 6 or more core cycles after the last byte use the new value. Earlier crossings may use the
+       old value, the new one, or, for crossings still in the trigger pipeline when the write lands, the old value in
+       some stages and the new one in later stages. The order is free inside that window. An accept uses the
+       ACCEPT_LATENCY in force when it is taken.
+   * - Accept against a BIST request or a running BIST
+     - An accept captured while the BIST is pending or running is dropped, counted and flagged in the next event.
+       Accepts taken before the request are built and drained first, because BIST waits for an empty builder and
+       buffer. Accepts in flight when COMMAND[0] lands find no reserve, so the trigger system should hold accepts
+       before it requests a BIST.
+   * - Register reply against an event
+     - A reply never splits an event. It leaves between events, after the event being drained and before any event
+       that has not begun draining. One reply waits at a time. A read packet that arrives while a reply waits, or
+       while the previous read is being looked up, is ignored and not counted.
+   * - Raw write against a read of the same crossing
+     - They never meet on live data. With L >= 10 the trigger rows of n+8 are written before they are read, and any
+       row that is being written or not yet written when it is read, or is 254 or more crossings old, is stale. Its
+       data are never used and its samples read as stale.
+   * - Event buffer write against the drain, full
+     - At 13 complete events F = 0, so every accept is dropped and no slot is written. The slot being drained counts
+       as full until the read of its last word has been issued, so the builder never writes a slot that is still
+       being read.
+   * - Event buffer write against the drain, empty
+     - The drain reads only complete slots. A slot becomes visible to the drain one cycle after the builder marks it
+       complete, so the drain never reads a slot that is being written.
+   * - Two accepts in one crossing
+     - The second is dropped and counted (TR1).
+   * - BC0 and an accept in one crossing
+     - The crossing has bunch number 0 whichever half carries each byte.
+   * - ECR and an accept in one crossing
+     - Capture order decides. An accept captured before the ECR continues the old numbering, and the first accept
+       taken after it gets number 0.
+   * - COMMAND[1] against a counter increment
+     - The clear wins, and an increment in the same cycle is lost.
+   * - INJECT write while armed
+     - The new value replaces the armed injection.
+
+Clock stops
+===========
+
+A gate closes when its status input (pll_lock for clk_core, ser_trained for clk_ro) falls, which is a warned stop, or
+when the supervisor sees the clock stop, which is an unwarned stop. It reopens when status is high and the clock has
+been running for two consecutive clk_ref cycles, and the first gated edge then comes at most 6 crossings after the
+port clock's first edge. The minimum length of a stop, and what the PLL and the serializer must do around it, are
+given in the integration notes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Case
+     - Outcome
+   * - While the core gate is closed
+     - trig_valid = 0 and trig_busy = 1 at the ports. Samples and commands are not captured. State is held, and the
+       readout goes on sending what the FIFO holds.
+   * - First gated core edge after the reopen (restart)
+     - Trigger words in flight are dropped. trig_valid returns with the first crossing sampled, at the fixed latency,
+       with err = 1 while its history reaches back before the restart. The packet assembler is cleared. The bunch
+       number becomes unsynchronized until the next BC0. All rows written before the restart become stale, including
+       those of accepts queued before the stop. Events already in the buffer are kept.
+   * - While the readout gate is closed
+     - ro_valid = 0 at the port. The output register holds its word, the FIFO and then the event buffer fill, and
+       trig_busy rises by the room rule. No word is lost.
+   * - Readout restart
+     - The readout presents the same word again, so no word is lost or repeated.
+   * - clk_ref
+     - Must not stop. The supervisor runs on it.
+
+Resets
+======
+
+Each reset is released by the domain's own synchronizers two edges of the domain's root clock after the port rises
+(three if the release meets the first edge's setup window), and the first transfer is taken at the next edge. No port
+takes a transfer while the logic behind it is in reset. During a core reset trig_valid = 0, trig_busy = 1 and fc_data
+and smp_data are ignored, and during a readout reset ro_valid = 0 and ro_ready is ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset alone
+     - Outcome
+   * - rst_core_n
+     - Clears the trigger path, the packet assembler, every register and counter, the accept queue, the builder, the
+       event buffer slots, the drain and the write side of the FIFO. Events in the buffer and words in the FIFO are
+       lost. The readout pads the event in flight (ro_sop sent, ro_eop not yet) with words of 0 up to word 76 and
+       the trailer 0x80000000, then waits until the FIFO reopens. An accept captured in the first cycle after the
+       reset is taken, and its event is stale because its crossings were sampled before the reset.
+   * - rst_ro_n
+     - Clears the readout and the read side of the FIFO, and the event in flight is dropped (the receiver has seen
+       its ro_sop and never sees its ro_eop). The words in the FIFO are discarded. The drain abandons the rest of the
+       event it is reading and counts it in CNT_LOST, or keeps it if none of its words had been read. Events not yet
+       begun stay in the buffer and leave complete after the FIFO reopens. Their event numbers show which events were
+       lost or cut.
+   * - rst_ref_n
+     - Both gates close, with the outputs forced as for a stop, until the supervisor has seen status and activity
+       again. The first gated edges come about 10 crossings after rst_ref_n rises. Samples and commands of those
+       crossings are lost, and both restarts behave as after a stop.
+
+The FIFO reopens after a reset handshake. The side in reset raises a level, the other side stops transfers, clears
+its own pointer on its own clock and answers, and the FIFO opens only after both sides have seen the handshake
+complete. While it is closed STATUS[4] = 1. A stopped clock on either side only delays the reopening.

@@ -1,0 +1,688 @@
+=================
+LOESS-TPG plan
+=================
+
+LOESS-TPG is the calorimeter trigger-primitive generator and readout buffer of the front-end ASIC. It reads
+30 crystal channels, six strips of five, at the 40.08 MHz crossing rate, and sends out one 24-bit trigger word per
+crossing at a fixed latency. It also keeps the raw samples of the last 256 crossings, so that an accept from the
+trigger system can read five crossings out as one 78-word event on the readout link. The core runs at twice the
+crossing rate, so every datapath unit serves two channels or two strips, one in each half of the crossing.
+
+The block is one flat level, ``loess_tpg``, in sky130hd with ten sky130_sram_2kbyte_1rw1r_32x512_8 macros. Its outline
+is an L around a fixed northeast notch that holds the PLL, the link receiver and the serializers. This page is the
+specification of the design: units, memories, clocks, triplication and floorplan, with the sizes and margins derived.
+What is seen at the ports and registers is specified in the interface specification (``doc/interface.rst``), and what
+the chip must provide in ``doc/integration.rst``.
+
+Targets
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Target
+   * - clk_core, from the PLL
+     - 80.16 MHz (12.475 ns), stops on loss of lock
+   * - clk_ro, from the readout serializer
+     - 64.0 MHz (15.625 ns), stops while the link retrains
+   * - clk_ref, from the link receiver
+     - 40.08 MHz (24.950 ns), free-running
+   * - clk_scan
+     - 25 MHz (40.0 ns), scan shift only
+   * - Trigger latency
+     - at most 15 core cycles after the input registers
+   * - Sustained accept rate
+     - 500 kHz average
+   * - Recovery after a clock restart
+     - trigger latency back to its fixed value within 16 crossings
+   * - Utilization of the L
+     - 46%
+   * - Cell count
+     - about 40,000 plus the ten macros
+   * - Setup, hold
+     - setup at ss 1.60 V 100 C, hold at ss and ff, 3% of the period and 50 ps of uncertainty
+   * - Skew, insertion delay
+     - 0.6 ns and 3.5 ns per domain
+   * - Static IR drop
+     - 3% per rail, at 6 mW per macro
+
+Units and pipeline
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 12 58
+
+   * - Unit (module)
+     - Count
+     - Clock
+     - Job
+   * - sample_input
+     - 1
+     - core
+     - input registers, two per pin (one for the trigger path, one for the raw buffer), crossing index
+   * - coef_store
+     - 1
+     - core
+     - pedestal, gain and shift for 30 channels and 3 gain ranges in flip-flops, one parity bit per field
+   * - linearizer
+     - 15
+     - core
+     - subtract pedestal, multiply by gain, shift, saturate to 16 bits
+   * - strip_adder
+     - 3
+     - core
+     - sum of five channels, adder k serves strips k and k+3
+   * - fir_filter
+     - 3
+     - core
+     - FIR_TAPS-tap filter per strip, one delay line holds both strips
+   * - peak_finder
+     - 3
+     - core
+     - local maximum against the next crossing, peak threshold, fine-grain threshold
+   * - tower_sum
+     - 1
+     - core
+     - sum of the six strips, error bit, trig_word
+   * - fast_cmd
+     - 1
+     - core
+     - command decode, bunch counter, packet assembly and CRC-8 check
+   * - config_regs
+     - 1
+     - core
+     - triplicated control registers, error counters, register replies
+   * - raw_writer, raw_buffer
+     - 1, 1
+     - core
+     - SEC-DED encoding into four codewords per half-crossing, eight macros in four pairs
+   * - event_builder
+     - 1
+     - core
+     - accept queue of 16, reads and decodes five crossings, writes 78 words two at a time
+   * - event_buffer
+     - 1
+     - core
+     - two macros holding 13 event slots, and the drain that reads them into the FIFO
+   * - async_fifo
+     - 1
+     - core to ro
+     - 16 words with start and end marks, Gray pointers, reset handshake
+   * - readout
+     - 1
+     - ro
+     - valid/ready output register, padding of a cut event
+   * - mem_bist
+     - 1
+     - core
+     - March C- test of all ten macros
+   * - clock_supervisor
+     - 1
+     - ref
+     - one gate controller (clock_monitor) each for clk_core and clk_ro
+   * - clock_root, reset_bank
+     - 3, 3
+     - each
+     - scan mux, root gate and enable synchronizer, four reset synchronizers per domain
+
+FIR_TAPS is the sizing parameter of the design. It may be 4 to 6 and is 5 until the first full synthesis shows which
+value brings the cell count nearest 40,000. One tap moves the filters by about a fifth of their 6,215 cells, roughly
+1,200.
+
+Trigger path
+------------
+
+Cycles are register levels, counted from the cycle in which the first half of crossing n sits in the input registers
+(cycle 0). The second half follows one cycle behind through the same units.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 72
+
+   * - Cycle
+     - Unit
+     - Registered in this cycle
+   * - 0
+     - sample_input
+     - samples and frame bit, with the coefficients of each channel selected by gain code and half
+   * - 1
+     - linearizer
+     - sample minus pedestal, clipped at zero, and the parity of the three fields
+   * - 2
+     - linearizer
+     - product with the gain
+   * - 3
+     - linearizer
+     - product shifted right and saturated to 16 bits
+   * - 4
+     - strip_adder
+     - strip sum, saturated, and the filter weights of that strip
+   * - 5
+     - fir_filter
+     - FIR_TAPS tap products
+   * - 6
+     - fir_filter
+     - sum, shifted right by 7, saturated
+   * - 7
+     - peak_finder
+     - rise flag f(n) > f(n-1)
+   * - 8
+     - peak_finder
+     - f(n) held while f(n+1) leaves the filter
+   * - 9
+     - peak_finder
+     - peak and fine-grain flags of n, with f(n)
+   * - 10
+     - tower_sum
+     - partial sum of strips 0 to 2
+   * - 11
+     - tower_sum
+     - strips 3 to 5 added, trig_word and trig_valid
+
+The peak finder needs f(n+1), which arrives two cycles after f(n) because the filter alternates between two strips.
+That look-ahead is cycles 7 to 9. trig_word(n) is registered in cycle 11, so the latency is 11 core cycles against the
+limit of 15. The four spare cycles are a margin for wire stages that layout may need on the paths from the west-edge
+sample pins and to the trigger pins on the notch. Any stage added later is counted against them.
+
+Raw path and event building
+---------------------------
+
+The raw copy of the input registers is encoded into a write register (cycle 1), and port 0 of the eight raw macros
+takes it at the end of cycle 1, so a row is in the macro two edges after its half was captured. The raw path carries
+no latency target, and extra stages only move the write address offset.
+
+The event builder runs a fixed 44-step schedule per event. Steps 0 and 1 read the two trigger rows of crossing n+8,
+and ten reads between steps 2 and 35 fetch the sample rows of crossings n-2 to n+2. Decoded rows pass through a row
+and carry register that cuts them into groups of four 16-bit samples, so that two event words are written per cycle.
+The header and trailer are written last, once the stale, double-error and CRC results are known. The next event may
+start at step 40, so events start at most 40 cycles (20 crossings) apart.
+
+The drain reads one word per cycle from the event buffer into the 16-word async FIFO and stalls only when the FIFO
+has fewer than three free entries (two reads in flight and the one being issued). The readout pops one word per
+clk_ro cycle while ro_ready is high.
+
+Memories
+========
+
+All ten macros are sky130_sram_2kbyte_1rw1r_32x512_8 (683.10 x 416.54 um, 512 x 32). Both ports of every macro are on
+clk_core, port 0 for writes and port 1 for reads. Each macro sits in the wrapper ``sram_512x32``, which holds the BIST
+muxes, deselects both ports in scan mode, registers the read data, and drives every address and mask pin from its own
+buf_8 cell. The macro's Liberty allows only 40 ps of slew on those pins, so the floorplan places each driver beside
+its pin.
+
+The macro gives read data after the falling edge of the cycle that follows the read request. The wrapper registers it
+at the next rising edge, so dout1 is valid two cycles after re1. The half-cycle path from the macro output to that
+register rests on the macro's typical-only timing view, which the constraints derate by 10%, so its slack remains an
+estimate.
+
+Raw buffer
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Organisation
+   * - Macros
+     - eight, as four pairs, low macro codeword[31:0], high macro codeword[63:32]
+   * - Row address
+     - {crossing index[7:0], half}
+   * - Pair p, p = 0 to 2
+     - channels 4p to 4p+3 of the half (56 data bits)
+   * - Pair 3
+     - channels 12 to 14 (42 bits), the trigger bits and their present flag
+   * - Depth
+     - 512 rows / 2 halves = 256 crossings (6.39 us)
+
+Fifteen 14-bit samples make 210 bits per half-crossing, which fill four codewords of 57 data bits with 18 bits to
+spare, 15 of them in pair 3. Each codeword is an extended Hamming (64,57) code with six check bits at the power-of-two
+positions and an overall parity bit in bit 0.
+
+The event header carries the trigger word of the accepted crossing, and storing 256 past trigger words in flip-flops
+would cost about 12,000 cells. Instead, trig(n) is written into pair 3's spare bits in the rows of crossing n+8,
+12 bits in each half, with a present flag. trig(n) leaves the tower sum during crossing n+5, and a three-entry history
+in the raw writer holds it until those rows are written.
+
+A row is valid only if it has been written since the last break (core reset, clk_core restart or end of BIST). The
+raw writer counts the crossings written whole since the last break, saturating at 256, and the builder zeroes and
+flags any row older than that count or 254 or more crossings behind the newest sampled crossing. The two crossings
+below 256 are a guard for the rows being written while the builder reads.
+
+Event buffer
+------------
+
+An event covers crossings n-2 to n+2, which is 5 x 2 halves x 15 channels = 150 samples of 16 bits, or 75 words. Two
+header words and one trailer make 78 words in all. The two event macros hold 1,024 words, and 1024 / 78 = 13.1, so the
+buffer has 13 slots. Word w of slot s is in macro w mod 2 at row 39s + w/2, which uses rows 0 to 506. Slots are kept
+by a count of complete events rather than by pointer comparison, because the read and write slot pointers are equal
+both when the buffer is empty and when it is full.
+
+Sizes and margins
+=================
+
+Area
+----
+
+Utilization is counted as standard cells, taps and macros over the area of the L.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Quantity
+     - Value
+   * - Bounding box
+     - 3775 x 2633 um = 9.940 mm2
+   * - Notch
+     - 1800 x 1350 um = 2.430 mm2
+   * - L
+     - 9.940 - 2.430 = 7.510 mm2
+   * - Ten macros
+     - 10 x 683.10 x 416.54 um = 2.845 mm2
+   * - Placed area at 46%
+     - 0.46 x 7.510 = 3.454 mm2
+   * - Left for standard cells and taps
+     - 3.454 - 2.845 = 0.609 mm2
+   * - Per cell at 40,000 cells
+     - 15.2 um2, taps included
+
+The macros take 38% of the L before any logic is placed, so the cell area decides whether the outline holds. The
+flip-flop share is high (the coefficient store alone has 2,537), which makes 15.2 um2 per cell a tight average. The
+outline is sized again at RTL freeze from the measured cell area, and then joins the signed-off targets.
+
+Cell budget
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Part
+     - Cells
+     - Source
+   * - Coefficient store (2,537 flip-flops)
+     - about 9,700
+     - trigger-path synthesis, FIR_TAPS = 5
+   * - Linearizers (15)
+     - 7,470
+     - trigger-path synthesis
+   * - Filters (3)
+     - 6,215
+     - trigger-path synthesis
+   * - Strip adders, peak finders, tower sum
+     - about 1,000
+     - trigger-path synthesis
+   * - Trigger path in all
+     - about 24,400
+     - trigger-path synthesis
+   * - Raw writer and encoders
+     - to be filled in
+     - measured at the first synthesis
+   * - Event builder, decoders, accept queue
+     - to be filled in
+     - measured at the first synthesis
+   * - Event buffer, drain, async FIFO, readout
+     - to be filled in
+     - measured at the first synthesis
+   * - Fast commands, configuration, counters
+     - to be filled in
+     - measured at the first synthesis
+   * - BIST, SRAM wrappers (220 pin drivers)
+     - to be filled in
+     - measured at the first synthesis
+   * - Clock roots, supervisor, reset synchronizers
+     - to be filled in
+     - measured at the first synthesis
+   * - Total
+     - to be filled in
+     - measured at the first synthesis
+
+Trigger latency
+---------------
+
+Eleven register levels, as in the cycle table, give trig_latency_cycles = 11 against the limit of 15.
+
+Busy round trip and the room rule
+---------------------------------
+
+Let P be the accepts queued plus the events being built, and F the free event slots. An accept is reflected in
+trig_busy at most 4 core cycles after it is captured, and the trigger system stops within 4 core cycles of seeing
+trig_busy high (rule TR3). When trig_busy is seen high at an edge e, the decision behind it counted the accepts
+captured up to e - 4, and accepts can still be captured up to e + 4. Those 8 cycles are 4 crossings, and at one
+accept per crossing at most 4 accepts are in flight that the decision did not see. Each of them needs a free slot, and
+an accept is taken while F - P >= 1. Busy must therefore be high whenever F - P < 4 + 1 = 5. In the RTL the accept
+reaches trig_busy after 3 cycles, one inside the bound.
+
+Age rule
+--------
+
+A queued accept ages while the events ahead of it are built. Building an event takes about 39 cycles of reads and
+writes (19.5 crossings), and events start at most 40 cycles apart, so we count 20 crossings per event. The newest
+accept that can still be taken arrives behind the P events already counted and the other in-flight accepts, so at
+most P + 4 builds, its own included, finish within 20 (P + 4) crossings. Its oldest crossing n - 2 is then at most
+L + 2 + 20 (P + 4) crossings old, plus 2 crossings for the 4-cycle lag of the count behind the port. A row is stale
+at 254 crossings (256 rows less the guard of two), so the age must stay at or below 253.
+
+::
+
+   L + 20 (P + 4) + 2 + 2 <= 253, or L + 20 (P + 4) <= 249
+
+trig_busy is therefore high when L + 20 (P + 4) > 249. The RTL compares L + 20 P with 169, which is the same rule.
+
+Accept latency range
+--------------------
+
+The builder reads the trigger rows of crossing n + 8. Counting the first half of crossing n as cycle 2n, the second
+of those rows sits in the input registers in cycle 2n + 17 and is in the macro from cycle 2n + 19. An accept captured
+in the first half of crossing n + L is decoded and queued, and with the builder idle its second trigger-row read comes
+in cycle 2 (n + L) + 5 at the earliest. That read must not come before the write, so 2L + 5 >= 19, or L >= 7. We
+specify L >= 10, which keeps three crossings of margin for later changes to either pipeline.
+
+The age rule sets the upper end. With no event outstanding, L + 80 <= 249 allows L up to 169. We support up to
+160, which leaves 9 crossings of margin, and at which trig_busy rises as soon as one event is outstanding. At the
+reset value L = 64 the rule allows P up to 5 (64 + 20 x 9 = 244), so bursts are absorbed there.
+
+Readout capacity
+----------------
+
+An event takes 78 clk_ro cycles, so the readout can send 64.0 MHz / 78 = 820 kHz of events against the required
+500 kHz average, 61% of the link. The builder can start an event every 40 core cycles, 2.0 MHz, and the raw buffer
+is read 12 times per event, so neither limits the rate. The register replies are single words and are ignored in
+this count.
+
+Restart timing
+--------------
+
+After a stop, the gate opens only when the supervisor has seen good status and a moving activity counter in two
+consecutive clk_ref cycles. The worst case counted from the port clock's first edge after the restart:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Step
+     - clk_ref cycles
+     - core cycles
+   * - First clk_ref edge that reliably samples the moving counter
+     - 1
+     -
+   * - Second synchronizer stage
+     - 1
+     -
+   * - Second consecutive good sample
+     - 1
+     -
+   * - Supervisor enable register
+     - 1
+     -
+   * - Enable synchronizer on the root clock, one edge lost to metastability
+     -
+     - 3
+   * - Latch gate passes the next edge
+     -
+     - 1
+   * - Total
+     - 4 crossings
+     - 2 crossings
+
+The first gated edge therefore comes at most 6 crossings after the port clock's first edge. The first whole crossing
+is captured at that edge or one cycle later, and its trigger word appears 11 cycles after that, so trig_valid returns
+at the fixed latency at most 6 + 0.5 + 5.5 = 12 crossings after the first edge, 4 inside the limit of 16.
+
+After a ref reset the supervisor starts in its kill state, so the gates reopen later. The reset synchronizer takes
+2 clk_ref cycles, the kill state 2, the activity synchronizer 2 and the two good samples 2 more, so the enable rises
+about 8 clk_ref cycles after rst_ref_n rises, and the first gated edge follows within 2 crossings.
+
+Minimum stop
+------------
+
+When a clock stops without warning, the activity monitor closes its gate and clears the root's enable synchronizer
+asynchronously (the kill). Counted from the last edge before the stop, in clk_ref cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Step
+     - By the end of cycle
+   * - First reliable sample of the last counter value
+     - 1
+   * - Second synchronizer stage
+     - 2
+   * - Last movement seen
+     - 3
+   * - First comparison without movement
+     - 4
+   * - Second comparison without movement, kill registered
+     - 5
+   * - Kill held for two cycles and released
+     - 7
+
+The kill is released at most 7 clk_ref cycles after the last edge. A clock that restarted before then would have its
+enable synchronizer cleared while it runs. With one more cycle for the release of the clear, every stop must last at
+least 8 clk_ref cycles (8 x 24.95 ns = 200 ns). This is a rule on the PLL and the serializer, stated in the
+integration notes, because the block cannot enforce it.
+
+Clocks, resets and restart
+==========================
+
+Clock roots
+-----------
+
+Each of the three functional clocks enters a clock_root. The root passes the port clock, or clk_scan when scan_mode
+is 1, through a mux cell (the ungated root) and then through a latch clock gate (sky130_fd_sc_hd__sdlclkp_4, test
+enable on scan_mode) into the domain's tree. The gate enable comes from the supervisor through a two-flop synchronizer
+on the ungated root clock. The same root clock runs the domain's reset synchronizers and a 2-bit Gray activity
+counter that the supervisor reads. The root also gives a one-cycle restart pulse that ends with the first gated edge
+after the gate opens. The clk_ref root's enable is tied to 1.
+
+The reset synchronizers and the enable flops are ordinary sinks of the tree and are balanced with its leaves. In
+shift mode every register is clocked by clk_scan through the three roots, and the three trees are balanced to one
+latency, so that skew and insertion delay can be judged over all clk_scan sinks together.
+
+Supervisor
+----------
+
+The supervisor on clk_ref has one clock_monitor per supervised clock. It synchronizes the status input (pll_lock or
+ser_trained) and the activity counter, and a counter is moving when two consecutive samples differ.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 50 15
+
+   * - State
+     - Leaves when
+     - To
+   * - OPEN
+     - no movement in two consecutive samples
+     - KILL
+   * - OPEN
+     - status low
+     - CLOSED
+   * - CLOSED
+     - no movement in two consecutive samples
+     - KILL
+   * - CLOSED
+     - status high and moving in two consecutive cycles
+     - OPEN
+   * - KILL
+     - after two cycles
+     - STOPPED
+   * - STOPPED
+     - status high and moving in two consecutive cycles
+     - OPEN
+
+The enable is high only in OPEN, and the kill, which clears the root's enable synchronizer and activity counter
+asynchronously, only in KILL. A ref reset puts the monitor in KILL. A warned stop (status falls first) closes the gate
+through the synchronizer before the clock stops. An unwarned stop is caught by the activity monitor, and the kill
+keeps the first edges after the restart out of the core, because the synchronizer would otherwise still hold 1.
+
+Outputs while a gate is closed
+------------------------------
+
+The enable synchronizer output of each root also gates the outputs. trig_valid is ANDed with the core root's and
+trig_busy ORed with its inverse, and ro_valid is ANDed with the readout root's. A receiver whose own clock still
+runs therefore never takes a frozen word twice, and the trigger system holds its accepts while the core gate is
+closed.
+
+Restart
+-------
+
+State is held through a stop. The restart pulse marks a break for the units that depend on continuity. The trigger
+path drops the words in flight and restarts its error-bit history, the raw writer restarts its valid count, the
+packet assembler is cleared, and the bunch number becomes unsynchronized until the next BC0.
+
+Resets
+------
+
+Each domain has its own reset port and a reset_bank of four synchronizers on its ungated root clock. A, B and C drive
+the three copies of every triplicated register and D drives everything else. The port net reaches only the four
+synchronizers' clear pins, placed at the pin, and carries no buffer, so no cell is shared between the A, B and C
+trees from the pin onwards. In scan mode the synchronizer outputs are forced inactive, so the tester holds every
+register out of reset. Every synchronized reset net is timed for recovery and removal at every corner, with no
+exception.
+
+Each domain's reset also reaches the other side of the async FIFO through a handshake. The side in reset raises a
+level. The other side stops transfers, clears its own pointer on its own clock and answers with a level of its own.
+The FIFO reopens only after both sides have seen the handshake complete, so neither side ever samples a pointer that
+the other side is clearing, and a stopped clock on either side only delays the reopening.
+
+Triplication
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Triplicated (tmr_reg)
+     - Not triplicated
+   * - every rw control register
+     - datapath and pipeline registers
+   * - every state-machine state register
+     - coefficients (parity per field)
+   * - crossing index, bunch number, event number
+     - FIFO storage and Gray pointers
+   * - accept queue pointers, FIFO handshake states
+     - accept queue storage
+   * - supervisor states and its enable and kill outputs
+     - error counters
+
+A tmr_reg holds three copies and computes the next state from the majority vote, so a flipped copy is rewritten at
+the next edge. Its mismatch output feeds CNT_VOTE. Control is triplicated because an upset there persists, as a
+wrong setting or a hung state machine, while an upset in the datapath spoils one trigger word or one event, and the
+stored samples have SEC-DED. The coefficients are 2,520 bits, the largest register set in the design, and
+triplicating them would add two flip-flops and a voter per bit, about 7,500 cells. Parity detects an upset instead,
+marks the trigger words that used it and counts it, and the configuration system rewrites the coefficient. The same
+split of triplicated control and unprotected datapath is described in Low-power SEE hardening techniques and error
+rate evaluation in 65nm readout ASICs (section SEE hardening at RTL level).
+
+The three copies of a register are reset by the A, B and C trees, which share no cell, so one transient on a reset
+net clears at most one copy. Synthesis keeps every copy, because merging equal registers would fold the three into
+one.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The die is the L with vertices (0, 0), (3775, 0), (3775, 1283), (1975, 1283), (1975, 2633) and (0, 2633) in um. The
+notch above (1975, 1283) belongs to the PLL, the link receiver and the serializers, and no shape of ours on any
+layer, power straps included, enters it. Metal over the PLL's inductor would shift its frequency. The core area is
+the same L, about 10 um inside every edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Region
+     - Content
+   * - South band, 3775 x 1283 um
+     - two rows of five macros, with a bottom channel of at least 100 um, a middle channel of at least 200 um and a
+       top channel of about 120 um under the notch
+   * - Bottom channel
+     - encoders and write registers of the bottom raw macros, beside their port-0 pins
+   * - Middle channel
+     - event builder, decoders and BIST, facing every raw read port and the event macros' write ports
+   * - Top channel
+     - write registers of the upper raw macros (columns 1 to 3), and under the notch the event macros' read data,
+       drain, async FIFO and readout, beside the readout pins
+   * - West arm, 1975 x 1350 um
+     - trigger path from the sample pins to the trigger pins, coefficient store, configuration, clock roots and
+       supervisor near the inner corner
+
+Macros
+------
+
+The macros are placed flush with the core's west edge at a column pitch of 743.36 um (683.10 um plus 60 um, rounded up
+to the met4 pitch of 0.92 um), so the five columns end at x = 3667 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Column
+     - Bottom row (R0)
+     - Top row
+   * - 1
+     - raw pair 0 low
+     - raw pair 0 high (MX)
+   * - 2
+     - raw pair 1 low
+     - raw pair 1 high (MX)
+   * - 3
+     - raw pair 2 low
+     - raw pair 2 high (MX)
+   * - 4
+     - raw pair 3 low
+     - event even (R0)
+   * - 5
+     - raw pair 3 high
+     - event odd (R0)
+
+Port 0's data pins are on the macro's south edge and port 1's on its north edge. Mirroring the upper raw macros puts
+their write ports on the top channel and their read ports on the middle channel, so every raw read port faces the
+middle channel together with the event macros' write ports, and the event macros' read ports face the top channel.
+Soft blockages over the 60 um gaps keep the placer's logic out while the pin drivers and repair buffers can still go
+there. Seven of the nine port-1 address pins are on the east and south edges of the macro, away from the middle
+channel, which is why every address driver is placed by script beside its pin.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 42 30
+
+   * - Edge
+     - Ports
+     - Layer, pitch
+   * - West edge
+     - smp_frame, smp_data[209:0], centred on the height of the inner corner (about 570 um)
+     - met3, 2.72 um
+   * - Notch, west-facing edge
+     - clk_core, clk_ref, clk_scan, rst_core_n, rst_ref_n, pll_lock next to the inner corner, then fc_data[7:0],
+       trig_valid, trig_busy, trig_word[23:0]
+     - met3, 10 um
+   * - Notch, north-facing edge
+     - clk_ro, rst_ro_n, ser_trained next to the inner corner, then ro_ready, ro_valid, ro_sop, ro_eop, ro_data[31:0]
+     - met2, 10 um
+   * - South edge
+     - scan_mode, scan_en, scan_in[i] beside scan_out[i], below the inner corner
+     - met2, 10 um
+
+clk_scan enters beside clk_core so that its insertion delay matches the functional trees in shift mode. Scan chains
+stay inside one tree, six on clk_core, one on clk_ro and one on clk_ref, and never end on a synchronizer's first
+stage.
+
+Power and routing
+-----------------
+
+Signals use met1 to met4. The power grid has met1 rails, vertical met4 straps (1.6 um wide, 27.14 um pitch) and
+horizontal met5 straps (1.6 um, 27.2 um pitch) that end in pins at the die edge. The met5 straps cross the macros,
+whose obstructions stop at met4, and connect to the macros' supply pins, which run upright on met4 along their east
+and west edges. The static IR drop target is 3% of 1.60 V per rail, 48 mV, with 6 mW per macro.
