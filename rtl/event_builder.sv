@@ -2,8 +2,9 @@
 //
 // Accepts wait in a 16-entry queue. For each one we read the two trigger rows and the ten sample rows of the
 // event from the raw buffer, decode and flag them, and write the 78 event words two per cycle into the event
-// buffer. Every event follows the same 44-step schedule below, and the next event may start at step 40 of the
-// previous one, so events start at most 40 cycles apart.
+// buffer. Every event follows the same 45-step schedule below, and the next event may start at step 40 of the
+// previous one, so events start at most 40 cycles apart. Raw rows come out of the wrapper's read register two
+// cycles after the read, so the row read at step s is decoded at step s + 2.
 //
 // Sample packing: a decoded row of 15 samples is loaded into a row register behind a three-sample carry register.
 // Each cycle takes four samples from the front of {carry, row} and moves both registers on by four samples. When
@@ -12,14 +13,18 @@
 //
 // Step schedule (event of crossing n)
 //   0, 1    read the trigger rows of n+8, halves 0 and 1, with n from the queue head
-//   1       pop the queue entry at the end of the step
 //   2       read sample row n-2 half 0, n still from the queue head
-//   3       header (flags at 0) and trigger word into the CRC
-//   4..40   sample groups 0..36 to event rows 1..37
+//   2       pop the queue entry at the end of the step
+//   2, 3    decode the trigger rows
+//   4       header (flags at 0) and trigger word into the CRC
+//   5..41   sample groups 0..36 to event rows 1..37
 //   5..35   read the other sample rows at steps 5, 9, 13, 17, 20, 24, 28, 32 and 35
-//   41      header row with the stale and double flags
-//   42      trailer row, words 76 and 77
-//   43      slot done
+//   42      header row with the stale and double flags
+//   43      trailer row, words 76 and 77
+//   44      slot done
+//
+// The pop waits until step 2 because the header row of the previous event goes out at that step and still needs
+// its queue entry fields.
 module event_builder (
   input  logic clk,
   input  logic rst_a_n,
@@ -64,20 +69,20 @@ module event_builder (
   logic [4:0] queue_count;
   logic [26:0] head;
   logic queue_mismatch;
-  logic [10:0] state_d;
-  logic [10:0] state_q;
+  logic [11:0] state_d;
+  logic [11:0] state_q;
   logic state_mismatch;
   logic active;
   logic [5:0] step;
-  logic [3:0] tail;
+  logic [4:0] tail;
   logic last_step;
   logic start;
   logic pop;
   logic next_active;
   logic [5:0] next_step;
 
-  // step state: active event, its step, steps 40 to 43 of the previous event
-  tmr_reg #(.WIDTH(11), .RESET(11'd0)) u_state (
+  // step state: active event, its step, steps 40 to 44 of the previous event
+  tmr_reg #(.WIDTH(12), .RESET(12'd0)) u_state (
     .clk(clk),
     .rst_a_n(rst_a_n),
     .rst_b_n(rst_b_n),
@@ -87,15 +92,15 @@ module event_builder (
     .mismatch(state_mismatch)
   );
 
-  assign active = state_q[10];
-  assign step = state_q[9:4];
-  assign tail = state_q[3:0];
+  assign active = state_q[11];
+  assign step = state_q[10:5];
+  assign tail = state_q[4:0];
   assign last_step = active && (step == 6'd39);
   assign start = (queue_count != 5'd0) && (!active || last_step);
-  assign pop = active && (step == 6'd1);
+  assign pop = active && (step == 6'd2);
   assign next_active = start || (active && !last_step);
   assign next_step = start ? 6'd0 : (next_active ? step + 6'd1 : 6'd0);
-  assign state_d = {next_active, next_step, tail[2:0], last_step};
+  assign state_d = {next_active, next_step, tail[3:0], last_step};
 
   // Emission controls are decoded from the next state and registered, which keeps the vote and the step compare
   // off the path through the word multiplexers into the CRC.
@@ -113,18 +118,20 @@ module event_builder (
       emit_trailer <= 1'b0;
       emit_row <= '0;
     end else begin
-      emit_first <= next_active && (next_step == 6'd3);
-      emit_group <= (next_active && (next_step >= 6'd4)) || last_step;
-      emit_header <= tail[0];
-      emit_trailer <= tail[1];
-      if (tail[0]) begin
+      emit_first <= next_active && (next_step == 6'd4);
+      emit_group <= (next_active && (next_step >= 6'd5)) || last_step || tail[0];
+      emit_header <= tail[1];
+      emit_trailer <= tail[2];
+      if (tail[1]) begin
         emit_row <= 6'd0;
-      end else if (tail[1]) begin
+      end else if (tail[2]) begin
         emit_row <= 6'd38;
-      end else if (last_step) begin
+      end else if (tail[0]) begin
         emit_row <= 6'd37;
+      end else if (last_step) begin
+        emit_row <= 6'd36;
       end else begin
-        emit_row <= next_step - 6'd3;
+        emit_row <= next_step - 6'd4;
       end
     end
   end
@@ -157,7 +164,7 @@ module event_builder (
   end
 
   assign duplicate = recent && (accept_xing[0] == recent_half);
-  assign building = 2'(active && (step >= 6'd2)) + 2'(tail != 4'd0);
+  assign building = 2'(active && (step >= 6'd3)) + 2'(tail != 5'd0);
   assign outstanding = queue_count + 5'(building);
   assign take = accept && !duplicate && (outstanding < {1'b0, free_slots}) && (queue_count < 5'd16) && !bist_pending;
 
@@ -196,7 +203,7 @@ module event_builder (
     end
   end
 
-  assign builder_idle = (queue_count == 5'd0) && !active && (tail == 4'd0) && !accept;
+  assign builder_idle = (queue_count == 5'd0) && !active && (tail == 5'd0) && !accept;
 
   // pending ECR and drop marks, carried by the next accepted entry
   logic [1:0] pending_d;
@@ -303,7 +310,7 @@ module event_builder (
   end
 
   // The first three reads come before the pop, so they take n from the queue head.
-  assign plan_from_head = !active || last_step || (step <= 6'd1);
+  assign plan_from_head = !active || last_step || (step <= 6'd2);
   assign plan_base = plan_from_head ? head[11:0] : current_xing;
   assign plan_xing = plan_base + 12'(plan.offset);
 
@@ -328,7 +335,11 @@ module event_builder (
   assign read_age = newest_xing - read_xing;
   assign read_stale = (read_age >= {3'b000, valid_count}) || (read_age >= 12'd254);
 
-  // decode stage
+  // read in the macro, then decode of the wrapper's read register
+  logic fetch_valid;
+  logic fetch_trigger;
+  logic fetch_half;
+  logic fetch_stale;
   logic decode_valid;
   logic decode_trigger;
   logic decode_half;
@@ -340,15 +351,23 @@ module event_builder (
 
   always_ff @(posedge clk or negedge rst_d_n) begin
     if (!rst_d_n) begin
+      fetch_valid <= 1'b0;
+      fetch_trigger <= 1'b0;
+      fetch_half <= 1'b0;
+      fetch_stale <= 1'b0;
       decode_valid <= 1'b0;
       decode_trigger <= 1'b0;
       decode_half <= 1'b0;
       decode_stale <= 1'b0;
     end else begin
-      decode_valid <= rd_en;
-      decode_trigger <= rd_trigger;
-      decode_half <= rd_addr[0];
-      decode_stale <= read_stale;
+      fetch_valid <= rd_en;
+      fetch_trigger <= rd_trigger;
+      fetch_half <= rd_addr[0];
+      fetch_stale <= read_stale;
+      decode_valid <= fetch_valid;
+      decode_trigger <= fetch_trigger;
+      decode_half <= fetch_half;
+      decode_stale <= fetch_stale;
     end
   end
 
