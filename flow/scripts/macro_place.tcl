@@ -14,7 +14,7 @@ proc sram { path } {
   return $inst
 }
 
-# Two rows of five macros, flush with the core's west edge. Pairs 0 to 2 fill columns 1 to 3,
+# Two rows of five macros. Pairs 0 to 2 fill columns 1 to 3,
 # low word below and high word above. The high words are mirrored so that their write ports face
 # the top channel and their read ports the middle one. Pair 3 is the bottom row of columns 4 and
 # 5, and the event macros above it are not mirrored, so that the drain reads them from the top
@@ -42,6 +42,12 @@ set height [expr { double([$master getHeight]) / $dbu }]
 # every column starts on the same track offset as the first.
 set column_pitch [expr { ceil(($width + 60.0) / 0.92) * 0.92 }]
 
+# West strip
+# Column 1 stands 40.48 um (88 sites) off the core's west edge rather than flush with it. Its
+# port-0 address pins face west, and their drivers must sit within about 30 um of them for the
+# macro's slew limit; flush, the nearest rows were 149 to 206 um away.
+set west_strip 40.48
+
 # Rows
 # A row starts 0.15 um above a met3 track (tracks at 0.34 + k * 0.68 um), which puts all 16 met3
 # pins of the macro on tracks in either orientation. Of the first eleven such places above the
@@ -66,7 +72,7 @@ set top_y [row_bottom [expr { $bottom_y + $height + 200 }] $height]
 puts [format "SRAM rows at y = %.3f and %.3f um, column pitch %.2f um" $bottom_y $top_y $column_pitch]
 
 foreach { column row path orientation } $layout {
-  set x [expr { $core_x + ($column - 1) * $column_pitch }]
+  set x [expr { $core_x + $west_strip + ($column - 1) * $column_pitch }]
   set y [expr { $row == "bottom" ? $bottom_y : $top_y }]
   place_macro -macro_name $path -location [list $x $y] -orientation $orientation -exact
   [sram $path] setPlacementStatus FIRM
@@ -78,8 +84,8 @@ foreach { column row path orientation } $layout {
 # still go in.
 foreach y [list $bottom_y $top_y] {
   for { set column 1 } { $column < 5 } { incr column } {
-    set left [expr { $core_x + ($column - 1) * $column_pitch + $width }]
-    set right [expr { $core_x + $column * $column_pitch }]
+    set left [expr { $core_x + $west_strip + ($column - 1) * $column_pitch + $width }]
+    set right [expr { $core_x + $west_strip + $column * $column_pitch }]
     create_blockage -region [list $left $y $right [expr { $y + $height }]] -soft
   }
 }
