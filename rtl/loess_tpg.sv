@@ -613,8 +613,9 @@ module loess_tpg #(
 
   // Output gating
   // The root's enable flop forces the outputs while a gate is closed, so a receiver on a running clock never takes
-  // a frozen word twice.
-  assign trig_valid = trig_valid_q & core_gate_open;
+  // a frozen word twice. trig_valid also stays low in the cycle before the first gated edge after a reopen, where
+  // the register still holds the word launched at the edge that closed the gate.
+  assign trig_valid = trig_valid_q & core_gate_open & ~core_restart;
   assign trig_busy = trig_busy_q | ~core_gate_open;
   assign ro_valid = ro_valid_q & ro_gate_open;
 
