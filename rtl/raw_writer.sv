@@ -1,9 +1,10 @@
 // Raw writer
 //
 // Each half-crossing in the input registers is packed into four data words, encoded into four SEC-DED codewords
-// and registered, and the register writes row {crossing, half} of all four pairs in the next cycle. Pair 3 also
-// carries the trigger word of the crossing eight back, kept in a three-entry history. The writer tells the builder
-// which crossing was written last and how many crossings in a row were written whole since the last break.
+// and registered, and the register writes row {crossing, half} of all four pairs in the next cycle. A second half
+// is taken only if its first half sat in the input registers in the cycle before, since the last restart or reset.
+// Pair 3 also carries the trigger word of the crossing eight back, kept in a three-entry history. The writer tells
+// the builder which crossing was written last and how many crossings in a row were written whole since the last break.
 module raw_writer (
   input  logic clk,
   input  logic rst_a_n,
@@ -32,21 +33,42 @@ module raw_writer (
   output logic vote_error
 );
 
-  // Trigger word history, shifted in every second half. trig(X-5) is on the port during the second half of
-  // crossing X, so the last entry holds trig(X-8) through both halves of crossing X.
+  // Pairing
+  // The half in the input registers during a restart cycle was captured before the stop, so a second half captured
+  // at the first gated edge has lost its first half. It must not overwrite the second-half row of the crossing
+  // before the stop, which keeps the same index. The cleared input registers after reset look like a second half too.
+  logic first_before;
+  logic second_paired;
+
+  always_ff @(posedge clk or negedge rst_d_n) begin
+    if (!rst_d_n) begin
+      first_before <= 1'b0;
+    end else begin
+      first_before <= first && !restart;
+    end
+  end
+
+  assign second_paired = !first && first_before;
+
+  // Trigger word history, shifted once per crossing index. trig(X-5) is on the port during the second half of
+  // crossing X, so the last entry holds trig(X-8) through both halves of crossing X. A first half cut off by a stop
+  // has been counted by the crossing index, so it shifts in an empty entry during the restart cycle.
+  logic history_shift;
   logic [2:0] trigger_present;
   logic [23:0] trigger_history [3];
+
+  assign history_shift = second_paired || (first && restart);
 
   always_ff @(posedge clk or negedge rst_d_n) begin
     if (!rst_d_n) begin
       trigger_present <= '0;
-    end else if (!first) begin
-      trigger_present <= {trigger_present[1:0], trig_valid};
+    end else if (history_shift) begin
+      trigger_present <= {trigger_present[1:0], trig_valid && second_paired};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!first) begin
+    if (history_shift) begin
       trigger_history[0] <= trig_word;
       trigger_history[1] <= trigger_history[0];
       trigger_history[2] <= trigger_history[1];
@@ -78,7 +100,7 @@ module raw_writer (
   logic inject_hit;
   logic [63:0] flip;
 
-  assign write_row = !bist_active;
+  assign write_row = !bist_active && (first || second_paired);
   assign inject_hit = inject_codeword && write_row && (xing[7:0] == inject_row[7:0]) && (first != inject_row[8]);
   assign flip = (64'd1 << inject_bit_a) | (64'd1 << inject_bit_b);
 
