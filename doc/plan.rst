@@ -128,9 +128,10 @@ Units and pipeline
      - each
      - scan mux, root gate and enable synchronizer, four reset synchronizers per domain
 
-FIR_TAPS is the sizing parameter of the design. It may be 4 to 6 and is 5 until the first full synthesis shows which
-value brings the cell count nearest 40,000. One tap moves the filters by about a fifth of their 6,215 cells, roughly
-1,200.
+FIR_TAPS is the sizing parameter of the design. It may be 4 to 6 and was set after the first full synthesis to the
+value that brings the cell count nearest 40,000. That synthesis (slow corner, every register kept) gave 39,735 cells
+at four taps, 41,825 at five and 43,383 at six, so FIR_TAPS is 4. One tap moves the total by about 1,800 cells, most
+of it in the filters' multipliers and the triplicated weight registers.
 
 Trigger path
 ------------
@@ -299,47 +300,41 @@ Cell budget
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 50 25
 
-   * - Part
+   * - Unit
      - Cells
-     - Source
-   * - Coefficient store (2,537 flip-flops)
-     - about 9,700
-     - trigger-path synthesis, FIR_TAPS = 5
-   * - Linearizers (15)
-     - 7,470
-     - trigger-path synthesis
-   * - Filters (3)
-     - 6,215
-     - trigger-path synthesis
-   * - Strip adders, peak finders, tower sum
-     - about 1,000
-     - trigger-path synthesis
-   * - Trigger path in all
-     - about 24,400
-     - trigger-path synthesis
-   * - Raw writer and encoders
-     - to be filled in
-     - measured at the first synthesis
-   * - Event builder, decoders, accept queue
-     - to be filled in
-     - measured at the first synthesis
-   * - Event buffer, drain, async FIFO, readout
-     - to be filled in
-     - measured at the first synthesis
-   * - Fast commands, configuration, counters
-     - to be filled in
-     - measured at the first synthesis
-   * - BIST, SRAM wrappers (220 pin drivers)
-     - to be filled in
-     - measured at the first synthesis
-   * - Clock roots, supervisor, reset synchronizers
-     - to be filled in
-     - measured at the first synthesis
-   * - Total
-     - to be filled in
-     - measured at the first synthesis
+   * - Trigger path (coefficient store, 15 linearizers, strip adders, filters, peak finders, tower sum)
+     - 25,620
+   * - Event builder (accept queue, four decoders, packing, CRC-16)
+     - 4,109
+   * - Configuration registers and counters
+     - 3,349
+   * - Raw writer (four encoders)
+     - 1,740
+   * - Raw buffer (eight SRAM wrappers, 176 pin drivers)
+     - 778
+   * - Asynchronous FIFO
+     - 802
+   * - BIST
+     - 592
+   * - Readout
+     - 529
+   * - Input registers and crossing counter
+     - 486
+   * - Event buffer and drain (two SRAM wrappers)
+     - 470
+   * - Fast commands
+     - 447
+   * - Supervisor, clock roots, reset synchronizers
+     - 151
+   * - Top-level glue (output gating, vote-error collection)
+     - 662
+   * - Total at FIR_TAPS = 4
+     - 39,735
+
+The counts are from the first full synthesis at the slow corner, with every register kept, before scan and layout
+buffering (the record is in the run table under ``runs/``).
 
 Trigger latency
 ---------------

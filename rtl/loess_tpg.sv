@@ -1,7 +1,7 @@
 // LOESS-TPG calorimeter trigger-primitive generator and readout buffer
 
 module loess_tpg #(
-  parameter int FIR_TAPS = 5
+  parameter int FIR_TAPS = 4
 ) (
   input  logic clk_core,
   input  logic clk_ro,
