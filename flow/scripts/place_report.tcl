@@ -66,4 +66,11 @@ report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap
 report_checks -path_delay min -corner fast -group_path_count 5 -fields {slew cap fanout} \
   > $::env(REPORTS_DIR)/3_place_hold_fast.rpt
 
+# Legality and supplies
+# Any illegal cell or macro, or a supply shape that does not reach the grid, stops the flow here.
+check_placement -verbose
+foreach net { VDD VSS } {
+  check_power_grid -net $net
+}
+
 write_def $::env(RESULTS_DIR)/3_place.def
