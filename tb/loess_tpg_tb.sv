@@ -437,6 +437,7 @@ module loess_tpg_tb;
   localparam int READY_HIGH = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_LOW = 2;
+  localparam int READY_UNTIL = 3;
 
   int sample_mode;
   int channel_code [CHANNELS];
@@ -453,6 +454,7 @@ module loess_tpg_tb;
   bit fc_noise;
   int ready_mode;
   int ready_per_mille;
+  int ready_word_limit;
 
   // Fast-command packet queue
   logic [7:0] packet_queue [$];
@@ -618,9 +620,17 @@ module loess_tpg_tb;
   int trig_words_checked;
   int trig_words_error_only;
   int trig_words_skipped;
+  int trig_words_across_restart;
   int worst_recovery;
   int restarts_measured;
   int measured_latency;
+
+  // The error window and the filter depend on FIR_TAPS, so words that arrive before it is read from the weight
+  // registers are held and judged once it is known.
+  bit taps_known;
+  int deferred_launch [$];
+  logic [23:0] deferred_word [$];
+  int deferred_segment [$];
 
   function automatic void crossing_strips(int crossing, output logic [15:0] strip [STRIPS], output bit [1:0] mark);
     int e = crossing_edge[crossing];
@@ -854,8 +864,26 @@ module loess_tpg_tb;
       core_closed_edges_left--;
     if (core_busy_must_be_high && !busy)
       fail("trig_busy low while a BIST is pending or running");
-    if (valid)
+    if (valid && taps_known)
       trig_check(k - 1, word);
+    else if (valid) begin
+      deferred_launch.push_back(k - 1);
+      deferred_word.push_back(word);
+      deferred_segment.push_back(segment_count - 1);
+    end
+  endfunction
+
+  function automatic void judge_deferred_words();
+    taps_known = 1'b1;
+    while (deferred_launch.size() > 0) begin
+      if (deferred_segment[0] != segment_count - 1)
+        fail("bench: trigger words held across a stop or reset before FIR_TAPS was known");
+      else
+        trig_check(deferred_launch[0], deferred_word[0]);
+      void'(deferred_launch.pop_front());
+      void'(deferred_word.pop_front());
+      void'(deferred_segment.pop_front());
+    end
   endfunction
 
   // ------------------------------------------------------------------------------------------------------------
@@ -878,6 +906,7 @@ module loess_tpg_tb;
     case (ready_mode)
       READY_HIGH: ro_ready = 1'b1;
       READY_LOW: ro_ready = 1'b0;
+      READY_UNTIL: ro_ready = !(rx_in_packet && rx_words.size() >= ready_word_limit);
       default: ro_ready = chance(ready_per_mille);
     endcase
   endfunction
@@ -1098,6 +1127,8 @@ module loess_tpg_tb;
     logic [31:0] trig_alternative [$];
     logic [31:0] trig_alternative_mask [$];
     bit trig_ok;
+    bit missing_allowed = 1'b0;
+    int restart_source = -1;
     int first_bad = -1;
 
     if (id < 0)
@@ -1203,6 +1234,7 @@ module loess_tpg_tb;
       sure_stale = 1'b1;
       decided_stale = 1'b1;
       stale_reads += 2;
+      missing_allowed = 1'b1;
       trig_alternative.push_back(32'h8000_0000);
       trig_alternative_mask.push_back(32'hBFFF_FFFF);
     end else begin
@@ -1212,6 +1244,7 @@ module loess_tpg_tb;
       bit present = n_known && crossing_trig_seen[n];
       bit any_double = 1'b0;
       bit any_corrected = 1'b0;
+      bit word_required = 1'b0;
       for (int h = 0; h < 2; h++) begin
         logic [12:0] part = present ? {1'b1, crossing_trig[n][12*h +: 12]} : 13'h0;
         decode_row(n + 8, h, 3, part, data[h], status[h]);
@@ -1226,7 +1259,22 @@ module loess_tpg_tb;
         fresh_corrected += (status[0] == CW_CORRECTED) + (status[1] == CW_CORRECTED);
         fresh_double += (status[0] == CW_DOUBLE) + (status[1] == CW_DOUBLE);
       end
-      if (any_double || !n_known || !present || trig_state[0] == ROW_EITHER || trig_state[1] == ROW_EITHER) begin
+      // An unwarned stop comes after a whole crossing and the gate closes only once the clock has stopped, so the
+      // crossing index runs on from the last port crossing without a gap. A word that the port showed for the
+      // crossing counted back from there was produced, and a fresh row must carry it.
+      if (!any_double && !n_known && trig_state[0] == ROW_FRESH && trig_state[1] == ROW_FRESH && s > 0 &&
+          segment_restart[s] && segment_known[s - 1] && segment_last_low[s - 1] >= 0 &&
+          segment_last_low[s - 1] == segment_last_high[s - 1]) begin
+        int candidate = segment_last_high[s - 1] - (segment_first[s] - n) + 1;
+        word_required = candidate >= segment_first[s - 1] && crossing_trig_seen[candidate];
+        if (word_required) begin
+          restart_source = candidate;
+          trig_words_across_restart++;
+        end
+      end
+      if (!word_required &&
+          (any_double || !n_known || !present || trig_state[0] == ROW_EITHER || trig_state[1] == ROW_EITHER)) begin
+        missing_allowed = 1'b1;
         trig_alternative.push_back(32'h8000_0000);
         trig_alternative_mask.push_back(32'hBFFF_FFFF);
       end
@@ -1324,7 +1372,17 @@ module loess_tpg_tb;
           trig_ok = 1'b1;
       if (!trig_ok) begin
         string why = "";
-        if (n >= segment_first[s] && !crossing_trig_seen[n])
+        string alternative = "";
+        if (restart_source >= 0) begin
+          why = $sformatf(", produced before the restart as the word of port crossing %0d", restart_source);
+          for (int distance = 4; distance >= 1; distance--)
+            for (int candidate = restart_source - distance; candidate <= restart_source + distance;
+                 candidate += 2 * distance)
+              if (candidate >= 0 && crossing_trig_seen[candidate] && got[1][23:0] == crossing_trig[candidate] &&
+                  !got[1][31])
+                alternative = $sformatf(", word 1 carries the word of port crossing %0d", candidate);
+          why = {why, alternative};
+        end else if (n >= segment_first[s] && !crossing_trig_seen[n])
           why = ", its trig_word never reached the port";
         else if (trig_state[0] == ROW_STALE || trig_state[1] == ROW_STALE)
           why = ", its trigger rows are stale";
@@ -1333,9 +1391,13 @@ module loess_tpg_tb;
             if (candidate >= 0 && crossing_trig_seen[candidate] && got[1][23:0] == crossing_trig[candidate] &&
                 !got[1][31])
               why = $sformatf(", the header carries the word of crossing %0d", candidate);
+        if (missing_allowed)
+          alternative = " or the missing pattern";
+        else
+          alternative = "";
         fail($sformatf("event %0d: word 1 %08h, expected %08h (trigger word of crossing %0d%s)%s", acc_number[id],
                        got[1], (trig_alternative.size() > 0) ? trig_alternative[trig_alternative.size() - 1] : 0,
-                       n, why, (trig_alternative.size() > 1) ? " or the missing pattern" : ""));
+                       n, why, alternative));
       end
       if (rule == 1 && ((got[0] & mask[0]) == (expected[0] & mask[0]))) begin
         if (!segment_anchor_valid[s]) begin
@@ -1629,17 +1691,26 @@ module loess_tpg_tb;
   // ------------------------------------------------------------------------------------------------------------
   // Bring-up and configuration
 
+  // The reset ports are held released with every clock running until the reset synchronizers of each domain have
+  // clocked in ones. The asynchronous-reset registers are cleared only by a falling synchronizer output, and the
+  // gated core clock does not run before the supervisor opens the gate. Nothing is judged before the assertion.
+  localparam int RESET_SETTLE_REF_EDGES = 6;
+
   task automatic bring_up();
     rst_core_n = 1'b1;
     rst_ro_n = 1'b1;
     rst_ref_n = 1'b1;
     pll_lock = 1'b0;
     ser_trained = 1'b0;
-    #(5.0);
+    repeat (RESET_SETTLE_REF_EDGES)
+      @(posedge clk_ref);
+    if (core_edges < 4 || ro_edges < 4)
+      fail($sformatf("bench: %0d core and %0d readout edges before the reset", core_edges, ro_edges));
+    #(3.0);
     rst_core_n = 1'b0;
     rst_ro_n = 1'b0;
     rst_ref_n = 1'b0;
-    #(30.0);
+    #(5.0);
     judge_core = 1'b1;
     judge_ro = 1'b1;
     #(400.0);
@@ -1678,6 +1749,7 @@ module loess_tpg_tb;
     end
     push_config(core_edges);
     note($sformatf("FIR_TAPS %0d found from the weight registers", fir_taps));
+    judge_deferred_words();
   endtask
 
   // full: every coefficient; otherwise range 0 only
@@ -1972,7 +2044,7 @@ module loess_tpg_tb;
   endtask
 
   // ------------------------------------------------------------------------------------------------------------
-  // Run 3: each domain's reset alone in mid-traffic
+  // Run 3: each domain's reset alone in mid-traffic, and the readout cases of the protocol models
 
   task automatic wait_event_in_flight(int min_words, int timeout_ns);
     for (int t = 0; t < timeout_ns; t += 5) begin
@@ -1981,6 +2053,110 @@ module loess_tpg_tb;
       #(5.0);
     end
     fail("no event in flight to cut");
+  endtask
+
+  // A read is sent while the readout is in reset, so that its reply waits for the FIFO to reopen. The readout is
+  // reset again delay_edges core edges after the release, for one clk_ro cycle, and with stop_core the core clock
+  // stops right after that. Returns the core edges from the release to the reply, or -1 when it was lost.
+  task automatic reset_ro_at_reopen(int delay_edges, bit stop_core_after, output int reply_edges);
+    logic [7:0] bytes [$];
+    logic [15:0] value = register_shadow[ADDR_ACCEPT_LATENCY];
+    int last_edge;
+    int release_edge;
+    bit arrived;
+    logic [31:0] word;
+    reply_edges = -1;
+    @(posedge clk_ro);
+    #(DRIVE_DELAY + 1.0);
+    rst_ro_n = 1'b0;
+    payload_bytes(packet_payload(OP_READ, ADDR_ACCEPT_LATENCY, 16'h0), bytes);
+    send_bytes(bytes, last_edge);
+    wait_core_edges(12);
+    @(posedge clk_ro);
+    #(DRIVE_DELAY + 1.0);
+    rst_ro_n = 1'b1;
+    ro_closed_edges_left = 2;
+    release_edge = core_edges;
+    if (delay_edges >= 0) begin
+      wait_core_edges(delay_edges);
+      #(DRIVE_DELAY + random_range(0, 8) * 1.0);
+      rst_ro_n = 1'b0;
+      fork
+        if (stop_core_after)
+          stop_core(1'b0, 300.0, 300.0);
+        begin
+          @(posedge clk_ro);
+          #(DRIVE_DELAY + 1.0);
+          rst_ro_n = 1'b1;
+          ro_closed_edges_left = 2;
+        end
+      join
+    end
+    wait_reply(3000, arrived, word);
+    if (arrived && word != reply_word(ADDR_ACCEPT_LATENCY, value))
+      fail($sformatf("reply %08h after a readout reset at the FIFO reopening, expected %08h", word,
+                     reply_word(ADDR_ACCEPT_LATENCY, value)));
+    if (arrived)
+      reply_edges = core_edges - release_edge;
+  endtask
+
+  // Readout resets swept across the reopening of the FIFO, each placed so that a reply may already sit in the FIFO
+  // while the write side still holds its old acknowledge
+  task automatic sweep_ro_reset_at_reopen();
+    int reply_edges;
+    int arrival;
+    int lost [2];
+    int delivered [2];
+    reset_ro_at_reopen(-1, 1'b0, arrival);
+    if (arrival < 0) begin
+      fail("no reply to a read sent while the readout was in reset");
+      return;
+    end
+    for (int stop = 0; stop < 2; stop++) begin
+      lost[stop] = 0;
+      delivered[stop] = 0;
+      for (int delay = (arrival > 16) ? arrival - 16 : 0; delay <= arrival; delay++) begin
+        reset_ro_at_reopen(delay, stop, reply_edges);
+        if (reply_edges < 0)
+          lost[stop]++;
+        else
+          delivered[stop]++;
+        if (stop)
+          wait_not_busy(5000);
+      end
+      note($sformatf("readout resets after the FIFO reopened, clk_core %s: %0d replies delivered, %0d lost",
+                     stop ? "stopped" : "running", delivered[stop], lost[stop]));
+    end
+    if (lost[0] == 0)
+      fail("no readout reset fell between the push of a reply and its delivery");
+  endtask
+
+  // Readout reset while the last words of an event wait in the FIFO and the drain has finished it: the event is
+  // cut, the next one arrives whole, and no event is counted as lost
+  task automatic reset_ro_with_tail_in_fifo();
+    logic [15:0] lost_before;
+    logic [15:0] lost_after;
+    int cut_before = events_cut;
+    int complete_before = events_complete;
+    int missing_before = events_missing;
+    int allowance = loss_allowance;
+    register_read(ADDR_CNT_LOST, lost_before);
+    ready_word_limit = EVENT_WORDS - 6;
+    ready_mode = READY_UNTIL;
+    accept_now();
+    wait_event_in_flight(ready_word_limit, 20000);
+    wait_core_edges(100);
+    reset_ro_alone(4);
+    loss_allowance = allowance;
+    accept_now();
+    wait_drained(20000);
+    register_read(ADDR_CNT_LOST, lost_after);
+    if (events_cut != cut_before + 1 || events_complete != complete_before + 1 || events_missing != missing_before)
+      fail($sformatf("readout reset with an event tail in the FIFO: %0d cut, %0d complete, %0d never seen",
+                     events_cut - cut_before, events_complete - complete_before, events_missing - missing_before));
+    if (lost_after != lost_before)
+      fail($sformatf("CNT_LOST %0d after a readout reset that found the drain idle, %0d before", lost_after,
+                     lost_before));
   endtask
 
   task automatic run_resets();
@@ -2077,6 +2253,19 @@ module loess_tpg_tb;
     join
     wait_drained(40000);
     loss_allowance = 0;
+
+    // protocol model cases, covered by this run only
+    ready_mode = READY_HIGH;
+    wait_not_busy(5000);
+    // tests/cases/model_stale_ack.txt
+    sweep_ro_reset_at_reopen();
+    // tests/cases/model_lost_count.txt
+    reset_ro_with_tail_in_fifo();
+    ready_mode = READY_HIGH;
+    expect_shadow(ADDR_ACCEPT_LATENCY);
+    register_read(ADDR_STATUS, data);
+    if (data[4])
+      fail($sformatf("STATUS %04h: FIFO still closed after the readout resets", data));
 
     // core reset while clk_ro is stopped
     ready_mode = READY_RANDOM;
@@ -2665,6 +2854,25 @@ module loess_tpg_tb;
     accept_at(segment_first[s] + 1 + acc_latency_now());
   endtask
 
+  // Events of the two crossings 8 and 7 before the first one reported after an unwarned restart. Their samples are
+  // stale, while their trigger words come from rows written after the restart and were produced before the stop.
+  task automatic accept_across_restart();
+    int s = segment_count - 1;
+    int latency = acc_latency_now();
+    for (int t = 0; t < 200 && !segment_known[s]; t++)
+      wait_crossings(1);
+    if (!segment_known[s]) begin
+      fail("no trigger word after the restart");
+      return;
+    end
+    if (segment_first[s] - 8 + latency <= port_crossing + 1) begin
+      fail($sformatf("bench: crossing %0d already passed when the restart was seen", segment_first[s] - 8 + latency));
+      return;
+    end
+    accept_at(segment_first[s] - 8 + latency);
+    accept_at(segment_first[s] - 7 + latency);
+  endtask
+
   task automatic run_orbit();
     logic [15:0] data;
     configure_trigger(1'b0);
@@ -2709,6 +2917,19 @@ module loess_tpg_tb;
     wait_not_busy(5000);
     accept_first_after_restart();
     wait_crossings(300);
+
+    // unwarned restart with the readout idle, so that the events around it are read without a later break
+    accept_mode = ACCEPT_OFF;
+    wait_drained(30000);
+    stop_core(1'b0, 300.0, 500.0);
+    wait_not_busy(5000);
+    accept_across_restart();
+    accept_first_after_restart();
+    wait_drained(30000);
+    if (trig_words_across_restart < 2)
+      fail($sformatf("%0d events judged a trigger word stored across a restart, expected 2",
+                     trig_words_across_restart));
+    accept_mode = ACCEPT_RANDOM;
     bc0_next = port_crossing + 30;
     bc0_periodic = 1'b1;
     wait_crossings(300);
@@ -2812,6 +3033,7 @@ module loess_tpg_tb;
     fc_noise = 1'b1;
     ready_mode = READY_HIGH;
     ready_per_mille = 1000;
+    ready_word_limit = 0;
     packet_gap_max = 0;
     packet_gap_left = 0;
     packets_queued = 0;
@@ -2833,9 +3055,11 @@ module loess_tpg_tb;
     trig_words_checked = 0;
     trig_words_error_only = 0;
     trig_words_skipped = 0;
+    trig_words_across_restart = 0;
     worst_recovery = 0;
     restarts_measured = 0;
     measured_latency = 0;
+    taps_known = 1'b0;
     probe_segment = -1;
     probe_mask = '0;
     probe_words = 0;
@@ -2878,6 +3102,8 @@ module loess_tpg_tb;
       fail($sformatf("%0d accepted events never read out", pending_events.size()));
     if (rx_in_packet)
       fail("an event is still open at the end of the run");
+    if (!taps_known)
+      fail($sformatf("FIR_TAPS never read, %0d trigger words not judged", deferred_launch.size()));
     note($sformatf("accepts taken %0d, dropped %0d; events complete %0d, cut %0d, padded %0d, never seen %0d",
                    accepts_taken, accepts_dropped, events_complete, events_cut, events_padded, events_missing));
     note($sformatf("events with stale rows %0d, with rows read across a break %0d; trigger words %0d seen, %0d %s",
