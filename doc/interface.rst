@@ -30,7 +30,7 @@ Clocks and ports
      - scan shift only, selected in every clock root when scan_mode = 1
 
 The three functional clocks are asynchronous to each other. In functional mode scan_mode and scan_en are 0. The
-module has one parameter, FIR_TAPS (4 to 6, default 5).
+module has one parameter, FIR_TAPS (4 to 6, default 4).
 
 .. list-table::
    :header-rows: 1
