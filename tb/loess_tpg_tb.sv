@@ -138,6 +138,12 @@ module loess_tpg_tb;
   bit ro_stopped;
   int ro_edges;
 
+  // Low time of the last stop, from the last falling edge to the next rising edge
+  realtime core_stop_fall;
+  realtime core_last_stop;
+  realtime ro_stop_fall;
+  realtime ro_last_stop;
+
   // A stop is decided when the last pulse rises, so the inputs waiting for the first edge after the restart carry
   // no command: that edge reaches a closed gate.
   initial begin : core_clock_generator
@@ -150,6 +156,10 @@ module loess_tpg_tb;
       core_pre_edge();
       #(PRE_EDGE);
       clk_core = 1'b1;
+      if (core_stop_fall > 0.0) begin
+        core_last_stop = $realtime - core_stop_fall;
+        core_stop_fall = 0.0;
+      end
       core_edges++;
       #(DRIVE_DELAY);
       stopping = core_stop_request && (core_stop_any_half || !edge_frame[core_edges - 1]);
@@ -157,6 +167,7 @@ module loess_tpg_tb;
       #(core_high - DRIVE_DELAY);
       clk_core = 1'b0;
       if (stopping) begin
+        core_stop_fall = $realtime;
         core_stopped = 1'b1;
         wait (!core_stop_request);
         core_stopped = 1'b0;
@@ -173,12 +184,17 @@ module loess_tpg_tb;
       ro_pre_edge();
       #(PRE_EDGE);
       clk_ro = 1'b1;
+      if (ro_stop_fall > 0.0) begin
+        ro_last_stop = $realtime - ro_stop_fall;
+        ro_stop_fall = 0.0;
+      end
       ro_edges++;
       #(DRIVE_DELAY);
       ro_drive();
       #(ro_high - DRIVE_DELAY);
       clk_ro = 1'b0;
       if (ro_stop_request) begin
+        ro_stop_fall = $realtime;
         ro_stopped = 1'b1;
         wait (!ro_stop_request);
         ro_stopped = 1'b0;
@@ -239,6 +255,7 @@ module loess_tpg_tb;
   bit segment_anchor_valid [MAX_SEGMENTS];
   int segment_anchor_crossing [MAX_SEGMENTS];
   int segment_anchor_bunch [MAX_SEGMENTS];
+  int segment_recovery [MAX_SEGMENTS];
 
   // Raw-buffer breaks: crossings below low are stale, from high on they are valid
   int break_count;
@@ -270,6 +287,7 @@ module loess_tpg_tb;
     segment_last_low[s] = -1;
     segment_last_high[s] = -1;
     segment_anchor_valid[s] = 1'b0;
+    segment_recovery[s] = -1;
     add_break(s, 0, 0);
   endfunction
 
@@ -410,6 +428,8 @@ module loess_tpg_tb;
   int injection_pair [$];
   int injection_bit_a [$];
   int injection_bit_b [$];
+  int single_injections;
+  int double_injections;
 
   function automatic logic [63:0] injection_flips(int crossing, int half, int pair);
     logic [63:0] flips = '0;
@@ -438,9 +458,12 @@ module loess_tpg_tb;
   localparam int READY_RANDOM = 1;
   localparam int READY_LOW = 2;
   localparam int READY_UNTIL = 3;
+  localparam int READY_TOGGLE = 4;
 
   int sample_mode;
   int channel_code [CHANNELS];
+  // While set, the gain codes of the tag channels come from channel_code as well
+  bit tag_codes_forced;
   int accept_mode;
   int accept_per_mille;
   int accept_spacing;
@@ -455,6 +478,9 @@ module loess_tpg_tb;
   int ready_mode;
   int ready_per_mille;
   int ready_word_limit;
+  int ready_toggle_left;
+  logic [7:0] command_once;
+  bit command_once_valid;
 
   // Fast-command packet queue
   logic [7:0] packet_queue [$];
@@ -472,10 +498,12 @@ module loess_tpg_tb;
 
   function automatic logic [13:0] make_sample(int channel, int crossing);
     logic [13:0] value;
-    if (channel == 14)
-      return crossing[13:0];
-    if (channel == 29)
-      return ~crossing[13:0];
+    if (channel == 14 || channel == 29) begin
+      value = (channel == 14) ? crossing[13:0] : ~crossing[13:0];
+      if (tag_codes_forced)
+        value[13:12] = channel_code[channel];
+      return value;
+    end
     if (sample_mode == SAMPLES_ZERO)
       value = '0;
     else begin
@@ -573,7 +601,10 @@ module loess_tpg_tb;
     command = FC_IDLE;
     if (quiet)
       command = FC_IDLE;
-    else if (!frame && port_crossing == bc0_next) begin
+    else if (command_once_valid) begin
+      command = command_once;
+      command_once_valid = 1'b0;
+    end else if (!frame && port_crossing == bc0_next) begin
       command = FC_BC0;
       bc0_crossing.push_back(port_crossing);
       bc0_segment.push_back(segment_count - 1);
@@ -620,6 +651,7 @@ module loess_tpg_tb;
   int trig_words_checked;
   int trig_words_error_only;
   int trig_words_skipped;
+  int trig_words_error_checked;
   int trig_words_across_restart;
   int worst_recovery;
   int restarts_measured;
@@ -798,6 +830,7 @@ module loess_tpg_tb;
       // edge that launches the first trig_word of a crossing sampled after the restart, rounded up
       if (segment_restart[s]) begin
         int recovery = (launch - segment_start_edge[s] + 1) / 2;
+        segment_recovery[s] = recovery;
         restarts_measured++;
         if (recovery > worst_recovery)
           worst_recovery = recovery;
@@ -829,6 +862,8 @@ module loess_tpg_tb;
       return;
     end
     trig_words_checked++;
+    if (word[0])
+      trig_words_error_checked++;
   endfunction
 
   function automatic void core_pre_edge();
@@ -907,6 +942,12 @@ module loess_tpg_tb;
       READY_HIGH: ro_ready = 1'b1;
       READY_LOW: ro_ready = 1'b0;
       READY_UNTIL: ro_ready = !(rx_in_packet && rx_words.size() >= ready_word_limit);
+      READY_TOGGLE: begin
+        ro_ready = !ro_ready;
+        ready_toggle_left--;
+        if (ready_toggle_left <= 0)
+          ready_mode = READY_HIGH;
+      end
       default: ro_ready = chance(ready_per_mille);
     endcase
   endfunction
@@ -1696,7 +1737,9 @@ module loess_tpg_tb;
   // gated core clock does not run before the supervisor opens the gate. Nothing is judged before the assertion.
   localparam int RESET_SETTLE_REF_EDGES = 6;
 
-  task automatic bring_up();
+  // With status_late, pll_lock and ser_trained rise only after every reset is released, so the synchronizers let go
+  // while the gates are closed and the first gated edges meet registers that no clock has touched since the reset.
+  task automatic bring_up(bit status_late);
     rst_core_n = 1'b1;
     rst_ro_n = 1'b1;
     rst_ref_n = 1'b1;
@@ -1714,8 +1757,10 @@ module loess_tpg_tb;
     judge_core = 1'b1;
     judge_ro = 1'b1;
     #(400.0);
-    pll_lock = 1'b1;
-    ser_trained = 1'b1;
+    if (!status_late) begin
+      pll_lock = 1'b1;
+      ser_trained = 1'b1;
+    end
     #(200.0);
     rst_ref_n = 1'b1;
     #(150.0);
@@ -1724,6 +1769,11 @@ module loess_tpg_tb;
     open_segment(1'b0);
     #(3.3);
     rst_ro_n = 1'b1;
+    if (status_late) begin
+      #(300.0);
+      pll_lock = 1'b1;
+      ser_trained = 1'b1;
+    end
     wait_core_edges(8);
     wait_not_busy(5000);
   endtask
@@ -1781,13 +1831,17 @@ module loess_tpg_tb;
   // ------------------------------------------------------------------------------------------------------------
   // Clock stops
 
+  // The last step is cut to the remainder, so that a stop lasts exactly as long as asked
   task automatic check_closed_for(real duration, bit core);
-    for (real t = 0.0; t < duration; t += 5.0) begin
+    real t = 0.0;
+    while (t < duration) begin
+      real step = (duration - t < 5.0) ? duration - t : 5.0;
       if (core && (trig_valid !== 1'b0 || trig_busy !== 1'b1))
         fail($sformatf("trig_valid=%b trig_busy=%b while clk_core is stopped", trig_valid, trig_busy));
       if (!core && ro_valid !== 1'b0)
         fail("ro_valid high while clk_ro is stopped");
-      #(5.0);
+      #(step);
+      t += step;
     end
   endtask
 
@@ -1798,6 +1852,10 @@ module loess_tpg_tb;
   // A gate needs two clk_ref cycles of activity and two enable flops before it opens again, so the first five
   // edges after a restart are judged as closed
   localparam int REOPEN_EDGES = 5;
+
+  // Shortest stop that the integration rule allows, as low time between two whole pulses. Eight clk_ref cycles are
+  // 199.6 ns, so 200 ns meets both figures of the rule.
+  localparam real MIN_STOP_NS = 200.0;
 
   // Warned: pll_lock falls warn_ns before the clock stops. Unwarned: the clock stops after the current crossing.
   task automatic stop_core(bit warned, real warn_ns, real hold_ns);
@@ -1868,9 +1926,17 @@ module loess_tpg_tb;
       rx_core_reset_seen = 1'b1;
   endtask
 
-  // The read packet's start byte is captured at the first core edge after the port reset is released
-  task automatic reset_core_alone(int hold_edges, output bit replied, output logic [31:0] reply);
+  // What the first core edge after the port reset is released carries
+  localparam int FIRST_PACKET = 0;
+  localparam int FIRST_ACCEPT = 1;
+
+  // The domain's synchronizers still hold the logic in reset at the first core edge after the port is released, so
+  // the transfer on that edge must leave no trace. With FIRST_PACKET a read of ACCEPT_LATENCY starts there, and a
+  // read of FG_THRESHOLD follows right behind it: only the second may be answered. With FIRST_ACCEPT an accept
+  // comes on that edge, and the caller checks that it built no event and counted no drop.
+  task automatic reset_core_alone(int hold_edges, int first_access);
     logic [7:0] bytes [$];
+    logic [7:0] first_byte;
     int s = segment_count - 1;
     after_core_edge();
     #(random_range(0, 5) * 1.0);
@@ -1880,27 +1946,47 @@ module loess_tpg_tb;
     core_reset_model();
     wait_core_edges(hold_edges);
     after_core_edge();
-    payload_bytes(packet_payload(OP_READ, ADDR_ACCEPT_LATENCY, 16'h0), bytes);
-    foreach (bytes[i]) begin
-      packet_queue.push_back(bytes[i]);
-      packet_queue_last.push_back(i == 5);
+    if (first_access == FIRST_PACKET) begin
+      payload_bytes(packet_payload(OP_READ, ADDR_ACCEPT_LATENCY, 16'h0), bytes);
+      first_byte = bytes[0];
+      queue_packet(bytes);
+      payload_bytes(packet_payload(OP_READ, ADDR_FG_THRESHOLD, 16'h0), bytes);
+      queue_packet(bytes);
+    end else begin
+      first_byte = FC_ACCEPT;
+      command_once = FC_ACCEPT;
+      command_once_valid = 1'b1;
     end
-    packets_queued++;
     @(posedge clk_core);
     #(DRIVE_DELAY + 1.0);
-    if (edge_fc[core_edges] != bytes[0])
-      fail("bench: start byte not on the first edge after the core reset");
+    if (edge_fc[core_edges] != first_byte)
+      fail("bench: first access not on the first edge after the core reset");
     rst_core_n = 1'b1;
     open_segment(1'b0);
     accept_mode = ACCEPT_OFF;
-    wait_reply(3000, replied, reply);
-    if (replied && reply != reply_word(ADDR_ACCEPT_LATENCY, 16'd64))
-      fail($sformatf("reply %08h to the read that started on the first edge after the core reset", reply));
-    if (replied)
-      note("read starting on the first edge after the core reset: answered");
-    else
-      note("read starting on the first edge after the core reset: ignored");
+    if (first_access == FIRST_PACKET) begin
+      bit arrived;
+      logic [31:0] word;
+      wait_reply(20000, arrived, word);
+      if (!arrived)
+        fail("no reply to a read sent right after one that started on the first edge after the core reset");
+      else if (word == reply_word(ADDR_ACCEPT_LATENCY, 16'd64))
+        fail("a read whose start byte came on the first edge after the core reset was answered");
+      else if (word != reply_word(ADDR_FG_THRESHOLD, 16'hFFFF))
+        fail($sformatf("reply %08h to a read of FG_THRESHOLD right after a core reset", word));
+      wait_reply(1000, arrived, word);
+      if (arrived)
+        fail($sformatf("second reply %08h after the core reset", word));
+    end
   endtask
+
+  function automatic void queue_packet(logic [7:0] bytes [$]);
+    foreach (bytes[i]) begin
+      packet_queue.push_back(bytes[i]);
+      packet_queue_last.push_back(i == bytes.size() - 1);
+    end
+    packets_queued++;
+  endfunction
 
   task automatic reset_ro_alone(int hold_edges);
     @(posedge clk_ro);
@@ -1915,11 +2001,17 @@ module loess_tpg_tb;
     repeat (hold_edges)
       @(posedge clk_ro);
     #(DRIVE_DELAY + 1.0);
-    ready_mode = READY_HIGH;
-    ro_ready = 1'b1;
+    start_ready_toggle();
     rst_ro_n = 1'b1;
     ro_closed_edges_left = 2;
   endtask
+
+  // ro_ready is 1 at the next readout edge and toggles on every edge after it for a while, then stays high
+  function automatic void start_ready_toggle();
+    ro_ready = 1'b1;
+    ready_toggle_left = 40;
+    ready_mode = READY_TOGGLE;
+  endfunction
 
   // ------------------------------------------------------------------------------------------------------------
   // Counters
@@ -1940,6 +2032,7 @@ module loess_tpg_tb;
   task automatic run_smoke();
     logic [15:0] data;
     int first_accept;
+    expect_register(ADDR_CNT_VOTE, 16'h0, "CNT_VOTE after reset");
     expect_register(ADDR_ACCEPT_LATENCY, 16'd64, "ACCEPT_LATENCY after reset");
     expect_register(ADDR_FG_THRESHOLD, 16'hFFFF, "FG_THRESHOLD after reset");
     register_read(ADDR_STATUS, data);
@@ -1976,6 +2069,33 @@ module loess_tpg_tb;
   // ------------------------------------------------------------------------------------------------------------
   // Run 2: sustained workload with 20 stops of each clock
 
+  // Unwarned stops of the shortest legal length. The stop task holds the clock low for its hold time after the last
+  // falling edge and the generator adds the normal low phase before the next rising edge.
+  task automatic stop_core_shortest();
+    int s;
+    stop_core(1'b0, 0.0, MIN_STOP_NS - core_low);
+    s = segment_count - 1;
+    wait_core_edges(2);
+    if (core_last_stop < MIN_STOP_NS - 0.001 || core_last_stop > MIN_STOP_NS + 0.001)
+      fail($sformatf("bench: clk_core stopped for %0.3f ns, not %0.1f ns", core_last_stop, MIN_STOP_NS));
+    for (int t = 0; t < 40 && !segment_known[s]; t++)
+      wait_crossings(1);
+    if (segment_known[s])
+      note($sformatf("clk_core stopped for %0.3f ns without warning: recovery %0d crossings", core_last_stop,
+                     segment_recovery[s]));
+    else
+      fail($sformatf("no trig_word within 40 crossings of a %0.1f ns stop of clk_core", core_last_stop));
+  endtask
+
+  task automatic stop_ro_shortest();
+    stop_ro(1'b0, 0.0, MIN_STOP_NS - ro_low);
+    repeat (2)
+      @(posedge clk_ro);
+    if (ro_last_stop < MIN_STOP_NS - 0.001 || ro_last_stop > MIN_STOP_NS + 0.001)
+      fail($sformatf("bench: clk_ro stopped for %0.3f ns, not %0.1f ns", ro_last_stop, MIN_STOP_NS));
+    note($sformatf("clk_ro stopped for %0.3f ns without warning", ro_last_stop));
+  endtask
+
   // A stop is kept clear of the orbit marks, because a BC0 sent while the gate is closed is lost
   function automatic bit near_bc0(int margin);
     return bc0_next >= 0 && bc0_next - port_crossing < margin;
@@ -2002,13 +2122,18 @@ module loess_tpg_tb;
       #(random_range(1800, 3200) * 1.0);
       while (near_bc0(60))
         #(500.0);
-      if (i % 2 == 0) begin
+      if (i == 2)
+        stop_core_shortest();
+      else if (i == 3)
+        stop_ro_shortest();
+      else if (i % 2 == 0)
         stop_core(warned, random_range(250, 450) * 1.0, random_range(210, 600) * 1.0);
-        core_stops++;
-      end else begin
+      else
         stop_ro(warned, random_range(250, 450) * 1.0, random_range(210, 600) * 1.0);
+      if (i % 2 == 0)
+        core_stops++;
+      else
         ro_stops++;
-      end
     end
     // the rate counts the accepts taken while accepts were offered, stops included
     #(3000.0);
@@ -2161,8 +2286,6 @@ module loess_tpg_tb;
 
   task automatic run_resets();
     logic [15:0] data;
-    bit replied;
-    logic [31:0] reply;
     int cut_before;
     int missing_before;
     configure_trigger(1'b0);
@@ -2177,9 +2300,10 @@ module loess_tpg_tb;
     accept_per_mille = 60;
     wait_crossings(150);
     wait_event_in_flight(20, 20000);
-    reset_core_alone(7, replied, reply);
+    reset_core_alone(7, FIRST_PACKET);
     ready_mode = READY_HIGH;
     wait_not_busy(5000);
+    expect_register(ADDR_CNT_VOTE, 16'h0, "CNT_VOTE after core reset");
     expect_register(ADDR_ACCEPT_LATENCY, 16'd64, "ACCEPT_LATENCY after core reset");
     expect_register(ADDR_PEAK_THRESHOLD, 16'd0, "PEAK_THRESHOLD after core reset");
     expect_register(ADDR_CNT_EVENTS, 16'd0, "CNT_EVENTS after core reset");
@@ -2209,6 +2333,7 @@ module loess_tpg_tb;
     reset_ro_alone(6);
     wait_drained(40000);
     loss_allowance = 0;
+    expect_register(ADDR_CNT_VOTE, 16'h0, "CNT_VOTE after readout reset");
     register_read(ADDR_CNT_LOST, data);
     if (int'(data) < events_missing - missing_before || int'(data) > events_missing - missing_before +
         events_cut - cut_before || data > 1)
@@ -2230,6 +2355,7 @@ module loess_tpg_tb;
     reset_ref_alone(5);
     accept_mode = ACCEPT_OFF;
     wait_drained(30000);
+    expect_register(ADDR_CNT_VOTE, 16'h0, "CNT_VOTE after ref reset");
     accept_mode = ACCEPT_RANDOM;
     wait_crossings(150);
     accept_mode = ACCEPT_OFF;
@@ -2267,6 +2393,23 @@ module loess_tpg_tb;
     if (data[4])
       fail($sformatf("STATUS %04h: FIFO still closed after the readout resets", data));
 
+    // each reset while its gate is closed, after traffic
+    accept_mode = ACCEPT_RANDOM;
+    accept_per_mille = 60;
+    wait_crossings(100);
+    accept_mode = ACCEPT_OFF;
+    wait_drained(30000);
+    reset_ro_while_closed();
+    accept_mode = ACCEPT_RANDOM;
+    wait_crossings(100);
+    accept_mode = ACCEPT_OFF;
+    wait_drained(30000);
+    reset_core_while_closed();
+    configure_trigger(1'b0);
+    set_latency(30);
+    start_orbit(4);
+    wait_crossings(40);
+
     // core reset while clk_ro is stopped
     ready_mode = READY_RANDOM;
     accept_mode = ACCEPT_RANDOM;
@@ -2276,14 +2419,72 @@ module loess_tpg_tb;
       stop_ro(1'b0, 300.0, 1500.0);
       begin
         #(300.0);
-        reset_core_alone(5, replied, reply);
+        reset_core_alone(5, FIRST_ACCEPT);
       end
     join
     ready_mode = READY_HIGH;
     wait_not_busy(5000);
     #(3000.0);
-    expect_register(ADDR_CNT_EVENTS, 16'd0, "CNT_EVENTS after core reset");
+    expect_register(ADDR_CNT_EVENTS, 16'd0, "CNT_EVENTS after an accept on the first edge after a core reset");
+    expect_register(ADDR_CNT_DROPPED, 16'd0, "CNT_DROPPED after an accept on the first edge after a core reset");
+    expect_register(ADDR_CNT_VOTE, 16'h0, "CNT_VOTE after core reset");
+
+    // the next accept is the first one taken: event number 0, no dropped flag
+    accept_now();
+    wait_drained(20000);
+    expect_register(ADDR_CNT_EVENTS, 16'(accepts_taken_since_reset()), "CNT_EVENTS");
     expect_quiet_counters("resets");
+  endtask
+
+  // Core reset while pll_lock holds the core gate closed and clk_core runs. The synchronizers release on the root
+  // clock, so the first gated edge after the reopening meets registers that only the reset has set, and every copy
+  // of a triplicated register must agree there.
+  task automatic reset_core_while_closed();
+    int s = segment_count - 1;
+    int warned_crossing = port_crossing;
+    accept_hold = 1'b1;
+    pll_lock = 1'b0;
+    #(200.0);
+    core_must_be_closed = 1'b1;
+    #(100.0);
+    segment_last_high[s] = edge_crossing[core_edges - 1];
+    segment_last_low[s] = warned_crossing - 2;
+    rst_core_n = 1'b0;
+    core_reset_model();
+    #(200.0);
+    rst_core_n = 1'b1;
+    #(200.0);
+    open_segment(1'b1);
+    core_must_be_closed = 1'b0;
+    core_closed_edges_left = REOPEN_EDGES;
+    pll_lock = 1'b1;
+    accept_hold = 1'b0;
+    wait_not_busy(5000);
+    expect_register(ADDR_CNT_VOTE, 16'h0, "CNT_VOTE after a core reset with the core gate closed");
+    expect_register(ADDR_ACCEPT_LATENCY, 16'd64, "ACCEPT_LATENCY after a core reset with the core gate closed");
+  endtask
+
+  // Readout reset while ser_trained holds the readout gate closed and clk_ro runs, with the readout idle
+  task automatic reset_ro_while_closed();
+    logic [15:0] data;
+    logic [15:0] lost_before;
+    register_read(ADDR_CNT_LOST, lost_before);
+    ser_trained = 1'b0;
+    #(200.0);
+    ro_must_be_closed = 1'b1;
+    #(100.0);
+    rst_ro_n = 1'b0;
+    #(200.0);
+    rst_ro_n = 1'b1;
+    #(200.0);
+    ro_must_be_closed = 1'b0;
+    ro_closed_edges_left = REOPEN_EDGES;
+    ser_trained = 1'b1;
+    expect_register(ADDR_CNT_VOTE, 16'h0, "CNT_VOTE after a readout reset with the readout gate closed");
+    expect_register(ADDR_CNT_LOST, lost_before, "CNT_LOST after a readout reset with the readout idle");
+    register_read(ADDR_STATUS, data);
+    if (data[4])
+      fail($sformatf("STATUS %04h: FIFO still closed after a readout reset with the readout gate closed", data));
   endtask
 
   function automatic int accepts_taken_since_reset();
@@ -2291,7 +2492,8 @@ module loess_tpg_tb;
   endfunction
 
   // The gates close while rst_ref_n is low and stay closed for a few crossings after it rises, so a packet that
-  // starts on the first core edge after the release is lost, and the assembler discards the rest of it.
+  // starts on the first core edge after the release is lost, and the assembler discards the rest of it. ro_ready
+  // toggles from the first readout edge after the release, where ro_valid must still be low.
   task automatic reset_ref_alone(int hold_cycles);
     logic [7:0] bytes [$];
     int s = segment_count - 1;
@@ -2322,6 +2524,7 @@ module loess_tpg_tb;
     packets_queued++;
     @(posedge clk_core);
     #(DRIVE_DELAY + 1.0);
+    start_ready_toggle();
     rst_ref_n = 1'b1;
     open_segment(1'b1);
     first_after = segment_count - 1;
@@ -2528,15 +2731,87 @@ module loess_tpg_tb;
     return count;
   endfunction
 
-  // Arms a codeword injection on the row of a crossing about 40 crossings ahead, then accepts the event of that
+  // Every channel gets a coefficient with bad parity in range 1 or 2, in one of the three fields, with a data bit or
+  // the parity bit flipped. Then each channel alone uses that range (gain code 1, 2 or 3) for two crossings while every other sample,
+  // the tag channels included, stays in range 0, so each linearizer must add exactly its own half-crossings to
+  // CNT_PARITY and set the error bit of the trigger words around them.
+  task automatic sweep_coefficient_parity();
+    int range [CHANNELS];
+    int code [CHANNELS];
+    int field [CHANNELS];
+    int first_crossing;
+    int last_crossing;
+    int expected_parity;
+    int errors_before;
+    logic [15:0] data;
+    tag_codes_forced = 1'b1;
+    for (int c = 0; c < CHANNELS; c++)
+      channel_code[c] = 0;
+    register_write(ADDR_COMMAND, 16'h0002);
+    for (int c = 0; c < CHANNELS; c++) begin
+      int address;
+      int flip;
+      range[c] = 1 + c % 2;
+      code[c] = (c % 4 == 3) ? 3 : range[c];
+      field[c] = c % 3;
+      address = coef_address(c, range[c], field[c]);
+      flip = (c % 4 < 2) ? (c / 4) % coef_width(field[c]) : 63 - c;
+      register_write(ADDR_INJECT, {1'b1, 1'b1, 2'b00, 6'(flip), 6'd0});
+      register_write(10'(address), register_shadow[address]);
+      if (c == 0) begin
+        expect_shadow(10'(address));
+        register_read(ADDR_INJECT, data);
+        if (data[15])
+          fail($sformatf("INJECT %04h: arm not cleared by the coefficient write", data));
+      end
+    end
+    wait_crossings(10);
+    errors_before = trig_words_error_checked;
+    first_crossing = port_crossing + 1;
+    for (int c = 0; c < CHANNELS; c++) begin
+      channel_code[c] = code[c];
+      wait_crossings(2);
+      channel_code[c] = 0;
+      wait_crossings(2);
+    end
+    last_crossing = port_crossing;
+    wait_crossings(30);
+    expected_parity = parity_half_crossings(first_crossing - 40, last_crossing + 20);
+    expect_register(ADDR_CNT_PARITY, 16'(expected_parity), "CNT_PARITY after one bad coefficient per channel");
+    if (expected_parity != 2 * CHANNELS)
+      fail($sformatf("bench: %0d half-crossings with a bad coefficient, expected %0d", expected_parity,
+                     2 * CHANNELS));
+    if (trig_words_error_checked - errors_before < 2 * CHANNELS)
+      fail($sformatf("only %0d trigger words with the error bit were judged in the parity sweep",
+                     trig_words_error_checked - errors_before));
+
+    // good parity again: the counter must stand still
+    for (int c = 0; c < CHANNELS; c++)
+      register_write(10'(coef_address(c, range[c], field[c])), register_shadow[coef_address(c, range[c], field[c])]);
+    wait_crossings(4);
+    tag_codes_forced = 1'b0;
+    for (int c = 0; c < CHANNELS; c++)
+      channel_code[c] = -1;
+    wait_crossings(30);
+    register_read(ADDR_CNT_PARITY, data);
+    if (data != 16'(expected_parity))
+      fail($sformatf("CNT_PARITY %0d after the coefficients were rewritten, expected %0d", data, expected_parity));
+  endtask
+
+  // Arms a codeword injection on the row of a crossing ahead crossings away, then accepts the event of that
   // crossing plus row_offset
-  task automatic inject_codeword(int pair, int bit_a, int bit_b, int half, int row_offset, output int target);
+  task automatic inject_codeword(int pair, int bit_a, int bit_b, int half, int row_offset, int ahead,
+                                 output int target);
     int row;
-    target = port_crossing + 40;
+    target = port_crossing + ahead;
     row = (target - xing_offset) & 255;
     register_write(ADDR_INJECT_ROW, {7'h0, half[0], row[7:0]});
     register_write(ADDR_INJECT, {1'b1, 1'b0, pair[1:0], bit_a[5:0], bit_b[5:0]});
     if (xing_calibrated) begin
+      if (bit_a == bit_b)
+        single_injections++;
+      else
+        double_injections++;
       injection_crossing.push_back(target);
       injection_half.push_back(half);
       injection_pair.push_back(pair);
@@ -2544,6 +2819,15 @@ module loess_tpg_tb;
       injection_bit_b.push_back(bit_b);
     end
     accept_at(target + row_offset + acc_latency_now());
+  endtask
+
+  // Each injection gets its own event. The accepts do not look at trig_busy, so the next injection waits until few
+  // events are left to read.
+  task automatic inject_paced(int pair, int bit_a, int bit_b, int half, int row_offset);
+    int target;
+    while (pending_events.size() > 3)
+      #(50.0);
+    inject_codeword(pair, bit_a, bit_b, half, row_offset, 20, target);
   endtask
 
   function automatic int acc_latency_now();
@@ -2567,9 +2851,6 @@ module loess_tpg_tb;
   endtask
 
   task automatic run_errors();
-    int first_crossing;
-    int last_crossing;
-    int expected_parity;
     int target;
     logic [15:0] data;
     configure_trigger(1'b1);
@@ -2577,54 +2858,18 @@ module loess_tpg_tb;
     start_orbit(4);
     wait_crossings(30);
 
-    // coefficient parity: flip a data bit of the gain of channel 7, range 1
-    for (int c = 0; c < CHANNELS; c++)
-      if (c != 14 && c != 29)
-        channel_code[c] = 0;
-    register_write(ADDR_COMMAND, 16'h0002);
-    register_write(ADDR_INJECT, {1'b1, 1'b1, 2'b00, 6'd3, 6'd0});
-    register_write(10'(coef_address(7, 1, 1)), 16'h0055);
-    expect_shadow(10'(coef_address(7, 1, 1)));
-    register_read(ADDR_INJECT, data);
-    if (data[15])
-      fail($sformatf("INJECT %04h: arm not cleared by the coefficient write", data));
-    wait_crossings(10);
-    first_crossing = port_crossing + 1;
-    channel_code[7] = 1;
-    wait_crossings(12);
-    channel_code[7] = 0;
-    wait_crossings(2);
-    register_write(ADDR_INJECT, {1'b1, 1'b1, 2'b00, 6'd40, 6'd0});
-    register_write(10'(coef_address(22, 2, 2)), 16'h0003);
-    expect_shadow(10'(coef_address(22, 2, 2)));
-    wait_crossings(4);
-    channel_code[22] = 2;
-    wait_crossings(10);
-    channel_code[22] = 3;
-    wait_crossings(9);
-    channel_code[22] = 0;
-    last_crossing = port_crossing;
-    wait_crossings(30);
-    expected_parity = parity_half_crossings(first_crossing - 40, last_crossing + 20);
-    expect_register(ADDR_CNT_PARITY, 16'(expected_parity), "CNT_PARITY");
-    if (expected_parity < 20)
-      fail($sformatf("bench: only %0d half-crossings with a bad coefficient", expected_parity));
-    register_write(10'(coef_address(7, 1, 1)), 16'h0055);
-    register_write(10'(coef_address(22, 2, 2)), 16'h0003);
-    wait_crossings(4);
-    for (int c = 0; c < CHANNELS; c++)
-      channel_code[c] = -1;
-    wait_crossings(30);
-    register_read(ADDR_CNT_PARITY, data);
-    if (data != 16'(expected_parity))
-      fail($sformatf("CNT_PARITY %0d after the coefficients were rewritten, expected %0d", data, expected_parity));
+    // one BC0 only, so that no orbit mark meets a targeted accept in this long run
+    bc0_periodic = 1'b0;
+    bc0_next = -1;
+
+    sweep_coefficient_parity();
 
     // find the block's crossing index from a single flip on a known row
     xing_offset = segment_first[segment_count - 1];
     xing_calibrated = 1'b0;
     calibration_id = accept_count;
     calibration_row_crossing = -1;
-    inject_codeword(0, 3, 3, 0, 0, target);
+    inject_codeword(0, 3, 3, 0, 0, 40, target);
     wait_drained(20000);
     register_read(ADDR_INJECT, data);
     if (data[15])
@@ -2639,26 +2884,42 @@ module loess_tpg_tb;
 
     // injections on rows whose crossing is now known
     if (xing_calibrated) begin
-      inject_codeword(1, 21, 21, 1, 0, target);
-      inject_codeword(2, 0, 0, 0, 1, target);
-      inject_codeword(3, 32, 32, 1, -1, target);
-      inject_codeword(0, 5, 40, 0, 0, target);
-      inject_codeword(3, 60, 61, 1, 2, target);
-      inject_codeword(2, 0, 63, 1, 0, target);
+      inject_codeword(1, 21, 21, 1, 0, 40, target);
+      inject_codeword(2, 0, 0, 0, 1, 40, target);
+      inject_codeword(3, 32, 32, 1, -1, 40, target);
+      inject_codeword(0, 5, 40, 0, 0, 40, target);
+      inject_codeword(3, 60, 61, 1, 2, 40, target);
+      inject_codeword(2, 0, 63, 1, 0, 40, target);
       accept_now();
-      inject_codeword(3, 50, 50, 0, -8, target);
-      inject_codeword(3, 48, 49, 1, -8, target);
-      inject_codeword(1, 7, 7, 0, 2, target);
+      inject_codeword(3, 50, 50, 0, -8, 40, target);
+      inject_codeword(3, 48, 49, 1, -8, 40, target);
+      inject_codeword(1, 7, 7, 0, 2, 40, target);
       wait_crossings(3);
       accept_now();
+      wait_drained(30000);
+
+      // single flips at every codeword bit of pair 0, and at every bit once over pairs 1 to 3
+      for (int position = 0; position < 64; position++)
+        inject_paced(0, position, position, position % 2, position % 5 - 2);
+      for (int position = 0; position < 64; position++)
+        inject_paced(1 + position % 3, position, position, (position / 3) % 2, (position + 2) % 5 - 2);
+
+      // double flips over a spread of bit pairs in every pair
+      for (int k = 0; k < 24; k++) begin
+        int bit_a = random_range(0, 63);
+        int bit_b = (bit_a + random_range(1, 63)) % 64;
+        inject_paced(k % 4, bit_a, bit_b, (k / 4) % 2, k % 5 - 2);
+      end
     end
     wait_drained(30000);
     wait_crossings(10);
     expect_register(ADDR_CNT_CORRECTED, 16'(trailer_corrected_sum), "CNT_CORRECTED");
     expect_register(ADDR_CNT_DOUBLE, 16'(trailer_double_sum), "CNT_DOUBLE");
-    if (trailer_corrected_sum < 5 || trailer_double_sum < 3)
-      fail($sformatf("only %0d corrected and %0d double codewords were read", trailer_corrected_sum,
-                     trailer_double_sum));
+    if (trailer_corrected_sum < single_injections || trailer_double_sum < double_injections)
+      fail($sformatf("%0d corrected and %0d double codewords read after %0d single and %0d double injections",
+                     trailer_corrected_sum, trailer_double_sum, single_injections, double_injections));
+    note($sformatf("%0d single and %0d double codeword injections read back", single_injections,
+                   double_injections));
     register_write(ADDR_COMMAND, 16'h0002);
     expect_register(ADDR_CNT_CORRECTED, 16'h0, "CNT_CORRECTED after clear");
     expect_register(ADDR_CNT_DOUBLE, 16'h0, "CNT_DOUBLE after clear");
@@ -2987,6 +3248,10 @@ module loess_tpg_tb;
     ro_stopped = 1'b0;
     core_edges = 0;
     ro_edges = 0;
+    core_stop_fall = 0.0;
+    core_last_stop = 0.0;
+    ro_stop_fall = 0.0;
+    ro_last_stop = 0.0;
     port_crossing = -1;
     for (int c = 0; c < MAX_CROSSINGS; c++) begin
       crossing_trig_seen[c] = 1'b0;
@@ -3006,6 +3271,8 @@ module loess_tpg_tb;
     accepts_at_core_reset = 0;
     xing_calibrated = 1'b0;
     xing_offset = 0;
+    single_injections = 0;
+    double_injections = 0;
     calibration_id = -1;
     calibration_row_crossing = -1;
     accept_target = -1;
@@ -3021,6 +3288,10 @@ module loess_tpg_tb;
     sample_mode = SAMPLES_RANDOM;
     for (int c = 0; c < CHANNELS; c++)
       channel_code[c] = -1;
+    tag_codes_forced = 1'b0;
+    command_once = FC_IDLE;
+    command_once_valid = 1'b0;
+    ready_toggle_left = 0;
     accept_mode = ACCEPT_OFF;
     accept_per_mille = 0;
     accept_spacing = 1;
@@ -3055,6 +3326,7 @@ module loess_tpg_tb;
     trig_words_checked = 0;
     trig_words_error_only = 0;
     trig_words_skipped = 0;
+    trig_words_error_checked = 0;
     trig_words_across_restart = 0;
     worst_recovery = 0;
     restarts_measured = 0;
@@ -3075,6 +3347,7 @@ module loess_tpg_tb;
     case (test_name)
       "workload": watchdog_ns = 600000.0;
       "bist": watchdog_ns = 600000.0;
+      "errors": watchdog_ns = 800000.0;
       default: watchdog_ns = 400000.0;
     endcase
     fork
@@ -3086,7 +3359,7 @@ module loess_tpg_tb;
     join_none
 
     note($sformatf("run %s, seed %0d, clk_core period %0.3f ns", test_name, seed, core_period));
-    bring_up();
+    bring_up(test_name == "smoke");
     case (test_name)
       "smoke": run_smoke();
       "workload": run_workload();
