@@ -71,8 +71,9 @@ First review
      - serious
      - The raw writer counts crossings written since the last break, and the builder flags every older crossing
        as stale.
-     - test=bist (event right after BIST), test=resets (accepts after a core reset), an accept in the first cycle
-       after a core reset and a netlist run from random SRAM contents planned
+     - test=bist (event right after BIST), test=resets (an accept on the first edge after a core reset is ignored,
+       and the next one builds event 0 from stale rows, checked against the model); a netlist run from random SRAM
+       contents is planned
    * - R8
      - The reset port net fed all four synchronizers, so a port or repair buffer on it would be one cell shared by
        the A, B and C trees.
@@ -182,5 +183,5 @@ Second review
      - serious
      - An integration rule that a stopped clock stays stopped at least 8 clk_ref cycles (200 ns), derived from the
        monitor's worst response.
-     - test=workload (stops of 210 to 600 ns), a testbench check that the kill never meets a running clock
-       (planned)
+     - test=workload (unwarned stops of clk_core and clk_ro of exactly 200 ns, and stops of 210 to 600 ns); a
+       testbench check that the kill never meets a running clock is planned
