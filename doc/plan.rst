@@ -579,6 +579,36 @@ The three copies of a register are reset by the A, B and C trees, which share no
 net clears at most one copy. Synthesis keeps every copy, because merging equal registers would fold the three into
 one.
 
+Timing exceptions
+=================
+
+The constraints (``constraints/loess_tpg_func.sdc`` and ``constraints/loess_tpg_shift.sdc``) hold no blanket false
+path and no clock group. Each exception carries its reason beside it in the SDC. The classes are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Exception
+     - Why it holds
+   * - case analysis on scan_mode, scan_en and scan_in
+     - They select the mode. In func both test inputs are 0, in shift both are 1.
+   * - set_max_delay with the hold check cut, between every pair of functional clocks
+     - The three functional clocks are asynchronous. Every crossing goes through a two-flop synchronizer or is
+       a FIFO word qualified by a synchronized Gray pointer, so only the delay up to the first stage matters. It is
+       bounded to one core period.
+   * - set_max_delay with the hold check cut, from the reset ports and from pll_lock and ser_trained
+     - These inputs are asynchronous. Each reaches only the clear pins (resets) or the first stage (status) of its
+       synchronizers, which release or sample on their own clock.
+   * - false paths from the functional inputs and to the functional outputs in shift
+     - An exception inside one clock (clk_scan). With scan_en at 1 every flip-flop of the design is a scan
+       flip-flop that captures its scan input, so no functional input reaches a captured data pin, and the tester
+       ignores the functional outputs while the chains shift. Shift mode times the scan paths alone.
+   * - false path to scan_out in func
+     - An exception inside each functional clock. With scan_en at 0 no flip-flop takes its scan input and scan_out
+       shows the last register of each chain, which nothing outside reads in func. The chain outputs are timed in
+       shift, where the tester reads them.
+
 Floorplan
 =========
 
