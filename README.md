@@ -40,6 +40,7 @@ The bench figures are from `signoff run signoff/loess_tpg.toml --only lock,desig
 Closed:
 - The RTL of every unit at full size, with ten sky130_sram_2kbyte_1rw1r_32x512_8 macros behind a wrapper.
 - The top-level testbench: eight runs on the RTL pass under the sign-off command (lock, design and bench pass).
+- Mutants: the runs catch 28 of 30 mutants drawn over all modules and 16 of 20 in control logic (commit f24ffcf). The survivors are listed below.
 - Synthesis, floorplan on the L with the notch kept free, macro placement, pins, power grid, scan swap and eight
   chains, placement with repair at the slow corner. Placed setup slack at ss is positive.
 - The placed netlist is proved equivalent to the RTL (scan enable held at 0).
@@ -48,7 +49,11 @@ Closed:
 
 Open:
 - Clock trees, routing, GDS, and the whole sign-off in both modes.
-- Mutants, coverage and gate-level simulation under the sign-off command.
+- Coverage and gate-level simulation under the sign-off command.
+- Surviving mutants with no test yet: the saturation value of a 16-bit error counter and a counter bit above 2,047
+  (no short run saturates a counter), and the SRAM wrapper's read register loading every cycle (its data is only used
+  in the cycle after a read). Two more survivors change nothing at the ports: a bit inverted on both sides of the
+  half select of the header's trigger word, and the never-reset half flag of the builder, which reloads before use.
 - Own checks on the routed layout: skew and insertion, reset-tree disjointness, scan shift simulation, four-state
   reset run, the restart record on netlists.
 - The protocol models of the event path (`make model`) are run outside CI; see `model/README.rst`.
