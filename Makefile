@@ -11,7 +11,7 @@ PYTHON ?= python3
 all: flow-place
 
 include tools/tools.mk
--include model/model.mk
+include model/model.mk
 
 # Testbench runs on the RTL, and mutants of the RTL against them
 bench:
