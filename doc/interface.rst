@@ -641,14 +641,17 @@ and smp_data are ignored, and during a readout reset ro_valid = 0 and ro_ready i
      - Clears the trigger path, the packet assembler, every register and counter, the accept queue, the builder, the
        event buffer slots, the drain and the write side of the FIFO. Events in the buffer and words in the FIFO are
        lost. The readout pads the event in flight (ro_sop sent, ro_eop not yet) with words of 0 up to word 76 and
-       the trailer 0x80000000, then waits until the FIFO reopens. An accept captured in the first cycle after the
-       reset is taken, and its event is stale because its crossings were sampled before the reset.
+       the trailer 0x80000000, then waits until the FIFO reopens. The read side may still pass on words whose
+       pointer it saw before it learnt of the reset. An accept captured before the synchronizers release the core
+       (the first two core edges after rst_core_n rises) is ignored and not counted. The first one after that is
+       taken, and its event is stale because its crossings were sampled before the reset.
    * - rst_ro_n
      - Clears the readout and the read side of the FIFO, and the event in flight is dropped (the receiver has seen
        its ro_sop and never sees its ro_eop). The words in the FIFO are discarded. The drain abandons the rest of the
-       event it is reading and counts it in CNT_LOST, or keeps it if none of its words had been read. Events not yet
-       begun stay in the buffer and leave complete after the FIFO reopens. Their event numbers show which events were
-       lost or cut.
+       event it is reading and counts it in CNT_LOST, or keeps it if none of its words had been read. An event whose
+       last word had already entered the FIFO is lost without a count, because the write side cannot know which words
+       the readout had taken. A register reply already in the FIFO is lost too. Events not yet begun stay in the
+       buffer and leave complete after the FIFO reopens. Their event numbers show which events were lost or cut.
    * - rst_ref_n
      - Both gates close, with the outputs forced as for a stop, until the supervisor has seen status and activity
        again. The first gated edges come about 10 crossings after rst_ref_n rises. Samples and commands of those
