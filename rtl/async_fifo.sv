@@ -1,9 +1,10 @@
 // Async FIFO, 16 words of 34 bits, clk_core to clk_ro
 //
 // Storage is written on the write clock and read through a mux on the read clock, guarded by 5-bit Gray
-// pointers that cross through synchronizers. A reset of either side starts a level handshake (fifo_handshake):
-// the other side closes, clears its own pointer and acknowledges, and each side reopens once it has seen the
-// whole handshake. ready reserves room for the reads that the drain still has in flight.
+// pointers that cross through synchronizers. A reset of either side raises its hold level, which closes the other
+// side, and starts a request and ack handshake (fifo_handshake) in which the other side clears its own pointer. Each
+// side reopens once it has seen the whole handshake. ready reserves room for the reads that the drain still has in
+// flight.
 
 module async_fifo #(
   // Entries kept free for reads in flight: at least the drain's read latency plus one
@@ -36,7 +37,10 @@ module async_fifo #(
 
   logic write_req_level;
   logic write_ack_level;
+  logic write_hold_level;
   logic write_peer_request;
+  logic write_peer_hold;
+  logic write_acking;
   logic write_open;
   logic write_clear;
   logic write_accept;
@@ -51,8 +55,11 @@ module async_fifo #(
 
   logic read_req_level;
   logic read_ack_level;
+  logic read_hold_level;
   logic read_closed;
   logic read_peer_request;
+  logic read_peer_hold;
+  logic read_acking;
   logic read_open;
   logic read_clear;
   logic read_take;
@@ -63,23 +70,27 @@ module async_fifo #(
 
   // Write side handshake
   fifo_handshake u_write_handshake (
-    .clk            (wclk),
-    .rst_a_n        (w_rst_a_n),
-    .rst_b_n        (w_rst_b_n),
-    .rst_c_n        (w_rst_c_n),
-    .rst_d_n        (w_rst_d_n),
-    .peer_req_level (read_req_level),
-    .peer_ack_level (read_ack_level),
-    .req_level      (write_req_level),
-    .ack_level      (write_ack_level),
-    .closed         (w_closed),
-    .peer_request   (write_peer_request),
-    .acking         (flush),
-    .vote_error     (w_vote_error)
+    .clk             (wclk),
+    .rst_a_n         (w_rst_a_n),
+    .rst_b_n         (w_rst_b_n),
+    .rst_c_n         (w_rst_c_n),
+    .rst_d_n         (w_rst_d_n),
+    .peer_req_level  (read_req_level),
+    .peer_ack_level  (read_ack_level),
+    .peer_hold_level (read_hold_level),
+    .req_level       (write_req_level),
+    .ack_level       (write_ack_level),
+    .hold_level      (write_hold_level),
+    .closed          (w_closed),
+    .peer_request    (write_peer_request),
+    .peer_hold       (write_peer_hold),
+    .acking          (write_acking),
+    .vote_error      (w_vote_error)
   );
 
   assign write_open = !w_closed & !write_peer_request;
-  assign write_clear = write_peer_request & !flush;
+  assign write_clear = write_peer_request & !write_acking;
+  assign flush = write_acking | write_peer_hold;
 
   // Write pointer and fill
   pointer_sync u_read_pointer_sync (
@@ -118,23 +129,27 @@ module async_fifo #(
 
   // Read side handshake
   fifo_handshake u_read_handshake (
-    .clk            (rclk),
-    .rst_a_n        (r_rst_a_n),
-    .rst_b_n        (r_rst_b_n),
-    .rst_c_n        (r_rst_c_n),
-    .rst_d_n        (r_rst_d_n),
-    .peer_req_level (write_req_level),
-    .peer_ack_level (write_ack_level),
-    .req_level      (read_req_level),
-    .ack_level      (read_ack_level),
-    .closed         (read_closed),
-    .peer_request   (read_peer_request),
-    .acking         (peer_reset),
-    .vote_error     (r_vote_error)
+    .clk             (rclk),
+    .rst_a_n         (r_rst_a_n),
+    .rst_b_n         (r_rst_b_n),
+    .rst_c_n         (r_rst_c_n),
+    .rst_d_n         (r_rst_d_n),
+    .peer_req_level  (write_req_level),
+    .peer_ack_level  (write_ack_level),
+    .peer_hold_level (write_hold_level),
+    .req_level       (read_req_level),
+    .ack_level       (read_ack_level),
+    .hold_level      (read_hold_level),
+    .closed          (read_closed),
+    .peer_request    (read_peer_request),
+    .peer_hold       (read_peer_hold),
+    .acking          (read_acking),
+    .vote_error      (r_vote_error)
   );
 
   assign read_open = !read_closed & !read_peer_request;
-  assign read_clear = read_peer_request & !peer_reset;
+  assign read_clear = read_peer_request & !read_acking;
+  assign peer_reset = read_acking | read_peer_hold;
 
   // Read pointer
   pointer_sync u_write_pointer_sync (

@@ -87,8 +87,8 @@ reason = "FIFO pointers cross in Gray code, one bit changing per push or pop, th
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_async_fifo.u_write_handshake.req_level", "u_async_fifo.u_write_handshake.ack_level", "u_async_fifo.u_read_handshake.req_level", "u_async_fifo.u_read_handshake.ack_level"]
-reason = "The FIFO reset handshake runs on levels from plain flops, each through a two-flop synchronizer on the other side."
+from = ["u_async_fifo.u_write_handshake.req_level", "u_async_fifo.u_write_handshake.ack_level", "u_async_fifo.u_write_handshake.hold_level", "u_async_fifo.u_read_handshake.req_level", "u_async_fifo.u_read_handshake.ack_level", "u_async_fifo.u_read_handshake.hold_level"]
+reason = "The FIFO reset handshake runs on request, acknowledge and hold levels from plain flops, each through a two-flop synchronizer on the other side."
 
 [[crossing]]
 scheme = "qualified"
