@@ -657,6 +657,10 @@ and smp_data are ignored, and during a readout reset ro_valid = 0 and ro_ready i
        again. The first gated edges come about 10 crossings after rst_ref_n rises. Samples and commands of those
        crossings are lost, and both restarts behave as after a stop.
 
-The FIFO reopens after a reset handshake. The side in reset raises a level, the other side stops transfers, clears
-its own pointer on its own clock and answers, and the FIFO opens only after both sides have seen the handshake
-complete. While it is closed STATUS[4] = 1. A stopped clock on either side only delays the reopening.
+The FIFO reopens after a reset handshake. Each side sends three levels from plain flip-flops through two-flop
+synchronizers: request, acknowledge and hold. A reset sets its side's hold level at once. The other side sees hold,
+stops transfers, clears its own pointer on its own clock and acknowledges. The side that was reset raises its
+request only after it has seen the peer's acknowledge low at two successive edges, and drops hold one edge after its
+request completes, so a stale acknowledge from an earlier handshake can never reopen it. The FIFO opens only after
+both sides have seen the handshake complete. While it is closed STATUS[4] = 1. A stopped clock on either side only
+delays the reopening. The protocol models of the event path check this handshake (``model/README.rst``).
