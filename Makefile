@@ -11,6 +11,7 @@ PYTHON ?= python3
 all: flow-place
 
 include tools/tools.mk
+include tools/units.mk
 include model/model.mk
 
 # Testbench runs on the RTL, and mutants of the RTL against them
@@ -28,7 +29,7 @@ floorplan-check: flow-place
 	$(PYTHON) checks/floorplan_check.py --def $(placed_def) --config flow/config.mk
 	$(PYTHON) checks/floorplan_check.py --def $(placed_def) --config flow/config.mk --self-test tests/cases/floorplan
 
-ci: bench flow-place equivalence early floorplan-check
+ci: bench unit-tests flow-place equivalence early floorplan-check
 
 clean:
 	rm -rf $(BUILD_DIR) $(SIGNOFF_OUT)
