@@ -64,7 +64,7 @@ First review
      - serious
      - Each reset reaches the other side through a handshake (see S4). The readout pads a cut event from its own
        count, and the drain resumes at the next event boundary.
-     - test=resets, make model (both models)
+     - test=resets, make model (both models), make unit-tests (readout resets swept around the FIFO reopen)
    * - R7
      - After a core reset, BIST or power-up a requested crossing can hold an older valid codeword, or BIST's all-0 or
        all-1 background, which passes SEC-DED unflagged.
@@ -175,8 +175,10 @@ Second review
        sampling.
      - serious
      - A reset handshake, in which the side in reset raises a level and each side clears its own pointer on its own
-       clock. The FIFO reopens only when both sides have seen the handshake complete.
-     - make model (both models, resets at any edge and either clock stopped), test=resets
+       clock. The FIFO reopens only when both sides have seen the handshake complete. The pipeline model then found
+       a stale acknowledge that reopened one side early, closed by a hold level and a wait for a low acknowledge.
+     - make model (both models, resets at any edge and either clock stopped), make unit-tests (the stale
+       acknowledge swept over 322 alignments), test=resets
    * - S5
      - The activity monitor could clear a root's enable synchronizer asynchronously after the clock had already
        restarted.

@@ -46,6 +46,9 @@ Closed:
 - The placed netlist is proved equivalent to the RTL (scan enable held at 0).
 - `signoff run --early` on the placed DEF passes lock, sdc, constrained, exceptions and the tap rule.
 - The floorplan and scan check passes, and fails as it should on eight mutated layouts.
+- Two protocol models of the event path (messages, and the drain and FIFO pipeline cycle by cycle). The pipeline
+  model found a stale-acknowledge trace in the FIFO reset handshake, which was fixed in the RTL (d6aaf81); the
+  event-path unit testbench reproduces it on the old handshake (108 of 330 runs fail) and passes on the new one.
 
 Open:
 - Clock trees, routing, GDS, and the whole sign-off in both modes.
@@ -56,7 +59,8 @@ Open:
   half select of the header's trigger word, and the never-reset half flag of the builder, which reloads before use.
 - Own checks on the routed layout: skew and insertion, reset-tree disjointness, scan shift simulation, four-state
   reset run, the restart record on netlists.
-- The protocol models of the event path (`make model`) are run outside CI; see `model/README.rst`.
+- The protocol models of the event path (`make model`) run outside CI. Both pass on the handshake now in the RTL
+  (see `model/README.rst`); the pipeline model with two resets takes about 23 minutes and is run by hand.
 - The raw crossing index skips one value when a stop falls between the two halves of a crossing. Every crossing
   before a stop is stale, so no data is lost, but the specification counts sampled crossings only.
 
@@ -64,11 +68,12 @@ Open:
 
 The test command is `make ci`. It runs, from a clean checkout:
 
-1. `signoff run signoff/loess_tpg.toml --only lock,design,bench` (the testbench on the RTL),
-2. synthesis and the layout flow through placement (`make flow-place`),
-3. equivalence of the placed netlist to the RTL (`make equivalence`),
-4. `signoff run --early` on the placed DEF (`make early`),
-5. the floorplan and scan check on the placed DEF, and its self-test on mutated layouts (`make floorplan-check`).
+1. `signoff run signoff/loess_tpg.toml --only lock,design,bench,mutants` (the testbench and its mutants on the RTL),
+2. the event-path unit testbench (`make unit-tests`),
+3. synthesis and the layout flow through placement (`make flow-place`),
+4. equivalence of the placed netlist to the RTL (`make equivalence`),
+5. `signoff run --early` on the placed DEF (`make early`),
+6. the floorplan and scan check on the placed DEF, and its self-test on mutated layouts (`make floorplan-check`).
 
 Other targets: `make model` (protocol models, outside CI), `make bench`, `make synth`, `make flow-floorplan`.
 Build output goes to `build/`. `NUM_CORES` sets the thread count (default 4).
@@ -93,3 +98,4 @@ equivalence tools, their versions and which step each runs are listed in `tools/
 | `doc/` | specification (`plan.rst`), interface, integration notes, design review |
 | `runs/` | run table and records |
 | `tests/cases/` | test inputs written by the project |
+| `tests/event_path/` | unit testbench of the event buffer, FIFO and readout |
