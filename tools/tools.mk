@@ -3,6 +3,7 @@
 GATESYN ?= gatesyn
 LAYPNR ?= /usr/local/bin/laypnr
 EQCHECK ?= eqcheck
+KLAYOUT ?= klayout
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 NUM_CORES ?= 4
@@ -16,12 +17,15 @@ synth_dir = $(build_dir)/synth
 flow_results = $(build_dir)/results/sky130hd/loess_tpg/base
 flow_staged = $(flow_results)/1_2_yosys.v $(flow_results)/1_2_yosys.sdc
 
+# laypnr's tree builder takes a skew bound of its own (0.5 ns), which the flow settings add to CTS_ARGS.
+CTS_TOOL_ARGS ?= -max_skew 0.5
+
 flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(build_dir) \
-	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) \
+	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" \
 	$(foreach file,$(flow_staged),-o $(file))
 
-.PHONY: synth flow-floorplan flow-place equivalence
+.PHONY: synth flow-floorplan flow-place flow-cts flow-route flow-final equivalence
 
 # Synthesis
 synth: $(synth_dir)/loess_tpg.v
@@ -54,6 +58,22 @@ flow-floorplan: $(flow_staged)
 flow-place: $(flow_staged)
 	$(flow_make) place
 	$(flow_make) run RUN_SCRIPT=$(abspath flow/scripts/place_report.tcl) RUN_LOG_NAME_STEM=3_6_place_report
+
+flow-cts: flow-place
+	$(flow_make) cts
+
+flow-route: flow-cts
+	$(flow_make) route
+
+# Results for sign-off
+# The flow writes the top's pins on datatype 16 alone, and the wires end at them, so the GDS gets
+# a copy of each pin shape on the drawing datatype 20.
+flow-final: flow-route
+	$(flow_make) finish
+	cp $(flow_results)/6_final.def $(build_dir)/final.def
+	cp $(synth_dir)/loess_tpg.v $(build_dir)/synth.v
+	$(KLAYOUT) -zz -rd input=$(flow_results)/6_final.gds -rd output=$(build_dir)/final.gds \
+	  -r flow/scripts/gds_pins.py
 
 # Equivalence of the placed netlist to the RTL
 # eqcheck refuses symbolic links in its paths and inputs in its working folder, so it runs in the
