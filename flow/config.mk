@@ -67,3 +67,35 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
+
+# Clock tree
+# The trees are built from clk_core, clk_ro and clk_ref through the root muxes and gates. The
+# builder is held to a skew limit, because otherwise it spends skew on timing. The limit is an
+# option of the router's own tree builder and is given in tools/tools.mk. At 0.25 ns the
+# limit was below the builder's own reserve for routing (about 0.44 ns), and it padded the core
+# tree to 20 levels and 4.1 ns at the slow corner. At 0.5 ns, with clusters of up to 40 sinks
+# within 200 um, the core tree has 8 or 9 levels and about 3.1 ns, where clusters of 32 gave 3.3
+# to 3.5 ns. Tree cells drive at most 70% of their load limit, which keeps the trunk nets near
+# 0.3 ns of slew; at the full limit they reached 0.51 ns at sign-off, over the 0.5 ns limit.
+export CTS_ARGS = -sink_clustering_size 40 -sink_clustering_max_diameter 200 \
+  -sink_buffer_max_cap_derate 0.7 $(CTS_TOOL_ARGS)
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/padding.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export LAYOUT_SDC = $(FLOW_DIR)/../constraints/loess_tpg_func.sdc
+export LAYOUT_SHIFT_SDC = $(FLOW_DIR)/../constraints/loess_tpg_shift.sdc
+
+# Timing repair after the tree and after global routing
+# Hold is repaired to 0.1 ns, which covers the gap between the flow's extraction and sign-off's.
+export HOLD_SLACK_MARGIN = 0.1
+
+# Global routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/global_route_setup.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/antenna_repair.tcl
+export SKIP_ANTENNA_REPAIR = 1
+
+# Detailed routing
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_repair.tcl
+
+# Final report on extracted parasitics
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_summary.tcl
