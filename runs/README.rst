@@ -3,7 +3,7 @@ Runs
 
 One row for each run that decided something. Timing is at the slow corner (ss, 100 C, 1.60 V) for setup and at the
 fast corner (ff, -40 C, 1.95 V) for hold, with ideal clocks before the clock tree. Area is standard cells without
-taps and macros. Overflow and DRC count need global and detailed routing, which no run has reached yet.
+taps and macros.
 
 .. list-table::
    :header-rows: 1
@@ -45,6 +45,15 @@ taps and macros. Overflow and DRC count need global and detailed routing, which 
      - 
      - 
      - 
+   * - r04
+     - detailed route and GDS
+     - ca8aae6
+     - +1.106 (sign-off)
+     - 0
+     - +0.058 (sign-off)
+     - 9 tracks
+     - 0, 79 markers
+     - 
 
 Records
 -------
@@ -52,3 +61,4 @@ Records
 - ``r01_first_synthesis.rst``: cell count by unit at four, five and six taps, and the choice of FIR_TAPS.
 - ``r02_trial_placement.rst``: the first placement on the L floorplan.
 - ``r03_first_bench.rst``: the first runs of the top-level testbench, the faults they found and the fixes.
+- ``r04_first_route.rst``: the first clock tree, route and GDS, and the sign-off timing on it.

@@ -15,23 +15,24 @@ DEF.
 
 ## Targets and results
 
-Every figure names its run (see `runs/`) and the commit it was made from. The design is not signed off: no layout
-has been routed yet.
+Every figure names its run (see `runs/`) and the commit it was made from. The design is not signed off: one layout
+has been routed (r04), and the whole sign-off has not been run on it.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Cells | planned 40,000, at most 80,000 | 39,879 after synthesis | r02, 1eb983e |
 | FIR_TAPS | 4 to 6, nearest 40,000 cells | 4 (39,735 cells; 5 taps 41,825, 6 taps 43,383) | r01, 777a63f |
-| Setup at ss, clk_core 12.475 ns | no negative slack at sign-off | +0.622 ns placed, ideal clock, scan and derates in | r02, 1eb983e |
-| Hold at ff | no negative slack at sign-off | +0.054 ns placed, ideal clock | r02, 1eb983e |
+| Setup at ss, clk_core 12.475 ns | no negative slack at sign-off | +1.106 ns routed (sign-off slack, func); +0.622 ns placed | r04, ca8aae6; r02, 1eb983e |
+| Hold at ss and ff | no negative slack at sign-off | +0.058 ns at ff routed (sign-off slack, func; shift +0.095 ns) | r04, ca8aae6 |
 | Utilization on the L | 46% | 47.6% placed (first outline 3775 x 2633 um) | r02, 1eb983e |
 | Trigger latency | at most 15 core cycles | 11 | bench workload, see below |
 | Sustained accept rate | at least 500 kHz | 715 kHz with 20 stops of clk_core and 20 of clk_ro | bench workload, see below |
 | Recovery after a restart | at most 16 crossings | 11 | bench workload, see below |
-| Skew 0.6 ns, insertion 3.5 ns | every domain, every corner | not measured: no clock tree yet | |
-| Recovery and removal | every corner, every reset net | timed at placement only | |
+| Skew 0.6 ns, insertion 3.5 ns | every domain, every corner | sign-off figures 0.39 ns and 3.36 ns at ss; the own per-domain script is not written yet | r04, ca8aae6 |
+| Recovery and removal | every corner, every reset net | in sign-off slack, which passed at every corner | r04, ca8aae6 |
 | Static IR drop | 3% per rail | not measured | |
-| DRC, LVS, antennas | clean | not run | |
+| Routing, antennas | clean | sign-off routing and antenna passed; global route ended with 9 tracks of overflow | r04, ca8aae6 |
+| DRC, LVS | clean | not run | |
 
 The bench figures are from `signoff run signoff/loess_tpg.toml --only lock,design,bench` on commit e1398b9.
 
@@ -51,7 +52,11 @@ Closed:
   event-path unit testbench reproduces it on the old handshake (108 of 330 runs fail) and passes on the new one.
 
 Open:
-- Clock trees, routing, GDS, and the whole sign-off in both modes.
+- The whole sign-off in both modes. A first routed layout (r04) passed sign-off slack, clocks, electrical,
+  routing and antenna; DRC, LVS, IR drop, power, equivalence of the routed netlist and crossings were not run.
+- Global routing ends with 9 tracks of overflow above the top SRAM row in the west arm.
+- Each reset port now drives one buffer per synchronizer, which the sign-off port-buffer rule asks for; the plan
+  asks for no buffer on the reset port nets. The reset-tree trace script is not written yet.
 - Coverage and gate-level simulation under the sign-off command.
 - Surviving mutants with no test yet: the saturation value of a 16-bit error counter and a counter bit above 2,047
   (no short run saturates a counter), and the SRAM wrapper's read register loading every cycle (its data is only used
@@ -75,7 +80,8 @@ The test command is `make ci`. It runs, from a clean checkout:
 5. `signoff run --early` on the placed DEF (`make early`),
 6. the floorplan and scan check on the placed DEF, and its self-test on mutated layouts (`make floorplan-check`).
 
-Other targets: `make model` (protocol models, outside CI), `make bench`, `make synth`, `make flow-floorplan`.
+Other targets: `make model` (protocol models, outside CI), `make bench`, `make synth`, `make flow-floorplan`,
+`make flow-cts`, `make flow-route` and `make flow-final` (clock tree, routing, final DEF and GDS, outside CI).
 Build output goes to `build/`. `NUM_CORES` sets the thread count (default 4).
 
 The project needs the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with the sky130hd platform,
