@@ -80,7 +80,8 @@ First review
      - serious
      - The port net reaches only the four clear pins, placed at the pin, with no buffer. The disjointness check
        starts at the reset pin.
-     - reset-tree trace script on the routed design (planned), to be shown failing once on a planted shared buffer
+     - checks/reset_trees.py on the placed and routed layouts (no shared cell over 1,236 copies); its self-test
+       fails on nine bad layouts, a planted shared buffer among them
    * - R9
      - A PLL that stops its clock at once leaves the enable synchronizer at 1, so the first edges after relock pass
        the gate before the supervisor has judged the clock.

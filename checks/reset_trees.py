@@ -1,0 +1,316 @@
+#!/usr/bin/env python3
+"""Check that the A, B and C reset trees of a loess_tpg layout share no cell."""
+
+import argparse
+import re
+import sys
+import tomllib
+from collections import defaultdict
+from pathlib import Path
+
+from floorplan_check import Failure, default_lefs, statements, unescape
+
+RESET_PORTS = ("rst_core_n", "rst_ro_n", "rst_ref_n")
+ASYNC_PINS = {"RESET_B", "SET_B"}
+CLOCK_PINS = {"CLK", "CLK_N", "GATE", "GATE_N"}
+COPY_NAME = re.compile(r"\.copy_([abc])\b")
+SYNC_NAME = re.compile(r"^(u_reset_\w+)\.u_sync_([abcd])\.")
+
+
+# Layout reading
+
+def section(text, name):
+    match = re.search(rf"^{name}\s+\d+\s*;(.*?)^END {name}", text, re.S | re.M)
+    if not match:
+        raise SystemExit(f"reset tree check: the DEF has no {name} section")
+    return match.group(1)
+
+
+def read_connectivity(text):
+    """Return the component masters, the (instance, pin) members of every net and the port directions."""
+    components = {}
+    for words in statements(section(text, "COMPONENTS")):
+        if len(words) < 2:
+            raise SystemExit(f"reset tree check: cannot parse component {' '.join(words)}")
+        components[unescape(words[0])] = words[1]
+
+    nets = {}
+    for words in statements(section(text, "NETS")):
+        head = " ".join(words).split(" + ")[0]
+        name = unescape(words[0])
+        members = re.findall(r"\( (\S+) (\S+) \)", head)
+        rest = re.sub(r"\( \S+ \S+ \)", "", head[len(words[0]):]).strip()
+        if rest:
+            raise SystemExit(f"reset tree check: cannot parse the connections of net {name}: {rest[:80]}")
+        nets[name] = [(unescape(inst), pin) for inst, pin in members]
+
+    port_directions = {}
+    for words in statements(section(text, "PINS")):
+        direction = re.search(r"\+ DIRECTION (\w+)", " ".join(words))
+        port_directions[unescape(words[0])] = direction.group(1) if direction else None
+    return components, nets, port_directions
+
+
+def read_lef_pins(paths):
+    """Return the direction of every pin of every macro in the LEFs."""
+    pins = {}
+    for path in paths:
+        macro = pin = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro = words[1]
+                pins[macro] = {}
+            elif macro and words[0] == "PIN":
+                pin = words[1]
+                pins[macro][pin] = "INPUT"
+            elif macro and pin and words[0] == "DIRECTION":
+                pins[macro][pin] = words[1]
+            elif macro and words[0] == "END" and len(words) > 1:
+                if words[1] == pin:
+                    pin = None
+                elif words[1] == macro:
+                    macro = None
+    return pins
+
+
+# Graph
+
+class Netlist:
+    def __init__(self, components, nets, port_directions, lef_pins, failures):
+        self.components = components
+        self.lef_pins = lef_pins
+        self.failures = failures
+        self.unknown = set()
+        self.net_of = {}
+        self.drivers = defaultdict(list)
+        self.loads = defaultdict(list)
+        for net, members in nets.items():
+            for inst, pin in members:
+                self.net_of[(inst, pin)] = net
+                if inst == "PIN":
+                    if port_directions.get(pin) == "INPUT":
+                        self.drivers[net].append(("PIN", pin))
+                    continue
+                if self.direction(inst, pin) == "OUTPUT":
+                    self.drivers[net].append((inst, pin))
+                else:
+                    self.loads[net].append((inst, pin))
+        self.port_nets = {}
+        for port in RESET_PORTS:
+            net = self.net_of.get(("PIN", port))
+            if net is None:
+                failures.add("trace", f"reset port {port} is on no net")
+            else:
+                self.port_nets[port] = net
+
+    def master_pins(self, inst):
+        master = self.components.get(inst)
+        if master is None:
+            return None
+        return self.lef_pins.get(master)
+
+    def direction(self, inst, pin):
+        pins = self.master_pins(inst)
+        if pins is None or pin not in pins:
+            return None
+        return pins[pin]
+
+    def sequential(self, inst):
+        pins = self.master_pins(inst) or {}
+        return bool(CLOCK_PINS & pins.keys())
+
+    def timing_inputs(self, inst):
+        """Inputs of a cell through which a reset can pass to its outputs."""
+        pins = self.master_pins(inst)
+        if pins is None:
+            if inst not in self.unknown:
+                self.unknown.add(inst)
+                self.failures.add("trace", f"{inst}: master {self.components.get(inst)} is in no LEF")
+            return []
+        inputs = [pin for pin, direction in pins.items() if direction == "INPUT"]
+        if self.sequential(inst):
+            # Follow a flop only from its reset, set and data pins, because the clock
+            # and scan pins would pull the clock tree and the scan chain into the path.
+            inputs = [pin for pin in inputs if pin in ASYNC_PINS or pin == "D"]
+        return inputs
+
+
+def forward_reach(netlist, start_net, stop_cells):
+    """Cells and nets reached from a port net, not passing through the register copies."""
+    cells, nets = set(), {start_net}
+    queue = [start_net]
+    while queue:
+        net = queue.pop()
+        for inst, pin in netlist.loads[net]:
+            if inst in stop_cells or inst in cells:
+                continue
+            if netlist.master_pins(inst) is not None and netlist.direction(inst, pin) is None:
+                netlist.failures.add("trace", f"{inst} has no pin {pin} in its LEF")
+                continue
+            if pin not in netlist.timing_inputs(inst):
+                continue
+            cells.add(inst)
+            for out_pin, direction in (netlist.master_pins(inst) or {}).items():
+                out_net = netlist.net_of.get((inst, out_pin))
+                if direction == "OUTPUT" and out_net and out_net not in nets:
+                    nets.add(out_net)
+                    queue.append(out_net)
+    return cells, nets
+
+
+def path_cells(netlist, net, reachable_nets, memo, failures):
+    """Cells between the port and a net, walking back over nets the port reaches."""
+    if net in memo:
+        return memo[net]
+    memo[net] = set()
+    drivers = netlist.drivers.get(net, [])
+    if not drivers:
+        failures.add("trace", f"net {net} on a reset path has no driver")
+        return memo[net]
+    if len(drivers) > 1:
+        failures.add("trace", f"net {net} has {len(drivers)} drivers: {', '.join(i for i, _ in drivers)}")
+    cells = set()
+    for inst, _ in drivers:
+        if inst == "PIN":
+            continue
+        cells.add(inst)
+        for pin in netlist.timing_inputs(inst):
+            upstream = netlist.net_of.get((inst, pin))
+            if upstream in reachable_nets:
+                cells |= path_cells(netlist, upstream, reachable_nets, memo, failures)
+    memo[net] = cells
+    return cells
+
+
+# Checks
+
+def run_checks(def_text, lefs, out=None, paths_file=None):
+    failures = Failure()
+    components, nets, port_directions = read_connectivity(def_text)
+    netlist = Netlist(components, nets, port_directions, read_lef_pins(lefs), failures)
+
+    copies = {inst: COPY_NAME.search(inst).group(1) for inst in components
+              if COPY_NAME.search(inst) and netlist.sequential(inst)}
+    if not copies:
+        failures.add("trace", "the layout holds no register copies")
+
+    reached = {port: forward_reach(netlist, net, set(copies))[1] for port, net in netlist.port_nets.items()}
+    memos = defaultdict(dict)
+
+    # Paths from the ports to every copy
+    paths = {}
+    for inst, letter in sorted(copies.items()):
+        async_nets = [netlist.net_of[(inst, pin)] for pin in sorted(ASYNC_PINS) if (inst, pin) in netlist.net_of]
+        cells, ports = set(), set()
+        for port, reachable_nets in reached.items():
+            for net in async_nets:
+                if net in reachable_nets:
+                    ports.add(port)
+                    cells |= path_cells(netlist, net, reachable_nets, memos[port], failures)
+        paths[inst] = (letter, ports, cells)
+
+    # Synchronizer of every copy
+    letters_of_cell = defaultdict(set)
+    for inst, (letter, ports, cells) in paths.items():
+        if not ports:
+            failures.add("unreached", f"{inst} is reset by no reset port")
+            continue
+        syncs = {(m.group(1), m.group(2)) for m in map(SYNC_NAME.match, cells)
+                 if m and netlist.sequential(m.string)}
+        if not syncs:
+            failures.add("synchronizer", f"{inst} is reset from {', '.join(sorted(ports))} without a synchronizer")
+        for bank, sync_letter in sorted(syncs):
+            if sync_letter != letter:
+                failures.add("synchronizer", f"{inst} (copy {letter}) is reset from {bank}.u_sync_{sync_letter}")
+        for cell in cells:
+            letters_of_cell[cell].add(letter)
+
+    # Cells shared between copy letters
+    shared = {cell: letters for cell, letters in letters_of_cell.items() if len(letters) > 1}
+    for cell, letters in sorted(shared.items()):
+        users = sorted(inst for inst, (_, _, cells) in paths.items() if cell in cells)
+        failures.add("shared", f"{cell} ({components[cell]}) is on the reset paths of copies "
+                     f"{', '.join(sorted(letters))}, for example {', '.join(users[:3])}")
+
+    if paths_file is not None:
+        with open(paths_file, "w") as listing:
+            for inst, (letter, ports, cells) in sorted(paths.items()):
+                print(f"{inst} [{','.join(sorted(ports)) or 'none'}] {' '.join(sorted(cells))}", file=listing)
+    if out is not None:
+        report(paths, letters_of_cell, shared, out)
+    return failures
+
+
+def report(paths, letters_of_cell, shared, out):
+    groups = defaultdict(list)
+    for inst, (letter, ports, cells) in paths.items():
+        groups[(",".join(sorted(ports)) or "none", letter)].append(cells)
+    print(f"{'port':<12}{'copy':<6}{'flops':>7}{'cells':>7}{'deepest':>9}", file=out)
+    for (ports, letter), cell_sets in sorted(groups.items()):
+        union = set().union(*cell_sets)
+        print(f"{ports:<12}{letter:<6}{len(cell_sets):>7}{len(union):>7}{max(map(len, cell_sets)):>9}", file=out)
+    print(f"register copies {len(paths)}, cells on their reset paths {len(letters_of_cell)}, "
+          f"cells shared between copies {len(shared)}", file=out)
+
+
+def self_test(case_dir, def_path, lefs):
+    """Every mutation of the passing layout must fail the rule that it names."""
+    cases = tomllib.loads((Path(case_dir) / "mutations.toml").read_text())["mutation"]
+    def_text = Path(def_path).read_text()
+    good = run_checks(def_text, lefs)
+    if good:
+        for rule, text in good[:10]:
+            print(f"FAIL {rule}: {text}")
+        print("self-test: the unmutated layout fails, so the mutations prove nothing")
+        return 1
+
+    missed = 0
+    for case in cases:
+        changed = def_text
+        for edit in case["edit"]:
+            changed, count = re.subn(edit["find"], edit["replace"], changed, count=1, flags=re.M)
+            if count != 1:
+                print(f"self-test {case['name']}: the pattern {edit['find']!r} matches nothing")
+                break
+        else:
+            try:
+                failures = run_checks(changed, lefs)
+            except SystemExit as error:
+                failures = Failure([("trace", str(error))])
+            rules = {rule for rule, _ in failures}
+            if case["expect"] in rules:
+                first = next(text for rule, text in failures if rule == case["expect"])
+                print(f"self-test {case['name']}: fails as expected ({case['expect']}), {first}")
+                continue
+            print(f"self-test {case['name']}: NOT caught, rules failed: {sorted(rules)}")
+        missed += 1
+    print(f"self-test: {len(cases) - missed} of {len(cases)} mutations caught")
+    return 1 if missed else 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--lef", action="append")
+    parser.add_argument("--paths", metavar="FILE", help="write the reset path of every copy to FILE")
+    parser.add_argument("--self-test", metavar="CASES")
+    args = parser.parse_args()
+    lefs = args.lef or default_lefs()
+    for path in [args.def_path, *lefs]:
+        if not Path(path).is_file():
+            raise SystemExit(f"reset tree check: {path} is missing")
+    if args.self_test:
+        return self_test(args.self_test, args.def_path, lefs)
+
+    failures = run_checks(Path(args.def_path).read_text(), lefs, sys.stdout, args.paths)
+    for rule, text in failures:
+        print(f"FAIL {rule}: {text}")
+    print("reset tree check: " + ("FAIL" if failures else "PASS"))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

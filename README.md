@@ -56,7 +56,11 @@ Open:
   routing and antenna; DRC, LVS, IR drop, power, equivalence of the routed netlist and crossings were not run.
 - Global routing ends with 9 tracks of overflow above the top SRAM row in the west arm.
 - Each reset port now drives one buffer per synchronizer, which the sign-off port-buffer rule asks for; the plan
-  asks for no buffer on the reset port nets. The reset-tree trace script is not written yet.
+  asks for no buffer on the reset port nets. The reset-tree check (`checks/reset_trees.py`) finds no cell shared
+  between the A, B and C trees on the placed or the routed layout (r04), so each buffer serves one tree only.
+- One tie cell drives the first-stage data pins of the A, B, C and D reset synchronizers of the core and ref
+  banks. It lies on no path from a reset pin, so the reset-tree check passes, but an upset on that net could pull
+  the three trees low together. Each synchronizer needs its own tie.
 - Coverage and gate-level simulation under the sign-off command.
 - Surviving mutants with no test yet: the saturation value of a 16-bit error counter and a counter bit above 2,047
   (no short run saturates a counter), and the SRAM wrapper's read register loading every cycle (its data is only used
@@ -98,7 +102,7 @@ equivalence tools, their versions and which step each runs are listed in `tools/
 | `constraints/` | SDC for the modes func and shift |
 | `flow/` | layout settings and hooks |
 | `tools/` | tool calls, synthesis script, tool notes |
-| `checks/` | floorplan and scan check, layout picture |
+| `checks/` | floorplan and scan check, reset-tree check, layout picture |
 | `model/` | protocol models of the event path |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification (`plan.rst`), interface, integration notes, design review |
