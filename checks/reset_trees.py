@@ -185,6 +185,25 @@ def path_cells(netlist, net, reachable_nets, memo, failures):
     return cells
 
 
+def data_cone(netlist, flop):
+    """Combinational cells behind a flop's D pin, up to registers and ports."""
+    cells = set()
+    queue = [netlist.net_of.get((flop, "D"))]
+    seen = set()
+    while queue:
+        net = queue.pop()
+        if net is None or net in seen:
+            continue
+        seen.add(net)
+        for inst, _ in netlist.drivers.get(net, []):
+            if inst == "PIN" or netlist.sequential(inst):
+                continue
+            cells.add(inst)
+            for pin in netlist.timing_inputs(inst):
+                queue.append(netlist.net_of.get((inst, pin)))
+    return cells
+
+
 # Checks
 
 def run_checks(def_text, lefs, out=None, paths_file=None):
@@ -228,10 +247,24 @@ def run_checks(def_text, lefs, out=None, paths_file=None):
         for cell in cells:
             letters_of_cell[cell].add(letter)
 
+    # Data inputs of the synchronizers
+    # A tie or gate that feeds the first stages of two synchronizers can release or clear both
+    # trees at once, although it lies on no path from a reset pin.
+    synchronizers = {cell: SYNC_NAME.match(cell).group(2) for cell in letters_of_cell
+                     if SYNC_NAME.match(cell) and netlist.sequential(cell)}
+    fed_synchronizers = defaultdict(set)
+    for sync, sync_letter in sorted(synchronizers.items()):
+        if sync_letter == "d":
+            continue
+        for cell in data_cone(netlist, sync):
+            letters_of_cell[cell].add(sync_letter)
+            fed_synchronizers[cell].add(sync)
+
     # Cells shared between copy letters
     shared = {cell: letters for cell, letters in letters_of_cell.items() if len(letters) > 1}
     for cell, letters in sorted(shared.items()):
         users = sorted(inst for inst, (_, _, cells) in paths.items() if cell in cells)
+        users = users or sorted(fed_synchronizers[cell])
         failures.add("shared", f"{cell} ({components[cell]}) is on the reset paths of copies "
                      f"{', '.join(sorted(letters))}, for example {', '.join(users[:3])}")
 

@@ -45,3 +45,26 @@ foreach item $shared {
 }
 global_connect
 puts "tie fanout: [llength $shared] tie cells added"
+
+# Reset synchronizer ties
+# The first stage of every reset synchronizer loads a constant 1. Repair later merges tie cells
+# whose loads lie close together, and the synchronizers stand side by side at their reset pin,
+# so one tie would feed the A, B and C trees. An upset on that net could clear all three copies
+# of a register. Each first stage keeps a tie of its own, held by dont_touch.
+set held_ties 0
+foreach inst [$block getInsts] {
+  if { ![string match "u_reset_*.u_sync_?.stage1*" [$inst getName]] } {
+    continue
+  }
+  set data [$inst findITerm D]
+  if { $data == "NULL" || [$data getNet] == "NULL" } {
+    continue
+  }
+  foreach driver [[$data getNet] getITerms] {
+    if { [$driver isOutputSignal] && [[$driver getInst] getMaster] == $tie_master } {
+      [$driver getInst] setDoNotTouch 1
+      incr held_ties
+    }
+  }
+}
+puts "tie fanout: $held_ties reset synchronizer ties held"
