@@ -2,7 +2,8 @@
 // The status input and the root's Gray activity counter are synchronized to clk_ref. The gate closes when the status
 // is low or when the counter has not moved for two cycles, and a stopped clock also gets a two-cycle kill pulse that
 // clears the root's enable synchronizer and activity counter. The gate reopens after two consecutive cycles with the
-// status high and the counter moving. Reset begins with a kill, which gives the counter a known value.
+// status high and the counter moving. The kill is held through a reset and two cycles after it, which gives the
+// counter a known value before the first sample is judged.
 
 module clock_monitor (
   input  logic clk,
@@ -137,7 +138,7 @@ module clock_monitor (
   always_ff @(posedge clk or negedge rst_d_n) begin
     if (!rst_d_n) begin
       enable <= 1'b0;
-      kill <= 1'b0;
+      kill <= 1'b1;
     end else begin
       enable <= enable_d;
       kill <= kill_d;

@@ -1,7 +1,8 @@
 // Clock root: scan mux, gate enable synchronizer, root gate and activity counter.
 // The supervisor's enable crosses into the root clock through two flops and drives the latch gate, so the gate
-// opens and closes on whole pulses. enable_kill clears the synchronizer asynchronously and is only raised while the
-// clock is stopped, so no edge can meet the clear.
+// opens and closes on whole pulses. enable_kill clears the synchronizer and the activity counter asynchronously. It
+// rises while the clock is stopped or during a ref reset, when the enable request is already low, so an edge that
+// meets its release leaves the synchronizer at 0 and moves the counter by one Gray step at most.
 
 module clock_root (
   input  logic clk_port,
@@ -19,7 +20,9 @@ module clock_root (
   logic clear_n;
   logic gate_open_delayed;
 
-  assign clear_n = ~enable_kill;
+  // Scan mode blocks the kill, because the supervisor's kill flop is on a scan chain and would clear the root's
+  // flops in the middle of a shift.
+  assign clear_n = ~enable_kill | scan_mode;
 
   // Scan mux
   clock_mux u_mux (
