@@ -1,0 +1,85 @@
+# Restart record of the workload run with the gate pulse probe, on the RTL and both netlists
+
+POPPY ?= poppy
+PYTHON ?= python3
+PDK_ROOT ?= /opt/pdk
+BUILD_DIR ?= build/loess_tpg
+
+RESTART_BUILD ?= build/restart
+RESTART_SYNTH ?= $(BUILD_DIR)/synth.v
+RESTART_FINAL ?= $(BUILD_DIR)/results/sky130hd/loess_tpg/base/6_final.v
+RESTART_SEED ?= 1
+RESTART_STOPS ?= 20
+RESTART_TIMEOUT ?= 1800
+RESTART_THREADS ?= 4
+
+restart_build = $(abspath $(RESTART_BUILD))
+restart_cells = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+restart_design_files = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+restart_bench_files = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+restart_common = sim/sky130_sram_2kbyte_1rw1r_32x512_8.v $(restart_bench_files) tests/restart/gate_pulse_probe.sv
+restart_modes = four-state two-state
+
+# The kit's cell models without timing, for the cells that the RTL instantiates and for the netlists
+restart_options = --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= \
+	-v $(restart_cells)/primitives.v -v $(restart_cells)/sky130_fd_sc_hd.v
+
+restart_record = $(PYTHON) tests/restart/restart_record.py --build $(restart_build) --modes $(restart_modes) \
+	--stops $(RESTART_STOPS) --seed $(RESTART_SEED)
+
+# Designs
+restart-run-rtl: restart_design = $(restart_design_files)
+restart-run-synth: restart_design = $(RESTART_SYNTH)
+restart-run-synth: restart_defines = -DPROBE_NETLIST
+restart-run-final: restart_design = $(RESTART_FINAL)
+restart-run-final: restart_defines = -DPROBE_NETLIST
+restart-run-self-test: restart_design = $(filter-out rtl/clock_gate.sv,$(restart_design_files)) \
+	tests/cases/restart/clock_gate.sv
+
+.PHONY: restart-record restart-record-rtl restart-record-synth restart-record-final restart-record-self-test
+.NOTPARALLEL: restart-record restart-record-self-test
+
+# Records
+restart-record: restart-run-rtl restart-run-synth restart-run-final
+	@$(restart_record) --netlists rtl synth final --summary $(restart_build)/record.txt
+
+restart-record-rtl restart-record-synth restart-record-final: restart-record-%: restart-run-%
+	@$(restart_record) --netlists $*
+
+restart-record-self-test: restart-run-self-test
+	@$(restart_record) --netlists self-test --expect-fail
+
+# Runs
+# A run leaves its log, exit code and seconds in its own folder and never stops make, so that a failed, missing or
+# timed-out run (RESTART_TIMEOUT seconds) still reaches the record, which fails it.
+# Sequential cells start at random values. Started from X, the netlists keep the clock supervisor's state unknown
+# after the resets in four states, and the core and readout gates never open.
+restart-run-%:
+	@rm -rf $(restart_build)/$*
+	@mkdir -p $(addprefix $(restart_build)/$*/,$(restart_modes))
+	@echo "$(restart_design)" > $(restart_build)/$*/design
+	@for file in $(restart_design) $(restart_common); do \
+	  [ -f $$file ] || echo $$file >> $(restart_build)/$*/missing; \
+	done
+	@printf '%s\n' $(abspath $(restart_design) $(restart_common)) > $(restart_build)/$*/sources.f
+	@echo "restart record: $* four-state run"
+	@cd $(restart_build)/$*/four-state && start=$$(date +%s.%N); \
+	  timeout --kill-after=60 $(RESTART_TIMEOUT) $(POPPY) sim --threads $(RESTART_THREADS) \
+	    --build-threads $(RESTART_THREADS) -initreg random:$(RESTART_SEED) $(restart_options) $(restart_defines) \
+	    -f ../sources.f +test=workload > run.log 2>&1; \
+	  echo $$? > exit; \
+	  awk "BEGIN { print $$(date +%s.%N) - $$start }" > seconds
+	@echo "restart record: $* two-state build and run"
+	@cd $(restart_build)/$*/two-state && start=$$(date +%s.%N); \
+	  timeout --kill-after=60 $(RESTART_TIMEOUT) $(POPPY) verilate --binary --timing -j $(RESTART_THREADS) \
+	    -Wno-MULTITOP --prefix Vrestart --x-initial unique --x-assign unique $(restart_options) $(restart_defines) \
+	    -Mdir obj -f ../sources.f > build.log 2>&1; \
+	  echo $$? > build_exit; \
+	  awk "BEGIN { print $$(date +%s.%N) - $$start }" > build_seconds; \
+	  if [ "$$(cat build_exit)" = 0 ]; then \
+	    start=$$(date +%s.%N); \
+	    timeout --kill-after=60 $(RESTART_TIMEOUT) obj/Vrestart +test=workload +verilator+rand+reset+2 \
+	      +verilator+seed+$(RESTART_SEED) > run.log 2>&1; \
+	    echo $$? > exit; \
+	    awk "BEGIN { print $$(date +%s.%N) - $$start }" > seconds; \
+	  fi
