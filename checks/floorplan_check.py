@@ -206,9 +206,14 @@ def check_notch(design, sizes, notch, failures):
             failures.add("notch", f"wire or via on {layer} at {rect} lies in the notch")
 
 
+FILL_MASTERS = re.compile(r"__(fill|decap)_")
+
+
 def check_utilization(design, sizes, width, height, notch, targets, failures):
+    # Fill and decap cells of a routed layout only occupy the rest of the rows
     area = sum(sizes[master][0] * sizes[master][1]
-               for master, place in design["components"].values() if master in sizes)
+               for master, place in design["components"].values()
+               if master in sizes and not FILL_MASTERS.search(master))
     l_area = width * height - (width - notch[0]) * (height - notch[1])
     percent = 100.0 * area / l_area
     low = targets["target_pct"] - targets["tolerance_pct"]

@@ -40,10 +40,11 @@ export SLOW_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIO
 export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
 
 # Floorplan
-# The die is an L around the northeast notch of 1800 x 1350 um. The core is the same L, about
-# 10 um inside every edge, with its corners on the site grid (0.46 x 2.72 um).
-export DIE_AREA = 0 0  3775 0  3775 1283  1975 1283  1975 2633  0 2633
-export CORE_AREA = 10.12 10.88  3764.64 10.88  3764.64 1272.96  1964.66 1272.96  1964.66 2622.08  10.12 2622.08
+# The die is an L around the northeast notch of 1800 x 1350 um, frozen at 3775 x 2704 um for 46%
+# utilization (the plan derives it). The core is the same L, about 10 um inside every edge, with
+# its corners on the site grid (0.46 x 2.72 um).
+export DIE_AREA = 0 0  3775 0  3775 1354  1975 1354  1975 2704  0 2704
+export CORE_AREA = 10.12 10.88  3764.64 10.88  3764.64 1343.68  1964.66 1343.68  1964.66 2692.80  10.12 2692.80
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/dont_touch.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/scripts/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
