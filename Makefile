@@ -5,18 +5,23 @@ BUILD_DIR ?= build/loess_tpg
 SIGNOFF_CONFIG = signoff/loess_tpg.toml
 SIGNOFF_OUT = build/signoff
 PYTHON ?= python3
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: all ci bench early floorplan-check model clean
+.PHONY: all ci bench early floorplan-check model clean signoff signoff-run own-checks own-self-tests \
+	utilization-check notch-check reset-tree-check
 
 all: flow-place
 
 include tools/tools.mk
 include tools/units.mk
 include model/model.mk
+include tools/netlist_sims.mk
+include tools/restart.mk
+include checks/clock_tree.mk
 
-# Testbench runs on the RTL, and mutants of the RTL against them
+# Testbench runs on the RTL, their coverage, and mutants of the RTL against them
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(NUM_CORES) --out $(SIGNOFF_OUT)/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out $(SIGNOFF_OUT)/bench
 
 # Constraints and taps on the placed layout
 placed_def = $(flow_results)/3_place.def
@@ -29,7 +34,47 @@ floorplan-check: flow-place
 	$(PYTHON) checks/floorplan_check.py --def $(placed_def) --config flow/config.mk
 	$(PYTHON) checks/floorplan_check.py --def $(placed_def) --config flow/config.mk --self-test tests/cases/floorplan
 
-ci: bench unit-tests flow-place equivalence early floorplan-check
+ci: bench unit-tests flow-place equivalence early floorplan-check restart-record-self-test four-state-self-test
+
+# Whole sign-off
+# The layout is rebuilt from the sources to GDS, the sign-off command judges it, and the project's own checks measure
+# what the command does not. Every step runs even when an earlier one fails, and the target fails if any did.
+final_def = $(BUILD_DIR)/final.def
+final_gds = $(BUILD_DIR)/final.gds
+own_checks = utilization-check notch-check reset-tree-check clock-tree-check scan-shift four-state restart-record
+own_self_tests = floorplan-self-test notch-self-test reset-tree-self-test clock-tree-self-test scan-shift-self-test \
+	four-state-self-test restart-record-self-test
+
+signoff: flow-final
+	$(MAKE) -k signoff-run own-checks own-self-tests
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(SIGNOFF_OUT)/full
+
+own-checks: $(own_checks)
+
+own-self-tests: $(own_self_tests)
+
+# Utilization on the L and the floorplan targets, on the routed layout
+utilization-check:
+	$(PYTHON) checks/floorplan_check.py --def $(final_def) --config flow/config.mk
+
+floorplan-self-test:
+	$(PYTHON) checks/floorplan_check.py --def $(final_def) --config flow/config.mk --self-test tests/cases/floorplan
+
+# Nothing in the notch on any layer of the GDS
+notch-check:
+	$(KLAYOUT_PYTHON) checks/notch_gds.py --gds $(final_gds)
+
+notch-self-test:
+	$(KLAYOUT_PYTHON) checks/notch_gds.py --gds $(final_gds) --self-test
+
+# A, B and C reset trees disjoint from each reset pin
+reset-tree-check:
+	$(PYTHON) checks/reset_trees.py --def $(final_def)
+
+reset-tree-self-test:
+	$(PYTHON) checks/reset_trees.py --def $(final_def) --self-test tests/cases/reset_trees
 
 clean:
 	rm -rf $(BUILD_DIR) $(SIGNOFF_OUT)
