@@ -78,10 +78,10 @@ First review
      - The reset port net fed all four synchronizers, so a port or repair buffer on it would be one cell shared by
        the A, B and C trees.
      - serious
-     - The port net reaches only the four clear pins, placed at the pin, with no buffer. The disjointness check
-       starts at the reset pin.
+     - The port net reaches only the four synchronizers, placed at the pin, through one buffer each (see L1). The
+       disjointness check starts at the reset pin.
      - checks/reset_trees.py on the placed and routed layouts (no shared cell over 1,236 copies); its self-test
-       fails on nine bad layouts, a planted shared buffer among them
+       fails on ten bad layouts, a planted shared buffer and a shared tie among them
    * - R9
      - A PLL that stops its clock at once leaves the enable synchronizer at 1, so the first edges after relock pass
        the gate before the supervisor has judged the clock.
@@ -188,3 +188,47 @@ Second review
        monitor's worst response.
      - test=workload (unwarned stops of clk_core and clk_ro of exactly 200 ns, and stops of 210 to 600 ns); a
        testbench check that the kill never meets a running clock is planned
+
+Findings of the first full layout runs
+======================================
+
+These cases were not found by review. They came from the project's own checks and the sign-off command on the first
+routed layouts, and each changed the plan or the RTL, so they are kept here with the review's cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - Sign-off asks for a buffer behind every digital input port, and the plan kept the reset port nets free of
+       buffers. One buffer for all four synchronizers would be a cell shared by the A, B and C trees.
+     - serious
+     - Each reset port drives one buffer for each synchronizer's clear pin, placed at the pin.
+     - sign-off electrical (port buffers); checks/reset_trees.py on the routed layout
+   * - L2
+     - Repair merged the tie cells of neighbouring loads, so one tie drove the first-stage data pins of every
+       reset synchronizer of the core and ref banks. An upset on that net could hold the A, B and C trees in reset
+       together, although the tie is on no path from a reset pin.
+     - serious
+     - Each first stage gets a tie cell of its own, held by dont_touch. The reset-tree check also follows each
+       synchronizer's data input.
+     - checks/reset_trees.py (fails on the layout of run r05, passes from r06; bad layout synchronizers_share_tie)
+   * - L3
+     - During a scan shift the supervisor's kill flops, which sit on chain 7, carried pattern bits and cleared the
+       root flops of the core and readout chains asynchronously. Chains 3 and 6 lost their patterns.
+     - serious
+     - Scan mode blocks the kill at the clock root, as it bypasses the reset synchronizers.
+     - make scan-shift on the routed netlist (all eight chains)
+   * - L4
+     - After a ref reset the kill lasted one clk_ref cycle, and the supervisor then judged an activity sample
+       taken before the clear. On a netlist started from unknown state that sample stayed unknown and the gates
+       never opened. In silicon, with clk_core stopped during the reset, it could open the gate for a cycle.
+     - serious
+     - The reset sets the kill flop, so the root is held cleared through the reset and for two cycles after it.
+     - make four-state (RTL, synthesized and routed netlists); test=resets (ref reset alone)
+

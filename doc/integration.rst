@@ -2,7 +2,7 @@
 LOESS-TPG integration
 =========================
 
-LOESS-TPG is a hard block of the front-end ASIC in sky130hd. It is an L of 7.51 mm2 that wraps the northeast notch
+LOESS-TPG is a hard block of the front-end ASIC in sky130hd. It is an L of 7.78 mm2 (bounding box 3775 x 2704 um) that wraps the northeast notch
 where the PLL, the link receiver and the serializers sit, and it takes its three clocks from them. These notes say
 what the chip must provide: the clock and status behaviour of the PLL and the serializer, the notch, the pins and
 supplies, and the views that the block hands over. Port behaviour is specified in the interface specification.
@@ -10,8 +10,8 @@ supplies, and the views that the block hands over. Port behaviour is specified i
 Outline and notch
 =================
 
-The die is the L with vertices (0, 0), (3775, 0), (3775, 1283), (1975, 1283), (1975, 2633) and (0, 2633) in um. The
-notch is the 1800 x 1350 um rectangle from (1975, 1283) to (3775, 2633). It belongs to the PLL, the link receiver and
+The die is the L with vertices (0, 0), (3775, 0), (3775, 1354), (1975, 1354), (1975, 2704) and (0, 2704) in um. The
+notch is the 1800 x 1350 um rectangle from (1975, 1354) to (3775, 2704). It belongs to the PLL, the link receiver and
 the serializers, and the block has no shape in it on any layer, power straps included, because metal over the PLL's
 inductor would shift its frequency. The chip must keep its own routing to the block's pins on the notch edges inside
 the notch.
@@ -30,13 +30,13 @@ Pins
      - Ports, in order from the inner corner or from the low end
      - Layer, pitch
    * - West edge (x = 0)
-     - smp_frame, smp_data[209:0], centred on y = 1283
+     - smp_frame, smp_data[209:0], centred on y = 1354
      - met3, 2.72 um
    * - Notch, west-facing edge (x = 1975)
-     - clk_core, clk_ref, clk_scan, rst_core_n, rst_ref_n, pll_lock from y = 1303, then fc_data[7:0], trig_valid,
-       trig_busy, trig_word[23:0] from y = 1383
+     - clk_core, clk_ref, clk_scan, rst_core_n, rst_ref_n, pll_lock from y = 1374, then fc_data[7:0], trig_valid,
+       trig_busy, trig_word[23:0] from y = 1454
      - met3, 10 um
-   * - Notch, north-facing edge (y = 1283)
+   * - Notch, north-facing edge (y = 1354)
      - clk_ro, rst_ro_n, ser_trained from x = 1995, then ro_ready, ro_valid, ro_sop, ro_eop, ro_data[31:0] from
        x = 2055
      - met2, 10 um

@@ -268,7 +268,13 @@ Sizes and margins
 Area
 ----
 
-Utilization is counted as standard cells, taps and macros over the area of the L.
+Utilization is counted as standard cells, taps and macros over the area of the L, without fill and decap cells.
+
+The outline was frozen at RTL freeze (commit bcdc8f5) from the routed area of that RTL on the first outline of 3775 x
+2633 um (run r06). The width stays at 3775 um, because the five macro columns with their 60 um gaps and the west
+strip already fill it. The height takes the rest, and it goes into the south band, since the notch keeps its
+1800 x 1350 um. The congestion of the first routed layouts lay in the top channel under the notch, which the taller
+band widens from about 130 to 200 um.
 
 .. list-table::
    :header-rows: 1
@@ -276,24 +282,29 @@ Utilization is counted as standard cells, taps and macros over the area of the L
 
    * - Quantity
      - Value
-   * - Bounding box
-     - 3775 x 2633 um = 9.940 mm2
-   * - Notch
-     - 1800 x 1350 um = 2.430 mm2
-   * - L
-     - 9.940 - 2.430 = 7.510 mm2
+   * - Standard cells and taps, routed (r06)
+     - 0.732 mm2
    * - Ten macros
      - 10 x 683.10 x 416.54 um = 2.845 mm2
-   * - Placed area at 46%
-     - 0.46 x 7.510 = 3.454 mm2
-   * - Left for standard cells and taps
-     - 3.454 - 2.845 = 0.609 mm2
-   * - Per cell at 40,000 cells
-     - 15.2 um2, taps included
+   * - Placed area
+     - 3.577 mm2
+   * - L at 46%
+     - 3.577 / 0.46 = 7.777 mm2
+   * - Notch
+     - 1800 x 1350 um = 2.430 mm2
+   * - Bounding box
+     - 7.777 + 2.430 = 10.207 mm2
+   * - Height at a width of 3775 um
+     - 10.207 / 3.775 = 2703.9 um, rounded up to 2704 um
+   * - Frozen outline
+     - 3775 x 2704 um = 10.208 mm2 bounding box, 7.778 mm2 of L
+   * - South band and west arm
+     - 3775 x 1354 um and 1975 x 1350 um
 
-The macros take 38% of the L before any logic is placed, so the cell area decides whether the outline holds. The
-flip-flop share is high (the coefficient store alone has 2,537), which makes 15.2 um2 per cell a tight average. The
-outline is sized again at RTL freeze from the measured cell area, and then joins the signed-off targets.
+The macros take 37% of the L before any logic is placed, so the cell area decides whether the outline holds. The
+layout rebuilt on the frozen outline measures 46.13% (run r07), because its repair cells differ a little from those
+of r06. The first outline, sized from the cell estimate, was 3775 x 2633 um with 7.510 mm2 of L, and the placed
+design reached 47.6% on it (run r02).
 
 Cell budget
 -----------
@@ -536,8 +547,10 @@ Resets
 
 Each domain has its own reset port and a reset_bank of four synchronizers on its ungated root clock. A, B and C drive
 the three copies of every triplicated register and D drives everything else. The port net reaches only the four
-synchronizers' clear pins, placed at the pin, and carries no buffer, so no cell is shared between the A, B and C
-trees from the pin onwards. In scan mode the synchronizer outputs are forced inactive, so the tester holds every
+synchronizers, placed at the pin. Sign-off asks for a buffer behind every digital input port, so the port net
+drives four buffers, one for each synchronizer's clear pin, and no cell is shared between the A, B and C trees
+from the pin onwards. Each synchronizer's first stage also has a tie cell of its own, because one tie shared by
+the four first stages would be a common point of the trees. In scan mode the synchronizer outputs are forced inactive, so the tester holds every
 register out of reset. Every synchronized reset net is timed for recovery and removal at every corner, with no
 exception.
 
@@ -615,8 +628,8 @@ Floorplan
 Outline
 -------
 
-The die is the L with vertices (0, 0), (3775, 0), (3775, 1283), (1975, 1283), (1975, 2633) and (0, 2633) in um. The
-notch above (1975, 1283) belongs to the PLL, the link receiver and the serializers, and no shape of ours on any
+The die is the L with vertices (0, 0), (3775, 0), (3775, 1354), (1975, 1354), (1975, 2704) and (0, 2704) in um,
+frozen at RTL freeze (see Area). The notch above (1975, 1354) belongs to the PLL, the link receiver and the serializers, and no shape of ours on any
 layer, power straps included, enters it. Metal over the PLL's inductor would shift its frequency. The core area is
 the same L, about 10 um inside every edge.
 
@@ -626,9 +639,9 @@ the same L, about 10 um inside every edge.
 
    * - Region
      - Content
-   * - South band, 3775 x 1283 um
+   * - South band, 3775 x 1354 um
      - two rows of five macros, with a bottom channel of at least 100 um, a middle channel of at least 200 um and a
-       top channel of about 120 um under the notch
+       top channel of about 190 um under the notch
    * - Bottom channel
      - encoders and write registers of the bottom raw macros, beside their port-0 pins
    * - Middle channel
@@ -643,8 +656,11 @@ the same L, about 10 um inside every edge.
 Macros
 ------
 
-The macros are placed flush with the core's west edge at a column pitch of 743.36 um (683.10 um plus 60 um, rounded up
-to the met4 pitch of 0.92 um), so the five columns end at x = 3667 um.
+Column 1 stands 40.48 um off the core's west edge, because its port-0 address pins face west and their drivers must
+sit within about 30 um of them. Flush with the edge, the nearest free rows were 149 to 206 um away. The column pitch
+is 743.36 um (683.10 um plus 60 um, rounded up to the met4 pitch of 0.92 um), so the five columns end at x = 3707 um.
+The rows stand at y = 115.41 and 736.25 um, each on a met3 track offset with its top edge near 0.8 um above the
+6.9 um global routing grid.
 
 .. list-table::
    :header-rows: 1
@@ -687,7 +703,7 @@ Pins
      - Ports
      - Layer, pitch
    * - West edge
-     - smp_frame, smp_data[209:0], centred on the height of the inner corner (about 570 um)
+     - smp_frame, smp_data[209:0], centred on the height of the inner corner (y = 1354 um), over about 574 um
      - met3, 2.72 um
    * - Notch, west-facing edge
      - clk_core, clk_ref, clk_scan, rst_core_n, rst_ref_n, pll_lock next to the inner corner, then fc_data[7:0],
