@@ -1,4 +1,4 @@
-include = "signoff/loess_tpg.limits.toml"
+include = ["signoff/loess_tpg.limits.toml", "signoff/loess_tpg.sources.toml"]
 design = "design.json"
 
 [files]
