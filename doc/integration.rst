@@ -124,9 +124,12 @@ one domain alone has the outcome given in the interface specification.
 Supplies
 ========
 
-The block has one supply pair. Its met5 straps (1.6 um wide, 27.2 um pitch) end in pins at the die edge. In the layout
-the nets are named VDD and VSS, and the chip connects them to vccd1 and vssd1, the supplies that the SRAM macros use
-inside the block. The block holds its own static IR drop to 3% per rail with 6 mW per macro. The chip's grid drop adds
+The block has one supply pair. Its met5 straps (1.6 um wide, 27.2 um pitch) run east to west across the L, about
+10 um inside the die edge, and each strap is a pin over its whole length. In the layout the nets are named VDD and
+VSS, and the chip connects them to vccd1 and vssd1, the supplies that the SRAM macros use inside the block. The chip
+must join every strap at its west end and every strap of the south band also at its east end, and it brings no
+supply into the notch. The block's static IR drop is computed with exactly those feed points, and it is held to 3%
+per rail with 6 mW per macro. The chip's grid drop adds
 to it, so the chip's share of the chip-level budget must leave the block's 3% intact.
 
 Test
