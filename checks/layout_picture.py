@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Draw a placed or routed loess_tpg DEF as a PNG: outline, macros, cells, flops, drivers, clock roots, pins."""
+"""Draw a placed or routed loess_tpg DEF as a PNG: outline, macros, cells, flops, drivers, clock roots, pins.
+Fill and decap cells of a routed layout are left out."""
 
 import argparse
 import struct
@@ -16,6 +17,8 @@ MINIMUM_PIXELS = {"driver": 3, "reset": 4, "root": 5, "pin": 3}
 
 
 def kind_of(name, master):
+    if "__fill_" in master or "__decap_" in master:
+        return None
     if master.startswith("sky130_sram"):
         return "macro"
     if "tapvpwrvgnd" in master:
@@ -71,7 +74,9 @@ def main():
     for name, (master, place) in design["components"].items():
         if place is None or master not in sizes:
             continue
-        placed[kind_of(name, master)].append(cell_box(master, place, sizes))
+        kind = kind_of(name, master)
+        if kind is not None:
+            placed[kind].append(cell_box(master, place, sizes))
     for name, (use, shapes, origin) in design["pins"].items():
         if use not in ("POWER", "GROUND") and shapes and origin:
             placed["pin"].append(oriented(shapes[0][1:], origin))

@@ -47,6 +47,12 @@ Targets
      - 0.6 ns and 3.5 ns per domain
    * - Static IR drop
      - 3% per rail, at 6 mW per macro
+   * - Outline
+     - 3775 x 2704 um bounding box, 10.208 mm2, with the notch of 1800 x 1350 um (frozen, see Area)
+
+The RTL is frozen at commit bcdc8f5. Its last changes came from the first full layout runs (cases L3 and L4 of the
+review table). After freeze, an RTL change needs a reason from a report, a review finding or a failing test, and the
+outline derived from the frozen RTL (see Area) stands as a target.
 
 Units and pipeline
 ==================
