@@ -18,6 +18,7 @@ include model/model.mk
 include tools/netlist_sims.mk
 include tools/restart.mk
 include checks/clock_tree.mk
+include tools/handoff.mk
 
 # Testbench runs on the RTL, their coverage, and mutants of the RTL against them
 bench:

@@ -143,6 +143,9 @@ functional outputs masked while the chains shift. The SRAM macros are deselected
 Hand-off views
 ==============
 
+``make handoff`` builds the views from the routed database into ``build/loess_tpg/handoff/`` and fails unless each
+one reads back in OpenROAD, OpenSTA and KLayout.
+
 .. list-table::
    :header-rows: 1
    :widths: 20 80
@@ -150,17 +153,21 @@ Hand-off views
    * - View
      - Content
    * - GDS
-     - the routed layout with the ten SRAM macros merged in
+     - the final layout with the ten SRAM macros merged in and the pins also on the drawing datatype
    * - LEF
-     - abstract with the L outline, pins and obstructions, including the notch free of shapes
+     - LEF allows only a rectangular SIZE, so the abstract gives the 3775 x 2704 um bounding box and draws the L as
+       obstructions on every layer from nwell to met5, which leaves the notch free
    * - Liberty
-     - timing model of the ports at the sign-off corners
+     - one view per corner (ss, tt, ff), each written alone from its corner's parasitics and the functional SDC
+       without its driving cell; scan ports carry no arcs
    * - Netlist
-     - the final Verilog netlist of ``loess_tpg`` with the SRAM macros as instances
+     - the routed cells with the SRAM macros as instances and the 19 antenna diodes that the parasitics load, with and
+       without supply pins
    * - SPEF
-     - parasitics extracted from the routed layout
+     - extracted from the final layout with the kit's maximum, nominal and minimum RC rules for ss, tt and ff
    * - SDC
-     - ``constraints/loess_tpg_func.sdc`` for functional mode and ``constraints/loess_tpg_shift.sdc`` for scan shift
+     - copies of the func and shift constraints that name the register the port budgets are counted from, instead of
+       sourcing the sign-off helper, so that they read in any timer
 
-The project Makefile builds these views from the routed design. The README says whether they come from a signed-off
-run.
+The hand-off extraction reads about 6% more capacitance at ss than the sign-off command's, so the sign-off figures
+stay the reference for the block. The README says which run the views come from.
