@@ -2,8 +2,9 @@ Runs
 ====
 
 One row for each run that decided something. Timing is at the slow corner (ss, 100 C, 1.60 V) for setup and at the
-fast corner (ff, -40 C, 1.95 V) for hold, with ideal clocks before the clock tree. Area is standard cells without
-taps and macros.
+fast corner (ff, -40 C, 1.95 V) for hold, with ideal clocks before the clock tree. Area is the sign-off cell area,
+standard cells without taps and macros, unless the row says otherwise. Overflow counts the gcell edges that end
+global routing above the capacity that the layer adjustments leave.
 
 .. list-table::
    :header-rows: 1
@@ -55,6 +56,43 @@ taps and macros.
      - 0, 79 markers
      - 
 
+   * - r05
+     - whole sign-off, first outline
+     - eecdccf
+     - +1.120 (sign-off)
+     - 0
+     - +0.065 (sign-off)
+     - 7 edges, 1 track each
+     - 0
+     - 664,111
+   * - r06
+     - GDS at RTL freeze, first outline
+     - bcdc8f5
+     - +1.17 (flow)
+     - 0
+     - not run
+     - 10 edges, 1 track each
+     - not run
+     - 3.577 mm2 with taps and macros
+   * - r07
+     - whole sign-off, frozen outline
+     - 9a24cf0
+     - +1.119 (sign-off)
+     - 0
+     - +0.081 (sign-off)
+     - 5 edges, 1 track each
+     - 0
+     - 664,161
+   * - r08
+     - global route, three placement changes
+     - 9a24cf0
+     - 
+     - 
+     - 
+     - 3, 21 and 8 edges
+     - 
+     - 
+
 Records
 -------
 
@@ -62,3 +100,11 @@ Records
 - ``r02_trial_placement.rst``: the first placement on the L floorplan.
 - ``r03_first_bench.rst``: the first runs of the top-level testbench, the faults they found and the fixes.
 - ``r04_first_route.rst``: the first clock tree, route and GDS, and the sign-off timing on it.
+- ``r05_first_full_signoff.rst``: the first whole sign-off, and the four faults that the own checks found.
+- ``r06_rtl_freeze_layout.rst``: the layout at RTL freeze that the frozen outline is derived from.
+- ``r07_frozen_outline.rst``: the whole sign-off and the own checks on the frozen outline.
+- ``r08_global_route_hot_spots.rst``: three tries at the last global-route hot spots.
+
+``signoff.csv`` holds the main figures of r07, written by ``signoff run --record``. The sign-off command compares
+every later whole run with it.
+

@@ -7,86 +7,106 @@ a 78-word event on each accept, through two more SRAMs and an asynchronous FIFO 
 block, `loess_tpg`, in sky130hd at clk_core 80.16 MHz: about 40,000 cells and ten 512x32 SRAMs on an L-shaped
 outline around a fixed northeast notch, with three asynchronous clocks that stop and restart and triplicated control.
 
-![Placed layout, run r02](doc/images/loess_tpg_placed.png)
+![Routed layout, run r07](doc/images/loess_tpg_routed.png)
 
-The picture shows the placement of run r02 (macros blue-grey, logic green, flip-flops blue, SRAM pin drivers orange,
-clock roots and reset synchronizers at the inner corner). It is drawn by `checks/layout_picture.py` from the placed
-DEF.
+The picture shows the routed layout of run r07 on the frozen outline (macros blue-grey, logic green, flip-flops
+blue, SRAM pin drivers orange, clock roots and reset synchronizers at the inner corner; fill cells left out). It is
+drawn by `checks/layout_picture.py` from the final DEF.
+
+## Status
+
+The RTL is frozen at commit bcdc8f5, and the outline is frozen at 3775 x 2704 um (bounding box 10.208 mm2, L of
+7.778 mm2), derived in the plan for 46% utilization. The whole sign-off passes on the frozen layout: `signoff run` in both modes
+(func and shift) gave SIGNOFF PASS on run r07, and the project's own checks pass on it. The last figures are to be
+confirmed by `make signoff` from a clean checkout (run r09).
 
 ## Targets and results
 
-Every figure names its run (see `runs/`) and the commit it was made from. The design is not signed off: one layout
-has been routed (r04), and the whole sign-off has not been run on it.
+Every figure names its run (see `runs/`) and the commit it was made from. Sign-off figures are from the sign-off
+command on the routed layout; own figures from the project's scripts under `make signoff`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Cells | planned 40,000, at most 80,000 | 39,879 after synthesis | r02, 1eb983e |
+| Cells | planned 40,000, at most 80,000 | 39,249 after synthesis, 59,400 placed with taps, tree and repair | r07, 9a24cf0 |
 | FIR_TAPS | 4 to 6, nearest 40,000 cells | 4 (39,735 cells; 5 taps 41,825, 6 taps 43,383) | r01, 777a63f |
-| Setup at ss, clk_core 12.475 ns | no negative slack at sign-off | +1.106 ns routed (sign-off slack, func); +0.622 ns placed | r04, ca8aae6; r02, 1eb983e |
-| Hold at ss and ff | no negative slack at sign-off | +0.058 ns at ff routed (sign-off slack, func; shift +0.095 ns) | r04, ca8aae6 |
-| Utilization on the L | 46% | 47.6% placed (first outline 3775 x 2633 um) | r02, 1eb983e |
-| Trigger latency | at most 15 core cycles | 11 | bench workload, see below |
-| Sustained accept rate | at least 500 kHz | 715 kHz with 20 stops of clk_core and 20 of clk_ro | bench workload, see below |
-| Recovery after a restart | at most 16 crossings | 11 | bench workload, see below |
-| Skew 0.6 ns, insertion 3.5 ns | every domain, every corner | sign-off figures 0.39 ns and 3.36 ns at ss; the own per-domain script is not written yet | r04, ca8aae6 |
-| Recovery and removal | every corner, every reset net | in sign-off slack, which passed at every corner | r04, ca8aae6 |
-| Static IR drop | 3% per rail | not measured | |
-| Routing, antennas | clean | sign-off routing and antenna passed; global route ended with 9 tracks of overflow | r04, ca8aae6 |
-| DRC, LVS | clean | not run | |
+| Setup at ss, every mode | no negative slack | +1.119 ns func (clk_core 12.475 ns), +2.107 ns shift | r07, 9a24cf0 |
+| Hold at ss and ff, every mode | no negative slack | +0.081 ns func at ff, +0.112 ns shift at ff, +0.331 ns func at ss | r07, 9a24cf0 |
+| Recovery and removal | every corner, every reset net, no exception | in sign-off slack, which passes at every corner in both modes (45 of 45 items) | r07, 9a24cf0 |
+| Utilization on the L | 46% | 46.13% (3.588 of 7.778 mm2) | r07, 9a24cf0 |
+| Outline | frozen at RTL freeze | 3775 x 2704 um, bounding box 10.208 mm2 | r06, bcdc8f5 |
+| Skew, per domain and in shift | 0.6 ns at every corner | 0.314 ns worst (clk_scan at ss); clk_core 0.227 ns at ss | r07, own check |
+| Insertion delay | 3.5 ns at every corner | 3.315 ns worst (clk_scan at ss); clk_core 3.249 ns | r07, own check |
+| Static IR drop | 3% per rail | 0.58% VDD, 0.57% VSS (10.4 mV at tt), fed at the straps' outer ends | r07 layout, 7620a50 |
+| Power (workload, tt) | estimate | 180.6 mW, of which the ten SRAMs 100.8 mW | r07, 9a24cf0 |
+| DRC, LVS | clean | 0 DRC violations (KLayout deck), LVS matches | r07, 9a24cf0 |
+| Routing, antennas | clean, met1 to met4 | 0 router violations, 0 antenna violations; global route 5 gcell edges one track above the adjusted capacity | r07, r08 |
+| Trigger latency | at most 15 core cycles | 11 | r07 bench, restart record |
+| Sustained accept rate | at least 500 kHz | 718 kHz (sign-off bench), 714 kHz (restart record) | r07 |
+| Recovery after a restart | at most 16 crossings | 11 on the RTL, synthesized and routed netlists | r07, restart record |
+| Gated clock pulses | none shorter than half a period | shortest high phase equals the port's (6.238, 7.812, 12.475 ns) | r07, restart record |
+| Reset trees A, B, C | share no cell | 0 shared cells over 1,236 register copies, 12 held synchronizer ties | r07, own check |
+| Coverage | 90% of lines and branches | 99.41% lines, 99.27% branches | r07 |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 16 of 20 | r07 |
 
-The bench figures are from `signoff run signoff/loess_tpg.toml --only lock,design,bench` on commit e1398b9.
+The design is flat, so flat timing across levels does not arise. The SRAM macros have a typical Liberty view only,
+so their timing at ss and ff and their power are estimates (with a 10% derate on their cells at every corner).
 
 ## What is closed and what is open
 
 Closed:
-- The RTL of every unit at full size, with ten sky130_sram_2kbyte_1rw1r_32x512_8 macros behind a wrapper.
-- The top-level testbench: eight runs on the RTL pass under the sign-off command (lock, design and bench pass).
-- Mutants: the runs catch 28 of 30 mutants drawn over all modules and 16 of 20 in control logic (commit f24ffcf). The survivors are listed below.
-- Synthesis, floorplan on the L with the notch kept free, macro placement, pins, power grid, scan swap and eight
-  chains, placement with repair at the slow corner. Placed setup slack at ss is positive.
-- The placed netlist is proved equivalent to the RTL (scan enable held at 0).
-- `signoff run --early` on the placed DEF passes lock, sdc, constrained, exceptions and the tap rule.
-- The floorplan and scan check passes, and fails as it should on eight mutated layouts.
-- Two protocol models of the event path (messages, and the drain and FIFO pipeline cycle by cycle). The pipeline
-  model found a stale-acknowledge trace in the FIFO reset handshake, which was fixed in the RTL (d6aaf81); the
-  event-path unit testbench reproduces it on the old handshake (108 of 330 runs fail) and passes on the new one.
+- RTL freeze at bcdc8f5, the outline frozen from its routed area (plan, section Area).
+- The whole sign-off command in both modes on the frozen layout: SIGNOFF PASS (r07), with its figures recorded in
+  `runs/signoff.csv`.
+- The own checks on that layout: utilization and floorplan targets, nothing in the notch on any GDS layer, reset
+  trees disjoint, skew and insertion at every corner, scan shift through all eight chains of the routed netlist,
+  four-state reset run on the RTL and both netlists, and the restart record on the RTL and both netlists. Each has a
+  self-test that fails on bad inputs in `tests/cases/`.
+- Coverage runs in CI with the bench and its mutants.
 
 Open:
-- The whole sign-off in both modes. A first routed layout (r04) passed sign-off slack, clocks, electrical,
-  routing and antenna; DRC, LVS, IR drop, power, equivalence of the routed netlist and crossings were not run.
-- Global routing ends with 9 tracks of overflow above the top SRAM row in the west arm.
-- Each reset port now drives one buffer per synchronizer, which the sign-off port-buffer rule asks for; the plan
-  asks for no buffer on the reset port nets. The reset-tree check (`checks/reset_trees.py`) finds no cell shared
-  between the A, B and C trees on the placed or the routed layout (r04), so each buffer serves one tree only.
-- One tie cell drives the first-stage data pins of the A, B, C and D reset synchronizers of the core and ref
-  banks. It lies on no path from a reset pin, so the reset-tree check passes, but an upset on that net could pull
-  the three trees low together. Each synchronizer needs its own tie.
-- Coverage and gate-level simulation under the sign-off command.
-- Surviving mutants with no test yet: the saturation value of a 16-bit error counter and a counter bit above 2,047
-  (no short run saturates a counter), and the SRAM wrapper's read register loading every cycle (its data is only used
-  in the cycle after a read). Two more survivors change nothing at the ports: a bit inverted on both sides of the
-  half select of the header's trigger word, and the never-reset half flag of the builder, which reloads before use.
-- Own checks on the routed layout: skew and insertion, reset-tree disjointness, scan shift simulation, four-state
-  reset run, the restart record on netlists.
-- The protocol models of the event path (`make model`) run outside CI. Both pass on the handshake now in the RTL
-  (see `model/README.rst`); the pipeline model with two resets takes about 23 minutes and is run by hand.
+- Global routing ends with 3 to 10 gcell edges (5 on r07) one track above the capacity that the layer adjustments
+  leave, all with free tracks; detailed routing is clean. Three changes were tried (r08) and none was kept.
+- Surviving mutants with no test: the saturation value of a 16-bit error counter and a counter bit above 2,047 (no
+  short run saturates a counter), the SRAM wrapper's read register loading every cycle (its data is only used in the
+  cycle after a read), a bit of the header's trigger register inverted in its hold path (from reading the code, the
+  header takes it a fixed number of cycles after the load, which would cancel the inversion; this is not proved), and the never-reset half flag of the
+  builder, which reloads before use.
+- The skew check judges the mean of the early and late arrival, as sign-off does. The spread from the earliest early
+  to the latest late arrival, with the 5% derate, reaches 0.63 ns in shift at ss.
+- The protocol models (`make model`) run outside CI. The pipeline model with two resets takes about 23 minutes.
 - The raw crossing index skips one value when a stop falls between the two halves of a crossing. Every crossing
   before a stop is stale, so no data is lost, but the specification counts sampled crossings only.
+- The SRAM macros have typical views only, so their timing at ss and ff, the power and the IR drop are estimates.
 
 ## Running it
 
 The test command is `make ci`. It runs, from a clean checkout:
 
-1. `signoff run signoff/loess_tpg.toml --only lock,design,bench,mutants` (the testbench and its mutants on the RTL),
+1. `signoff run signoff/loess_tpg.toml --only lock,design,bench,mutants,coverage` (the testbench, its coverage and
+   its mutants on the RTL),
 2. the event-path unit testbench (`make unit-tests`),
 3. synthesis and the layout flow through placement (`make flow-place`),
 4. equivalence of the placed netlist to the RTL (`make equivalence`),
 5. `signoff run --early` on the placed DEF (`make early`),
-6. the floorplan and scan check on the placed DEF, and its self-test on mutated layouts (`make floorplan-check`).
+6. the floorplan and scan check on the placed DEF, and its self-test on mutated layouts (`make floorplan-check`),
+7. the self-tests of the restart record and of the four-state reset simulation, which need no layout.
+
+`make signoff` (outside CI, about an hour on 8 threads) rebuilds the layout from a clean checkout to GDS, runs the
+whole sign-off command into `build/signoff/full`, then the project's own checks and their self-tests:
+
+| Target | What it checks |
+|---|---|
+| `utilization-check` | utilization on the L, outline, notch, pin sides, macros, scan chains, routing layers (final DEF) |
+| `notch-check` | no shape of the GDS on any layer inside the notch |
+| `reset-tree-check` | the A, B and C reset trees, from each reset pin to every triplicated register, share no cell |
+| `clock-tree-check` | skew 0.6 ns and insertion delay 3.5 ns at every corner, per domain in func and over all clk_scan sinks in shift |
+| `scan-shift` | a shift through all eight chains of the routed netlist |
+| `four-state` | no control output unknown after reset, on the RTL and both netlists, started from unknown state |
+| `restart-record` | the workload with 20 stops of clk_core and 20 of clk_ro on the RTL and both netlists, with a probe on the root gate outputs |
 
 Other targets: `make model` (protocol models, outside CI), `make bench`, `make synth`, `make flow-floorplan`,
-`make flow-cts`, `make flow-route` and `make flow-final` (clock tree, routing, final DEF and GDS, outside CI).
-Build output goes to `build/`. `NUM_CORES` sets the thread count (default 4).
+`make flow-cts`, `make flow-route`, `make flow-final`, `make handoff` (GDS, LEF, Liberty, netlist, SPEF and SDC for
+chip integration). Build output goes to `build/`. `NUM_CORES` sets the thread count (default 4).
 
 The project needs the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with the sky130hd platform,
 the sky130A PDK with its SRAM macros, Verilator, KLayout and Python 3.11. The synthesis, layout, simulation and
@@ -102,10 +122,10 @@ equivalence tools, their versions and which step each runs are listed in `tools/
 | `constraints/` | SDC for the modes func and shift |
 | `flow/` | layout settings and hooks |
 | `tools/` | tool calls, synthesis script, tool notes |
-| `checks/` | floorplan and scan check, reset-tree check, layout picture |
+| `checks/` | the project's own layout checks and the layout picture |
 | `model/` | protocol models of the event path |
-| `signoff/` | sign-off configuration and the locked limits |
+| `signoff/` | sign-off configuration, the locked limits and the IR-drop feed points |
 | `doc/` | specification (`plan.rst`), interface, integration notes, design review |
-| `runs/` | run table and records |
+| `runs/` | run table, records and the recorded sign-off figures |
 | `tests/cases/` | test inputs written by the project |
-| `tests/event_path/` | unit testbench of the event buffer, FIFO and readout |
+| `tests/event_path/`, `tests/scan_shift/`, `tests/four_state/`, `tests/restart/` | unit and netlist testbenches |
