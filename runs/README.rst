@@ -84,12 +84,12 @@ global routing above the capacity that the layer adjustments leave.
      - 0
      - 664,161
    * - r08
-     - global route, three placement changes
+     - global route, three placement changes and one router setting
      - 9a24cf0
      - 
      - 
      - 
-     - 3, 21 and 8 edges
+     - 3, 21, 8 and 3 edges
      - 
      - 
 
@@ -103,7 +103,7 @@ Records
 - ``r05_first_full_signoff.rst``: the first whole sign-off, and the four faults that the own checks found.
 - ``r06_rtl_freeze_layout.rst``: the layout at RTL freeze that the frozen outline is derived from.
 - ``r07_frozen_outline.rst``: the whole sign-off and the own checks on the frozen outline.
-- ``r08_global_route_hot_spots.rst``: three tries at the last global-route hot spots.
+- ``r08_global_route_hot_spots.rst``: four tries at the last global-route hot spots.
 
 ``signoff.csv`` holds the main figures of r07, written by ``signoff run --record``. The sign-off command compares
 every later whole run with it.

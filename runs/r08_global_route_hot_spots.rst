@@ -7,9 +7,9 @@ routing is clean. Three of the five lie within 20 um above the top row's upper e
 channel and one beside the clock roots.
 
 The layout picture shows the logic packed into the lower half of the west arm and the top channel, next to the
-sample pins and the macros' write ports, while the upper half of the arm stays almost empty. Three single changes
-were tried from the same synthesized netlist, each through global routing (``make flow-route`` with the variable on
-the command line; none is committed):
+sample pins and the macros' write ports, while the upper half of the arm stays almost empty. Three placement changes
+and one global-routing setting were tried from the same synthesized netlist, each through global routing (``make
+flow-route`` with the variable on the command line, or an edited copy of the setup script; none is committed):
 
 .. list-table::
    :header-rows: 1
@@ -34,9 +34,15 @@ the command line; none is committed):
      - macro halo 8 um and routability-driven placement
      - 8
      - top channel
+   * - r08d
+     - met1 adjustment 0.25 instead of 0.3, one more met1 track per gcell
+     - 3
+     - top channel
 
 A lower density spread the logic into the gaps between the macros, where the soft blockages only hold back the
 global placer, and made the hot spots worse. The halo and the routability-driven placement moved them by a few edges
-either way, which is within the spread between runs of the same settings (5 to 10 edges over r05 to r07). No change
-was kept. The remaining edges are local datapath clusters one track over the reserve that the adjustments hold back,
-and detailed routing completes them with no violation.
+either way, which is within the spread between runs of the same settings (5 to 10 edges over r05 to r07). Even with one more met1 track in every gcell three edges stay one track over. The router ends its extra rounds as
+soon as every edge above its adjusted capacity still has free tracks (GRT-9010), so a last edge or few one track into
+the reserve is where it stops rather than a shortage of tracks: no run had an edge short of tracks. No change was
+kept. The remaining edges are local datapath clusters (linearizer 0, raw writer) one track into the reserve that the
+adjustments hold back, and detailed routing completes them with no violation.

@@ -65,7 +65,8 @@ Closed:
 
 Open:
 - Global routing ends with 3 to 10 gcell edges (5 on r07) one track above the capacity that the layer adjustments
-  leave, all with free tracks; detailed routing is clean. Three changes were tried (r08) and none was kept.
+  leave, all with free tracks and none short of tracks; detailed routing is clean. Four changes were tried (r08)
+  and none was kept.
 - Surviving mutants with no test: the saturation value of a 16-bit error counter and a counter bit above 2,047 (no
   short run saturates a counter), the SRAM wrapper's read register loading every cycle (its data is only used in the
   cycle after a read), a bit of the header's trigger register inverted in its hold path (from reading the code, the
