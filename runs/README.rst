@@ -92,6 +92,15 @@ global routing above the capacity that the layer adjustments leave.
      - 3, 21, 8 and 3 edges
      - 
      - 
+   * - r09
+     - make signoff from a clean checkout
+     - 538cde7
+     - +1.119 (sign-off)
+     - 0
+     - +0.081 (sign-off)
+     - 5 edges, 1 track each
+     - 0
+     - 664,161
 
 Records
 -------
@@ -104,6 +113,7 @@ Records
 - ``r06_rtl_freeze_layout.rst``: the layout at RTL freeze that the frozen outline is derived from.
 - ``r07_frozen_outline.rst``: the whole sign-off and the own checks on the frozen outline.
 - ``r08_global_route_hot_spots.rst``: four tries at the last global-route hot spots.
+- ``r09_make_signoff.rst``: ``make signoff`` from a clean checkout, SIGNOFF PASS and every own check passing.
 
 ``signoff.csv`` holds the main figures of r07, written by ``signoff run --record``. The sign-off command compares
 every later whole run with it.

@@ -7,18 +7,19 @@ a 78-word event on each accept, through two more SRAMs and an asynchronous FIFO 
 block, `loess_tpg`, in sky130hd at clk_core 80.16 MHz: about 40,000 cells and ten 512x32 SRAMs on an L-shaped
 outline around a fixed northeast notch, with three asynchronous clocks that stop and restart and triplicated control.
 
-![Routed layout, run r07](doc/images/loess_tpg_routed.png)
+![Routed layout, run r09](doc/images/loess_tpg_routed.png)
 
-The picture shows the routed layout of run r07 on the frozen outline (macros blue-grey, logic green, flip-flops
+The picture shows the routed layout of run r09 on the frozen outline (macros blue-grey, logic green, flip-flops
 blue, SRAM pin drivers orange, clock roots and reset synchronizers at the inner corner; fill cells left out). It is
 drawn by `checks/layout_picture.py` from the final DEF.
 
 ## Status
 
-The RTL is frozen at commit bcdc8f5, and the outline is frozen at 3775 x 2704 um (bounding box 10.208 mm2, L of
-7.778 mm2), derived in the plan for 46% utilization. The whole sign-off passes on the frozen layout: `signoff run` in both modes
-(func and shift) gave SIGNOFF PASS on run r07, and the project's own checks pass on it. The last figures are to be
-confirmed by `make signoff` from a clean checkout (run r09).
+The design is signed off. `make signoff` from a clean checkout of commit 538cde7 (run r09) rebuilt the layout to
+GDS, the whole sign-off command gave SIGNOFF PASS in both modes (func and shift), and every one of the project's own
+checks and their self-tests passed. The RTL is frozen at commit bcdc8f5, and the outline is frozen at 3775 x 2704 um
+(bounding box 10.208 mm2, L of 7.778 mm2), derived in the plan for 46% utilization. Later commits change no design
+file. What remains open is listed below.
 
 ## Targets and results
 
@@ -27,26 +28,26 @@ command on the routed layout; own figures from the project's scripts under `make
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Cells | planned 40,000, at most 80,000 | 39,249 after synthesis, 59,400 placed with taps, tree and repair | r07, 9a24cf0 |
+| Cells | planned 40,000, at most 80,000 | 39,249 after synthesis, 59,400 placed with taps, tree and repair | r09, 538cde7 |
 | FIR_TAPS | 4 to 6, nearest 40,000 cells | 4 (39,735 cells; 5 taps 41,825, 6 taps 43,383) | r01, 777a63f |
-| Setup at ss, every mode | no negative slack | +1.119 ns func (clk_core 12.475 ns), +2.107 ns shift | r07, 9a24cf0 |
-| Hold at ss and ff, every mode | no negative slack | +0.081 ns func at ff, +0.112 ns shift at ff, +0.331 ns func at ss | r07, 9a24cf0 |
-| Recovery and removal | every corner, every reset net, no exception | in sign-off slack, which passes at every corner in both modes (45 of 45 items) | r07, 9a24cf0 |
-| Utilization on the L | 46% | 46.13% (3.588 of 7.778 mm2) | r07, 9a24cf0 |
+| Setup at ss, every mode | no negative slack | +1.119 ns func (clk_core 12.475 ns), +2.107 ns shift | r09, 538cde7 |
+| Hold at ss and ff, every mode | no negative slack | +0.081 ns func at ff, +0.112 ns shift at ff, +0.331 ns func at ss | r09, 538cde7 |
+| Recovery and removal | every corner, every reset net, no exception | in sign-off slack, which passes at every corner in both modes (45 of 45 items) | r09, 538cde7 |
+| Utilization on the L | 46% | 46.13% (3.588 of 7.778 mm2) | r09, 538cde7 |
 | Outline | frozen at RTL freeze | 3775 x 2704 um, bounding box 10.208 mm2 | r06, bcdc8f5 |
-| Skew, per domain and in shift | 0.6 ns at every corner | 0.314 ns worst (clk_scan at ss); clk_core 0.227 ns at ss | r07, own check |
-| Insertion delay | 3.5 ns at every corner | 3.315 ns worst (clk_scan at ss); clk_core 3.249 ns | r07, own check |
-| Static IR drop | 3% per rail | 0.58% VDD, 0.57% VSS (10.4 mV at tt), fed at the straps' outer ends | r07 layout, 7620a50 |
-| Power (workload, tt) | estimate | 180.6 mW, of which the ten SRAMs 100.8 mW | r07, 9a24cf0 |
-| DRC, LVS | clean | 0 DRC violations (KLayout deck), LVS matches | r07, 9a24cf0 |
-| Routing, antennas | clean, met1 to met4 | 0 router violations, 0 antenna violations; global route 5 gcell edges one track above the adjusted capacity | r07, r08 |
-| Trigger latency | at most 15 core cycles | 11 | r07 bench, restart record |
-| Sustained accept rate | at least 500 kHz | 718 kHz (sign-off bench), 714 kHz (restart record) | r07 |
-| Recovery after a restart | at most 16 crossings | 11 on the RTL, synthesized and routed netlists | r07, restart record |
-| Gated clock pulses | none shorter than half a period | shortest high phase equals the port's (6.238, 7.812, 12.475 ns) | r07, restart record |
-| Reset trees A, B, C | share no cell | 0 shared cells over 1,236 register copies, 12 held synchronizer ties | r07, own check |
-| Coverage | 90% of lines and branches | 99.41% lines, 99.27% branches | r07 |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 16 of 20 | r07 |
+| Skew, per domain and in shift | 0.6 ns at every corner | 0.314 ns worst (clk_scan at ss); clk_core 0.227 ns at ss | r09, own check |
+| Insertion delay | 3.5 ns at every corner | 3.315 ns worst (clk_scan at ss); clk_core 3.249 ns | r09, own check |
+| Static IR drop | 3% per rail | 0.58% VDD, 0.57% VSS (10.4 mV at tt), fed at the straps' outer ends | r09, 538cde7 |
+| Power (workload, tt) | estimate | 180.6 mW, of which the ten SRAMs 100.8 mW | r09, 538cde7 |
+| DRC, LVS | clean | 0 DRC violations (KLayout deck), LVS matches | r09, 538cde7 |
+| Routing, antennas | clean, met1 to met4 | 0 router violations, 0 antenna violations; global route 5 gcell edges one track above the adjusted capacity | r09, r08 |
+| Trigger latency | at most 15 core cycles | 11 | r09, bench and restart record |
+| Sustained accept rate | at least 500 kHz | 718 kHz (sign-off bench), 714 kHz (restart record) | r09, 538cde7 |
+| Recovery after a restart | at most 16 crossings | 11 on the RTL, synthesized and routed netlists | r09, restart record |
+| Gated clock pulses | none shorter than half a period | shortest high phase equals the port's (6.238, 7.812, 12.475 ns) | r09, restart record |
+| Reset trees A, B, C | share no cell | 0 shared cells over 1,236 register copies, 12 held synchronizer ties | r09, own check |
+| Coverage | 90% of lines and branches | 99.41% lines, 99.27% branches | r09, 538cde7 |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 16 of 20 | r09, 538cde7 |
 
 The design is flat, so flat timing across levels does not arise. The SRAM macros have a typical Liberty view only,
 so their timing at ss and ff and their power are estimates (with a 10% derate on their cells at every corner).
@@ -55,8 +56,8 @@ so their timing at ss and ff and their power are estimates (with a 10% derate on
 
 Closed:
 - RTL freeze at bcdc8f5, the outline frozen from its routed area (plan, section Area).
-- The whole sign-off command in both modes on the frozen layout: SIGNOFF PASS (r07), with its figures recorded in
-  `runs/signoff.csv`.
+- The whole sign-off command in both modes on the frozen layout: SIGNOFF PASS (r07, and r09 from a clean checkout
+  under `make signoff`, which also passed the record of `runs/signoff.csv`).
 - The own checks on that layout: utilization and floorplan targets, nothing in the notch on any GDS layer, reset
   trees disjoint, skew and insertion at every corner, scan shift through all eight chains of the routed netlist,
   four-state reset run on the RTL and both netlists, and the restart record on the RTL and both netlists. Each has a
@@ -64,7 +65,7 @@ Closed:
 - Coverage runs in CI with the bench and its mutants.
 
 Open:
-- Global routing ends with 3 to 10 gcell edges (5 on r07) one track above the capacity that the layer adjustments
+- Global routing ends with 3 to 10 gcell edges (5 on r07 and r09) one track above the capacity that the layer adjustments
   leave, all with free tracks and none short of tracks; detailed routing is clean. Four changes were tried (r08)
   and none was kept.
 - Surviving mutants with no test: the saturation value of a 16-bit error counter and a counter bit above 2,047 (no
