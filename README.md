@@ -70,8 +70,9 @@ Open:
   and none was kept.
 - Surviving mutants with no test: the saturation value of a 16-bit error counter and a counter bit above 2,047 (no
   short run saturates a counter), the SRAM wrapper's read register loading every cycle (its data is only used in the
-  cycle after a read), a bit of the header's trigger register inverted in its hold path (from reading the code, the
-  header takes it a fixed number of cycles after the load, which would cancel the inversion; this is not proved), and the never-reset half flag of the
+  cycle after a read), a bit inverted in the half select of the header's trigger register (from reading the code,
+  both trigger rows pass that select on consecutive steps of every event, so the bit is inverted twice and the
+  header is right; this is not proved), and the never-reset half flag of the
   builder, which reloads before use.
 - The skew check judges the mean of the early and late arrival, as sign-off does. The spread from the earliest early
   to the latest late arrival, with the 5% derate, reaches 0.63 ns in shift at ss.
