@@ -2,8 +2,8 @@
 // The status input and the root's Gray activity counter are synchronized to clk_ref. The gate closes when the status
 // is low or when the counter has not moved for two cycles, and a stopped clock also gets a two-cycle kill pulse that
 // clears the root's enable synchronizer and activity counter. The gate reopens after two consecutive cycles with the
-// status high and the counter moving. The kill is held through a reset and two cycles after it, which gives the
-// counter a known value before the first sample is judged.
+// status high and the counter moving. Reset enters the kill state, whose pulse then clears the counter, and the
+// state is left only once the counter's synchronizers hold samples taken after the clear.
 
 module clock_monitor (
   input  logic clk,
@@ -38,8 +38,8 @@ module clock_monitor (
   logic idle_d;
   logic good_q;
   logic good_d;
-  logic timer_q;
-  logic timer_d;
+  logic [1:0] timer_q;
+  logic [1:0] timer_d;
   logic enable_d;
   logic kill_d;
   logic state_mismatch;
@@ -87,7 +87,7 @@ module clock_monitor (
     state_d = state_q;
     idle_d = ~moving;
     good_d = good;
-    timer_d = 1'b0;
+    timer_d = 2'd1;
     case (state_q)
       OPEN: begin
         if (inactive) begin
@@ -103,11 +103,14 @@ module clock_monitor (
           state_d = OPEN;
         end
       end
+      // A kill entered from OPEN or CLOSED starts its timer at 1. From reset the timer starts at 0, because the kill
+      // flop only rises at the first edge, so the kill lasts two cycles either way and the activity synchronizers
+      // hold cleared samples when the state moves on.
       KILL: begin
         idle_d = 1'b0;
         good_d = 1'b0;
-        timer_d = 1'b1;
-        if (timer_q) begin
+        timer_d = timer_q + 2'd1;
+        if (timer_q == 2'd2) begin
           state_d = STOPPED;
         end
       end
@@ -121,7 +124,7 @@ module clock_monitor (
     kill_d = state_d == KILL;
   end
 
-  tmr_reg #(.WIDTH(5), .RESET({KILL, 3'b000})) u_state (
+  tmr_reg #(.WIDTH(6), .RESET({KILL, 4'b0000})) u_state (
     .clk      (clk),
     .rst_a_n  (rst_a_n),
     .rst_b_n  (rst_b_n),
@@ -138,7 +141,7 @@ module clock_monitor (
   always_ff @(posedge clk or negedge rst_d_n) begin
     if (!rst_d_n) begin
       enable <= 1'b0;
-      kill <= 1'b1;
+      kill <= 1'b0;
     end else begin
       enable <= enable_d;
       kill <= kill_d;

@@ -1,8 +1,9 @@
 // Clock root: scan mux, gate enable synchronizer, root gate and activity counter.
 // The supervisor's enable crosses into the root clock through two flops and drives the latch gate, so the gate
 // opens and closes on whole pulses. enable_kill clears the synchronizer and the activity counter asynchronously. It
-// rises while the clock is stopped or during a ref reset, when the enable request is already low, so an edge that
-// meets its release leaves the synchronizer at 0 and moves the counter by one Gray step at most.
+// rises while the clock is stopped, or after a ref reset, at least two clk_ref cycles after the enable request fell,
+// when the gate has already closed on the clock's own edges. An edge that meets its release leaves the synchronizer
+// at 0 and moves the counter by one Gray step at most.
 
 module clock_root (
   input  logic clk_port,

@@ -77,7 +77,7 @@ reason = "The supervisor's gate enable enters a two-flop synchronizer on the ung
 [[crossing]]
 scheme = "reset"
 from = ["u_supervisor.u_core.kill", "u_supervisor.u_ro.kill"]
-reason = "The supervisor's kill clears the enable synchronizer and activity counter of a root. It rises once that root's activity counter has stood still for two clk_ref cycles and falls two cycles later, all within the stop of at least eight clk_ref cycles that the clock sources guarantee, so no clock edge meets either change. A ref reset also holds it, with the enable request low, so a running clock that meets its release leaves the synchronizer at 0 and moves the Gray counter by one step at most, which the supervisor samples through two flops."
+reason = "The supervisor's kill clears the enable synchronizer and activity counter of a root. It rises once that root's activity counter has stood still for two clk_ref cycles and falls two cycles later, all within the stop of at least eight clk_ref cycles that the clock sources guarantee, so no clock edge meets either change. After a ref reset it rises two clk_ref cycles after the release at the earliest, when the enable request has been low for the whole synchronized reset and the gate has closed on the clock's own edges, so a running clock that meets either change leaves the synchronizer at 0 and moves the Gray counter by one step at most, which the supervisor samples through two flops."
 
 # Async FIFO
 [[crossing]]
