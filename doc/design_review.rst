@@ -232,3 +232,74 @@ routed layouts, and each changed the plan or the RTL, so they are kept here with
      - The reset sets the kill flop, so the root is held cleared through the reset and for two cycles after it.
      - make four-state (RTL, synthesized and routed netlists); test=resets (ref reset alone)
 
+Review of the changes at RTL freeze
+===================================
+
+The changed parts of the plan (the frozen outline, the reset port buffers and ties, and the supervisor's kill with
+its scan block and its behaviour through a ref reset) were given with the requirements, and nothing else, to a
+reviewer who had no part in them. The findings and what became of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The fix of L4 set the kill flop by the ref reset. A ref reset that falls just before a clk_core edge, with the
+       gate open, clears the enable synchronizer at once, the gate's latch can close on a falling enable, and the
+       gated pulse is cut short in all three copies at once.
+     - serious
+     - The kill flop is reset to 0 again, and the enable falls at the reset, so a running gate closes through its
+       synchronizer during the synchronized reset of at least two clk_ref cycles. The L4 fault is mended instead by a
+       third kill cycle after a reset, so the activity synchronizers hold cleared samples when the monitor leaves
+       KILL.
+     - test=resets (ref reset alone in mid-traffic), make four-state (all three designs), restart record
+   * - F2
+     - The plan did not say that scan mode blocks the kill at the root, nor how scan mode is left.
+     - serious
+     - The plan states the block. The integration notes require leaving scan mode with rst_ref_n asserted, which
+       clears the kill flops.
+     - make scan-shift on the routed netlist
+   * - F3
+     - With a ref reset ending as clk_core restarts, the gate reopens later than after a plain restart, and the plan's
+       figure left no margin.
+     - minor
+     - The plan counts the ref reset's own recovery, at most 18 crossings from the release, and says that the
+       16-crossing limit is for restarts with the supervisor out of reset.
+     - test=resets reports 17 crossings after a ref reset
+   * - F4
+     - The reset port nets and the kill nets are timed by a maximum delay with the hold check cut, so recovery and
+       removal are not reported on those clear pins.
+     - serious
+     - No change. The port nets are asynchronous inputs ending on the synchronizers' first stages, and the kill nets
+       change only while their clock is stopped or its gate closed. Every synchronized reset net carries recovery
+       and removal with no exception. The reason is written in the plan and the constraints, and the customer's
+       reading of "every reset net" is asked for in the integration notes' open points.
+     - sign-off slack (recovery and removal on every synchronized reset net), sign-off exceptions
+   * - F5
+     - The four synchronizers of a domain can release on different edges, so copy A of a register can leave reset
+       a cycle before B and C, and CNT_VOTE counts one mismatch after a clean reset.
+     - minor
+     - Specified: a reset is over when the last synchronizer releases, and CNT_VOTE may count one at a release.
+     - by reading only; the bench releases all four on one edge
+   * - F6
+     - The forcing gates of the A, B and C synchronizers share the scan_mode net.
+     - minor
+     - No change. A transient there can only hold the trees out of reset, never clear a copy. The plan says so.
+     - checks/reset_trees.py traces from the reset pins only
+   * - F7
+     - The utilization had no stated basis, and on the core's L it is 46.9%.
+     - minor
+     - The plan states the die's L as the basis and gives the core figure.
+     - floorplan check (46.13% on the die's L, held within 1.5 points)
+   * - F8
+     - 10.207 / 3.775 is 2703.8, not 2703.9, and the macro top edges lie 0.65 and 0.49 um above the routing grid,
+       not near 0.8 um.
+     - minor
+     - Corrected in the plan.
+     -
+

@@ -140,6 +140,18 @@ is open and the reset synchronizers are bypassed. There are eight chains, six in
 tree and one in the clk_ref tree, from scan_in[i] to scan_out[i]. The functional inputs must be held steady and the
 functional outputs masked while the chains shift. The SRAM macros are deselected in scan mode.
 
+Scan mode must be left with rst_ref_n asserted. The supervisor's kill flops sit on the clk_ref chain and may hold a
+pattern bit, and the kill that scan mode blocks would otherwise clear a running root the moment scan_mode falls.
+Asserting rst_ref_n clears them, and releasing it afterwards restarts the supervisor as after any ref reset.
+
+Open points
+===========
+
+The requirements ask that recovery and removal close on every reset net with no exception. The block closes them on
+every synchronized reset net, at every corner. The three reset port nets and the supervisor's two kill nets are
+asynchronous to the registers they clear, so they are held to a maximum delay with their hold check cut instead (the
+plan, sections Resets and Supervisor). This reading of the requirement needs the chip team's agreement.
+
 Hand-off views
 ==============
 

@@ -293,7 +293,8 @@ even-parity bit per field.
    * - 0x017
      - CNT_VOTE
      - r
-     - core cycles in which any triplicated register of any domain had a disagreeing copy
+     - core cycles in which any triplicated register of any domain had a disagreeing copy; a reset release can add
+       one, because the three copies may leave reset one edge apart
      - 0
    * - 0x018
      - CNT_EVENTS

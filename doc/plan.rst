@@ -274,7 +274,8 @@ Sizes and margins
 Area
 ----
 
-Utilization is counted as standard cells, taps and macros over the area of the L, without fill and decap cells.
+Utilization is counted as standard cells, taps and macros over the area of the die's L, without fill and decap cells.
+Over the core's L, about 10 um smaller on every edge (7.648 mm2), the same cells give 46.9%.
 
 The outline was frozen at RTL freeze (commit bcdc8f5) from the routed area of that RTL on the first outline of 3775 x
 2633 um (run r06). The width stays at 3775 um, because the five macro columns with their 60 um gaps and the west
@@ -301,7 +302,7 @@ band widens from about 130 to 200 um.
    * - Bounding box
      - 7.777 + 2.430 = 10.207 mm2
    * - Height at a width of 3775 um
-     - 10.207 / 3.775 = 2703.9 um, rounded up to 2704 um
+     - 10.207 / 3.775 = 2703.8 um, rounded up to 2704 um
    * - Frozen outline
      - 3775 x 2704 um = 10.208 mm2 bounding box, 7.778 mm2 of L
    * - South band and west arm
@@ -446,8 +447,12 @@ is captured at that edge or one cycle later, and its trigger word appears 11 cyc
 at the fixed latency at most 6 + 0.5 + 5.5 = 12 crossings after the first edge, 4 inside the limit of 16.
 
 After a ref reset the supervisor starts in its kill state, so the gates reopen later. The reset synchronizer takes
-2 clk_ref cycles, the kill state 2, the activity synchronizer 2 and the two good samples 2 more, so the enable rises
-about 8 clk_ref cycles after rst_ref_n rises, and the first gated edge follows within 2 crossings.
+2 clk_ref cycles, the kill state 3, the first reliable sample of the moving counter 2 and its second stage 1, the
+two good samples 1 more and the enable register 1, so the enable rises at most 10 clk_ref cycles after rst_ref_n
+rises, and the first gated edge follows within 2 crossings. trig_valid is back at the fixed latency at most
+10 + 2 + 0.5 + 5.5 = 18 crossings after rst_ref_n rises, also when clk_core restarts at the same moment. The limit of
+16 crossings is for a restart of clk_core with clk_ref running and the supervisor out of reset; a ref reset is a reset
+of the supervisor, and its own figure is the one given here.
 
 Minimum stop
 ------------
@@ -490,7 +495,9 @@ is 1, through a mux cell (the ungated root) and then through a latch clock gate 
 enable on scan_mode) into the domain's tree. The gate enable comes from the supervisor through a two-flop synchronizer
 on the ungated root clock. The same root clock runs the domain's reset synchronizers and a 2-bit Gray activity
 counter that the supervisor reads. The root also gives a one-cycle restart pulse that ends with the first gated edge
-after the gate opens. The clk_ref root's enable is tied to 1.
+after the gate opens. The clk_ref root's enable is tied to 1. While scan_mode is 1 the root ignores the supervisor's
+kill, because the kill flops sit on a scan chain and would otherwise clear the root's flops in the middle of a
+shift.
 
 The reset synchronizers and the enable flops are ordinary sinks of the tree and are balanced with its leaves. In
 shift mode every register is clocked by clk_scan through the three roots, and the three trees are balanced to one
@@ -522,14 +529,18 @@ ser_trained) and the activity counter, and a counter is moving when two consecut
      - status high and moving in two consecutive cycles
      - OPEN
    * - KILL
-     - after two cycles
+     - after two cycles, three after a ref reset
      - STOPPED
    * - STOPPED
      - status high and moving in two consecutive cycles
      - OPEN
 
 The enable is high only in OPEN, and the kill, which clears the root's enable synchronizer and activity counter
-asynchronously, only in KILL. A ref reset puts the monitor in KILL. A warned stop (status falls first) closes the gate
+asynchronously, only in KILL. A ref reset puts the monitor in KILL with the kill output low, and the enable falls at
+once. A running clock's gate therefore closes through its synchronizer during the synchronized reset, which lasts at
+least two clk_ref cycles, and the kill that follows the release meets a gate that is already closed. From reset the
+kill rises at the first edge and lasts two cycles, and the monitor leaves KILL one cycle later than after a stop, once
+the activity synchronizers hold samples taken after the clear. A warned stop (status falls first) closes the gate
 through the synchronizer before the clock stops. An unwarned stop is caught by the activity monitor, and the kill
 keeps the first edges after the restart out of the core, because the synchronizer would otherwise still hold 1.
 
@@ -556,9 +567,18 @@ the three copies of every triplicated register and D drives everything else. The
 synchronizers, placed at the pin. Sign-off asks for a buffer behind every digital input port, so the port net
 drives four buffers, one for each synchronizer's clear pin, and no cell is shared between the A, B and C trees
 from the pin onwards. Each synchronizer's first stage also has a tie cell of its own, because one tie shared by
-the four first stages would be a common point of the trees. In scan mode the synchronizer outputs are forced inactive, so the tester holds every
-register out of reset. Every synchronized reset net is timed for recovery and removal at every corner, with no
-exception.
+the four first stages would be a common point of the trees. In scan mode the synchronizer outputs are forced
+inactive, so the tester holds every register out of reset. The forcing gates of A, B and C share the scan_mode net,
+but a transient there can only hold the trees out of reset, never clear a copy.
+
+Every synchronized reset net is timed for recovery and removal at every corner, with no exception. The port nets
+themselves are asynchronous inputs. They are bounded by a maximum delay of 2 ns to the synchronizers' clear pins,
+where a release that meets a clock edge is absorbed by the second stage, and their hold check is cut.
+
+The four synchronizers of a domain can release on different edges, one cycle apart, because the port's release is
+asynchronous. A triplicated register whose copy A leaves reset one cycle before B and C is outvoted for that cycle,
+and CNT_VOTE can count that one mismatch. A reset is over when the last of the four has released, and the first cycle
+after a reset is counted from that edge.
 
 Each domain's reset also reaches the other side of the async FIFO through a handshake. The side in reset raises a
 level. The other side stops transfers, clears its own pointer on its own clock and answers with a level of its own.
@@ -665,8 +685,8 @@ Macros
 Column 1 stands 40.48 um off the core's west edge, because its port-0 address pins face west and their drivers must
 sit within about 30 um of them. Flush with the edge, the nearest free rows were 149 to 206 um away. The column pitch
 is 743.36 um (683.10 um plus 60 um, rounded up to the met4 pitch of 0.92 um), so the five columns end at x = 3707 um.
-The rows stand at y = 115.41 and 736.25 um, each on a met3 track offset with its top edge near 0.8 um above the
-6.9 um global routing grid.
+The rows stand at y = 115.41 and 736.25 um, each on a met3 track offset. Their top edges lie 0.65 and 0.49 um above
+the 6.9 um global routing grid, the nearest to 0.8 um among the eleven track positions tried.
 
 .. list-table::
    :header-rows: 1
