@@ -52,7 +52,8 @@ Targets
 
 The RTL is frozen at commit bcdc8f5. Its last changes came from the first full layout runs (cases L3 and L4 of the
 review table). After freeze, an RTL change needs a reason from a report, a review finding or a failing test, and the
-outline derived from the frozen RTL (see Area) stands as a target.
+outline derived from the frozen RTL (see Area) stands as a target. One change has been made since, at dbccce8, for
+review finding F1 (the supervisor's kill after a ref reset); it adds six flip-flops.
 
 Units and pipeline
 ==================
