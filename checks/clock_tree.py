@@ -352,18 +352,19 @@ def report(inputs, rows, failures, counted, out):
 
 # Self-test
 
-def driver_of(text, member):
-    """The instance that drives the net on which the DEF connects member ('INSTANCE PIN')."""
+def leaf_driver(text, sinks, only):
+    """The first buffer of the master pattern only that drives a clock net holding a sink pin that matches sinks
+    (a pattern of 'INSTANCE PIN'), with its master."""
     nets = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M).group(1)
+    masters = dict(re.findall(r"^\s*- (\S+) (sky130_fd_sc_hd__\w+) ", text, re.M))
     for net in re.split(r";\s*$", nets, flags=re.M):
         head = net.split(" + ")[0]
-        if f"( {member} )" not in head:
+        if not re.search(rf"\( {sinks} \)", head):
             continue
         drivers = re.findall(r"\( (\S+) (X|Y) \)", head)
-        if len(drivers) != 1:
-            raise SystemExit(f"self-test: the net of {member} has {len(drivers)} buffer or inverter outputs")
-        return drivers[0]
-    raise SystemExit(f"self-test: no net connects {member}")
+        if len(drivers) == 1 and re.match(only, masters.get(drivers[0][0], "")):
+            return drivers[0][0], masters[drivers[0][0]]
+    raise SystemExit(f"self-test: no net of a sink {sinks!r} is driven by a cell of {only!r}")
 
 
 def mutate(case, inputs, corner, mode, work):
@@ -377,13 +378,9 @@ def mutate(case, inputs, corner, mode, work):
             target.unlink(missing_ok=True)
         elif "slow_driver_of" in edit:
             text = Path(source).read_text()
-            inst, _ = driver_of(text, edit["slow_driver_of"])
+            inst, master = leaf_driver(text, edit["slow_driver_of"], edit["only"])
             pattern = rf"^(\s*- {re.escape(inst)} )(sky130_fd_sc_hd__\w+)( )"
-            master = re.search(pattern, text, re.M)
-            if not master or not re.match(edit["only"], master.group(2)):
-                raise SystemExit(f"self-test {case['name']}: {inst} is {master and master.group(2)}, "
-                                 f"not a cell of {edit['only']!r}")
-            print(f"self-test {case['name']}: {inst} ({master.group(2)}) becomes {edit['master']}")
+            print(f"self-test {case['name']}: {inst} ({master}) becomes {edit['master']}")
             target.write_text(re.sub(pattern, rf"\g<1>{edit['master']}\g<3>", text, count=1, flags=re.M))
         else:
             text = Path(source).read_text()
