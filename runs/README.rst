@@ -119,6 +119,15 @@ global routing above the capacity that the layer adjustments leave.
      - as r10
      - 0
      - 667,620
+   * - r12
+     - make signoff from a clean checkout, signed off
+     - 5a415fe
+     - +1.836 (sign-off)
+     - 0
+     - +0.094 (sign-off)
+     - 292 edges, 350 tracks
+     - 0
+     - 667,620
 
 Records
 -------
@@ -134,6 +143,8 @@ Records
 - ``r09_make_signoff.rst``: ``make signoff`` from a clean checkout, SIGNOFF PASS and every own check passing.
 - ``r10_review_fix_signoff.rst``: ``make signoff`` after the review fix; every check passed but the record of moved figures.
 - ``r11_record.rst``: the figures of r10 recorded again.
+- ``r12_make_signoff.rst``: ``make signoff`` from a clean checkout of the recorded state, SIGNOFF PASS and every own
+  check passing.
 
 ``signoff.csv`` holds the main figures of r11, written by ``signoff run --record``. The sign-off command compares
 every later whole run with it.
