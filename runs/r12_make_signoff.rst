@@ -22,3 +22,7 @@ clock tree self-test that finds its leaf by pattern) ran ``make signoff NUM_CORE
 
 Every figure equals that of r10 and r11. Global routing ended as in r10, with 292 gcell edges above the adjusted
 capacity, all with free tracks. This is the run that signs the design off.
+
+``make handoff`` then ran on the same build in 3 min 43 s, and its check passed: every view reads back, the Liberty
+views give clk_core to trig_valid 5.19 ns at ss and 1.79 ns at ff (late, rising), and the stand-alone func SDC reads
+in the timer on the hand-off extraction.

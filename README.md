@@ -64,7 +64,8 @@ Closed:
   four-state reset run on the RTL and both netlists, and the restart record on the RTL and both netlists. Each has a
   self-test that fails on bad inputs in `tests/cases/`.
 - Coverage runs in CI with the bench and its mutants.
-- The hand-off views (`make handoff`), checked by reading each back (r09 layout).
+- The hand-off views (`make handoff`), checked by reading each back, on the layout of r12 (clk_core to trig_valid
+  5.19 ns at ss and 1.79 ns at ff in the Liberty views).
 
 Open:
 - Global routing ends with gcell edges above the capacity that the layer adjustments leave, all with free tracks and
