@@ -88,3 +88,8 @@ max = 15
 [[goal]]
 figure = "bench_restart_recovery_crossings"
 max = 16
+
+# frozen outline at RTL freeze, 3775 x 2704 um bounding box around the 1800 x 1350 um notch (46% of the L)
+[[goal]]
+figure = "die_area_um2"
+max = 10207600
