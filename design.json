@@ -2,11 +2,13 @@
   "top": "loess_tpg",
   "files": [
     "rtl/tmr_reg.sv",
+    "rtl/tmr_fanout.sv",
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
     "rtl/reset_bank.sv",
     "rtl/clock_mux.sv",
     "rtl/clock_gate.sv",
+    "rtl/majority_gate.sv",
     "rtl/clock_root.sv",
     "rtl/clock_monitor.sv",
     "rtl/clock_supervisor.sv",

@@ -1,20 +1,26 @@
 // Gate control for one supervised clock.
 // The status input and the root's Gray activity counter are synchronized to clk_ref. The gate closes when the status
 // is low or when the counter has not moved for two cycles, and a stopped clock also gets a two-cycle kill pulse that
-// clears the root's enable synchronizer and activity counter. The gate reopens after two consecutive cycles with the
+// clears the root's enable synchronizers and activity counters. The gate reopens after two consecutive cycles with the
 // status high and the counter moving. Reset enters the kill state, whose pulse then clears the counter, and the
-// state is left only once the counter's synchronizers hold samples taken after the clear.
+// state is left only once the counter's synchronizers hold samples taken after the clear. Every register is held in
+// three copies, so one upset in any flop of the monitor changes neither the gate nor the kill.
 
 module clock_monitor (
   input  logic clk,
   input  logic rst_a_n,
   input  logic rst_b_n,
   input  logic rst_c_n,
-  input  logic rst_d_n,
   input  logic status,
-  input  logic [1:0] activity,
-  output logic enable,
-  output logic kill,
+  input  logic [1:0] activity_a,
+  input  logic [1:0] activity_b,
+  input  logic [1:0] activity_c,
+  output logic enable_a,
+  output logic enable_b,
+  output logic enable_c,
+  output logic kill_a,
+  output logic kill_b,
+  output logic kill_c,
   output logic vote_error
 );
 
@@ -25,8 +31,15 @@ module clock_monitor (
     STOPPED = 2'd3
   } state_t;
 
+  logic status_sync_a;
+  logic status_sync_b;
+  logic status_sync_c;
   logic status_sync;
+  logic [1:0] activity_sync_a;
+  logic [1:0] activity_sync_b;
+  logic [1:0] activity_sync_c;
   logic [1:0] activity_sync;
+  logic [1:0] activity_previous_d;
   logic [1:0] activity_previous;
   logic moving;
   logic good;
@@ -43,40 +56,98 @@ module clock_monitor (
   logic enable_d;
   logic kill_d;
   logic state_mismatch;
+  logic previous_mismatch;
+  logic enable_mismatch;
+  logic kill_mismatch;
 
-  // Status and activity synchronizers
-  sync_2ff #(.RESET(1'b0)) u_status_sync (
+  // Status synchronizers
+  // Copy A is cleared by reset tree A, B by B and C by C. The copies may resolve a changing input on different
+  // edges, and the vote then gives the old or the new value, as a single synchronizer would.
+  sync_2ff #(.RESET(1'b0)) u_status_sync_a (
     .clk   (clk),
-    .rst_n (rst_d_n),
+    .rst_n (rst_a_n),
     .d     (status),
-    .q     (status_sync)
+    .q     (status_sync_a)
   );
 
-  sync_2ff #(.RESET(1'b0)) u_activity_sync_0 (
+  sync_2ff #(.RESET(1'b0)) u_status_sync_b (
     .clk   (clk),
-    .rst_n (rst_d_n),
-    .d     (activity[0]),
-    .q     (activity_sync[0])
+    .rst_n (rst_b_n),
+    .d     (status),
+    .q     (status_sync_b)
   );
 
-  sync_2ff #(.RESET(1'b0)) u_activity_sync_1 (
+  sync_2ff #(.RESET(1'b0)) u_status_sync_c (
     .clk   (clk),
-    .rst_n (rst_d_n),
-    .d     (activity[1]),
-    .q     (activity_sync[1])
+    .rst_n (rst_c_n),
+    .d     (status),
+    .q     (status_sync_c)
   );
+
+  assign status_sync = (status_sync_a & status_sync_b) | (status_sync_b & status_sync_c)
+                     | (status_sync_a & status_sync_c);
+
+  // Activity synchronizers
+  // Each copy of the root's counter has its own pair. The vote is taken bit by bit, and the Gray code changes one
+  // bit at a time in every copy that agrees with the vote, so the voted sample is always a count the root held.
+  sync_2ff #(.RESET(1'b0)) u_activity_sync_a_0 (
+    .clk   (clk),
+    .rst_n (rst_a_n),
+    .d     (activity_a[0]),
+    .q     (activity_sync_a[0])
+  );
+
+  sync_2ff #(.RESET(1'b0)) u_activity_sync_a_1 (
+    .clk   (clk),
+    .rst_n (rst_a_n),
+    .d     (activity_a[1]),
+    .q     (activity_sync_a[1])
+  );
+
+  sync_2ff #(.RESET(1'b0)) u_activity_sync_b_0 (
+    .clk   (clk),
+    .rst_n (rst_b_n),
+    .d     (activity_b[0]),
+    .q     (activity_sync_b[0])
+  );
+
+  sync_2ff #(.RESET(1'b0)) u_activity_sync_b_1 (
+    .clk   (clk),
+    .rst_n (rst_b_n),
+    .d     (activity_b[1]),
+    .q     (activity_sync_b[1])
+  );
+
+  sync_2ff #(.RESET(1'b0)) u_activity_sync_c_0 (
+    .clk   (clk),
+    .rst_n (rst_c_n),
+    .d     (activity_c[0]),
+    .q     (activity_sync_c[0])
+  );
+
+  sync_2ff #(.RESET(1'b0)) u_activity_sync_c_1 (
+    .clk   (clk),
+    .rst_n (rst_c_n),
+    .d     (activity_c[1]),
+    .q     (activity_sync_c[1])
+  );
+
+  assign activity_sync = (activity_sync_a & activity_sync_b) | (activity_sync_b & activity_sync_c)
+                       | (activity_sync_a & activity_sync_c);
 
   // Movement detect
   // The previous sample follows the cleared counter during a kill, so the clear is not taken for movement.
-  always_ff @(posedge clk or negedge rst_d_n) begin
-    if (!rst_d_n) begin
-      activity_previous <= 2'b00;
-    end else if (state_q == KILL) begin
-      activity_previous <= 2'b00;
-    end else begin
-      activity_previous <= activity_sync;
-    end
-  end
+  assign activity_previous_d = (state_q == KILL) ? 2'b00 : activity_sync;
+
+  tmr_reg #(.WIDTH(2), .RESET(2'b00)) u_previous (
+    .clk      (clk),
+    .rst_a_n  (rst_a_n),
+    .rst_b_n  (rst_b_n),
+    .rst_c_n  (rst_c_n),
+    .d        (activity_previous_d),
+    .q        (activity_previous),
+    .mismatch (previous_mismatch)
+  );
 
   assign moving = activity_sync != activity_previous;
   assign good = status_sync & moving;
@@ -134,20 +205,34 @@ module clock_monitor (
     .mismatch (state_mismatch)
   );
 
-  // Output flops
-  // Enable and kill leave from single flops after the vote, because a synchronizer's first stage and an
-  // asynchronous clear must see one register and never a voter that could glitch. An upset here closes the gate
-  // for a few cycles at most, since the voted state rewrites the flop at the next edge.
-  always_ff @(posedge clk or negedge rst_d_n) begin
-    if (!rst_d_n) begin
-      enable <= 1'b0;
-      kill <= 1'b0;
-    end else begin
-      enable <= enable_d;
-      kill <= kill_d;
-    end
-  end
+  // Output copies
+  // Enable and kill leave as three copies, each from its own flop and never through a voter, because a synchronizer's
+  // first stage and an asynchronous clear must see one register. The root votes the synchronized enables, and each
+  // kill copy clears only the synchronizer of its own enable copy.
+  tmr_fanout #(.WIDTH(1), .RESET(1'b0)) u_enable (
+    .clk      (clk),
+    .rst_a_n  (rst_a_n),
+    .rst_b_n  (rst_b_n),
+    .rst_c_n  (rst_c_n),
+    .d        (enable_d),
+    .q_a      (enable_a),
+    .q_b      (enable_b),
+    .q_c      (enable_c),
+    .mismatch (enable_mismatch)
+  );
 
-  assign vote_error = state_mismatch;
+  tmr_fanout #(.WIDTH(1), .RESET(1'b0)) u_kill (
+    .clk      (clk),
+    .rst_a_n  (rst_a_n),
+    .rst_b_n  (rst_b_n),
+    .rst_c_n  (rst_c_n),
+    .d        (kill_d),
+    .q_a      (kill_a),
+    .q_b      (kill_b),
+    .q_c      (kill_c),
+    .mismatch (kill_mismatch)
+  );
+
+  assign vote_error = state_mismatch | previous_mismatch | enable_mismatch | kill_mismatch;
 
 endmodule

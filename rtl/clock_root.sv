@@ -1,29 +1,47 @@
-// Clock root: scan mux, gate enable synchronizer, root gate and activity counter.
-// The supervisor's enable crosses into the root clock through two flops and drives the latch gate, so the gate
-// opens and closes on whole pulses. enable_kill clears the synchronizer and the activity counter asynchronously. It
-// rises while the clock is stopped, or after a ref reset, at least two clk_ref cycles after the enable request fell,
-// when the gate has already closed on the clock's own edges. An edge that meets its release leaves the synchronizer
-// at 0 and moves the counter by one Gray step at most.
+// Clock root: scan mux, gate enable synchronizers, root gate, restart pulse and activity counter.
+// The supervisor sends three copies of the gate enable and of the kill. Each enable copy crosses into the root clock
+// through its own two-flop synchronizer, which only its own kill copy clears, and a majority cell drives the latch
+// gate, so one upset in any copy leaves the gate as it was. The restart register and the Gray activity counter are
+// also held in three copies, each cleared by its own kill copy and reloaded from the vote of the three.
 
 module clock_root (
   input  logic clk_port,
   input  logic clk_scan,
   input  logic scan_mode,
-  input  logic enable_req,
-  input  logic enable_kill,
+  input  logic enable_a,
+  input  logic enable_b,
+  input  logic enable_c,
+  input  logic kill_a,
+  input  logic kill_b,
+  input  logic kill_c,
   output logic clk_root,
   output logic clk_gated,
   output logic gate_open,
   output logic restart,
-  output logic [1:0] activity
+  output logic [1:0] activity_a,
+  output logic [1:0] activity_b,
+  output logic [1:0] activity_c
 );
 
-  logic clear_n;
+  logic clear_a_n;
+  logic clear_b_n;
+  logic clear_c_n;
+  logic open_a;
+  logic open_b;
+  logic open_c;
+  logic gate_open_delayed_a;
+  logic gate_open_delayed_b;
+  logic gate_open_delayed_c;
   logic gate_open_delayed;
+  logic [1:0] activity;
+  logic [1:0] activity_next;
 
-  // Scan mode blocks the kill, because the supervisor's kill flop is on a scan chain and would clear the root's
-  // flops in the middle of a shift.
-  assign clear_n = ~enable_kill | scan_mode;
+  // Kill copies
+  // Scan mode blocks every kill copy, because the supervisor's kill flops are on a scan chain and would clear the
+  // root's flops in the middle of a shift. Each copy has its own gate, so one cell never clears two copies.
+  assign clear_a_n = ~kill_a | scan_mode;
+  assign clear_b_n = ~kill_b | scan_mode;
+  assign clear_c_n = ~kill_c | scan_mode;
 
   // Scan mux
   clock_mux u_mux (
@@ -33,12 +51,34 @@ module clock_root (
     .clk_out   (clk_root)
   );
 
-  // Enable synchronizer
-  sync_2ff #(.RESET(1'b0)) u_enable_sync (
+  // Enable synchronizers
+  sync_2ff #(.RESET(1'b0)) u_enable_sync_a (
     .clk   (clk_root),
-    .rst_n (clear_n),
-    .d     (enable_req),
-    .q     (gate_open)
+    .rst_n (clear_a_n),
+    .d     (enable_a),
+    .q     (open_a)
+  );
+
+  sync_2ff #(.RESET(1'b0)) u_enable_sync_b (
+    .clk   (clk_root),
+    .rst_n (clear_b_n),
+    .d     (enable_b),
+    .q     (open_b)
+  );
+
+  sync_2ff #(.RESET(1'b0)) u_enable_sync_c (
+    .clk   (clk_root),
+    .rst_n (clear_c_n),
+    .d     (enable_c),
+    .q     (open_c)
+  );
+
+  // Enable vote
+  majority_gate u_enable_vote (
+    .a (open_a),
+    .b (open_b),
+    .c (open_c),
+    .y (gate_open)
   );
 
   // Root gate
@@ -51,22 +91,67 @@ module clock_root (
 
   // Restart pulse
   // The latch passes the first pulse one edge after gate_open rises, so restart covers the cycle that ends with it.
-  always_ff @(posedge clk_root or negedge clear_n) begin
-    if (!clear_n) begin
-      gate_open_delayed <= 1'b0;
+  (* keep *)
+  always_ff @(posedge clk_root or negedge clear_a_n) begin
+    if (!clear_a_n) begin
+      gate_open_delayed_a <= 1'b0;
     end else begin
-      gate_open_delayed <= gate_open;
+      gate_open_delayed_a <= gate_open;
     end
   end
 
+  (* keep *)
+  always_ff @(posedge clk_root or negedge clear_b_n) begin
+    if (!clear_b_n) begin
+      gate_open_delayed_b <= 1'b0;
+    end else begin
+      gate_open_delayed_b <= gate_open;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk_root or negedge clear_c_n) begin
+    if (!clear_c_n) begin
+      gate_open_delayed_c <= 1'b0;
+    end else begin
+      gate_open_delayed_c <= gate_open;
+    end
+  end
+
+  assign gate_open_delayed = (gate_open_delayed_a & gate_open_delayed_b) | (gate_open_delayed_b & gate_open_delayed_c)
+                           | (gate_open_delayed_a & gate_open_delayed_c);
   assign restart = gate_open & ~gate_open_delayed;
 
   // Activity counter
-  always_ff @(posedge clk_root or negedge clear_n) begin
-    if (!clear_n) begin
-      activity <= 2'b00;
+  // The supervisor synchronizes each copy on its own. The copies step from their vote, so a copy that an upset or
+  // its kill copy moved falls back in line at the next edge.
+  assign activity = (activity_a & activity_b) | (activity_b & activity_c) | (activity_a & activity_c);
+  assign activity_next = {activity[0], ~activity[1]};
+
+  (* keep *)
+  always_ff @(posedge clk_root or negedge clear_a_n) begin
+    if (!clear_a_n) begin
+      activity_a <= 2'b00;
     end else begin
-      activity <= {activity[0], ~activity[1]};
+      activity_a <= activity_next;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk_root or negedge clear_b_n) begin
+    if (!clear_b_n) begin
+      activity_b <= 2'b00;
+    end else begin
+      activity_b <= activity_next;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk_root or negedge clear_c_n) begin
+    if (!clear_c_n) begin
+      activity_c <= 2'b00;
+    end else begin
+      activity_c <= activity_next;
     end
   end
 

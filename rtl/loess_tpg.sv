@@ -34,21 +34,35 @@ module loess_tpg #(
   logic core_clk;
   logic core_gate_open;
   logic core_restart;
-  logic [1:0] core_activity;
-  logic core_enable;
-  logic core_kill;
+  logic [1:0] core_activity_a;
+  logic [1:0] core_activity_b;
+  logic [1:0] core_activity_c;
+  logic core_enable_a;
+  logic core_enable_b;
+  logic core_enable_c;
+  logic core_kill_a;
+  logic core_kill_b;
+  logic core_kill_c;
   logic ro_root;
   logic ro_clk;
   logic ro_gate_open;
   logic ro_restart;
-  logic [1:0] ro_activity;
-  logic ro_enable;
-  logic ro_kill;
+  logic [1:0] ro_activity_a;
+  logic [1:0] ro_activity_b;
+  logic [1:0] ro_activity_c;
+  logic ro_enable_a;
+  logic ro_enable_b;
+  logic ro_enable_c;
+  logic ro_kill_a;
+  logic ro_kill_b;
+  logic ro_kill_c;
   logic ref_root;
   logic ref_clk;
   logic ref_gate_open;
   logic ref_restart;
-  logic [1:0] ref_activity;
+  logic [1:0] ref_activity_a;
+  logic [1:0] ref_activity_b;
+  logic [1:0] ref_activity_c;
 
   // Reset trees
   logic core_rst_a_n;
@@ -189,39 +203,57 @@ module loess_tpg #(
     .clk_port    (clk_core),
     .clk_scan    (clk_scan),
     .scan_mode   (scan_mode),
-    .enable_req  (core_enable),
-    .enable_kill (core_kill),
+    .enable_a    (core_enable_a),
+    .enable_b    (core_enable_b),
+    .enable_c    (core_enable_c),
+    .kill_a      (core_kill_a),
+    .kill_b      (core_kill_b),
+    .kill_c      (core_kill_c),
     .clk_root    (core_root),
     .clk_gated   (core_clk),
     .gate_open   (core_gate_open),
     .restart     (core_restart),
-    .activity    (core_activity)
+    .activity_a  (core_activity_a),
+    .activity_b  (core_activity_b),
+    .activity_c  (core_activity_c)
   );
 
   clock_root u_root_ro (
     .clk_port    (clk_ro),
     .clk_scan    (clk_scan),
     .scan_mode   (scan_mode),
-    .enable_req  (ro_enable),
-    .enable_kill (ro_kill),
+    .enable_a    (ro_enable_a),
+    .enable_b    (ro_enable_b),
+    .enable_c    (ro_enable_c),
+    .kill_a      (ro_kill_a),
+    .kill_b      (ro_kill_b),
+    .kill_c      (ro_kill_c),
     .clk_root    (ro_root),
     .clk_gated   (ro_clk),
     .gate_open   (ro_gate_open),
     .restart     (ro_restart),
-    .activity    (ro_activity)
+    .activity_a  (ro_activity_a),
+    .activity_b  (ro_activity_b),
+    .activity_c  (ro_activity_c)
   );
 
   clock_root u_root_ref (
     .clk_port    (clk_ref),
     .clk_scan    (clk_scan),
     .scan_mode   (scan_mode),
-    .enable_req  (1'b1),
-    .enable_kill (1'b0),
+    .enable_a    (1'b1),
+    .enable_b    (1'b1),
+    .enable_c    (1'b1),
+    .kill_a      (1'b0),
+    .kill_b      (1'b0),
+    .kill_c      (1'b0),
     .clk_root    (ref_root),
     .clk_gated   (ref_clk),
     .gate_open   (ref_gate_open),
     .restart     (ref_restart),
-    .activity    (ref_activity)
+    .activity_a  (ref_activity_a),
+    .activity_b  (ref_activity_b),
+    .activity_c  (ref_activity_c)
   );
 
   // Reset synchronizers
@@ -257,20 +289,31 @@ module loess_tpg #(
 
   // Clock supervisor
   clock_supervisor u_supervisor (
-    .clk           (ref_clk),
-    .rst_a_n       (ref_rst_a_n),
-    .rst_b_n       (ref_rst_b_n),
-    .rst_c_n       (ref_rst_c_n),
-    .rst_d_n       (ref_rst_d_n),
-    .pll_lock      (pll_lock),
-    .ser_trained   (ser_trained),
-    .core_activity (core_activity),
-    .ro_activity   (ro_activity),
-    .core_enable   (core_enable),
-    .core_kill     (core_kill),
-    .ro_enable     (ro_enable),
-    .ro_kill       (ro_kill),
-    .vote_error    (supervisor_vote_error)
+    .clk             (ref_clk),
+    .rst_a_n         (ref_rst_a_n),
+    .rst_b_n         (ref_rst_b_n),
+    .rst_c_n         (ref_rst_c_n),
+    .pll_lock        (pll_lock),
+    .ser_trained     (ser_trained),
+    .core_activity_a (core_activity_a),
+    .core_activity_b (core_activity_b),
+    .core_activity_c (core_activity_c),
+    .ro_activity_a   (ro_activity_a),
+    .ro_activity_b   (ro_activity_b),
+    .ro_activity_c   (ro_activity_c),
+    .core_enable_a   (core_enable_a),
+    .core_enable_b   (core_enable_b),
+    .core_enable_c   (core_enable_c),
+    .core_kill_a     (core_kill_a),
+    .core_kill_b     (core_kill_b),
+    .core_kill_c     (core_kill_c),
+    .ro_enable_a     (ro_enable_a),
+    .ro_enable_b     (ro_enable_b),
+    .ro_enable_c     (ro_enable_c),
+    .ro_kill_a       (ro_kill_a),
+    .ro_kill_b       (ro_kill_b),
+    .ro_kill_c       (ro_kill_c),
+    .vote_error      (supervisor_vote_error)
   );
 
   // Sample and command input
@@ -280,6 +323,7 @@ module loess_tpg #(
     .rst_b_n      (core_rst_b_n),
     .rst_c_n      (core_rst_c_n),
     .rst_d_n      (core_rst_d_n),
+    .restart      (core_restart),
     .smp_data     (smp_data),
     .smp_frame    (smp_frame),
     .trig_samples (trig_samples),
