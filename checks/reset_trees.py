@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Check that the A, B and C reset trees of a loess_tpg layout share no cell."""
+"""Check that the A, B and C reset trees of a loess_tpg layout share no cell, and that each of the supervisor's kill
+copies clears only the root copies of its own letter."""
 
 import argparse
 import re
@@ -15,6 +16,10 @@ ASYNC_PINS = {"RESET_B", "SET_B"}
 CLOCK_PINS = {"CLK", "CLK_N", "GATE", "GATE_N"}
 COPY_NAME = re.compile(r"\.copy_([abc])\b")
 SYNC_NAME = re.compile(r"^(u_reset_\w+)\.u_sync_([abcd])\.")
+KILL_NAME = re.compile(r"^u_supervisor\.u_(core|ro)\.u_kill\.copy_([abc])\b")
+ROOT_COPY_NAME = re.compile(r"^u_root_(core|ro)\.(?:u_enable_sync_([abc])\.stage[12]|activity_([abc])\[\d\]"
+                            r"|gate_open_delayed_([abc]))\$")
+ROOT_SYNC_STAGES = ("stage1", "stage2")
 
 
 # Layout reading
@@ -161,6 +166,17 @@ def forward_reach(netlist, start_net, stop_cells):
     return cells, nets
 
 
+def register_fanout(netlist, flop):
+    """Nets reached from a register's output through combinational cells, up to the next registers."""
+    registers = {inst for inst in netlist.components if netlist.sequential(inst)}
+    nets = set()
+    for pin, direction in (netlist.master_pins(flop) or {}).items():
+        net = netlist.net_of.get((flop, pin))
+        if direction == "OUTPUT" and net:
+            nets |= forward_reach(netlist, net, registers)[1]
+    return nets
+
+
 def path_cells(netlist, net, reachable_nets, memo, failures):
     """Cells between the port and a net, walking back over nets the port reaches."""
     if net in memo:
@@ -268,6 +284,8 @@ def run_checks(def_text, lefs, out=None, paths_file=None):
         failures.add("shared", f"{cell} ({components[cell]}) is on the reset paths of copies "
                      f"{', '.join(sorted(letters))}, for example {', '.join(users[:3])}")
 
+    check_kill_copies(netlist, failures)
+
     if paths_file is not None:
         with open(paths_file, "w") as listing:
             for inst, (letter, ports, cells) in sorted(paths.items()):
@@ -275,6 +293,56 @@ def run_checks(def_text, lefs, out=None, paths_file=None):
     if out is not None:
         report(paths, letters_of_cell, shared, out)
     return failures
+
+
+def check_kill_copies(netlist, failures):
+    """Every root copy is cleared by the supervisor's kill copy of its own letter alone, through cells of its own."""
+    kills = {}
+    roots = {}
+    for inst in netlist.components:
+        if not netlist.sequential(inst):
+            continue
+        kill = KILL_NAME.match(inst)
+        root = ROOT_COPY_NAME.match(inst)
+        if kill:
+            kills[kill.groups()] = inst
+        elif root:
+            roots[inst] = (root.group(1), next(letter for letter in root.groups()[1:] if letter))
+
+    # Expected copies
+    for domain in ("core", "ro"):
+        for letter in "abc":
+            if (domain, letter) not in kills:
+                failures.add("kill", f"no kill copy {letter} for the {domain} root")
+            for stage in ROOT_SYNC_STAGES:
+                prefix = f"u_root_{domain}.u_enable_sync_{letter}.{stage}$"
+                if not any(inst.startswith(prefix) for inst in roots):
+                    failures.add("kill", f"no enable synchronizer copy {letter} ({stage}) in the {domain} root")
+
+    # Clear of every root copy
+    reach = {key: register_fanout(netlist, inst) for key, inst in kills.items()}
+    memos = defaultdict(dict)
+    letters_of_cell = defaultdict(set)
+    users = defaultdict(set)
+    for inst, (domain, letter) in sorted(roots.items()):
+        clear_nets = [netlist.net_of[(inst, pin)] for pin in sorted(ASYNC_PINS) if (inst, pin) in netlist.net_of]
+        sources = sorted({key for key, nets in reach.items() for net in clear_nets if net in nets})
+        if (domain, letter) not in sources:
+            failures.add("kill", f"{inst} (copy {letter}) is not cleared by kill copy {letter} of the {domain} root")
+        for key in sources:
+            if key != (domain, letter):
+                failures.add("kill", f"{inst} (copy {letter} of the {domain} root) is also cleared by {kills[key]}")
+        for key in sources:
+            for net in clear_nets:
+                if net in reach[key]:
+                    for cell in path_cells(netlist, net, reach[key], memos[key], failures):
+                        letters_of_cell[cell].add(letter)
+                        users[cell].add(inst)
+
+    for cell, letters in sorted(letters_of_cell.items()):
+        if len(letters) > 1:
+            failures.add("shared", f"{cell} ({netlist.components[cell]}) is on the kill paths of copies "
+                         f"{', '.join(sorted(letters))}, for example {', '.join(sorted(users[cell])[:3])}")
 
 
 def report(paths, letters_of_cell, shared, out):
@@ -290,19 +358,27 @@ def report(paths, letters_of_cell, shared, out):
 
 
 def self_test(case_dir, def_path, lefs):
-    """Every mutation of the passing layout must fail the rule that it names."""
+    """Every mutation of a passing layout must fail the rule that it names."""
     cases = tomllib.loads((Path(case_dir) / "mutations.toml").read_text())["mutation"]
-    def_text = Path(def_path).read_text()
-    good = run_checks(def_text, lefs)
-    if good:
-        for rule, text in good[:10]:
-            print(f"FAIL {rule}: {text}")
-        print("self-test: the unmutated layout fails, so the mutations prove nothing")
-        return 1
+
+    # A mutation edits the layout under test, or an excerpt in the case folder named by its base.
+    bases = {}
+    for case in cases:
+        base = case.get("base")
+        if base in bases:
+            continue
+        path = Path(case_dir) / base if base else Path(def_path)
+        bases[base] = path.read_text()
+        good = run_checks(bases[base], lefs)
+        if good:
+            for rule, text in good[:10]:
+                print(f"FAIL {rule}: {text}")
+            print(f"self-test: {path} fails unmutated, so its mutations prove nothing")
+            return 1
 
     missed = 0
     for case in cases:
-        changed = def_text
+        changed = bases[case.get("base")]
         for edit in case["edit"]:
             changed, count = re.subn(edit["find"], edit["replace"], changed, count=1, flags=re.M)
             if count != 1:

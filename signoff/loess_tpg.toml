@@ -65,19 +65,19 @@ reason = "Each reset port clears the four two-flop reset synchronizers of its do
 # Clock supervisor
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_root_core.activity", "u_root_ro.activity"]
-reason = "The activity counters count in Gray code on the ungated root clocks, and the supervisor samples each bit through a two-flop synchronizer on clk_ref."
+from = ["u_root_core.activity_a", "u_root_core.activity_b", "u_root_core.activity_c", "u_root_ro.activity_a", "u_root_ro.activity_b", "u_root_ro.activity_c"]
+reason = "Each root keeps three copies of its activity counter, which count in Gray code on the ungated root clock, and the supervisor samples every bit of every copy through a two-flop synchronizer of its own on clk_ref before the bitwise vote."
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_supervisor.u_core.enable", "u_supervisor.u_ro.enable"]
-to = ["u_root_core.u_enable_sync.stage1", "u_root_ro.u_enable_sync.stage1"]
-reason = "The supervisor's gate enable enters a two-flop synchronizer on the ungated root clock, whose output drives the root gate."
+from = ["u_supervisor.u_core.u_enable.copy_a", "u_supervisor.u_core.u_enable.copy_b", "u_supervisor.u_core.u_enable.copy_c", "u_supervisor.u_ro.u_enable.copy_a", "u_supervisor.u_ro.u_enable.copy_b", "u_supervisor.u_ro.u_enable.copy_c"]
+to = ["u_root_core.u_enable_sync_a.stage1", "u_root_core.u_enable_sync_b.stage1", "u_root_core.u_enable_sync_c.stage1", "u_root_ro.u_enable_sync_a.stage1", "u_root_ro.u_enable_sync_b.stage1", "u_root_ro.u_enable_sync_c.stage1"]
+reason = "Each copy of the supervisor's gate enable enters a two-flop synchronizer of its own on the ungated root clock, and a majority cell of the three synchronized copies drives the root gate."
 
 [[crossing]]
 scheme = "reset"
-from = ["u_supervisor.u_core.kill", "u_supervisor.u_ro.kill"]
-reason = "The supervisor's kill clears the enable synchronizer and activity counter of a root. It rises once that root's activity counter has stood still for two clk_ref cycles and falls two cycles later, all within the stop of at least eight clk_ref cycles that the clock sources guarantee, so no clock edge meets either change. After a ref reset it rises two clk_ref cycles after the release at the earliest, when the enable request has been low for the whole synchronized reset and the gate has closed on the clock's own edges, so a running clock that meets either change leaves the synchronizer at 0 and moves the Gray counter by one step at most, which the supervisor samples through two flops."
+from = ["u_supervisor.u_core.u_kill.copy_a", "u_supervisor.u_core.u_kill.copy_b", "u_supervisor.u_core.u_kill.copy_c", "u_supervisor.u_ro.u_kill.copy_a", "u_supervisor.u_ro.u_kill.copy_b", "u_supervisor.u_ro.u_kill.copy_c"]
+reason = "Each copy of the supervisor's kill clears only the enable synchronizer, restart register and activity counter copies of its own letter in one root. The copies rise once that root's activity counter has stood still for two clk_ref cycles and fall two cycles later, all within the stop of at least eight clk_ref cycles that the clock sources guarantee, so no clock edge meets either change. After a ref reset they rise two clk_ref cycles after the release at the earliest, when the enable request has been low for the whole synchronized reset and the gate has closed on the clock's own edges, so a running clock that meets either change leaves a synchronizer copy at 0 and moves a counter copy by one Gray step at most. A copy raised by an upset while the clock runs clears one copy only, which the majority cell and the voted feedback outvote."
 
 # Async FIFO
 [[crossing]]
