@@ -12,12 +12,17 @@ RESTART_SEED ?= 1
 RESTART_STOPS ?= 20
 RESTART_TIMEOUT ?= 1800
 RESTART_THREADS ?= 4
+RESTART_RUN ?=
+RESTART_NOTE ?=
+RESTART_DOCUMENT ?= runs/restart_record.rst
+UPSET_BUILD ?= build/upset
 
 restart_build = $(abspath $(RESTART_BUILD))
 restart_cells = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 restart_design_files = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 restart_bench_files = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-restart_common = sim/sky130_sram_2kbyte_1rw1r_32x512_8.v $(restart_bench_files) tests/restart/gate_pulse_probe.sv
+restart_common = sim/sky130_sram_2kbyte_1rw1r_32x512_8.v $(restart_bench_files) tests/restart/gate_pulse_probe.sv \
+	tests/restart/stop_observer.sv
 restart_modes = four-state two-state
 
 # The kit's cell models without timing, for the cells that the RTL instantiates and for the netlists
@@ -36,7 +41,8 @@ restart-run-final: restart_defines = -DPROBE_NETLIST
 restart-run-self-test: restart_design = $(filter-out rtl/clock_gate.sv,$(restart_design_files)) \
 	tests/cases/restart/clock_gate.sv
 
-.PHONY: restart-record restart-record-rtl restart-record-synth restart-record-final restart-record-self-test
+.PHONY: restart-record restart-record-rtl restart-record-synth restart-record-final restart-record-self-test \
+	restart-record-document
 .NOTPARALLEL: restart-record restart-record-self-test
 
 # Records
@@ -46,8 +52,20 @@ restart-record: restart-run-rtl restart-run-synth restart-run-final
 restart-record-rtl restart-record-synth restart-record-final: restart-record-%: restart-run-%
 	@$(restart_record) --netlists $*
 
+# The document is written from the run folders as they are, with the designs that were not run marked so
+restart-record-document:
+	@$(restart_record) --netlists rtl synth final --document $(RESTART_DOCUMENT) --run "$(RESTART_RUN)" \
+	  --note "$(RESTART_NOTE)" --upset-build $(abspath $(UPSET_BUILD))
+
+# Self-tests: the bad gate in both simulators, then a passing log with one STOP line taken out
 restart-record-self-test: restart-run-self-test
 	@$(restart_record) --netlists self-test --expect-fail
+	@rm -rf $(restart_build)/stop-case
+	@mkdir -p $(restart_build)/stop-case/two-state
+	@echo tests/cases/restart/missing_stop.log > $(restart_build)/stop-case/design
+	@cp tests/cases/restart/missing_stop.log $(restart_build)/stop-case/two-state/run.log
+	@echo 0 > $(restart_build)/stop-case/two-state/exit
+	@$(restart_record) --netlists stop-case --modes two-state --expect-only "no STOP line for clk_ro 7$$"
 
 # Runs
 # A run leaves its log, exit code and seconds in its own folder and never stops make, so that a failed, missing or
@@ -58,6 +76,9 @@ restart-run-%:
 	@rm -rf $(restart_build)/$*
 	@mkdir -p $(addprefix $(restart_build)/$*/,$(restart_modes))
 	@echo "$(restart_design)" > $(restart_build)/$*/design
+	@git rev-parse HEAD > $(restart_build)/$*/commit 2> /dev/null || rm -f $(restart_build)/$*/commit
+	@git status --porcelain -- $(filter-out /%,$(restart_design) $(restart_common)) > $(restart_build)/$*/dirty \
+	  2> /dev/null || rm -f $(restart_build)/$*/dirty
 	@for file in $(restart_design) $(restart_common); do \
 	  [ -f $$file ] || echo $$file >> $(restart_build)/$*/missing; \
 	done
