@@ -17,6 +17,7 @@ include tools/units.mk
 include model/model.mk
 include tools/netlist_sims.mk
 include tools/restart.mk
+include tools/upset.mk
 include checks/clock_tree.mk
 include tools/handoff.mk
 
@@ -39,15 +40,17 @@ ci: bench unit-tests flow-place equivalence early floorplan-check restart-record
 
 # Whole sign-off
 # The layout is rebuilt from the sources to GDS, the sign-off command judges it, and the project's own checks measure
-# what the command does not. Every step runs even when an earlier one fails, and the target fails if any did.
+# what the command does not. Every step runs even when an earlier one fails, and the target fails if any did. The
+# hand-off views are built and read back first, because the sign-off compares the committed ones with them.
 final_def = $(BUILD_DIR)/final.def
 final_gds = $(BUILD_DIR)/final.gds
-own_checks = utilization-check notch-check reset-tree-check clock-tree-check scan-shift four-state restart-record
+own_checks = utilization-check notch-check reset-tree-check clock-tree-check scan-shift four-state restart-record \
+	upset-record
 own_self_tests = floorplan-self-test notch-self-test reset-tree-self-test clock-tree-self-test scan-shift-self-test \
-	four-state-self-test restart-record-self-test
+	four-state-self-test restart-record-self-test upset-record-self-test
 
 signoff: flow-final
-	$(MAKE) -k signoff-run own-checks own-self-tests
+	$(MAKE) -k handoff-check signoff-run own-checks own-self-tests handoff-self-test
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(SIGNOFF_OUT)/full

@@ -1,0 +1,84 @@
+# Upset record of the clock supervisor and roots during the workload run, on the RTL and both netlists (Poppy)
+
+POPPY ?= poppy
+PYTHON ?= python3
+PDK_ROOT ?= /opt/pdk
+BUILD_DIR ?= build/loess_tpg
+
+UPSET_BUILD ?= build/upset
+UPSET_SYNTH ?= $(BUILD_DIR)/synth.v
+UPSET_FINAL ?= $(BUILD_DIR)/results/sky130hd/loess_tpg/base/6_final.v
+UPSET_SEED ?= 1
+UPSET_TIMEOUT ?= 1800
+UPSET_THREADS ?= 4
+
+upset_build = $(abspath $(UPSET_BUILD))
+upset_phases = 0 1 2 3
+upset_cells = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+upset_design_files = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+upset_bench_files = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+upset_common = sim/sky130_sram_2kbyte_1rw1r_32x512_8.v $(upset_bench_files) tests/restart/gate_pulse_probe.sv \
+	tests/upset/upset_injector.sv
+upset_record = $(PYTHON) tests/upset/upset_record.py
+
+# The kit's cell models without timing, for the cells that the RTL instantiates and for the netlists
+upset_options = --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= \
+	-v $(upset_cells)/primitives.v -v $(upset_cells)/sky130_fd_sc_hd.v
+
+# Designs
+upset_single_files = rtl/clock_root.sv rtl/clock_monitor.sv rtl/majority_gate.sv rtl/tmr_fanout.sv
+
+upset-run-rtl: upset_design = $(upset_design_files)
+upset-run-rtl: upset_targets = --flops triplicated
+upset-run-synth: upset_design = $(UPSET_SYNTH)
+upset-run-synth: upset_targets = --flops triplicated --netlist $(abspath $(UPSET_SYNTH))
+upset-run-synth: upset_defines = -DPROBE_NETLIST -DUPSET_NETLIST
+upset-run-final: upset_design = $(UPSET_FINAL)
+upset-run-final: upset_targets = --flops triplicated --netlist $(abspath $(UPSET_FINAL))
+upset-run-final: upset_defines = -DPROBE_NETLIST -DUPSET_NETLIST
+upset-run-self-test: upset_design = $(filter-out $(upset_single_files),$(upset_design_files)) \
+	tests/cases/upset/clock_root.sv tests/cases/upset/clock_monitor.sv
+upset-run-self-test: upset_targets = --flops single
+
+.PHONY: upset-record upset-record-rtl upset-record-synth upset-record-final upset-record-self-test
+.NOTPARALLEL: upset-record upset-record-self-test
+
+# Records
+upset-record: upset-run-rtl upset-run-synth upset-run-final
+	@status=0; \
+	for design in rtl synth final; do \
+	  $(upset_record) record --build $(upset_build)/$$design --design $$design || status=1; \
+	done; \
+	exit $$status
+
+upset-record-rtl upset-record-synth upset-record-final: upset-record-%: upset-run-%
+	@$(upset_record) record --build $(upset_build)/$* --design $*
+
+upset-record-self-test: upset-run-self-test
+	@$(upset_record) record --build $(upset_build)/self-test --design self-test --flops single --expect-fail
+
+# Runs
+# One four-state run per phase of the port clock at which the upsets start. A run leaves its log, exit code and
+# seconds in its own folder and never stops make, so that a failed, missing or timed-out run (UPSET_TIMEOUT
+# seconds) still reaches the record, which fails it. A target that the netlist lacks stops the target list, which
+# the record also fails.
+upset-run-%:
+	@rm -rf $(upset_build)/$*
+	@mkdir -p $(addprefix $(upset_build)/$*/phase,$(upset_phases))
+	@echo "$(upset_design)" > $(upset_build)/$*/design
+	@for file in $(upset_design) $(upset_common); do \
+	  [ -f $$file ] || echo $$file >> $(upset_build)/$*/missing; \
+	done
+	@printf '%s\n' $(abspath $(upset_design) $(upset_common)) > $(upset_build)/$*/sources.f
+	@$(upset_record) targets --design $* $(upset_targets) --out $(upset_build)/$*/upset_targets.svh \
+	  > $(upset_build)/$*/targets.log 2>&1; echo $$? > $(upset_build)/$*/targets_exit
+	@for phase in $(upset_phases); do \
+	  echo "upset record: $* phase $$phase"; \
+	  cd $(upset_build)/$*/phase$$phase && start=$$(date +%s.%N); \
+	  timeout --kill-after=60 $(UPSET_TIMEOUT) $(POPPY) sim --threads $(UPSET_THREADS) \
+	    --build-threads $(UPSET_THREADS) -initreg random:$(UPSET_SEED) $(upset_options) $(upset_defines) \
+	    +incdir+$(upset_build)/$* -f ../sources.f +test=workload +upset_phase=$$phase > run.log 2>&1; \
+	  echo $$? > exit; \
+	  awk "BEGIN { print $$(date +%s.%N) - $$start }" > seconds; \
+	  cd - > /dev/null; \
+	done
