@@ -590,7 +590,7 @@ def write_document(path, build, results, not_run, record_failures, stops, seed, 
     lines += textwrap.wrap(
         f"This is the restart record of loess_tpg for run {name}. The testbench's sustained workload stops "
         f"clk_core and clk_ro {stops} times each, half of the stops warned by pll_lock or ser_trained and half "
-        f"not, while a second top module watches every stop at the ports and at the root clock gates. Each design "
+        f"not, while the gate pulse probe and the stop observer watch every stop at the ports and at the root clock gates. Each design "
         f"runs in the event-driven simulator with four states and in the compiled simulator with two states "
         f"(seed {seed}). The rules are given in tests/restart/README.rst.", 118)
     lines.append("")
