@@ -315,9 +315,12 @@ module restart_stop_observer;
 
   // Totals of the run, where an event held across two stops counts once
   final begin
-    int read = 0;
-    int lost = 0;
-    int repeated = 0;
+    int read;
+    int lost;
+    int repeated;
+    read = 0;
+    lost = 0;
+    repeated = 0;
     print_stops(0);
     print_stops(1);
     for (int a = 0; a < accepts; a++) begin
@@ -351,7 +354,7 @@ module stop_meter #(
   input wire gate_clock,
   input wire status,
   input wire stopped,
-  input real bench_stop_ns
+  input var real bench_stop_ns
 );
 
   localparam longint LIMIT_PS = PERIOD_PS / 2;
