@@ -51,24 +51,20 @@ module raw_writer (
   assign second_paired = !first && first_before;
 
   // Trigger word history, shifted once per crossing index. trig(X-5) is on the port during the second half of
-  // crossing X, so the last entry holds trig(X-8) through both halves of crossing X. A first half cut off by a stop
-  // has been counted by the crossing index, so it shifts in an empty entry during the restart cycle.
-  logic history_shift;
+  // crossing X, so the last entry holds trig(X-8) through both halves of crossing X.
   logic [2:0] trigger_present;
   logic [23:0] trigger_history [3];
-
-  assign history_shift = second_paired || (first && restart);
 
   always_ff @(posedge clk or negedge rst_d_n) begin
     if (!rst_d_n) begin
       trigger_present <= '0;
-    end else if (history_shift) begin
-      trigger_present <= {trigger_present[1:0], trig_valid && second_paired};
+    end else if (second_paired) begin
+      trigger_present <= {trigger_present[1:0], trig_valid};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (history_shift) begin
+    if (second_paired) begin
       trigger_history[0] <= trig_word;
       trigger_history[1] <= trigger_history[0];
       trigger_history[2] <= trigger_history[1];

@@ -6,6 +6,7 @@ module sample_input (
   input  logic rst_b_n,
   input  logic rst_c_n,
   input  logic rst_d_n,
+  input  logic restart,
   input  logic [209:0] smp_data,
   input  logic smp_frame,
   output logic [209:0] trig_samples,
@@ -51,10 +52,15 @@ module sample_input (
   assign trig_first = trig_frame;
   assign raw_first = raw_frame;
 
-  // Crossing index. The reset value is all ones so that the first crossing sampled after a reset gets index 0.
+  // Crossing index
+  // The reset value is all ones so that the first crossing sampled after a reset gets index 0. A first half that sat
+  // in the input registers through a stop has lost its second half, so the capture at the restart takes its count
+  // back and the next crossing sampled gets the same index.
+  logic cut;
   logic [11:0] xing_next;
 
-  assign xing_next = smp_frame ? xing + 12'd1 : xing;
+  assign cut = restart & raw_frame;
+  assign xing_next = xing + 12'(smp_frame) - 12'(cut);
 
   tmr_reg #(
     .WIDTH(12),
