@@ -16,8 +16,13 @@ import klayout.db as kdb
 ROOT = Path(__file__).resolve().parent.parent
 SCRIPT = ROOT / "checks" / "handoff_views.tcl"
 TOP = "loess_tpg"
+# Absolute paths, the environment and calls out of the timer
+MACHINE = re.compile(r"(^|[\s{\"\[])/[A-Za-z]|\benv\(|\$::env|\[\s*(exec|open|file|glob)\b")
 MESSAGE = re.compile(r"\[(WARNING|ERROR|CRITICAL)\b|^(Error|Warning)\b")
 OUTPUT_FIGURES = ("clk_core", "trig_valid")
+SCAN_CLOCK = "clk_scan"
+# An opening in an obstruction may reach this far (um) from the pin it serves
+OPENING_MARGIN = 12.0
 
 
 # Inputs
@@ -30,6 +35,7 @@ class Inputs:
         self.modes = args.modes.split()
         self.untimed = args.untimed.split()
         self.sram_lib = Path(args.sram_lib)
+        self.sources = Path(args.sources)
         self.tech_lef = Path(args.tech_lef)
         self.lib_dir = Path(args.lib_dir)
         self.openroad = args.openroad
@@ -40,20 +46,46 @@ class Inputs:
             raise SystemExit("hand-off check: give at least one corner and one mode")
 
     def views(self, folder=None):
-        """Every view by its key: gds, lef, netlist, pg_netlist, liberty:CORNER, spef:CORNER, sdc:MODE."""
+        """Every view by its key: gds, lef, netlist, pg_netlist, liberty:CORNER, shift_liberty:CORNER, spef:CORNER,
+        sdc:MODE."""
         folder = Path(folder or self.dir)
         found = {"gds": folder / f"{TOP}.gds", "lef": folder / f"{TOP}.lef",
                  "netlist": folder / f"{TOP}.v", "pg_netlist": folder / f"{TOP}.pg.v"}
         for corner in self.corners:
             found[f"liberty:{corner}"] = folder / f"{TOP}_{corner}.lib"
+            found[f"shift_liberty:{corner}"] = folder / f"{TOP}_shift_{corner}.lib"
             found[f"spef:{corner}"] = folder / f"{TOP}_{corner}.spef"
         for mode in self.modes:
             found[f"sdc:{mode}"] = folder / f"{TOP}_{mode}.sdc"
         return found
 
 
+ORIENTATIONS = {"N": lambda x, y: (x, y), "W": lambda x, y: (-y, x), "S": lambda x, y: (-x, -y),
+                "E": lambda x, y: (y, -x), "FN": lambda x, y: (-x, y), "FW": lambda x, y: (-y, -x),
+                "FS": lambda x, y: (x, -y), "FE": lambda x, y: (y, x)}
+
+
+def pin_boxes(entry, dbu):
+    """[(layer, x1, y1, x2, y2)] in um of each port of one DEF pin entry."""
+    boxes = []
+    for port in entry.split("+ PORT")[1:] or [entry]:
+        placed = re.search(r"\+ (?:FIXED|PLACED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", port)
+        if placed is None:
+            continue
+        ox, oy, orientation = int(placed.group(1)), int(placed.group(2)), placed.group(3)
+        turn = ORIENTATIONS[orientation]
+        for layer, *corners in re.findall(r"\+ LAYER (\w+) (?:MASK \d+ )?\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
+                                          port):
+            x1, y1, x2, y2 = map(int, corners)
+            ax, ay = turn(x1, y1)
+            bx, by = turn(x2, y2)
+            boxes.append((layer, (ox + min(ax, bx)) / dbu, (oy + min(ay, by)) / dbu,
+                          (ox + max(ax, bx)) / dbu, (oy + max(ay, by)) / dbu))
+    return boxes
+
+
 def read_def(path):
-    """Die outline, signal pins {name: (direction, layers)} and supply pins {name: use} of the DEF."""
+    """Die outline, signal pins {name: (direction, layers, shapes)} and supply pins {name: use} of the DEF."""
     die, signals, supplies = None, {}, {}
     with open(path) as file:
         for line in file:
@@ -82,7 +114,7 @@ def read_def(path):
         if use and use.group(1) in ("POWER", "GROUND"):
             supplies[name] = use.group(1)
         else:
-            signals[name] = ((direction.group(1) if direction else "-"), layers)
+            signals[name] = ((direction.group(1) if direction else "-"), layers, sorted(pin_boxes(entry, dbu)))
     if len(die) == 2:
         (x1, y1), (x2, y2) = die
         die = [(x1, y1), (x2, y1), (x2, y2), (x1, y2)]
@@ -118,12 +150,13 @@ def placement(box, outline):
 
 # Sessions
 
-def run_session(inputs, part, view, work, name, extra=None):
-    """One openroad or sta session; returns its exit status, log and result."""
+def run_session(inputs, part, view, work, name, extra=None, plain=False):
+    """One openroad or sta session; returns its exit status, log and result. A plain session gets no
+    environment beyond the search path and its own settings."""
     work.mkdir(parents=True, exist_ok=True)
     log, result = work / f"{name}.log", work / f"{name}.tsv"
     result.unlink(missing_ok=True)
-    env = dict(os.environ)
+    env = {"PATH": os.environ.get("PATH", "")} if plain else dict(os.environ)
     env.update({
         "HANDOFF_CHECK_PART": part,
         "HANDOFF_CHECK_VIEW": str(Path(view).resolve()),
@@ -175,11 +208,30 @@ def check_files(inputs, views, design, work):
     return failures, []
 
 
+def nanometres(box):
+    return kdb.Box(*(round(value * 1000) for value in box))
+
+
+def header(path, failures, kind):
+    """The view's first line must say that it is generated and by which script."""
+    with open(path, errors="replace") as file:
+        first = file.readline()
+    if not re.search(r"Generated by \S+/\S+", first):
+        failures.append((kind, f"header: the first line of {Path(path).name} names no generator: {first.strip()!r}"))
+
+
+def read_sources(path):
+    """{net: [(layer, x, y)]} of the IR-drop feed points."""
+    power = tomllib.loads(Path(path).read_text()).get("power", {})
+    return {net: [tuple(point) for point in points] for net, points in power.get("sources", {}).items()}
+
+
 def check_lef(inputs, views, design, work):
     die, signals, supplies = design
     path = views["lef"]
     rows, problems = run_session(inputs, "lef", path, work, "lef")
     failures = [("lef", f"openroad: {problem}") for problem in problems]
+    header(path, failures, "lef")
     masters = [row for row in rows if row[0] == "master"]
     if not masters:
         return failures + [("lef", f"no macro {TOP} read")], []
@@ -192,30 +244,72 @@ def check_lef(inputs, views, design, work):
 
     # Pins
     pins = {row[1]: row[2:] for row in rows if row[0] == "pin"}
+    shapes = {}
+    for row in rows:
+        if row[0] == "shape":
+            shapes.setdefault(row[1], []).append((row[2], *(float(value) for value in row[3:7])))
     read = {name: values for name, values in pins.items() if values[0] not in ("POWER", "GROUND")}
     missing, extra = sorted(set(signals) - set(read)), sorted(set(read) - set(signals))
     if missing:
         failures.append(("lef", f"pins: {len(missing)} signal pins of the DEF missing, first {missing[0]}"))
     if extra:
         failures.append(("lef", f"pins: {len(extra)} signal pins not in the DEF, first {extra[0]}"))
+    outline = kdb.Region(kdb.Polygon([kdb.Point(round(x * 1000), round(y * 1000)) for x, y in die]))
+    edges = outline.edges()
+    sides = {}
     for name in sorted(set(read) & set(signals)):
         _, direction, layers = read[name]
         if direction != signals[name][0]:
             failures.append(("lef", f"pins: {name} is {direction}, the DEF says {signals[name][0]}"))
         if layers.split(",") != signals[name][1]:
             failures.append(("lef", f"pins: {name} is on {layers}, the DEF on {','.join(signals[name][1])}"))
+            continue
+        placed = sorted(shapes.get(name, []))
+        if len(placed) != len(signals[name][2]) or any(
+                first[0] != second[0] or max(abs(a - b) for a, b in zip(first[1:], second[1:])) > 1e-3
+                for first, second in zip(placed, signals[name][2])):
+            failures.append(("lef", f"pins: {name} is at {placed}, the DEF places it at {signals[name][2]}"))
+            continue
+        touching = edges.interacting(kdb.Region([nanometres(box[1:]) for box in placed]))
+        if touching.is_empty():
+            failures.append(("lef", f"pins: {name} does not reach the die's edge"))
+        for edge in touching.each():
+            side = (f"x = {edge.p1.x / 1000:g}" if edge.p1.x == edge.p2.x else f"y = {edge.p1.y / 1000:g}")
+            sides[side] = sides.get(side, 0) + 1
+
+    # Supply pins at the feed points
+    feeds = read_sources(inputs.sources)
+    supply_shapes = {}
     for name, use in supplies.items():
         if name not in pins or pins[name][0] != use:
-            failures.append(("lef", f"pins: supply {name} ({use}) missing"))
+            failures.append(("lef", f"supplies: {name} ({use}) missing or not of USE {use}"))
+            continue
+        layers = sorted({shape[0] for shape in shapes.get(name, [])})
+        if layers != ["met5"]:
+            failures.append(("lef", f"supplies: {name} is on {','.join(layers)}, not on met5 alone"))
+        supply_shapes[name] = [shape for shape in shapes.get(name, []) if shape[0] == "met5"]
+    for name, points in feeds.items():
+        boxes = supply_shapes.get(name, [])
+        outside = [point for point in points if not any(
+            point[0] == "met5" and box[1] <= point[1] <= box[3] and box[2] <= point[2] <= box[4] for box in boxes)]
+        unfed = [box for box in boxes if not any(
+            box[1] <= point[1] <= box[3] and box[2] <= point[2] <= box[4] for point in points)]
+        if outside:
+            failures.append(("lef", f"supplies: {len(outside)} feed points of {name} lie on no {name} pin, "
+                                    f"first {outside[0]}"))
+        if unfed:
+            failures.append(("lef", f"supplies: {len(unfed)} {name} pin shapes hold no feed point, first {unfed[0]}"))
+    if not feeds:
+        failures.append(("lef", f"supplies: {inputs.sources} names no feed points"))
 
     # Obstructions
-    outline = bands(die)
     obstructions = [(row[1], *map(float, row[2:6])) for row in rows if row[0] == "obstruction"]
     if not obstructions:
         failures.append(("lef", "no obstructions"))
+    band_boxes = bands(die)
     in_notch, beyond = [], []
     for layer, *box in obstructions:
-        notch_area, outer_area = placement(box, outline)
+        notch_area, outer_area = placement(box, band_boxes)
         if notch_area > 1e-6:
             in_notch.append(f"{layer} {box} ({notch_area:.0f} um2)")
         if outer_area > 1e-6:
@@ -224,10 +318,33 @@ def check_lef(inputs, views, design, work):
         failures.append(("lef", f"notch: {len(in_notch)} obstructions reach into the notch, first {in_notch[0]}"))
     if beyond:
         failures.append(("lef", f"{len(beyond)} obstructions beyond the die, first {beyond[0]}"))
+
+    # Every routing layer up to met5 is blocked over the L but for openings at its own pins, and no
+    # obstruction touches a pin.
+    openings = []
+    for layer in ("met1", "met2", "met3", "met4", "met5"):
+        blocked = kdb.Region([nanometres(box) for name, *box in obstructions if name == layer])
+        pin_region = kdb.Region([nanometres(shape[1:]) for name in pins for shape in shapes.get(name, [])
+                                 if shape[0] == layer])
+        covered = (blocked & pin_region)
+        if not covered.is_empty():
+            failures.append(("lef", f"obstruction: {layer} obstructions cover pins, first at "
+                                    f"{next(covered.each()).bbox().to_dtype(0.001)}"))
+        open_area = outline - blocked
+        stray = open_area - open_area.interacting(pin_region)
+        far = open_area - pin_region.sized(OPENING_MARGIN * 1000)
+        if not stray.is_empty() or not far.is_empty():
+            where = next((stray + far).each()).bbox().to_dtype(0.001)
+            failures.append(("lef", f"obstruction: {layer} leaves {(stray + far).area() / 1e6:.1f} um2 of the L open "
+                                    f"away from its pins, first at {where}"))
+        openings.append(f"{layer} {open_area.count()}")
     layers = sorted({layer for layer, *_ in obstructions})
-    notes = [f"LEF: {len(read)} signal pins (DEF {len(signals)}), supplies {', '.join(sorted(supplies))}, "
-             f"SIZE {float(width):g} x {float(height):g} um, {len(obstructions)} obstructions on "
-             f"{','.join(layers)}, {len(in_notch)} of them in the notch"]
+    notes = [f"LEF: {len(read)} signal pins (DEF {len(signals)}) at their DEF shapes, on the edges "
+             f"{', '.join(f'{side} ({count})' for side, count in sorted(sides.items()))}",
+             f"LEF: supplies {', '.join(f'{name} {len(boxes)} met5 pins' for name, boxes in sorted(supply_shapes.items()))}"
+             f" over {sum(len(points) for points in feeds.values())} feed points; SIZE {float(width):g} x "
+             f"{float(height):g} um, {len(obstructions)} obstructions on {','.join(layers)}, {len(in_notch)} of "
+             f"them in the notch, openings at pins {', '.join(openings)}"]
 
     # Second reader
     layout = kdb.Layout()
@@ -259,12 +376,16 @@ def check_gds(inputs, views, design, work):
     tops = [cell.name for cell in layout.top_cells()]
     if tops != [TOP]:
         return [("gds", f"top cells {tops}, not {TOP}")], []
+    empty = sorted(cell.name for cell in layout.each_cell() if cell.is_empty())
+    if empty:
+        return [("gds", f"{len(empty)} cells hold no shapes (not merged), first {empty[0]}")], []
     box = layout.top_cells()[0].dbbox()
     xs, ys = [x for x, _ in die], [y for _, y in die]
     if (abs(box.left - min(xs)) > 1e-3 or abs(box.bottom - min(ys)) > 1e-3
             or abs(box.right - max(xs)) > 1e-3 or abs(box.top - max(ys)) > 1e-3):
         return [("gds", f"bounding box {box} differs from the die's")], []
-    return [], [f"GDS: top cell {TOP}, {box.width():g} x {box.height():g} um, {len(layout.layer_indexes())} layers"]
+    return [], [f"GDS: top cell {TOP}, {box.width():g} x {box.height():g} um, {len(layout.layer_indexes())} layers, "
+                f"{layout.cells()} cells, none empty"]
 
 
 def instances(path):
@@ -331,9 +452,8 @@ def first_value(body, table):
     return float(values.group(1)) if values else None
 
 
-def output_figures(text):
-    """Clock-to-output of clk_core to trig_valid at the smallest clock slew and load, early and late."""
-    clock, output = OUTPUT_FIGURES
+def output_figures(text, clock=OUTPUT_FIGURES[0], output=OUTPUT_FIGURES[1]):
+    """Clock-to-output of clock to output at the smallest clock slew and load, early and late."""
     found = {}
     for pin in groups(text, rf'pin\("?{re.escape(output)}"?\)\s*\{{'):
         for arc in groups(pin, r"timing\s*\(\)\s*\{"):
@@ -350,38 +470,66 @@ def output_figures(text):
     return found, period
 
 
-def check_liberty(inputs, views, design, work, corner):
-    signals = design[1]
-    path = views[f"liberty:{corner}"]
-    rows, problems = run_session(inputs, "liberty", path, work, f"liberty_{corner}")
-    failures = [("liberty", f"{corner}: sta: {problem}") for problem in problems]
-    libraries = [row[1] for row in rows if row[0] == "library"]
-    cells = [row[1] for row in rows if row[0] == "cell"]
-    if libraries != [f"{TOP}_{corner}"] or cells != [TOP]:
-        return failures + [("liberty", f"{corner}: libraries {libraries} with cells {cells}, "
-                                       f"not {TOP}_{corner} with {TOP}")], []
+def constraint_figures(text, pin, clock):
+    """Setup and hold of pin to clock at the smallest slews, the larger of rise and fall."""
+    found = {}
+    for group in groups(text, rf'pin\("?{re.escape(pin)}"?\)\s*\{{'):
+        for arc in groups(group, r"timing\s*\(\)\s*\{"):
+            kind = re.search(r"timing_type\s*:\s*(\w+)", arc)
+            if f'related_pin : "{clock}"' not in arc or not kind:
+                continue
+            values = [first_value(arc, table) for table in ("rise_constraint", "fall_constraint")]
+            values = [value for value in values if value is not None]
+            if values:
+                found[kind.group(1)] = max(values)
+    return found
+
+
+def read_liberty_view(inputs, path, work, corner, library, kind, failures):
+    """Common part of a timing view: library, cell, corner and ports; returns the session's rows and text."""
+    signals_read, problems = run_session(inputs, "liberty", path, work, f"{kind}_{corner}")
+    failures += [(kind, f"{corner}: sta: {problem}") for problem in problems]
+    header(path, failures, kind)
+    text = Path(path).read_text()
+    if "on-chip derate" not in text[:text.find("library")]:
+        failures.append((kind, f"{corner}: header: the notes do not say where the on-chip derate stands"))
+    libraries = [row[1] for row in signals_read if row[0] == "library"]
+    cells = [row[1] for row in signals_read if row[0] == "cell"]
+    if libraries != [library] or cells != [TOP]:
+        failures.append((kind, f"{corner}: libraries {libraries} with cells {cells}, not {library} with {TOP}"))
+        return None, text
 
     # Corner
-    text = Path(path).read_text()
     temperature, voltage = corner_conditions(corner)
     stated = {key: re.search(rf"^\s*{key}\s*:\s*([-\d.]+)\s*;", text, re.M) for key in ("nom_temperature",
                                                                                       "nom_voltage")}
     if not all(stated.values()) or abs(float(stated["nom_temperature"].group(1)) - temperature) > 1e-6 \
             or abs(float(stated["nom_voltage"].group(1)) - voltage) > 1e-6:
-        failures.append(("liberty", f"{corner}: corner: the view states "
-                                    f"{ {key: value and value.group(1) for key, value in stated.items()} }"))
+        failures.append((kind, f"{corner}: corner: the view states "
+                               f"{ {key: value and value.group(1) for key, value in stated.items()} }"))
+    return signals_read, text
 
-    # Ports
-    ports = {row[1]: row[2] for row in rows if row[0] == "port"}
+
+def check_ports(kind, corner, ports, signals, failures):
     missing, extra = sorted(set(signals) - set(ports)), sorted(set(ports) - set(signals))
     if missing:
-        failures.append(("liberty", f"{corner}: ports: {len(missing)} ports of the DEF missing, first {missing[0]}"))
+        failures.append((kind, f"{corner}: ports: {len(missing)} ports of the DEF missing, first {missing[0]}"))
     if extra:
-        failures.append(("liberty", f"{corner}: ports: {len(extra)} pins not in the DEF, first {extra[0]}"))
+        failures.append((kind, f"{corner}: ports: {len(extra)} pins not in the DEF, first {extra[0]}"))
     for name in sorted(set(ports) & set(signals)):
         if ports[name] != signals[name][0].lower():
-            failures.append(("liberty", f"{corner}: ports: {name} is {ports[name]}, the DEF says "
-                                        f"{signals[name][0]}"))
+            failures.append((kind, f"{corner}: ports: {name} is {ports[name]}, the DEF says {signals[name][0]}"))
+
+
+def check_liberty(inputs, views, design, work, corner):
+    signals = design[1]
+    path = views[f"liberty:{corner}"]
+    failures = []
+    rows, text = read_liberty_view(inputs, path, work, corner, f"{TOP}_{corner}", "liberty", failures)
+    if rows is None:
+        return failures, []
+    ports = {row[1]: row[2] for row in rows if row[0] == "port"}
+    check_ports("liberty", corner, ports, signals, failures)
 
     # Arcs
     arcs = [row[1:] for row in rows if row[0] == "arc"]
@@ -407,6 +555,46 @@ def check_liberty(inputs, views, design, work, corner):
     return failures, notes
 
 
+def check_shift_liberty(inputs, views, design, work, corner):
+    """The shift view must time every scan input (setup and hold) and scan output on the scan clock."""
+    signals = design[1]
+    path = views[f"shift_liberty:{corner}"]
+    failures = []
+    rows, text = read_liberty_view(inputs, path, work, corner, f"{TOP}_shift_{corner}", "shift_liberty", failures)
+    if rows is None:
+        return failures, []
+    ports = {row[1]: row[2] for row in rows if row[0] == "port"}
+    check_ports("shift_liberty", corner, ports, signals, failures)
+    if not re.search(r"scan_mode and scan_en at 1", text[:text.find("library")]):
+        failures.append(("shift_liberty", f"{corner}: header: the notes do not state the scan_mode and scan_en "
+                                          f"condition"))
+
+    arcs = {(source, target, role) for source, target, role in (row[1:] for row in rows if row[0] == "arc")}
+    inputs_scan = sorted(name for name in signals if re.fullmatch(r"scan_in\[\d+\]", name))
+    outputs_scan = sorted(name for name in signals if re.fullmatch(r"scan_out\[\d+\]", name))
+    if not inputs_scan or not outputs_scan:
+        failures.append(("shift_liberty", f"{corner}: the DEF has no scan_in or scan_out ports"))
+    setups, holds, delays = [], [], []
+    for name in inputs_scan:
+        for role in ("setup", "hold"):
+            if (SCAN_CLOCK, name, role) not in arcs:
+                failures.append(("shift_liberty", f"{corner}: arcs: {name} has no {role} arc to {SCAN_CLOCK}"))
+        found = constraint_figures(text, name, SCAN_CLOCK)
+        setups += [found["setup_rising"]] if "setup_rising" in found else []
+        holds += [found["hold_rising"]] if "hold_rising" in found else []
+    for name in outputs_scan:
+        if (SCAN_CLOCK, name, "Reg Clk to Q") not in arcs:
+            failures.append(("shift_liberty", f"{corner}: arcs: {name} has no clock-to-output arc from {SCAN_CLOCK}"))
+        figures, _ = output_figures(text, SCAN_CLOCK, name)
+        delays += [value for value in figures.values() if value is not None]
+    notes = []
+    if setups and holds and delays:
+        notes.append(f"Liberty shift {corner}: scan_in setup to {SCAN_CLOCK} up to {max(setups):.3f} ns, hold up to "
+                     f"{max(holds):.3f} ns; {SCAN_CLOCK} to scan_out {min(delays):.3f} to {max(delays):.3f} ns; "
+                     f"{len(arcs)} arc sets")
+    return failures, notes
+
+
 def check_spef(inputs, views, design, work, corner):
     path = views[f"spef:{corner}"]
     rows, problems = run_session(inputs, "spef", path, work, f"spef_{corner}",
@@ -427,12 +615,15 @@ def check_sdc(inputs, views, design, work, mode):
     corner = inputs.corners[0]
     failures = []
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
-        if re.match(r"\s*(source|read_sdc|include)\s", line) or "at_mean_arrival" in line:
+        code = line.split("#", 1)[0]
+        if re.match(r"\s*(source|read_sdc|include)\s", code) or "at_mean_arrival" in code:
             failures.append(("sdc", f"{mode}: line {number} depends on another file: {line.strip()}"))
+        elif MACHINE.search(code):
+            failures.append(("sdc", f"{mode}: line {number} depends on this machine: {line.strip()}"))
     rows, problems = run_session(inputs, "sdc", path, work, f"sdc_{mode}",
                                  {"HANDOFF_CHECK_NETLIST": str(views["netlist"].resolve()),
                                   "HANDOFF_CHECK_SPEF": str(views[f"spef:{corner}"].resolve()),
-                                  "HANDOFF_CHECK_CORNER": corner})
+                                  "HANDOFF_CHECK_CORNER": corner}, plain=True)
     failures += [("sdc", f"{mode}: sta: {problem}") for problem in problems]
     clocks = [f"{row[1]} {float(row[2]):g} ns" for row in rows if row[0] == "clock"]
     if not clocks:
@@ -448,6 +639,7 @@ PARTS = {
     "gds": (check_gds, lambda inputs, name: ["gds"]),
     "netlist": (check_netlist, lambda inputs, name: ["netlist", "pg_netlist"]),
     "liberty": (check_liberty, lambda inputs, name: [f"liberty:{name}"]),
+    "shift_liberty": (check_shift_liberty, lambda inputs, name: [f"shift_liberty:{name}"]),
     "spef": (check_spef, lambda inputs, name: [f"spef:{name}", "netlist"]),
     "sdc": (check_sdc, lambda inputs, name: [f"sdc:{name}", "netlist", f"spef:{inputs.corners[0]}"]),
 }
@@ -524,6 +716,16 @@ def mutate(inputs, case, work):
         target = inputs.views(folder)[key]
         if key == case["view"] and case["edit"].get("empty"):
             target.write_bytes(b"")
+        elif key == case["view"] and "clear_cells" in case["edit"]:
+            layout = kdb.Layout()
+            layout.read(str(path))
+            cleared = [cell for cell in layout.each_cell() if re.fullmatch(case["edit"]["clear_cells"], cell.name)]
+            if not cleared:
+                raise SystemExit(f"self-test {case['name']}: no cell matches {case['edit']['clear_cells']!r}")
+            for cell in cleared:
+                cell.prune_subcells()
+                cell.clear_shapes()
+            layout.write(str(target))
         elif key == case["view"]:
             target.write_text(edit_text(case, path.read_text()))
         else:
@@ -578,6 +780,7 @@ def main():
     parser.add_argument("--modes", required=True)
     parser.add_argument("--untimed", default="", help="ports that may have no arcs, * allowed")
     parser.add_argument("--sram-lib", required=True)
+    parser.add_argument("--sources", required=True, help="the IR-drop feed points, where the supply pins must lie")
     parser.add_argument("--tech-lef",
                         default=Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) /
                         "platforms/sky130hd/lef/sky130_fd_sc_hd.tlef")
@@ -596,7 +799,7 @@ def main():
     for tool in (inputs.openroad, inputs.sta):
         if shutil.which(tool) is None:
             raise SystemExit(f"hand-off check: {tool} is not installed")
-    for path in (inputs.def_path, inputs.flow_netlist, inputs.sram_lib, inputs.tech_lef):
+    for path in (inputs.def_path, inputs.flow_netlist, inputs.sram_lib, inputs.tech_lef, inputs.sources):
         if not Path(path).is_file():
             raise SystemExit(f"hand-off check: {path} is missing")
 

@@ -36,7 +36,10 @@ switch [setting HANDOFF_CHECK_PART] {
       set layers {}
       foreach pin [$term getMPins] {
         foreach box [$pin getGeometry] {
-          lappend layers [[$box getTechLayer] getName]
+          set layer [[$box getTechLayer] getName]
+          lappend layers $layer
+          emit shape [$term getName] $layer {*}[lmap value \
+            [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr { $value / double($dbu) } }]
         }
       }
       emit pin [$term getName] [$term getSigType] [$term getIoType] [join [lsort -unique $layers] ,]
@@ -103,9 +106,15 @@ switch [setting HANDOFF_CHECK_PART] {
   }
   sdc {
     # Constraints on the hand-off netlist and parasitics
+    # The session's own settings are removed before the SDC is read, so that it sees no
+    # environment of this machine.
     read_netlist [setting HANDOFF_CHECK_CORNER]
     read_spef [setting HANDOFF_CHECK_SPEF]
-    read_sdc [setting HANDOFF_CHECK_VIEW]
+    set sdc [setting HANDOFF_CHECK_VIEW]
+    foreach name [array names ::env] {
+      unset ::env($name)
+    }
+    read_sdc $sdc
     foreach clock [all_clocks] {
       emit clock [get_name $clock] [get_property $clock period]
     }
