@@ -132,7 +132,8 @@ module loess_tpg_tb;
   bit clocks_ready = 1'b0;
   bit core_stop_request = 1'b0;
   bit core_stopped;
-  bit core_stop_any_half;
+  // Set to stop after a first half, between the two halves of a crossing
+  bit core_stop_cut;
   int core_edges;
   bit ro_stop_request = 1'b0;
   bit ro_stopped;
@@ -162,7 +163,7 @@ module loess_tpg_tb;
       end
       core_edges++;
       #(DRIVE_DELAY);
-      stopping = core_stop_request && (core_stop_any_half || !edge_frame[core_edges - 1]);
+      stopping = core_stop_request && (edge_frame[core_edges - 1] == core_stop_cut);
       core_drive(stopping);
       #(core_high - DRIVE_DELAY);
       clk_core = 1'b0;
@@ -1300,9 +1301,9 @@ module loess_tpg_tb;
         fresh_corrected += (status[0] == CW_CORRECTED) + (status[1] == CW_CORRECTED);
         fresh_double += (status[0] == CW_DOUBLE) + (status[1] == CW_DOUBLE);
       end
-      // An unwarned stop comes after a whole crossing and the gate closes only once the clock has stopped, so the
-      // crossing index runs on from the last port crossing without a gap. A word that the port showed for the
-      // crossing counted back from there was produced, and a fresh row must carry it.
+      // After an unwarned stop the gate closes only once the clock has stopped, so the crossing index runs on
+      // without a gap from the last port crossing whose second half was captured. A word that the port showed for
+      // the crossing counted back from there was produced, and a fresh row must carry it.
       if (!any_double && !n_known && trig_state[0] == ROW_FRESH && trig_state[1] == ROW_FRESH && s > 0 &&
           segment_restart[s] && segment_known[s - 1] && segment_last_low[s - 1] >= 0 &&
           segment_last_low[s - 1] == segment_last_high[s - 1]) begin
@@ -1857,7 +1858,13 @@ module loess_tpg_tb;
   // 199.6 ns, so 200 ns meets both figures of the rule.
   localparam real MIN_STOP_NS = 200.0;
 
-  // Warned: pll_lock falls warn_ns before the clock stops. Unwarned: the clock stops after the current crossing.
+  // A crossing whose first half was the last capture before the clock stopped is not sampled
+  function automatic int last_whole_crossing();
+    return edge_crossing[core_edges - 1] - int'(edge_frame[core_edges - 1]);
+  endfunction
+
+  // Warned: pll_lock falls warn_ns before the clock stops. Unwarned: the clock stops after the current crossing, or
+  // after its first half with core_stop_cut.
   task automatic stop_core(bit warned, real warn_ns, real hold_ns);
     int s = segment_count - 1;
     int warned_crossing = port_crossing;
@@ -1870,7 +1877,7 @@ module loess_tpg_tb;
     end
     core_stop_request = 1'b1;
     wait (core_stopped);
-    segment_last_high[s] = edge_crossing[core_edges - 1];
+    segment_last_high[s] = last_whole_crossing();
     segment_last_low[s] = warned ? warned_crossing - 2 : segment_last_high[s];
     #(CLOSE_ALLOWANCE);
     check_closed_for(hold_ns - CLOSE_ALLOWANCE, 1'b1);
@@ -3187,8 +3194,20 @@ module loess_tpg_tb;
     accept_across_restart();
     accept_first_after_restart();
     wait_drained(30000);
-    if (trig_words_across_restart < 2)
-      fail($sformatf("%0d events judged a trigger word stored across a restart, expected 2",
+
+    // unwarned stops between the two halves of a crossing, one core period apart in length so that the first
+    // capture after the restart falls in either half
+    for (int i = 0; i < 2; i++) begin
+      core_stop_cut = 1'b1;
+      stop_core(1'b0, 300.0, 500.0 + i * core_period);
+      core_stop_cut = 1'b0;
+      wait_not_busy(5000);
+      accept_across_restart();
+      accept_first_after_restart();
+      wait_drained(30000);
+    end
+    if (trig_words_across_restart < 6)
+      fail($sformatf("%0d events judged a trigger word stored across a restart, expected 6",
                      trig_words_across_restart));
     accept_mode = ACCEPT_RANDOM;
     bc0_next = port_crossing + 30;
@@ -3243,7 +3262,7 @@ module loess_tpg_tb;
     ser_trained = 1'b0;
     core_stop_request = 1'b0;
     core_stopped = 1'b0;
-    core_stop_any_half = 1'b0;
+    core_stop_cut = 1'b0;
     ro_stop_request = 1'b0;
     ro_stopped = 1'b0;
     core_edges = 0;
