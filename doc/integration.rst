@@ -156,30 +156,101 @@ Hand-off views
 ==============
 
 ``make handoff`` builds the views from the routed database into ``build/loess_tpg/handoff/`` and fails unless each
-one reads back in OpenROAD, OpenSTA and KLayout.
+one reads back in OpenROAD, OpenSTA and KLayout and agrees with the routed DEF. The LEF abstract and the Liberty
+views are also committed in ``handoff/``. Each says in its first line that it is generated and by which script, and
+the sign-off compares the committed copies with the views just built. After a new layout, ``make handoff-update``
+builds, checks and copies them there.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 22 78
 
    * - View
      - Content
    * - GDS
-     - the final layout with the ten SRAM macros merged in and the pins also on the drawing datatype
+     - ``loess_tpg.gds``, the final layout with the ten SRAM macros merged in and the pins also on the drawing
+       datatype. No shape lies in the notch on any layer.
    * - LEF
-     - LEF allows only a rectangular SIZE, so the abstract gives the 3775 x 2704 um bounding box and draws the L as
-       obstructions on every layer from nwell to met5, which leaves the notch free
+     - ``loess_tpg.lef``. LEF has only a rectangular SIZE, so SIZE is the 3775 x 2704 um bounding box and the L is
+       drawn by the obstructions. They cover the L on li1 to met5, stop at the notch on every layer, and leave each
+       pin open with its layer's spacing around it. The signal pins are the routed layout's own shapes. VDD and VSS
+       are pins only where the chip must join them (section Supplies): the last 10 um of every met5 strap at its
+       outer end, 147 for VDD and 148 for VSS. The rest of each strap lies under the met5 obstruction.
    * - Liberty
-     - one view per corner (ss, tt, ff), each written alone from its corner's parasitics and the functional SDC
-       without its driving cell; scan ports carry no arcs
+     - ``loess_tpg_CORNER.lib`` for the functional mode and ``loess_tpg_shift_CORNER.lib`` for scan shift, at
+       ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
    * - Netlist
-     - the routed cells with the SRAM macros as instances and the 19 antenna diodes that the parasitics load, with and
-       without supply pins
+     - ``loess_tpg.v`` and ``loess_tpg.pg.v`` (with supply pins), the routed cells with the SRAM macros as instances
+       and the antenna diodes that the parasitics load
    * - SPEF
-     - extracted from the final layout with the kit's maximum, nominal and minimum RC rules for ss, tt and ff
+     - ``loess_tpg_CORNER.spef``, extracted from the final layout with the kit's maximum, nominal and minimum RC
+       rules for ss, tt and ff
    * - SDC
-     - copies of the func and shift constraints that name the register the port budgets are counted from, instead of
-       sourcing the sign-off helper, so that they read in any timer
+     - ``loess_tpg_func.sdc`` and ``loess_tpg_shift.sdc``, copies of the block's constraints that name the register
+       the port budgets are counted from on this layout, instead of computing it with a helper script
+
+The SDC copies read in any timer. The hand-off check reads each in an OpenSTA session with no environment, that
+loads only the cell and SRAM Liberty files, the hand-off netlist and the ss parasitics.
+
+Timing views
+------------
+
+Each view is written in a session that loads one corner alone, from the mode's SDC copy without its
+set_driving_cell, so that the chip's own drivers are not counted twice. The views describe the block's clock trees
+by clock tree path arcs on the clock pins, so the chip must time the block with propagated clocks. With ideal
+clocks, OpenSTA subtracts the tree from every clock-to-output arc. Each clock-to-output arc comes twice: the group
+with an sdf_cond holds the early delay, and the other the late one.
+
+The functional views time every port but clk_scan, scan_mode, scan_en and scan_in. The shift views hold for
+scan_mode and scan_en at 1, and time scan_in (setup and hold) and scan_out on clk_scan. The timer leaves out false
+paths that end at a port, so the functional views give scan_out the clock of its chain, and the shift views give the
+functional outputs clk_scan. The block's SDC cuts those paths, and the chip must cut them too.
+
+The figures below are at the smallest clock slew and load of each table, from the views of the r12 layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Arc
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - clk_core to trig_valid, late
+     - 5.318 ns
+     - 2.762 ns
+     - 1.795 ns
+   * - clk_core to trig_valid, early
+     - 5.079 ns
+     - 2.660 ns
+     - 1.722 ns
+   * - scan_in setup to clk_scan, worst bit
+     - 0.085 ns
+     - -0.062 ns
+     - -0.129 ns
+   * - scan_in hold to clk_scan, worst bit
+     - 2.125 ns
+     - 1.177 ns
+     - 0.803 ns
+   * - clk_scan to scan_out, over the eight bits
+     - 5.284 to 6.440 ns
+     - 2.842 to 3.452 ns
+     - 1.845 to 2.268 ns
+
+On-chip variation
+-----------------
+
+The block is signed off with a 5% on-chip derate, early and late, on cells and nets. In the views it is inside the
+setup, hold, minimum period and pulse width values, but not inside the clock-to-output arcs, because the timer writes
+those without it. The chip applies it to them with a cell delay derate on the block's instance, or with a global one
+that also covers the instance, for example::
+
+    set_timing_derate -early 0.95 -cell_delay [get_cells u_loess_tpg]
+    set_timing_derate -late 1.05 -cell_delay [get_cells u_loess_tpg]
+
+A cell check derate (-cell_check) must not be set on the instance, because it would count the derate twice in the
+setup and hold values. With the two lines above, OpenSTA reads clk_core to trig_valid at ss as 5.583 ns late and
+4.825 ns early, against 5.318 and 5.079 ns without them.
 
 The hand-off extraction reads about 6% more capacitance at ss than the sign-off command's, so the sign-off figures
 stay the reference for the block. The README says which run the views come from.

@@ -100,3 +100,13 @@ reason = "A FIFO word is written at the clk_core edge that moves the Gray write 
 scheme = "synchroniser"
 from = ["ro_vote_error_q", "ref_vote_error_q"]
 reason = "The readout and supervisor vote-error flags are registered in their own domains and counted on clk_core after a two-flop synchronizer."
+
+# Hand-off views
+# The committed abstract and timing views must equal those that make handoff builds from this layout.
+[[rebuilt]]
+committed = "handoff/*.lef"
+built = "build/loess_tpg/handoff/*.lef"
+
+[[rebuilt]]
+committed = "handoff/*.lib"
+built = "build/loess_tpg/handoff/*.lib"
