@@ -237,7 +237,8 @@ Review of the changes at RTL freeze
 
 The changed parts of the plan (the frozen outline, the reset port buffers and ties, and the supervisor's kill with
 its scan block and its behaviour through a ref reset) were given with the requirements, and nothing else, to a
-reviewer who had no part in them. The findings and what became of them:
+reviewer who had no part in them. The findings and what became of them are below. F9 is a later change for the
+third case of F1, and it has not been reviewed yet.
 
 .. list-table::
    :header-rows: 1
@@ -302,4 +303,17 @@ reviewer who had no part in them. The findings and what became of them:
      - minor
      - Corrected in the plan.
      -
+   * - F9
+     - Third case of F1: the enable and the kill left the supervisor from single flops after the vote, and the
+       status and activity synchronizers and each root's enable synchronizer were single. One upset on any of
+       them while the port clock ran closed the gate for a few cycles, and on the kill flop it could cut a pulse
+       at the gate. A lost clk_core pulse moves the logic against the crossing phase.
+     - serious
+     - Every register of the monitor is held in three copies on trees A, B and C, and enable and kill go to the
+       roots as three copies. Each root has three enable synchronizers, each cleared by its own kill copy alone,
+       and a kept majority cell at the gate's enable pin. The restart register and the activity counter are
+       triplicated with voted feedback. The gate's own latch stays single, exposed during the high phase.
+     - make upset-record (tests/upset: 129 registers upset at four phases of the port clock in mid-workload, on
+       the RTL and both netlists), its self-test on the single-flop root and monitor;
+       checks/reset_trees.py (kill copy X clears only root copies X, four bad excerpts)
 

@@ -52,8 +52,11 @@ Targets
 
 The RTL is frozen at commit bcdc8f5. Its last changes came from the first full layout runs (cases L3 and L4 of the
 review table). After freeze, an RTL change needs a reason from a report, a review finding or a failing test, and the
-outline derived from the frozen RTL (see Area) stands as a target. One change has been made since, at dbccce8, for
-review finding F1 (the supervisor's kill after a ref reset); it adds six flip-flops.
+outline derived from the frozen RTL (see Area) stands as a target. Two changes have been made since. The first, at
+dbccce8, is for review finding F1 (the supervisor's kill after a ref reset) and adds six flip-flops. The second, at
+db00b60, is for the third case of F1 (a single upset on the gate control path, review case F9). It holds every
+register of the supervisor and of each root's enable path in three copies (see Single upsets) and adds 62
+flip-flops and three majority cells.
 
 Units and pipeline
 ==================
@@ -493,14 +496,23 @@ Clock roots
 
 Each of the three functional clocks enters a clock_root. The root passes the port clock, or clk_scan when scan_mode
 is 1, through a mux cell (the ungated root) and then through a latch clock gate (sky130_fd_sc_hd__sdlclkp_4, test
-enable on scan_mode) into the domain's tree. The gate enable comes from the supervisor through a two-flop synchronizer
-on the ungated root clock. The same root clock runs the domain's reset synchronizers and a 2-bit Gray activity
-counter that the supervisor reads. The root also gives a one-cycle restart pulse that ends with the first gated edge
-after the gate opens. The clk_ref root's enable is tied to 1. While scan_mode is 1 the root ignores the supervisor's
-kill, because the kill flops sit on a scan chain and would otherwise clear the root's flops in the middle of a
+enable on scan_mode) into the domain's tree. The supervisor sends the gate enable as three copies (A, B and C), and
+the root takes each copy through a two-flop synchronizer of its own on the ungated root clock. A majority cell
+(sky130_fd_sc_hd__maj3_2, instantiated in ``majority_gate`` and kept by synthesis) drives the gate's enable pin from
+the three synchronized copies. One complex gate holds its output while a single input changes and the other two
+agree, which logic built by synthesis from separate gates would not promise. Its output is the root's gate_open.
+
+The same root clock runs the domain's reset synchronizers and a 2-bit Gray activity counter that the supervisor
+reads. The counter is held in three copies that step from their vote, and the supervisor synchronizes each copy on
+its own. The root also gives a one-cycle restart pulse that ends with the first gated edge after the gate opens,
+from three copies of the delayed gate_open and their vote. The clk_ref root's enable copies are tied to 1.
+
+The kill also comes as three copies. Kill copy A clears enable synchronizer A, counter copy A and restart copy A and
+nothing else, and so on for B and C. While scan_mode is 1 the root ignores every kill copy, each through a gate of
+its own, because the kill flops sit on a scan chain and would otherwise clear the root's flops in the middle of a
 shift.
 
-The reset synchronizers and the enable flops are ordinary sinks of the tree and are balanced with its leaves. In
+The reset synchronizers and the enable synchronizers are ordinary sinks of the tree and are balanced with its leaves. In
 shift mode every register is clocked by clk_scan through the three roots, and the three trees are balanced to one
 latency, so that skew and insertion delay can be judged over all clk_scan sinks together.
 
@@ -509,6 +521,15 @@ Supervisor
 
 The supervisor on clk_ref has one clock_monitor per supervised clock. It synchronizes the status input (pll_lock or
 ser_trained) and the activity counter, and a counter is moving when two consecutive samples differ.
+
+Every register of the monitor is held in three copies on reset trees A, B and C. The status input has three
+two-flop synchronizers, every bit of every counter copy has its own, and the state machine reads the bitwise vote
+of the three. When an input changes, the copies may resolve it on different edges, and the vote then gives the old
+or the new value, as a single synchronizer would. The previous sample and the state are tmr_reg registers. Enable
+and kill leave from ``tmr_fanout``, three flops each that load the same next value and go to the root separately,
+never through a voter, because a synchronizer's first stage and an asynchronous clear must each see one register.
+CNT_VOTE counts a disagreement of the state, previous sample, enable and kill copies, but not of the synchronizers,
+whose copies may differ for one cycle whenever their input changes.
 
 .. list-table::
    :header-rows: 1
@@ -536,7 +557,7 @@ ser_trained) and the activity counter, and a counter is moving when two consecut
      - status high and moving in two consecutive cycles
      - OPEN
 
-The enable is high only in OPEN, and the kill, which clears the root's enable synchronizer and activity counter
+The enable is high only in OPEN, and the kill, which clears the root's enable synchronizers and activity counters
 asynchronously, only in KILL. A ref reset puts the monitor in KILL with the kill output low, and the enable falls at
 once. A running clock's gate therefore closes through its synchronizer during the synchronized reset, which lasts at
 least two clk_ref cycles, and the kill that follows the release meets a gate that is already closed. From reset the
@@ -548,7 +569,7 @@ keeps the first edges after the restart out of the core, because the synchronize
 Outputs while a gate is closed
 ------------------------------
 
-The enable synchronizer output of each root also gates the outputs. trig_valid is ANDed with the core root's and
+The gate_open of each root, the majority of its enable synchronizers, also gates the outputs. trig_valid is ANDed with the core root's and
 trig_busy ORed with its inverse, and ro_valid is ANDed with the readout root's. A receiver whose own clock still
 runs therefore never takes a frozen word twice, and the trigger system holds its accepts while the core gate is
 closed.
@@ -559,6 +580,74 @@ Restart
 State is held through a stop. The restart pulse marks a break for the units that depend on continuity. The trigger
 path drops the words in flight and restarts its error-bit history, the raw writer restarts its valid count, the
 packet assembler is cleared, and the bunch number becomes unsynchronized until the next BC0.
+
+Single upsets
+-------------
+
+An upset of any one flip-flop of the supervisor or of a root's enable path, while the port clock runs, leaves the
+gated clock as it is: no pulse is cut short, dropped or added, and no restart pulse rises. Each register is held in
+three copies, and each copy's wrong value lasts until its next edge or clear, so the vote of the other two carries
+the gate through it. No register on the path is left single.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Register
+     - Copies
+     - An upset of one copy
+   * - status synchronizers (monitor)
+     - 3, two stages each
+     - outvoted for one clk_ref cycle
+   * - activity synchronizers (monitor)
+     - 3 per counter bit
+     - outvoted for one clk_ref cycle
+   * - previous sample, state (monitor)
+     - tmr_reg
+     - outvoted and rewritten at the next clk_ref edge
+   * - enable (monitor)
+     - 3, tmr_fanout
+     - one root synchronizer copy is wrong for at most one clk_ref cycle and two root cycles, and the majority
+       cell holds
+   * - kill (monitor)
+     - 3, tmr_fanout
+     - clears one synchronizer, counter and restart copy until the next clk_ref edge, and the majority cell and
+       the votes hold
+   * - enable synchronizers (root)
+     - 3, two stages each
+     - outvoted by the majority cell
+   * - activity counter (root)
+     - 3, voted feedback
+     - the copy steps from the vote at the next root edge, and its own synchronizers are outvoted meanwhile
+   * - restart register (root)
+     - 3, voted
+     - outvoted
+
+With single registers, as before this change, an upset of the status synchronizer, the enable flop, the kill flop
+or the enable synchronizer closed the gate for a few cycles, and one of the restart register raised a false
+restart. The activity counter, its synchronizers and the previous sample were nearly safe alone, because an upset
+there shows as one sample without movement and the monitor needs two in a row to kill. An upset of an activity
+synchronizer's second stage, though, spoils two comparisons (the sample and, one cycle later, the previous
+sample), and with a metastable neighbouring sample both can show no movement. The counter also needs a clear, and
+clearing it from one kill copy alone would leave that copy as a single point. All three are triplicated for these
+reasons.
+
+The upset record (``tests/upset``, ``make upset-record``) upsets each of the 129 registers of this path at four
+phases of its port clock while the workload runs, and checks the gate outputs, the restart pulse and the bench's
+words and latency.
+
+What remains single is the clock path itself: the mux cell, the gate cell and the tree. The latch inside
+sky130_fd_sc_hd__sdlclkp holds the enable while the root clock is high and follows it while the clock is low. An
+upset of that latch in the high phase ends the gated pulse at once (a flip to 0), or starts a pulse part of the way
+into the high phase of a closed gate (a flip to 1), and the latch takes the enable again at the falling edge. In the
+low phase the enable drives the latch and the gated clock is low, so an upset there has no effect. The window is
+therefore the high phase, half of every period: 6.238 of 12.475 ns for clk_core, 7.812 of 15.625 ns for clk_ro and
+12.475 of 24.950 ns for clk_ref. One latch per root stays exposed for 50% of the time. Before this change the same
+latch was exposed, and besides it six single flip-flops on each supervised clock's path (two status synchronizer
+stages, enable, kill and two enable synchronizer stages) could close the gate at any time. A transient at the majority cell's
+output reaches the latch only while the clock is low, and drops the next pulse only if it still holds at the rising
+edge. A transient in the monitor's shared next-state logic that meets a clk_ref edge loads the same wrong value into
+all three enable or kill copies, as in every tmr_reg of the design, whose copies share one next-state logic.
 
 Resets
 ------
@@ -603,7 +692,7 @@ Triplication
      - FIFO storage and Gray pointers
    * - accept queue pointers, FIFO handshake states
      - accept queue storage
-   * - supervisor states and its enable and kill outputs
+   * - every register of the supervisor, each root's enable synchronizers, restart register and activity counter
      - error counters
 
 A tmr_reg holds three copies and computes the next state from the majority vote, so a flipped copy is rewritten at
