@@ -134,6 +134,13 @@ sampled crossing is a pair of captured cycles, the first half (smp_frame = 1) an
 index X counts sampled crossings (12 bits, wrapping). A fast-command byte captured in either half of crossing X
 belongs to crossing X.
 
+A gate closure can fall between the two halves of a crossing. Its first half is then not part of a sampled crossing
+and is not counted, so the first crossing sampled after the restart takes the index that the cut crossing had, and
+the crossings sampled before and after the stop have consecutive indices. A command byte captured in the first half
+of a cut crossing belongs to that index. The first capture after a restart can also be a second half whose first
+half came before the gate opened. It is not part of a sampled crossing either, and a command byte in it belongs to
+the last crossing sampled before the stop.
+
 The bunch number has 12 bits. A BC0 captured in crossing X gives X bunch number 0, and later crossings count up and
 wrap from 3563 to 0. After a core reset or a clk_core restart the bunch number keeps counting (from 0 after a reset,
 from where it stopped after a restart) but is unsynchronized, which the event header and STATUS[3] show, until the

@@ -52,11 +52,13 @@ Targets
 
 The RTL is frozen at commit bcdc8f5. Its last changes came from the first full layout runs (cases L3 and L4 of the
 review table). After freeze, an RTL change needs a reason from a report, a review finding or a failing test, and the
-outline derived from the frozen RTL (see Area) stands as a target. Two changes have been made since. The first, at
+outline derived from the frozen RTL (see Area) stands as a target. Three changes have been made since. The first, at
 dbccce8, is for review finding F1 (the supervisor's kill after a ref reset) and adds six flip-flops. The second, at
 db00b60, is for the third case of F1 (a single upset on the gate control path, review case F9). It holds every
 register of the supervisor and of each root's enable path in three copies (see Single upsets) and adds 62
-flip-flops and three majority cells.
+flip-flops and three majority cells. The third, at b4b4ac2, makes the crossing index count sampled crossings only
+when a stop falls between the two halves of a crossing, as the interface specification requires (Sampling and
+counters). It adds no flip-flop.
 
 Units and pipeline
 ==================
