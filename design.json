@@ -100,7 +100,8 @@
       "+test=errors",
       "+test=bist",
       "+test=latency",
-      "+test=orbit"
+      "+test=orbit",
+      "+test=counters"
     ]
   },
   "spec": "doc/plan.rst",

@@ -224,8 +224,8 @@ module loess_tpg_tb;
   // ------------------------------------------------------------------------------------------------------------
   // What the bench drove, per port edge and per port crossing
 
-  localparam int MAX_EDGES = 1 << 16;
-  localparam int MAX_CROSSINGS = 1 << 15;
+  localparam int MAX_EDGES = 1 << 17;
+  localparam int MAX_CROSSINGS = 1 << 16;
 
   logic [209:0] edge_data [MAX_EDGES];
   bit edge_frame [MAX_EDGES];
@@ -410,6 +410,7 @@ module loess_tpg_tb;
   int events_with_stale;
   int events_with_either;
   int loss_allowance;
+  bit losses_quiet;
   int trailer_corrected_sum;
   int trailer_double_sum;
 
@@ -476,6 +477,9 @@ module loess_tpg_tb;
   int bc0_next;
   bit bc0_periodic;
   bit fc_noise;
+  // While set, every idle command byte is a packet start byte, which cuts the packet that the one before began
+  bit packet_flood;
+  int flood_bytes;
   int ready_mode;
   int ready_per_mille;
   int ready_word_limit;
@@ -627,7 +631,10 @@ module loess_tpg_tb;
     end else begin
       if (packet_gap_left > 0)
         packet_gap_left--;
-      if (fc_noise && chance(100))
+      if (packet_flood) begin
+        command = 8'hC0;
+        flood_bytes++;
+      end else if (fc_noise && chance(100))
         command = 8'(random_range(4, 127));
     end
     smp_data = data;
@@ -969,7 +976,8 @@ module loess_tpg_tb;
         break;
       loss_allowance--;
       events_missing++;
-      note($sformatf("event %0d never seen (readout reset)", acc_number[id]));
+      if (!losses_quiet)
+        note($sformatf("event %0d never seen (readout reset)", acc_number[id]));
       void'(pending_events.pop_front());
     end
     if (pending_events.size() == 0)
@@ -3223,6 +3231,75 @@ module loess_tpg_tb;
   endtask
 
   // ------------------------------------------------------------------------------------------------------------
+  // Run 9: error counters past 2,047 and into saturation
+
+  // Readout reset as soon as the readout presents the first word of an event. The drain has then read part of the
+  // event and must abandon it and count it in CNT_LOST.
+  task automatic lose_event_in_drain();
+    while (!(ro_valid === 1'b1 && ro_sop === 1'b1 && ro_eop === 1'b0))
+      @(posedge clk_ro);
+    #(DRIVE_DELAY + 1.0);
+    rst_ro_n = 1'b0;
+    loss_allowance++;
+    @(posedge clk_ro);
+    #(DRIVE_DELAY + 1.0);
+    rst_ro_n = 1'b1;
+    ro_closed_edges_left = 2;
+  endtask
+
+  // A lone start byte ahead of the read, so that the read packet cuts it and CNT_CRC counts once more first
+  task automatic expect_crc_saturated(string where);
+    logic [7:0] bytes [$];
+    int last_edge;
+    bytes.push_back(8'hC0);
+    send_bytes(bytes, last_edge);
+    expect_register(ADDR_CNT_CRC, 16'hFFFF, where);
+  endtask
+
+  // Events are built at the builder's full rate while ro_ready is low, and each one is abandoned by a readout reset
+  // once its first words wait in the FIFO, until CNT_LOST passes 2,047. Every idle command byte meanwhile is a packet
+  // start byte, so CNT_CRC counts once per core cycle and saturates. A saturated counter must read 0xFFFF after
+  // one more count, twice.
+  localparam int LOST_EVENTS = 2100;
+
+  task automatic run_counters();
+    int missing_before;
+    configure_trigger(1'b0);
+    set_latency(20);
+    wait_crossings(30);
+
+    missing_before = events_missing;
+    losses_quiet = 1'b1;
+    ready_mode = READY_LOW;
+    accept_mode = ACCEPT_BURST;
+    accept_spacing = 20;
+    packet_flood = 1'b1;
+    for (int i = 0; i < LOST_EVENTS; i++)
+      lose_event_in_drain();
+    accept_mode = ACCEPT_OFF;
+    packet_flood = 1'b0;
+    ready_mode = READY_HIGH;
+    wait_drained(30000);
+    if (events_missing - missing_before != LOST_EVENTS)
+      fail($sformatf("%0d events never seen after %0d readout resets in mid-event", events_missing - missing_before,
+                     LOST_EVENTS));
+    loss_allowance = 0;
+    losses_quiet = 1'b0;
+    note($sformatf("%0d events abandoned by readout resets, %0d packet start bytes sent", LOST_EVENTS, flood_bytes));
+    if (flood_bytes < 65536)
+      fail($sformatf("bench: only %0d packet start bytes, too few to saturate CNT_CRC", flood_bytes));
+
+    expect_register(ADDR_CNT_LOST, 16'(LOST_EVENTS), "CNT_LOST after the readout resets");
+    expect_crc_saturated("CNT_CRC saturated");
+    expect_crc_saturated("CNT_CRC saturated, one count later");
+    expect_register(ADDR_CNT_EVENTS, 16'(accepts_taken), "CNT_EVENTS");
+    expect_quiet_counters("counters");
+    register_write(ADDR_COMMAND, 16'h0002);
+    expect_register(ADDR_CNT_CRC, 16'h0, "CNT_CRC after clear");
+    expect_register(ADDR_CNT_LOST, 16'h0, "CNT_LOST after clear");
+  endtask
+
+  // ------------------------------------------------------------------------------------------------------------
   // Run dispatch
 
   initial begin : main
@@ -3302,6 +3379,7 @@ module loess_tpg_tb;
     events_with_stale = 0;
     events_with_either = 0;
     loss_allowance = 0;
+    losses_quiet = 1'b0;
     trailer_corrected_sum = 0;
     trailer_double_sum = 0;
     sample_mode = SAMPLES_RANDOM;
@@ -3321,6 +3399,8 @@ module loess_tpg_tb;
     bc0_next = -1;
     bc0_periodic = 1'b0;
     fc_noise = 1'b1;
+    packet_flood = 1'b0;
+    flood_bytes = 0;
     ready_mode = READY_HIGH;
     ready_per_mille = 1000;
     ready_word_limit = 0;
@@ -3367,6 +3447,7 @@ module loess_tpg_tb;
       "workload": watchdog_ns = 600000.0;
       "bist": watchdog_ns = 600000.0;
       "errors": watchdog_ns = 800000.0;
+      "counters": watchdog_ns = 1600000.0;
       default: watchdog_ns = 400000.0;
     endcase
     fork
@@ -3388,6 +3469,7 @@ module loess_tpg_tb;
       "bist": run_bist();
       "latency": run_latency();
       "orbit": run_orbit();
+      "counters": run_counters();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     if (pending_events.size() != 0)
