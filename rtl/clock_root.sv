@@ -2,7 +2,7 @@
 // The supervisor sends three copies of the gate enable and of the kill. Each enable copy crosses into the root clock
 // through its own two-flop synchronizer, which only its own kill copy clears, and a majority cell drives the latch
 // gate, so one upset in any copy leaves the gate as it was. The restart register and the Gray activity counter are
-// also held in three copies, each cleared by its own kill copy and reloaded from the vote of the three.
+// also held in three copies, each cleared by its own kill copy.
 
 module clock_root (
   input  logic clk_port,
@@ -33,8 +33,6 @@ module clock_root (
   logic gate_open_delayed_b;
   logic gate_open_delayed_c;
   logic gate_open_delayed;
-  logic [1:0] activity;
-  logic [1:0] activity_next;
 
   // Kill copies
   // Scan mode blocks every kill copy, because the supervisor's kill flops are on a scan chain and would clear the
@@ -91,12 +89,14 @@ module clock_root (
 
   // Restart pulse
   // The latch passes the first pulse one edge after gate_open rises, so restart covers the cycle that ends with it.
+  // Each copy delays its own synchronizer's output, whose vote is gate_open, so every flop cleared by a kill copy
+  // ends a chain that starts at that copy's synchronizer.
   (* keep *)
   always_ff @(posedge clk_root or negedge clear_a_n) begin
     if (!clear_a_n) begin
       gate_open_delayed_a <= 1'b0;
     end else begin
-      gate_open_delayed_a <= gate_open;
+      gate_open_delayed_a <= open_a;
     end
   end
 
@@ -105,7 +105,7 @@ module clock_root (
     if (!clear_b_n) begin
       gate_open_delayed_b <= 1'b0;
     end else begin
-      gate_open_delayed_b <= gate_open;
+      gate_open_delayed_b <= open_b;
     end
   end
 
@@ -114,7 +114,7 @@ module clock_root (
     if (!clear_c_n) begin
       gate_open_delayed_c <= 1'b0;
     end else begin
-      gate_open_delayed_c <= gate_open;
+      gate_open_delayed_c <= open_c;
     end
   end
 
@@ -122,18 +122,16 @@ module clock_root (
                            | (gate_open_delayed_a & gate_open_delayed_c);
   assign restart = gate_open & ~gate_open_delayed;
 
-  // Activity counter
-  // The supervisor synchronizes each copy on its own. The copies step from their vote, so a copy that an upset or
-  // its kill copy moved falls back in line at the next edge.
-  assign activity = (activity_a & activity_b) | (activity_b & activity_c) | (activity_a & activity_c);
-  assign activity_next = {activity[0], ~activity[1]};
-
+  // Activity counters
+  // Each copy steps on its own and the supervisor synchronizes it on its own. A copy that an upset or its kill copy
+  // moved stays off by a step or two until the next kill. Three Gray counts that step together, whatever their
+  // offsets, always give a bitwise vote that steps with them, so the supervisor still sees the movement.
   (* keep *)
   always_ff @(posedge clk_root or negedge clear_a_n) begin
     if (!clear_a_n) begin
       activity_a <= 2'b00;
     end else begin
-      activity_a <= activity_next;
+      activity_a <= {activity_a[0], ~activity_a[1]};
     end
   end
 
@@ -142,7 +140,7 @@ module clock_root (
     if (!clear_b_n) begin
       activity_b <= 2'b00;
     end else begin
-      activity_b <= activity_next;
+      activity_b <= {activity_b[0], ~activity_b[1]};
     end
   end
 
@@ -151,7 +149,7 @@ module clock_root (
     if (!clear_c_n) begin
       activity_c <= 2'b00;
     end else begin
-      activity_c <= activity_next;
+      activity_c <= {activity_c[0], ~activity_c[1]};
     end
   end
 
