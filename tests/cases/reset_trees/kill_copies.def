@@ -1,4 +1,4 @@
-# Excerpt of loess_tpg from its synthesized netlist at commit db00b60: the reset synchronizers, the supervisor's
+# Excerpt of loess_tpg from its synthesized netlist at commit 3888b26: the reset synchronizers, the supervisor's
 # kill copies, their clear gates and the root copies that they clear. Other cells and connections are left out.
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
@@ -31,8 +31,8 @@ COMPONENTS 66 ;
     - u_reset_ro.u_sync_c.stage2$_DFF_PN0_ sky130_fd_sc_hd__dfrtp_1 ;
     - u_reset_ro.u_sync_d.stage1$_DFF_PN0_ sky130_fd_sc_hd__dfrtp_1 ;
     - u_reset_ro.u_sync_d.stage2$_DFF_PN0_ sky130_fd_sc_hd__dfrtp_1 ;
-    - u_root_core._12_ sky130_fd_sc_hd__nand2_1 ;
-    - u_root_core._14_ sky130_fd_sc_hd__nand2_1 ;
+    - u_root_core._11_ sky130_fd_sc_hd__nand2_1 ;
+    - u_root_core._13_ sky130_fd_sc_hd__nand2_1 ;
     - u_root_core._15_ sky130_fd_sc_hd__nand2_1 ;
     - u_root_core.activity_a\[0\]$_DFF_PP0_ sky130_fd_sc_hd__dfrtp_1 ;
     - u_root_core.activity_a\[1\]$_DFF_PP0_ sky130_fd_sc_hd__dfrtp_1 ;
@@ -49,8 +49,8 @@ COMPONENTS 66 ;
     - u_root_core.u_enable_sync_b.stage2$_DFF_PP0_ sky130_fd_sc_hd__dfrtp_1 ;
     - u_root_core.u_enable_sync_c.stage1$_DFF_PP0_ sky130_fd_sc_hd__dfrtp_1 ;
     - u_root_core.u_enable_sync_c.stage2$_DFF_PP0_ sky130_fd_sc_hd__dfrtp_1 ;
-    - u_root_ro._12_ sky130_fd_sc_hd__nand2_1 ;
-    - u_root_ro._14_ sky130_fd_sc_hd__nand2_1 ;
+    - u_root_ro._11_ sky130_fd_sc_hd__nand2_1 ;
+    - u_root_ro._13_ sky130_fd_sc_hd__nand2_1 ;
     - u_root_ro._15_ sky130_fd_sc_hd__nand2_1 ;
     - u_root_ro.activity_a\[0\]$_DFF_PP0_ sky130_fd_sc_hd__dfrtp_1 ;
     - u_root_ro.activity_a\[1\]$_DFF_PP0_ sky130_fd_sc_hd__dfrtp_1 ;
@@ -80,12 +80,18 @@ PINS 4 ;
     - rst_ro_n + NET rst_ro_n + DIRECTION INPUT + USE SIGNAL ;
     - scan_mode + NET scan_mode + DIRECTION INPUT + USE SIGNAL ;
 END PINS
-NETS 53 ;
-    - _3125_ ( u_supervisor.u_ro.u_kill.copy_b$_DFF_PP0_ Q ) ( u_root_ro._12_ A ) + USE SIGNAL ;
-    - _3126_ ( u_supervisor.u_ro.u_kill.copy_c$_DFF_PP0_ Q ) ( u_root_ro._14_ A ) + USE SIGNAL ;
-    - _3127_ ( u_supervisor.u_ro.u_kill.copy_a$_DFF_PP0_ Q ) ( u_root_ro._15_ A ) + USE SIGNAL ;
-    - _3128_ ( u_supervisor.u_core.u_kill.copy_b$_DFF_PP0_ Q ) ( u_root_core._12_ A ) + USE SIGNAL ;
-    - _3129_ ( u_supervisor.u_core.u_kill.copy_c$_DFF_PP0_ Q ) ( u_root_core._14_ A ) + USE SIGNAL ;
+NETS 57 ;
+    - _3010_ ( u_root_ro.activity_b\[1\]$_DFF_PP0_ D ) ( u_root_ro.activity_b\[0\]$_DFF_PP0_ Q ) + USE SIGNAL ;
+    - _3012_ ( u_root_ro.activity_a\[1\]$_DFF_PP0_ D ) ( u_root_ro.activity_a\[0\]$_DFF_PP0_ Q ) + USE SIGNAL ;
+    - _3014_ ( u_root_ro.activity_c\[1\]$_DFF_PP0_ D ) ( u_root_ro.activity_c\[0\]$_DFF_PP0_ Q ) + USE SIGNAL ;
+    - _3016_ ( u_root_core.activity_b\[1\]$_DFF_PP0_ D ) ( u_root_core.activity_b\[0\]$_DFF_PP0_ Q ) + USE SIGNAL ;
+    - _3018_ ( u_root_core.activity_c\[1\]$_DFF_PP0_ D ) ( u_root_core.activity_c\[0\]$_DFF_PP0_ Q ) + USE SIGNAL ;
+    - _3020_ ( u_root_core.activity_a\[1\]$_DFF_PP0_ D ) ( u_root_core.activity_a\[0\]$_DFF_PP0_ Q ) + USE SIGNAL ;
+    - _3125_ ( u_supervisor.u_ro.u_kill.copy_b$_DFF_PP0_ Q ) ( u_root_ro._11_ A ) + USE SIGNAL ;
+    - _3126_ ( u_supervisor.u_ro.u_kill.copy_a$_DFF_PP0_ Q ) ( u_root_ro._13_ A ) + USE SIGNAL ;
+    - _3127_ ( u_supervisor.u_ro.u_kill.copy_c$_DFF_PP0_ Q ) ( u_root_ro._15_ A ) + USE SIGNAL ;
+    - _3128_ ( u_supervisor.u_core.u_kill.copy_b$_DFF_PP0_ Q ) ( u_root_core._11_ A ) + USE SIGNAL ;
+    - _3129_ ( u_supervisor.u_core.u_kill.copy_c$_DFF_PP0_ Q ) ( u_root_core._13_ A ) + USE SIGNAL ;
     - _3130_ ( u_supervisor.u_core.u_kill.copy_a$_DFF_PP0_ Q ) ( u_root_core._15_ A ) + USE SIGNAL ;
     - _3131_ ( u_supervisor._04_ B ) ( u_reset_ref.u_sync_b.stage2$_DFF_PN0_ Q ) + USE SIGNAL ;
     - _3132_ ( u_supervisor._05_ B ) ( u_reset_ref.u_sync_c.stage2$_DFF_PN0_ Q ) + USE SIGNAL ;
@@ -94,10 +100,9 @@ NETS 53 ;
     - _3147_ ( u_root_core.u_enable_sync_c.stage2$_DFF_PP0_ CLK ) ( u_root_core.u_enable_sync_c.stage1$_DFF_PP0_ CLK ) ( u_root_core.u_enable_sync_b.stage2$_DFF_PP0_ CLK ) ( u_root_core.u_enable_sync_b.stage1$_DFF_PP0_ CLK ) ( u_root_core.u_enable_sync_a.stage2$_DFF_PP0_ CLK ) ( u_root_core.u_enable_sync_a.stage1$_DFF_PP0_ CLK ) ( u_root_core.gate_open_delayed_c$_DFF_PP0_ CLK ) ( u_root_core.gate_open_delayed_b$_DFF_PP0_ CLK ) ( u_root_core.gate_open_delayed_a$_DFF_PP0_ CLK ) ( u_root_core.activity_c\[1\]$_DFF_PP0_ CLK ) ( u_root_core.activity_c\[0\]$_DFF_PP0_ CLK ) ( u_root_core.activity_b\[1\]$_DFF_PP0_ CLK ) ( u_root_core.activity_b\[0\]$_DFF_PP0_ CLK ) ( u_root_core.activity_a\[1\]$_DFF_PP0_ CLK ) ( u_root_core.activity_a\[0\]$_DFF_PP0_ CLK ) ( u_reset_core.u_sync_d.stage2$_DFF_PN0_ CLK ) ( u_reset_core.u_sync_d.stage1$_DFF_PN0_ CLK ) ( u_reset_core.u_sync_c.stage2$_DFF_PN0_ CLK ) ( u_reset_core.u_sync_c.stage1$_DFF_PN0_ CLK ) ( u_reset_core.u_sync_b.stage2$_DFF_PN0_ CLK ) ( u_reset_core.u_sync_b.stage1$_DFF_PN0_ CLK ) ( u_reset_core.u_sync_a.stage2$_DFF_PN0_ CLK ) ( u_reset_core.u_sync_a.stage1$_DFF_PN0_ CLK ) + USE SIGNAL ;
     - _3148_ ( u_supervisor.u_ro.u_kill.copy_c$_DFF_PP0_ CLK ) ( u_supervisor.u_ro.u_kill.copy_b$_DFF_PP0_ CLK ) ( u_supervisor.u_ro.u_kill.copy_a$_DFF_PP0_ CLK ) ( u_supervisor.u_core.u_kill.copy_c$_DFF_PP0_ CLK ) ( u_supervisor.u_core.u_kill.copy_b$_DFF_PP0_ CLK ) ( u_supervisor.u_core.u_kill.copy_a$_DFF_PP0_ CLK ) + USE SIGNAL ;
     - _3149_ ( u_reset_ref.u_sync_d.stage2$_DFF_PN0_ CLK ) ( u_reset_ref.u_sync_d.stage1$_DFF_PN0_ CLK ) ( u_reset_ref.u_sync_c.stage2$_DFF_PN0_ CLK ) ( u_reset_ref.u_sync_c.stage1$_DFF_PN0_ CLK ) ( u_reset_ref.u_sync_b.stage2$_DFF_PN0_ CLK ) ( u_reset_ref.u_sync_b.stage1$_DFF_PN0_ CLK ) ( u_reset_ref.u_sync_a.stage2$_DFF_PN0_ CLK ) ( u_reset_ref.u_sync_a.stage1$_DFF_PN0_ CLK ) + USE SIGNAL ;
-    - _3181_ ( u_root_core.gate_open_delayed_c$_DFF_PP0_ D ) ( u_root_core.gate_open_delayed_b$_DFF_PP0_ D ) ( u_root_core.gate_open_delayed_a$_DFF_PP0_ D ) + USE SIGNAL ;
-    - _3201_ ( u_root_ro._15_ B ) ( u_root_ro._14_ B ) ( u_root_ro._12_ B ) ( u_root_core._15_ B ) ( u_root_core._14_ B ) ( u_root_core._12_ B ) + USE SIGNAL ;
-    - _3202_ ( u_supervisor._06_ A ) ( u_supervisor._05_ A ) + USE SIGNAL ;
-    - _3860_ ( u_reset_ro.u_sync_d.stage1$_DFF_PN0_ D ) ( u_reset_ro.u_sync_c.stage1$_DFF_PN0_ D ) ( u_reset_ro.u_sync_b.stage1$_DFF_PN0_ D ) ( u_reset_ro.u_sync_a.stage1$_DFF_PN0_ D ) ( u_reset_ref.u_sync_d.stage1$_DFF_PN0_ D ) ( u_reset_ref.u_sync_c.stage1$_DFF_PN0_ D ) ( u_reset_ref.u_sync_b.stage1$_DFF_PN0_ D ) ( u_reset_ref.u_sync_a.stage1$_DFF_PN0_ D ) ( u_reset_core.u_sync_d.stage1$_DFF_PN0_ D ) ( u_reset_core.u_sync_c.stage1$_DFF_PN0_ D ) ( u_reset_core.u_sync_b.stage1$_DFF_PN0_ D ) ( u_reset_core.u_sync_a.stage1$_DFF_PN0_ D ) + USE SIGNAL ;
+    - _3227_ ( u_root_ro._15_ B ) ( u_root_ro._13_ B ) ( u_root_ro._11_ B ) ( u_root_core._15_ B ) ( u_root_core._13_ B ) ( u_root_core._11_ B ) + USE SIGNAL ;
+    - _3228_ ( u_supervisor._06_ A ) ( u_supervisor._05_ A ) ( u_supervisor._04_ A ) + USE SIGNAL ;
+    - _3904_ ( u_reset_ro.u_sync_d.stage1$_DFF_PN0_ D ) ( u_reset_ro.u_sync_c.stage1$_DFF_PN0_ D ) ( u_reset_ro.u_sync_b.stage1$_DFF_PN0_ D ) ( u_reset_ro.u_sync_a.stage1$_DFF_PN0_ D ) ( u_reset_ref.u_sync_d.stage1$_DFF_PN0_ D ) ( u_reset_ref.u_sync_c.stage1$_DFF_PN0_ D ) ( u_reset_ref.u_sync_b.stage1$_DFF_PN0_ D ) ( u_reset_ref.u_sync_a.stage1$_DFF_PN0_ D ) ( u_reset_core.u_sync_d.stage1$_DFF_PN0_ D ) ( u_reset_core.u_sync_c.stage1$_DFF_PN0_ D ) ( u_reset_core.u_sync_b.stage1$_DFF_PN0_ D ) ( u_reset_core.u_sync_a.stage1$_DFF_PN0_ D ) + USE SIGNAL ;
     - rst_core_n ( PIN rst_core_n ) ( u_reset_core.u_sync_d.stage2$_DFF_PN0_ RESET_B ) ( u_reset_core.u_sync_d.stage1$_DFF_PN0_ RESET_B ) ( u_reset_core.u_sync_c.stage2$_DFF_PN0_ RESET_B ) ( u_reset_core.u_sync_c.stage1$_DFF_PN0_ RESET_B ) ( u_reset_core.u_sync_b.stage2$_DFF_PN0_ RESET_B ) ( u_reset_core.u_sync_b.stage1$_DFF_PN0_ RESET_B ) ( u_reset_core.u_sync_a.stage2$_DFF_PN0_ RESET_B ) ( u_reset_core.u_sync_a.stage1$_DFF_PN0_ RESET_B ) + USE SIGNAL ;
     - rst_ref_n ( PIN rst_ref_n ) ( u_reset_ref.u_sync_d.stage2$_DFF_PN0_ RESET_B ) ( u_reset_ref.u_sync_d.stage1$_DFF_PN0_ RESET_B ) ( u_reset_ref.u_sync_c.stage2$_DFF_PN0_ RESET_B ) ( u_reset_ref.u_sync_c.stage1$_DFF_PN0_ RESET_B ) ( u_reset_ref.u_sync_b.stage2$_DFF_PN0_ RESET_B ) ( u_reset_ref.u_sync_b.stage1$_DFF_PN0_ RESET_B ) ( u_reset_ref.u_sync_a.stage2$_DFF_PN0_ RESET_B ) ( u_reset_ref.u_sync_a.stage1$_DFF_PN0_ RESET_B ) + USE SIGNAL ;
     - rst_ro_n ( PIN rst_ro_n ) ( u_reset_ro.u_sync_d.stage2$_DFF_PN0_ RESET_B ) ( u_reset_ro.u_sync_d.stage1$_DFF_PN0_ RESET_B ) ( u_reset_ro.u_sync_c.stage2$_DFF_PN0_ RESET_B ) ( u_reset_ro.u_sync_c.stage1$_DFF_PN0_ RESET_B ) ( u_reset_ro.u_sync_b.stage2$_DFF_PN0_ RESET_B ) ( u_reset_ro.u_sync_b.stage1$_DFF_PN0_ RESET_B ) ( u_reset_ro.u_sync_a.stage2$_DFF_PN0_ RESET_B ) ( u_reset_ro.u_sync_a.stage1$_DFF_PN0_ RESET_B ) + USE SIGNAL ;
@@ -113,26 +118,25 @@ NETS 53 ;
     - u_reset_ro.u_sync_b.stage1 ( u_reset_ro.u_sync_b.stage2$_DFF_PN0_ D ) ( u_reset_ro.u_sync_b.stage1$_DFF_PN0_ Q ) + USE SIGNAL ;
     - u_reset_ro.u_sync_c.stage1 ( u_reset_ro.u_sync_c.stage2$_DFF_PN0_ D ) ( u_reset_ro.u_sync_c.stage1$_DFF_PN0_ Q ) + USE SIGNAL ;
     - u_reset_ro.u_sync_d.stage1 ( u_reset_ro.u_sync_d.stage2$_DFF_PN0_ D ) ( u_reset_ro.u_sync_d.stage1$_DFF_PN0_ Q ) + USE SIGNAL ;
-    - u_root_core._05_ ( u_root_core.activity_c\[0\]$_DFF_PP0_ D ) ( u_root_core.activity_b\[0\]$_DFF_PP0_ D ) ( u_root_core.activity_a\[0\]$_DFF_PP0_ D ) + USE SIGNAL ;
-    - u_root_core._06_ ( u_root_core.u_enable_sync_b.stage2$_DFF_PP0_ RESET_B ) ( u_root_core.u_enable_sync_b.stage1$_DFF_PP0_ RESET_B ) ( u_root_core.gate_open_delayed_b$_DFF_PP0_ RESET_B ) ( u_root_core.activity_b\[1\]$_DFF_PP0_ RESET_B ) ( u_root_core.activity_b\[0\]$_DFF_PP0_ RESET_B ) ( u_root_core._12_ Y ) + USE SIGNAL ;
-    - u_root_core._07_ ( u_root_core.activity_c\[1\]$_DFF_PP0_ D ) ( u_root_core.activity_b\[1\]$_DFF_PP0_ D ) ( u_root_core.activity_a\[1\]$_DFF_PP0_ D ) + USE SIGNAL ;
-    - u_root_core._08_ ( u_root_core.u_enable_sync_c.stage2$_DFF_PP0_ RESET_B ) ( u_root_core.u_enable_sync_c.stage1$_DFF_PP0_ RESET_B ) ( u_root_core.gate_open_delayed_c$_DFF_PP0_ RESET_B ) ( u_root_core.activity_c\[1\]$_DFF_PP0_ RESET_B ) ( u_root_core.activity_c\[0\]$_DFF_PP0_ RESET_B ) ( u_root_core._14_ Y ) + USE SIGNAL ;
+    - u_root_core._01_ ( u_root_core.u_enable_sync_c.stage2$_DFF_PP0_ Q ) ( u_root_core.gate_open_delayed_c$_DFF_PP0_ D ) + USE SIGNAL ;
+    - u_root_core._02_ ( u_root_core.u_enable_sync_b.stage2$_DFF_PP0_ Q ) ( u_root_core.gate_open_delayed_b$_DFF_PP0_ D ) + USE SIGNAL ;
+    - u_root_core._03_ ( u_root_core.u_enable_sync_a.stage2$_DFF_PP0_ Q ) ( u_root_core.gate_open_delayed_a$_DFF_PP0_ D ) + USE SIGNAL ;
+    - u_root_core._05_ ( u_root_core.u_enable_sync_b.stage2$_DFF_PP0_ RESET_B ) ( u_root_core.u_enable_sync_b.stage1$_DFF_PP0_ RESET_B ) ( u_root_core.gate_open_delayed_b$_DFF_PP0_ RESET_B ) ( u_root_core.activity_b\[1\]$_DFF_PP0_ RESET_B ) ( u_root_core.activity_b\[0\]$_DFF_PP0_ RESET_B ) ( u_root_core._11_ Y ) + USE SIGNAL ;
+    - u_root_core._07_ ( u_root_core.u_enable_sync_c.stage2$_DFF_PP0_ RESET_B ) ( u_root_core.u_enable_sync_c.stage1$_DFF_PP0_ RESET_B ) ( u_root_core.gate_open_delayed_c$_DFF_PP0_ RESET_B ) ( u_root_core.activity_c\[1\]$_DFF_PP0_ RESET_B ) ( u_root_core.activity_c\[0\]$_DFF_PP0_ RESET_B ) ( u_root_core._13_ Y ) + USE SIGNAL ;
     - u_root_core._09_ ( u_root_core.u_enable_sync_a.stage2$_DFF_PP0_ RESET_B ) ( u_root_core.u_enable_sync_a.stage1$_DFF_PP0_ RESET_B ) ( u_root_core.gate_open_delayed_a$_DFF_PP0_ RESET_B ) ( u_root_core.activity_a\[1\]$_DFF_PP0_ RESET_B ) ( u_root_core.activity_a\[0\]$_DFF_PP0_ RESET_B ) ( u_root_core._15_ Y ) + USE SIGNAL ;
     - u_root_core.u_enable_sync_a.stage1 ( u_root_core.u_enable_sync_a.stage2$_DFF_PP0_ D ) ( u_root_core.u_enable_sync_a.stage1$_DFF_PP0_ Q ) + USE SIGNAL ;
     - u_root_core.u_enable_sync_b.stage1 ( u_root_core.u_enable_sync_b.stage2$_DFF_PP0_ D ) ( u_root_core.u_enable_sync_b.stage1$_DFF_PP0_ Q ) + USE SIGNAL ;
     - u_root_core.u_enable_sync_c.stage1 ( u_root_core.u_enable_sync_c.stage2$_DFF_PP0_ D ) ( u_root_core.u_enable_sync_c.stage1$_DFF_PP0_ Q ) + USE SIGNAL ;
-    - u_root_ro._05_ ( u_root_ro.activity_c\[0\]$_DFF_PP0_ D ) ( u_root_ro.activity_b\[0\]$_DFF_PP0_ D ) ( u_root_ro.activity_a\[0\]$_DFF_PP0_ D ) + USE SIGNAL ;
-    - u_root_ro._06_ ( u_root_ro.u_enable_sync_b.stage2$_DFF_PP0_ RESET_B ) ( u_root_ro.u_enable_sync_b.stage1$_DFF_PP0_ RESET_B ) ( u_root_ro.activity_b\[1\]$_DFF_PP0_ RESET_B ) ( u_root_ro.activity_b\[0\]$_DFF_PP0_ RESET_B ) ( u_root_ro._12_ Y ) + USE SIGNAL ;
-    - u_root_ro._07_ ( u_root_ro.activity_c\[1\]$_DFF_PP0_ D ) ( u_root_ro.activity_b\[1\]$_DFF_PP0_ D ) ( u_root_ro.activity_a\[1\]$_DFF_PP0_ D ) + USE SIGNAL ;
-    - u_root_ro._08_ ( u_root_ro.u_enable_sync_c.stage2$_DFF_PP0_ RESET_B ) ( u_root_ro.u_enable_sync_c.stage1$_DFF_PP0_ RESET_B ) ( u_root_ro.activity_c\[1\]$_DFF_PP0_ RESET_B ) ( u_root_ro.activity_c\[0\]$_DFF_PP0_ RESET_B ) ( u_root_ro._14_ Y ) + USE SIGNAL ;
-    - u_root_ro._09_ ( u_root_ro.u_enable_sync_a.stage2$_DFF_PP0_ RESET_B ) ( u_root_ro.u_enable_sync_a.stage1$_DFF_PP0_ RESET_B ) ( u_root_ro.activity_a\[1\]$_DFF_PP0_ RESET_B ) ( u_root_ro.activity_a\[0\]$_DFF_PP0_ RESET_B ) ( u_root_ro._15_ Y ) + USE SIGNAL ;
+    - u_root_ro._05_ ( u_root_ro.u_enable_sync_b.stage2$_DFF_PP0_ RESET_B ) ( u_root_ro.u_enable_sync_b.stage1$_DFF_PP0_ RESET_B ) ( u_root_ro.activity_b\[1\]$_DFF_PP0_ RESET_B ) ( u_root_ro.activity_b\[0\]$_DFF_PP0_ RESET_B ) ( u_root_ro._11_ Y ) + USE SIGNAL ;
+    - u_root_ro._07_ ( u_root_ro.u_enable_sync_a.stage2$_DFF_PP0_ RESET_B ) ( u_root_ro.u_enable_sync_a.stage1$_DFF_PP0_ RESET_B ) ( u_root_ro.activity_a\[1\]$_DFF_PP0_ RESET_B ) ( u_root_ro.activity_a\[0\]$_DFF_PP0_ RESET_B ) ( u_root_ro._13_ Y ) + USE SIGNAL ;
+    - u_root_ro._09_ ( u_root_ro.u_enable_sync_c.stage2$_DFF_PP0_ RESET_B ) ( u_root_ro.u_enable_sync_c.stage1$_DFF_PP0_ RESET_B ) ( u_root_ro.activity_c\[1\]$_DFF_PP0_ RESET_B ) ( u_root_ro.activity_c\[0\]$_DFF_PP0_ RESET_B ) ( u_root_ro._15_ Y ) + USE SIGNAL ;
     - u_root_ro.u_enable_sync_a.stage1 ( u_root_ro.u_enable_sync_a.stage2$_DFF_PP0_ D ) ( u_root_ro.u_enable_sync_a.stage1$_DFF_PP0_ Q ) + USE SIGNAL ;
     - u_root_ro.u_enable_sync_b.stage1 ( u_root_ro.u_enable_sync_b.stage2$_DFF_PP0_ D ) ( u_root_ro.u_enable_sync_b.stage1$_DFF_PP0_ Q ) + USE SIGNAL ;
     - u_root_ro.u_enable_sync_c.stage1 ( u_root_ro.u_enable_sync_c.stage2$_DFF_PP0_ D ) ( u_root_ro.u_enable_sync_c.stage1$_DFF_PP0_ Q ) + USE SIGNAL ;
     - u_supervisor._01_ ( u_supervisor.u_ro.u_kill.copy_b$_DFF_PP0_ RESET_B ) ( u_supervisor.u_core.u_kill.copy_b$_DFF_PP0_ RESET_B ) ( u_supervisor._04_ X ) + USE SIGNAL ;
     - u_supervisor._02_ ( u_supervisor.u_ro.u_kill.copy_c$_DFF_PP0_ RESET_B ) ( u_supervisor.u_core.u_kill.copy_c$_DFF_PP0_ RESET_B ) ( u_supervisor._05_ X ) + USE SIGNAL ;
     - u_supervisor._03_ ( u_supervisor.u_ro.u_kill.copy_a$_DFF_PP0_ RESET_B ) ( u_supervisor.u_core.u_kill.copy_a$_DFF_PP0_ RESET_B ) ( u_supervisor._06_ X ) + USE SIGNAL ;
-    - u_supervisor.u_core.u_kill._02_ ( u_supervisor.u_core.u_kill.copy_c$_DFF_PP0_ D ) ( u_supervisor.u_core.u_kill.copy_b$_DFF_PP0_ D ) ( u_supervisor.u_core.u_kill.copy_a$_DFF_PP0_ D ) + USE SIGNAL ;
-    - u_supervisor.u_ro.u_kill._01_ ( u_supervisor.u_ro.u_kill.copy_c$_DFF_PP0_ D ) ( u_supervisor.u_ro.u_kill.copy_b$_DFF_PP0_ D ) ( u_supervisor.u_ro.u_kill.copy_a$_DFF_PP0_ D ) + USE SIGNAL ;
+    - u_supervisor.u_core.u_kill._01_ ( u_supervisor.u_core.u_kill.copy_c$_DFF_PP0_ D ) ( u_supervisor.u_core.u_kill.copy_b$_DFF_PP0_ D ) ( u_supervisor.u_core.u_kill.copy_a$_DFF_PP0_ D ) + USE SIGNAL ;
+    - u_supervisor.u_ro._033_ ( u_supervisor.u_ro.u_kill.copy_c$_DFF_PP0_ D ) ( u_supervisor.u_ro.u_kill.copy_b$_DFF_PP0_ D ) ( u_supervisor.u_ro.u_kill.copy_a$_DFF_PP0_ D ) + USE SIGNAL ;
 END NETS
 END DESIGN
