@@ -312,7 +312,7 @@ third case of F1, and it has not been reviewed yet.
      - Every register of the monitor is held in three copies on trees A, B and C, and enable and kill go to the
        roots as three copies. Each root has three enable synchronizers, each cleared by its own kill copy alone,
        and a kept majority cell at the gate's enable pin. The restart register and the activity counter are
-       triplicated with voted feedback. The gate's own latch stays single, exposed during the high phase.
+       triplicated and voted. The gate's own latch stays single, exposed during the high phase.
      - make upset-record (tests/upset: 129 registers upset at four phases of the port clock in mid-workload, on
        the RTL and both netlists), its self-test on the single-flop root and monitor;
        checks/reset_trees.py (kill copy X clears only root copies X, four bad excerpts)

@@ -505,9 +505,18 @@ the three synchronized copies. One complex gate holds its output while a single 
 agree, which logic built by synthesis from separate gates would not promise. Its output is the root's gate_open.
 
 The same root clock runs the domain's reset synchronizers and a 2-bit Gray activity counter that the supervisor
-reads. The counter is held in three copies that step from their vote, and the supervisor synchronizes each copy on
-its own. The root also gives a one-cycle restart pulse that ends with the first gated edge after the gate opens,
-from three copies of the delayed gate_open and their vote. The clk_ref root's enable copies are tied to 1.
+reads. The counter is held in three copies that each step on their own, and the supervisor synchronizes each copy
+on its own and votes them bit by bit. Three Gray counts that step together give a vote that steps with them, whatever
+their offsets, so a copy that an upset has moved needs no realignment. For example, copies at 01, 11 and 10 (one
+step apart each) vote 11, and one step later, at 11, 10 and 00, they vote 10. The root also gives a one-cycle
+restart pulse that ends with the first gated edge after the gate opens. Each of its three copies delays its own
+synchronizer's output, and gate_open with the vote of the delayed copies gives the pulse. The clk_ref root's enable
+copies are tied to 1.
+
+Every flop that a kill copy clears is thus a synchronizer stage, a restart copy fed straight from that
+synchronizer, or a counter copy fed from itself. The sign-off's crossing check holds the flops behind a kill to
+this structure. On the synthesized netlist of 9e75b45, where the counter copies stepped from their vote and the
+restart copies took gate_open, it failed the kill entries.
 
 The kill also comes as three copies. Kill copy A clears enable synchronizer A, counter copy A and restart copy A and
 nothing else, and so on for B and C. While scan_mode is 1 the root ignores every kill copy, each through a gate of
@@ -588,8 +597,9 @@ Single upsets
 
 An upset of any one flip-flop of the supervisor or of a root's enable path, while the port clock runs, leaves the
 gated clock as it is: no pulse is cut short, dropped or added, and no restart pulse rises. Each register is held in
-three copies, and each copy's wrong value lasts until its next edge or clear, so the vote of the other two carries
-the gate through it. No register on the path is left single.
+three copies, and the vote of the other two carries the gate while one copy is wrong. A copy's wrong value lasts
+until its next edge or clear, except in a counter copy, which stays a step off and is still voted right. No register
+on the path is left single.
 
 .. list-table::
    :header-rows: 1
@@ -619,10 +629,10 @@ the gate through it. No register on the path is left single.
      - 3, two stages each
      - outvoted by the majority cell
    * - activity counter (root)
-     - 3, voted feedback
-     - the copy steps from the vote at the next root edge, and its own synchronizers are outvoted meanwhile
+     - 3, each stepping on its own
+     - the copy stays one step off until the next kill, and the bitwise vote still steps once per root cycle
    * - restart register (root)
-     - 3, voted
+     - 3, each after its own synchronizer
      - outvoted
 
 With single registers, as before this change, an upset of the status synchronizer, the enable flop, the kill flop
