@@ -23,11 +23,11 @@ foreach macro [$block getInsts] {
   }
 }
 
-# Root clock muxes and gates
+# Root clock muxes, enable votes and gates
 set roots 0
 foreach inst [$block getInsts] {
   if { [string match u_root_* [$inst getName]] && \
-       [regexp {__(mux2|sdlclkp)_} [[$inst getMaster] getName]] } {
+       [regexp {__(mux2|sdlclkp|maj3)_} [[$inst getMaster] getName]] } {
     $inst setDoNotTouch 1
     incr roots
   }

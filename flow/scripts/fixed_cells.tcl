@@ -162,8 +162,9 @@ foreach { domain port } { core rst_core_n ro rst_ro_n ref rst_ref_n } {
 }
 
 # Clock roots
-# The scan muxes and root clock gates sit at the inner corner of the L, where clk_core, clk_ref
-# and clk_scan enter and clk_ro enters close by. It is also near the middle of the L.
+# The scan muxes, enable votes and root clock gates sit at the inner corner of the L, where
+# clk_core, clk_ref and clk_scan enter and clk_ro enters close by. It is also near the middle of
+# the L.
 set die [$block getDieArea]
 foreach point [[$block getDieAreaPolygon] getPoints] {
   lassign $point px py
@@ -175,7 +176,7 @@ foreach point [[$block getDieAreaPolygon] getPoints] {
 set root_cells 0
 foreach inst [$block getInsts] {
   if { [string match u_root_* [$inst getName]] && \
-       [regexp {__(mux2|sdlclkp)_} [[$inst getMaster] getName]] } {
+       [regexp {__(mux2|sdlclkp|maj3)_} [[$inst getMaster] getName]] } {
     fixed::place_near $inst [expr { $corner_x - 30 * $dbu }] [expr { $corner_y - 20 * $dbu }]
     incr root_cells
   }
