@@ -10,6 +10,7 @@
     "rtl/clock_gate.sv",
     "rtl/majority_gate.sv",
     "rtl/clock_root.sv",
+    "rtl/free_clock_root.sv",
     "rtl/clock_monitor.sv",
     "rtl/clock_supervisor.sv",
     "rtl/sram_512x32.sv",

@@ -1,10 +1,10 @@
 // Gate control for one supervised clock.
-// The status input and the root's Gray activity counter are synchronized to clk_ref. The gate closes when the status
-// is low or when the counter has not moved for two cycles, and a stopped clock also gets a two-cycle kill pulse that
-// clears the root's enable synchronizers and activity counters. The gate reopens after two consecutive cycles with the
-// status high and the counter moving. Reset enters the kill state, whose pulse then clears the counter, and the
-// state is left only once the counter's synchronizers hold samples taken after the clear. Every register is held in
-// three copies, so one upset in any flop of the monitor changes neither the gate nor the kill.
+// The status input and each copy of the root's Gray activity counter are synchronized to clk_ref. A copy is moving
+// when its sample differs from its own previous sample, and the three results are voted. The gate closes when the
+// status is low or when the vote has shown no movement for two cycles, and a stopped clock also gets a two-cycle kill
+// pulse that clears the root's enable synchronizers and activity counters. The gate reopens after two consecutive
+// cycles with the status high and the counter moving. Every register is held in three copies, so one upset in any
+// flop of the monitor changes neither the gate nor the kill.
 
 module clock_monitor (
   input  logic clk,
@@ -38,9 +38,12 @@ module clock_monitor (
   logic [1:0] activity_sync_a;
   logic [1:0] activity_sync_b;
   logic [1:0] activity_sync_c;
-  logic [1:0] activity_sync;
-  logic [1:0] activity_previous_d;
-  logic [1:0] activity_previous;
+  logic [1:0] previous_a;
+  logic [1:0] previous_b;
+  logic [1:0] previous_c;
+  logic moving_a;
+  logic moving_b;
+  logic moving_c;
   logic moving;
   logic good;
   logic inactive;
@@ -56,7 +59,6 @@ module clock_monitor (
   logic enable_d;
   logic kill_d;
   logic state_mismatch;
-  logic previous_mismatch;
   logic enable_mismatch;
   logic kill_mismatch;
 
@@ -88,8 +90,7 @@ module clock_monitor (
                      | (status_sync_a & status_sync_c);
 
   // Activity synchronizers
-  // Each copy of the root's counter has its own pair. The vote is taken bit by bit, and the Gray code changes one
-  // bit at a time in every copy that agrees with the vote, so the voted sample is always a count the root held.
+  // Every bit of every counter copy has its own synchronizer on the tree of its letter.
   sync_2ff #(.RESET(1'b0)) u_activity_sync_a_0 (
     .clk   (clk),
     .rst_n (rst_a_n),
@@ -132,24 +133,49 @@ module clock_monitor (
     .q     (activity_sync_c[1])
   );
 
-  assign activity_sync = (activity_sync_a & activity_sync_b) | (activity_sync_b & activity_sync_c)
-                       | (activity_sync_a & activity_sync_c);
-
   // Movement detect
-  // The previous sample follows the cleared counter during a kill, so the clear is not taken for movement.
-  assign activity_previous_d = (state_q == KILL) ? 2'b00 : activity_sync;
+  // Each copy is compared with its own previous sample and only the three results are voted. The copies can stand a
+  // step or two apart, and with a clock edge in the sampling window each copy resolves it on its own, so a bitwise
+  // vote of the counts could show no movement while the clock runs. A copy's own count moves one to three steps per
+  // clk_ref cycle while its clock runs, whatever its offset. The previous samples follow the cleared counters during
+  // a kill, so the clear is not taken for movement.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_a_n) begin
+    if (!rst_a_n) begin
+      previous_a <= 2'b00;
+    end else if (state_q == KILL) begin
+      previous_a <= 2'b00;
+    end else begin
+      previous_a <= activity_sync_a;
+    end
+  end
 
-  tmr_reg #(.WIDTH(2), .RESET(2'b00)) u_previous (
-    .clk      (clk),
-    .rst_a_n  (rst_a_n),
-    .rst_b_n  (rst_b_n),
-    .rst_c_n  (rst_c_n),
-    .d        (activity_previous_d),
-    .q        (activity_previous),
-    .mismatch (previous_mismatch)
-  );
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_b_n) begin
+    if (!rst_b_n) begin
+      previous_b <= 2'b00;
+    end else if (state_q == KILL) begin
+      previous_b <= 2'b00;
+    end else begin
+      previous_b <= activity_sync_b;
+    end
+  end
 
-  assign moving = activity_sync != activity_previous;
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_c_n) begin
+    if (!rst_c_n) begin
+      previous_c <= 2'b00;
+    end else if (state_q == KILL) begin
+      previous_c <= 2'b00;
+    end else begin
+      previous_c <= activity_sync_c;
+    end
+  end
+
+  assign moving_a = activity_sync_a != previous_a;
+  assign moving_b = activity_sync_b != previous_b;
+  assign moving_c = activity_sync_c != previous_c;
+  assign moving = (moving_a & moving_b) | (moving_b & moving_c) | (moving_a & moving_c);
   assign good = status_sync & moving;
   assign inactive = ~moving & idle_q;
 
@@ -233,6 +259,7 @@ module clock_monitor (
     .mismatch (kill_mismatch)
   );
 
-  assign vote_error = state_mismatch | previous_mismatch | enable_mismatch | kill_mismatch;
+  // The previous samples are left out, because out-of-step counter copies give them different values.
+  assign vote_error = state_mismatch | enable_mismatch | kill_mismatch;
 
 endmodule

@@ -2,9 +2,12 @@
 // The supervisor sends three copies of the gate enable and of the kill. Each enable copy crosses into the root clock
 // through its own two-flop synchronizer, which only its own kill copy clears, and a majority cell drives the latch
 // gate, so one upset in any copy leaves the gate as it was. The restart register and the Gray activity counter are
-// also held in three copies, each cleared by its own kill copy.
+// also held in three copies, each cleared by its own kill copy. HAS_RESTART leaves out the restart copies in a root
+// whose restart pulse nothing uses.
 
-module clock_root (
+module clock_root #(
+  parameter bit HAS_RESTART = 1'b1
+) (
   input  logic clk_port,
   input  logic clk_scan,
   input  logic scan_mode,
@@ -91,36 +94,45 @@ module clock_root (
   // The latch passes the first pulse one edge after gate_open rises, so restart covers the cycle that ends with it.
   // Each copy delays its own synchronizer's output, whose vote is gate_open, so every flop cleared by a kill copy
   // ends a chain that starts at that copy's synchronizer.
-  (* keep *)
-  always_ff @(posedge clk_root or negedge clear_a_n) begin
-    if (!clear_a_n) begin
-      gate_open_delayed_a <= 1'b0;
-    end else begin
-      gate_open_delayed_a <= open_a;
+  if (HAS_RESTART) begin : g_restart
+    (* keep *)
+    always_ff @(posedge clk_root or negedge clear_a_n) begin
+      if (!clear_a_n) begin
+        gate_open_delayed_a <= 1'b0;
+      end else begin
+        gate_open_delayed_a <= open_a;
+      end
     end
-  end
 
-  (* keep *)
-  always_ff @(posedge clk_root or negedge clear_b_n) begin
-    if (!clear_b_n) begin
-      gate_open_delayed_b <= 1'b0;
-    end else begin
-      gate_open_delayed_b <= open_b;
+    (* keep *)
+    always_ff @(posedge clk_root or negedge clear_b_n) begin
+      if (!clear_b_n) begin
+        gate_open_delayed_b <= 1'b0;
+      end else begin
+        gate_open_delayed_b <= open_b;
+      end
     end
-  end
 
-  (* keep *)
-  always_ff @(posedge clk_root or negedge clear_c_n) begin
-    if (!clear_c_n) begin
-      gate_open_delayed_c <= 1'b0;
-    end else begin
-      gate_open_delayed_c <= open_c;
+    (* keep *)
+    always_ff @(posedge clk_root or negedge clear_c_n) begin
+      if (!clear_c_n) begin
+        gate_open_delayed_c <= 1'b0;
+      end else begin
+        gate_open_delayed_c <= open_c;
+      end
     end
-  end
 
-  assign gate_open_delayed = (gate_open_delayed_a & gate_open_delayed_b) | (gate_open_delayed_b & gate_open_delayed_c)
-                           | (gate_open_delayed_a & gate_open_delayed_c);
-  assign restart = gate_open & ~gate_open_delayed;
+    assign gate_open_delayed = (gate_open_delayed_a & gate_open_delayed_b)
+                             | (gate_open_delayed_b & gate_open_delayed_c)
+                             | (gate_open_delayed_a & gate_open_delayed_c);
+    assign restart = gate_open & ~gate_open_delayed;
+  end else begin : g_no_restart
+    assign gate_open_delayed_a = 1'b0;
+    assign gate_open_delayed_b = 1'b0;
+    assign gate_open_delayed_c = 1'b0;
+    assign gate_open_delayed = 1'b0;
+    assign restart = 1'b0;
+  end
 
   // Activity counters
   // Each copy steps on its own and the supervisor synchronizes it on its own. A copy that an upset or its kill copy

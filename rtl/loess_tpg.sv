@@ -46,7 +46,6 @@ module loess_tpg #(
   logic ro_root;
   logic ro_clk;
   logic ro_gate_open;
-  logic ro_restart;
   logic [1:0] ro_activity_a;
   logic [1:0] ro_activity_b;
   logic [1:0] ro_activity_c;
@@ -58,11 +57,6 @@ module loess_tpg #(
   logic ro_kill_c;
   logic ref_root;
   logic ref_clk;
-  logic ref_gate_open;
-  logic ref_restart;
-  logic [1:0] ref_activity_a;
-  logic [1:0] ref_activity_b;
-  logic [1:0] ref_activity_c;
 
   // Reset trees
   logic core_rst_a_n;
@@ -194,8 +188,11 @@ module loess_tpg #(
   logic supervisor_vote_error;
   logic ro_vote_error_q;
   logic ref_vote_error_q;
+  logic ref_vote_pending;
+  logic ref_vote_ack;
   logic ro_vote_error_sync;
   logic ref_vote_error_sync;
+  logic ref_vote_error_seen;
   logic core_vote_error;
 
   // Clock roots
@@ -218,7 +215,7 @@ module loess_tpg #(
     .activity_c  (core_activity_c)
   );
 
-  clock_root u_root_ro (
+  clock_root #(.HAS_RESTART(1'b0)) u_root_ro (
     .clk_port    (clk_ro),
     .clk_scan    (clk_scan),
     .scan_mode   (scan_mode),
@@ -231,29 +228,18 @@ module loess_tpg #(
     .clk_root    (ro_root),
     .clk_gated   (ro_clk),
     .gate_open   (ro_gate_open),
-    .restart     (ro_restart),
+    .restart     (),
     .activity_a  (ro_activity_a),
     .activity_b  (ro_activity_b),
     .activity_c  (ro_activity_c)
   );
 
-  clock_root u_root_ref (
-    .clk_port    (clk_ref),
-    .clk_scan    (clk_scan),
-    .scan_mode   (scan_mode),
-    .enable_a    (1'b1),
-    .enable_b    (1'b1),
-    .enable_c    (1'b1),
-    .kill_a      (1'b0),
-    .kill_b      (1'b0),
-    .kill_c      (1'b0),
-    .clk_root    (ref_root),
-    .clk_gated   (ref_clk),
-    .gate_open   (ref_gate_open),
-    .restart     (ref_restart),
-    .activity_a  (ref_activity_a),
-    .activity_b  (ref_activity_b),
-    .activity_c  (ref_activity_c)
+  free_clock_root u_root_ref (
+    .clk_port  (clk_ref),
+    .clk_scan  (clk_scan),
+    .scan_mode (scan_mode),
+    .clk_root  (ref_root),
+    .clk_gated (ref_clk)
   );
 
   // Reset synchronizers
@@ -629,13 +615,30 @@ module loess_tpg #(
     end
   end
 
+  // A supervisor disagreement raises ref_vote_error_q, which stays up until the core side acknowledges it, because
+  // clk_core can be stopped or its gate closed for many clk_ref cycles. A disagreement that comes while a request or
+  // its acknowledge is up waits in ref_vote_pending and raises the next request.
   always_ff @(posedge ref_clk or negedge ref_rst_d_n) begin
     if (!ref_rst_d_n) begin
       ref_vote_error_q <= 1'b0;
+      ref_vote_pending <= 1'b0;
+    end else if (ref_vote_error_q) begin
+      ref_vote_error_q <= ~ref_vote_ack;
+      ref_vote_pending <= ref_vote_pending | supervisor_vote_error;
+    end else if (ref_vote_ack) begin
+      ref_vote_pending <= ref_vote_pending | supervisor_vote_error;
     end else begin
-      ref_vote_error_q <= supervisor_vote_error;
+      ref_vote_error_q <= ref_vote_pending | supervisor_vote_error;
+      ref_vote_pending <= 1'b0;
     end
   end
+
+  sync_2ff #(.RESET(1'b0)) u_sync_vote_ack (
+    .clk   (ref_clk),
+    .rst_n (ref_rst_d_n),
+    .d     (ref_vote_error_seen),
+    .q     (ref_vote_ack)
+  );
 
   sync_2ff #(.RESET(1'b0)) u_sync_vote_ro (
     .clk   (core_clk),
@@ -651,9 +654,18 @@ module loess_tpg #(
     .q     (ref_vote_error_sync)
   );
 
+  // Each supervisor request counts once, at its first core cycle.
+  always_ff @(posedge core_clk or negedge core_rst_d_n) begin
+    if (!core_rst_d_n) begin
+      ref_vote_error_seen <= 1'b0;
+    end else begin
+      ref_vote_error_seen <= ref_vote_error_sync;
+    end
+  end
+
   assign core_vote_error = sample_vote_error | fast_cmd_vote_error | trigger_vote_error | raw_writer_vote_error
                          | builder_vote_error | event_buffer_vote_error | fifo_write_vote_error | bist_vote_error
-                         | ro_vote_error_sync | ref_vote_error_sync;
+                         | ro_vote_error_sync | (ref_vote_error_sync & ~ref_vote_error_seen);
 
   // Output gating
   // The root's enable flop forces the outputs while a gate is closed, so a receiver on a running clock never takes
