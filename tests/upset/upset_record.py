@@ -13,6 +13,7 @@ DESIGNS = {"rtl": "RTL", "synth": "synthesized netlist", "final": "final netlist
 TRIG_LATENCY = 11
 CNT_VOTE_PER_UPSET = 3
 TIMEOUT_EXIT = 124
+MAX_WINDOW_LINES = 12
 
 CNT_VOTE_FAIL = re.compile(r"BENCH FAIL 1 errors, first at [\d.]+ ns: workload: CNT_VOTE (\d+)$")
 FLOP_LINE = re.compile(r"UPSET FLOP (\S+) copy (\S+) clock (\S+) phase (\d+) injected (\d+) tries (\d+) violations (\d+)")
@@ -33,19 +34,17 @@ def triplicated_flops():
             for bit in (0, 1):
                 for stage in ("stage1", "stage2"):
                     rows.append((f"{monitor}.u_activity_sync_{copy}_{bit}.{stage}", 1, copy, domain, "clk", "rst_n"))
-            rows.append((f"{monitor}.u_previous.copy_{copy}", 2, copy, domain, "clk", f"rst_{copy}_n"))
+            rows.append((f"{monitor}.previous_{copy}", 2, copy, domain, "clk", f"rst_{copy}_n"))
             rows.append((f"{monitor}.u_state.copy_{copy}", 6, copy, domain, "clk", f"rst_{copy}_n"))
             rows.append((f"{monitor}.u_enable.copy_{copy}", 1, copy, domain, "clk", f"rst_{copy}_n"))
             rows.append((f"{monitor}.u_kill.copy_{copy}", 1, copy, domain, "clk", f"rst_{copy}_n"))
 
-    # The readout root's restart register and the clk_ref root's counter and restart register drive nothing, and
-    # synthesis removes them.
-    for root, domain in (("u_root_core", "core"), ("u_root_ro", "ro"), ("u_root_ref", "ref")):
+    # The readout root is built without restart copies, and the clk_ref root has no enable path.
+    for root, domain in (("u_root_core", "core"), ("u_root_ro", "ro")):
         for copy in "abc":
             for stage in ("stage1", "stage2"):
                 rows.append((f"{root}.u_enable_sync_{copy}.{stage}", 1, copy, domain, "clk", "rst_n"))
-            if domain != "ref":
-                rows.append((f"{root}.activity_{copy}", 2, copy, domain, "clk_root", f"clear_{copy}_n"))
+            rows.append((f"{root}.activity_{copy}", 2, copy, domain, "clk_root", f"clear_{copy}_n"))
             if domain == "core":
                 rows.append((f"{root}.gate_open_delayed_{copy}", 1, copy, domain, "clk_root", f"clear_{copy}_n"))
     return rows
@@ -63,11 +62,10 @@ def single_flops():
             rows.append((f"{monitor}.u_state.copy_{copy}", 6, copy, domain, "clk", f"rst_{copy}_n"))
         rows.append((f"{monitor}.enable", 1, "-", domain, "clk", "rst_d_n"))
         rows.append((f"{monitor}.kill", 1, "-", domain, "clk", "rst_d_n"))
-    for root, domain in (("u_root_core", "core"), ("u_root_ro", "ro"), ("u_root_ref", "ref")):
+    for root, domain in (("u_root_core", "core"), ("u_root_ro", "ro")):
         for stage in ("stage1", "stage2"):
             rows.append((f"{root}.u_enable_sync.{stage}", 1, "-", domain, "clk", "rst_n"))
-        if domain != "ref":
-            rows.append((f"{root}.activity", 2, "-", domain, "clk_root", "clear_n"))
+        rows.append((f"{root}.activity", 2, "-", domain, "clk_root", "clear_n"))
         if domain == "core":
             rows.append((f"{root}.gate_open_delayed", 1, "-", domain, "clk_root", "clear_n"))
     return rows
@@ -86,7 +84,7 @@ def expand(rows):
 
 def voted(name):
     """Copies whose disagreement CNT_VOTE counts."""
-    return bool(re.search(r"\.u_(state|previous|enable|kill)\.copy_[abc]\b", name))
+    return bool(re.search(r"\.u_(state|enable|kill)\.copy_[abc]\b", name))
 
 
 def netlist_cells(path):
@@ -168,6 +166,146 @@ def core_restart_netlist(cells, flops, path, missing):
     vote = "loess_tpg_tb.dut.\\u_root_core.u_enable_vote.u_cell .X"
     a, b, c = (pin(f"u_root_core.gate_open_delayed_{copy}", "Q") for copy in "abc")
     return f"{vote} & ~(({a} & {b}) | ({b} & {c}) | ({a} & {c}))"
+
+
+# Window case
+# The core monitor's activity synchronizers, previous samples and the core root's counter copies, with the
+# forces that upset_window.sv needs. Kinds follow the case: 1 first stage, 2 second stage, 3 previous sample,
+# 4 counter copy.
+
+WINDOW_KINDS = {1: "stage1", 2: "stage2", 3: "previous", 4: "counter"}
+
+
+def window_flops(previous):
+    """(kind, copy, bit) -> (path, clock, clear) in RTL terms."""
+    monitor = "u_supervisor.u_core"
+    flops = {}
+    for index, copy in enumerate("abc"):
+        for bit in (0, 1):
+            sync = f"{monitor}.u_activity_sync_{copy}_{bit}"
+            flops[(1, index, bit)] = (f"{sync}.stage1", f"{sync}.clk", f"{sync}.rst_n")
+            flops[(2, index, bit)] = (f"{sync}.stage2", f"{sync}.clk", f"{sync}.rst_n")
+            if previous == "own":
+                flops[(3, index, bit)] = (f"{monitor}.previous_{copy}[{bit}]", f"{monitor}.clk", f"{monitor}.rst_{copy}_n")
+            else:
+                flops[(3, index, bit)] = (f"{monitor}.u_previous.copy_{copy}[{bit}]", f"{monitor}.u_previous.clk",
+                                          f"{monitor}.u_previous.rst_{copy}_n")
+            flops[(4, index, bit)] = (f"u_root_core.activity_{copy}[{bit}]", "u_root_core.clk_root",
+                                      f"u_root_core.clear_{copy}_n")
+    return flops
+
+
+def write_window_targets(args):
+    flops = window_flops(args.previous)
+    dut = "dut"
+    pins = {}
+    missing = []
+    if args.netlist:
+        cells = netlist_cells(args.netlist)
+        for key, (path, _, _) in flops.items():
+            found = [cell for cell in cells if cell.startswith(path + "$")]
+            if len(found) != 1:
+                missing.append(f"{path}: {len(found)} cells in {args.netlist}")
+                continue
+            cell = f"{dut}.\\{found[0]} "
+            clear = next((pin for pin in ("RESET_B", "SET_B") if pin in cells[found[0]][1]), None)
+            pins[key] = (f"{cell}.Q", f"{cell}.CLK", f"{cell}.{clear}" if clear else None)
+        restart = core_restart_netlist(cells, "triplicated", args.netlist, missing).replace("loess_tpg_tb.dut", dut)
+    else:
+        for key, (path, clock, clear) in flops.items():
+            pins[key] = (f"{dut}.{path}", f"{dut}.{clock}", f"{dut}.{clear}")
+        restart = f"{dut}.u_root_core.restart"
+    if missing:
+        for text in missing:
+            print(f"window targets: not found: {text}", file=sys.stderr)
+        return 1
+
+    lines = [f"// Window case targets of the {args.design} ({args.previous} previous samples), written by upset_record.py",
+             "", f"`define WINDOW_RESTART ({restart})", ""]
+    lines.append("function automatic logic [1:0] counter_copy(int copy);")
+    lines.append("  case (copy)")
+    for index in range(3):
+        lines.append(f"    {index}: return {{{pins[(4, index, 1)][0]}, {pins[(4, index, 0)][0]}}};")
+    lines.append("    default: return 2'bxx;")
+    lines.append("  endcase")
+    lines.append("endfunction")
+    lines.append("")
+    lines.append("task automatic hold_stage1(int copy, logic [1:0] value);")
+    lines.append("  case (copy)")
+    for index, copy in enumerate("abc"):
+        low, high = pins[(1, index, 0)][0], pins[(1, index, 1)][0]
+        lines.append(f"    {index}: begin")
+        lines.append(f"      hold_{copy}0 = value[0];")
+        lines.append(f"      hold_{copy}1 = value[1];")
+        lines.append(f"      `HOLD({low}, {high}, hold_{copy}0, hold_{copy}1)")
+        lines.append("    end")
+    lines.append("    default: $display(\"WINDOW ERROR no copy %0d\", copy);")
+    lines.append("  endcase")
+    lines.append("endtask")
+    lines.append("")
+    lines.append("task automatic upset_flop(int kind, int copy, int bit_index);")
+    lines.append("  case (kind * 8 + copy * 2 + bit_index)")
+    for (kind, index, bit), (q, clock, clear) in sorted(pins.items()):
+        if clear:
+            lines.append(f"    {kind * 8 + index * 2 + bit}: `UPSET({q}, {clock}, {clear})")
+        else:
+            lines.append(f"    {kind * 8 + index * 2 + bit}: `UPSET({q}, {clock}, 1'b1)")
+    lines.append("    default: $display(\"WINDOW ERROR no target %0d %0d %0d\", kind, copy, bit_index);")
+    lines.append("  endcase")
+    lines.append("endtask")
+    Path(args.out).write_text("\n".join(lines) + "\n")
+    print(f"window targets: {len(pins)} registers of the {args.design} in {args.out}")
+    return 0
+
+
+def write_window_record(args):
+    """Judge one window run: its verdict, or for the old monitor its expected failure."""
+    build = Path(args.build)
+    failures = []
+    for line in (read_text(build / "missing") or "").split():
+        failures.append(f"missing file {line}")
+    if (read_text(build / "targets_exit") or "").strip() != "0":
+        failures.append("the window targets could not be written: "
+                        + " ".join((read_text(build / "targets.log") or "").split())[:400])
+    log = read_text(build / "run.log")
+    lines = [line.strip() for line in (log or "").splitlines()]
+    exit_code = (read_text(build / "exit") or "").strip()
+    if log is None:
+        failures.append("no run log")
+    elif exit_code == str(TIMEOUT_EXIT):
+        failures.append("timed out")
+    elif exit_code != "0":
+        failures.append(f"exit code {exit_code or 'missing'}")
+    summary = next((line for line in lines if line.startswith("WINDOW SUMMARY")), None)
+    if summary is None:
+        failures.append("no WINDOW SUMMARY line")
+    if any(line.startswith("WINDOW ERROR") for line in lines):
+        failures.append("the case reported an error")
+    violations = [line for line in lines if line.startswith("WINDOW VIOLATION")]
+    passed = "WINDOW PASS" in lines and not failures
+
+    out = [f"Window case, {DESIGNS.get(args.design, args.design)}",
+           f"Design: {' '.join((read_text(build / 'design') or '').split())}", ""]
+    out.append(summary or "no summary")
+    out.extend(f"  {line}" for line in violations[:MAX_WINDOW_LINES])
+    out.extend(f"  {line}" for line in lines if line.startswith("WINDOW ERROR"))
+    out.append("")
+    out.append("Failures: " + ("none" if not failures else ""))
+    out.extend(f"  {text}" for text in failures)
+    if args.expect_fail:
+        caught = not failures and bool(violations) and "WINDOW FAIL" in lines
+        fixed = [line for line in violations if re.match(r"WINDOW VIOLATION (late_copy|copies_on_both)", line)]
+        failed = re.search(r"trials (\d+) failed (\d+)", summary or "")
+        counts = f"{failed.group(2)} of {failed.group(1)} trials" if failed else "no trial count"
+        out.append(f"WINDOW SELF-TEST {'PASS' if caught and len(fixed) == 2 else 'FAIL'}: the old design fails "
+                   f"{counts}, {len(fixed)} of them the two fixed cases")
+        result = 0 if caught and len(fixed) == 2 else 1
+    else:
+        out.append(f"WINDOW RECORD {'PASS' if passed else 'FAIL'}")
+        result = 0 if passed else 1
+    (build / "record.txt").write_text("\n".join(out) + "\n")
+    print("\n".join(out))
+    return result
 
 
 # Record
@@ -328,8 +466,19 @@ def main():
     record.add_argument("--design", required=True)
     record.add_argument("--flops", choices=("triplicated", "single"), default="triplicated")
     record.add_argument("--expect-fail", action="store_true")
+    window_targets = commands.add_parser("window-targets")
+    window_targets.add_argument("--design", required=True)
+    window_targets.add_argument("--previous", choices=("own", "voted"), default="own")
+    window_targets.add_argument("--netlist")
+    window_targets.add_argument("--out", required=True)
+    window = commands.add_parser("window")
+    window.add_argument("--build", required=True)
+    window.add_argument("--design", required=True)
+    window.add_argument("--expect-fail", action="store_true")
     args = parser.parse_args()
-    return write_targets(args) if args.command == "targets" else write_record(args)
+    commands = {"targets": write_targets, "record": write_record, "window-targets": write_window_targets,
+                "window": write_window_record}
+    return commands[args.command](args)
 
 
 if __name__ == "__main__":

@@ -1,5 +1,6 @@
-// Clock root as before the triplicated enable path, with the ports of the current one: one enable synchronizer,
-// cleared by kill copy A alone, and one activity counter sent out as all three copies. For the upset self-test.
+// Clock root as before the triplicated enable path, with the ports and parameter of the current one: one enable
+// synchronizer, cleared by kill copy A alone, and one activity counter sent out as all three copies. For the upset
+// self-test.
 // Clock root: scan mux, gate enable synchronizer, root gate and activity counter.
 // The supervisor's enable crosses into the root clock through two flops and drives the latch gate, so the gate
 // opens and closes on whole pulses. enable_kill clears the synchronizer and the activity counter asynchronously. It
@@ -7,7 +8,9 @@
 // when the gate has already closed on the clock's own edges. An edge that meets its release leaves the synchronizer
 // at 0 and moves the counter by one Gray step at most.
 
-module clock_root (
+module clock_root #(
+  parameter bit HAS_RESTART = 1'b1
+) (
   input  logic clk_port,
   input  logic clk_scan,
   input  logic scan_mode,
