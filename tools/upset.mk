@@ -18,7 +18,7 @@ upset_cells = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 upset_design_files = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 upset_bench_files = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 upset_common = sim/sky130_sram_2kbyte_1rw1r_32x512_8.v $(upset_bench_files) tests/restart/gate_pulse_probe.sv \
-	tests/upset/upset_injector.sv
+	tests/upset/upset_injector.sv tests/upset/upset_gate_watch.sv
 upset_record = $(PYTHON) tests/upset/upset_record.py
 
 # The kit's cell models without timing, for the cells that the RTL instantiates and for the netlists
@@ -41,7 +41,8 @@ upset-run-self-test: upset_design = $(filter-out $(upset_single_files),$(upset_d
 upset-run-self-test: upset_targets = --flops single
 
 .PHONY: upset-record upset-record-rtl upset-record-synth upset-record-final upset-record-self-test
-.NOTPARALLEL: upset-record upset-record-self-test
+.PHONY: upset-window upset-window-rtl upset-window-synth upset-window-final upset-window-self-test
+.NOTPARALLEL: upset-record upset-record-self-test upset-window
 
 # Records
 upset-record: upset-run-rtl upset-run-synth upset-run-final
@@ -82,3 +83,45 @@ upset-run-%:
 	  awk "BEGIN { print $$(date +%s.%N) - $$start }" > seconds; \
 	  cd - > /dev/null; \
 	done
+
+# Window case
+# The core monitor with a clk_core edge in every sampling window and its counter copies out of step
+# (tests/upset/upset_window.sv), on one design per target. The self-test runs the monitor that voted the
+# synchronized counts, which must fail both fixed cases.
+window_common = sim/sky130_sram_2kbyte_1rw1r_32x512_8.v tests/upset/upset_gate_watch.sv tests/upset/upset_window.sv
+
+upset-window-run-rtl: window_design = $(upset_design_files)
+upset-window-run-synth: window_design = $(UPSET_SYNTH)
+upset-window-run-synth: window_targets = --netlist $(abspath $(UPSET_SYNTH))
+upset-window-run-synth: window_defines = -DUPSET_NETLIST
+upset-window-run-final: window_design = $(UPSET_FINAL)
+upset-window-run-final: window_targets = --netlist $(abspath $(UPSET_FINAL))
+upset-window-run-final: window_defines = -DUPSET_NETLIST
+upset-window-run-self-test: window_design = $(filter-out rtl/clock_monitor.sv,$(upset_design_files)) \
+	tests/cases/upset/clock_monitor_voted_counts.sv
+upset-window-run-self-test: window_targets = --previous voted
+
+upset-window: upset-window-rtl upset-window-synth upset-window-final upset-window-self-test
+
+upset-window-rtl upset-window-synth upset-window-final: upset-window-%: upset-window-run-%
+	@$(upset_record) window --build $(upset_build)/window-$* --design $*
+
+upset-window-self-test: upset-window-run-self-test
+	@$(upset_record) window --build $(upset_build)/window-self-test --design self-test --expect-fail
+
+upset-window-run-%:
+	@rm -rf $(upset_build)/window-$*
+	@mkdir -p $(upset_build)/window-$*
+	@echo "$(window_design)" > $(upset_build)/window-$*/design
+	@for file in $(window_design) $(window_common); do \
+	  [ -f $$file ] || echo $$file >> $(upset_build)/window-$*/missing; \
+	done
+	@printf '%s\n' $(abspath $(window_design) $(window_common)) > $(upset_build)/window-$*/sources.f
+	@$(upset_record) window-targets --design $* $(window_targets) --out $(upset_build)/window-$*/window_targets.svh \
+	  > $(upset_build)/window-$*/targets.log 2>&1; echo $$? > $(upset_build)/window-$*/targets_exit
+	@echo "upset window case: $*"
+	@cd $(upset_build)/window-$* && \
+	  timeout --kill-after=60 $(UPSET_TIMEOUT) $(POPPY) sim --threads $(UPSET_THREADS) \
+	    --build-threads $(UPSET_THREADS) -initreg random:$(UPSET_SEED) $(upset_options) $(window_defines) \
+	    +incdir+$(upset_build)/window-$* -top upset_window -f sources.f +seed=$(UPSET_SEED) > run.log 2>&1; \
+	  echo $$? > exit
