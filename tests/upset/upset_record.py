@@ -170,10 +170,10 @@ def core_restart_netlist(cells, flops, path, missing):
 
 # Window case
 # The core monitor's activity synchronizers, previous samples and the core root's counter copies, with the
-# forces that upset_window.sv needs. Kinds follow the case: 1 first stage, 2 second stage, 3 previous sample,
-# 4 counter copy.
+# forces that upset_window.sv needs, and CNT_VOTE. Kinds follow the case: 1 first stage, 2 second stage, 3 previous
+# sample, 4 counter copy, 5 state copy.
 
-WINDOW_KINDS = {1: "stage1", 2: "stage2", 3: "previous", 4: "counter"}
+VOTE_COUNT = "u_config_regs.u_count_vote.count"
 
 
 def window_flops(previous):
@@ -192,6 +192,8 @@ def window_flops(previous):
                                           f"{monitor}.u_previous.rst_{copy}_n")
             flops[(4, index, bit)] = (f"u_root_core.activity_{copy}[{bit}]", "u_root_core.clk_root",
                                       f"u_root_core.clear_{copy}_n")
+            flops[(5, index, bit)] = (f"{monitor}.u_state.copy_{copy}[{bit}]", f"{monitor}.u_state.clk",
+                                      f"{monitor}.u_state.rst_{copy}_n")
     return flops
 
 
@@ -211,17 +213,26 @@ def write_window_targets(args):
             clear = next((pin for pin in ("RESET_B", "SET_B") if pin in cells[found[0]][1]), None)
             pins[key] = (f"{cell}.Q", f"{cell}.CLK", f"{cell}.{clear}" if clear else None)
         restart = core_restart_netlist(cells, "triplicated", args.netlist, missing).replace("loess_tpg_tb.dut", dut)
+        count_bits = []
+        for bit in range(16):
+            found = [cell for cell in cells if cell.startswith(f"{VOTE_COUNT}[{bit}]$")]
+            if len(found) != 1:
+                missing.append(f"{VOTE_COUNT}[{bit}]: {len(found)} cells in {args.netlist}")
+                continue
+            count_bits.append(f"{dut}.\\{found[0]} .Q")
+        vote_count = "{" + ", ".join(reversed(count_bits)) + "}"
     else:
         for key, (path, clock, clear) in flops.items():
             pins[key] = (f"{dut}.{path}", f"{dut}.{clock}", f"{dut}.{clear}")
         restart = f"{dut}.u_root_core.restart"
+        vote_count = f"{dut}.{VOTE_COUNT}"
     if missing:
         for text in missing:
             print(f"window targets: not found: {text}", file=sys.stderr)
         return 1
 
     lines = [f"// Window case targets of the {args.design} ({args.previous} previous samples), written by upset_record.py",
-             "", f"`define WINDOW_RESTART ({restart})", ""]
+             "", f"`define WINDOW_RESTART ({restart})", f"`define WINDOW_VOTE_COUNT ({vote_count})", ""]
     lines.append("function automatic logic [1:0] counter_copy(int copy);")
     lines.append("  case (copy)")
     for index in range(3):

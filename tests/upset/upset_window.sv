@@ -51,11 +51,13 @@ module upset_window;
   localparam int STAGE2 = 2;
   localparam int PREVIOUS = 3;
   localparam int COUNTER = 4;
+  localparam int STATE = 5;
 
   logic clk_core = 1'b0;
   logic clk_ro = 1'b0;
   logic clk_ref = 1'b0;
   logic rst_n = 1'b0;
+  bit core_stop = 1'b0;
   logic upset_value;
   logic hold_a0;
   logic hold_a1;
@@ -112,10 +114,11 @@ module upset_window;
     end
   end
 
+  // A stop leaves out whole pulses, so the phase against clk_ref holds across it.
   initial begin
     #(4.999);
     forever begin
-      clk_core = 1'b1;
+      clk_core = !core_stop;
       #(CORE_HIGH);
       clk_core = 1'b0;
       #(CORE_LOW);
@@ -320,6 +323,33 @@ module upset_window;
     end
   endtask
 
+  // Supervisor vote error during a stop
+  // An upset of one state copy of the core monitor while clk_core is stopped must add exactly one to CNT_VOTE once
+  // clk_core runs through its gate again.
+  int vote_errors = 0;
+
+  task automatic vote_during_stop();
+    logic [15:0] count_before;
+    while (!gates_open())
+      wait_ref(1);
+    count_before = `WINDOW_VOTE_COUNT;
+    core_stop = 1'b1;
+    wait_ref(12);
+    upset_flop(STATE, 0, 0);
+    wait_ref(8);
+    core_stop = 1'b0;
+    while (!gates_open())
+      wait_ref(1);
+    wait_ref(4);
+    if (`WINDOW_VOTE_COUNT !== count_before + 16'd1) begin
+      vote_errors++;
+      $display("WINDOW VIOLATION vote_error_during_stop: CNT_VOTE went from %0d to %0d", count_before,
+               `WINDOW_VOTE_COUNT);
+    end else begin
+      $display("WINDOW TRIAL vote_error_during_stop passed, CNT_VOTE %0d", `WINDOW_VOTE_COUNT);
+    end
+  endtask
+
   // Fixed cases
   // Copy C one step behind, copy B and C take the count before the edge at sample 3, and A's bit 0 is upset at
   // its second stage when it holds that sample. The vote of the three counts shows no movement twice.
@@ -371,12 +401,15 @@ module upset_window;
     void'($urandom(seed));
     #(300.0);
     rst_n = 1'b1;
+    vote_during_stop();
     run_trial(upset_case());
     run_trial(metastability_case());
     for (int index = 0; index < RANDOM_TRIALS; index++)
       run_trial(random_case(index));
+    trials++;
+    failed_trials += vote_errors;
     $display("WINDOW SUMMARY trials %0d failed %0d setup_errors %0d", trials, failed_trials, setup_errors);
-    if (failed_trials == 0 && setup_errors == 0 && trials == RANDOM_TRIALS + 2)
+    if (failed_trials == 0 && setup_errors == 0 && trials == RANDOM_TRIALS + 3)
       $display("WINDOW PASS");
     else
       $display("WINDOW FAIL");
