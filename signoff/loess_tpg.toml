@@ -66,7 +66,7 @@ reason = "Each reset port clears the four two-flop reset synchronizers of its do
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_root_core.activity_a", "u_root_core.activity_b", "u_root_core.activity_c", "u_root_ro.activity_a", "u_root_ro.activity_b", "u_root_ro.activity_c"]
-reason = "Each root keeps three copies of its activity counter, which count in Gray code on the ungated root clock, and the supervisor samples every bit of every copy through a two-flop synchronizer of its own on clk_ref before the bitwise vote."
+reason = "Each root keeps three copies of its activity counter, which count in Gray code on the ungated root clock. The supervisor samples every bit of every copy through a two-flop synchronizer of its own on clk_ref and compares each copy with its own previous sample, so only the three movement results are voted and copies that stand a step apart never mix bits."
 
 [[crossing]]
 scheme = "synchroniser"
@@ -77,7 +77,7 @@ reason = "Each copy of the supervisor's gate enable enters a two-flop synchroniz
 [[crossing]]
 scheme = "reset"
 from = ["u_supervisor.u_core.u_kill.copy_a", "u_supervisor.u_core.u_kill.copy_b", "u_supervisor.u_core.u_kill.copy_c", "u_supervisor.u_ro.u_kill.copy_a", "u_supervisor.u_ro.u_kill.copy_b", "u_supervisor.u_ro.u_kill.copy_c"]
-reason = "Each copy of the supervisor's kill clears only the enable synchronizer, restart register and activity counter copies of its own letter in one root. The copies rise once that root's activity counter has stood still for two clk_ref cycles and fall two cycles later, all within the stop of at least eight clk_ref cycles that the clock sources guarantee, so no clock edge meets either change. After a ref reset they rise two clk_ref cycles after the release at the earliest, when the enable request has been low for the whole synchronized reset and the gate has closed on the clock's own edges, so a running clock that meets either change leaves a synchronizer copy at 0 and moves a counter copy by one Gray step at most. A copy raised by an upset while the clock runs clears one copy only, which the majority cell and the voted feedback outvote."
+reason = "Each copy of the supervisor's kill clears only the enable synchronizer, activity counter and (in the core root) restart register copies of its own letter in one root. After a stop the copies rise once that root's activity counter has stood still for two clk_ref cycles and fall two cycles later, all within the stop of at least eight clk_ref cycles that the clock sources guarantee, so no clock edge meets either change. After a ref reset the copies rise at the first clk_ref edge after the synchronized reset and fall two cycles later, and the root clock may be running then, so a root edge can meet the release. This is safe because the enable request was low through the whole synchronized reset, so every enable synchronizer copy already holds 0 and the gate is closed, and a counter copy that leaves its clear one edge later than the others only stands a step behind them, which the monitor tolerates because it judges the movement of each copy against that copy's own previous sample. A copy raised by an upset while the clock runs clears one copy only, which the majority cell and the movement vote outvote."
 
 # Async FIFO
 [[crossing]]
@@ -99,7 +99,12 @@ reason = "A FIFO word is written at the clk_core edge that moves the Gray write 
 [[crossing]]
 scheme = "synchroniser"
 from = ["ro_vote_error_q", "ref_vote_error_q"]
-reason = "The readout and supervisor vote-error flags are registered in their own domains and counted on clk_core after a two-flop synchronizer."
+reason = "The readout and supervisor vote-error flags are registered in their own domains and counted on clk_core after a two-flop synchronizer. The supervisor flag is a request that stays high until its acknowledge returns."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["ref_vote_error_seen"]
+reason = "The acknowledge of the supervisor vote-error request is a plain clk_core flop that enters a two-flop synchronizer on clk_ref, and the request falls only after that synchronizer shows it."
 
 # Hand-off views
 # The committed abstract and timing views must equal those that make handoff builds from this layout.
