@@ -135,9 +135,9 @@ module clock_root #(
   end
 
   // Activity counters
-  // Each copy steps on its own and the supervisor synchronizes it on its own. A copy that an upset or its kill copy
-  // moved stays off by a step or two until the next kill. Three Gray counts that step together, whatever their
-  // offsets, always give a bitwise vote that steps with them, so the supervisor still sees the movement.
+  // Each copy steps on its own and the supervisor synchronizes it on its own. A copy that an upset, its kill copy or
+  // a kill released against the running clock moved stays off by a step or two until the next kill. The supervisor
+  // compares each copy with that copy's own previous sample, so the offset does not hide its movement.
   (* keep *)
   always_ff @(posedge clk_root or negedge clear_a_n) begin
     if (!clear_a_n) begin
