@@ -300,8 +300,7 @@ even-parity bit per field.
    * - 0x017
      - CNT_VOTE
      - r
-     - core cycles in which any triplicated register of any domain had a disagreeing copy; a reset release can add
-       one, because the three copies may leave reset one edge apart
+     - disagreements of triplicated registers, counted as given below the table
      - 0
    * - 0x018
      - CNT_EVENTS
@@ -327,6 +326,15 @@ even-parity bit per field.
 The counters have 16 bits. All but CNT_EVENTS saturate at 0xFFFF. They are cleared by a core reset and by
 COMMAND[1]. STATUS[3] is 1 from reset until the first BC0, and STATUS[4] is 1 after any reset until the FIFO has
 reopened.
+
+CNT_VOTE counts one for every core cycle in which a triplicated register of the core or readout domain has a
+disagreeing copy. A release of a reset can add one, because the three copies may leave reset one edge apart. A
+readout disagreement reaches the count through a synchronizer on the gated core clock, so one that comes and goes
+while the core gate is closed is not counted. A disagreement of the supervisor's state, enable or kill copies (on
+clk_ref) raises a request that is held until clk_core runs through its gate, and counts one when the core side
+first sees it. Further supervisor disagreements that come while a request and its acknowledge are up count one more
+between them. For example, an upset of one state copy during a stop of clk_core adds one to CNT_VOTE at the first
+gated edge after the restart. The supervisor's previous samples and synchronizer stages are not counted.
 
 Error injection
 ---------------
