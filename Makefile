@@ -20,6 +20,7 @@ include tools/restart.mk
 include tools/upset.mk
 include checks/clock_tree.mk
 include tools/handoff.mk
+include tools/mutants.mk
 
 # Testbench runs on the RTL, their coverage, and mutants of the RTL against them
 bench:
