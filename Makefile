@@ -19,6 +19,7 @@ include tools/netlist_sims.mk
 include tools/restart.mk
 include tools/upset.mk
 include checks/clock_tree.mk
+include checks/reset_timing.mk
 include tools/handoff.mk
 include tools/mutants.mk
 
@@ -46,9 +47,9 @@ ci: bench unit-tests flow-place equivalence early floorplan-check restart-record
 final_def = $(BUILD_DIR)/final.def
 final_gds = $(BUILD_DIR)/final.gds
 own_checks = utilization-check notch-check reset-tree-check clock-tree-check scan-shift four-state restart-record \
-	upset-record
+	upset-record reset-timing
 own_self_tests = floorplan-self-test notch-self-test reset-tree-self-test clock-tree-self-test scan-shift-self-test \
-	four-state-self-test restart-record-self-test upset-record-self-test
+	four-state-self-test restart-record-self-test upset-record-self-test reset-timing-self-test
 
 signoff: flow-final
 	$(MAKE) -k handoff-check signoff-run own-checks own-self-tests handoff-self-test
