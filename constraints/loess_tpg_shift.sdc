@@ -12,8 +12,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # Mode
 # Shift mode holds both test inputs high, so every root mux passes clk_scan, every root gate is open and the chains
-# shift. The functional clock ports then reach no register.
-set_case_analysis 1 [get_ports scan_mode]
+# shift. The functional clock ports then reach no register. scan_mode is held at the root muxes and gates rather than
+# at its port, because a constant there would pass the reset bypass into every reset tree and take away their
+# recovery and removal checks. The port is timed below as a scan input instead.
+set_case_analysis 1 [get_pins {u_root_*.u_mux.u_cell/S u_root_*.u_gate.u_cell/SCE}]
 set_case_analysis 1 [get_ports scan_en]
 
 # On-chip variation
@@ -39,8 +41,8 @@ source /opt/signoff/sdc.tcl
 
 set scan_edge [at_mean_arrival clk_scan]
 
-set_input_delay {*}$scan_edge -max 10.000 [get_ports {scan_in[*]}]
-set_input_delay {*}$scan_edge -min 0.000 [get_ports {scan_in[*]}]
+set_input_delay {*}$scan_edge -max 10.000 [get_ports {scan_in[*] scan_mode}]
+set_input_delay {*}$scan_edge -min 0.000 [get_ports {scan_in[*] scan_mode}]
 
 set_output_delay {*}$scan_edge -max 10.000 [get_ports {scan_out[*]}]
 set_output_delay {*}$scan_edge -min 0.000 [get_ports {scan_out[*]}]
@@ -65,3 +67,11 @@ set_false_path -hold -from [get_ports {rst_core_n rst_ro_n rst_ref_n}]
 # checks whatever the scan enable. They keep the functional bound, and hold has no meaning for them.
 set_max_delay -ignore_clock_latency 12.475 -from [get_ports {pll_lock ser_trained}]
 set_false_path -hold -from [get_ports {pll_lock ser_trained}]
+
+# Clock supervisor
+# The supervisor's kill clears the enable synchronizer, restart flop and activity counter of the clk_core and clk_ro
+# roots. The roots ignore the kill while scan_mode is high, but scan_mode is held only at the root muxes and gates
+# here, so the kill keeps the bound that it has as a crossing in functional mode, and its hold check is cut as there.
+set_max_delay -ignore_clock_latency 12.475 -from [get_pins {u_supervisor.*kill*/CLK}] \
+    -to [get_pins {u_root_core.*/RESET_B u_root_ro.*/RESET_B}]
+set_false_path -hold -from [get_pins {u_supervisor.*kill*/CLK}] -to [get_pins {u_root_core.*/RESET_B u_root_ro.*/RESET_B}]

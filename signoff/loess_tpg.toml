@@ -22,7 +22,7 @@ driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 20
 
 [[timing.port]]
-name = ["scan_in*"]
+name = ["scan_in*", "scan_mode"]
 modes = ["shift"]
 input_ns = [0.0, 10.0]
 
