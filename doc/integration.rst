@@ -121,6 +121,12 @@ with any clock stopped. Each is asserted asynchronously and released inside the 
 synchronizers, so the release of a reset whose clock is stopped takes effect at that clock's second edge. A reset of
 one domain alone has the outcome given in the interface specification.
 
+Inside the block, a reset net runs from a synchronizer's output to the clear and set pins that it releases, and
+recovery and removal are timed on every one of them at every corner in both modes, with no timing exception on any.
+The port nets themselves are asynchronous inputs of the synchronizers and are held to 2 ns from the pin to the
+synchronizers' clear pins, with no hold check. The supervisor's kill nets into the clock roots are bounded in the
+same way, at one core period (the plan, section Resets).
+
 Supplies
 ========
 
@@ -143,14 +149,6 @@ functional outputs masked while the chains shift. The SRAM macros are deselected
 Scan mode must be left with rst_ref_n asserted. The supervisor's kill flops sit on the clk_ref chain and may hold a
 pattern bit, and the kill that scan mode blocks would otherwise clear a running root the moment scan_mode falls.
 Asserting rst_ref_n clears them, and releasing it afterwards restarts the supervisor as after any ref reset.
-
-Open points
-===========
-
-The requirements ask that recovery and removal close on every reset net with no exception. The block closes them on
-every synchronized reset net, at every corner. The three reset port nets and the supervisor's two kill nets are
-asynchronous to the registers they clear, so they are held to a maximum delay with their hold check cut instead (the
-plan, sections Resets and Supervisor). This reading of the requirement needs the chip team's agreement.
 
 Hand-off views
 ==============

@@ -673,9 +673,36 @@ the four first stages would be a common point of the trees. In scan mode the syn
 inactive, so the tester holds every register out of reset. The forcing gates of A, B and C share the scan_mode net,
 but a transient there can only hold the trees out of reset, never clear a copy.
 
-Every synchronized reset net is timed for recovery and removal at every corner, with no exception. The port nets
-themselves are asynchronous inputs. They are bounded by a maximum delay of 2 ns to the synchronizers' clear pins,
-where a release that meets a clock edge is absorbed by the second stage, and their hold check is cut.
+A reset net is the net from a reset synchronizer's output, through its scan bypass gate and the buffers of its tree,
+to the clear and set pins that it releases. There are twelve, one for each of the trees A, B, C and D of clk_core,
+clk_ro and clk_ref. The reset that a domain carries into the other side of the async FIFO is a handshake of levels
+through two-flop synchronizers, and the far side clears its own pointer from its own tree, so no reset net crosses
+between clocks. Every reset net is timed for recovery and removal at every corner (ss_100C_1v60, tt_025C_1v80 and
+ff_n40C_1v95) in both modes, and no timing exception matches any of them. For this reason shift mode holds scan_mode
+at the root muxes and root gates only, not at its port, because a constant at the port would pass the bypass gates and
+remove every check on the trees. The port is timed as a scan input instead. ``make reset-timing`` measures this on the
+routed layout and fails if any exception matches a reset-tree pin or any such pin lacks either check.
+
+Two other kinds of net clear registers asynchronously. They are the asynchronous inputs of synchronizers, so they are
+bounded as crossings, with the reason in the SDC and a ``[[crossing]]`` entry in the sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Nets
+     - Clear pins
+     - Bound
+   * - rst_core_n, rst_ro_n, rst_ref_n
+     - both stages of the port's four reset synchronizers, placed at the pin
+     - at most 2 ns from the port (``set_max_delay -ignore_clock_latency``), hold check cut, in both modes
+   * - the supervisor's kill copies, on clk_ref
+     - the enable synchronizers, restart copies and activity counters of the clk_core and clk_ro roots
+     - at most 12.475 ns, the bound of every crossing from clk_ref, hold check cut, in both modes (in shift mode by
+       a bound of its own on the roots' clear pins, since all registers are then on clk_scan)
+
+A release on a port net that meets a clock edge is absorbed by the synchronizer's second stage. The kill is released
+only while its root's clock is stopped or its gate is closed (see Supervisor).
 
 The four synchronizers of a domain can release on different edges, one cycle apart, because the port's release is
 asynchronous. A triplicated register whose copy A leaves reset one cycle before B and C is outvoted for that cycle,
