@@ -238,7 +238,7 @@ Review of the changes at RTL freeze
 The changed parts of the plan (the frozen outline, the reset port buffers and ties, and the supervisor's kill with
 its scan block and its behaviour through a ref reset) were given with the requirements, and nothing else, to a
 reviewer who had no part in them. The findings and what became of them are below. F9 is a later change for the
-third case of F1, and it has not been reviewed yet.
+third case of F1, reviewed on its own with the findings G1 to G6 in the next section.
 
 .. list-table::
    :header-rows: 1
@@ -315,5 +315,79 @@ third case of F1, and it has not been reviewed yet.
        triplicated and voted. The gate's own latch stays single, exposed during the high phase.
      - make upset-record (tests/upset: 129 registers upset at four phases of the port clock in mid-workload, on
        the RTL and both netlists), its self-test on the single-flop root and monitor;
-       checks/reset_trees.py (kill copy X clears only root copies X, four bad excerpts)
+       checks/reset_trees.py (kill copy X clears only root copies X, four bad excerpts). Reviewed, with findings G1
+       to G6.
+
+Review of the triplicated gate control
+======================================
+
+The change of F9 (the triplicated supervisor, enable synchronizers, restart registers and activity counters) was
+given with the requirements, the plan and the changed files, and nothing else, to a reviewer who had no part in it.
+G1, G4 and G5 were fixed in the RTL, with the plan and the interface specification brought up to date. G2, G3 and G6
+were fixed in the text alone: the plan and, for G2, the reason of the kill crossing in the sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - clk_core is exactly twice clk_ref, so a core edge can sit in the sampling window at every sample, and each
+       counter copy resolves it on its own. With copy C a step behind, one upset of a synchronizer's second stage
+       made the bitwise vote of the three counts show no movement twice, and the monitor killed a running clock.
+       With copies on both sides of the others, the window alone did it.
+     - serious
+     - Each counter copy has its own previous sample on its own reset tree, cleared in KILL, and the movement of
+       the three copies is voted. A copy moves one to three steps per sample whatever its offset. The previous
+       samples left the CNT_VOTE count.
+     - upset window case on the RTL and the synthesized netlist (two fixed trials and 400 random ones, no
+       violation); its self-test, where the monitor that voted the counts fails both fixed trials; upset record on
+       the RTL and the synthesized netlist; checks/reset_trees.py (previous copies and monitor synchronizers on
+       their own trees, three bad excerpts)
+   * - G2
+     - After a ref reset the kill copies are released while the supervised clock may run, against the plan's
+       argument that the kill always meets a stopped clock. Copies A and B of the counter can then step one edge
+       before C, which is where the offset of G1 comes from.
+     - minor
+     - No change beyond G1. The plan and the kill crossing's reason say that the kill can be released against a
+       running root after a ref reset, and why it is safe: the enable synchronizer copies already hold 0, and a
+       counter copy one step late is tolerated by the per-copy movement vote.
+     - test=resets (ref reset alone in mid-traffic); upset window case (copies placed out of step)
+   * - G3
+     - The residual window left out the scan_mode net, which drives all three root muxes and the gate cells' test
+       enables, a transient at the majority cell that adds a pulse to a closed gate, and the clk_ref gate, whose
+       constant enable makes its latch a window on the clock of every supervisor copy.
+     - minor
+     - The plan lists all three, with the latch windows of 6.238, 7.812 and 12.475 ns (half of each period).
+       The clk_ref root keeps its gate cell.
+     - by reading
+   * - G4
+     - Triplicated flops with no load were held by keep: the restart copies of the clk_ro root and the enable
+       synchronizers, vote, counter and restart copies of the clk_ref root, whose enable is constant.
+     - minor
+     - clock_root builds its restart copies only with HAS_RESTART, which the clk_ro root clears. The clk_ref root
+       is free_clock_root, the scan mux and a gate cell with its enable tied high, kept for the balance of the
+       trees.
+     - upset record target list (123 registers, none left in the clk_ref root); synthesis (8,997 flip-flops, two
+       majority cells)
+   * - G5
+     - The supervisor's vote error was a one-cycle clk_ref pulse sampled on the gated core clock, so an upset in
+       the supervisor while the core gate was closed was never counted.
+     - minor
+     - The error is a request on clk_ref, held until an acknowledge returns from the core side, and counts once
+       in CNT_VOTE when clk_core first sees it. The interface specification says how CNT_VOTE counts it.
+     - upset window case, trial vote_error_during_stop (one state copy upset during a clk_core stop adds exactly
+       one to CNT_VOTE on the RTL and the synthesized netlist, none on the RTL of 08addca); upset record on the RTL
+       and the synthesized netlist (CNT_VOTE equals the 54 upsets of counted copies in every run)
+   * - G6
+     - The plan said the synchronized ref reset lasts at least two clk_ref cycles. It lasts the reset pulse plus
+       a little more than one cycle.
+     - minor
+     - Corrected in the plan, with the time from the enable falling to the kill rising (at least two clk_ref
+       cycles) against the two root cycles that close the gate.
+     - by reading
 

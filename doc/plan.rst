@@ -52,13 +52,16 @@ Targets
 
 The RTL is frozen at commit bcdc8f5. Its last changes came from the first full layout runs (cases L3 and L4 of the
 review table). After freeze, an RTL change needs a reason from a report, a review finding or a failing test, and the
-outline derived from the frozen RTL (see Area) stands as a target. Three changes have been made since. The first, at
+outline derived from the frozen RTL (see Area) stands as a target. Four changes have been made since. The first, at
 dbccce8, is for review finding F1 (the supervisor's kill after a ref reset) and adds six flip-flops. The second, at
 db00b60, is for the third case of F1 (a single upset on the gate control path, review case F9). It holds every
 register of the supervisor and of each root's enable path in three copies (see Single upsets) and adds 62
 flip-flops and three majority cells. The third, at b4b4ac2, makes the crossing index count sampled crossings only
 when a stop falls between the two halves of a crossing, as the interface specification requires (Sampling and
-counters). It adds no flip-flop.
+counters). It adds no flip-flop. The fourth, at 1b01985, is for the review of F9 (cases G1 to G6). Each counter
+copy gets its own previous sample in the monitor, the roots are built without the copies that nothing reads, and a
+supervisor vote error is held until clk_core counts it. Synthesis gives 8,997 flip-flops against 8,999 at
+23ceeea, and two majority cells instead of three.
 
 Units and pipeline
 ==================
@@ -135,10 +138,11 @@ Units and pipeline
      - 1
      - ref
      - one gate controller (clock_monitor) each for clk_core and clk_ro
-   * - clock_root, reset_bank
-     - 3, 3
+   * - clock_root, free_clock_root, reset_bank
+     - 2, 1, 3
      - each
-     - scan mux, root gate and enable synchronizer, four reset synchronizers per domain
+     - scan mux, root gate and enable synchronizers (clk_core, clk_ro), scan mux and always-open gate (clk_ref),
+       four reset synchronizers per domain
 
 FIR_TAPS is the sizing parameter of the design. It may be 4 to 6 and was set after the first full synthesis to the
 value that brings the cell count nearest 40,000. That synthesis (slow corner, every register kept) gave 39,735 cells
@@ -488,7 +492,8 @@ asynchronously (the kill). Counted from the last edge before the stop, in clk_re
 The kill is released at most 7 clk_ref cycles after the last edge. A clock that restarted before then would have its
 enable synchronizer cleared while it runs. With one more cycle for the release of the clear, every stop must last at
 least 8 clk_ref cycles (8 x 24.95 ns = 200 ns). This is a rule on the PLL and the serializer, stated in the
-integration notes, because the block cannot enforce it.
+integration notes, because the block cannot enforce it. The kill after a ref reset is the one case where the kill
+may meet a running clock, and the Supervisor section explains why that is safe.
 
 Clocks, resets and restart
 ==========================
@@ -505,13 +510,16 @@ the three synchronized copies. One complex gate holds its output while a single 
 agree, which logic built by synthesis from separate gates would not promise. Its output is the root's gate_open.
 
 The same root clock runs the domain's reset synchronizers and a 2-bit Gray activity counter that the supervisor
-reads. The counter is held in three copies that each step on their own, and the supervisor synchronizes each copy
-on its own and votes them bit by bit. Three Gray counts that step together give a vote that steps with them, whatever
-their offsets, so a copy that an upset has moved needs no realignment. For example, copies at 01, 11 and 10 (one
-step apart each) vote 11, and one step later, at 11, 10 and 00, they vote 10. The root also gives a one-cycle
-restart pulse that ends with the first gated edge after the gate opens. Each of its three copies delays its own
-synchronizer's output, and gate_open with the vote of the delayed copies gives the pulse. The clk_ref root's enable
-copies are tied to 1.
+reads. The counter is held in three copies that each step on their own, and the supervisor judges the movement of
+each copy on its own (see Supervisor), so a copy that an upset or a late release has moved needs no realignment.
+The clk_core root also gives a one-cycle restart pulse that ends with the first gated edge after the gate opens.
+Each of its three copies delays its own synchronizer's output, and gate_open with the vote of the delayed copies
+gives the pulse. Nothing uses a restart of clk_ro, so that root is built without the copies (parameter
+HAS_RESTART of clock_root).
+
+clk_ref never stops, and its root (free_clock_root) holds only the scan mux and a gate cell whose enable is tied
+high. The gate cell is kept so that the clk_ref tree starts from the same two cells as the gated trees, which are
+balanced with it in shift mode.
 
 Every flop that a kill copy clears is thus a synchronizer stage, a restart copy fed straight from that
 synchronizer, or a counter copy fed from itself. The sign-off's crossing check holds the flops behind a kill to
@@ -531,16 +539,34 @@ Supervisor
 ----------
 
 The supervisor on clk_ref has one clock_monitor per supervised clock. It synchronizes the status input (pll_lock or
-ser_trained) and the activity counter, and a counter is moving when two consecutive samples differ.
+ser_trained) and the three copies of the activity counter. Each copy is moving when its sample differs from that
+copy's previous sample, and the counter is moving when at least two copies are.
 
 Every register of the monitor is held in three copies on reset trees A, B and C. The status input has three
 two-flop synchronizers, every bit of every counter copy has its own, and the state machine reads the bitwise vote
-of the three. When an input changes, the copies may resolve it on different edges, and the vote then gives the old
-or the new value, as a single synchronizer would. The previous sample and the state are tmr_reg registers. Enable
-and kill leave from ``tmr_fanout``, three flops each that load the same next value and go to the root separately,
-never through a voter, because a synchronizer's first stage and an asynchronous clear must each see one register.
-CNT_VOTE counts a disagreement of the state, previous sample, enable and kill copies, but not of the synchronizers,
-whose copies may differ for one cycle whenever their input changes.
+of the three status samples. When the status changes, the copies may resolve it on different edges, and the vote
+then gives the old or the new value, as a single synchronizer would. The state is a tmr_reg. Each counter copy has
+its previous sample on the reset tree of its own letter, loaded from its own synchronizers and cleared to 00 in KILL.
+Enable and kill leave from ``tmr_fanout``, three flops each that load the same next value and go to the root
+separately, never through a voter, because a synchronizer's first stage and an asynchronous clear must each see one
+register. CNT_VOTE counts a disagreement of the state, enable and kill copies, but not of the synchronizers, whose
+copies may differ for one cycle whenever their input changes, nor of the previous samples, which differ whenever the
+counter copies stand apart. A supervisor disagreement is held as a request on clk_ref until the core side has seen
+it, so it is counted even when it comes while clk_core is stopped or its gate closed (the interface specification,
+CNT_VOTE).
+
+The movement is voted per copy, not by voting the three counts bit by bit, because the copies need not stand on
+the same count. clk_core runs at exactly twice clk_ref, so with a fixed phase a core edge can fall in the first
+stages' sampling window at every sample, and each copy then resolves its changing bit to the old or the new count
+on its own. Take copy C one step behind A and B, and let the bitwise vote read 01 at one sample. At the next, A and
+B take the new count 00 and C the old count 11, and an upset of A's bit 0 in its second stage makes A read 01: the
+vote is 01 again. At the sample after, A and B read 01 and C 00, and the vote is once more 01. Two samples without
+movement close the gate and kill the running clock, which drops about 16 gated pulses and raises a false restart.
+With copy A a step ahead and C a step behind, the window alone gives the same result without any upset. Against
+its own previous sample a copy moves one to three steps per clk_ref cycle at clk_core and one or two at clk_ro,
+whatever its offset and however its samples resolve, and never four, which the 2-bit Gray code would show as none.
+One upset of a synchronizer stage or a previous sample spoils the movement of one copy for at most two comparisons,
+and the other two copies outvote it.
 
 .. list-table::
    :header-rows: 1
@@ -570,10 +596,18 @@ whose copies may differ for one cycle whenever their input changes.
 
 The enable is high only in OPEN, and the kill, which clears the root's enable synchronizers and activity counters
 asynchronously, only in KILL. A ref reset puts the monitor in KILL with the kill output low, and the enable falls at
-once. A running clock's gate therefore closes through its synchronizer during the synchronized reset, which lasts at
-least two clk_ref cycles, and the kill that follows the release meets a gate that is already closed. From reset the
-kill rises at the first edge and lasts two cycles, and the monitor leaves KILL one cycle later than after a stop, once
-the activity synchronizers hold samples taken after the clear. A warned stop (status falls first) closes the gate
+once. The synchronized reset ends at the second clk_ref edge after rst_ref_n rises, so it lasts the reset pulse plus
+a little more than one clk_ref cycle at the least, and the kill rises at the next edge, at least two clk_ref cycles
+(49.9 ns) after the enable fell. A running clock's gate closes through its enable synchronizers in two root cycles
+(25.0 ns at clk_core, 31.3 ns at clk_ro), so the kill meets a gate that is already closed. From reset the kill lasts
+two cycles, and the monitor leaves KILL one cycle later than after a stop, once the activity synchronizers hold
+samples taken after the clear.
+
+After a stop the kill is released while the clock is still stopped (see Minimum stop). After a ref reset it is not:
+the supervised clock may be running, so a root edge can meet the release of a kill copy. The enable synchronizer
+copies are safe, because they already hold 0 and the enable is still low. The counter copies may leave their clear
+one edge apart, so copies A and B can take their first step one edge before C and stand a step apart until the next
+kill. The per-copy movement vote above tolerates that offset. A warned stop (status falls first) closes the gate
 through the synchronizer before the clock stops. An unwarned stop is caught by the activity monitor, and the kill
 keeps the first edges after the restart out of the core, because the synchronizer would otherwise still hold 1.
 
@@ -614,7 +648,10 @@ on the path is left single.
    * - activity synchronizers (monitor)
      - 3 per counter bit
      - outvoted for one clk_ref cycle
-   * - previous sample, state (monitor)
+   * - previous samples (monitor)
+     - 3, one per counter copy
+     - that copy's movement is wrong for one comparison, and the other two outvote it
+   * - state (monitor)
      - tmr_reg
      - outvoted and rewritten at the next clk_ref edge
    * - enable (monitor)
@@ -630,7 +667,7 @@ on the path is left single.
      - outvoted by the majority cell
    * - activity counter (root)
      - 3, each stepping on its own
-     - the copy stays one step off until the next kill, and the bitwise vote still steps once per root cycle
+     - the copy stays one step off until the next kill, and its own movement shows from the next sample on
    * - restart register (root)
      - 3, each after its own synchronizer
      - outvoted
@@ -644,22 +681,32 @@ sample), and with a metastable neighbouring sample both can show no movement. Th
 clearing it from one kill copy alone would leave that copy as a single point. All three are triplicated for these
 reasons.
 
-The upset record (``tests/upset``, ``make upset-record``) upsets each of the 129 registers of this path at four
+The upset record (``tests/upset``, ``make upset-record``) upsets each of the 123 registers of this path at four
 phases of its port clock while the workload runs, and checks the gate outputs, the restart pulse and the bench's
-words and latency.
+words and latency. Its window case (``make upset-window``) sets clk_core so that an edge falls in every sampling
+window, places the counter copies out of step and lets each first stage resolve either way, with at most one upset.
 
 What remains single is the clock path itself: the mux cell, the gate cell and the tree. The latch inside
 sky130_fd_sc_hd__sdlclkp holds the enable while the root clock is high and follows it while the clock is low. An
 upset of that latch in the high phase ends the gated pulse at once (a flip to 0), or starts a pulse part of the way
 into the high phase of a closed gate (a flip to 1), and the latch takes the enable again at the falling edge. In the
 low phase the enable drives the latch and the gated clock is low, so an upset there has no effect. The window is
-therefore the high phase, half of every period: 6.238 of 12.475 ns for clk_core, 7.812 of 15.625 ns for clk_ro and
-12.475 of 24.950 ns for clk_ref. One latch per root stays exposed for 50% of the time. Before this change the same
-latch was exposed, and besides it six single flip-flops on each supervised clock's path (two status synchronizer
-stages, enable, kill and two enable synchronizer stages) could close the gate at any time. A transient at the majority cell's
-output reaches the latch only while the clock is low, and drops the next pulse only if it still holds at the rising
-edge. A transient in the monitor's shared next-state logic that meets a clk_ref edge loads the same wrong value into
-all three enable or kill copies, as in every tmr_reg of the design, whose copies share one next-state logic.
+therefore the high phase, half of every period: 6.238 ns of 12.475 ns for clk_core, 7.812 ns of 15.625 ns for
+clk_ro and 12.475 ns of 24.950 ns for clk_ref. One latch per root stays exposed for 50% of the time. The clk_ref
+latch matters more than the others, because its enable is tied high and its gated clock runs every copy of the
+supervisor. A flip to 0 in its high phase cuts a clk_ref pulse for all three copies at once, and a register whose
+clock pin sees the runt pulse may or may not take its data. Before the triplication the same latches were exposed,
+and besides them six single flip-flops on each supervised clock's path (two status synchronizer stages, enable,
+kill and two enable synchronizer stages) could close the gate at any time.
+
+Three more points are shared by the copies. The scan_mode net drives the select of all three root muxes and the
+test enable (SCE) of all three gate cells. A transient on it in functional mode switches the muxes to clk_scan,
+which is low, so a pulse that it meets is cut short at all three roots. One that holds at a rising edge also reaches
+the latch of a closed gate through SCE, and a running clock then passes a whole pulse. A transient at the
+majority cell's output reaches the latch only while the clock is low, and only one that still holds at the rising
+edge matters: it drops the next pulse of an open gate or adds one to a closed gate. A transient in the monitor's
+shared next-state logic that meets a clk_ref edge loads the same wrong value into all three enable or kill copies, as
+in every tmr_reg of the design, whose copies share one next-state logic.
 
 Resets
 ------
@@ -697,12 +744,14 @@ bounded as crossings, with the reason in the SDC and a ``[[crossing]]`` entry in
      - both stages of the port's four reset synchronizers, placed at the pin
      - at most 2 ns from the port (``set_max_delay -ignore_clock_latency``), hold check cut, in both modes
    * - the supervisor's kill copies, on clk_ref
-     - the enable synchronizers, restart copies and activity counters of the clk_core and clk_ro roots
+     - the enable synchronizers and activity counters of the clk_core and clk_ro roots, and the clk_core root's
+       restart copies
      - at most 12.475 ns, the bound of every crossing from clk_ref, hold check cut, in both modes (in shift mode by
        a bound of its own on the roots' clear pins, since all registers are then on clk_scan)
 
 A release on a port net that meets a clock edge is absorbed by the synchronizer's second stage. The kill is released
-only while its root's clock is stopped or its gate is closed (see Supervisor).
+while its root's clock is stopped, or after a ref reset while its gate is closed and the clock may be running (see
+Supervisor).
 
 The four synchronizers of a domain can release on different edges, one cycle apart, because the port's release is
 asynchronous. A triplicated register whose copy A leaves reset one cycle before B and C is outvoted for that cycle,
@@ -731,7 +780,8 @@ Triplication
      - FIFO storage and Gray pointers
    * - accept queue pointers, FIFO handshake states
      - accept queue storage
-   * - every register of the supervisor, each root's enable synchronizers, restart register and activity counter
+   * - every register of the supervisor, the enable synchronizers and activity counters of the clk_core and clk_ro
+       roots, the clk_core root's restart register
      - error counters
 
 A tmr_reg holds three copies and computes the next state from the majority vote, so a flipped copy is rewritten at
