@@ -273,9 +273,12 @@ def check_macros(design, targets, failures):
     if columns and not math.isclose(columns[0], core_west + settings["west_strip_um"], abs_tol=0.01):
         failures.add("macros", f"column 1 at x = {columns[0]} um is not {settings['west_strip_um']} um east of the "
                                f"core's west edge {core_west} um")
-    for left, right in zip(columns, columns[1:]):
+    gaps = settings["gap_um"]
+    if len(columns) != len(gaps) + 1:
+        failures.add("macros", f"{len(columns)} columns, expected {len(gaps) + 1}")
+    for index, (left, right) in enumerate(zip(columns, columns[1:])):
         gap = right - left - 683.1
-        if abs(gap - settings["gap_um"]) > 0.5:
+        if index >= len(gaps) or abs(gap - gaps[index]) > 0.5:
             failures.add("macros", f"gap of {gap:.2f} um between columns at {left} and {right} um")
     for entry in targets["macro"]:
         place = macros.get(entry["name"])

@@ -71,8 +71,24 @@ set bottom_y [row_bottom [expr { $core_y + 100 }] $height]
 set top_y [row_bottom [expr { $bottom_y + $height + 200 }] $height]
 puts [format "SRAM rows at y = %.3f and %.3f um, column pitch %.2f um" $bottom_y $top_y $column_pitch]
 
-foreach { column row path orientation } $layout {
+# Wide gap between columns 2 and 3
+# The raw writer sits in the top channel west of this gap, so the write data and address of the
+# bottom macros of pairs 2 and 3 and the builder's nets to the top channel all cross the top row
+# here. At 60 um it ended global routing with up to 585 gcell edges above capacity (r13). It is
+# made 27.6 um (30 met4 pitches) wider, from the east strip, which keeps 30 um for the drivers of
+# the last column's east-facing address pins.
+set wide_gap 27.6
+set column_x {}
+for { set column 1 } { $column <= 5 } { incr column } {
   set x [expr { $core_x + $west_strip + ($column - 1) * $column_pitch }]
+  if { $column > 2 } {
+    set x [expr { $x + $wide_gap }]
+  }
+  lappend column_x $x
+}
+
+foreach { column row path orientation } $layout {
+  set x [lindex $column_x [expr { $column - 1 }]]
   set y [expr { $row == "bottom" ? $bottom_y : $top_y }]
   place_macro -macro_name $path -location [list $x $y] -orientation $orientation -exact
   [sram $path] setPlacementStatus FIRM
@@ -84,8 +100,8 @@ foreach { column row path orientation } $layout {
 # still go in.
 foreach y [list $bottom_y $top_y] {
   for { set column 1 } { $column < 5 } { incr column } {
-    set left [expr { $core_x + $west_strip + ($column - 1) * $column_pitch + $width }]
-    set right [expr { $core_x + $west_strip + $column * $column_pitch }]
+    set left [expr { [lindex $column_x [expr { $column - 1 }]] + $width }]
+    set right [lindex $column_x $column]
     create_blockage -region [list $left $y $right [expr { $y + $height }]] -soft
   }
 }
