@@ -22,36 +22,32 @@ the chip routes nothing over the block.
 Pins
 ====
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 45 25
+The samples enter on the west edge, centred on the height of the inner corner. Clocks, resets and pll_lock sit next
+to the inner corner on the notch's west-facing edge, near the clock roots, followed by the fast commands and the
+trigger outputs. The readout uses the notch's north-facing edge, with clk_ro, rst_ro_n and ser_trained first, and the
+scan ports are on the south edge below the inner corner, with scan_in[i] beside scan_out[i].
 
-   * - Edge
-     - Ports, in order from the inner corner or from the low end
-     - Layer, pitch
-   * - West edge (x = 0)
-     - smp_frame, smp_data[209:0], centred on y = 1354
-     - met3, 2.72 um
-   * - Notch, west-facing edge (x = 1975)
-     - clk_core, clk_ref, clk_scan, rst_core_n, rst_ref_n, pll_lock from y = 1374, then fc_data[7:0], trig_valid,
-       trig_busy, trig_word[23:0] from y = 1454
-     - met3, 10 um
-   * - Notch, north-facing edge (y = 1354)
-     - clk_ro, rst_ro_n, ser_trained from x = 1995, then ro_ready, ro_valid, ro_sop, ro_eop, ro_data[31:0] from
-       x = 2055
-     - met2, 10 um
-   * - South edge (y = 0)
-     - scan_mode, scan_en, then scan_in[i] beside scan_out[i] for i = 0 to 7, centred on x = 1975
-     - met2, 10 um
+Every signal pin is 1.6 um long, on a routing track, inside the die with one end on its edge. In the table below
+the centre is the coordinate along the edge (y on the west and the notch's west-facing edge, x on the other two) in
+die coordinates, and the width is measured along the edge. For a bus it is given for the lowest and the highest bit.
+The supply rows list the met5 straps that carry VDD and VSS (section Supplies).
 
-Each pin is 1.6 um long, on a routing track, inside the die with one end on its edge. The LEF abstract gives the exact
-positions.
+.. include:: pin_table.rst
+
+The tables are written by ``checks/pin_table.py`` from the routed DEF, whose name and checksum stand in their first
+line. They come from the current build, whose 308 signal pins lie exactly where they lie in the LEF abstract of
+r12. After the release layout, ``make pin-table PIN_TABLE_RUN=<run>`` writes them again, and it fails if the DEF is
+missing or any port of the RTL top has no placed pin on an edge. The LEF abstract stays the reference for the shapes.
 
 Port timing
 ===========
 
-The budgets are counted from the mean clock arrival at the block's registers. The minimum delay is 0 ns on every data
-port. Each input is assumed to be driven by a sky130_fd_sc_hd__buf_4 and each output to carry 20 fF.
+The budgets below are the time that the chip may use outside the block, counted from the clock edge as it arrives at
+the block's registers, taken as the mean of the early and late arrival. The block's own clock tree is therefore not
+part of any budget, and the chip must launch and capture with its clock arriving at about the same time as the
+block's (the insertion delay is up to 3.5 ns, section Open points). The hand-off SDC names the register that this
+edge is taken from on the layout. The minimum delay is 0 ns on every data port. Each input is assumed to be driven
+by a sky130_fd_sc_hd__buf_4 and each output to carry 20 fF.
 
 .. list-table::
    :header-rows: 1
@@ -81,9 +77,13 @@ port. Each input is assumed to be driven by a sky130_fd_sc_hd__buf_4 and each ou
      - clk_ro
      - output
      - 6.3 ns
-   * - scan_in, scan_out (shift mode)
+   * - scan_in, scan_mode (shift mode)
      - clk_scan
-     - input, output
+     - input
+     - 10.0 ns
+   * - scan_out (shift mode)
+     - clk_scan
+     - output
      - 10.0 ns
 
 pll_lock, ser_trained and the three resets are asynchronous. Inside the block each reaches only its own synchronizers,
@@ -92,9 +92,40 @@ placed at the pin.
 Clocks and status
 =================
 
-clk_core (80.16 MHz) comes from the PLL, clk_ro (64.0 MHz) from the readout serializer and clk_ref (40.08 MHz) from
-the link receiver. The block gates clk_core and clk_ro at their roots for a clean stop and restart, and it
-supervises them from clk_ref. It therefore needs the following of the clock sources.
+The block gates clk_core and clk_ro at their roots for a clean stop and restart, and it supervises them from clk_ref.
+The three functional clocks are asynchronous to each other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 22 18 32
+
+   * - Clock
+     - Period
+     - Source
+     - Status input
+     - Stops
+   * - clk_core
+     - 12.475 ns
+     - PLL
+     - pll_lock
+     - on loss of lock
+   * - clk_ro
+     - 15.625 ns
+     - readout serializer
+     - ser_trained
+     - while the link retrains
+   * - clk_ref
+     - 24.950 ns
+     - link receiver
+     -
+     - never
+   * - clk_scan
+     - 40.0 ns
+     - tester
+     -
+     - held low in functional mode
+
+The block needs the following of the clock sources.
 
 * clk_ref runs whenever the block is powered. The supervisor runs on it, and without it stops are not handled.
 * clk_core and clk_ro stop and restart with whole pulses. No high or low phase may be shorter than half a period,
@@ -112,14 +143,46 @@ supervises them from clk_ref. It therefore needs the following of the clock sour
   rise delays the recovery by the same time.
 * A status input that stays low while its clock runs keeps that domain's gate closed, with the outputs forced as for
   a stop. This is how the serializer holds the readout during link training.
+* clk_scan is held low whenever scan_mode is 0. A transient on scan_mode then switches the root muxes to a low
+  clock, which can cut a pulse short but never adds one.
+
+After a restart the first gated edge comes at most 6 crossings after the clock's first edge, and trig_valid is back
+at the fixed latency at most 12 crossings after it (the plan, section Restart timing). The restart record measured
+11 crossings on the RTL and on the synthesized and routed netlists (r12), against the limit of 16. A ref reset
+restarts the supervisor as well, so after one trig_valid returns at most 18 crossings after rst_ref_n rises.
 
 Resets
 ======
 
 rst_core_n, rst_ro_n and rst_ref_n are active low. They may be asserted and released at any time, in any order, and
 with any clock stopped. Each is asserted asynchronously and released inside the block by its domain's own
-synchronizers, so the release of a reset whose clock is stopped takes effect at that clock's second edge. A reset of
-one domain alone has the outcome given in the interface specification.
+synchronizers, so the release of a reset whose clock is stopped takes effect at that clock's second edge (the third
+if the release meets the first edge's setup window), and the first transfer is taken at the next edge. While a
+domain is in reset, no port of that domain takes a transfer. A reset pulse must last at least
+``RESET_MIN_PULSE_NS`` at the pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Reset
+     - Clock
+     - At the ports during the reset, and what it clears
+   * - rst_core_n
+     - clk_core
+     - trig_valid = 0, trig_busy = 1, smp_data, smp_frame and fc_data are ignored. Clears the trigger path, the
+       configuration, the buffers and the write side of the FIFO, so the chip must configure the block again. The
+       readout pads the event in flight to 78 words and marks it cut.
+   * - rst_ro_n
+     - clk_ro
+     - ro_valid = 0, ro_ready is ignored. Clears the readout and the read side of the FIFO and drops the event in
+       flight.
+   * - rst_ref_n
+     - clk_ref
+     - Closes both root gates, with the outputs forced as for a stop, until the supervisor has seen status and
+       activity again. The first gated edges come about 10 crossings after rst_ref_n rises.
+
+The interface specification gives the outcome of each reset alone in full.
 
 Inside the block, a reset net runs from a synchronizer's output to the clear and set pins that it releases, and
 recovery and removal are timed on every one of them at every corner in both modes, with no timing exception on any.
@@ -134,21 +197,49 @@ The block has one supply pair. Its met5 straps (1.6 um wide, 27.2 um pitch) run 
 10 um inside the die edge, and each strap is a pin over its whole length. In the layout the nets are named VDD and
 VSS, and the chip connects them to vccd1 and vssd1, the supplies that the SRAM macros use inside the block. The chip
 must join every strap at its west end and every strap of the south band also at its east end, and it brings no
-supply into the notch. The block's static IR drop is computed with exactly those feed points, and it is held to 3%
-per rail with 6 mW per macro. The chip's grid drop adds
-to it, so the chip's share of the chip-level budget must leave the block's 3% intact.
+supply into the notch. The straps in the west arm end at the notch and are fed from the west only. In the LEF
+abstract these feed points are the supply pins: the last 10 um of every strap at its outer end, 147 for VDD and 148
+for VSS. Their positions are in the supply rows of the pin table and in ``signoff/loess_tpg.sources.toml``.
+
+The block's static IR drop is computed with exactly those feed points and 6 mW per macro. It was 0.58% per rail
+(10.4 mV at tt) on the layout of r12, and ``RELEASE_IR_DROP_PCT`` on the release layout (run ``RELEASE_RUN``). The
+requirement of 3% per rail holds for the drop from the chip's supply pads to the block's cells, so the chip's grid
+and the block share it, because their drops add. On the r12 figure the chip's grid may drop at most 2.42% up to the
+feed points.
 
 Test
 ====
 
-In shift mode (scan_mode = scan_en = 1) every register is clocked by clk_scan through the clock roots, every root gate
-is open and the reset synchronizers are bypassed. There are eight chains, six in the clk_core tree, one in the clk_ro
-tree and one in the clk_ref tree, from scan_in[i] to scan_out[i]. The functional inputs must be held steady and the
-functional outputs masked while the chains shift. The SRAM macros are deselected in scan mode.
+In shift mode (scan_mode = scan_en = 1) every register is clocked by clk_scan (40 ns) through the clock roots, every
+root gate is open and the reset synchronizers are bypassed. There are eight chains, six in the clk_core tree, one in
+the clk_ro tree and one in the clk_ref tree, from scan_in[i] to scan_out[i]. Falling-edge flip-flops lead their
+chain. The functional inputs must be held steady and the functional outputs masked while the chains shift. The SRAM
+macros are deselected in scan mode. Loading every chain takes as many clk_scan cycles as the longest chain below.
+
+.. include:: scan_chains.rst
+
+The chain lengths are traced by ``checks/pin_table.py`` from scan_in[i] to scan_out[i] through the routed DEF, with
+each flip-flop's clock traced back to its root. They come from the current build and equal its stitching report.
+
+Scan mode is entered by raising scan_mode, with clk_scan low, and then scan_en for the shift. Raising scan_mode
+switches every root to clk_scan, blocks the supervisor's kill and holds every register out of reset, so the
+functional clocks may keep running. Only shift is timed. Capture cycles (scan_mode = 1, scan_en = 0) belong to
+neither mode of the block's constraints.
 
 Scan mode must be left with rst_ref_n asserted. The supervisor's kill flops sit on the clk_ref chain and may hold a
 pattern bit, and the kill that scan mode blocks would otherwise clear a running root the moment scan_mode falls.
-Asserting rst_ref_n clears them, and releasing it afterwards restarts the supervisor as after any ref reset.
+Asserting rst_ref_n clears them, and releasing it afterwards restarts the supervisor as after any ref reset. The other
+registers still hold pattern data, so the chip also resets clk_core and clk_ro before functional use.
+
+SRAM timing
+===========
+
+The ten SRAM macros (sky130_sram_2kbyte_1rw1r_32x512_8) have a Liberty view at tt_025C_1v80 only, and every corner
+uses it. The block's constraints derate the macros' delays by 10%, early and late (0.90 and 1.10), twice the 5% of
+the cells, at every corner. Every path that starts or ends at a macro is therefore an estimate at ss and ff, and so
+are the power and the IR drop, which take the macros' power from the same view or from the 6 mW per macro of the
+requirement. Every port is registered inside the block, so no port path passes through a macro and the port timing
+of the hand-off views does not rest on these estimates. The block's internal slack does.
 
 Hand-off views
 ==============
@@ -252,3 +343,63 @@ setup and hold values. With the two lines above, OpenSTA reads clk_core to trig_
 
 The hand-off extraction reads about 6% more capacitance at ss than the sign-off command's, so the sign-off figures
 stay the reference for the block. The README says which run the views come from.
+
+Open points
+===========
+
+Each figure below names its run. Figures marked by a name in capitals are filled in from the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - Point
+     - Figure
+     - Run
+   * - Clock insertion delay, limit 3.5 ns at every corner
+     - 3.459 ns worst (clk_scan in shift at ss), clk_core 3.402 ns. With the 5% derate the latest late arrival is
+       3.633 ns and the spread from the earliest early arrival 0.74 ns. Release layout ``RELEASE_INSERTION_NS``.
+     - r12, ``RELEASE_RUN``
+   * - Global routing ends with gcell edges above the adjusted capacity, all with free tracks; detailed routing is
+       clean
+     - 292 edges, with the hot spot in the gap between macro columns 2 and 3, which has since been widened
+       (6af0d99). Release layout ``RELEASE_OVERFLOW_EDGES``.
+     - r10 to r12, ``RELEASE_RUN``
+   * - Reset port nets and the supervisor's kill nets are held to a maximum delay (2 ns and 12.475 ns) instead of
+       recovery and removal. Whether that meets "every reset net, no exception" is for the chip team to decide.
+     - every synchronized reset net has both checks at every corner in both modes
+     - r12
+   * - The supervisor's kill leaves a single flop after the vote. An upset on it while a clock runs can cut one gated
+       pulse short in all three copies (review finding F1, third case).
+     - not mended
+     -
+   * - Mutants that survive the testbench: the saturation value of a 16-bit error counter, a counter bit above
+       2,047, the SRAM wrapper's read register loading every cycle, a bit of the header's half select (thought to be
+       inverted twice, not proved) and the builder's never-reset half flag
+     - 28 of 30 killed, 16 of 20 in control logic
+     - r12
+   * - The clock-to-output arcs of the Liberty views hold no on-chip variation, so the chip applies the 5% derate to
+       the instance (section On-chip variation)
+     - clk_core to trig_valid at ss 5.318 ns late, 5.583 ns with the derate
+     - r12 views
+   * - The timer drops false paths that end at a port, so the views give scan_out a functional clock and the
+       functional outputs clk_scan. The chip must cut both, as the block's SDC does.
+     -
+     - r12 views
+   * - The hand-off extraction reads more capacitance than the sign-off command's
+     - about 6% at ss
+     - r12
+   * - The SRAM macros have a typical view only, so their timing at ss and ff, the power and the IR drop are
+       estimates (section SRAM timing)
+     - 10% derate on the macros at every corner
+     -
+   * - Capture cycles (scan_mode = 1, scan_en = 0) are timed in neither mode
+     -
+     -
+   * - The minimum reset pulse is not in the Liberty views, which hold only recovery on the reset ports
+     - ``RESET_MIN_PULSE_NS``
+     -
+   * - The raw crossing index skips one value when a stop falls between the two halves of a crossing. No data is
+       lost, because every crossing before a stop is stale.
+     -
+     -
