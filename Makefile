@@ -20,6 +20,7 @@ include tools/restart.mk
 include tools/upset.mk
 include checks/clock_tree.mk
 include checks/reset_timing.mk
+include checks/pin_table.mk
 include tools/handoff.mk
 include tools/mutants.mk
 
@@ -47,15 +48,16 @@ ci: bench unit-tests flow-place equivalence early floorplan-check restart-record
 final_def = $(BUILD_DIR)/final.def
 final_gds = $(BUILD_DIR)/final.gds
 own_checks = utilization-check notch-check reset-tree-check clock-tree-check scan-shift four-state restart-record \
-	upset-record reset-timing
+	upset-record upset-window reset-timing
 own_self_tests = floorplan-self-test notch-self-test reset-tree-self-test clock-tree-self-test scan-shift-self-test \
 	four-state-self-test restart-record-self-test upset-record-self-test reset-timing-self-test
 
 signoff: flow-final
 	$(MAKE) -k handoff-check signoff-run own-checks own-self-tests handoff-self-test
 
+# The run applies the release bars, so that any item left open fails it.
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(SIGNOFF_OUT)/full
+	signoff run $(SIGNOFF_CONFIG) --release -j $(NUM_CORES) --out $(SIGNOFF_OUT)/full
 
 own-checks: $(own_checks)
 

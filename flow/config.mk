@@ -74,11 +74,13 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # builder is held to a skew limit, because otherwise it spends skew on timing. The limit is an
 # option of the router's own tree builder and is given in tools/tools.mk. At 0.25 ns the
 # limit was below the builder's own reserve for routing (about 0.44 ns), and it padded the core
-# tree to 20 levels and 4.1 ns at the slow corner. At 0.5 ns, with clusters of up to 40 sinks
-# within 200 um, the core tree has 8 or 9 levels and about 3.1 ns, where clusters of 32 gave 3.3
-# to 3.5 ns. Tree cells drive at most 70% of their load limit, which keeps the trunk nets near
-# 0.3 ns of slew; at the full limit they reached 0.51 ns at sign-off, over the 0.5 ns limit.
-export CTS_ARGS = -sink_clustering_size 40 -sink_clustering_max_diameter 200 \
+# tree to 20 levels and 4.1 ns at the slow corner. Tree cells drive at most 70% of their load
+# limit, which keeps the trunk nets near 0.3 ns of slew; at the full limit they reached 0.51 ns at
+# sign-off, over the 0.5 ns limit. The depth of the core tree, and with it the insertion delay,
+# moves with the leaf clusters but not in step with them: on the placement of r14 the latest
+# register clock at the slow corner ranged from 2.98 to 3.85 ns over eight settings (runs
+# README, r14). Clusters of up to 30 sinks within 150 um gave the shallowest tree there, 9 levels.
+export CTS_ARGS = -sink_clustering_size 30 -sink_clustering_max_diameter 150 \
   -sink_buffer_max_cap_derate 0.7 $(CTS_TOOL_ARGS)
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/padding.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_repair.tcl
