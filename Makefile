@@ -21,6 +21,7 @@ include tools/upset.mk
 include checks/clock_tree.mk
 include checks/reset_timing.mk
 include checks/pin_table.mk
+include checks/scan_kill_proof.mk
 include tools/handoff.mk
 include tools/mutants.mk
 
@@ -39,7 +40,8 @@ floorplan-check: flow-place
 	$(PYTHON) checks/floorplan_check.py --def $(placed_def) --config flow/config.mk
 	$(PYTHON) checks/floorplan_check.py --def $(placed_def) --config flow/config.mk --self-test tests/cases/floorplan
 
-ci: bench unit-tests flow-place equivalence early floorplan-check restart-record-self-test four-state-self-test
+ci: bench unit-tests flow-place equivalence early floorplan-check restart-record-self-test four-state-self-test \
+	scan-kill-proof scan-kill-proof-self-test
 
 # Whole sign-off
 # The layout is rebuilt from the sources to GDS, the sign-off command judges it, and the project's own checks measure
@@ -48,9 +50,10 @@ ci: bench unit-tests flow-place equivalence early floorplan-check restart-record
 final_def = $(BUILD_DIR)/final.def
 final_gds = $(BUILD_DIR)/final.gds
 own_checks = utilization-check notch-check reset-tree-check clock-tree-check scan-shift four-state restart-record \
-	upset-record upset-window reset-timing
+	upset-record upset-window reset-timing scan-kill-proof
 own_self_tests = floorplan-self-test notch-self-test reset-tree-self-test clock-tree-self-test scan-shift-self-test \
-	four-state-self-test restart-record-self-test upset-record-self-test reset-timing-self-test
+	four-state-self-test restart-record-self-test upset-record-self-test reset-timing-self-test \
+	scan-kill-proof-self-test
 
 signoff: flow-final
 	$(MAKE) -k handoff-check signoff-run own-checks own-self-tests handoff-self-test

@@ -72,6 +72,8 @@ set_false_path -hold -from [get_ports {pll_lock ser_trained}]
 # The supervisor's kill clears the enable synchronizer, restart flop and activity counter of the clk_core and clk_ro
 # roots. The roots ignore the kill while scan_mode is high, but scan_mode is held only at the root muxes and gates
 # here, so the kill keeps the bound that it has as a crossing in functional mode, and its hold check is cut as there.
+# The hold cut lies inside clk_scan. checks/scan_kill_proof.tcl proves that every root clear net stays released
+# while scan_mode is 1, whatever the kill copies hold.
 set_max_delay -ignore_clock_latency 12.475 -from [get_pins {u_supervisor.*kill*/CLK}] \
     -to [get_pins {u_root_core.*/RESET_B u_root_ro.*/RESET_B}]
 set_false_path -hold -from [get_pins {u_supervisor.*kill*/CLK}] -to [get_pins {u_root_core.*/RESET_B u_root_ro.*/RESET_B}]
