@@ -133,6 +133,9 @@ def log_messages(log):
     return found
 
 
+UNCONNECTED = {}
+
+
 def read_result(path):
     clocks, pins, notes, unannotated, sources, unparsed, registers = {}, [], {}, [], [], [], set()
     complete = False
@@ -148,6 +151,8 @@ def read_result(path):
                 sources.append((row[1], float(row[2]), float(row[3])))
             elif row[0] == "unannotated":
                 unannotated.append(row[1])
+            elif row[0] == "unconnected":
+                UNCONNECTED.setdefault(path, []).append(row[1])
             elif row[0] == "register":
                 registers.add(row[1])
             elif row[0] == "unparsed":
@@ -345,6 +350,10 @@ def report(inputs, rows, failures, counted, out):
         if row["verdict"] != "info":
             print(f"{row['mode']} {row['corner']} {row['clock']}: earliest {row['first']}, latest {row['last']}",
                   file=out)
+    outputs = sorted({output for listed in UNCONNECTED.values() for output in listed})
+    if outputs:
+        print(f"clock cell outputs with no net, not counted as drivers: {len(outputs)} ({', '.join(outputs[:4])}"
+              f"{', ...' if len(outputs) > 4 else ''})", file=out)
     for reason, text in failures:
         print(f"FAIL {reason}: {text}", file=out)
     print("clock tree check: " + ("FAIL" if failures else "PASS"), file=out)

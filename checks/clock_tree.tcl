@@ -54,14 +54,18 @@ proc clock_drivers {} {
         foreach driver $front {
             set label [get_full_name $driver]
             if {[dict exists $found $label]} continue
-            dict set found $label 1
             set net [pin_net $driver]
-            if {$net ne ""} {
-                foreach load [get_pins -of_objects $net -filter "direction == input"] {
-                    if {[$load is_top_level_port]} continue
-                    foreach output [get_pins -quiet -of_objects [$load instance] -filter "direction == output"] {
-                        if {[sta::is_clock $output]} { lappend next $output }
-                    }
+            # An output with no net drives no sink, so it is listed apart and needs no parasitics. The router's
+            # antenna repair leaves such cells, a buffer input hung on a clock net as gate area.
+            if {$net eq ""} {
+                dict set ::unconnected_outputs $label 1
+                continue
+            }
+            dict set found $label 1
+            foreach load [get_pins -of_objects $net -filter "direction == input"] {
+                if {[$load is_top_level_port]} continue
+                foreach output [get_pins -quiet -of_objects [$load instance] -filter "direction == output"] {
+                    if {[sta::is_clock $output]} { lappend next $output }
                 }
             }
         }
@@ -129,8 +133,10 @@ foreach line [split $annotation "\n"] {
         dict set missing $line 1
     }
 }
+set ::unconnected_outputs {}
 set drivers [clock_drivers]
 puts $out "annotation\tclock drivers\t[llength $drivers]"
+foreach output [dict keys $::unconnected_outputs] { puts $out "unconnected\t$output" }
 foreach driver $drivers {
     if {[dict exists $missing $driver]} { puts $out "unannotated\t$driver" }
 }
