@@ -810,7 +810,15 @@ path and no clock group. Each exception carries its reason beside it in the SDC.
    * - Exception
      - Why it holds
    * - case analysis on scan_mode, scan_en and scan_in
-     - They select the mode. In func both test inputs are 0, in shift both are 1.
+     - They select the mode. In func scan_mode and scan_en are 0 at the ports. In shift scan_en is 1 at the port and
+       scan_mode is held at 1 only on the root muxes' select and the gates' test enable, so that the reset
+       synchronizers' scan bypass does not make the reset trees constant and their recovery and removal stay timed.
+       scan_mode itself is then timed as a scan input.
+   * - set_max_delay with the hold check cut, from the supervisor's kill flops to the root flops' reset pins, in
+       shift
+     - An exception inside one clock (clk_scan). Each root flop is cleared only through a clear net that is held
+       released while scan_mode is 1, which ``checks/scan_kill_proof.tcl`` proves on the RTL, so the kill cannot
+       reach a reset pin in shift. The bound keeps the kill's functional crossing bound.
    * - set_max_delay with the hold check cut, between every pair of functional clocks
      - The three functional clocks are asynchronous. Every crossing goes through a two-flop synchronizer or is
        a FIFO word qualified by a synchronized Gray pointer, so only the delay up to the first stage matters. It is
