@@ -158,8 +158,8 @@ rst_core_n, rst_ro_n and rst_ref_n are active low. They may be asserted and rele
 with any clock stopped. Each is asserted asynchronously and released inside the block by its domain's own
 synchronizers, so the release of a reset whose clock is stopped takes effect at that clock's second edge (the third
 if the release meets the first edge's setup window), and the first transfer is taken at the next edge. While a
-domain is in reset, no port of that domain takes a transfer. A reset pulse must last at least
-``RESET_MIN_PULSE_NS`` at the pin.
+domain is in reset, no port of that domain takes a transfer. A reset pulse must last at least four cycles of its
+domain's clock, which is the shortest pulse that the testbench drives. Shorter pulses are not verified.
 
 .. list-table::
    :header-rows: 1
@@ -201,10 +201,10 @@ supply into the notch. The straps in the west arm end at the notch and are fed f
 abstract these feed points are the supply pins: the last 10 um of every strap at its outer end, 147 for VDD and 148
 for VSS. Their positions are in the supply rows of the pin table and in ``signoff/loess_tpg.sources.toml``.
 
-The block's static IR drop is computed with exactly those feed points and 6 mW per macro. It was 0.58% per rail
-(10.4 mV at tt) on the layout of r12, and ``RELEASE_IR_DROP_PCT`` on the release layout (run ``RELEASE_RUN``). The
+The block's static IR drop is computed with exactly those feed points and 6 mW per macro. It is 0.58% on VDD
+(10.5 mV at tt) and 0.57% on VSS on the release layout (run r16). The
 requirement of 3% per rail holds for the drop from the chip's supply pads to the block's cells, so the chip's grid
-and the block share it, because their drops add. On the r12 figure the chip's grid may drop at most 2.42% up to the
+and the block share it, because their drops add. On the r16 figure the chip's grid may drop at most 2.42% up to the
 feed points.
 
 Test
@@ -295,7 +295,9 @@ scan_mode and scan_en at 1, and time scan_in (setup and hold) and scan_out on cl
 paths that end at a port, so the functional views give scan_out the clock of its chain, and the shift views give the
 functional outputs clk_scan. The block's SDC cuts those paths, and the chip must cut them too.
 
-The figures below are at the smallest clock slew and load of each table, from the views of the r12 layout.
+The figures below are at the smallest clock slew and load of each table, from the committed views of the release
+layout (r16). Late is the larger of rise and fall in the late arcs, early the smaller in the early arcs, and a
+setup or hold figure is the larger of rise and fall over the eight scan inputs.
 
 .. list-table::
    :header-rows: 1
@@ -306,25 +308,25 @@ The figures below are at the smallest clock slew and load of each table, from th
      - tt_025C_1v80
      - ff_n40C_1v95
    * - clk_core to trig_valid, late
-     - 5.318 ns
-     - 2.762 ns
-     - 1.795 ns
+     - 5.585 ns
+     - 2.854 ns
+     - 1.822 ns
    * - clk_core to trig_valid, early
-     - 5.079 ns
-     - 2.660 ns
-     - 1.722 ns
+     - 4.483 ns
+     - 2.392 ns
+     - 1.568 ns
    * - scan_in setup to clk_scan, worst bit
-     - 0.085 ns
-     - -0.062 ns
-     - -0.129 ns
+     - 0.490 ns
+     - 0.212 ns
+     - 0.063 ns
    * - scan_in hold to clk_scan, worst bit
-     - 2.125 ns
-     - 1.177 ns
-     - 0.803 ns
+     - 1.806 ns
+     - 0.976 ns
+     - 0.660 ns
    * - clk_scan to scan_out, over the eight bits
-     - 5.284 to 6.440 ns
-     - 2.842 to 3.452 ns
-     - 1.845 to 2.268 ns
+     - 4.520 to 5.467 ns
+     - 2.385 to 2.965 ns
+     - 1.553 to 1.973 ns
 
 On-chip variation
 -----------------
@@ -338,8 +340,8 @@ that also covers the instance, for example::
     set_timing_derate -late 1.05 -cell_delay [get_cells u_loess_tpg]
 
 A cell check derate (-cell_check) must not be set on the instance, because it would count the derate twice in the
-setup and hold values. With the two lines above, OpenSTA reads clk_core to trig_valid at ss as 5.583 ns late and
-4.825 ns early, against 5.318 and 5.079 ns without them.
+setup and hold values. With the two lines above, OpenSTA read clk_core to trig_valid at ss on the views of r12 as
+5.583 ns late and 4.825 ns early, against 5.318 and 5.079 ns without them (about 5% either way).
 
 The hand-off extraction reads about 6% more capacitance at ss than the sign-off command's, so the sign-off figures
 stay the reference for the block. The README says which run the views come from.
@@ -347,7 +349,7 @@ stay the reference for the block. The README says which run the views come from.
 Open points
 ===========
 
-Each figure below names its run. Figures marked by a name in capitals are filled in from the release run.
+Each figure below names its run. r16 is the release run.
 
 .. list-table::
    :header-rows: 1
@@ -356,36 +358,33 @@ Each figure below names its run. Figures marked by a name in capitals are filled
    * - Point
      - Figure
      - Run
-   * - Clock insertion delay, limit 3.5 ns at every corner
-     - 3.459 ns worst (clk_scan in shift at ss), clk_core 3.402 ns. With the 5% derate the latest late arrival is
-       3.633 ns and the spread from the earliest early arrival 0.74 ns. Release layout ``RELEASE_INSERTION_NS``.
-     - r12, ``RELEASE_RUN``
-   * - Global routing ends with gcell edges above the adjusted capacity, all with free tracks; detailed routing is
-       clean
-     - 292 edges, with the hot spot in the gap between macro columns 2 and 3, which has since been widened
-       (6af0d99). Release layout ``RELEASE_OVERFLOW_EDGES``.
-     - r10 to r12, ``RELEASE_RUN``
-   * - Reset port nets and the supervisor's kill nets are held to a maximum delay (2 ns and 12.475 ns) instead of
-       recovery and removal. Whether that meets "every reset net, no exception" is for the chip team to decide.
-     - every synchronized reset net has both checks at every corner in both modes
-     - r12
-   * - The supervisor's kill leaves a single flop after the vote. An upset on it while a clock runs can cut one gated
-       pulse short in all three copies (review finding F1, third case).
-     - not mended
+   * - Clock insertion delay, limit 3.5 ns at every corner. The core tree's depth moves with the tree builder's
+       leaf-cluster setting but not in step with it, so a new layout of the block may come out deeper.
+     - 3.191 ns worst (clk_scan in shift at ss), clk_core 3.139 ns, skew 0.449 ns. With the 5% derate the latest
+       late arrival is 3.352 ns and the spread from the earliest early arrival 0.748 ns.
+     - r16
+   * - Global routing ends with gcell edges one track above the adjusted capacity, all with free tracks, over local
+       datapath; detailed routing is clean
+     - 3 edges
+     - r16
+   * - Mutants that survive the testbench, with their reasons in the README
+     - MUTANT_FIGURE
+     - r16
+   * - A readout vote error that comes and goes while the core gate is closed is not counted in CNT_VOTE
      -
-   * - Mutants that survive the testbench: the saturation value of a 16-bit error counter, a counter bit above
-       2,047, the SRAM wrapper's read register loading every cycle, a bit of the header's half select (thought to be
-       inverted twice, not proved) and the builder's never-reset half flag
-     - 28 of 30 killed, 16 of 20 in control logic
-     - r12
+     -
+   * - The residual single-upset window of the clock gating: the gate cell's latch while its clock is high, the
+       scan_mode net, the majority cell's output and the clk_ref gate (plan, section Single upsets)
+     - half of each period (6.238, 7.812 and 12.475 ns)
+     -
    * - The clock-to-output arcs of the Liberty views hold no on-chip variation, so the chip applies the 5% derate to
        the instance (section On-chip variation)
-     - clk_core to trig_valid at ss 5.318 ns late, 5.583 ns with the derate
-     - r12 views
+     - clk_core to trig_valid at ss 5.585 ns late without the derate
+     - r16 views
    * - The timer drops false paths that end at a port, so the views give scan_out a functional clock and the
        functional outputs clk_scan. The chip must cut both, as the block's SDC does.
      -
-     - r12 views
+     - r16 views
    * - The hand-off extraction reads more capacitance than the sign-off command's
      - about 6% at ss
      - r12
@@ -396,10 +395,7 @@ Each figure below names its run. Figures marked by a name in capitals are filled
    * - Capture cycles (scan_mode = 1, scan_en = 0) are timed in neither mode
      -
      -
-   * - The minimum reset pulse is not in the Liberty views, which hold only recovery on the reset ports
-     - ``RESET_MIN_PULSE_NS``
-     -
-   * - The raw crossing index skips one value when a stop falls between the two halves of a crossing. No data is
-       lost, because every crossing before a stop is stale.
+   * - The bunch counter counts the first half of a crossing cut by a stop. It matters only while the bunch number
+       is flagged as unsynchronized, until the next BC0.
      -
      -

@@ -871,7 +871,12 @@ Macros
 
 Column 1 stands 40.48 um off the core's west edge, because its port-0 address pins face west and their drivers must
 sit within about 30 um of them. Flush with the edge, the nearest free rows were 149 to 206 um away. The column pitch
-is 743.36 um (683.10 um plus 60 um, rounded up to the met4 pitch of 0.92 um), so the five columns end at x = 3707 um.
+is 743.36 um (683.10 um plus 60 um, rounded up to the met4 pitch of 0.92 um), and the gap between columns 2 and 3 is
+27.6 um (30 met4 pitches) wider, 87.86 um, so the five columns end at x = 3734.7 um and leave 30 um east of column 5
+for the drivers of its east-facing address pins. The raw writer's registers sit in the top channel west of that
+gap, so the write data of pair 2's low macro and of both pair-3 macros, and the event builder's nets to the top
+channel, cross the top row there. At 60 um that gap ended global routing with up to 585 gcell edges above capacity
+(runs r13 and r14).
 The rows stand at y = 115.41 and 736.25 um, each on a met3 track offset. Their top edges lie 0.65 and 0.49 um above
 the 6.9 um global routing grid, the nearest to 0.8 um among the eleven track positions tried.
 
@@ -901,7 +906,7 @@ the 6.9 um global routing grid, the nearest to 0.8 um among the eleven track pos
 Port 0's data pins are on the macro's south edge and port 1's on its north edge. Mirroring the upper raw macros puts
 their write ports on the top channel and their read ports on the middle channel, so every raw read port faces the
 middle channel together with the event macros' write ports, and the event macros' read ports face the top channel.
-Soft blockages over the 60 um gaps keep the placer's logic out while the pin drivers and repair buffers can still go
+Soft blockages over the gaps keep the placer's logic out while the pin drivers and repair buffers can still go
 there. Seven of the nine port-1 address pins are on the east and south edges of the macro, away from the middle
 channel, which is why every address driver is placed by script beside its pin.
 

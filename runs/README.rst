@@ -128,6 +128,33 @@ global routing above the capacity that the layer adjustments leave.
      - 292 edges, 350 tracks
      - 0
      - 667,620
+   * - r13
+     - detailed route of the triplicated gate control, global-route and clock-tree trials
+     - 2893b47, 9ea29c2
+     - +0.473 (flow, 9ea29c2)
+     - 0
+     - +0.070 (flow)
+     - 5 edges (2893b47), 585 edges (9ea29c2)
+     - 0
+     - 
+   * - r14
+     - GDS with the wide gap, then with the new leaf clusters
+     - 6af0d99, 6e8ccb9
+     - +1.369 (flow)
+     - 0
+     - +0.099 (flow)
+     - 4 edges, then 3 edges
+     - 0
+     - 
+   * - r15
+     - sign-off figures recorded on the r14 layout
+     - 6e8ccb9
+     - +1.452 (sign-off)
+     - 0
+     - +0.083 (sign-off)
+     - 3 edges, 3 tracks
+     - not run
+     - 661,437
 
 Records
 -------
@@ -145,7 +172,11 @@ Records
 - ``r11_record.rst``: the figures of r10 recorded again.
 - ``r12_make_signoff.rst``: ``make signoff`` from a clean checkout of the recorded state, SIGNOFF PASS and every own
   check passing.
+- ``r13_gate_control_layout.rst``: the layout of the triplicated gate control, the global-route trials over the
+  accept queue, the clock latency and the SRAM clock pins, and the gap hot spot after the review fixes.
+- ``r14_wide_gap_leaf_clusters.rst``: the wider gap between columns 2 and 3, and the leaf clusters of the core tree.
+- ``r15_record.rst``: the figures of the r14 layout recorded for the sign-off.
 
-``signoff.csv`` holds the main figures of r11, written by ``signoff run --record``. The sign-off command compares
+``signoff.csv`` holds the main figures of r15, written by ``signoff run --record``. The sign-off command compares
 every later whole run with it.
 
