@@ -111,6 +111,14 @@ module scan_shift_tb;
     end
   endfunction
 
+  // Alternating bits, so that every two neighbours of a chain end the shift with different bits and a swap of two
+  // flip-flops shows in the flop check whatever the random stream left in them.
+  function automatic void make_alternating();
+    for (int chain = 0; chain < CHAIN_COUNT; chain++)
+      for (int cycle = 0; cycle < SHIFT_CYCLES; cycle++)
+        pattern[chain][cycle] = 1'((cycle + chain) % 2);
+  endfunction
+
   // Shift
   // scan_in changes on the falling edge of clk_scan and scan_out is read 5 ns before the next rising edge. The value
   // read in cycle t is then the bit that entered the chain in cycle t - length.
@@ -204,7 +212,7 @@ module scan_shift_tb;
 
   // Watchdog
   initial begin
-    #(SCAN_PERIOD * (SHIFT_CYCLES + 100));
+    #(SCAN_PERIOD * (2 * SHIFT_CYCLES + 200));
     $display("scan shift did not finish in time");
     $display("SCAN SHIFT FAIL");
     $fatal(1, "time-out");
@@ -237,6 +245,15 @@ module scan_shift_tb;
       lengths = {lengths, $sformatf(" %0d", CHAIN_LENGTH[chain])};
     $display("scan shift: %0d chains of%s flops, %0d cycles of %0.1f ns, seed %0d", CHAIN_COUNT, lengths, SHIFT_CYCLES,
              SCAN_PERIOD, seed);
+    shift();
+    @(posedge clk_scan);
+    #2.0;
+    read_chain_flops();
+    check_outputs();
+    check_flops();
+
+    $display("scan shift: second pass with alternating bits");
+    make_alternating();
     shift();
     @(posedge clk_scan);
     #2.0;
