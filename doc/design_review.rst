@@ -313,8 +313,8 @@ third case of F1, reviewed on its own with the findings G1 to G6 in the next sec
        roots as three copies. Each root has three enable synchronizers, each cleared by its own kill copy alone,
        and a kept majority cell at the gate's enable pin. The restart register and the activity counter are
        triplicated and voted. The gate's own latch stays single, exposed during the high phase.
-     - make upset-record (tests/upset: 129 registers upset at four phases of the port clock in mid-workload, on
-       the RTL and both netlists), its self-test on the single-flop root and monitor;
+     - make upset-record (tests/upset: 123 registers upset at four phases of the port clock in mid-workload, on
+       the RTL and both netlists, no violation in r17), its self-test on the single-flop root and monitor;
        checks/reset_trees.py (kill copy X clears only root copies X, four bad excerpts). Reviewed, with findings G1
        to G6.
 
@@ -344,9 +344,9 @@ were fixed in the text alone: the plan and, for G2, the reason of the kill cross
      - Each counter copy has its own previous sample on its own reset tree, cleared in KILL, and the movement of
        the three copies is voted. A copy moves one to three steps per sample whatever its offset. The previous
        samples left the CNT_VOTE count.
-     - upset window case on the RTL and the synthesized netlist (two fixed trials and 400 random ones, no
-       violation); its self-test, where the monitor that voted the counts fails both fixed trials; upset record on
-       the RTL and the synthesized netlist; checks/reset_trees.py (previous copies and monitor synchronizers on
+     - upset window case on the RTL and both netlists (two fixed trials and 400 random ones, no violation in
+       r17); its self-test, where the monitor that voted the counts fails both fixed trials; upset record on the RTL
+       and both netlists (r17); checks/reset_trees.py (previous copies and monitor synchronizers on
        their own trees, three bad excerpts)
    * - G2
      - After a ref reset the kill copies are released while the supervised clock may run, against the plan's
@@ -381,8 +381,8 @@ were fixed in the text alone: the plan and, for G2, the reason of the kill cross
      - The error is a request on clk_ref, held until an acknowledge returns from the core side, and counts once
        in CNT_VOTE when clk_core first sees it. The interface specification says how CNT_VOTE counts it.
      - upset window case, trial vote_error_during_stop (one state copy upset during a clk_core stop adds exactly
-       one to CNT_VOTE on the RTL and the synthesized netlist, none on the RTL of 08addca); upset record on the RTL
-       and the synthesized netlist (CNT_VOTE equals the 54 upsets of counted copies in every run)
+       one to CNT_VOTE on the RTL and both netlists, none on the RTL of 08addca); upset record on the RTL and both
+       netlists (CNT_VOTE equals the 54 upsets of counted copies in every run, r17)
    * - G6
      - The plan said the synchronized ref reset lasts at least two clk_ref cycles. It lasts the reset pulse plus
        a little more than one cycle.

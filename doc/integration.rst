@@ -34,10 +34,10 @@ The supply rows list the met5 straps that carry VDD and VSS (section Supplies).
 
 .. include:: pin_table.rst
 
-The tables are written by ``checks/pin_table.py`` from the routed DEF, whose name and checksum stand in their first
-line. They come from the current build, whose 308 signal pins lie exactly where they lie in the LEF abstract of
-r12. After the release layout, ``make pin-table PIN_TABLE_RUN=<run>`` writes them again, and it fails if the DEF is
-missing or any port of the RTL top has no placed pin on an edge. The LEF abstract stays the reference for the shapes.
+The tables are written by ``checks/pin_table.py`` from the routed DEF of the release layout (r17), whose name and
+checksum stand in their first line. ``make pin-table PIN_TABLE_RUN=<run>`` writes them again from a new layout, and
+it fails if the DEF is missing or any port of the RTL top has no placed pin on an edge. The LEF abstract stays the
+reference for the shapes.
 
 Port timing
 ===========
@@ -148,7 +148,7 @@ The block needs the following of the clock sources.
 
 After a restart the first gated edge comes at most 6 crossings after the clock's first edge, and trig_valid is back
 at the fixed latency at most 12 crossings after it (the plan, section Restart timing). The restart record measured
-11 crossings on the RTL and on the synthesized and routed netlists (r12), against the limit of 16. A ref reset
+11 crossings on the RTL and on the synthesized and routed netlists (r12 and r17), against the limit of 16. A ref reset
 restarts the supervisor as well, so after one trig_valid returns at most 18 crossings after rst_ref_n rises.
 
 Resets
@@ -202,9 +202,9 @@ abstract these feed points are the supply pins: the last 10 um of every strap at
 for VSS. Their positions are in the supply rows of the pin table and in ``signoff/loess_tpg.sources.toml``.
 
 The block's static IR drop is computed with exactly those feed points and 6 mW per macro. It is 0.58% on VDD
-(10.5 mV at tt) and 0.57% on VSS on the release layout (run r16). The
+(10.5 mV at tt) and 0.57% on VSS on the release layout (run r17). The
 requirement of 3% per rail holds for the drop from the chip's supply pads to the block's cells, so the chip's grid
-and the block share it, because their drops add. On the r16 figure the chip's grid may drop at most 2.42% up to the
+and the block share it, because their drops add. On the r17 figure the chip's grid may drop at most 2.42% up to the
 feed points.
 
 Test
@@ -296,7 +296,7 @@ paths that end at a port, so the functional views give scan_out the clock of its
 functional outputs clk_scan. The block's SDC cuts those paths, and the chip must cut them too.
 
 The figures below are at the smallest clock slew and load of each table, from the committed views of the release
-layout (r16). Late is the larger of rise and fall in the late arcs, early the smaller in the early arcs, and a
+layout (r17). Late is the larger of rise and fall in the late arcs, early the smaller in the early arcs, and a
 setup or hold figure is the larger of rise and fall over the eight scan inputs.
 
 .. list-table::
@@ -349,7 +349,7 @@ stay the reference for the block. The README says which run the views come from.
 Open points
 ===========
 
-Each figure below names its run. r16 is the release run.
+Each figure below names its run. r17 is the release run.
 
 .. list-table::
    :header-rows: 1
@@ -362,14 +362,14 @@ Each figure below names its run. r16 is the release run.
        leaf-cluster setting but not in step with it, so a new layout of the block may come out deeper.
      - 3.191 ns worst (clk_scan in shift at ss), clk_core 3.139 ns, skew 0.449 ns. With the 5% derate the latest
        late arrival is 3.352 ns and the spread from the earliest early arrival 0.748 ns.
-     - r16
+     - r17
    * - Global routing ends with gcell edges one track above the adjusted capacity, all with free tracks, over local
        datapath; detailed routing is clean
      - 3 edges
-     - r16
+     - r17
    * - Mutants that survive the testbench, with their reasons in the README
-     - MUTANT_FIGURE
-     - r16
+     - 3 of 30 and 3 of 20 control mutants survive; 2 and 3 more are proved equivalent by the sign-off command
+     - r17
    * - A readout vote error that comes and goes while the core gate is closed is not counted in CNT_VOTE
      -
      -
@@ -380,11 +380,11 @@ Each figure below names its run. r16 is the release run.
    * - The clock-to-output arcs of the Liberty views hold no on-chip variation, so the chip applies the 5% derate to
        the instance (section On-chip variation)
      - clk_core to trig_valid at ss 5.585 ns late without the derate
-     - r16 views
+     - r17 views
    * - The timer drops false paths that end at a port, so the views give scan_out a functional clock and the
        functional outputs clk_scan. The chip must cut both, as the block's SDC does.
      -
-     - r16 views
+     - r17 views
    * - The hand-off extraction reads more capacitance than the sign-off command's
      - about 6% at ss
      - r12

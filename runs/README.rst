@@ -155,6 +155,24 @@ global routing above the capacity that the layer adjustments leave.
      - 3 edges, 3 tracks
      - not run
      - 661,437
+   * - r16
+     - make signoff from a clean checkout; SIGNOFF PASS, one own self-test missed a mutation
+     - ec5e628
+     - +1.452 (sign-off)
+     - 0
+     - +0.083 (sign-off)
+     - 3 edges, 3 tracks
+     - 0
+     - 661,437
+   * - r17
+     - make signoff from a clean checkout, release 1.0
+     - 410c206
+     - +1.452 (sign-off)
+     - 0
+     - +0.083 (sign-off)
+     - 3 edges, 3 tracks
+     - 0
+     - 661,437
 
 Records
 -------
@@ -176,6 +194,11 @@ Records
   accept queue, the clock latency and the SRAM clock pins, and the gap hot spot after the review fixes.
 - ``r14_wide_gap_leaf_clusters.rst``: the wider gap between columns 2 and 3, and the leaf clusters of the core tree.
 - ``r15_record.rst``: the figures of the r14 layout recorded for the sign-off.
+- ``r16_make_signoff.rst``: ``make signoff`` from a clean checkout, with the own checks and the reset-net tables; the
+  scan shift self-test missed its swap.
+- ``r17_release.rst``: ``make signoff`` from a clean checkout of the release, SIGNOFF PASS with the release bars and
+  every own check and self-test passing; ``r17_reset_timing.rst`` holds its full reset-net tables.
+- ``restart_record.rst``: the restart record of r17, per stop, on the RTL and both netlists, with the upset runs.
 
 ``signoff.csv`` holds the main figures of r15, written by ``signoff run --record``. The sign-off command compares
 every later whole run with it.

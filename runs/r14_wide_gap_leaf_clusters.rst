@@ -1,5 +1,5 @@
 r14: the wide gap and the leaf clusters
-======================================
+=======================================
 
 The layout of r13 after the review fixes (9ea29c2) ended global routing with 585 gcell edges above capacity in the
 gap between macro columns 2 and 3. Two more layouts were made from the same synthesized netlist with ``make
