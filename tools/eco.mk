@@ -1,0 +1,54 @@
+# ECO of release 1.1 on the release 1.0 layout (gatesyn, laypnr)
+# The patched RTL is synthesized with the release's own script. The ECO stage runs in the router on release 1.0's
+# final database and writes a flow variant of its own, whose last steps (final report and GDS) are the flow's.
+
+ECO_DIR ?= build/eco1
+ECO_VARIANT ?= eco1
+
+eco_dir = $(abspath $(ECO_DIR))
+eco_synth_dir = $(eco_dir)/synth
+eco_rtl_files = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_DIR)/design.json"))["files"]))' 2>/dev/null)
+
+.PHONY: eco-synth
+
+# Synthesis of the patched RTL
+eco-synth: eco-sources
+	$(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) RTL_FILES="$(eco_rtl_files)" $(eco_synth_dir)/loess_tpg.v
+	cp $(eco_synth_dir)/loess_tpg.v $(eco_dir)/synth.v
+
+eco_results = $(build_dir)/results/sky130hd/loess_tpg/$(ECO_VARIANT)
+eco_flow_make = $(flow_make) FLOW_VARIANT=$(ECO_VARIANT)
+eco_plan_dir = $(eco_dir)/plan
+eco_cell_lib = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+eco_sram_lef = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+
+.PHONY: eco-plan eco-layout eco-final
+
+# Plan: the edits that take the release's final netlist to the patched netlist
+eco-plan: eco-synth
+	@[ -f $(flow_results)/6_final.odb ] || { echo "eco-plan: release 1.0 has no final database; run make flow-final"; exit 1; }
+	mkdir -p $(eco_plan_dir)
+	$(PYTHON) flow/scripts/eco_plan.py --layout $(flow_results)/6_final.v --def $(flow_results)/6_final.def \
+	  --new $(eco_dir)/synth.v --liberty $(eco_cell_lib) --lef $(eco_sram_lef) \
+	  --out $(eco_plan_dir)/eco_edits.tcl --report $(eco_plan_dir)/eco_plan.txt
+
+# ECO stage on release 1.0's final database, written as the flow variant's filled database
+eco-layout: eco-plan
+	rm -rf $(eco_results) $(build_dir)/logs/sky130hd/loess_tpg/$(ECO_VARIANT) \
+	  $(build_dir)/reports/sky130hd/loess_tpg/$(ECO_VARIANT)
+	mkdir -p $(eco_results) $(build_dir)/logs/sky130hd/loess_tpg/$(ECO_VARIANT) \
+	  $(build_dir)/reports/sky130hd/loess_tpg/$(ECO_VARIANT)
+	cp $(flow_results)/6_final.odb $(eco_results)/6_eco_start.odb
+	cp $(flow_results)/6_final.sdc $(eco_results)/6_eco_start.sdc
+	ECO_EDITS=$(eco_plan_dir)/eco_edits.tcl $(eco_flow_make) run RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) \
+	  RUN_LOG_NAME_STEM=6_0_eco
+	@[ -f $(eco_results)/6_1_fill.odb ] || { echo "eco-layout: the ECO stage wrote no database"; exit 1; }
+
+# Final report, DEF, netlist, parasitics and GDS of the variant, by the flow's own last steps
+eco-final: eco-layout
+	cp $(eco_results)/6_1_fill.sdc $(eco_results)/6_final.sdc
+	$(eco_flow_make) do-6_report
+	$(eco_flow_make) do-gds
+	cp $(eco_results)/6_final.def $(eco_dir)/final.def
+	$(KLAYOUT) -zz -rd input=$(eco_results)/6_final.gds -rd output=$(eco_dir)/final.gds \
+	  -r flow/scripts/gds_pins.py
