@@ -24,6 +24,7 @@ include checks/pin_table.mk
 include checks/scan_kill_proof.mk
 include tools/handoff.mk
 include tools/mutants.mk
+include tools/eco.mk
 
 # Testbench runs on the RTL, their coverage, and mutants of the RTL against them
 bench:
@@ -87,5 +88,34 @@ reset-tree-check:
 reset-tree-self-test:
 	$(PYTHON) checks/reset_trees.py --def $(final_def) --self-test tests/cases/reset_trees
 
+# Release 1.1
+# The ECO's RTL and test changes are patches on a copy of the frozen sources, so that release 1.0 still rebuilds
+# from rtl/ and tb/ as they stand.
+ECO_DIR ?= build/eco1
+ECO_CONFIG = signoff/loess_tpg_eco1.toml
+eco_src = $(ECO_DIR)/src
+eco_rtl_added = rtl/vote_request.sv
+eco_bench_added =
+eco_runs_added =
+eco_inputs = eco/rtl.patch $(wildcard eco/test*.patch) eco/eco_sources.py design.json $(wildcard rtl/*.sv tb/*.sv sim/*.v) \
+	$(shell find tests -type f)
+
+eco-sources: $(ECO_DIR)/design.json
+
+$(ECO_DIR)/design.json: $(eco_inputs)
+	rm -rf $(eco_src)
+	mkdir -p $(eco_src)
+	cp -r rtl tb sim tests $(eco_src)/
+	patch -p1 -s -d $(eco_src) < eco/rtl.patch
+	for file in $(sort $(wildcard eco/test*.patch)); do \
+	  if [ -s $$file ]; then patch -p1 -s -d $(eco_src) < $$file || exit 1; fi; \
+	done
+	$(PYTHON) eco/eco_sources.py --design design.json --src $(eco_src) \
+	  $(addprefix --add ,$(eco_rtl_added)) $(addprefix --bench-add ,$(eco_bench_added)) \
+	  $(addprefix --plusarg ,$(eco_runs_added)) --out $@
+
+eco-bench: eco-sources
+	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out $(SIGNOFF_OUT)/eco1_bench
+
 clean:
-	rm -rf $(BUILD_DIR) $(SIGNOFF_OUT)
+	rm -rf $(BUILD_DIR) $(ECO_DIR) $(SIGNOFF_OUT)

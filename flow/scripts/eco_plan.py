@@ -1,0 +1,718 @@
+#!/usr/bin/env python3
+"""Plan a functional ECO on a routed layout from the newly synthesized netlist.
+
+Every net of both netlists gets a signature by random simulation, with the registers, latches, macro outputs and
+ports as inputs of the same name in both. A register of the new netlist that the layout lacks is new, and one whose
+input nets changed signature is changed. The fan-in cones of their inputs are copied from the new netlist until they
+reach a net whose signature the layout already has, which is then used as it is. Registers that only the layout has
+are removed, and their place in a scan chain is bridged. The plan is written as a Tcl script of database edits.
+"""
+import argparse
+import hashlib
+import re
+import sys
+from collections import defaultdict
+
+import numpy as np
+
+WORDS = 8
+SCAN_PINS = ("SCD", "SCE")
+SCAN_HELD = {"scan_en": 0}
+
+# Netlist reading
+
+
+def strip_comments(text):
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    return re.sub(r"//[^\n]*", " ", text)
+
+
+def unescape_verilog(name):
+    name = name.strip()
+    if name.startswith("\\"):
+        return name[1:].strip()
+    return name
+
+
+def split_concat(expr):
+    expr = expr.strip()
+    if expr.startswith("{") and expr.endswith("}"):
+        parts = re.findall(r"\\\S+\s|[^,\s{}]+", expr[1:-1])
+        return [unescape_verilog(part) for part in parts]
+    return [unescape_verilog(expr)]
+
+
+class Netlist:
+    def __init__(self, path):
+        self.path = path
+        self.cells = {}
+        self.inputs = []
+        self.outputs = []
+        self.assigns = []
+        self.read(path)
+
+    def read(self, path):
+        text = strip_comments(open(path).read())
+        body = text[text.index(";", text.index("module")) + 1:]
+        widths = {}
+        for statement in self.statements(body):
+            words = statement.strip()
+            if not words or words.startswith("endmodule"):
+                continue
+            head = words.split(None, 1)[0]
+            if head in ("input", "output", "inout", "wire"):
+                match = re.match(r"(\w+)\s*(\[\s*(\d+)\s*:\s*(\d+)\s*\])?\s*(.*)$", words, re.S)
+                names = [unescape_verilog(n) for n in re.findall(r"\\\S+\s|[^,\s]+", match.group(5))]
+                for name in names:
+                    bits = [name]
+                    if match.group(2):
+                        high, low = int(match.group(3)), int(match.group(4))
+                        step = -1 if high >= low else 1
+                        bits = [f"{name}[{i}]" for i in range(high, low + step, step)]
+                        widths[name] = bits
+                    if head == "input":
+                        self.inputs.extend(bits)
+                    elif head == "output":
+                        self.outputs.extend(bits)
+                continue
+            if head == "assign":
+                match = re.match(r"assign\s+(.*?)\s*=\s*(.*)$", words, re.S)
+                self.assigns.append((unescape_verilog(match.group(1)), unescape_verilog(match.group(2))))
+                continue
+            match = re.match(r"(\S+)\s+(\\\S+\s|\S+)\s*\((.*)\)\s*$", words, re.S)
+            if not match:
+                raise SystemExit(f"eco plan: cannot read '{words[:120]}' in {path}")
+            master, name, pins = match.group(1), unescape_verilog(match.group(2)), match.group(3)
+            connections = {}
+            for pin, expr in re.findall(r"\.(\w+)\s*\(((?:[^()]|\([^()]*\))*)\)", pins, re.S):
+                nets = split_concat(expr)
+                if len(nets) == 1:
+                    connections[pin] = nets[0]
+                else:
+                    width = len(nets)
+                    for index, net in enumerate(nets):
+                        connections[f"{pin}[{width - 1 - index}]"] = net
+            self.cells[name] = (master, connections)
+        self.widths = widths
+
+    @staticmethod
+    def statements(body):
+        statement = []
+        index = 0
+        length = len(body)
+        start = 0
+        while index < length:
+            char = body[index]
+            if char == "\\":
+                while index < length and not body[index].isspace():
+                    index += 1
+                continue
+            if char == ";":
+                yield body[start:index]
+                start = index + 1
+            index += 1
+        if body[start:].strip():
+            yield body[start:]
+
+
+# Cell functions
+
+
+class Library:
+    def __init__(self, paths, lefs):
+        self.cells = {}
+        for path in paths:
+            self.read_liberty(path)
+        for path in lefs:
+            self.read_lef(path)
+
+    def read_liberty(self, path):
+        text = open(path).read()
+        for match in re.finditer(r'\bcell\s*\(\s*"?([\w]+)"?\s*\)\s*\{', text):
+            name = match.group(1)
+            body = self.block(text, match.end() - 1)
+            sequential = bool(re.search(r"\b(ff|latch|statetable|ff_bank|latch_bank)\s*\(", body))
+            pins = {}
+            for pin in re.finditer(r'\bpin\s*\(\s*"?(\w+)"?\s*\)\s*\{', body):
+                pin_body = self.block(body, pin.end() - 1)
+                direction = re.search(r"direction\s*:\s*\"?(\w+)", pin_body)
+                function = re.search(r'\bfunction\s*:\s*"([^"]*)"', pin_body)
+                pins[pin.group(1)] = (direction.group(1) if direction else None,
+                                      function.group(1) if function else None)
+            for bus in re.finditer(r'\bbus\s*\(\s*"?(\w+)"?\s*\)\s*\{', body):
+                bus_body = self.block(body, bus.end() - 1)
+                direction = re.search(r"direction\s*:\s*\"?(\w+)", bus_body)
+                pins[bus.group(1) + "[*]"] = (direction.group(1) if direction else None, None)
+            self.cells[name] = {"sequential": sequential, "pins": pins}
+
+    def read_lef(self, path):
+        text = open(path).read()
+        for macro in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.S | re.M):
+            if macro.group(1) in self.cells:
+                continue
+            pins = {}
+            for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1", macro.group(2), re.S | re.M):
+                direction = re.search(r"DIRECTION\s+(\w+)", pin.group(2))
+                pins[pin.group(1)] = (direction.group(1).lower() if direction else None, None)
+            self.cells[macro.group(1)] = {"sequential": True, "pins": pins}
+
+    @staticmethod
+    def block(text, open_index):
+        depth = 0
+        for index in range(open_index, len(text)):
+            if text[index] == "{":
+                depth += 1
+            elif text[index] == "}":
+                depth -= 1
+                if depth == 0:
+                    return text[open_index + 1:index]
+        raise SystemExit("eco plan: unbalanced Liberty group")
+
+    def direction(self, master, pin):
+        cell = self.cells.get(master)
+        if cell is None:
+            raise SystemExit(f"eco plan: no view of {master}")
+        entry = cell["pins"].get(pin)
+        if entry is None:
+            entry = cell["pins"].get(re.sub(r"\[\d+\]$", "", pin) + "[*]")
+        if entry is None:
+            base = re.sub(r"\[\d+\]$", "", pin)
+            entry = cell["pins"].get(base)
+        if entry is None:
+            raise SystemExit(f"eco plan: {master} has no pin {pin}")
+        return entry[0]
+
+
+def compile_function(expression):
+    """Turn a Liberty function into a Python expression over numpy words."""
+    tokens = re.findall(r"[A-Za-z_][\w]*|[01]|[!&|^*+()']", expression)
+    output = []
+    pins = []
+    previous = None
+    for token in tokens:
+        operand_start = re.match(r"[A-Za-z_]\w*|[01]|\(|!", token)
+        if previous in ("operand", ")") and operand_start:
+            output.append("&")
+        if token in ("!",):
+            output.append("~")
+            previous = "op"
+        elif token in ("&", "*"):
+            output.append("&")
+            previous = "op"
+        elif token in ("|", "+"):
+            output.append("|")
+            previous = "op"
+        elif token == "^":
+            output.append("^")
+            previous = "op"
+        elif token == "(":
+            output.append("(")
+            previous = "op"
+        elif token == ")":
+            output.append(")")
+            previous = ")"
+        elif token == "'":
+            raise SystemExit(f"eco plan: postfix negation in '{expression}' is not read")
+        elif token == "0":
+            output.append("ZERO")
+            previous = "operand"
+        elif token == "1":
+            output.append("ONE")
+            previous = "operand"
+        else:
+            output.append(f"v[{token!r}]")
+            pins.append(token)
+            previous = "operand"
+    return eval("lambda v, ZERO, ONE: " + " ".join(output)), sorted(set(pins))
+
+
+# Signatures
+
+
+def leaf_value(key):
+    digest = hashlib.blake2b(key.encode(), digest_size=8 * WORDS).digest()
+    return np.frombuffer(digest, dtype=np.uint64).copy()
+
+
+ZERO = np.zeros(WORDS, dtype=np.uint64)
+ONE = ~ZERO
+
+
+LEAVES = {}
+
+
+def leaf_bit(key):
+    if key not in LEAVES:
+        LEAVES[key] = 1 << len(LEAVES)
+    return LEAVES[key]
+
+
+class Signatures:
+    """Random-simulation signature and support (the set of inputs and register outputs) of every net."""
+
+    def __init__(self, netlist, library):
+        self.netlist = netlist
+        self.library = library
+        self.values = {}
+        self.supports = {}
+        self.drivers = {}
+        self.loads = defaultdict(list)
+        self.functions = {}
+        self.compute()
+
+    def compute(self):
+        netlist, library = self.netlist, self.library
+        for port in netlist.inputs:
+            self.values[port] = ZERO.copy() if port in SCAN_HELD else leaf_value("port:" + port)
+            self.supports[port] = 0 if port in SCAN_HELD else leaf_bit("port:" + port)
+            self.drivers[port] = ("port", port)
+        self.values["1'b0"] = ZERO
+        self.values["1'b1"] = ONE
+        self.values["1'h0"] = ZERO
+        self.values["1'h1"] = ONE
+        pending = []
+        for name, (master, connections) in netlist.cells.items():
+            cell = library.cells.get(master)
+            if cell is None:
+                raise SystemExit(f"eco plan: no view of {master} ({name})")
+            for pin, net in connections.items():
+                direction = library.direction(master, pin)
+                if direction == "output":
+                    if net in self.drivers:
+                        raise SystemExit(f"eco plan: net {net} has two drivers in {netlist.path}")
+                    self.drivers[net] = (name, pin)
+                    if cell["sequential"]:
+                        self.values[net] = leaf_value(f"reg:{register_key(name)}:{pin}")
+                        self.supports[net] = leaf_bit(f"reg:{register_key(name)}:{pin}")
+                else:
+                    self.loads[net].append((name, pin))
+            if not cell["sequential"]:
+                pending.append(name)
+        for target, source in netlist.assigns:
+            self.drivers[target] = ("assign", source)
+        self.evaluate(pending)
+
+    def cell_function(self, master, pin):
+        key = (master, pin)
+        if key not in self.functions:
+            entry = self.library.cells[master]["pins"][pin]
+            if entry[1] is None:
+                raise SystemExit(f"eco plan: {master}/{pin} has no function")
+            self.functions[key] = compile_function(entry[1])
+        return self.functions[key]
+
+    def evaluate(self, pending):
+        netlist = self.netlist
+        order = []
+        state = {}
+
+        def visit(root):
+            stack = [(root, False)]
+            while stack:
+                name, done = stack.pop()
+                if done:
+                    state[name] = 2
+                    order.append(name)
+                    continue
+                if state.get(name) == 2:
+                    continue
+                if state.get(name) == 1:
+                    continue
+                state[name] = 1
+                stack.append((name, True))
+                master, connections = netlist.cells[name]
+                for pin, net in connections.items():
+                    if self.library.direction(master, pin) == "output":
+                        continue
+                    driver = self.drivers.get(net)
+                    while driver is not None and driver[0] == "assign":
+                        driver = self.drivers.get(driver[1])
+                    if driver is None or driver[0] == "port":
+                        continue
+                    driver_name = driver[0]
+                    if self.library.cells[netlist.cells[driver_name][0]]["sequential"]:
+                        continue
+                    if state.get(driver_name) == 1:
+                        raise SystemExit(f"eco plan: combinational loop through {driver_name}")
+                    if state.get(driver_name) != 2:
+                        stack.append((driver_name, False))
+
+        for name in pending:
+            if state.get(name) != 2:
+                visit(name)
+        for name in order:
+            master, connections = netlist.cells[name]
+            values = {}
+            supports = {}
+            outputs = []
+            for pin, net in connections.items():
+                if self.library.direction(master, pin) == "output":
+                    outputs.append((pin, net))
+                else:
+                    values[pin] = self.value(net)
+                    supports[pin] = self.support(net)
+            for pin, net in outputs:
+                function, inputs = self.cell_function(master, pin)
+                support = 0
+                for input_pin in inputs:
+                    if input_pin not in values:
+                        values[input_pin] = ZERO
+                    else:
+                        support |= supports[input_pin]
+                self.values[net] = function(values, ZERO, ONE)
+                self.supports[net] = support
+
+    def value(self, net):
+        if net in self.values:
+            return self.values[net]
+        driver = self.drivers.get(net)
+        if driver is not None and driver[0] == "assign":
+            value = self.value(driver[1])
+            self.values[net] = value
+            return value
+        # An undriven net reads 0, as in the sign-off comparison.
+        return ZERO
+
+    def support(self, net):
+        if net in self.supports:
+            return self.supports[net]
+        driver = self.drivers.get(net)
+        if driver is not None and driver[0] == "assign":
+            support = self.support(driver[1])
+            self.supports[net] = support
+            return support
+        return 0
+
+    def key(self, net):
+        return self.value(net).tobytes()
+
+
+def register_key(name):
+    """A register's name without the suffix that synthesis appends to its cell."""
+    return re.sub(r"\$_\w+$", "", name)
+
+
+# Planning
+
+
+def read_locations(def_path):
+    locations = {}
+    units = 1000
+    in_components = False
+    with open(def_path) as handle:
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
+            elif line.startswith("COMPONENTS"):
+                in_components = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif in_components:
+                match = re.match(r"\s*-\s+(\S+)\s+(\S+).*?\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+                if match:
+                    name = match.group(1).replace("\\", "")
+                    locations[name] = (int(match.group(3)) / units, int(match.group(4)) / units)
+    return locations
+
+
+def def_name(name):
+    return re.sub(r"([\[\]])", r"\\\1", name)
+
+
+def tcl_quote(text):
+    return "{" + text + "}"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--layout", required=True, help="netlist of the routed layout")
+    parser.add_argument("--def", dest="def_path", required=True, help="DEF of the routed layout (cell places)")
+    parser.add_argument("--new", required=True, help="netlist synthesized from the changed RTL")
+    parser.add_argument("--liberty", action="append", required=True)
+    parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--prefix", default="eco1_", help="prefix of the names of copied gates and nets")
+    parser.add_argument("--out", required=True, help="Tcl script of the edits")
+    parser.add_argument("--report", required=True)
+    args = parser.parse_args()
+
+    library = Library(args.liberty, args.lef)
+    layout = Netlist(args.layout)
+    new = Netlist(args.new)
+    layout_sig = Signatures(layout, library)
+    new_sig = Signatures(new, library)
+    locations = read_locations(args.def_path)
+
+    def is_register(netlist, name):
+        return library.cells[netlist.cells[name][0]]["sequential"]
+
+    layout_registers = {register_key(n): n for n in layout.cells if is_register(layout, n)}
+    new_registers = {register_key(n): n for n in new.cells if is_register(new, n)}
+
+    # Layout nets by signature, with their driver and load places
+    by_signature = defaultdict(list)
+    for net in layout_sig.values:
+        if net.startswith("1'"):
+            continue
+        by_signature[layout_sig.key(net)].append(net)
+
+    def net_place(net):
+        points = []
+        driver = layout_sig.drivers.get(net)
+        if driver and driver[0] in locations:
+            points.append(locations[driver[0]])
+        for cell, _ in layout_sig.loads.get(net, [])[:20]:
+            if cell in locations:
+                points.append(locations[cell])
+        if not points:
+            return None
+        return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+
+    def net_kind(net):
+        pins = {pin for _, pin in layout_sig.loads.get(net, [])}
+        return pins
+
+    def pick(candidates, near, pin):
+        """Choose the layout net that carries a signal, nearest the new cell, and a leaf of a tree for clocks."""
+        if pin in ("CLK", "GATE", "clk0", "clk1"):
+            leaves = [net for net in candidates if "CLK" in net_kind(net)]
+            candidates = leaves or candidates
+        elif pin in ("RESET_B", "SET_B"):
+            leaves = [net for net in candidates if net_kind(net) & {"RESET_B", "SET_B"}]
+            candidates = leaves or candidates
+        else:
+            # Clock tree and reset nets are never taken for data.
+            plain = [net for net in candidates if not (net_kind(net) & {"CLK", "RESET_B", "SET_B"})]
+            candidates = plain or candidates
+        best = None
+        for net in candidates:
+            place = net_place(net)
+            if place is None or near is None:
+                distance = 1e9
+            else:
+                distance = abs(place[0] - near[0]) + abs(place[1] - near[1])
+            if best is None or distance < best[0]:
+                best = (distance, net)
+        return best[1]
+
+    # Registers: new, changed, removed
+    added = sorted(key for key in new_registers if key not in layout_registers)
+    removed = sorted(key for key in layout_registers if key not in new_registers)
+    # Leaves that only one side has: the outputs of added and of removed registers
+    only_new = 0
+    for key in added:
+        for pin in ("Q", "Q_N"):
+            only_new |= LEAVES.get(f"reg:{key}:{pin}", 0)
+    only_layout = 0
+    for key in removed:
+        for pin in ("Q", "Q_N"):
+            only_layout |= LEAVES.get(f"reg:{key}:{pin}", 0)
+
+    # A pin has changed when its signature differs, or when its cone reads an added register. The layout's cones
+    # may read more than the new ones (redundant logic that one synthesis kept), so a larger support alone is
+    # no change.
+    changed = {}
+    for key, name in new_registers.items():
+        if key not in layout_registers:
+            continue
+        layout_name = layout_registers[key]
+        new_master, new_pins = new.cells[name]
+        layout_master, layout_pins = layout.cells[layout_name]
+        for pin, net in new_pins.items():
+            if library.direction(new_master, pin) == "output":
+                continue
+            layout_net = layout_pins.get(pin)
+            if layout_net is None:
+                raise SystemExit(f"eco plan: {layout_name} has no pin {pin}")
+            if new_sig.key(net) != layout_sig.key(layout_net) or new_sig.support(net) & only_new:
+                changed.setdefault(key, []).append(pin)
+
+    # Anchor: the layout cells that the new registers' cones touch, found as we go
+    anchor = None
+    anchor_points = []
+    for key in removed:
+        name = layout_registers[key]
+        if name in locations:
+            anchor_points.append(locations[name])
+    for key in changed:
+        name = layout_registers[key]
+        if name in locations:
+            anchor_points.append(locations[name])
+    if anchor_points:
+        anchor = (sum(p[0] for p in anchor_points) / len(anchor_points),
+                  sum(p[1] for p in anchor_points) / len(anchor_points))
+
+    edits = []
+    tree_candidates = {}
+
+    def tree_nets(candidates, pin):
+        """Every net of a clock or reset tree that reaches pins of this kind: the ECO picks the nearest."""
+        kinds = {"CLK"} if pin == "CLK" else {"RESET_B", "SET_B"}
+        return sorted(net for net in candidates if net_kind(net) & kinds)
+
+    created_cells = {}
+    created_nets = {}
+    reused_nets = {}
+
+    def new_net_name(net):
+        return args.prefix + re.sub(r"[^\w.]", "_", net)
+
+    def resolve(net, near, pin):
+        """The layout net that carries a net of the new netlist, copying its driver when there is none."""
+        if net in created_nets:
+            return created_nets[net]
+        if net in ("1'b0", "1'b1", "1'h0", "1'h1"):
+            raise SystemExit(f"eco plan: a constant reaches the copied logic at {pin}")
+        driver = new_sig.drivers.get(net)
+        candidates = []
+        support = new_sig.support(net)
+        if not support & only_new:
+            # A layout net that reads a removed register never stands for a net of the new design. Among the
+            # others, one that reads the same registers and ports comes first.
+            candidates = [candidate for candidate in by_signature.get(new_sig.key(net), [])
+                          if not layout_sig.support(candidate) & only_layout]
+            same = [candidate for candidate in candidates if layout_sig.support(candidate) == support]
+            # With another support, only a signature that varies is trusted: a wide OR or AND reads all ones or
+            # all zeros under random inputs and would match nets of other functions.
+            signature = new_sig.value(net)
+            varies = signature.any() and (~signature).any()
+            wider = [candidate for candidate in candidates
+                     if layout_sig.support(candidate) & support == support] if varies else []
+            candidates = same or wider
+        copy_driver = driver is not None and driver[0] not in ("port", "assign") and \
+            register_key(driver[0]) in added
+        if candidates and not copy_driver:
+            chosen = pick(candidates, near, pin)
+            reused_nets[net] = chosen
+            if pin in ("CLK", "RESET_B", "SET_B"):
+                tree_candidates[chosen] = tree_nets(candidates, pin)
+            return chosen
+        if driver is None:
+            raise SystemExit(f"eco plan: net {net} of the new netlist has no driver and no match")
+        if driver[0] == "assign":
+            return resolve(driver[1], near, pin)
+        if driver[0] == "port":
+            raise SystemExit(f"eco plan: port {net} has no net in the layout")
+        cell_name, out_pin = driver
+        layout_net = new_net_name(net)
+        created_nets[net] = layout_net
+        copy_cell(cell_name, near)
+        return layout_net
+
+    def copy_cell(cell_name, near):
+        if cell_name in created_cells:
+            return
+        master, connections = new.cells[cell_name]
+        sequential = library.cells[master]["sequential"]
+        if sequential:
+            target = cell_name
+        else:
+            target = args.prefix + re.sub(r"[^\w.]", "_", cell_name)
+        created_cells[cell_name] = (target, master, {})
+        for pin, net in connections.items():
+            if library.direction(master, pin) == "output":
+                if net not in created_nets:
+                    created_nets[net] = new_net_name(net)
+                created_cells[cell_name][2][pin] = created_nets[net]
+        for pin, net in connections.items():
+            if library.direction(master, pin) != "output":
+                created_cells[cell_name][2][pin] = resolve(net, near, pin)
+
+    # New registers first, so that loops between them close on the created nets
+    for key in added:
+        name = new_registers[key]
+        master, connections = new.cells[name]
+        for pin, net in connections.items():
+            if library.direction(master, pin) == "output":
+                created_nets[net] = new_net_name(net)
+    for key in added:
+        copy_cell(new_registers[key], anchor)
+
+    # Changed inputs of kept registers
+    reconnect = []
+    for key, pins in sorted(changed.items()):
+        name = new_registers[key]
+        layout_name = layout_registers[key]
+        master, connections = new.cells[name]
+        near = locations.get(layout_name, anchor)
+        for pin in pins:
+            reconnect.append((layout_name, pin, resolve(connections[pin], near, pin)))
+
+    # Scan chain bridges around removed registers
+    bridges = []
+    for key in removed:
+        name = layout_registers[key]
+        master, connections = layout.cells[name]
+        scan_in = connections.get("SCD")
+        output = connections.get("Q")
+        if scan_in is None or output is None:
+            continue
+        frontier = [output]
+        seen = set()
+        while frontier:
+            net = frontier.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for cell, pin in layout_sig.loads.get(net, []):
+                cell_master = layout.cells[cell][0]
+                if pin == "SCD":
+                    bridges.append((cell, pin, scan_in))
+                elif re.match(r"sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal)", cell_master):
+                    frontier.append(layout.cells[cell][1]["X"])
+
+    # Tcl edits
+    lines = ["# Generated by flow/scripts/eco_plan.py from the routed layout and the new netlist. Do not edit."]
+    lines.append(f"set eco_anchor {{{anchor[0]:.3f} {anchor[1]:.3f}}}" if anchor else "set eco_anchor {}")
+    lines.append("set eco_new_nets {")
+    for net in sorted(set(created_nets.values())):
+        lines.append(f"  {tcl_quote(net)}")
+    lines.append("}")
+    lines.append("set eco_new_cells {")
+    for cell_name, (target, master, pins) in sorted(created_cells.items(), key=lambda item: item[1][0]):
+        pin_list = " ".join(f"{pin} {tcl_quote(def_name(net))}" for pin, net in sorted(pins.items()))
+        lines.append(f"  {{{tcl_quote(def_name(target))} {master} {{{pin_list}}}}}")
+    lines.append("}")
+    lines.append("set eco_reconnect {")
+    for cell, pin, net in reconnect:
+        lines.append(f"  {{{tcl_quote(def_name(cell))} {pin} {tcl_quote(def_name(net))}}}")
+    lines.append("}")
+    lines.append("set eco_tree_nets {")
+    for chosen, nets in sorted(tree_candidates.items()):
+        lines.append(f"  {tcl_quote(def_name(chosen))} {{{' '.join(tcl_quote(def_name(n)) for n in nets)}}}")
+    lines.append("}")
+    lines.append("set eco_removed {")
+    for key in removed:
+        lines.append(f"  {tcl_quote(def_name(layout_registers[key]))}")
+    lines.append("}")
+    lines.append("set eco_bridges {")
+    for cell, pin, net in bridges:
+        lines.append(f"  {{{tcl_quote(def_name(cell))} {pin} {tcl_quote(def_name(net))}}}")
+    lines.append("}")
+    open(args.out, "w").write("\n".join(lines) + "\n")
+
+    with open(args.report, "w") as report:
+        print(f"layout netlist {args.layout}: {len(layout.cells)} cells, {len(layout_registers)} registers",
+              file=report)
+        print(f"new netlist {args.new}: {len(new.cells)} cells, {len(new_registers)} registers", file=report)
+        print(f"registers added {len(added)}, removed {len(removed)}, changed {len(changed)}", file=report)
+        for key in added:
+            print(f"  added    {key}", file=report)
+        for key in removed:
+            print(f"  removed  {key}", file=report)
+        for key, pins in sorted(changed.items()):
+            print(f"  changed  {key} ({', '.join(pins)})", file=report)
+        gates = [c for c in created_cells if not library.cells[created_cells[c][1]]["sequential"]]
+        print(f"gates copied {len(gates)}, nets created {len(set(created_nets.values()))}, "
+              f"layout nets used {len(reused_nets)}", file=report)
+        for cell_name in sorted(created_cells):
+            target, master, pins = created_cells[cell_name]
+            print(f"  cell {target} {master}", file=report)
+        for net, layout_net in sorted(reused_nets.items()):
+            print(f"  uses {layout_net} for {net}", file=report)
+        for cell, pin, net in bridges:
+            print(f"  scan bridge {cell}/{pin} to {net}", file=report)
+    print(open(args.report).read().split("\n  ")[0])
+
+
+if __name__ == "__main__":
+    main()
