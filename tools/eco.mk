@@ -17,7 +17,7 @@ eco-synth: eco-sources
 	cp $(eco_synth_dir)/loess_tpg.v $(eco_dir)/synth.v
 
 eco_results = $(build_dir)/results/sky130hd/loess_tpg/$(ECO_VARIANT)
-eco_flow_make = $(flow_make) FLOW_VARIANT=$(ECO_VARIANT)
+eco_flow_make = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(flow_make))
 eco_plan_dir = $(eco_dir)/plan
 eco_cell_lib = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 eco_sram_lef = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
@@ -40,7 +40,8 @@ eco-layout: eco-plan
 	  $(build_dir)/reports/sky130hd/loess_tpg/$(ECO_VARIANT)
 	cp $(flow_results)/6_final.odb $(eco_results)/6_eco_start.odb
 	cp $(flow_results)/6_final.sdc $(eco_results)/6_eco_start.sdc
-	ECO_EDITS=$(eco_plan_dir)/eco_edits.tcl $(eco_flow_make) run RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) \
+	ECO_EDITS=$(eco_plan_dir)/eco_edits.tcl \
+	ECO_SCAN_CHAINS=$(build_dir)/reports/sky130hd/loess_tpg/base/scan_chains.txt $(eco_flow_make) run RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) \
 	  RUN_LOG_NAME_STEM=6_0_eco
 	@[ -f $(eco_results)/6_1_fill.odb ] || { echo "eco-layout: the ECO stage wrote no database"; exit 1; }
 
@@ -52,3 +53,15 @@ eco-final: eco-layout
 	cp $(eco_results)/6_final.def $(eco_dir)/final.def
 	$(KLAYOUT) -zz -rd input=$(eco_results)/6_final.gds -rd output=$(eco_dir)/final.gds \
 	  -r flow/scripts/gds_pins.py
+
+# Hand-off views of release 1.1, built and read back by the release's own hand-off rules on the variant
+eco_handoff_vars = FLOW_VARIANT=$(ECO_VARIANT) HANDOFF_DIR=$(ECO_DIR)/handoff \
+	HANDOFF_CHECK_OUT=$(ECO_DIR)/handoff_check HANDOFF_GDS=$(ECO_DIR)/final.gds HANDOFF_COMMITTED=handoff/eco1
+
+.PHONY: eco-handoff-check eco-handoff-update
+
+eco-handoff-check:
+	$(MAKE) --no-print-directory $(eco_handoff_vars) handoff-check
+
+eco-handoff-update:
+	$(MAKE) --no-print-directory $(eco_handoff_vars) handoff-update

@@ -2,6 +2,7 @@
 
 HANDOFF_DIR ?= $(BUILD_DIR)/handoff
 HANDOFF_CHECK_OUT ?= $(BUILD_DIR)/handoff_check
+HANDOFF_GDS ?= $(BUILD_DIR)/final.gds
 HANDOFF_CORNERS ?= ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES ?= func shift
 
@@ -33,8 +34,9 @@ handoff_check_args = --dir $(handoff_dir) --def $(flow_results)/6_final.def \
 
 .PHONY: handoff handoff-views handoff-check handoff-self-test handoff-update
 
-handoff: flow-final
+handoff: flow-final eco-final
 	$(MAKE) --no-print-directory handoff-check
+	$(MAKE) --no-print-directory eco-handoff-check
 
 handoff-views: $(handoff_views)
 
@@ -51,7 +53,7 @@ handoff-update: handoff-check
 	cp $(handoff_dir)/loess_tpg.lef $(handoff_libs) $(handoff_shift_libs) $(HANDOFF_COMMITTED)/
 
 # GDS
-$(handoff_dir)/loess_tpg.gds: $(build_dir)/final.gds
+$(handoff_dir)/loess_tpg.gds: $(HANDOFF_GDS)
 	mkdir -p $(@D)
 	cp $< $@
 

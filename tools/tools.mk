@@ -10,11 +10,12 @@ NUM_CORES ?= 4
 BUILD_DIR ?= build/loess_tpg
 
 RTL_FILES ?= $(wildcard rtl/*.sv)
+FLOW_VARIANT ?= base
 FLOW_SDC ?= constraints/loess_tpg_func.sdc
 
 build_dir = $(abspath $(BUILD_DIR))
 synth_dir = $(build_dir)/synth
-flow_results = $(build_dir)/results/sky130hd/loess_tpg/base
+flow_results = $(build_dir)/results/sky130hd/loess_tpg/$(FLOW_VARIANT)
 flow_staged = $(flow_results)/1_2_yosys.v $(flow_results)/1_2_yosys.sdc
 
 # laypnr's tree builder takes a skew bound of its own (0.5 ns), which the flow settings add to CTS_ARGS.
@@ -22,7 +23,7 @@ CTS_TOOL_ARGS ?= -max_skew 0.5
 
 flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(build_dir) \
-	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" \
+	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" FLOW_VARIANT=$(FLOW_VARIANT) \
 	$(foreach file,$(flow_staged),-o $(file))
 
 .PHONY: synth flow-floorplan flow-place flow-cts flow-route flow-final equivalence
