@@ -41,8 +41,8 @@ floorplan-check: flow-place
 	$(PYTHON) checks/floorplan_check.py --def $(placed_def) --config flow/config.mk
 	$(PYTHON) checks/floorplan_check.py --def $(placed_def) --config flow/config.mk --self-test tests/cases/floorplan
 
-ci: bench unit-tests flow-place equivalence early floorplan-check restart-record-self-test four-state-self-test \
-	scan-kill-proof scan-kill-proof-self-test
+ci: bench eco-bench unit-tests flow-place equivalence early floorplan-check restart-record-self-test \
+	four-state-self-test scan-kill-proof scan-kill-proof-self-test
 
 # Whole sign-off
 # The layout is rebuilt from the sources to GDS, the sign-off command judges it, and the project's own checks measure
@@ -57,7 +57,12 @@ own_self_tests = floorplan-self-test notch-self-test reset-tree-self-test clock-
 	scan-kill-proof-self-test
 
 signoff: flow-final
-	$(MAKE) -k handoff-check signoff-run own-checks own-self-tests handoff-self-test
+	$(MAKE) -k handoff-check signoff-run own-checks own-self-tests handoff-self-test eco-signoff
+
+# Release 1.1 after release 1.0: the ECO on the rebuilt 1.0 database, its hand-off views, its sign-off run and the
+# own checks on its layout
+eco-signoff: eco-final
+	$(MAKE) -k eco-handoff-check eco-signoff-run eco-own-checks
 
 # The run applies the release bars, so that any item left open fails it.
 signoff-run:
@@ -116,6 +121,36 @@ $(ECO_DIR)/design.json: $(eco_inputs)
 
 eco-bench: eco-sources
 	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out $(SIGNOFF_OUT)/eco1_bench
+
+# Sign-off of release 1.1
+# The ECO's own layout checks are the release's, run on the ECO's DEF, GDS and netlists.
+eco_results = $(BUILD_DIR)/results/sky130hd/loess_tpg/eco1
+eco_reports = $(BUILD_DIR)/reports/sky130hd/loess_tpg/eco1
+eco_check_vars = final_def=$(ECO_DIR)/final.def final_gds=$(ECO_DIR)/final.gds \
+	CLOCK_TREE_DEF=$(ECO_DIR)/final.def CLOCK_TREE_PARASITICS=$(SIGNOFF_OUT)/eco1_full/parasitics \
+	CLOCK_TREE_OUT=$(ECO_DIR)/clock_tree \
+	RESET_TIMING_DEF=$(ECO_DIR)/final.def RESET_TIMING_PARASITICS=$(SIGNOFF_OUT)/eco1_full/parasitics \
+	RESET_TIMING_OUT=$(ECO_DIR)/reset_timing \
+	SIM_RTL_FILES="$(wildcard $(eco_src)/rtl/*.sv)" SIM_SYNTH_NETLIST=$(ECO_DIR)/synth.v \
+	SIM_FINAL_NETLIST=$(eco_results)/6_final.v SIM_SCAN_CHAINS=$(eco_reports)/scan_chains.txt \
+	NETLIST_SIM_BUILD=$(ECO_DIR)/netlist_sims
+eco_own_checks = utilization-check notch-check reset-tree-check clock-tree-check scan-shift four-state reset-timing
+
+# The frozen comparison lists the cells that the ECO stage removed, taken from its own report.
+eco_frozen_reason = The ECO replaces the plain synchronizer of the readout vote error (u_sync_vote_ro) by the \
+	triplicated request, and rebuilds the vote-error OR tree in front of u_config_regs.vote_seen. Every other \
+	removed cell drove only those two, so the ECO stage swept it as unloaded. No cell of the start moved.
+
+eco-frozen-update:
+	$(PYTHON) flow/scripts/eco_frozen.py --removed $(eco_reports)/6_eco_removed.txt \
+	  --start $(BUILD_DIR)/final.def --keep ports pins pin_order outline placement \
+	  --reason "$(eco_frozen_reason)" --out signoff/loess_tpg_eco1.frozen.toml
+
+eco-signoff-run:
+	signoff run $(ECO_CONFIG) --release -j $(NUM_CORES) --out $(SIGNOFF_OUT)/eco1_full
+
+eco-own-checks:
+	$(MAKE) -k $(eco_check_vars) $(eco_own_checks)
 
 clean:
 	rm -rf $(BUILD_DIR) $(ECO_DIR) $(SIGNOFF_OUT)

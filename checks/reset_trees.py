@@ -14,9 +14,10 @@ from floorplan_check import Failure, default_lefs, statements, unescape
 RESET_PORTS = ("rst_core_n", "rst_ro_n", "rst_ref_n")
 ASYNC_PINS = {"RESET_B", "SET_B"}
 CLOCK_PINS = {"CLK", "CLK_N", "GATE", "GATE_N"}
-# Register copies: tmr_reg and tmr_fanout copies, and the supervisor's previous samples and synchronizer stages,
-# which are held per copy outside those modules.
-COPY_NAME = re.compile(r"\.(?:copy_|previous_|u_status_sync_|u_activity_sync_)([abc])(?:_\d)?\b")
+# Register copies: tmr_reg and tmr_fanout copies, the supervisor's previous samples and synchronizer stages, and the
+# vote-error request's synchronizer stages and seen flags, which are held per copy outside those modules.
+COPY_NAME = re.compile(r"\.(?:copy_|previous_|u_status_sync_|u_activity_sync_|u_ack_sync_|u_request_sync_|seen_)"
+                       r"([abc])(?:_\d)?\b")
 SYNC_NAME = re.compile(r"^(u_reset_\w+)\.u_sync_([abcd])\.")
 KILL_NAME = re.compile(r"^u_supervisor\.u_(core|ro)\.u_kill\.copy_([abc])\b")
 ROOT_COPY_NAME = re.compile(r"^u_root_(core|ro)\.(?:u_enable_sync_([abc])\.stage[12]|activity_([abc])\[\d\]"

@@ -58,11 +58,11 @@ diff -ruN a/rtl/loess_tpg.sv b/rtl/loess_tpg.sv
    // The root's enable flop forces the outputs while a gate is closed, so a receiver on a running clock never takes
 diff -ruN a/rtl/vote_request.sv b/rtl/vote_request.sv
 --- a/rtl/vote_request.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/vote_request.sv	2026-12-20 22:58:24.231920273 +0000
-@@ -0,0 +1,187 @@
++++ b/rtl/vote_request.sv	2026-12-20 23:05:34.315898447 +0000
+@@ -0,0 +1,188 @@
 +// Vote-error request from one clock domain to the error counter on another
 +//
-+// A disagreement in the source domain raises a request that stays up until the destination side has seen it and
++// A disagreement in the source domain raises a request that stays up until the destination side has taken it and
 +// its acknowledge has come back, so neither a stopped destination clock nor a closed gate can lose it. The
 +// destination gives a one-cycle count pulse for each request. Disagreements that come while a request or its
 +// acknowledge is up are held in a pending flag and raise the next request. Both sides are triplicated with voted
@@ -156,27 +156,28 @@ diff -ruN a/rtl/vote_request.sv b/rtl/vote_request.sv
 +  end
 +
 +  // Acknowledge synchronizers
-+  // They leave reset at 1, so that after a readout reset no request rises before the true acknowledge has come
-+  // through. A seen flag still high from a request that the reset withdrew would otherwise withdraw the next one
-+  // before the core side took it.
++  // Each acknowledges from its copy's request synchronizer, so the request falls only once the core side holds it
++  // in a register that a stop of clk_core keeps. They leave reset at 1, so that after a readout reset no request
++  // rises before the true acknowledge has come through. A request that the reset withdrew may still be held on the
++  // core side, and would otherwise withdraw the next one before the core side took it.
 +  sync_2ff #(.RESET(1'b1)) u_ack_sync_a (
 +    .clk   (source_clk),
 +    .rst_n (source_rst_a_n),
-+    .d     (seen_a),
++    .d     (taken_a),
 +    .q     (ack_a)
 +  );
 +
 +  sync_2ff #(.RESET(1'b1)) u_ack_sync_b (
 +    .clk   (source_clk),
 +    .rst_n (source_rst_b_n),
-+    .d     (seen_b),
++    .d     (taken_b),
 +    .q     (ack_b)
 +  );
 +
 +  sync_2ff #(.RESET(1'b1)) u_ack_sync_c (
 +    .clk   (source_clk),
 +    .rst_n (source_rst_c_n),
-+    .d     (seen_c),
++    .d     (taken_c),
 +    .q     (ack_c)
 +  );
 +

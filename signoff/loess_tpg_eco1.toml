@@ -1,5 +1,5 @@
 # Release 1.1: the functional ECO on the routed database of release 1.0, with the patched RTL and bench
-include = ["signoff/loess_tpg_eco1.limits.toml", "signoff/loess_tpg.sources.toml"]
+include = ["signoff/loess_tpg_eco1.limits.toml", "signoff/loess_tpg.sources.toml", "signoff/loess_tpg_eco1.frozen.toml"]
 design = "build/eco1/design.json"
 
 [files]
@@ -114,8 +114,8 @@ reason = "Each copy of the readout vote-error request is a clk_ro flop that stay
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ro_vote.seen_a", "u_ro_vote.seen_b", "u_ro_vote.seen_c"]
-reason = "Each copy of the core side's seen flag is the acknowledge of the readout vote-error request. It is a clk_core flop that enters a two-flop synchronizer of its own on clk_ro, and the readout side votes the three synchronized copies."
+from = ["u_ro_vote.u_request_sync_a.stage2", "u_ro_vote.u_request_sync_b.stage2", "u_ro_vote.u_request_sync_c.stage2"]
+reason = "The second stage of each request synchronizer copy on clk_core is the acknowledge of the readout vote-error request. It enters a two-flop synchronizer of its own on clk_ro, and the readout side votes the three synchronized copies. The same stage also feeds the core side's vote, which is logic inside clk_core."
 
 # Targets of the ECO
 # Vote disagreements that the bench caused and CNT_VOTE did not count

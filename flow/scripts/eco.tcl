@@ -61,6 +61,7 @@ foreach bridge $eco_bridges {
 
 # Removed registers
 set removed_places {}
+set removed_cells {}
 foreach inst_name $eco_removed {
   set inst [find_inst $inst_name]
   lappend removed_places [$inst getLocation]
@@ -69,7 +70,25 @@ foreach inst_name $eco_removed {
     $iterm disconnect
   }
   odb::dbInst_destroy $inst
+  lappend removed_cells $inst_name
   utl::info FLW 943 "ECO: removed $inst_name"
+}
+
+# Scan chains without the removed registers, whose places the bridges above closed
+set chains_in [open $::env(ECO_SCAN_CHAINS) r]
+set chains_out [open $::env(REPORTS_DIR)/scan_chains.txt w]
+set dropped 0
+while { [gets $chains_in line] >= 0 } {
+  if { [lsearch -exact $eco_removed [lindex $line 1]] >= 0 } {
+    incr dropped
+    continue
+  }
+  puts $chains_out $line
+}
+close $chains_in
+close $chains_out
+if { $dropped != [llength $eco_bridges] } {
+  utl::error FLW 951 "ECO: $dropped removed registers in the scan chains, but [llength $eco_bridges] bridges"
 }
 
 # New nets and cells
@@ -164,6 +183,7 @@ while { [llength $frontier] > 0 } {
         }
       }
       utl::info FLW 948 "ECO: removed unloaded [$inst getName] ([$master getName])"
+      lappend removed_cells [$inst getName]
       odb::dbInst_destroy $inst
       incr swept
     }
@@ -341,6 +361,12 @@ for { set round 0 } { $round < 3 && [check_antennas] } { incr round } {
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
+
+set out [open $::env(REPORTS_DIR)/6_eco_removed.txt w]
+foreach name [lsort $removed_cells] {
+  puts $out $name
+}
+close $out
 
 set out [open $::env(REPORTS_DIR)/6_eco_nets.txt w]
 foreach name [lsort [dict keys $touched_nets]] {
