@@ -25,6 +25,7 @@ include checks/scan_kill_proof.mk
 include tools/handoff.mk
 include tools/mutants.mk
 include tools/eco.mk
+include tools/vote_count.mk
 
 # Testbench runs on the RTL, their coverage, and mutants of the RTL against them
 bench:
@@ -135,6 +136,7 @@ eco_check_vars = final_def=$(ECO_DIR)/final.def final_gds=$(ECO_DIR)/final.gds \
 	SIM_FINAL_NETLIST=$(eco_results)/6_final.v SIM_SCAN_CHAINS=$(eco_reports)/scan_chains.txt \
 	NETLIST_SIM_BUILD=$(ECO_DIR)/netlist_sims
 eco_own_checks = utilization-check notch-check reset-tree-check clock-tree-check scan-shift four-state reset-timing
+eco_vote_checks = vote-count vote-count-release10 vote-count-self-test
 
 # The frozen comparison lists the cells that the ECO stage removed, taken from its own report.
 eco_frozen_reason = The ECO replaces the plain synchronizer of the readout vote error (u_sync_vote_ro) by the \
@@ -151,6 +153,7 @@ eco-signoff-run:
 
 eco-own-checks:
 	$(MAKE) -k $(eco_check_vars) $(eco_own_checks)
+	$(MAKE) -k $(eco_vote_checks)
 
 clean:
 	rm -rf $(BUILD_DIR) $(ECO_DIR) $(SIGNOFF_OUT)
