@@ -52,10 +52,10 @@ ci: bench eco-bench unit-tests flow-place equivalence early floorplan-check rest
 final_def = $(BUILD_DIR)/final.def
 final_gds = $(BUILD_DIR)/final.gds
 own_checks = utilization-check notch-check reset-tree-check clock-tree-check scan-shift four-state restart-record \
-	upset-record upset-window reset-timing scan-kill-proof
+	upset-record upset-window reset-timing scan-kill-proof release10-unchanged
 own_self_tests = floorplan-self-test notch-self-test reset-tree-self-test clock-tree-self-test scan-shift-self-test \
 	four-state-self-test restart-record-self-test upset-record-self-test reset-timing-self-test \
-	scan-kill-proof-self-test
+	scan-kill-proof-self-test release10-unchanged-self-test
 
 signoff: flow-final
 	$(MAKE) -k handoff-check signoff-run own-checks own-self-tests handoff-self-test eco-signoff
@@ -154,6 +154,13 @@ eco-signoff-run:
 eco-own-checks:
 	$(MAKE) -k $(eco_check_vars) $(eco_own_checks)
 	$(MAKE) -k $(eco_vote_checks)
+
+# Release 1.0 rebuilt unchanged: its final DEF and netlist against the hashes of its release run
+release10-unchanged:
+	$(PYTHON) checks/release_hashes.py --expect runs/release10_hashes.txt
+
+release10-unchanged-self-test:
+	$(PYTHON) checks/release_hashes.py --expect runs/release10_hashes.txt --self-test
 
 clean:
 	rm -rf $(BUILD_DIR) $(ECO_DIR) $(SIGNOFF_OUT)

@@ -391,3 +391,72 @@ were fixed in the text alone: the plan and, for G2, the reason of the kill cross
        cycles) against the two root cycles that close the gate.
      - by reading
 
+
+Review of the release 1.1 change
+================================
+
+Release 1.1 adds a crossing and a handshake (the readout vote request), so it got the same review. The requirements,
+the plan, the interface specification and the RTL patch were given, and nothing else, to a reviewer who had no part
+in the change. H1 was found before that, while the interface specification was written, and the reviewer saw its
+fix. H1 and H2 were fixed in the RTL patch, with the plan and the interface specification brought up to date. H3 and
+H4 were fixed in the text alone.
+
+The cases named below are those of the vote-count testbench (``tests/vote_count``, added by the test patch of release
+1.1 and run by ``make vote-count`` on the patched RTL and both netlists).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The acknowledge synchronizers left the readout reset at 0, while the core side could still hold the last
+       request (during a clk_core stop, or for a few core cycles after a short readout reset). A request raised just
+       after the reset took that stale acknowledge and fell before the core side saw it, so its count was lost.
+     - serious
+     - The acknowledge synchronizers leave the readout reset at 1, so no request rises until the true acknowledge
+       has fallen. A disagreement in the meantime waits in the pending flag and counts once after that.
+     - a case with the request counted, clk_core stopped, a readout reset during the stop and an upset after it,
+       one count expected for the upset (planned)
+   * - H2
+     - The acknowledge came from the seen copies. With a request taken by the synchronizers but not yet by the seen
+       copies when clk_core stopped, a readout reset during the stop let the acknowledge fall, and a new
+       disagreement raised the next request before the restart. The synchronizers' second stage never went low
+       between the two requests, and the second count was lost.
+     - serious
+     - Each acknowledge synchronizer takes the second stage of its own request synchronizer. The request falls only
+       once the core side holds it in a register that a clk_core stop keeps, and the acknowledge stays up while the
+       core side holds any request from the second stage on.
+     - a case with the request in the second stage but not in the seen copies at a clk_core stop, a readout reset
+       during the stop and an upset after it, two counts expected (planned)
+   * - H3
+     - The bound of 106.1 ns, a readout reset 125 ns after an upset (one, already counted) and a core reset 150 ns
+       after it (none after the release) hold only when no handshake is in progress. A second disagreement held in
+       the pending flag was counted up to about 315 ns later, a readout reset 161 ns after it gave zero, and a core
+       reset 161 ns after it gave one after the release.
+     - documentation
+     - These rows hold for a disagreement that meets no request or acknowledge, with limits recomputed for the new
+       acknowledge path (56.2 ns for a readout reset, 125 ns for a core reset). A disagreement in the pending flag
+       is counted within 278.0 ns, once after a readout reset 228.1 ns or more after it, and not again after a core
+       reset 296.9 ns or more after it. The plan derives the limits.
+     - ro_reset_long_before_a to _c (readout reset 10 to 30 core cycles after the upset, one),
+       ro_reset_just_before_a to _c (0 to 2 core cycles, zero or one), core_reset_long_before_a to _c (40 core
+       cycles, none), core_reset_just_before_a to _c (0 to 4 core cycles, zero or one); next_cycle_two_registers,
+       next_cycle_two_copies, next_cycle_six and core_stop_three for counts through the pending flag (two); resets
+       after a disagreement in the pending flag (planned)
+   * - H4
+     - Every readout disagreement was said to raise the request at the second clk_ro edge. A disagreement of the
+       request and pending copies goes straight into the next state and raises it at the first.
+     - documentation
+     - Worded in the interface specification and the plan.
+     - running_request_a to _c and core_stop_request_b count one for an upset of a request copy; the edge by
+       reading
+
+The review found these sound: the crossing structure (one flop into each first stage), the 22 new flip-flops with
+21 on trees A, B and C and the count register on tree D, a single upset of every new flop, clock stops at every
+phase of the handshake, resets of either domain at every phase and with the copies released one edge apart, bursts
+(two counts per handshake at most), and freedom from deadlock from any state, including the state a scan shift leaves.

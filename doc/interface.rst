@@ -4,7 +4,8 @@ LOESS-TPG interface
 
 This is what the outside world sees of ``loess_tpg``: the ports, the fast-command stream and its configuration
 packets, the registers, the trigger word and trig_busy, and the readout stream with its events and register replies.
-The design behind it is described in the plan. Everything here can be checked from the ports.
+The design behind it is described in the plan. Everything here can be checked from the ports. The text describes
+release 1.1, and the release notes at the end give what release 1.0 did differently.
 
 Clocks and ports
 ================
@@ -327,14 +328,112 @@ The counters have 16 bits. All but CNT_EVENTS saturate at 0xFFFF. They are clear
 COMMAND[1]. STATUS[3] is 1 from reset until the first BC0, and STATUS[4] is 1 after any reset until the FIFO has
 reopened.
 
-CNT_VOTE counts one for every core cycle in which a triplicated register of the core or readout domain has a
-disagreeing copy. A release of a reset can add one, because the three copies may leave reset one edge apart. A
-readout disagreement reaches the count through a synchronizer on the gated core clock, so one that comes and goes
-while the core gate is closed is not counted. A disagreement of the supervisor's state, enable or kill copies (on
-clk_ref) raises a request that is held until clk_core runs through its gate, and counts one when the core side
-first sees it. Further supervisor disagreements that come while a request and its acknowledge are up count one more
-between them. For example, an upset of one state copy during a stop of clk_core adds one to CNT_VOTE at the first
-gated edge after the restart. The supervisor's previous samples and synchronizer stages are not counted.
+CNT_VOTE
+--------
+
+CNT_VOTE counts one for every core cycle in which a triplicated register of the core domain has a disagreeing copy,
+or in which a request from the readout or the supervisor domain is counted. Disagreements and requests that fall in
+the same core cycle count one together. A single upset of one copy is one disagreement, because the voted feedback
+rewrites the copy at the next edge of its clock.
+
+A disagreement of a triplicated register on clk_ro (in the readout or the read side of the FIFO) raises a request at
+the second clk_ro edge after it. A disagreement of the request and pending copies themselves raises it at the first
+edge, because their mismatch goes straight into the next state. The request is held in three copies until the core
+side has taken it and its acknowledge has come back, and the core side counts it once. CNT_VOTE steps at the fifth
+core edge after the request rises, or at the sixth when the synchronizer takes the request one edge late. When no
+request or acknowledge is up and both clocks run, that is at most two clk_ro periods and six core periods (106.1 ns)
+after the disagreement.
+
+The acknowledge comes back from the second stage of the core side's synchronizers. The request falls at the third to
+sixth clk_ro edge after it rose, and the acknowledge falls at the second to fifth clk_ro edge after the request. The
+next request can rise at the following edge, at most 12 clk_ro periods (187.5 ns) after the last one rose. A
+disagreement that comes while a request or its acknowledge is up sets one pending flag, which raises the next request
+once the acknowledge has fallen. The disagreements within one handshake therefore count two at most. A disagreement that
+waits in the pending flag steps CNT_VOTE at most 13 clk_ro periods and six core periods (278.0 ns) after it, with both
+clocks running.
+
+The table gives the count of one upset with no other request or acknowledge up, unless a row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Readout disagreement
+     - CNT_VOTE
+   * - One upset of one readout copy, both clocks running
+     - Exactly one, within 106.1 ns.
+   * - The same while a request or its acknowledge is up
+     - One, through the pending flag, within 278.0 ns. It counts together with any other disagreement already
+       waiting there.
+   * - The same while clk_core is stopped or the core gate is closed
+     - Exactly one, after the restart. The request waits, and CNT_VOTE steps at the fifth gated core edge after the
+       restart.
+   * - The same while clk_ro is stopped or the readout gate is closed
+     - Exactly one, after the clk_ro restart. The upset copy keeps its value until the first gated clk_ro edge,
+       which rewrites it, and the request rises at the second.
+   * - The same while both clocks are stopped
+     - Exactly one, once both clocks run again.
+   * - One upset of a request or pending copy
+     - Counted like any readout disagreement, but from the first clk_ro edge after the upset. It raises a request,
+       or sets the pending flag while a request or its acknowledge is up.
+   * - One upset of a seen copy on the core side
+     - One, at the third core edge after the upset.
+   * - One upset of a synchronizer stage of the request or the acknowledge
+     - None. The vote of the other two copies holds.
+   * - Two or more disagreements within one handshake
+     - Two at most, one for the request and one for the pending flag.
+
+A reset of either domain can meet a request or its acknowledge. The core reset clears CNT_VOTE and the core side of
+the request (its synchronizers, seen copies and count). The readout reset clears the readout registers and the
+request and pending copies, and sets the acknowledge synchronizers to 1. The times below run from the disagreement to
+the assertion of the reset, with both clocks running unless a stop is named. A single disagreement is one that met
+no request or acknowledge, and a pending one is one that waited in the pending flag.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Reset meets
+     - CNT_VOTE
+   * - Core reset, upset of a readout copy during it
+     - Exactly one, after the release. The request waits in the readout domain.
+   * - Core reset 125 ns (eight clk_ro periods) or more after a single disagreement
+     - None after the release. The request has been counted and has fallen, and the count is cleared with the
+       counter.
+   * - Core reset less than 125 ns after a single disagreement
+     - Zero or one after the release.
+   * - Core reset 296.9 ns (19 clk_ro periods) or more after a pending disagreement
+     - None after the release.
+   * - Core reset less than 296.9 ns after a pending disagreement
+     - Zero to two after the release, one for a request still up and one for the pending flag.
+   * - Readout reset, upset of a readout copy during it
+     - None. The copies are held in reset, so they never disagree.
+   * - Readout reset 56.2 ns (two clk_ro and two core periods) or more after a single disagreement
+     - One. The first synchronizer stage has taken the request, and the core side counts it.
+   * - Readout reset less than 56.2 ns after a single disagreement
+     - Zero or one. A request that the first synchronizer stage has not taken is discarded. For example, an upset
+       during a clk_core stop followed by a readout reset before the restart counts zero.
+   * - Readout reset 228.1 ns (13 clk_ro and two core periods) or more after a pending disagreement
+     - One.
+   * - Readout reset less than 228.1 ns after a pending disagreement
+     - Zero or one. The reset clears the pending flag.
+   * - Readout reset while the second synchronizer stage or the seen copies hold a request (for example during a
+       clk_core stop)
+     - That request counts one, at the restart if it has not counted before. The acknowledge synchronizers leave
+       reset at 1 and follow the second stage, so no request rises until the core side has dropped the old one and
+       the acknowledge has fallen. Disagreements in the meantime wait in the pending flag and count exactly one,
+       after that.
+   * - Readout reset while only the first synchronizer stage holds a request (during a clk_core stop)
+     - That request counts one at the restart. If a disagreement raises a new request before the restart, the two
+       count one together, because the first stage still holds the old request when the new one reaches it.
+   * - Release of either reset
+     - Can add one, because the three copies of a register may leave reset one edge apart.
+
+A disagreement of the supervisor's state, enable or kill copies (on clk_ref) raises a request that is held until
+clk_core runs through its gate, and counts one when the core side first sees it. Further supervisor disagreements
+that come while a request and its acknowledge are up count one more between them. For example, an upset of one state
+copy during a stop of clk_core adds one to CNT_VOTE at the first gated edge after the restart. The supervisor's
+previous samples and synchronizer stages are not counted.
 
 Error injection
 ---------------
@@ -679,4 +778,20 @@ stops transfers, clears its own pointer on its own clock and acknowledges. The s
 request only after it has seen the peer's acknowledge low at two successive edges, and drops hold one edge after its
 request completes, so a stale acknowledge from an earlier handshake can never reopen it. The FIFO opens only after
 both sides have seen the handshake complete. While it is closed STATUS[4] = 1. A stopped clock on either side only
-delays the reopening. The protocol models of the event path check this handshake (``model/README.rst``).
+delays the reopening. The protocol models of the event path check this handshake.
+
+Release notes
+=============
+
+This specification describes release 1.1. Release 1.0 (commit 82d48e5) differs only in how CNT_VOTE counts a
+disagreement of the readout registers, which it took through a plain two-flop synchronizer on the gated core clock.
+Its text for CNT_VOTE read as follows.
+
+   CNT_VOTE counts one for every core cycle in which a triplicated register of the core or readout domain has a
+   disagreeing copy. A release of a reset can add one, because the three copies may leave reset one edge apart. A
+   readout disagreement reaches the count through a synchronizer on the gated core clock, so one that comes and goes
+   while the core gate is closed is not counted. A disagreement of the supervisor's state, enable or kill copies (on
+   clk_ref) raises a request that is held until clk_core runs through its gate, and counts one when the core side
+   first sees it. Further supervisor disagreements that come while a request and its acknowledge are up count one more
+   between them. For example, an upset of one state copy during a stop of clk_core adds one to CNT_VOTE at the first
+   gated edge after the restart. The supervisor's previous samples and synchronizer stages are not counted.

@@ -11,8 +11,8 @@ crossing rate, so every datapath unit serves two channels or two strips, one in 
 The block is one flat level, ``loess_tpg``, in sky130hd with ten sky130_sram_2kbyte_1rw1r_32x512_8 macros. Its outline
 is an L around a fixed northeast notch that holds the PLL, the link receiver and the serializers. This page is the
 specification of the design: units, memories, clocks, triplication and floorplan, with the sizes and margins derived.
-What is seen at the ports and registers is specified in the interface specification (``doc/interface.rst``), and what
-the chip must provide in ``doc/integration.rst``.
+What is seen at the ports and registers is specified in the interface specification, and what the chip must provide
+in the integration notes.
 
 Targets
 =======
@@ -62,6 +62,13 @@ counters). It adds no flip-flop. The fourth, at 1b01985, is for the review of F9
 copy gets its own previous sample in the monitor, the roots are built without the copies that nothing reads, and a
 supervisor vote error is held until clk_core counts it. Synthesis gives 8,997 flip-flops against 8,999 at
 23ceeea, and two majority cells instead of three.
+
+Release 1.0 was signed off at 82d48e5, from the layout built at 410c206 (run r17). Release 1.1 changes the function so
+that CNT_VOTE counts every vote disagreement of the readout domain (see Vote error collection). It is an ECO on the
+routed database of release 1.0. rtl/ and tb/ stay as in release 1.0, so that make still rebuilds that database. The
+RTL change is a patch in eco/ that make applies to a copy of the sources. It adds the module vote_request, whose 22
+flip-flops replace the two of the plain synchronizer, and a scripted ECO on the routed 1.0 database adds the new
+cells. The ECO has a sign-off configuration of its own with the same limits.
 
 Units and pipeline
 ==================
@@ -126,6 +133,10 @@ Units and pipeline
      - 1
      - core to ro
      - 16 words with start and end marks, Gray pointers, reset handshake
+   * - vote_request
+     - 1
+     - ro to core
+     - request that carries readout vote errors to CNT_VOTE (release 1.1)
    * - readout
      - 1
      - ro
@@ -783,6 +794,8 @@ Triplication
    * - every register of the supervisor, the enable synchronizers and activity counters of the clk_core and clk_ro
        roots, the clk_core root's restart register
      - error counters
+   * - request, pending, synchronizer and seen flops of the readout vote request (release 1.1)
+     - the vote request's count register
 
 A tmr_reg holds three copies and computes the next state from the majority vote, so a flipped copy is rewritten at
 the next edge. Its mismatch output feeds CNT_VOTE. Control is triplicated because an upset there persists, as a
@@ -796,6 +809,128 @@ rate evaluation in 65nm readout ASICs (section SEE hardening at RTL level).
 The three copies of a register are reset by the A, B and C trees, which share no cell, so one transient on a reset
 net clears at most one copy. Synthesis keeps every copy, because merging equal registers would fold the three into
 one.
+
+The readout vote request of release 1.1 is control state, so its request and pending flags, its synchronizers and its
+seen flops are held in three copies on trees A, B and C of their own domain. The requirements triplicate control
+registers and state machines with voted feedback, and a request can wait through a whole clock stop, so an upset of a
+single flop there would lose a count or add one. The request and pending copies load their next state from the vote of
+all three. The seen copies load the vote of the three request synchronizers, so a flipped copy is rewritten at the next
+edge in both cases. The synchronizer copies carry no feedback and are voted where they are read, and each acknowledge
+synchronizer reads the second stage of its own request synchronizer. The one-cycle count register and CNT_VOTE stay
+single on tree D, like the other error counters. The count register holds a request's count for one core cycle only, so
+an upset there adds or drops one count, as an upset in the counter's own path does. The reset-tree check must cover the
+21 new flops on trees A, B and C in the ECO layout, as it covers every other copy.
+
+Vote error collection
+---------------------
+
+Every triplicated register has a mismatch output. Those of the core domain are ORed into one signal that
+config_regs registers and adds to CNT_VOTE, so a core disagreement steps the counter at the second core edge after
+it, and disagreements in one core cycle count one. The supervisor's and the readout's mismatches are registered in
+their own domain before they cross, so a combinational glitch of a voter is never counted. A supervisor mismatch
+then raises a request on clk_ref that waits for the core side (see Supervisor).
+
+In release 1.0 the registered readout mismatch (ro_vote_error_q) crossed through one two-flop synchronizer on the
+gated core clock, so a mismatch that came and went while the core gate was closed was lost. Release 1.1 replaces
+that synchronizer with vote_request, a four-phase handshake in three copies.
+
+1. ro_vote_error_q, or a disagreement of the request and pending copies, raises the request at the next clk_ro edge
+   when neither the request nor its acknowledge is up. Otherwise it sets the pending flag. The copies' own mismatch
+   enters the next state without a register, so it raises the request one clk_ro edge earlier than a readout
+   mismatch does.
+2. Each request copy crosses to clk_core through a two-flop synchronizer of its own, on core tree A, B or C. The
+   seen copies load the vote of the three second stages, and a request that is new to them sets the count register
+   for one cycle.
+3. The second stage of each request synchronizer also crosses back to clk_ro through a two-flop synchronizer of its
+   own, on readout tree A, B or C, as the acknowledge. When the vote of the three acknowledges is up, the request
+   falls. Once the acknowledge has fallen too, a pending flag raises the next request and clears.
+
+The acknowledge is taken from the second stage and not from the seen copies. The request then falls only once the core
+side holds it in a register that keeps it through a stop of clk_core, and the seen copies take it from there at the next
+core edge whatever the readout side does. The acknowledge also stays up as long as the core side holds any request from
+the second stage on, so a new request never rises while the second stage still holds the old one. An acknowledge taken
+from the seen copies lost a count. With the request in the second stage but not yet in the seen copies when clk_core
+stopped, a readout reset during the stop let the acknowledge fall, a new disagreement raised the next request, and the
+second stage never went low between the two requests.
+
+The count register also takes a disagreement of the seen copies. The synchronizer copies are not compared, because
+they may resolve a rising request one edge apart. Both directions are ordinary synchronizer crossings and fall under
+the bound between the functional clocks (see Timing exceptions).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Step
+     - clk_ro edges
+     - core edges
+   * - ro_vote_error_q registered
+     - 1
+     -
+   * - Request raised
+     - 1
+     -
+   * - Request synchronizer, one edge lost to metastability
+     -
+     - 3
+   * - Seen copies and count register
+     -
+     - 1
+   * - Step register in config_regs
+     -
+     - 1
+   * - CNT_VOTE
+     -
+     - 1
+
+With both clocks running and no handshake in progress, CNT_VOTE therefore steps at most 2 x 15.625 + 6 x 12.475 =
+106.1 ns after the disagreement. The handshake is counted in clk_ro edges after the request rose, because the
+readout side acts only at its own edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Step, one edge lost to metastability in each synchronizer
+     - clk_ro edges
+     - Total
+   * - Second stage holds the request (third core edge, 37.4 ns), first acknowledge stage takes it
+     - 3
+     - 3
+   * - Acknowledge up
+     - 2
+     - 5
+   * - Request falls
+     - 1
+     - 6
+   * - Second stage drops the request, first acknowledge stage takes it
+     - 3
+     - 9
+   * - Acknowledge down
+     - 2
+     - 11
+   * - Next request raised by the pending flag
+     - 1
+     - 12
+
+Without a lost edge the request falls at the third or fourth clk_ro edge. The pending flag thus raises its request at
+most 12 x 15.625 = 187.5 ns after the request before it rose. That request rose at most one clk_ro period after a
+disagreement that sets the pending flag, so CNT_VOTE counts the disagreement at most 13 x 15.625 + 6 x 12.475 = 278.0 ns
+after it. Disagreements during a handshake share the one pending flag, so a burst counts two per handshake at most. A
+request waits through a stop of either clock and is counted once, because the core side counts only a request that is
+new to its seen copies.
+
+The readout reset clears the request and pending copies and sets the acknowledge synchronizers to 1. The core reset
+clears the request synchronizers, the seen copies and the count. A request that the first synchronizer stage has not
+taken at a readout reset is lost, and one still up and unacknowledged when a core reset is released is taken again and
+counted in the cleared counter. The acknowledge synchronizers leave the readout reset at 1, not 0, because the core side
+may still hold the last request in the second stage (during a clk_core stop, or for a few core cycles after a short
+readout reset). An acknowledge synchronizer that started at 0 would take that stale acknowledge and withdraw the next
+request before the core side saw it. Starting at 1, the readout side waits until the second stage has dropped the old
+request and the true acknowledge has fallen, and a disagreement in the meantime waits in the pending flag. A request
+that only the first stage holds through a clk_core stop is counted at the restart, together with a request raised after
+a readout reset in the stop. The bounds above hold for a disagreement that meets no reset. The interface specification
+(CNT_VOTE) gives the outcome of each reset case and its time limits.
 
 Timing exceptions
 =================
