@@ -136,7 +136,8 @@ eco_check_vars = final_def=$(ECO_DIR)/final.def final_gds=$(ECO_DIR)/final.gds \
 	SIM_FINAL_NETLIST=$(eco_results)/6_final.v SIM_SCAN_CHAINS=$(eco_reports)/scan_chains.txt \
 	NETLIST_SIM_BUILD=$(ECO_DIR)/netlist_sims
 eco_own_checks = utilization-check notch-check reset-tree-check clock-tree-check scan-shift four-state reset-timing
-eco_vote_checks = vote-count vote-count-release10 vote-count-self-test
+eco_vote_checks = vote-count vote-count-release10 vote-count-self-test restart-record-eco1 \
+	restart-record-self-test-eco1 upset-record-eco1 upset-window-eco1
 
 # The frozen comparison lists the cells that the ECO stage removed, taken from its own report.
 eco_frozen_reason = The ECO replaces the plain synchronizer of the readout vote error (u_sync_vote_ro) by the \
