@@ -328,6 +328,55 @@ foreach inst $new_insts {
   }
 }
 
+# Electrical repair of the new logic
+# Synthesis sized the copied gates for short wires. Only the new cells may be resized or buffered: every cell of
+# the start is held dont_touch for the repair and locked for the legalization of its buffers.
+set start_insts {}
+set held_flags {}
+foreach inst [$block getInsts] {
+  if { [lsearch -exact $new_insts $inst] >= 0 } {
+    continue
+  }
+  lappend start_insts $inst
+  lappend held_flags [$inst isDoNotTouch]
+  $inst setDoNotTouch 1
+}
+set before_repair [dict create]
+foreach inst [$block getInsts] {
+  dict set before_repair [$inst getName] 1
+}
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+foreach inst [$block getInsts] {
+  if { ![dict exists $before_repair [$inst getName]] } {
+    lappend new_insts $inst
+    utl::info FLW 952 "ECO: repair added [$inst getName] ([[$inst getMaster] getName])"
+  }
+}
+foreach inst $start_insts flag $held_flags {
+  $inst setDoNotTouch $flag
+}
+set held {}
+foreach inst $start_insts {
+  if { [$inst getPlacementStatus] == "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && ![$net isSpecial] } {
+      touch $net
+    }
+  }
+}
+
 global_connect
 
 # Routing
