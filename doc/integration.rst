@@ -221,6 +221,40 @@ macros are deselected in scan mode. Loading every chain takes as many clk_scan c
 The chain lengths are traced by ``checks/pin_table.py`` from scan_in[i] to scan_out[i] through the routed DEF, with
 each flip-flop's clock traced back to its root. They come from the current build and equal its stitching report.
 
+Release 1.1 is an ECO on the routed layout of release 1.0. It removed the two stages of the readout vote-error
+synchronizer (``u_sync_vote_ro``) from chain 3, whose scan path now bridges them, so chain 3 has two flip-flops fewer
+than in release 1.0 and every other chain is unchanged. The 22 flip-flops that the ECO added, all under
+``u_ro_vote``, are plain flip-flops outside the chains:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 20 35
+
+   * - Flip-flops
+     - Clock tree
+     - Reset
+   * - ``u_ro_vote.copy_a``, ``copy_b``, ``copy_c`` (two bits each)
+     - clk_ro
+     - ro trees A, B, C
+   * - ``u_ro_vote.u_ack_sync_a``, ``_b``, ``_c`` (two stages each)
+     - clk_ro
+     - ro trees A, B, C (set)
+   * - ``u_ro_vote.u_request_sync_a``, ``_b``, ``_c`` (two stages each)
+     - clk_core
+     - core trees A, B, C
+   * - ``u_ro_vote.seen_a``, ``seen_b``, ``seen_c``
+     - clk_core
+     - core trees A, B, C
+   * - ``u_ro_vote.count``
+     - clk_core
+     - core tree D
+
+Putting them into a chain would have rewired the chains across the layout and changed the test program's chain
+definitions for 22 flip-flops of a small handshake. They are clocked by clk_scan in shift mode like every other
+register, but neither loaded nor observed, so stuck-at faults in the handshake (22 flip-flops and 12 gates with
+their 17 buffers) are outside the scan test. The functional tests cover them through CNT_VOTE, and the functional
+resets bring them to a known state before use.
+
 Scan mode is entered by raising scan_mode, with clk_scan low, and then scan_en for the shift. Raising scan_mode
 switches every root to clk_scan, blocks the supervisor's kill and holds every register out of reset, so the
 functional clocks may keep running. Only shift is timed. Capture cycles (scan_mode = 1, scan_en = 0) belong to
@@ -244,11 +278,15 @@ of the hand-off views does not rest on these estimates. The block's internal sla
 Hand-off views
 ==============
 
-``make handoff`` builds the views from the routed database into ``build/loess_tpg/handoff/`` and fails unless each
-one reads back in OpenROAD, OpenSTA and KLayout and agrees with the routed DEF. The LEF abstract and the Liberty
-views are also committed in ``handoff/``. Each says in its first line that it is generated and by which script, and
+``make handoff`` builds the views of both releases from their routed databases, release 1.0 into
+``build/loess_tpg/handoff/`` and release 1.1 into ``build/eco1/handoff/``, and fails unless each one reads back in
+OpenROAD, OpenSTA and KLayout and agrees with its routed DEF. The LEF abstract and the Liberty views are also
+committed, release 1.0's in ``handoff/`` and release 1.1's in ``handoff/eco1/``. The two releases have the same
+pins, outline and obstructions. The detailed router rerouted two port nets beside the ECO's cells (ro_data[1] and
+ro_sop), whose antenna areas in the LEF differ slightly, and the timing views differ by the small changes of the
+rerouted nets. Each says in its first line that it is generated and by which script, and
 the sign-off compares the committed copies with the views just built. After a new layout, ``make handoff-update``
-builds, checks and copies them there.
+(``make eco-handoff-update`` for release 1.1) builds, checks and copies them there.
 
 .. list-table::
    :header-rows: 1
