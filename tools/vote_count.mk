@@ -70,15 +70,17 @@ vote-count-release10: vote-run-release10
 	@$(vote_script) judge --build $(vote_build)/release10 --design release10 --expect miscount
 
 # The unchanged RTL passes, the case with one count too many fails on that case, and every mutant fails a gate
-# case.
+# case, except the pre-fix variants of the vote request, which must miscount the case named here.
+vote_expect_ack_from_seen_released_0 = --expect miscount --case stale_ack_readout_a
+vote_expect_ack_from_seen = --expect miscount --case taken_not_seen_readout_c
+
 vote-count-self-test: vote-run-rtl vote-run-wrong-expectation $(addprefix vote-run-mutant-,$(vote_mutants))
 	@status=0; \
 	$(vote_script) judge --build $(vote_build)/rtl --design rtl || status=1; \
 	$(vote_script) judge --build $(vote_build)/wrong-expectation --design wrong-expectation --expect miscount \
 	  --case $(VOTE_WRONG_CASE) || status=1; \
-	for mutant in $(vote_mutants); do \
-	  $(vote_script) judge --build $(vote_build)/mutant-$$mutant --design mutant-$$mutant --expect gate || status=1; \
-	done; \
+	$(foreach mutant,$(vote_mutants),$(vote_script) judge --build $(vote_build)/mutant-$(mutant) \
+	  --design mutant-$(mutant) $(or $(vote_expect_$(mutant)),--expect gate) || status=1; ) \
 	[ -n "$(vote_mutants)" ] || { echo "no mutant patches in tests/cases/vote_count"; status=1; }; \
 	if [ $$status = 0 ]; then echo "VOTE COUNT SELF-TEST PASS"; else echo "VOTE COUNT SELF-TEST FAIL"; fi; \
 	exit $$status
