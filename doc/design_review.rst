@@ -420,8 +420,10 @@ The cases named below are those of the vote-count testbench (``tests/vote_count`
      - serious
      - The acknowledge synchronizers leave the readout reset at 1, so no request rises until the true acknowledge
        has fallen. A disagreement in the meantime waits in the pending flag and counts once after that.
-     - a case with the request counted, clk_core stopped, a readout reset during the stop and an upset after it,
-       one count expected for the upset (planned)
+     - stale_ack_readout_a and stale_ack_handshake_b (the request counted, clk_core stopped, a readout reset
+       during the stop and an upset in the first or second clk_ro cycle after its release, two counts in all); the
+       patch before the fix (``tests/cases/vote_count/ack_from_seen_released_0.patch``) fails stale_ack_readout_a in
+       ``make vote-count-self-test``
    * - H2
      - The acknowledge came from the seen copies. With a request taken by the synchronizers but not yet by the seen
        copies when clk_core stopped, a readout reset during the stop let the acknowledge fall, and a new
@@ -431,8 +433,10 @@ The cases named below are those of the vote-count testbench (``tests/vote_count`
      - Each acknowledge synchronizer takes the second stage of its own request synchronizer. The request falls only
        once the core side holds it in a register that a clk_core stop keeps, and the acknowledge stays up while the
        core side holds any request from the second stage on.
-     - a case with the request in the second stage but not in the seen copies at a clk_core stop, a readout reset
-       during the stop and an upset after it, two counts expected (planned)
+     - taken_not_seen_readout_c and taken_not_seen_handshake_a (the request in the second stage but not in the seen
+       copies at a clk_core stop, a readout reset during the stop and an upset after it, two counts); the patch
+       before the fix (``tests/cases/vote_count/ack_from_seen.patch``) fails taken_not_seen_readout_c in ``make
+       vote-count-self-test``
    * - H3
      - The bound of 106.1 ns, a readout reset 125 ns after an upset (one, already counted) and a core reset 150 ns
        after it (none after the release) hold only when no handshake is in progress. A second disagreement held in
@@ -446,8 +450,10 @@ The cases named below are those of the vote-count testbench (``tests/vote_count`
      - ro_reset_long_before_a to _c (readout reset 10 to 30 core cycles after the upset, one),
        ro_reset_just_before_a to _c (0 to 2 core cycles, zero or one), core_reset_long_before_a to _c (40 core
        cycles, none), core_reset_just_before_a to _c (0 to 4 core cycles, zero or one); next_cycle_two_registers,
-       next_cycle_two_copies, next_cycle_six and core_stop_three for counts through the pending flag (two); resets
-       after a disagreement in the pending flag (planned)
+       next_cycle_two_copies, next_cycle_six and core_stop_three for counts through the pending flag (two);
+       pending_ro_reset_late_a to _c (readout reset 230 ns after the second upset, two), pending_ro_reset_early
+       (107 ns, one or two), pending_core_reset_late_a to _c (298 to 308 ns, none after the release) and
+       pending_core_reset_early (110 ns, zero to two)
    * - H4
      - Every readout disagreement was said to raise the request at the second clk_ro edge. A disagreement of the
        request and pending copies goes straight into the next state and raises it at the first.
