@@ -15,3 +15,20 @@ loess_tpg,setup_slack_ns,1.45195
 loess_tpg,synth_cells,39633
 loess_tpg,timed_endpoints,53933
 loess_tpg,wire_length_um,3.4696e+06
+loess_tpg_eco1,bench_accept_khz,718
+loess_tpg_eco1,bench_missed_votes,0
+loess_tpg_eco1,bench_restart_recovery_crossings,11
+loess_tpg_eco1,bench_trig_latency_cycles,11
+loess_tpg_eco1,cell_area_um2,662089
+loess_tpg_eco1,core_area_um2,1.00693e+07
+loess_tpg_eco1,die_area_um2,1.02076e+07
+loess_tpg_eco1,excepted_endpoints,1035
+loess_tpg_eco1,exceptions,30
+loess_tpg_eco1,hold_slack_ns,0.065987
+loess_tpg_eco1,max_delays_ns,14.475
+loess_tpg_eco1,period_ns,12.475
+loess_tpg_eco1,power_mw,182.642
+loess_tpg_eco1,setup_slack_ns,1.45195
+loess_tpg_eco1,synth_cells,39875
+loess_tpg_eco1,timed_endpoints,54009
+loess_tpg_eco1,wire_length_um,3.47213e+06
