@@ -173,6 +173,24 @@ global routing above the capacity that the layer adjustments leave.
      - 3 edges, 3 tracks
      - 0
      - 661,437
+   * - r18
+     - ECO stage of release 1.1 on the r17 database, routed, whole ECO sign-off (not with the release bars)
+     - 633781c
+     - +1.452 (sign-off)
+     - 0
+     - +0.066 (sign-off)
+     - incremental, 103 nets
+     - 0
+     - 662,089
+   * - r19
+     - make signoff from a clean checkout, releases 1.0 and 1.1
+     - e48960a
+     - +1.452 (sign-off, both)
+     - 0
+     - +0.083 (1.0), +0.066 (1.1)
+     - incremental, 103 nets
+     - 0
+     - 661,437 (1.0), 662,089 (1.1)
 
 Records
 -------
@@ -199,7 +217,15 @@ Records
 - ``r17_release.rst``: ``make signoff`` from a clean checkout of the release, SIGNOFF PASS with the release bars and
   every own check and self-test passing; ``r17_reset_timing.rst`` holds its full reset-net tables.
 - ``restart_record.rst``: the restart record of r17, per stop, on the RTL and both netlists, with the upset runs.
+- ``r18_eco_stage.rst``: the ECO stage of release 1.1, how the planner finds the change, the OR tree kept by
+  substitution, the slew repair of the new cells, and the scan chains.
+- ``r19_release11.rst``: ``make signoff`` from a clean checkout, both releases with the release bars, release 1.0
+  rebuilt unchanged, and the figures of both releases side by side.
+- ``restart_record_eco1.rst``: the restart record of r19 on the patched sources and the ECO's netlists, with the
+  idle stops.
+- ``release10_hashes.txt``: the hashes of release 1.0's final DEF and netlist from r17.
 
-``signoff.csv`` holds the main figures of r15, written by ``signoff run --record``. The sign-off command compares
-every later whole run with it.
+``signoff.csv`` holds the main figures of release 1.0 from r15 (rows ``loess_tpg``) and of release 1.1 from r18
+(rows ``loess_tpg_eco1``), written by ``signoff run --record``. The sign-off command compares every later whole run
+of each configuration with its rows.
 

@@ -7,126 +7,132 @@ a 78-word event on each accept, through two more SRAMs and an asynchronous FIFO 
 block, `loess_tpg`, in sky130hd at clk_core 80.16 MHz: about 40,000 cells and ten 512x32 SRAMs on an L-shaped
 outline around a fixed northeast notch, with three asynchronous clocks that stop and restart and triplicated control.
 
-![Routed layout, release 1.0 (run r17)](doc/images/loess_tpg_routed.png)
+![Routed layout, release 1.1 (run r19)](doc/images/loess_tpg_routed.png)
 
-The picture shows the routed layout of release 1.0 (run r17) on the frozen outline (macros blue-grey, logic green,
+The picture shows the routed layout of release 1.1 (run r19) on the frozen outline (macros blue-grey, logic green,
 flip-flops blue, SRAM pin drivers orange, clock roots and reset synchronizers at the inner corner; fill cells left
-out). It is drawn by `checks/layout_picture.py` from the final DEF.
+out). It is drawn by `checks/layout_picture.py` from the final DEF. Release 1.1 differs from release 1.0 by 51 cells
+added and 3 removed beside the inner corner.
+
+## Releases
+
+| Release | Commit | What it is | Sign-off |
+|---|---|---|---|
+| 1.0 | 82d48e5 (layout and checks from 410c206) | the design as signed off first | SIGNOFF PASS with the release bars, r17 (clean checkout of 410c206); rebuilt unchanged and passed again in r19 |
+| 1.1 | e48960a | a functional ECO on the final database of 1.0, so that CNT_VOTE counts every readout vote disagreement | SIGNOFF PASS with the release bars, r19 (clean checkout of e48960a) |
+
+A tag does not travel with every clone, so the releases are named here by their commits. The commits after e48960a
+add only the records of r19 and the documents that name it. Release 1.0 keeps its
+RTL (`rtl/`), testbench (`tb/`) and flow settings and scripts as they are, and `make` still rebuilds its database:
+in r19 the final DEF and netlist hash to the values of r17 (`runs/release10_hashes.txt`, own check
+`release10-unchanged`). Release 1.1 is built from them by the patches in `eco/` and a scripted ECO on the routed
+database (run records r18 and r19).
+
+In release 1.0 a readout vote disagreement reached CNT_VOTE through a plain synchronizer on the gated core clock, so
+one that came and went while the core gate was closed was not counted. Release 1.1 raises a request, held in three
+copies on the A, B and C trees until the core side has taken it, and acknowledged back per copy
+(`rtl/vote_request.sv` in `eco/rtl.patch`). The interface specification (CNT_VOTE) gives the count in every case of
+clock stops and resets, and keeps the 1.0 text in its release notes. The change had its own review (review table,
+H1 to H4); two of its findings lost a count after a readout reset and were fixed in the patch before the layout was
+final.
 
 ## Status
 
-Release 1.0 is the commit tagged `v1.0`. `make signoff` from a clean checkout of 410c206 (run r17), from which the
-release commit differs only in `README.md`, `doc/` and `runs/`, rebuilt the layout to GDS and the hand-off
-views, and the whole sign-off command with the release bars gave SIGNOFF PASS (31 checks passed, and frozen, levels and faults not applicable) in both modes (func and shift),
-its record of figures and the comparison of the committed hand-off views included. Every one of the project's own
-checks and their self-tests passed. The design is signed off. The clean run before it, of ec5e628 (r16), passed
-all of this but the scan shift self-test, whose swap of two flip-flops went unseen until the check gained a second
-pass with alternating bits (410c206).
+`make signoff` from a clean checkout of e48960a (run r19, 131 minutes on 8 threads) rebuilt release 1.0
+to GDS and its hand-off views, ran the sign-off command on it with the release bars (SIGNOFF PASS, 31 checks), then
+synthesized the patched RTL, ran the ECO on 1.0's final database, built and read back the views of 1.1, and ran the
+ECO's configuration with the release bars (SIGNOFF PASS, 32 checks, the frozen comparison with 1.0 and the ECO's own
+goal included). Every own check and self-test passed on both releases. Both releases are signed off.
 
-The RTL was frozen at bcdc8f5. Four changes came after the freeze, each for a listed reason: the kill reset after
-review finding F1 (dbccce8), the triplicated gate control for F1's third case (db00b60 to 3888b26), its review
-fixes G1 to G6 (1b01985, 9ea29c2), and the raw crossing index counting sampled crossings only (b4b4ac2). The outline
-is frozen at 3775 x 2704 um (bounding box 10.208 mm2, L of 7.778 mm2), derived in the plan for 46% utilization.
+The ECO added 51 cells (22 flip-flops, 12 gates, 17 buffers of the slew repair), removed 3 (the two stages of the
+old synchronizer and a buffer), resized and moved none of the start's, and rerouted 103 nets. The 22 new flip-flops
+are outside the scan chains, for the reason given in the integration notes (Test).
 
-## Targets and results
+## Targets and results, release 1.1
 
 Every figure names its run (see `runs/`) and the commit it was made from. Sign-off figures are from the sign-off
-command on the routed layout of r17 (410c206); own figures from the project's scripts under the same `make signoff`.
+command on the routed layout of release 1.1 in r19 (e48960a), own figures from the project's scripts under the
+same `make signoff`. The side-by-side figures of both releases are in `runs/r19_release11.rst`.
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Measured, release 1.1 | Run, commit |
 |---|---|---|---|
-| Cells | planned 40,000, at most 80,000 | 39,633 after synthesis, 59,748 placed with taps, tree and repair | r17, 410c206 |
+| Cells | planned 40,000, at most 80,000 | 39,875 after synthesis of the patched RTL; the layout has 51 cells more than 1.0's and 3 fewer | r19, e48960a |
 | FIR_TAPS | 4 to 6, nearest 40,000 cells | 4 (39,735 cells; 5 taps 41,825, 6 taps 43,383) | r01, 777a63f |
-| Die area | at most 10,207,600 um2 (frozen outline) | 10,207,600 um2 | r17, 410c206 |
-| Setup at ss, every mode | no negative slack | +1.452 ns func (clk_core 12.475 ns), +2.082 ns shift | r17, 410c206 |
-| Hold at ss and ff, every mode | no negative slack | +0.083 ns func at ff, +0.092 ns shift at ff, +0.344 ns at ss | r17, 410c206 |
-| Recovery and removal | every corner, every reset net, no exception | 6,873 reset-tree pins of the 12 synchronizers timed in func and shift at ss, tt and ff, none matched by any of the 30 exceptions; worst recovery +3.617 ns (clk_core, ss), worst removal +0.092 ns (clk_ro, ff). The reset ports are held to 2 ns and the kill nets to 12.475 ns as asynchronous inputs of synchronizers | r17, own check |
-| Utilization on the L | 46% | 46.09% (3.585 of 7.778 mm2) | r17, own check |
-| Skew, per domain and in shift | 0.6 ns at every corner | 0.449 ns worst (clk_core in func and clk_scan in shift, at ss) | r17, own check |
-| Insertion delay | 3.5 ns at every corner | 3.191 ns worst (clk_scan at ss); clk_core 3.139 ns | r17, own check |
-| Static IR drop | 3% per rail | 0.58% (10.5 mV at tt), fed at the straps' outer ends | r17, 410c206 |
-| Power (workload, tt) | estimate | 182.5 mW, of which the ten SRAMs 100.8 mW | r17, 410c206 |
-| DRC, LVS | clean | 0 DRC violations (KLayout deck), LVS matches | r17, 410c206 |
-| Routing, antennas | clean, met1 to met4 | 0 router violations, 0 antenna violations; global route 3 gcell edges above the adjusted capacity, all with free tracks | r17, 410c206 |
-| Trigger latency | at most 15 core cycles | 11 | r17, bench and restart record |
-| Sustained accept rate | at least 500 kHz | 718 kHz (sign-off bench), 714 kHz (restart record) | r17, 410c206 |
-| Recovery after a restart | at most 16 crossings | 11 crossings on the RTL, synthesized and routed netlists, 20 + 20 stops each | r17, restart record |
-| Gated clock pulses | none shorter than half a period | shortest high phase equals the port's (6.238, 7.812, 12.475 ns) | r17, restart record |
-| Single upsets on the gate control | no gated pulse cut, dropped or added | 123 flops upset one copy at a time at four phases of the port clock, on the RTL and both netlists: 0 violations; out-of-step window case, 403 trials each, 0 failed | r17, upset record |
-| Reset trees A, B, C | share no cell | 0 shared cells over 1,302 register copies, kill copies each clearing only their own root copies | r17, own check |
-| Coverage | 90% of lines and branches | 99.16% lines, 99.07% branches | r17, 410c206 |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30 and 17 of 20 (2 and 3 more proved equivalent by the sign-off command) | r17, 410c206 |
+| Die area | at most 10,207,600 um2 (frozen outline) | 10,207,600 um2, outline, pins and pin order as in 1.0 (frozen check) | r19, e48960a |
+| Setup at ss, every mode | no negative slack | +1.452 ns func (clk_core 12.475 ns), +2.081 ns shift | r19, e48960a |
+| Hold at ss and ff, every mode | no negative slack | +0.066 ns at ff in both modes (removal of a new request copy from ro reset tree C), +0.276 ns at ss | r19, e48960a |
+| Recovery and removal | every corner, every reset net, no exception | 6,893 reset-tree pins of the 12 synchronizers timed in func and shift at ss, tt and ff, none matched by any of the 30 exceptions; worst recovery +3.608 ns (clk_core, ss), worst removal +0.066 ns (clk_ro, ff, a new request copy) | r19, own check |
+| Utilization on the L | 46% | 46.10% (3.585 of 7.778 mm2) | r19, own check |
+| Skew, per domain and in shift | 0.6 ns at every corner | 0.449 ns worst (clk_core in func and clk_scan in shift, at ss) | r19, own check |
+| Insertion delay | 3.5 ns at every corner | 3.192 ns worst (clk_scan at ss); clk_core 3.138 ns | r19, own check |
+| Static IR drop | 3% per rail | 0.58% (10.5 mV at tt), fed at the straps' outer ends | r19, e48960a |
+| Power (workload, tt) | estimate | 182.6 mW, of which the ten SRAMs 100.8 mW | r19, e48960a |
+| DRC, LVS | clean | 0 DRC violations (KLayout deck), LVS matches | r19, e48960a |
+| Routing, antennas | clean, met1 to met4 | 0 router violations, 0 antenna violations | r19, e48960a |
+| Trigger latency | at most 15 core cycles | 11 | r19, bench and restart record |
+| Sustained accept rate | at least 500 kHz | 718 kHz (sign-off bench), 936 kHz in the restart record, outside the intervals drained for the idle stops | r19, e48960a |
+| Recovery after a restart | at most 16 crossings | 11 crossings on the patched RTL and both ECO netlists, 20 + 20 stops each, 10 of each clock meeting the readout idle | r19, restart record |
+| Gated clock pulses | none shorter than half a period | shortest high phase equals the port's (6.238, 7.812, 12.475 ns) | r19, restart record |
+| Single upsets on the gate control | no gated pulse cut, dropped or added | 123 flops upset one copy at a time at four phases of the port clock, on the patched RTL and both ECO netlists: 0 violations; out-of-step window case, 403 trials each, 0 failed | r19, upset record |
+| Reset trees A, B, C | share no cell | 0 shared cells over 1,323 register copies (21 of them the request's), kill copies each clearing only their own root copies | r19, own check |
+| Missed vote disagreements (the ECO's goal) | 0 | 0 in the sign-off bench (FIGURE missed_votes), which causes none; 0 missed in the 74 vote-count cases on the patched RTL and both ECO netlists (14 missed in 62 on release 1.0's RTL) | r19, e48960a |
+| Coverage | 90% of lines and branches | 99.01% lines, 98.88% branches | r19, e48960a |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30 and 17 of 20 (the same survivors as 1.0) | r19, e48960a |
 
 The design is flat, so flat timing across levels does not arise. The SRAM macros have a typical Liberty view only,
 so their timing at ss and ff and their power are estimates (with a 10% derate on their cells at every corner).
+Release 1.0's own table stands in `runs/r17_release.rst`, and its figures are unchanged in r19.
 
 ## What is closed and what is open
 
 Closed:
-- The whole sign-off command in both modes with the release bars, SIGNOFF PASS under `make signoff` from a clean
-  checkout (r17), with the figures of `runs/signoff.csv` (r15) and the committed hand-off views compared with the
-  ones just built.
-- Clock gating against single upsets (review finding F1, third case): the supervisor's enable and kill, its status
-  and activity synchronizers, and each root's enable synchronizers, restart register and activity counter are held
-  in three copies on the disjoint reset trees, with a kept majority cell at each gate's enable. An independent
-  review of the change found one serious fault (G1, a false kill from out-of-step counter copies) and five minor
-  ones, all fixed or written into the plan (review table, G1 to G6). The upset record flips each of the 123 flops,
-  one copy at a time, at four phases of the port clock in mid-traffic, on the RTL and both netlists, and the window
-  case drives the copies out of step with a core edge in every sampling window. The residual window is the gate
-  cell's own latch, the scan_mode net, the majority cell's output and the clk_ref gate (plan, section Single upsets).
-- Reset nets: every net from a reset synchronizer to the clear and set pins that it releases is timed for recovery
-  and removal at every corner in both modes, and no exception matches any of them (own check `reset-timing`, tables
-  in r17). The reset ports into the synchronizers' own clear pins are held to 2 ns and the kill nets to one core
-  period, as asynchronous inputs of synchronizers, each with its written reason.
-- Clock latency: the insertion delay is at most 3.191 ns at every corner in both modes, under the 3.3 ns aim, with
-  skew 0.449 ns and hold closed (r14, r17).
-- The raw crossing index counts sampled crossings only (b4b4ac2), with a bench case that stops clk_core between the
-  two halves of a crossing.
-- The gap between macro columns 2 and 3 is 27.6 um wider, which removed the global-routing hot spot there (585 gcell
-  edges on r13, 3 elsewhere on r14 and r17).
-- The two counter mutants are killed by a bench run that takes error counters past 2,047 and into saturation
-  (`+test=counters`), and the read register's scan-mode mutant is proved equivalent (`make mutant-proofs`).
-- Hand-off: GDS, LEF abstract on the L with the supply pins at the feed points, Liberty for func and shift at every
-  corner, netlists with and without supplies, SPEF at every corner and stand-alone SDCs, built by `make handoff` and
-  read back; the LEF and Liberty views are committed in `handoff/` and compared at every sign-off. The restart record
-  is handed over as `runs/restart_record.rst`.
+- Both releases signed off with the release bars from one clean checkout (r19), with the committed hand-off views of
+  each (`handoff/`, `handoff/eco1/`) compared with the views just built, and the figures of `runs/signoff.csv`.
+- Release 1.0 rebuilds unchanged: the final DEF and netlist of r19 hash to r17's.
+- CNT_VOTE counts every readout vote disagreement across clock stops. The vote-count testbench
+  (`tests/vote_count`, in the test patch) upsets one copy at a time of readout registers, request and seen copies,
+  with both clocks running, with either or both stopped, and around resets of either domain, 74 cases on the patched
+  RTL and both ECO netlists with 0 missed. On release 1.0's RTL the same cases fail, first with `VOTE MISCOUNT
+  core_stop_readout_a: CNT_VOTE 6 before, 6 after, counted 0, expected 1 to 1`.
+- The request's 21 triplicated flip-flops are control state, on trees A, B and C (plan, Triplication), and the
+  reset-tree check covers them.
+- The two surviving gate-control mutants of 1.0 (an inverted input of the readout root's majority cell, the readout
+  enable's copy C never reset) are caught by vote-count cases that upset a second copy and watch the gated readout
+  clock (`make vote-count-self-test`).
+- The restart record of 1.1 has 10 stops of each clock that meet the readout idle, beside the mid-event stops, and
+  ran with the upset record and window case on the patched RTL and both ECO netlists.
+- Everything that was closed for release 1.0 (README of 82d48e5) still holds for both releases.
 
 Open:
-- Global routing ends with 3 gcell edges one track above the capacity that the layer adjustments leave, over the
-  local datapath of linearizers 1 and 2, all with free tracks; the router stops its rounds once every such edge still
-  has free tracks. Detailed routing is clean. Seven changes were tried (r13, r14); the wider gap and smaller met1 and
-  met3 reserves were kept.
-- The core tree's depth moves with the leaf-cluster setting but not in step with it (2.98 to 3.85 ns over eight
-  settings on one placement, r14). The setting kept gives the shallowest tree on the release placement; another
-  netlist or placement may need another, and the clock tree check judges it at every sign-off.
-- Surviving mutants (r17): a bit inverted in the low-half select of the header's trigger register (both trigger
-  rows pass that select in consecutive cycles of every event, so the bit is inverted twice before the header uses
-  it; the proof of this ends without an answer, `make mutant-proofs-open`), the builder's never-reset half flag
-  (read only while `recent` is set, which the same reset clears; also no answer), the SRAM wrapper's read register
-  loading every cycle (its data is used only two cycles after a read; no answer) and loading in scan mode (proved
-  equivalent with scan_mode at 0, `make mutant-proofs`). Two survivors lie in the triplicated gate control: one
-  input of the readout root's majority cell inverted, and the readout enable's copy C never reset. The vote masks a
-  fault in one copy by design, and no port shows it in a run without upsets; a test would need to observe the root
-  copies apart, which the bench does not do.
-- The skew check judges the mean of the early and late arrival, as sign-off does. With the 5% derate the latest late
-  arrival is 3.352 ns in shift at ss and the spread from the earliest early arrival 0.748 ns (r17).
-- A supervisor vote error is held until counted, but a readout vote error that comes and goes while the core gate is
-  closed is not counted (interface specification, CNT_VOTE). The bench cannot make the supervisor's copies disagree
-  from the ports, so the vote-error request branches are covered only by the upset runs.
-- The bunch counter still counts the first half of a crossing cut by a stop. It matters only while the bunch number
-  is flagged as unsynchronized, until the next BC0.
-- The restart record's stops always meet the readout in mid-event.
-- The hand-off timing views hold no on-chip variation in their clock-to-output arcs, and the timer drops the false
-  paths that end at ports (integration notes, section Open points).
-- The protocol models (`make model`) run outside CI. The pipeline model with two resets takes about 23 minutes.
-- The SRAM macros have typical views only, so their timing at ss and ff, the power and the IR drop are estimates.
+- The two gate-control mutants above still count as survivors in the sign-off command's mutant run, for both
+  releases. Its own bench may not reach inside the design, and its mutant run simulates a flattened netlist that
+  keeps no internal names, so no bench that it runs can upset one copy of a register. The project's own self-test is
+  where they are caught. The mutant bars are met without them.
+- A request held in the core side's first synchronizer stage alone when clk_core stops, followed by a readout reset
+  during the stop and a new readout disagreement before the restart, counts one for the two (interface
+  specification, CNT_VOTE). Removing it would need the acknowledge from the first stage, which may be metastable.
+- The sign-off bench's figure of missed vote disagreements is 0 by construction, because it causes none; the
+  vote-count runs give the real figure (0).
+- The 22 new flip-flops are outside the scan chains (integration notes, Test).
+- The latency bounds of the handshake assume at most one lost edge in each synchronizer; the simulations never
+  resolve a synchronizer late, so the worst case is derived, not simulated.
+- From release 1.0 and unchanged in 1.1: global routing ends with 3 gcell edges one track above the adjusted
+  capacity, all with free tracks (r13, r14); the core tree's depth is not monotonic in the leaf-cluster setting (r14);
+  the other surviving mutants (a bit of the header's trigger select, the builder's never-reset half flag, the SRAM
+  wrapper's read register loading every cycle and in scan mode, r17); the bunch counter counts the first half of a
+  crossing cut by a stop while it is flagged unsynchronized; the hand-off timing views hold no on-chip variation in
+  their clock-to-output arcs and the timer drops false paths at ports (integration notes, Open points); the protocol
+  models run outside CI (about 23 minutes); the SRAM macros have typical views only, so their timing at ss and ff,
+  the power and the IR drop are estimates. The skew check judges the mean of the early and late arrival, as sign-off
+  does; with the 5% derate the latest late arrival is 3.353 ns in shift at ss (r19).
 
 ## Running it
 
 The test command is `make ci`. It runs, from a clean checkout:
 
 1. `signoff run signoff/loess_tpg.toml --only lock,design,bench,mutants,coverage` (the testbench, its coverage and
-   its mutants on the RTL),
+   its mutants on the RTL), and the same for release 1.1 on the patched sources (`make eco-bench`,
+   `signoff/loess_tpg_eco1.toml`),
 2. the event-path unit testbench (`make unit-tests`),
 3. synthesis and the layout flow through placement (`make flow-place`),
 4. equivalence of the placed netlist to the RTL (`make equivalence`),
@@ -135,9 +141,15 @@ The test command is `make ci`. It runs, from a clean checkout:
 7. the self-tests of the restart record and of the four-state reset simulation, which need no layout,
 8. the proof behind the shift-mode hold cut from the kill flops to the clock roots, and its self-test.
 
-`make signoff` (outside CI, about 65 minutes on 8 threads) rebuilds the layout from a clean checkout to GDS, builds
-and reads back the hand-off views, runs the whole sign-off command with the release bars into `build/signoff/full`,
-then the project's own checks and their self-tests:
+CI took 16 minutes on 8 threads on a clean clone of e48960a.
+
+`make signoff` (outside CI, 131 minutes on 8 threads) rebuilds release 1.0 from a clean checkout to GDS,
+builds and reads back its hand-off views, runs the whole sign-off command with the release bars into
+`build/signoff/full`, then the project's own checks and their self-tests. It then builds release 1.1 (`make
+eco-final`: the patched sources, their synthesis, the ECO stage on 1.0's final database as the flow variant `eco1`,
+its final report and GDS), builds and reads back its hand-off views, runs `signoff/loess_tpg_eco1.toml` with the
+release bars into `build/signoff/eco1_full`, and runs the own checks on the ECO's layout and netlists (`make
+eco-own-checks`). The own checks:
 
 | Target | What it checks |
 |---|---|
@@ -153,12 +165,22 @@ then the project's own checks and their self-tests:
 | `upset-window` | the counter copies out of step with a core edge in every sampling window, on the RTL and both netlists |
 | `scan-kill-proof` | scan mode holds every kill copy off the root clear nets |
 | `handoff-check` | the hand-off views read back: pins, obstructions and supply pins of the LEF, arcs of the Liberty views, the SDCs in a plain timer, the notch of the GDS |
+| `release10-unchanged` | the rebuilt final DEF and netlist of release 1.0 against the hashes of its release run |
+| `vote-count` | release 1.1's vote-count cases on the patched RTL and both ECO netlists; `vote-count-release10` runs them on release 1.0's RTL, where they must fail |
+| `restart-record-eco1`, `upset-record-eco1`, `upset-window-eco1` | the records above on the patched sources and the ECO's netlists |
+
+On release 1.1, `eco-own-checks` runs the checks of the first table from `utilization-check` to `reset-timing` on the
+ECO's DEF, GDS and netlists, then the vote-count and `-eco1` targets.
 
 Other targets: `make model` (protocol models, outside CI), `make bench`, `make synth`, `make flow-floorplan`,
 `make flow-cts`, `make flow-route`, `make flow-final`, `make handoff` (GDS, LEF, Liberty, netlist, SPEF and SDC for
 chip integration), `make handoff-update` (copies the LEF and Liberty views into `handoff/`), `make
 restart-record-document` (writes `runs/restart_record.rst`), `make pin-table` (the pin and chain tables of the
-integration notes), `make mutant-proofs`. Build output goes to `build/`. `NUM_CORES` sets the thread count (default 4).
+integration notes), `make mutant-proofs`, `make eco-sources` (the patched copy in `build/eco1/src`), `make
+eco-synth`, `make eco-layout`, `make eco-final`, `make eco-handoff-update` (copies the 1.1 views into
+`handoff/eco1/`), `make eco-frozen-update` (writes the frozen comparison's list of removed cells from the ECO
+stage's report), `make restart-record-document-eco1`. Build output goes to `build/`. `NUM_CORES` sets the thread
+count (default 4).
 
 The project needs the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with the sky130hd platform,
 the sky130A PDK with its SRAM macros, Yosys, Verilator, KLayout and Python 3.11. The synthesis, layout, simulation and
@@ -176,9 +198,10 @@ equivalence tools, their versions and which step each runs are listed in `tools/
 | `tools/` | tool calls, synthesis script, tool notes |
 | `checks/` | the project's own layout checks and the layout picture |
 | `model/` | protocol models of the event path |
-| `signoff/` | sign-off configuration, the locked limits and the IR-drop feed points |
-| `handoff/` | LEF abstract and Liberty views for chip integration, generated by `make handoff-update` |
+| `eco/` | release 1.1: the RTL patch, the test patches and the script that describes the patched sources |
+| `signoff/` | sign-off configurations of both releases, the locked limits, the IR-drop feed points and the ECO's frozen comparison |
+| `handoff/` | LEF abstract and Liberty views for chip integration, generated by `make handoff-update`; release 1.1's in `handoff/eco1/` |
 | `doc/` | specification (`plan.rst`), interface, integration notes, design review |
 | `runs/` | run table, records and the recorded sign-off figures |
 | `tests/cases/` | test inputs written by the project |
-| `tests/event_path/`, `tests/scan_shift/`, `tests/four_state/`, `tests/restart/`, `tests/upset/` | unit and netlist testbenches |
+| `tests/event_path/`, `tests/scan_shift/`, `tests/four_state/`, `tests/restart/`, `tests/upset/` | unit and netlist testbenches; `tests/vote_count/` comes with the test patch of release 1.1 |
