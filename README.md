@@ -42,7 +42,9 @@ final.
 to GDS and its hand-off views, ran the sign-off command on it with the release bars (SIGNOFF PASS, 31 checks), then
 synthesized the patched RTL, ran the ECO on 1.0's final database, built and read back the views of 1.1, and ran the
 ECO's configuration with the release bars (SIGNOFF PASS, 32 checks, the frozen comparison with 1.0 and the ECO's own
-goal included). Every own check and self-test passed on both releases. Both releases are signed off.
+goal included). Every own check passed on both releases. The self-tests of the checks passed on release 1.0's
+layout, and those of the vote-count cases and of the restart record on release 1.1's sources. Both releases are
+signed off.
 
 The ECO added 51 cells (22 flip-flops, 12 gates, 17 buffers of the slew repair), removed 3 (the two stages of the
 old synchronizer and a buffer), resized and moved none of the start's, and rerouted 103 nets. The 22 new flip-flops
