@@ -103,7 +103,8 @@ Closed:
   clock (`make vote-count-self-test`).
 - The restart record of 1.1 has 10 stops of each clock that meet the readout idle, beside the mid-event stops, and
   ran with the upset record and window case on the patched RTL and both ECO netlists.
-- Everything that was closed for release 1.0 (README of 82d48e5) still holds for both releases.
+- The items closed for release 1.0 (README of 82d48e5) hold for both releases in r19, whose sign-off runs and own
+  checks repeated them on each layout.
 
 Open:
 - The two gate-control mutants above still count as survivors in the sign-off command's mutant run, for both
