@@ -70,6 +70,11 @@ RTL change is a patch in eco/ that make applies to a copy of the sources. It add
 flip-flops replace the two of the plain synchronizer, and a scripted ECO on the routed 1.0 database adds the new
 cells. The ECO has a sign-off configuration of its own with the same limits.
 
+Release 1.2 has exactly the function of release 1.1. It is an ECO on the routed database of release 1.1 that adds a
+population of spare cells for later metal-only fixes (see Spare cells) and puts the 22 flip-flops of vote_request
+into the scan chains, so that every functional flip-flop is in a chain again. Neither release 1.0 nor release 1.1
+changes, and both still rebuild from their own sources.
+
 Units and pipeline
 ==================
 
@@ -1080,3 +1085,183 @@ Signals use met1 to met4. The power grid has met1 rails, vertical met4 straps (1
 horizontal met5 straps (1.6 um, 27.2 um pitch) that end in pins at the die edge. The met5 straps cross the macros,
 whose obstructions stop at met4, and connect to the macros' supply pins, which run upright on met4 along their east
 and west edges. The static IR drop target is 3% of 1.60 V per rail, 48 mV, with 6 mW per macro.
+
+Spare cells
+===========
+
+Release 1.2 carries spare gates and flip-flops across the layout, so that a fault found after tapeout can be fixed by
+a change of metal and vias alone. They serve no function in this release. Their inputs are tied, their outputs drive
+nothing, and the sign-off equivalence proves the 1.2 layout equal to the netlist of release 1.1 with them in place.
+They are not logic added to reach a size: they are held out of the cell budget, and a target on the cell area keeps
+their number to the one derived here. Every cell of the layout therefore still serves the function, either now or
+as the reserve from which a later fix of the function is built without new base layers.
+
+Likely fixes
+------------
+
+The fixes that this design's structure makes likely set the mix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Fix
+     - Cells it needs
+   * - A triplicated control register, added or with a new reset value
+     - three flip-flops with asynchronous clear (or set) on reset trees A, B and C, a majority cell, two XOR2 for
+       its mismatch term
+   * - A synchronizer stage
+     - one or two flip-flops of the wanted reset value on the receiving clock
+   * - A missed qualifier or an inverted enable in a control cone
+     - NAND2, NOR2, an inverter, AOI21 or OAI21
+   * - A select in a data path
+     - MUX2
+   * - A parity or compare bit
+     - XOR2
+   * - A long new net
+     - a buffer
+
+Every control register of the layout is a sdfrtp_1 or sdfstp_1 after the scan swap, so the spare flip-flops are the
+same two cells. A fix that takes one can keep full scan by wiring its SCD and SCE in metal as well.
+
+One spare unit holds the following cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Cell
+     - Count
+     - For
+   * - sky130_fd_sc_hd__sdfrtp_1
+     - 3
+     - a triplicated register, or two synchronizer stages
+   * - sky130_fd_sc_hd__sdfstp_1
+     - 1
+     - a register or synchronizer stage that resets to 1
+   * - sky130_fd_sc_hd__maj3_1
+     - 1
+     - the voter of a triplicated register
+   * - sky130_fd_sc_hd__xor2_1
+     - 2
+     - a mismatch term, a parity or compare bit
+   * - sky130_fd_sc_hd__mux2_1
+     - 2
+     - a data-path select
+   * - sky130_fd_sc_hd__nand2_1, nor2_1, inv_2
+     - 2 each
+     - control-cone gates
+   * - sky130_fd_sc_hd__a21oi_1, o21ai_1
+     - 1 each
+     - control-cone gates
+   * - sky130_fd_sc_hd__buf_4
+     - 1
+     - a long new net
+   * - sky130_fd_sc_hd__conb_1
+     - 5
+     - tie cells, one for each flip-flop and one for the gates
+
+A unit is 18 spare cells of 217.7 um2 and five tie cells of 18.8 um2, 236.5 um2 in all.
+
+Clusters
+--------
+
+A unit is placed as one cluster. Every logic cell of the layout lies within 300 um of a cluster, measured from the
+cell's origin to the mean position of the cluster's spare cells along x plus y. Every cluster holds every spare type,
+so 300 um is also the distance to the nearest spare of each type. A new net of 300 um on met2 and met3 is about
+60 fF, which a spare buf_4 drives in well under 0.3 ns at the slow corner. A tighter rule would mostly add clusters to
+the column gaps between the macros, which hold a few hundred drivers and repair buffers over long distances and are
+the least likely place for a fix.
+
+The clusters are computed from the final DEF of release 1.1 by ``flow/scripts/spare_plan.py``. It covers the logic
+cells from the densest point outwards, always adding a cluster at the cell farthest from the clusters so far, until
+every cell is within the distance. Each cluster then moves to the mean of the cells that it serves for as long as the
+cover still holds. A cluster that serves more than 2,500 logic cells gets a second unit. The regions follow the data
+flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - Region
+     - Where (um)
+     - Logic
+   * - Inner corner
+     - within 400 of the notch corner (1975, 1354), along x plus y
+     - clock roots, reset synchronizers, supervisor, configuration
+   * - West edge
+     - x below 300, above the top macro row
+     - sample input registers
+   * - West arm
+     - the rest of the arm above the top macro row
+     - linearizers, adders, filters, peak finders, tower sum, coefficient store
+   * - Under the notch
+     - x from 1975, above the top macro row
+     - drain, async FIFO, readout
+   * - Middle channel
+     - between the two macro rows
+     - event builder, decoders, BIST
+   * - Band
+     - the bottom channel and the column gaps
+     - write registers, encoders, address drivers
+
+The clusters by region, with the logic cells they serve, are in the integration notes (Spare cells).
+
+Tie-off
+-------
+
+Each spare flip-flop has a tie cell of its own beside it. Its LO output holds CLK, D, SCD and SCE low, and its HI
+output holds RESET_B (or SET_B) inactive. The gates of a unit share one tie cell, with every input on LO. No spare
+output is connected. A tie cell for every flip-flop means that a fix which takes a flip-flop cuts only the wires of
+that flip-flop's own tie cell, and two flip-flops of one cluster that a fix puts on trees A and B can never meet
+through a shared tie net. A fix that takes a gate cuts that gate's input wires back to the shared tie net and leaves
+the other gates tied.
+
+The spare gates and every tie cell are marked dont_touch in the database, so that a later repair or an ECO's sweep of
+unloaded logic keeps them. The spare flip-flops are left free, because a dont_touch flip-flop stops the clock tree
+builder, and neither repair nor the sweep removes a flip-flop. The spare flip-flops are in no scan chain, because
+they hold no state of the function.
+
+Using a spare flip-flop
+-----------------------
+
+A later fix connects a spare flip-flop to a clock and a reset in metal, without touching the base layers.
+
+- Clock: CLK is cut from its tie and joined to the nearest leaf net of the wanted domain's tree, that is a net driven
+  by a tree buffer that drives flip-flop clock pins. One more pin and up to 100 um of wire add about 20 fF to that
+  leaf and move its arrival by a few ps, against margins of 0.15 ns of skew (0.449 ns against 0.6 ns, run r19) and
+  0.31 ns of insertion delay (3.192 ns against 3.5 ns).
+- Reset: RESET_B or SET_B is cut from its tie and joined to the nearest net of one reset tree of that domain, tree A,
+  B or C for a copy of a triplicated register by its letter and tree D for any other register. Only one tree's net
+  reaches the pin, so the trees stay disjoint. Joining a reset net adds load, which delays the release a little and
+  helps removal, while recovery has more than 3.6 ns of margin.
+- Scan: SCE is joined to the nearest scan_en net and SCD to the previous flip-flop's output in the nearest hop of a
+  chain on the same clock tree, so that the chain stays inside one tree.
+- A triplicated register takes the three sdfrtp_1 (or two of them and the sdfstp_1) of one unit, each on its own
+  tree, and the unit's majority cell. The spare-cell check gives, for every cluster, the distance from the cluster to
+  the nearest leaf net of each clock tree and to the nearest net of each reset tree, so that a fix can see beforehand
+  whether the three trees are near enough.
+
+After any such fix the clock-tree, reset-tree, reset-timing and scan checks run again on the changed layout, as for
+every release.
+
+The three copies of a spare triplicated register lie within a few um of each other, as the copies that the placer put
+side by side in the layout do, so triplication here guards against single upsets and reset transients, not against
+one particle that crosses two neighbouring cells.
+
+Scan of the vote request
+------------------------
+
+The 22 flip-flops of vote_request are swapped for their scan twins (dfrtp_1 to sdfrtp_1, dfstp_1 to sdfstp_1) and
+placed in free sites near their old places. Each is inserted into the hop of a chain on its own clock tree where it
+adds the least wire, the 12 on clk_ro into chain 6 and the 10 on clk_core into the core chains. The boundaries
+between consecutive core chains then move along the chain order, so that the six core chains stay equal within one
+flip-flop, as the stitching of release 1.0 made them, and no chain ends on a synchronizer's first stage.
+
+Area target
+-----------
+
+The cell area of release 1.2 may exceed that of release 1.1 by the spare units and the scan swap, and no more. The
+swap adds 6.3 um2 for each of 16 sdfrtp_1 and 7.5 um2 for each of six sdfstp_1, 145.1 um2 in all. With N units the
+bound is the cell area of release 1.1 plus 236.5 N + 145.1 um2, and the sign-off configuration of release 1.2 holds it
+as a goal.
