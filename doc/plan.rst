@@ -1124,60 +1124,78 @@ The fixes that this design's structure makes likely set the mix.
 Every control register of the layout is a sdfrtp_1 or sdfstp_1 after the scan swap, so the spare flip-flops are the
 same two cells. A fix that takes one can keep full scan by wiring its SCD and SCE in metal as well.
 
-One spare unit holds the following cells.
+A spare flip-flop is of use only where a clock tree leaf is near, because a long clock wire would spend the skew
+margin. The 1.1 layout has flip-flop clock leaves over the west arm, the inner corner and parts of the middle channel,
+and none over most of the band, whose logic is address drivers and repair buffers. A unit therefore has a gate part,
+which every cluster holds, and a flip-flop part, which a cluster holds only where a flip-flop clock leaf driver lies
+within 200 um of it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 15 55
+   :widths: 30 12 12 46
 
    * - Cell
-     - Count
+     - Gate part
+     - Flip-flop part
      - For
    * - sky130_fd_sc_hd__sdfrtp_1
+     -
      - 3
      - a triplicated register, or two synchronizer stages
    * - sky130_fd_sc_hd__sdfstp_1
+     -
      - 1
      - a register or synchronizer stage that resets to 1
    * - sky130_fd_sc_hd__maj3_1
      - 1
+     -
      - the voter of a triplicated register
    * - sky130_fd_sc_hd__xor2_1
      - 2
+     -
      - a mismatch term, a parity or compare bit
    * - sky130_fd_sc_hd__mux2_1
      - 2
+     -
      - a data-path select
    * - sky130_fd_sc_hd__nand2_1, nor2_1, inv_2
      - 2 each
+     -
      - control-cone gates
    * - sky130_fd_sc_hd__a21oi_1, o21ai_1
      - 1 each
+     -
      - control-cone gates
    * - sky130_fd_sc_hd__buf_4
      - 1
+     -
      - a long new net
    * - sky130_fd_sc_hd__conb_1
-     - 5
-     - tie cells, one for each flip-flop and one for the gates
+     - 1
+     - 4
+     - tie cells, one for the gates and one for each flip-flop
 
-A unit is 18 spare cells of 217.7 um2 and five tie cells of 18.8 um2, 236.5 um2 in all.
+A gate part is 14 cells of 90.1 um2 with its tie cell of 3.8 um2, 93.8 um2 in all. A flip-flop part is four cells of
+127.6 um2 with four tie cells of 15.0 um2, 142.6 um2 in all.
 
 Clusters
 --------
 
 A unit is placed as one cluster. Every logic cell of the layout lies within 300 um of a cluster, measured from the
-cell's origin to the mean position of the cluster's spare cells along x plus y. Every cluster holds every spare type,
-so 300 um is also the distance to the nearest spare of each type. A new net of 300 um on met2 and met3 is about
-60 fF, which a spare buf_4 drives in well under 0.3 ns at the slow corner. A tighter rule would mostly add clusters to
-the column gaps between the macros, which hold a few hundred drivers and repair buffers over long distances and are
-the least likely place for a fix.
+cell's origin to the mean position of the cluster's spare cells along x plus y. Every cluster holds every gate type,
+so 300 um is also the distance to the nearest spare gate of each type. Every flip-flop of the design lies within
+300 um of a cluster with a flip-flop part. A new net of 300 um on met2 and met3 is about 60 fF, which a spare buf_4
+drives in well under 0.3 ns at the slow corner. A tighter rule would mostly add clusters to the column gaps between
+the macros, which hold a few hundred drivers and repair buffers over long distances and are the least likely place
+for a fix.
 
 The clusters are computed from the final DEF of release 1.1 by ``flow/scripts/spare_plan.py``. It covers the logic
 cells from the densest point outwards, always adding a cluster at the cell farthest from the clusters so far, until
-every cell is within the distance. Each cluster then moves to the mean of the cells that it serves for as long as the
-cover still holds. A cluster that serves more than 2,500 logic cells gets a second unit. The regions follow the data
-flow.
+every cell is within 280 um. Each cluster then moves to the mean of the cells that it serves for as long as the cover
+still holds. Last, it moves by up to 20 um to the nearest 40 x 40 um window that holds twice its area in fill cells,
+so that the legalizer keeps the cluster together in the dense parts of the west arm. A cluster that serves more than
+2,500 logic cells gets a second unit. On the 1.1 layout this gives 64 clusters with 71 gate parts and 41 flip-flop
+parts, 1,158 spare cells (1.9% of the 59,796 logic cells) and 235 tie cells. The regions follow the data flow.
 
 .. list-table::
    :header-rows: 1
@@ -1205,7 +1223,8 @@ flow.
      - the bottom channel and the column gaps
      - write registers, encoders, address drivers
 
-The clusters by region, with the logic cells they serve, are in the integration notes (Spare cells).
+The clusters by region, with the logic cells they serve, and the distance from each cluster to the nearest leaf of
+each clock tree and the nearest net of each reset tree, are in the integration notes (Spare cells).
 
 Tie-off
 -------
@@ -1228,26 +1247,31 @@ Using a spare flip-flop
 A later fix connects a spare flip-flop to a clock and a reset in metal, without touching the base layers.
 
 - Clock: CLK is cut from its tie and joined to the nearest leaf net of the wanted domain's tree, that is a net driven
-  by a tree buffer that drives flip-flop clock pins. One more pin and up to 100 um of wire add about 20 fF to that
-  leaf and move its arrival by a few ps, against margins of 0.15 ns of skew (0.449 ns against 0.6 ns, run r19) and
-  0.31 ns of insertion delay (3.192 ns against 3.5 ns).
+  by a tree buffer that drives flip-flop clock pins. Every cluster with a flip-flop part has such a driver within
+  200 um. One more pin and 200 um of wire add about 40 fF to that leaf and move its arrival by about 10 ps at the slow
+  corner, against margins of 0.15 ns of skew (0.449 ns against 0.6 ns, run r19) and 0.31 ns of insertion delay
+  (3.192 ns against 3.5 ns).
 - Reset: RESET_B or SET_B is cut from its tie and joined to the nearest net of one reset tree of that domain, tree A,
   B or C for a copy of a triplicated register by its letter and tree D for any other register. Only one tree's net
   reaches the pin, so the trees stay disjoint. Joining a reset net adds load, which delays the release a little and
   helps removal, while recovery has more than 3.6 ns of margin.
 - Scan: SCE is joined to the nearest scan_en net and SCD to the previous flip-flop's output in the nearest hop of a
   chain on the same clock tree, so that the chain stays inside one tree.
-- A triplicated register takes the three sdfrtp_1 (or two of them and the sdfstp_1) of one unit, each on its own
-  tree, and the unit's majority cell. The spare-cell check gives, for every cluster, the distance from the cluster to
-  the nearest leaf net of each clock tree and to the nearest net of each reset tree, so that a fix can see beforehand
-  whether the three trees are near enough.
+- A triplicated register takes the three sdfrtp_1 (or two of them and the sdfstp_1) of one flip-flop part, each on
+  its own reset tree, and the majority cell of the same unit.
+
+Trees A, B and C reach only the triplicated registers, which sit in the control logic of the west arm, the inner
+corner and the event builder, and the clk_ro and clk_ref trees stay near the inner corner. A triplicated fix or a fix
+in the readout or ref domain can therefore use only the clusters near those trees. The spare-cell check gives, for
+every cluster, the distance to the nearest leaf of each clock tree and to the nearest net of each reset tree, so that
+a fix can pick its cluster beforehand (integration notes, Spare cells).
 
 After any such fix the clock-tree, reset-tree, reset-timing and scan checks run again on the changed layout, as for
 every release.
 
-The three copies of a spare triplicated register lie within a few um of each other, as the copies that the placer put
-side by side in the layout do, so triplication here guards against single upsets and reset transients, not against
-one particle that crosses two neighbouring cells.
+The three copies of a spare triplicated register lie within 60 um of each other, as copies that the placer put side
+by side in the layout do, so triplication here guards against single upsets and reset transients, not against one
+particle that crosses two neighbouring cells.
 
 Scan of the vote request
 ------------------------
@@ -1261,7 +1285,8 @@ flip-flop, as the stitching of release 1.0 made them, and no chain ends on a syn
 Area target
 -----------
 
-The cell area of release 1.2 may exceed that of release 1.1 by the spare units and the scan swap, and no more. The
-swap adds 6.3 um2 for each of 16 sdfrtp_1 and 7.5 um2 for each of six sdfstp_1, 145.1 um2 in all. With N units the
-bound is the cell area of release 1.1 plus 236.5 N + 145.1 um2, and the sign-off configuration of release 1.2 holds it
-as a goal.
+The cell area of release 1.2 may exceed that of release 1.1 by the spare cells with their tie cells and the scan
+swap, and no more. The swap adds 6.3 um2 for each of 16 sdfrtp_1 and 7.5 um2 for each of six sdfstp_1, 145.1 um2 in
+all. With G gate parts and F flip-flop parts the bound is the cell area of release 1.1 plus 93.84 G + 142.64 F +
+145.14 um2. On the 1.1 layout (G = 71, F = 41) that is 662,088.75 + 12,510.75 + 145.14 = 674,744.64 um2, which the
+sign-off configuration of release 1.2 holds as a goal. No repair cell is allowed for, since the stage adds none.
