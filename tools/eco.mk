@@ -65,3 +65,55 @@ eco-handoff-check:
 
 eco-handoff-update:
 	$(MAKE) --no-print-directory $(eco_handoff_vars) handoff-update
+
+# Release 1.2: spare cells and full scan, an ECO on release 1.1's final database, written as a flow variant of its
+# own whose last steps are the flow's.
+ECO2_DIR ?= build/eco2
+ECO2_VARIANT ?= eco2
+
+eco2_dir = $(abspath $(ECO2_DIR))
+eco2_results = $(build_dir)/results/sky130hd/loess_tpg/$(ECO2_VARIANT)
+eco2_logs = $(build_dir)/logs/sky130hd/loess_tpg/$(ECO2_VARIANT)
+eco2_reports = $(build_dir)/reports/sky130hd/loess_tpg/$(ECO2_VARIANT)
+eco2_flow_make = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO2_VARIANT),$(flow_make))
+eco11_results = $(build_dir)/results/sky130hd/loess_tpg/$(ECO_VARIANT)
+
+.PHONY: eco2-plan eco2-layout eco2-final
+
+# Spare clusters from release 1.1's final layout
+eco2-plan:
+	@[ -f $(eco11_results)/6_final.odb ] || { echo "eco2-plan: release 1.1 has no final database; run make eco-final"; exit 1; }
+	mkdir -p $(eco2_dir)/plan
+	$(PYTHON) flow/scripts/spare_plan.py --def $(eco_dir)/final.def --lef $(eco_sram_lef) --rules flow/spare_cells.toml \
+	  --tcl $(eco2_dir)/plan/spare_clusters.tcl --json $(eco2_dir)/plan/spare_clusters.json
+
+# ECO stage on release 1.1's final database
+eco2-layout: eco2-plan
+	rm -rf $(eco2_results) $(eco2_logs) $(eco2_reports)
+	mkdir -p $(eco2_results) $(eco2_logs) $(eco2_reports)
+	cp $(eco11_results)/6_final.odb $(eco2_results)/6_eco_start.odb
+	cp $(eco11_results)/6_final.sdc $(eco2_results)/6_eco_start.sdc
+	ECO_SPARE_PLAN=$(eco2_dir)/plan/spare_clusters.tcl $(eco2_flow_make) run \
+	  RUN_SCRIPT=$(abspath flow/scripts/eco_spares.tcl) RUN_LOG_NAME_STEM=6_0_eco
+	@[ -f $(eco2_results)/6_1_fill.odb ] || { echo "eco2-layout: the ECO stage wrote no database"; exit 1; }
+
+# Final report, DEF, netlist, parasitics and GDS of the variant, by the flow's own last steps
+eco2-final: eco2-layout
+	cp $(eco2_results)/6_1_fill.sdc $(eco2_results)/6_final.sdc
+	$(eco2_flow_make) do-6_report
+	$(eco2_flow_make) do-gds
+	cp $(eco2_results)/6_final.def $(eco2_dir)/final.def
+	$(KLAYOUT) -zz -rd input=$(eco2_results)/6_final.gds -rd output=$(eco2_dir)/final.gds \
+	  -r flow/scripts/gds_pins.py
+
+# Hand-off views of release 1.2, built and read back by the release's own hand-off rules on the variant
+eco2_handoff_vars = FLOW_VARIANT=$(ECO2_VARIANT) HANDOFF_DIR=$(ECO2_DIR)/handoff \
+	HANDOFF_CHECK_OUT=$(ECO2_DIR)/handoff_check HANDOFF_GDS=$(ECO2_DIR)/final.gds HANDOFF_COMMITTED=handoff/eco2
+
+.PHONY: eco2-handoff-check eco2-handoff-update
+
+eco2-handoff-check:
+	$(MAKE) --no-print-directory $(eco2_handoff_vars) handoff-check
+
+eco2-handoff-update:
+	$(MAKE) --no-print-directory $(eco2_handoff_vars) handoff-update
