@@ -80,16 +80,49 @@ global_route -start_incremental
 set start_insts [$block getInsts]
 
 # Scan enable leaves
-# A swapped flip-flop takes the scan_en net nearest to it among those that already reach SCE pins.
+# A swapped flip-flop takes the scan_en net nearest to it among those that already reach the SCE pins of scan
+# flip-flops. The root clock gates have an SCE pin too, on scan_mode, so each candidate is traced back to the port
+# through the buffers and inverter pairs of the scan_en tree.
+proc from_scan_enable { net } {
+  set inversions 0
+  for { set depth 0 } { $depth < 64 } { incr depth } {
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getName] == "scan_en" } {
+        return [expr { $inversions % 2 == 0 }]
+      }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver == "NULL" } {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if { [regexp {__(clk)?inv_} $master] } {
+      incr inversions
+    } elseif { ![regexp {__(buf|clkbuf|dlygate|dlymetal)} $master] } {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
 set enable_nets [dict create]
 foreach inst $start_insts {
-  set iterm [$inst findITerm SCE]
-  if { $iterm != "NULL" && [$iterm getNet] != "NULL" } {
-    set net [$iterm getNet]
-    if { ![dict exists $enable_nets [$net getName]] } {
-      dict set enable_nets [$net getName] [list $net [driver_point $net]]
-    }
+  if { ![regexp {__se?df} [[$inst getMaster] getName]] } {
+    continue
   }
+  set net [[$inst findITerm SCE] getNet]
+  if { $net != "NULL" && ![dict exists $enable_nets [$net getName]] && [from_scan_enable $net] } {
+    dict set enable_nets [$net getName] [list $net [driver_point $net]]
+  }
+}
+if { [dict size $enable_nets] == 0 } {
+  utl::error FLW 984 "ECO: no net from scan_en reaches a scan flip-flop"
 }
 
 # Scan swap of the vote request

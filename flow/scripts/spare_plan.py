@@ -209,9 +209,9 @@ def main():
                   for point in clusters]
     flop_clusters = [point for point, near in zip(clusters, with_flops) if near]
     _, flop_reach = nearest(flops, flop_clusters)
-    if max(flop_reach) > rules["flop_distance_um"]:
+    if max(flop_reach) > rules["flop_distance_um"] - margin:
         raise SystemExit(f"spare plan: a flip-flop lies {max(flop_reach):.1f} um from every cluster with spare "
-                         f"flip-flops, over {rules['flop_distance_um']} um")
+                         f"flip-flops, over {rules['flop_distance_um'] - margin} um")
 
     # West to east within bands of 300 um from the south, so that neighbouring ids sit close
     order = sorted(range(len(clusters)), key=lambda index: (int(clusters[index][1] // 300), clusters[index][0]))
