@@ -15,6 +15,8 @@ HERE = Path(__file__).resolve().parent
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "LO", "HI"}
 BUFFER_MASTERS = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal|clkdlybuf|inv|clkinv)\w*_\d+$")
 SCAN_MASTERS = re.compile(r"sky130_fd_sc_hd__(sdf|sedf)\w+$")
+SPARE = re.compile(r"spare_\d+_\d+_")
+TIE_MASTER = "sky130_fd_sc_hd__conb_1"
 
 
 class Failure(list):
@@ -302,8 +304,9 @@ def check_macros(design, targets, failures):
         failures.add("macros", f"macros stand in {len(rows)} rows, expected 2")
 
 
-def check_chains(design, targets, failures):
+def check_chains(design, targets, failures, balance=None):
     components = design["components"]
+    lengths = {}
     pin_net = {}
     net_driver = {}
     for net, connections in design["nets"].items():
@@ -382,12 +385,30 @@ def check_chains(design, targets, failures):
             failures.add("chains", f"chain {index} spans clocks {sorted(str(d) for d in domains)}")
         elif flops:
             per_domain[next(iter(domains))] = per_domain.get(next(iter(domains)), 0) + 1
+            lengths[(next(iter(domains)), index)] = len(flops)
         if flops and first_stage.search(flops[-1]):
             failures.add("chains", f"chain {index} ends on a synchronizer's first stage {flops[-1]}")
     if per_domain != targets["domains"]:
         failures.add("chains", f"chains per clock root {per_domain}, expected {targets['domains']}")
-    unchained = [name for name, (master, _) in components.items() if SCAN_MASTERS.match(master) and name not in chained]
-    print(f"scan flops in chains: {len(chained)}, outside them: {len(unchained)}")
+    if balance is not None:
+        for root in sorted({d for d, _ in lengths}):
+            counts = [count for (d, _), count in lengths.items() if d == root]
+            if max(counts) - min(counts) > balance:
+                failures.add("chains", f"the chain lengths on {root} differ by {max(counts) - min(counts)}, "
+                                       f"more than {balance}: {sorted(counts)}")
+
+    # A spare flip-flop, whose clock pin is held by a tie cell, holds no state of the function and is in no chain.
+    unchained = []
+    spares = 0
+    for name, (master, _) in components.items():
+        if not SCAN_MASTERS.match(master) or name in chained:
+            continue
+        clock_driver = net_driver.get(pin_net.get((name, "CLK")), ("", ""))[0]
+        if SPARE.match(name) and components.get(clock_driver, ("", None))[0] == TIE_MASTER:
+            spares += 1
+        else:
+            unchained.append(name)
+    print(f"scan flops in chains: {len(chained)}, outside them: {len(unchained)}, spare flops: {spares}")
     if unchained:
         failures.add("chains", f"{len(unchained)} scan flops are in no chain, e.g. {unchained[:3]}")
 
@@ -410,7 +431,7 @@ def check_routing(design, config_text, targets, failures):
                 failures.add("routing", f"pin {name} on {layer}")
 
 
-def run_checks(def_path, config_path, targets, lefs):
+def run_checks(def_path, config_path, targets, lefs, balance=None):
     failures = Failure()
     design = read_def(def_path)
     sizes = read_lef_sizes(lefs)
@@ -419,7 +440,7 @@ def run_checks(def_path, config_path, targets, lefs):
     check_utilization(design, sizes, width, height, notch, targets["utilization"], failures)
     check_pins(design, width, height, notch, targets["pins"], failures)
     check_macros(design, targets, failures)
-    check_chains(design, targets["scan"], failures)
+    check_chains(design, targets["scan"], failures, balance)
     check_routing(design, Path(config_path).read_text(), targets["routing"], failures)
     return failures
 
@@ -471,6 +492,8 @@ def main():
     parser.add_argument("--targets", default=HERE / "floorplan_targets.toml")
     parser.add_argument("--lef", action="append")
     parser.add_argument("--self-test", metavar="CASES")
+    parser.add_argument("--chain-balance", type=int, metavar="N",
+                        help="the chains of one clock root may differ in length by N flops at most")
     args = parser.parse_args()
     targets = tomllib.loads(Path(args.targets).read_text())
     lefs = args.lef or default_lefs()
@@ -479,7 +502,7 @@ def main():
             raise SystemExit(f"floorplan check: LEF {lef} is missing")
     if args.self_test:
         return self_test(args.self_test, args.def_path, args.config, targets, lefs)
-    failures = run_checks(args.def_path, args.config, targets, lefs)
+    failures = run_checks(args.def_path, args.config, targets, lefs, args.chain_balance)
     for rule, text in failures:
         print(f"FAIL {rule}: {text}")
     print("floorplan check: " + ("FAIL" if failures else "PASS"))
