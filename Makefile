@@ -26,6 +26,7 @@ include tools/handoff.mk
 include tools/mutants.mk
 include tools/eco.mk
 include tools/vote_count.mk
+include checks/spare_cells.mk
 
 # Testbench runs on the RTL, their coverage, and mutants of the RTL against them
 bench:
@@ -42,7 +43,7 @@ floorplan-check: flow-place
 	$(PYTHON) checks/floorplan_check.py --def $(placed_def) --config flow/config.mk
 	$(PYTHON) checks/floorplan_check.py --def $(placed_def) --config flow/config.mk --self-test tests/cases/floorplan
 
-ci: bench eco-bench unit-tests flow-place equivalence early floorplan-check restart-record-self-test \
+ci: bench eco-bench eco2-design unit-tests flow-place equivalence early floorplan-check restart-record-self-test \
 	four-state-self-test scan-kill-proof scan-kill-proof-self-test
 
 # Whole sign-off
@@ -58,7 +59,7 @@ own_self_tests = floorplan-self-test notch-self-test reset-tree-self-test clock-
 	scan-kill-proof-self-test release10-unchanged-self-test
 
 signoff: flow-final
-	$(MAKE) -k handoff-check signoff-run own-checks own-self-tests handoff-self-test eco-signoff
+	$(MAKE) -k handoff-check signoff-run own-checks own-self-tests handoff-self-test eco-signoff eco2-signoff
 
 # Release 1.1 after release 1.0: the ECO on the rebuilt 1.0 database, its hand-off views, its sign-off run and the
 # own checks on its layout
@@ -75,7 +76,7 @@ own-self-tests: $(own_self_tests)
 
 # Utilization on the L and the floorplan targets, on the routed layout
 utilization-check:
-	$(PYTHON) checks/floorplan_check.py --def $(final_def) --config flow/config.mk
+	$(PYTHON) checks/floorplan_check.py --def $(final_def) --config flow/config.mk $(FLOORPLAN_CHECK_ARGS)
 
 floorplan-self-test:
 	$(PYTHON) checks/floorplan_check.py --def $(final_def) --config flow/config.mk --self-test tests/cases/floorplan
@@ -156,12 +157,85 @@ eco-own-checks:
 	$(MAKE) -k $(eco_check_vars) $(eco_own_checks)
 	$(MAKE) -k $(eco_vote_checks)
 
-# Release 1.0 rebuilt unchanged: its final DEF and netlist against the hashes of its release run
-release10-unchanged:
-	$(PYTHON) checks/release_hashes.py --expect runs/release10_hashes.txt
+# Releases 1.0 and 1.1 rebuilt unchanged: their final DEF and netlist against the hashes of their release runs
+release10-unchanged release11-unchanged: release%-unchanged:
+	$(PYTHON) checks/release_hashes.py --expect runs/release$*_hashes.txt
 
-release10-unchanged-self-test:
-	$(PYTHON) checks/release_hashes.py --expect runs/release10_hashes.txt --self-test
+release10-unchanged-self-test release11-unchanged-self-test: release%-unchanged-self-test:
+	$(PYTHON) checks/release_hashes.py --expect runs/release$*_hashes.txt --self-test
+
+# Release 1.2
+# Spare cells and full scan on the routed database of release 1.1, with release 1.1's function, sources and
+# synthesized netlist. The ECO stage is in tools/eco.mk, the spare-cell check in checks/spare_cells.mk.
+ECO2_DIR ?= build/eco2
+ECO2_CONFIG = signoff/loess_tpg_eco2.toml
+eco2_final_netlist = $(BUILD_DIR)/results/sky130hd/loess_tpg/eco2/6_final.v
+eco2_stage_reports = $(BUILD_DIR)/reports/sky130hd/loess_tpg/eco2
+
+# Lock and design checks of the configuration, for CI
+eco2-design: eco-sources
+	signoff run $(ECO2_CONFIG) --only lock,design -j $(NUM_CORES) --out $(SIGNOFF_OUT)/eco2_design
+
+# The frozen comparison excepts the swapped flip-flops, taken from the ECO stage's own report.
+eco2_frozen_reason = The ECO swaps the 22 flip-flops of the readout vote request (u_ro_vote) for scan flip-flops, \
+	which are larger, so each is made anew under its own name and legalized near its old place. The ones listed \
+	moved. Every other cell of the start keeps its place, and the spare cells are added.
+
+eco2-frozen-update:
+	$(PYTHON) flow/scripts/eco_frozen.py --changes $(eco2_stage_reports)/6_eco_changes.txt \
+	  --target eco2-frozen-update --start build/eco1/final.def --keep ports pins pin_order outline placement \
+	  --reason "$(eco2_frozen_reason)" --out signoff/loess_tpg_eco2.frozen.toml
+
+eco2_check_vars = final_def=$(ECO2_DIR)/final.def final_gds=$(ECO2_DIR)/final.gds FLOORPLAN_CHECK_ARGS="--chain-balance 1" \
+	CLOCK_TREE_DEF=$(ECO2_DIR)/final.def CLOCK_TREE_PARASITICS=$(SIGNOFF_OUT)/eco2_full/parasitics \
+	CLOCK_TREE_OUT=$(ECO2_DIR)/clock_tree \
+	RESET_TIMING_DEF=$(ECO2_DIR)/final.def RESET_TIMING_PARASITICS=$(SIGNOFF_OUT)/eco2_full/parasitics \
+	RESET_TIMING_OUT=$(ECO2_DIR)/reset_timing \
+	SIM_RTL_FILES="$(wildcard $(eco_src)/rtl/*.sv)" SIM_SYNTH_NETLIST=$(ECO_DIR)/synth.v \
+	SIM_FINAL_NETLIST=$(eco2_final_netlist) SIM_SCAN_CHAINS=$(eco2_stage_reports)/scan_chains.txt \
+	NETLIST_SIM_BUILD=$(ECO2_DIR)/netlist_sims
+eco2_own_checks = utilization-check notch-check reset-tree-check clock-tree-check scan-shift four-state reset-timing \
+	spare-check spare-check-self-test chain-balance-self-test
+eco2_netlist_checks = restart-record-final-eco2 upset-record-final-eco2 upset-window-final-eco2 vote-count-final-eco2 \
+	release10-unchanged release11-unchanged release11-unchanged-self-test
+
+# The chains of one clock root stay equal within one flip-flop, as release 1.0's stitching left them. Release 1.1's
+# layout, whose chain 3 lost two, is the bad case that the rule must fail.
+chain-balance-self-test:
+	@mkdir -p $(ECO2_DIR)
+	@$(PYTHON) checks/floorplan_check.py --def $(ECO_DIR)/final.def --config flow/config.mk --chain-balance 1 \
+	  > $(ECO2_DIR)/chain_balance_self_test.log 2>&1; \
+	status=$$?; \
+	if [ $$status = 1 ] && grep -q "^FAIL chains: the chain lengths on u_root_core differ by 3" \
+	  $(ECO2_DIR)/chain_balance_self_test.log; then \
+	  echo "chain balance self-test: PASS (release 1.1's chains fail the rule)"; \
+	else \
+	  echo "chain balance self-test: FAIL (exit $$status, see $(ECO2_DIR)/chain_balance_self_test.log)"; exit 1; \
+	fi
+
+# The function is release 1.1's, so the records and vote-count cases of release 1.1 run again on the 1.2 netlist
+# alone, each in a folder of its own.
+restart-record-final-eco2:
+	$(MAKE) --no-print-directory ECO_FINAL=$(eco2_final_netlist) RESTART_ECO_BUILD=$(ECO2_DIR)/restart \
+	  restart-record-final-eco1
+
+upset-record-final-eco2 upset-window-final-eco2: %-final-eco2:
+	$(MAKE) --no-print-directory ECO_FINAL=$(eco2_final_netlist) UPSET_ECO_BUILD=$(ECO2_DIR)/upset $*-final-eco1
+
+vote-count-final-eco2: eco-sources
+	$(MAKE) --no-print-directory VOTE_FINAL=$(eco2_final_netlist) VOTE_BUILD=$(ECO2_DIR)/vote_count vote-count-final
+
+eco2-signoff-run:
+	signoff run $(ECO2_CONFIG) --release -j $(NUM_CORES) --out $(SIGNOFF_OUT)/eco2_full
+
+eco2-own-checks:
+	$(MAKE) -k $(eco2_check_vars) $(eco2_own_checks)
+	$(MAKE) -k $(eco2_netlist_checks)
+
+# Release 1.2 after release 1.1: the ECO on the rebuilt 1.1 database, its hand-off views, its sign-off run and the
+# own checks on its layout
+eco2-signoff: eco2-final
+	$(MAKE) -k eco2-handoff-check eco2-signoff-run eco2-own-checks
 
 clean:
-	rm -rf $(BUILD_DIR) $(ECO_DIR) $(SIGNOFF_OUT)
+	rm -rf $(BUILD_DIR) $(ECO_DIR) $(ECO2_DIR) $(SIGNOFF_OUT)
