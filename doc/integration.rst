@@ -221,39 +221,13 @@ macros are deselected in scan mode. Loading every chain takes as many clk_scan c
 The chain lengths are traced by ``checks/pin_table.py`` from scan_in[i] to scan_out[i] through the routed DEF, with
 each flip-flop's clock traced back to its root. They come from the current build and equal its stitching report.
 
-Release 1.1 is an ECO on the routed layout of release 1.0. It removed the two stages of the readout vote-error
-synchronizer (``u_sync_vote_ro``) from chain 3, whose scan path now bridges them, so chain 3 has two flip-flops fewer
-than in release 1.0 and every other chain is unchanged. The 22 flip-flops that the ECO added, all under
-``u_ro_vote``, are plain flip-flops outside the chains:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 45 20 35
-
-   * - Flip-flops
-     - Clock tree
-     - Reset
-   * - ``u_ro_vote.copy_a``, ``copy_b``, ``copy_c`` (two bits each)
-     - clk_ro
-     - ro trees A, B, C
-   * - ``u_ro_vote.u_ack_sync_a``, ``_b``, ``_c`` (two stages each)
-     - clk_ro
-     - ro trees A, B, C (set)
-   * - ``u_ro_vote.u_request_sync_a``, ``_b``, ``_c`` (two stages each)
-     - clk_core
-     - core trees A, B, C
-   * - ``u_ro_vote.seen_a``, ``seen_b``, ``seen_c``
-     - clk_core
-     - core trees A, B, C
-   * - ``u_ro_vote.count``
-     - clk_core
-     - core tree D
-
-Putting them into a chain would have rewired the chains across the layout and changed the test program's chain
-definitions for 22 flip-flops of a small handshake. They are clocked by clk_scan in shift mode like every other
-register, but neither loaded nor observed, so stuck-at faults in the handshake (22 flip-flops and 12 gates with
-their 17 buffers) are outside the scan test. The functional tests cover them through CNT_VOTE, and the functional
-resets bring them to a known state before use.
+Every functional flip-flop is in a chain. Release 1.1 had left the 22 flip-flops of the readout vote request
+(``u_ro_vote``) outside the chains. Release 1.2 swaps them for scan flip-flops and inserts each into the chain hop
+of its own clock tree nearest to it, 12 on clk_ro into chain 6 and 10 on clk_core into the core chains. The
+boundaries between consecutive core chains then moved along the chain order, so the six core chains differ by one
+flip-flop at most, as in release 1.0. The chain definitions of the test program therefore change with release 1.2,
+and the table above is the 1.2 layout's. The 164 spare flip-flops (section Spare cells) are in no chain. Their SCE
+and SCD pins are tied low, so they hold no pattern and load no chain.
 
 Scan mode is entered by raising scan_mode, with clk_scan low, and then scan_en for the shift. Raising scan_mode
 switches every root to clk_scan, blocks the supervisor's kill and holds every register out of reset, so the
@@ -264,6 +238,21 @@ Scan mode must be left with rst_ref_n asserted. The supervisor's kill flops sit 
 pattern bit, and the kill that scan mode blocks would otherwise clear a running root the moment scan_mode falls.
 Asserting rst_ref_n clears them, and releasing it afterwards restarts the supervisor as after any ref reset. The other
 registers still hold pattern data, so the chip also resets clk_core and clk_ro before functional use.
+
+Spare cells
+===========
+
+Release 1.2 carries spare gates and flip-flops for fixes in metal and vias alone (plan, section Spare cells). Each
+cluster holds one or two gate parts (a majority cell, two XOR2, two MUX2, two NAND2, two NOR2, two inverters, an
+AOI21, an OAI21 and a buf_4 on one tie cell), and clusters within 200 um of a flip-flop clock leaf also a flip-flop
+part (three sdfrtp_1 and one sdfstp_1, each on a tie cell of its own). Spare cells are named
+``spare_CLUSTER_UNIT_TYPE_INDEX`` and their tie cells ``spare_CLUSTER_UNIT_tie_...``. Their outputs are open, their
+inputs tied low, clears and sets tied high, and clocks tied low. They serve no function in this release, and their
+stuck-at faults cannot be tested, as with any spare population. The tables below come from the spare-cell check on
+the 1.2 layout. The distances are along x plus y, from the cluster's mean position to the nearest cell of each tree.
+A fix that needs a flip-flop on a tree picks a cluster near that tree from the last table.
+
+.. include:: spare_cells.rst
 
 SRAM timing
 ===========
