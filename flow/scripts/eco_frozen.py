@@ -33,8 +33,10 @@ def main():
             if found and found.group(2, 3) != found.group(4, 5):
                 names.append(found.group(1))
     names = [name.replace("\\", "") for name in names]
-    if not names:
-        raise SystemExit(f"eco frozen: the ECO stage {what} no cell, so the list is empty or was not written")
+    if not path.is_file() or not path.read_text().strip():
+        raise SystemExit(f"eco frozen: {path} is empty or was not written")
+    if not names and args.removed:
+        raise SystemExit("eco frozen: the ECO stage removed no cell, so the list is empty or was not written")
     if len(set(names)) != len(names):
         raise SystemExit(f"eco frozen: a {what} cell is listed twice")
 

@@ -361,49 +361,90 @@ foreach item $swapped {
 }
 
 # Balance of the core chains
-# The chains of one clock tree follow one order across the layout, so moving the boundary between two consecutive
-# chains keeps every hop as it was. Flip-flops move at boundaries until the chains differ by one at most, the longer
-# ones taking the extra flip-flop, as the stitching of release 1.0 left them.
-proc give_tail { chain count } {
-  global chain_flops chain_links
-  set next [expr { $chain + 1 }]
-  set flops [lindex $chain_flops $chain]
-  set links [lindex $chain_links $chain]
-  set keep [expr { [llength $flops] - $count }]
-  set first_moved [lindex $links $keep]
-  set out_end [lindex $links end]
-  set next_first [lindex $chain_links $next 0]
-  set first_net [$first_moved getNet]
-  set out_net [$out_end getNet]
-  set in_net [$next_first getNet]
-  reconnect $out_end $first_net
-  reconnect $first_moved $in_net
-  reconnect $next_first $out_net
-  lset chain_flops $next [concat [lrange $flops $keep end] [lindex $chain_flops $next]]
-  lset chain_links $next [concat [lrange $links $keep end-1] [lindex $chain_links $next]]
-  lset chain_flops $chain [lrange $flops 0 [expr { $keep - 1 }]]
-  lset chain_links $chain [concat [lrange $links 0 [expr { $keep - 1 }]] [list $out_end]]
+# The chains of one clock tree follow one order across the layout, and chain k + 1 starts where chain k ends. A block
+# of consecutive flip-flops near that boundary moves from one chain into the other, between two neighbours there.
+# Each chain keeps its first and last flip-flop, and with them the paths from and to the scan ports, and only SCD
+# pins move. Of the blocks within 400 places of the boundary and the places to put them, the one whose longest new
+# hop is shortest is taken. Blocks move until the chains differ by one at most, the longer ones taking the extra
+# flip-flop, as the stitching of release 1.0 left them.
+proc link_points { links } {
+  set sources {}
+  set targets {}
+  foreach end $links {
+    lappend sources [driver_point [$end getNet]]
+    lappend targets [inst_point [$end getInst]]
+  }
+  return [list $sources $targets]
 }
 
-proc take_head { chain count } {
-  global chain_flops chain_links
-  set next [expr { $chain + 1 }]
-  set next_flops [lindex $chain_flops $next]
-  set next_links [lindex $chain_links $next]
-  set out_end [lindex $chain_links $chain end]
-  set first_taken [lindex $next_links 0]
-  set rest_first [lindex $next_links $count]
-  set out_net [$out_end getNet]
-  set in_net [$first_taken getNet]
-  set rest_net [$rest_first getNet]
-  reconnect $first_taken $out_net
-  reconnect $out_end $rest_net
-  reconnect $rest_first $in_net
-  lset chain_flops $chain [concat [lindex $chain_flops $chain] [lrange $next_flops 0 [expr { $count - 1 }]]]
-  lset chain_links $chain [concat [lrange [lindex $chain_links $chain] 0 end-1] \
-    [lrange $next_links 0 [expr { $count - 1 }]] [list $out_end]]
-  lset chain_flops $next [lrange $next_flops $count end]
-  lset chain_links $next [lrange $next_links $count end]
+proc move_block { from to count } {
+  global chain_flops chain_links dbu
+  set flops [lindex $chain_flops $from]
+  set links [lindex $chain_links $from]
+  set into_flops [lindex $chain_flops $to]
+  set into_links [lindex $chain_links $to]
+  set size [llength $flops]
+  set into_size [llength $into_flops]
+  if { $size < $count + 2 } {
+    utl::error FLW 971 "ECO: chain $from is too short to give $count flip-flops"
+  }
+  lassign [link_points $links] sources targets
+  lassign [link_points $into_links] into_sources into_targets
+
+  # Block starts i (1 to size - count - 1) and places j (1 to into_size - 1), near the shared boundary
+  set window 400
+  if { $to > $from } {
+    set first_i [expr { max(1, $size - $count - $window) }]
+    set last_i [expr { $size - $count - 1 }]
+    set first_j 1
+    set last_j [expr { min($into_size - 1, $window) }]
+  } else {
+    set first_i 1
+    set last_i [expr { min($size - $count - 1, $window) }]
+    set first_j [expr { max(1, $into_size - $window) }]
+    set last_j [expr { $into_size - 1 }]
+  }
+  set best {}
+  for { set i $first_i } { $i <= $last_i } { incr i } {
+    set bridge [point_distance [lindex $sources $i] [lindex $targets [expr { $i + $count }]]]
+    set head [lindex $targets $i]
+    set tail [lindex $sources [expr { $i + $count }]]
+    for { set j $first_j } { $j <= $last_j } { incr j } {
+      set in_hop [point_distance [lindex $into_sources $j] $head]
+      set out_hop [point_distance $tail [lindex $into_targets $j]]
+      set longest [expr { max($bridge, $in_hop, $out_hop) }]
+      set total [expr { $bridge + $in_hop + $out_hop }]
+      if { $best == {} || $longest < [lindex $best 0]
+           || ($longest == [lindex $best 0] && $total < [lindex $best 1]) } {
+        set best [list $longest $total $i $j]
+      }
+    }
+  }
+  lassign $best longest total i j
+
+  set block_head [lindex $links $i]
+  set after_block [lindex $links [expr { $i + $count }]]
+  set place [lindex $into_links $j]
+  set before_net [$block_head getNet]
+  set block_net [$after_block getNet]
+  set place_net [$place getNet]
+  reconnect $after_block $before_net
+  reconnect $block_head $place_net
+  reconnect $place $block_net
+
+  set last [expr { $i + $count - 1 }]
+  lset chain_flops $to [concat [lrange $into_flops 0 [expr { $j - 1 }]] [lrange $flops $i $last] \
+    [lrange $into_flops $j end]]
+  lset chain_links $to [concat [lrange $into_links 0 [expr { $j - 1 }]] [lrange $links $i $last] \
+    [lrange $into_links $j end]]
+  lset chain_flops $from [concat [lrange $flops 0 [expr { $i - 1 }]] [lrange $flops [expr { $last + 1 }] end]]
+  lset chain_links $from [concat [lrange $links 0 [expr { $i - 1 }]] [lrange $links [expr { $last + 1 }] end]]
+  utl::info FLW 972 [format "ECO: %d flip-flops from place %d of chain %d to place %d of chain %d, longest new hop \
+    %.1f um" $count $i $from $j $to [expr { double($longest) / $dbu }]]
+  foreach end [list $after_block $block_head $place] {
+    utl::info FLW 987 [format "ECO: new hop to %s, %.1f um" [[$end getInst] getName] \
+      [expr { double([point_distance [driver_point [$end getNet]] [inst_point [$end getInst]]]) / $dbu }]]
+  }
 }
 
 foreach domain [lsort -unique $chain_domains] {
@@ -426,15 +467,13 @@ foreach domain [lsort -unique $chain_domains] {
   }
   foreach chain [lrange $chains 0 end-1] {
     if { [lindex $chains [expr { [lsearch $chains $chain] + 1 }]] != $chain + 1 } {
-      utl::error FLW 971 "ECO: the chains of clk_$domain are not consecutive"
+      utl::error FLW 988 "ECO: the chains of clk_$domain are not consecutive"
     }
     set surplus [expr { [llength [lindex $chain_flops $chain]] - [dict get $target $chain] }]
     if { $surplus > 0 } {
-      give_tail $chain $surplus
-      utl::info FLW 972 "ECO: chain $chain gives its last $surplus flip-flops to chain [expr { $chain + 1 }]"
+      move_block $chain [expr { $chain + 1 }] $surplus
     } elseif { $surplus < 0 } {
-      take_head $chain [expr { -$surplus }]
-      utl::info FLW 972 "ECO: chain $chain takes the first [expr { -$surplus }] flip-flops of chain [expr { $chain + 1 }]"
+      move_block [expr { $chain + 1 }] $chain [expr { -$surplus }]
     }
   }
 }
@@ -447,7 +486,7 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
     utl::error FLW 973 "ECO: chain $chain reads back other than it was built"
   }
   set last [lindex $flops end]
-  if { [regexp {\.stage1(\[[0-9]+\])?\$} [$last getName]] } {
+  if { [regexp {\.stage1(\\?\[[0-9]+\\?\])?(\$|$)} [$last getName]] } {
     utl::error FLW 974 "ECO: chain $chain ends on a synchronizer's first stage [$last getName]"
   }
   foreach flop $flops {
@@ -514,7 +553,6 @@ foreach cluster $spare_clusters {
     set gate_tie [new_cell $spare_tie_master "${stem}_tie_gates" $x $y]
     set gate_low [spare_net "${stem}_tie_gates_lo"]
     [$gate_tie findITerm LO] connect $gate_low
-    $gate_tie setDoNotTouch 1
     foreach item $spare_unit {
       lassign $item type master_name count flop
       if { $flop && $unit >= $flop_units } {
@@ -529,10 +567,8 @@ foreach cluster $spare_clusters {
           [$tie findITerm LO] connect $low
           [$tie findITerm HI] connect $high
           tie_inputs $spare $low $high
-          $tie setDoNotTouch 1
         } else {
           tie_inputs $spare $gate_low NULL
-          $spare setDoNotTouch 1
         }
       }
     }
@@ -559,6 +595,19 @@ foreach inst $held {
 }
 check_placement -verbose
 global_connect
+
+# Every spare and tie cell on the supplies, then held
+# A dont_touch cell may be left out of the supply connection, so the mark comes after it. The spare flip-flops are
+# held too: no clock tree is built on this database again, and a sweep of unloaded cells would take them.
+foreach inst $spare_insts {
+  foreach { pin supply } { VPWR VDD VPB VDD VGND VSS VNB VSS } {
+    set net [[$inst findITerm $pin] getNet]
+    if { $net == "NULL" || [$net getName] != $supply } {
+      utl::error FLW 985 "ECO: [$inst getName] has $pin off $supply"
+    }
+  }
+  $inst setDoNotTouch 1
+}
 
 foreach inst $spare_insts {
   foreach iterm [$inst getITerms] {
@@ -610,6 +659,25 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+# Every cell that the stage added beyond the spares and the swapped flip-flops (antenna diodes, say), besides fill
+set known [dict create]
+foreach inst $start_insts {
+  if { ![catch { $inst getName } name] } {
+    dict set known $name 1
+  }
+}
+foreach inst $new_insts {
+  dict set known [$inst getName] 1
+}
+set other_added {}
+foreach inst [$block getInsts] {
+  if { ![dict exists $known [$inst getName]] && ![string match "*fill*" [[$inst getMaster] getName]] \
+       && ![string match "*decap*" [[$inst getMaster] getName]] } {
+    lappend other_added $inst
+  }
+}
+utl::info FLW 986 "ECO: [llength $other_added] other cells added"
+
 set out [open $::env(REPORTS_DIR)/6_eco_changes.txt w]
 foreach item $swapped {
   lassign $item name old_master new_master old_place flop
@@ -620,6 +688,11 @@ foreach item $swapped {
     [expr { double($new_x) / $dbu }] [expr { double($new_y) / $dbu }]]
 }
 foreach inst $spare_insts {
+  lassign [$inst getLocation] x y
+  puts $out [format "added %s %s at %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
+    [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
+}
+foreach inst $other_added {
   lassign [$inst getLocation] x y
   puts $out [format "added %s %s at %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
     [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
