@@ -12,6 +12,10 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 all: flow-place
 
+# The releases build on each other's databases and share build folders, so targets run in order; the tools inside
+# them take NUM_CORES threads.
+.NOTPARALLEL:
+
 include tools/tools.mk
 include tools/units.mk
 include model/model.mk

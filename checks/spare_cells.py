@@ -536,8 +536,8 @@ def check_distance(netlist, plan, rules, types, spares, ties, means, failures):
 # Clock and reset trees
 
 def clock_leaf_drivers(netlist, own, failures):
-    """Driver positions of the leaf nets of each clock tree."""
-    leaves, untraced = defaultdict(list), 0
+    """Driver positions of the leaf nets of each clock tree, and the positions of every cell on those nets."""
+    leaves, taps, untraced = defaultdict(list), defaultdict(list), 0
     for net, loads in netlist.loads.items():
         if not any(pin in ("CLK", "CLK_N") and inst not in own and inst != "PIN"
                    and FLOP_MASTER.match(netlist.components[inst][0]) for inst, pin in loads):
@@ -557,12 +557,17 @@ def clock_leaf_drivers(netlist, own, failures):
                 break
         if domain and netlist.place(drivers[0][0]):
             leaves[domain].append((drivers[0][0], netlist.place(drivers[0][0])))
+            # A fix taps the leaf net where it is nearest: at its driver or at one of its clock pins.
+            taps[domain].append((drivers[0][0], netlist.place(drivers[0][0])))
+            taps[domain].extend((inst, netlist.place(inst)) for inst, pin in loads
+                                if pin in ("CLK", "CLK_N") and inst not in own and inst != "PIN"
+                                and netlist.place(inst))
         else:
             untraced += 1
     for domain in DOMAINS:
         if not leaves[domain]:
             failures.add("tree", f"no clock leaf net traces back to u_root_{domain} (clk_{domain})")
-    return leaves, untraced
+    return leaves, untraced, taps
 
 
 def reset_tree_cells(netlist, failures):
@@ -614,11 +619,11 @@ def run_checks(layout, plan, rules, lef_pins):
     means = cluster_means(netlist, spares, ties, failures)
     check_spread(netlist, plan, rules, spares, ties, means, failures)
     counts, largest, served = check_distance(netlist, plan, rules, types, spares, ties, means, failures)
-    leaves, untraced = clock_leaf_drivers(netlist, spares.keys() | ties.keys(), failures)
+    leaves, untraced, taps = clock_leaf_drivers(netlist, spares.keys() | ties.keys(), failures)
     check_flop_plan(plan, rules, leaves, failures)
     trees = reset_tree_cells(netlist, failures)
     facts = dict(types=types, spares=spares, ties=ties, means=means, counts=counts, largest=largest,
-                 served=served, leaves=leaves, untraced=untraced, trees=trees)
+                 served=served, leaves=leaves, taps=taps, untraced=untraced, trees=trees)
     return failures, facts
 
 
@@ -684,7 +689,7 @@ def report_tables(plan, rules, facts):
                    rows, []))
 
     # Nearest trees
-    sources = [(f"clk_{domain}", facts["leaves"].get(domain, [])) for domain in DOMAINS]
+    sources = [(f"clk_{domain}", facts["taps"].get(domain, [])) for domain in DOMAINS]
     sources += [(f"{domain} {letter.upper()}", facts["trees"].get((domain, letter), []))
                 for domain in DOMAINS for letter in LETTERS]
     rows, worst, gaps = [], {}, {}
@@ -699,8 +704,8 @@ def report_tables(plan, rules, facts):
             if cluster["flop_units"] and gap is not None and gap > worst.get(label, (-1, None))[0]:
                 worst[label] = (gap, ident)
         rows.append(row)
-    title = "Distance (um, x plus y) from each cluster's mean position to the nearest clock leaf driver and reset " \
-            "tree net"
+    title = "Distance (um, x plus y) from each cluster's mean position to the nearest cell on a clock leaf net and on " \
+            "a reset tree net"
     header = ["Cluster", "Region", "Units", "Flop units", "x", "y", "Served"] + [label for label, _ in sources]
     tables.append((title, header, rows, []))
 
