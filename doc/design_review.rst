@@ -466,3 +466,96 @@ The review found these sound: the crossing structure (one flop into each first s
 21 on trees A, B and C and the count register on tree D, a single upset of every new flop, clock stops at every
 phase of the handshake, resets of either domain at every phase and with the copies released one edge apart, bursts
 (two counts per handshake at most), and freedom from deadlock from any state, including the state a scan shift leaves.
+
+Review of the release 1.2 change
+================================
+
+Release 1.2 adds spare cells and puts the vote request's flip-flops into the scan chains, so it got the same review.
+The requirements, the plan, the integration notes of release 1.1 and the change (the spare planner, the ECO stage, the
+spare rules, the sign-off configuration with its frozen table, and the stage's reports on the first layout) were given,
+and nothing else, to a reviewer who had no part in it. J1 and J2 were reported as serious. J7 and J8 came from the
+sign-off command on the first layouts of the stage and are listed here with the review's findings, since they led to
+the same kind of fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - J1
+     - The stage marked the spare gates and tie cells dont_touch before it connected the supplies. In OpenROAD a
+       dont_touch cell may be skipped by the supply connection, and 1,229 cells would then be off VDD and VSS in the
+       database, its netlist and its LVS.
+     - serious
+     - On this layout the supply pins of the spare gates and tie cells were found on VDD and VSS in the database, so
+       the router's supply connection had taken them. The stage now marks every spare and tie cell only after the
+       supply connection, and stops unless each one has VPWR and VPB on VDD and VGND and VNB on VSS.
+     - the stage's check (error FLW-985); the sign-off command's grid and LVS checks on the 1.2 layout
+   * - J2
+     - The plan put the clock load of a spare flip-flop 200 um from a leaf at about 10 ps. The kit's tables give
+       about 1.1 ps for each fF on the clkbuf_16 and buf_12 leaf drivers, so 42 fF is about 46 ps, and three copies of
+       a triplicated register on one leaf about 0.14 ns, close to the skew margin of 0.151 ns.
+     - serious
+     - The plan now derives the load from the Liberty tables and measures to the nearest point of a leaf net, not its
+       driver. A triplicated fix takes three leaves where the cluster has them, and the clock-tree check on the fixed
+       layout decides. The spare-cell check lists, for every cluster, the distance to the nearest cell on a leaf net
+       of each clock tree and on a net of each reset tree.
+     - ``make spare-check`` (its table in the integration notes, Spare cells); ``make clock-tree-check`` after any fix
+   * - J3
+     - The check that no chain ends on a synchronizer's first stage read database names without their escaped
+       brackets, so a first stage with a bit index would pass.
+     - minor
+     - The pattern takes the escaped and the plain form. The balance moves now keep every chain's last flip-flop, so
+       no chain end changes.
+     - the floorplan check's first-stage rule on the final DEF (``make utilization-check``), which reads the DEF's
+       names
+   * - J4
+     - The boundary moves were said to keep every hop, but each made three new hops, and neither their length nor
+       their hold was reported.
+     - minor
+     - The plan says what the moves do. The stage reports every new hop with its length (25.2 um at most on the 1.2
+       layout), and the sign-off timing of shift mode checks their hold.
+     - the stage's report (FLW-987); the sign-off command's hold slack in shift at ff
+   * - J5
+     - A move of the first flip-flops of a chain behind another chain's rising-edge flip-flops would lose a bit if
+       they were falling-edge.
+     - minor
+     - The design has no falling-edge flip-flop in any chain, and the moves keep every chain's first and last
+       flip-flop in place.
+     - ``make scan-shift`` on the 1.2 netlist, which shifts a pattern through every chain and compares every bit
+   * - J6
+     - Two clear flip-flops and the set flip-flop of a part do not make a triplicated register that resets to 1: the
+       copies leave reset as 0, 0, 1.
+     - minor
+     - The plan gives the construction with three clear flip-flops holding the inverted value and two inverters of
+       the gate part.
+     - by reading
+   * - J7
+     - On the first layout the stage took the scan enable of three swapped flip-flops from the nearest net that
+       reached an SCE pin, which was the root clock gates' scan_mode net. The equivalence check found their next
+       states differ with scan_en at 0.
+     - serious
+     - Only nets that reach SCE pins of scan flip-flops and trace back to scan_en through the scan-enable tree's
+       buffers and inverter pairs are taken.
+     - the sign-off command's equivalence check on the 1.2 layout
+   * - J8
+     - On the second layout the balance moves took the port paths of the scan outputs along with the chain ends. A
+       flip-flop then drove a repair buffer of the old end's path up to 600 um away, with 1.6 ns of slew at ss.
+     - serious
+     - The moves keep each chain's first and last flip-flop, move only SCD pins, and take the block and place with
+       the shortest longest hop within 400 chain places of the boundary.
+     - the sign-off command's electrical check on the 1.2 layout; the stage's hop report
+
+The review also found these minor points, each fixed in the text or the scripts: the spare buf_4's delay into 60 fF
+is 0.33 to 0.43 ns at ss, not well under 0.3 ns; the cells of a cluster lie within 60 um of its mean, so copies lie up
+to 120 um apart and a flip-flop's tie cell is in its cluster rather than beside it; the area formula's rounding; the
+frozen-table script now accepts a stage that moved no swapped cell; every target of the Makefile runs in order, since
+the releases build on each other's databases; and the spare flip-flops are now dont_touch as well, so that a sweep of
+unloaded cells keeps them. It found sound the spare counts, parts and areas, the second units, the regions, the swap
+(every connection kept, each copy on its own reset tree), the frozen except list, the separation of the reset trees
+now and after the fixes the plan describes, the choice of scan enable (after J7), the parity of inverters in the
+chains, and the chain bookkeeping and lengths.

@@ -1185,7 +1185,8 @@ A unit is placed as one cluster. Every logic cell of the layout lies within 300 
 cell's origin to the mean position of the cluster's spare cells along x plus y. Every cluster holds every gate type,
 so 300 um is also the distance to the nearest spare gate of each type. Every flip-flop of the design lies within
 300 um of a cluster with a flip-flop part. A new net of 300 um on met2 and met3 is about 60 fF, which a spare buf_4
-drives in well under 0.3 ns at the slow corner. A tighter rule would mostly add clusters to the column gaps between
+drives in 0.33 to 0.43 ns at the slow corner (the Liberty table, by input slew), a small part of any period here.
+A tighter rule would mostly add clusters to the column gaps between
 the macros, which hold a few hundred drivers and repair buffers over long distances and are the least likely place
 for a fix.
 
@@ -1229,64 +1230,83 @@ each clock tree and the nearest net of each reset tree, are in the integration n
 Tie-off
 -------
 
-Each spare flip-flop has a tie cell of its own beside it. Its LO output holds CLK, D, SCD and SCE low, and its HI
+Each spare flip-flop has a tie cell of its own in its cluster. Its LO output holds CLK, D, SCD and SCE low, and its HI
 output holds RESET_B (or SET_B) inactive. The gates of a unit share one tie cell, with every input on LO. No spare
 output is connected. A tie cell for every flip-flop means that a fix which takes a flip-flop cuts only the wires of
 that flip-flop's own tie cell, and two flip-flops of one cluster that a fix puts on trees A and B can never meet
 through a shared tie net. A fix that takes a gate cuts that gate's input wires back to the shared tie net and leaves
 the other gates tied.
 
-The spare gates and every tie cell are marked dont_touch in the database, so that a later repair or an ECO's sweep of
-unloaded logic keeps them. The spare flip-flops are left free, because a dont_touch flip-flop stops the clock tree
-builder, and neither repair nor the sweep removes a flip-flop. The spare flip-flops are in no scan chain, because
-they hold no state of the function.
+Every spare and tie cell is marked dont_touch in the database once it is on the supplies, so that a later repair or a
+sweep of unloaded logic keeps it. That holds for the spare flip-flops too. A dont_touch flip-flop stops the clock tree
+builder, but no tree is built on this database again, and a later run that did build one would lift the mark on the
+spare flip-flops first. The spare flip-flops are in no scan chain, because they hold no state of the function.
 
 Using a spare flip-flop
 -----------------------
 
 A later fix connects a spare flip-flop to a clock and a reset in metal, without touching the base layers.
 
-- Clock: CLK is cut from its tie and joined to the nearest leaf net of the wanted domain's tree, that is a net driven
-  by a tree buffer that drives flip-flop clock pins. Every cluster with a flip-flop part has such a driver within
-  200 um. One more pin and 200 um of wire add about 40 fF to that leaf and move its arrival by about 10 ps at the slow
-  corner, against margins of 0.15 ns of skew (0.449 ns against 0.6 ns, run r19) and 0.31 ns of insertion delay
-  (3.192 ns against 3.5 ns).
+- Clock: CLK is cut from its tie and joined to a leaf net of the wanted domain's tree where that net is nearest, at
+  its driver or at the clock pin of a flip-flop on it. The leaves are driven by clkbuf_16 and buf_12 cells with about
+  21 clock pins each, whose delay at the slow corner grows by 1.1 to 1.2 ps for each fF of load (Liberty tables). A
+  spare flip-flop 70 um from the leaf net adds about 14 fF of wire and 2.3 fF of pin, which moves that leaf's arrival
+  by about 20 ps. The skew margin is 0.151 ns (0.449 ns against 0.6 ns, run r19) and the insertion-delay margin
+  0.308 ns (3.192 ns against 3.5 ns). Three copies of a triplicated register on one leaf would move it by about
+  60 ps, so they take three different leaves where the cluster has them. The three clusters that serve the isolated
+  flip-flops of the middle channel lie up to 200 um from a leaf net, about 45 ps for one spare. The clock-tree check
+  on the fixed layout decides in every case.
 - Reset: RESET_B or SET_B is cut from its tie and joined to the nearest net of one reset tree of that domain, tree A,
   B or C for a copy of a triplicated register by its letter and tree D for any other register. Only one tree's net
   reaches the pin, so the trees stay disjoint. Joining a reset net adds load, which delays the release a little and
   helps removal, while recovery has more than 3.6 ns of margin.
 - Scan: SCE is joined to the nearest scan_en net and SCD to the previous flip-flop's output in the nearest hop of a
   chain on the same clock tree, so that the chain stays inside one tree.
-- A triplicated register takes the three sdfrtp_1 (or two of them and the sdfstp_1) of one flip-flop part, each on
-  its own reset tree, and the majority cell of the same unit.
+- A triplicated register takes the three sdfrtp_1 of one flip-flop part, each on its own reset tree, and the majority
+  cell of the same unit. One that must reset to 1 stores the inverted value in the same three clear flip-flops: one
+  inverter of the gate part on the next-state input, and one on the majority cell's output, since the majority of
+  the inverted copies is the inverse of the majority. The mismatch terms need no change. The sdfstp_1 serves a single
+  register or a synchronizer stage that resets to 1.
 
 Trees A, B and C reach only the triplicated registers, which sit in the control logic of the west arm, the inner
 corner and the event builder, and the clk_ro and clk_ref trees stay near the inner corner. A triplicated fix or a fix
 in the readout or ref domain can therefore use only the clusters near those trees. The spare-cell check gives, for
-every cluster, the distance to the nearest leaf of each clock tree and to the nearest net of each reset tree, so that
-a fix can pick its cluster beforehand (integration notes, Spare cells).
+every cluster, the distance to the nearest cell on a leaf net of each clock tree and on a net of each reset tree, so
+that a fix can pick its cluster beforehand (integration notes, Spare cells).
 
 After any such fix the clock-tree, reset-tree, reset-timing and scan checks run again on the changed layout, as for
 every release.
 
-The three copies of a spare triplicated register lie within 60 um of each other, as copies that the placer put side
-by side in the layout do, so triplication here guards against single upsets and reset transients, not against one
+The cells of a cluster lie within 60 um of its mean position, so the three copies of a spare triplicated register
+lie up to 120 um apart (70 um at most in the 1.2 layout), about as far as copies that the placer put near each other
+in the rest of the layout. Triplication here guards against single upsets and reset transients, not against one
 particle that crosses two neighbouring cells.
 
 Scan of the vote request
 ------------------------
 
 The 22 flip-flops of vote_request are swapped for their scan twins (dfrtp_1 to sdfrtp_1, dfstp_1 to sdfstp_1) and
-placed in free sites near their old places. Each is inserted into the hop of a chain on its own clock tree where it
-adds the least wire, the 12 on clk_ro into chain 6 and the 10 on clk_core into the core chains. The boundaries
-between consecutive core chains then move along the chain order, so that the six core chains stay equal within one
-flip-flop, as the stitching of release 1.0 made them, and no chain ends on a synchronizer's first stage.
+legalized near their old places. Each is inserted into the hop of a chain on its own clock tree where it adds the
+least wire, the 12 on clk_ro into chain 6 and the 10 on clk_core into the core chains. The swapped flip-flops keep
+their clock, reset and data nets, and take SCE from the nearest scan_en net that already reaches the SCE pins of scan
+flip-flops, traced back to the port. The root clock gates' SCE pins carry scan_mode and are never taken.
+
+The core chains are then balanced so that the six differ by one flip-flop at most, as the stitching of release 1.0
+made them. Chain k + 1 starts where chain k ends in the order the chains follow across the layout, so a block of
+consecutive flip-flops near that boundary moves from one chain into the other, between two neighbours there. Each
+chain keeps its first and last flip-flop, and with them the paths from and to its scan ports, so no chain can come to
+end on a synchronizer's first stage. Only SCD pins move. Each move makes three new hops, and of the blocks and places
+within 400 chain places of the boundary the stage takes the one whose longest new hop is shortest. The stage reports
+every new hop with its length, and the sign-off timing of shift mode checks their hold.
 
 Area target
 -----------
 
 The cell area of release 1.2 may exceed that of release 1.1 by the spare cells with their tie cells and the scan
-swap, and no more. The swap adds 6.3 um2 for each of 16 sdfrtp_1 and 7.5 um2 for each of six sdfstp_1, 145.1 um2 in
-all. With G gate parts and F flip-flop parts the bound is the cell area of release 1.1 plus 93.84 G + 142.64 F +
-145.14 um2. On the 1.1 layout (G = 71, F = 41) that is 662,088.75 + 12,510.75 + 145.14 = 674,744.64 um2, which the
-sign-off configuration of release 1.2 holds as a goal. No repair cell is allowed for, since the stage adds none.
+swap, and no more. The swap adds 6.256 um2 for each of 16 sdfrtp_1 and 7.5072 um2 for each of six sdfstp_1,
+145.1392 um2 in all. With G gate parts and F flip-flop parts the bound is the cell area of release 1.1 plus
+93.84 G + 142.6368 F + 145.1392 um2. On the 1.1 layout (G = 71, F = 41) that is 662,088.7456 + 12,510.7488 +
+145.1392 = 674,744.6336 um2, which the sign-off configuration of release 1.2 holds as a goal (674,744.64). No repair
+cell or antenna diode is allowed for: the stage adds none and reports any cell it adds beyond the spares and the
+swapped flip-flops, so one would fail the goal and be seen. The goal bounds the area from above, and the spare-cell
+check holds the exact count of every spare and tie cell.
