@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Draw a placed or routed loess_tpg DEF as a PNG: outline, macros, cells, flops, drivers, clock roots, pins.
+"""Draw a placed or routed loess_tpg DEF as a PNG: outline, macros, cells, flops, drivers, clock roots, spares, pins.
 Fill and decap cells of a routed layout are left out."""
 
 import argparse
@@ -11,9 +11,9 @@ from floorplan_check import cell_box, default_lefs, oriented, read_def, read_lef
 
 COLORS = {
     "die": (236, 236, 236), "macro": (150, 150, 205), "tap": (205, 205, 205), "cell": (60, 145, 60),
-    "flop": (35, 95, 205), "driver": (235, 120, 0), "reset": (220, 0, 0), "root": (200, 0, 200), "pin": (0, 0, 0),
+    "flop": (35, 95, 205), "driver": (235, 120, 0), "reset": (220, 0, 0), "root": (200, 0, 200), "pin": (0, 0, 0), "spare": (230, 190, 0),
 }
-MINIMUM_PIXELS = {"driver": 3, "reset": 4, "root": 5, "pin": 3}
+MINIMUM_PIXELS = {"driver": 3, "reset": 4, "root": 5, "pin": 3, "spare": 3}
 
 
 def kind_of(name, master):
@@ -23,6 +23,8 @@ def kind_of(name, master):
         return "macro"
     if "tapvpwrvgnd" in master:
         return "tap"
+    if name.startswith("spare_"):
+        return "spare"
     if ".u_drv_" in name:
         return "driver"
     if name.startswith("u_reset_"):
@@ -80,7 +82,7 @@ def main():
     for name, (use, shapes, origin) in design["pins"].items():
         if use not in ("POWER", "GROUND") and shapes and origin:
             placed["pin"].append(oriented(shapes[0][1:], origin))
-    for kind in ("macro", "tap", "cell", "flop", "driver", "reset", "root", "pin"):
+    for kind in ("macro", "tap", "cell", "flop", "driver", "reset", "root", "spare", "pin"):
         for box in placed[kind]:
             fill(box, COLORS[kind], MINIMUM_PIXELS.get(kind, 1))
 

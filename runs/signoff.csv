@@ -32,3 +32,20 @@ loess_tpg_eco1,setup_slack_ns,1.45195
 loess_tpg_eco1,synth_cells,39875
 loess_tpg_eco1,timed_endpoints,54009
 loess_tpg_eco1,wire_length_um,3.47213e+06
+loess_tpg_eco2,bench_accept_khz,718
+loess_tpg_eco2,bench_missed_votes,0
+loess_tpg_eco2,bench_restart_recovery_crossings,11
+loess_tpg_eco2,bench_trig_latency_cycles,11
+loess_tpg_eco2,cell_area_um2,674745
+loess_tpg_eco2,core_area_um2,1.00693e+07
+loess_tpg_eco2,die_area_um2,1.02076e+07
+loess_tpg_eco2,excepted_endpoints,1035
+loess_tpg_eco2,exceptions,30
+loess_tpg_eco2,hold_slack_ns,0.079349
+loess_tpg_eco2,max_delays_ns,14.475
+loess_tpg_eco2,period_ns,12.475
+loess_tpg_eco2,power_mw,182.669
+loess_tpg_eco2,setup_slack_ns,1.45118
+loess_tpg_eco2,synth_cells,39875
+loess_tpg_eco2,timed_endpoints,54053
+loess_tpg_eco2,wire_length_um,3.48514e+06
