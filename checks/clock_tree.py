@@ -14,6 +14,8 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 SCRIPT = ROOT / "checks" / "clock_tree.tcl"
+# A spare flip-flop of an ECO holds its clock pin on a tie cell, so it has no clock and is no sink.
+SPARE = re.compile(r"spare_\d+_\d+_")
 SRAM = "sky130_sram_2kbyte_1rw1r_32x512_8"
 MESSAGE = re.compile(r"\[(WARNING|ERROR|CRITICAL)\b|^(Error|Warning)\b")
 
@@ -191,14 +193,16 @@ def judge(inputs, mode, corner, status, log, result):
     # Sinks
     arrivals = {}
     unclocked = []
-    counted = {"flip-flop": set(), "SRAM": set(), "latch": set(), "gate": set(), "root": set()}
+    counted = {"flip-flop": set(), "SRAM": set(), "latch": set(), "gate": set(), "root": set(), "spare": set()}
     reached = {}
     for label, cell, kind, branch, clock, source, early, late in pins:
         group = {"gate": "gate", "latch": "latch"}.get(kind, "SRAM" if cell == SRAM else "flip-flop")
+        if group == "flip-flop" and clock == "-" and SPARE.match(label):
+            group = "spare"
         counted[group].add((label, cell))
         if group in ("flip-flop", "SRAM") and branch == "root":
             counted["root"].add(label)
-        if group == "gate":
+        if group in ("gate", "spare"):
             continue
         if clock == "-":
             unclocked.append(label)
@@ -213,7 +217,7 @@ def judge(inputs, mode, corner, status, log, result):
             (middle, float(late) - edge, float(early) - edge, label))
     counted["shared"] = {label for label, names in reached.items() if len(names) > 1}
     sinks = {label for group in ("flip-flop", "SRAM", "latch") for label, _ in counted[group]}
-    differ = sorted(registers ^ sinks)
+    differ = sorted((registers ^ sinks) - {label for label, _ in counted["spare"]})
     if differ:
         failures.append(("sinks", f"{mode} {corner}: the timer's registers and the sinks found differ in "
                                   f"{len(differ)} pins, first {differ[0]}"))
@@ -264,6 +268,8 @@ def pin_summary(counted):
              f"{len(counted['SRAM'])} SRAM clock pins ({ports('SRAM')}), "
              f"{len(counted['root'])} of them on the ungated roots"]
     lines.append(f"not counted: {len(counted['gate'])} root clock gates ({cells('gate')} {ports('gate')})")
+    if counted["spare"]:
+        lines.append(f"not counted: {len(counted['spare'])} spare flip-flops, whose clock pins are tied")
     if counted["shared"]:
         lines.append(f"{len(counted['shared'])} sinks reached by more than one clock, counted in each")
     latches = f" ({cells('latch')}), shown apart" if counted["latch"] else ""
