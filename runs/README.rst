@@ -191,6 +191,15 @@ global routing above the capacity that the layer adjustments leave.
      - incremental, 103 nets
      - 0
      - 661,437 (1.0), 662,089 (1.1)
+   * - r20
+     - ECO stage of release 1.2 on the r19 database, six layouts, three sign-off runs, the last with the release bars
+     - 75a6485 to 0b86936
+     - +1.451 (sign-off)
+     - 0
+     - +0.079 (sign-off)
+     - incremental, 482 nets (900 counted)
+     - 0
+     - 674,745
 
 Records
 -------
@@ -223,9 +232,12 @@ Records
   rebuilt unchanged, and the figures of both releases side by side.
 - ``restart_record_eco1.rst``: the restart record of r19 on the patched sources and the ECO's netlists, with the
   idle stops.
+- ``r20_eco2_stage.rst``: the ECO stage of release 1.2, the spare clusters and their flip-flop parts, the scan
+  enable of the swapped flip-flops, the chain balance by block moves, and the sign-off runs that decided them.
 - ``release10_hashes.txt``: the hashes of release 1.0's final DEF and netlist from r17.
+- ``release11_hashes.txt``: the hashes of release 1.1's final DEF and netlist from r19.
 
-``signoff.csv`` holds the main figures of release 1.0 from r15 (rows ``loess_tpg``) and of release 1.1 from r18
-(rows ``loess_tpg_eco1``), written by ``signoff run --record``. The sign-off command compares every later whole run
+``signoff.csv`` holds the main figures of release 1.0 from r15 (rows ``loess_tpg``), of release 1.1 from r18
+(rows ``loess_tpg_eco1``) and of release 1.2 from r20 (rows ``loess_tpg_eco2``), written by ``signoff run --record``. The sign-off command compares every later whole run
 of each configuration with its rows.
 
