@@ -267,15 +267,17 @@ of the hand-off views does not rest on these estimates. The block's internal sla
 Hand-off views
 ==============
 
-``make handoff`` builds the views of both releases from their routed databases, release 1.0 into
-``build/loess_tpg/handoff/`` and release 1.1 into ``build/eco1/handoff/``, and fails unless each one reads back in
-OpenROAD, OpenSTA and KLayout and agrees with its routed DEF. The LEF abstract and the Liberty views are also
-committed, release 1.0's in ``handoff/`` and release 1.1's in ``handoff/eco1/``. The two releases have the same
-pins, outline and obstructions. The detailed router rerouted two port nets beside the ECO's cells (ro_data[1] and
-ro_sop), whose antenna areas in the LEF differ slightly, and the timing views differ by the small changes of the
-rerouted nets. Each says in its first line that it is generated and by which script, and
-the sign-off compares the committed copies with the views just built. After a new layout, ``make handoff-update``
-(``make eco-handoff-update`` for release 1.1) builds, checks and copies them there.
+``make handoff`` builds the views of the three releases from their routed databases, release 1.0 into
+``build/loess_tpg/handoff/``, release 1.1 into ``build/eco1/handoff/`` and release 1.2 into ``build/eco2/handoff/``,
+and fails unless each one reads back in OpenROAD, OpenSTA and KLayout and agrees with its routed DEF. The LEF abstract
+and the Liberty views are also committed, release 1.0's in ``handoff/``, release 1.1's in ``handoff/eco1/`` and
+release 1.2's in ``handoff/eco2/``. The releases have the same pins, outline and obstructions. The detailed router
+rerouted a few port nets beside each ECO's cells (ro_data[1] and ro_sop in 1.1, smp_data[32] among others in 1.2),
+whose antenna areas in the LEF differ slightly, and the timing views differ by the small changes of the rerouted nets.
+Each chain of release 1.2 starts and ends on the same flip-flops as in release 1.1. Each view says in its first line
+that it is generated and by which script, and the sign-off compares the committed copies with the views just built.
+After a new layout, ``make handoff-update`` (``make eco-handoff-update`` for release 1.1, ``make eco2-handoff-update``
+for release 1.2) builds, checks and copies them there.
 
 .. list-table::
    :header-rows: 1
@@ -376,7 +378,7 @@ stay the reference for the block. The README says which run the views come from.
 Open points
 ===========
 
-Each figure below names its run. r17 is the release run.
+Each figure below names its run. r17 is the release run of release 1.0 and r21 that of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -422,6 +424,17 @@ Each figure below names its run. r17 is the release run.
    * - Capture cycles (scan_mode = 1, scan_en = 0) are timed in neither mode
      -
      -
+   * - A spare flip-flop joined to a clock leaf moves that leaf's arrival; the plan's estimate (about 1.1 ps for each
+       fF of wire and pin at ss) has not been tried on a fixed layout, and a fix must run the clock-tree check
+     - about 20 ps at 70 um, 60 ps for three copies on one leaf, against 0.151 ns of skew margin
+     - plan
+   * - Few clusters with spare flip-flops lie near all three core reset trees A, B and C, or near the clk_ro and
+       clk_ref trees (section Spare cells)
+     - 15 of 34, and 4 of 34
+     - r21
+   * - The spare cells' stuck-at faults cannot be tested, and the spare flip-flops are in no chain
+     - 1,158 spare cells
+     - r21
    * - The bunch counter counts the first half of a crossing cut by a stop. It matters only while the bunch number
        is flagged as unsynchronized, until the next BC0.
      -
