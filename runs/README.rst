@@ -200,6 +200,15 @@ global routing above the capacity that the layer adjustments leave.
      - incremental, 482 nets (900 counted)
      - 0
      - 674,745
+   * - r21
+     - make signoff from a clean checkout, releases 1.0, 1.1 and 1.2
+     - 0b86936
+     - +1.452 (1.0, 1.1), +1.451 (1.2) (sign-off)
+     - 0
+     - +0.083 (1.0), +0.066 (1.1), +0.079 (1.2)
+     - incremental, 103 nets (1.1), 900 (1.2)
+     - 0
+     - 661,437 (1.0), 662,089 (1.1), 674,745 (1.2)
 
 Records
 -------
@@ -234,6 +243,9 @@ Records
   idle stops.
 - ``r20_eco2_stage.rst``: the ECO stage of release 1.2, the spare clusters and their flip-flop parts, the scan
   enable of the swapped flip-flops, the chain balance by block moves, and the sign-off runs that decided them.
+- ``r21_release12.rst``: ``make signoff`` from a clean checkout, the three releases with the release bars, releases
+  1.0 and 1.1 rebuilt unchanged, the spare cells by region and type, and the figures of releases 1.1 and 1.2 side by
+  side.
 - ``release10_hashes.txt``: the hashes of release 1.0's final DEF and netlist from r17.
 - ``release11_hashes.txt``: the hashes of release 1.1's final DEF and netlist from r19.
 

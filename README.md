@@ -18,124 +18,133 @@ added and 3 removed beside the inner corner.
 
 | Release | Commit | What it is | Sign-off |
 |---|---|---|---|
-| 1.0 | 82d48e5 (layout and checks from 410c206) | the design as signed off first | SIGNOFF PASS with the release bars, r17 (clean checkout of 410c206); rebuilt unchanged and passed again in r19 |
-| 1.1 | e48960a | a functional ECO on the final database of 1.0, so that CNT_VOTE counts every readout vote disagreement | SIGNOFF PASS with the release bars, r19 (clean checkout of e48960a) |
+| 1.0 | 82d48e5 (layout and checks from 410c206) | the design as signed off first | SIGNOFF PASS with the release bars, r17 (clean checkout of 410c206); rebuilt unchanged and passed again in r19 and r21 |
+| 1.1 | e48960a | a functional ECO on the final database of 1.0, so that CNT_VOTE counts every readout vote disagreement | SIGNOFF PASS with the release bars, r19 (clean checkout of e48960a); rebuilt unchanged and passed again in r21 |
+| 1.2 | 0b86936 | an ECO on the final database of 1.1 with its function: 1,158 spare cells in 64 clusters for metal-only fixes, and every functional flip-flop in a scan chain | SIGNOFF PASS with the release bars, r21 (clean checkout of 0b86936) |
 
-A tag does not travel with every clone, so the releases are named here by their commits. The commits after e48960a
-add only the records of r19 and the documents that name it. Release 1.0 keeps its
-RTL (`rtl/`), testbench (`tb/`) and flow settings and scripts as they are, and `make` still rebuilds its database:
-in r19 the final DEF and netlist hash to the values of r17 (`runs/release10_hashes.txt`, own check
-`release10-unchanged`). Release 1.1 is built from them by the patches in `eco/` and a scripted ECO on the routed
-database (run records r18 and r19).
+A tag does not travel with every clone, so the releases are named here by their commits. The commits after 0b86936
+add only the records of r21 and the documents that name it. Release 1.0 keeps its RTL (`rtl/`), testbench (`tb/`)
+and flow settings and scripts as they are, and `make` still rebuilds its database. Release 1.1 is built from them by
+the patches in `eco/` and a scripted ECO on the routed database (records r18 and r19), and release 1.2 by a second
+scripted ECO on 1.1's routed database (records r20 and r21). In r21 the final DEF and netlist of 1.0 hash to r17's
+and those of 1.1 to r19's (`runs/release10_hashes.txt`, `runs/release11_hashes.txt`, own checks
+`release10-unchanged` and `release11-unchanged`).
 
 In release 1.0 a readout vote disagreement reached CNT_VOTE through a plain synchronizer on the gated core clock, so
 one that came and went while the core gate was closed was not counted. Release 1.1 raises a request, held in three
 copies on the A, B and C trees until the core side has taken it, and acknowledged back per copy
 (`rtl/vote_request.sv` in `eco/rtl.patch`). The interface specification (CNT_VOTE) gives the count in every case of
-clock stops and resets, and keeps the 1.0 text in its release notes. The change had its own review (review table,
-H1 to H4); two of its findings lost a count after a readout reset and were fixed in the patch before the layout was
-final.
+clock stops and resets, and keeps the 1.0 text in its release notes.
+
+Release 1.2 is the base for the next tapeout. Its spare cells (plan, Spare cells) are gate parts in every cluster
+(a majority cell, XOR2, MUX2, NAND2, NOR2, inverters, AOI21, OAI21 and a buffer) and flip-flop parts (three sdfrtp_1
+and one sdfstp_1, the control registers' cells) where a clock leaf is near. Their inputs are tied, each flip-flop on
+a tie cell of its own, their outputs open, and the integration notes (Spare cells) give each cluster's distance to
+every clock and reset tree, so that a later fix can wire them in metal alone. The 22 flip-flops of the vote request
+are scan flip-flops in the chains, whose six core chains stay equal within one flip-flop. The change had its own
+review (review table, J1 to J8); its two serious findings and two found by the sign-off command were fixed before
+the layout was final.
 
 ## Status
 
-`make signoff` from a clean checkout of e48960a (run r19, 131 minutes on 8 threads) rebuilt release 1.0
-to GDS and its hand-off views, ran the sign-off command on it with the release bars (SIGNOFF PASS, 31 checks), then
-synthesized the patched RTL, ran the ECO on 1.0's final database, built and read back the views of 1.1, and ran the
-ECO's configuration with the release bars (SIGNOFF PASS, 32 checks, the frozen comparison with 1.0 and the ECO's own
-goal included). Every own check passed on both releases. The self-tests of the checks passed on release 1.0's
-layout, and those of the vote-count cases and of the restart record on release 1.1's sources. Both releases are
-signed off.
+`make signoff` from a clean checkout of 0b86936 (run r21, on 8 threads) rebuilt release 1.0 to GDS and its
+hand-off views and ran the sign-off command on it with the release bars, then built release 1.1 by its ECO, and
+release 1.2 by its ECO on 1.1's final database, each with its hand-off views read back, the sign-off command with
+the release bars and the own checks on its layout and netlists. All three gave SIGNOFF PASS, and every own check and
+self-test passed. All three releases are signed off.
 
-The ECO added 51 cells (22 flip-flops, 12 gates, 17 buffers of the slew repair), removed 3 (the two stages of the
-old synchronizer and a buffer), resized and moved none of the start's, and rerouted 103 nets. The 22 new flip-flops
-are outside the scan chains, for the reason given in the integration notes (Test).
+The 1.2 ECO added 1,393 cells (1,158 spare cells and 235 tie cells), swapped 22 flip-flops for scan flip-flops (the
+frozen comparison counts them as resized, 17 of them also moved, by up to 24 um), removed none and moved no other
+cell. It routed 482 nets again; the detailed router also rerouted neighbours, so the frozen comparison counts 900.
 
-## Targets and results, release 1.1
+## Targets and results, release 1.2
 
 Every figure names its run (see `runs/`) and the commit it was made from. Sign-off figures are from the sign-off
-command on the routed layout of release 1.1 in r19 (e48960a), own figures from the project's scripts under the
-same `make signoff`. The side-by-side figures of both releases are in `runs/r19_release11.rst`.
+command on the routed layout of release 1.2 in r21 (0b86936), own figures from the project's scripts under the same
+`make signoff`. The side-by-side figures of releases 1.1 and 1.2 are in `runs/r21_release12.rst`.
 
-| Target | Specification | Measured, release 1.1 | Run, commit |
+| Target | Specification | Measured, release 1.2 | Run, commit |
 |---|---|---|---|
-| Cells | planned 40,000, at most 80,000 | 39,875 after synthesis of the patched RTL; the layout has 51 cells more than 1.0's and 3 fewer | r19, e48960a |
+| Cells | planned 40,000, at most 80,000 | 39,875 after synthesis (release 1.1's netlist, the same function); the layout adds 1,158 spare and 235 tie cells | r21, 0b86936 |
 | FIR_TAPS | 4 to 6, nearest 40,000 cells | 4 (39,735 cells; 5 taps 41,825, 6 taps 43,383) | r01, 777a63f |
-| Die area | at most 10,207,600 um2 (frozen outline) | 10,207,600 um2, outline, pins and pin order as in 1.0 (frozen check) | r19, e48960a |
-| Setup at ss, every mode | no negative slack | +1.452 ns func (clk_core 12.475 ns), +2.081 ns shift | r19, e48960a |
-| Hold at ss and ff, every mode | no negative slack | +0.066 ns at ff in both modes (removal of a new request copy from ro reset tree C), +0.276 ns at ss | r19, e48960a |
-| Recovery and removal | every corner, every reset net, no exception | 6,893 reset-tree pins of the 12 synchronizers timed in func and shift at ss, tt and ff, none matched by any of the 30 exceptions; worst recovery +3.608 ns (clk_core, ss), worst removal +0.066 ns (clk_ro, ff, a new request copy) | r19, own check |
-| Utilization on the L | 46% | 46.10% (3.585 of 7.778 mm2) | r19, own check |
-| Skew, per domain and in shift | 0.6 ns at every corner | 0.449 ns worst (clk_core in func and clk_scan in shift, at ss) | r19, own check |
-| Insertion delay | 3.5 ns at every corner | 3.192 ns worst (clk_scan at ss); clk_core 3.138 ns | r19, own check |
-| Static IR drop | 3% per rail | 0.58% (10.5 mV at tt), fed at the straps' outer ends | r19, e48960a |
-| Power (workload, tt) | estimate | 182.6 mW, of which the ten SRAMs 100.8 mW | r19, e48960a |
-| DRC, LVS | clean | 0 DRC violations (KLayout deck), LVS matches | r19, e48960a |
-| Routing, antennas | clean, met1 to met4 | 0 router violations, 0 antenna violations | r19, e48960a |
-| Trigger latency | at most 15 core cycles | 11 | r19, bench and restart record |
-| Sustained accept rate | at least 500 kHz | 718 kHz (sign-off bench), 936 kHz in the restart record, outside the intervals drained for the idle stops | r19, e48960a |
-| Recovery after a restart | at most 16 crossings | 11 crossings on the patched RTL and both ECO netlists, 20 + 20 stops each, 10 of each clock meeting the readout idle | r19, restart record |
-| Gated clock pulses | none shorter than half a period | shortest high phase equals the port's (6.238, 7.812, 12.475 ns) | r19, restart record |
-| Single upsets on the gate control | no gated pulse cut, dropped or added | 123 flops upset one copy at a time at four phases of the port clock, on the patched RTL and both ECO netlists: 0 violations; out-of-step window case, 403 trials each, 0 failed | r19, upset record |
-| Reset trees A, B, C | share no cell | 0 shared cells over 1,323 register copies (21 of them the request's), kill copies each clearing only their own root copies | r19, own check |
-| Missed vote disagreements (the ECO's goal) | 0 | 0 in the sign-off bench (FIGURE missed_votes), which causes none; 0 missed in the 74 vote-count cases on the patched RTL and both ECO netlists (14 missed in 62 on release 1.0's RTL) | r19, e48960a |
-| Coverage | 90% of lines and branches | 99.01% lines, 98.88% branches | r19, e48960a |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30 and 17 of 20 (the same survivors as 1.0) | r19, e48960a |
+| Die area | at most 10,207,600 um2 (frozen outline) | 10,207,600 um2, outline, pins, pin order and the placement of every 1.1 cell kept (frozen check, 17 swapped flip-flops excepted) | r21, 0b86936 |
+| Cell area (the ECO's goal) | at most 1.1's 662,088.75 um2 plus the spare parts and scan swap, 674,744.64 um2 | 674,744.63 um2 | r21, 0b86936 |
+| Setup at ss, every mode | no negative slack | +1.451 ns func (clk_core 12.475 ns), +2.081 ns shift | r21, 0b86936 |
+| Hold at ss and ff, every mode | no negative slack | +0.079 ns at ff in both modes, +0.298 ns at ss | r21, 0b86936 |
+| Recovery and removal | every corner, every reset net, no exception | 6,893 reset-tree pins of the 12 synchronizers timed in func and shift at ss, tt and ff, none matched by any of the 30 exceptions; worst recovery +3.595 ns (clk_core, ss), worst removal +0.079 ns (clk_ro, ff) | r21, own check |
+| Utilization on the L | 46% | 46.26% (3.598 of 7.778 mm2) | r21, own check |
+| Skew, per domain and in shift | 0.6 ns at every corner | 0.449 ns worst (clk_core in func and clk_scan in shift, at ss) | r21, own check |
+| Insertion delay | 3.5 ns at every corner | 3.196 ns worst (clk_scan at ss); clk_core 3.141 ns | r21, own check |
+| Static IR drop | 3% per rail | 0.58% (10.5 mV at tt), fed at the straps' outer ends | r21, 0b86936 |
+| Power (workload, tt) | estimate | 182.7 mW, of which the ten SRAMs 100.8 mW | r21, 0b86936 |
+| DRC, LVS | clean | 0 DRC violations (KLayout deck), LVS matches | r21, 0b86936 |
+| Routing, antennas | clean, met1 to met4 | 0 router violations, 0 antenna violations | r21, 0b86936 |
+| Scan | every functional flip-flop in a chain, chains as in 1.0 | 9,017 flip-flops in 8 chains (1,462, 1,462, 1,462, 1,461, 1,461, 1,462 on clk_core, 139 on clk_ro, 108 on clk_ref), shift passes through every chain of the routed netlist; 164 spare flip-flops outside | r21, own checks |
+| Spare cells (the plan's rules) | every logic cell within 300 um of every gate type, every flip-flop within 300 um of a spare flip-flop, inputs tied, outputs open, on no tree | 274.6 um and 273.6 um at most; 64 clusters, 71 gate and 41 flip-flop parts, all inputs tied, no output loaded, none on a clock, reset or scan net | r21, own check |
+| Trigger latency | at most 15 core cycles | 11 | r21, bench and restart record |
+| Sustained accept rate | at least 500 kHz | 718 kHz (sign-off bench), 936 kHz in the restart record, outside the intervals drained for the idle stops | r21, 0b86936 |
+| Recovery after a restart | at most 16 crossings | 11 crossings on the 1.2 netlist, 20 + 20 stops, 10 of each clock meeting the readout idle | r21, restart record |
+| Gated clock pulses | none shorter than half a period | shortest high phase equals the port's (6.238, 7.812, 12.475 ns) | r21, restart record |
+| Single upsets on the gate control | no gated pulse cut, dropped or added | 123 flops upset one copy at a time at four phases of the port clock on the 1.2 netlist: 0 violations; out-of-step window case, 0 failed | r21, upset record |
+| Reset trees A, B, C | share no cell | 0 shared cells over 1,323 register copies, kill copies each clearing only their own root copies | r21, own check |
+| Missed vote disagreements (1.1's goal) | 0 | 0 in the sign-off bench; 0 missed in the 74 vote-count cases on the 1.2 netlist | r21, 0b86936 |
+| Coverage | 90% of lines and branches | 99.01% lines, 98.88% branches | r21, 0b86936 |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30 and 17 of 20 (the same survivors as 1.0 and 1.1) | r21, 0b86936 |
 
 The design is flat, so flat timing across levels does not arise. The SRAM macros have a typical Liberty view only,
 so their timing at ss and ff and their power are estimates (with a 10% derate on their cells at every corner).
-Release 1.0's own table stands in `runs/r17_release.rst`, and its figures are unchanged in r19.
+Release 1.0's own table stands in `runs/r17_release.rst` and release 1.1's in the README of e48960a and
+`runs/r19_release11.rst`; their figures are unchanged in r21.
 
 ## What is closed and what is open
 
 Closed:
-- Both releases signed off with the release bars from one clean checkout (r19), with the committed hand-off views of
-  each (`handoff/`, `handoff/eco1/`) compared with the views just built, and the figures of `runs/signoff.csv`.
-- Release 1.0 rebuilds unchanged: the final DEF and netlist of r19 hash to r17's.
-- CNT_VOTE counts every readout vote disagreement across clock stops. The vote-count testbench
-  (`tests/vote_count`, in the test patch) upsets one copy at a time of readout registers, request and seen copies,
-  with both clocks running, with either or both stopped, and around resets of either domain, 74 cases on the patched
-  RTL and both ECO netlists with 0 missed. On release 1.0's RTL the same cases fail, first with `VOTE MISCOUNT
-  core_stop_readout_a: CNT_VOTE 6 before, 6 after, counted 0, expected 1 to 1`.
-- The request's 21 triplicated flip-flops are control state, on trees A, B and C (plan, Triplication), and the
-  reset-tree check covers them.
-- The two surviving gate-control mutants of 1.0 (an inverted input of the readout root's majority cell, the readout
-  enable's copy C never reset) are caught by vote-count cases that upset a second copy and watch the gated readout
-  clock (`make vote-count-self-test`).
-- The restart record of 1.1 has 10 stops of each clock that meet the readout idle, beside the mid-event stops, and
-  ran with the upset record and window case on the patched RTL and both ECO netlists.
-- The items closed for release 1.0 (README of 82d48e5) hold for both releases in r19, whose sign-off runs and own
-  checks repeated them on each layout.
+- All three releases signed off with the release bars from one clean checkout (r21), with the committed hand-off
+  views of each (`handoff/`, `handoff/eco1/`, `handoff/eco2/`) compared with the views just built, and the figures
+  of `runs/signoff.csv`.
+- Releases 1.0 and 1.1 rebuild unchanged: the final DEF and netlist of r21 hash to r17's and r19's.
+- Release 1.2 has 1,158 spare cells for metal-only fixes, placed, tied and documented (plan, Spare cells; integration
+  notes, Spare cells), held to the plan by `make spare-check` on the layout and to their area by the ECO's goal.
+- Every functional flip-flop is in a scan chain, and the scan shift check passes through every chain of the 1.2
+  netlist.
+- The vote-count, restart and upset records of release 1.1 pass on the 1.2 netlist.
+- The items closed for releases 1.0 and 1.1 (README of e48960a) hold for all three in r21, whose sign-off runs and
+  own checks repeated them on each layout.
 
 Open:
-- The two gate-control mutants above still count as survivors in the sign-off command's mutant run, for both
-  releases. Its own bench may not reach inside the design, and its mutant run simulates a flattened netlist that
-  keeps no internal names, so no bench that it runs can upset one copy of a register. The project's own self-test is
-  where they are caught. The mutant bars are met without them.
-- A request held in the core side's first synchronizer stage alone when clk_core stops, followed by a readout reset
-  during the stop and a new readout disagreement before the restart, counts one for the two (interface
-  specification, CNT_VOTE). Removing it would need the acknowledge from the first stage, which may be metastable.
-- The sign-off bench's figure of missed vote disagreements is 0 by construction, because it causes none; the
-  vote-count runs give the real figure (0).
-- The 22 new flip-flops are outside the scan chains (integration notes, Test).
-- The latency bounds of the handshake assume at most one lost edge in each synchronizer; the simulations never
-  resolve a synchronizer late, so the worst case is derived, not simulated.
-- From release 1.0 and unchanged in 1.1: global routing ends with 3 gcell edges one track above the adjusted
-  capacity, all with free tracks (r13, r14); the core tree's depth is not monotonic in the leaf-cluster setting (r14);
-  the other surviving mutants (a bit of the header's trigger select, the builder's never-reset half flag, the SRAM
-  wrapper's read register loading every cycle and in scan mode, r17); the bunch counter counts the first half of a
-  crossing cut by a stop while it is flagged unsynchronized; the hand-off timing views hold no on-chip variation in
-  their clock-to-output arcs and the timer drops false paths at ports (integration notes, Open points); the protocol
-  models run outside CI (about 23 minutes); the SRAM macros have typical views only, so their timing at ss and ff,
-  the power and the IR drop are estimates. The skew check judges the mean of the early and late arrival, as sign-off
-  does; with the 5% derate the latest late arrival is 3.353 ns in shift at ss (r19).
+- A spare flip-flop clocked from a leaf moves that leaf by about 1.1 ps for each fF of wire and pin, about 20 ps at
+  70 um (plan, Using a spare flip-flop). Three copies on one leaf would take about 60 ps of the 0.151 ns skew margin,
+  and the three clusters that serve the isolated flip-flops of the middle channel lie up to 200 um from a leaf. A fix
+  must run the clock-tree check; the estimate has not been tried on a fixed layout.
+- Only 15 of the 34 clusters with spare flip-flops lie within 300 um of all three core reset trees A, B and C, and
+  only 4 are near the clk_ro and clk_ref trees (integration notes, Spare cells), so a triplicated fix, or one in the
+  readout or ref domain, has few clusters to use.
+- The spare cells' stuck-at faults cannot be tested, as with any spare population; the spare flip-flops are in no
+  chain.
+- The cells of a cluster lie within 60 um of its mean, so the copies of a spare triplicated register can lie up to
+  120 um apart (70 um at most in this layout), and a flip-flop's tie cell up to 52 um from it.
+- The two gate-control mutants of 1.0 still count as survivors in the sign-off command's mutant run, for all three
+  releases; the project's vote-count self-test catches them (README of e48960a).
+- From release 1.1: a request held in the core side's first synchronizer stage alone at a clk_core stop, followed by a
+  readout reset and a new disagreement before the restart, counts one for the two; the sign-off bench's figure of
+  missed vote disagreements is 0 by construction; the handshake's latency bounds are derived, not simulated.
+- From release 1.0 and unchanged: global routing ends with 3 gcell edges one track above the adjusted capacity, all
+  with free tracks (r13, r14); the core tree's depth is not monotonic in the leaf-cluster setting (r14); the other
+  surviving mutants (r17); the bunch counter counts the first half of a crossing cut by a stop while it is flagged
+  unsynchronized; the hand-off timing views hold no on-chip variation in their clock-to-output arcs and the timer
+  drops false paths at ports (integration notes, Open points); the protocol models run outside CI (about 23
+  minutes); the SRAM macros have typical views only, so their timing at ss and ff, the power and the IR drop are
+  estimates. The skew check judges the mean of the early and late arrival, as sign-off does; with the 5% derate the
+  latest late arrival is 3.357 ns in shift at ss (r21).
 
 ## Running it
 
 The test command is `make ci`. It runs, from a clean checkout:
 
 1. `signoff run signoff/loess_tpg.toml --only lock,design,bench,mutants,coverage` (the testbench, its coverage and
-   its mutants on the RTL), and the same for release 1.1 on the patched sources (`make eco-bench`,
-   `signoff/loess_tpg_eco1.toml`),
+   its mutants on the RTL), the same for release 1.1 on the patched sources (`make eco-bench`,
+   `signoff/loess_tpg_eco1.toml`), and the lock and design checks of release 1.2 (`make eco2-design`,
+   `signoff/loess_tpg_eco2.toml`),
 2. the event-path unit testbench (`make unit-tests`),
 3. synthesis and the layout flow through placement (`make flow-place`),
 4. equivalence of the placed netlist to the RTL (`make equivalence`),
@@ -144,15 +153,18 @@ The test command is `make ci`. It runs, from a clean checkout:
 7. the self-tests of the restart record and of the four-state reset simulation, which need no layout,
 8. the proof behind the shift-mode hold cut from the kill flops to the clock roots, and its self-test.
 
-CI took 16 minutes on 8 threads on a clean clone of e48960a.
+CI took 18 minutes on 6 threads on a clean clone of 88e5f7a.
 
-`make signoff` (outside CI, 131 minutes on 8 threads) rebuilds release 1.0 from a clean checkout to GDS,
+`make signoff` (outside CI, on 8 threads) rebuilds release 1.0 from a clean checkout to GDS,
 builds and reads back its hand-off views, runs the whole sign-off command with the release bars into
 `build/signoff/full`, then the project's own checks and their self-tests. It then builds release 1.1 (`make
 eco-final`: the patched sources, their synthesis, the ECO stage on 1.0's final database as the flow variant `eco1`,
 its final report and GDS), builds and reads back its hand-off views, runs `signoff/loess_tpg_eco1.toml` with the
 release bars into `build/signoff/eco1_full`, and runs the own checks on the ECO's layout and netlists (`make
-eco-own-checks`). The own checks:
+eco-own-checks`). Last it builds release 1.2 (`make eco2-final`: the spare plan from 1.1's final DEF, the ECO stage
+on 1.1's final database as the flow variant `eco2`, its final report and GDS), builds and reads back its hand-off
+views, runs `signoff/loess_tpg_eco2.toml` with the release bars into `build/signoff/eco2_full`, and runs the own
+checks on its layout and netlist (`make eco2-own-checks`). The own checks:
 
 | Target | What it checks |
 |---|---|
@@ -168,12 +180,17 @@ eco-own-checks`). The own checks:
 | `upset-window` | the counter copies out of step with a core edge in every sampling window, on the RTL and both netlists |
 | `scan-kill-proof` | scan mode holds every kill copy off the root clear nets |
 | `handoff-check` | the hand-off views read back: pins, obstructions and supply pins of the LEF, arcs of the Liberty views, the SDCs in a plain timer, the notch of the GDS |
-| `release10-unchanged` | the rebuilt final DEF and netlist of release 1.0 against the hashes of its release run |
+| `release10-unchanged`, `release11-unchanged` | the rebuilt final DEF and netlist of releases 1.0 and 1.1 against the hashes of their release runs |
 | `vote-count` | release 1.1's vote-count cases on the patched RTL and both ECO netlists; `vote-count-release10` runs them on release 1.0's RTL, where they must fail |
 | `restart-record-eco1`, `upset-record-eco1`, `upset-window-eco1` | the records above on the patched sources and the ECO's netlists |
+| `spare-check` | release 1.2's spare cells against the plan: count by type, cluster and region, ties, open outputs, no spare on a clock, reset or scan net, the distance rules; and each cluster's distance to every tree |
+| `chain-balance-self-test` | the floorplan check's chain balance rule (`--chain-balance 1`, used for release 1.2) fails on release 1.1's chains |
+| `restart-record-final-eco2`, `upset-record-final-eco2`, `upset-window-final-eco2`, `vote-count-final-eco2` | release 1.1's records and vote-count cases on the 1.2 netlist |
 
 On release 1.1, `eco-own-checks` runs the checks of the first table from `utilization-check` to `reset-timing` on the
-ECO's DEF, GDS and netlists, then the vote-count and `-eco1` targets.
+ECO's DEF, GDS and netlists, then the vote-count and `-eco1` targets. On release 1.2, `eco2-own-checks` runs the same
+checks on its DEF, GDS and netlist (with the chain balance rule), the spare-cell check and its self-test, the
+`-eco2` targets and the rebuild checks of releases 1.0 and 1.1.
 
 Other targets: `make model` (protocol models, outside CI), `make bench`, `make synth`, `make flow-floorplan`,
 `make flow-cts`, `make flow-route`, `make flow-final`, `make handoff` (GDS, LEF, Liberty, netlist, SPEF and SDC for
@@ -182,7 +199,10 @@ restart-record-document` (writes `runs/restart_record.rst`), `make pin-table` (t
 integration notes), `make mutant-proofs`, `make eco-sources` (the patched copy in `build/eco1/src`), `make
 eco-synth`, `make eco-layout`, `make eco-final`, `make eco-handoff-update` (copies the 1.1 views into
 `handoff/eco1/`), `make eco-frozen-update` (writes the frozen comparison's list of removed cells from the ECO
-stage's report), `make restart-record-document-eco1`. Build output goes to `build/`. `NUM_CORES` sets the thread
+stage's report), `make restart-record-document-eco1`, and for release 1.2 `make eco2-plan`, `make eco2-layout`, `make
+eco2-final`, `make eco2-handoff-update` (copies the 1.2 views into `handoff/eco2/`), `make eco2-frozen-update` (the
+moved swapped flip-flops from the stage's report) and `make spare-table` (the spare-cell tables of the integration
+notes). Build output goes to `build/`. `NUM_CORES` sets the thread
 count (default 4).
 
 The project needs the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with the sky130hd platform,
@@ -201,9 +221,9 @@ equivalence tools, their versions and which step each runs are listed in `tools/
 | `tools/` | tool calls, synthesis script, tool notes |
 | `checks/` | the project's own layout checks and the layout picture |
 | `model/` | protocol models of the event path |
-| `eco/` | release 1.1: the RTL patch, the test patches and the script that describes the patched sources |
-| `signoff/` | sign-off configurations of both releases, the locked limits, the IR-drop feed points and the ECO's frozen comparison |
-| `handoff/` | LEF abstract and Liberty views for chip integration, generated by `make handoff-update`; release 1.1's in `handoff/eco1/` |
+| `eco/` | release 1.1: the RTL patch, the test patches and the script that describes the patched sources (release 1.2 has no RTL change) |
+| `signoff/` | sign-off configurations of the three releases, the locked limits, the IR-drop feed points and the ECOs' frozen comparisons |
+| `handoff/` | LEF abstract and Liberty views for chip integration, generated by `make handoff-update`; release 1.1's in `handoff/eco1/`, release 1.2's in `handoff/eco2/` |
 | `doc/` | specification (`plan.rst`), interface, integration notes, design review |
 | `runs/` | run table, records and the recorded sign-off figures |
 | `tests/cases/` | test inputs written by the project |
