@@ -7,12 +7,13 @@ a 78-word event on each accept, through two more SRAMs and an asynchronous FIFO 
 block, `loess_tpg`, in sky130hd at clk_core 80.16 MHz: about 40,000 cells and ten 512x32 SRAMs on an L-shaped
 outline around a fixed northeast notch, with three asynchronous clocks that stop and restart and triplicated control.
 
-![Routed layout, release 1.1 (run r19)](doc/images/loess_tpg_routed.png)
+![Routed layout, release 1.2 (run r21)](doc/images/loess_tpg_routed.png)
 
-The picture shows the routed layout of release 1.1 (run r19) on the frozen outline (macros blue-grey, logic green,
-flip-flops blue, SRAM pin drivers orange, clock roots and reset synchronizers at the inner corner; fill cells left
-out). It is drawn by `checks/layout_picture.py` from the final DEF. Release 1.1 differs from release 1.0 by 51 cells
-added and 3 removed beside the inner corner.
+The picture shows the routed layout of release 1.2 (run r21) on the frozen outline (macros blue-grey, logic green,
+flip-flops blue, SRAM pin drivers orange, spare-cell clusters yellow, clock roots and reset synchronizers at the inner
+corner; fill cells left out). It is drawn by `checks/layout_picture.py` from the final DEF. Release 1.1 differs from
+release 1.0 by 51 cells added and 3 removed beside the inner corner, and release 1.2 from release 1.1 by 64 clusters
+of spare cells and the vote request's flip-flops in the scan chains.
 
 ## Releases
 
@@ -42,12 +43,12 @@ and one sdfstp_1, the control registers' cells) where a clock leaf is near. Thei
 a tie cell of its own, their outputs open, and the integration notes (Spare cells) give each cluster's distance to
 every clock and reset tree, so that a later fix can wire them in metal alone. The 22 flip-flops of the vote request
 are scan flip-flops in the chains, whose six core chains stay equal within one flip-flop. The change had its own
-review (review table, J1 to J8); its two serious findings and two found by the sign-off command were fixed before
-the layout was final.
+review (review table, J1 to J8). Its two serious findings and two more from the sign-off command were dealt with
+before the layout was final.
 
 ## Status
 
-`make signoff` from a clean checkout of 0b86936 (run r21, on 8 threads) rebuilt release 1.0 to GDS and its
+`make signoff` from a clean checkout of 0b86936 (run r21, 194 minutes on 8 threads) rebuilt release 1.0 to GDS and its
 hand-off views and ran the sign-off command on it with the release bars, then built release 1.1 by its ECO, and
 release 1.2 by its ECO on 1.1's final database, each with its hand-off views read back, the sign-off command with
 the release bars and the own checks on its layout and netlists. All three gave SIGNOFF PASS, and every own check and
@@ -155,7 +156,7 @@ The test command is `make ci`. It runs, from a clean checkout:
 
 CI took 18 minutes on 6 threads on a clean clone of 88e5f7a.
 
-`make signoff` (outside CI, on 8 threads) rebuilds release 1.0 from a clean checkout to GDS,
+`make signoff` (outside CI, 194 minutes on 8 threads) rebuilds release 1.0 from a clean checkout to GDS,
 builds and reads back its hand-off views, runs the whole sign-off command with the release bars into
 `build/signoff/full`, then the project's own checks and their self-tests. It then builds release 1.1 (`make
 eco-final`: the patched sources, their synthesis, the ECO stage on 1.0's final database as the flow variant `eco1`,
