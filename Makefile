@@ -241,5 +241,27 @@ eco2-own-checks:
 eco2-signoff: eco2-final
 	$(MAKE) -k eco2-handoff-check eco2-signoff-run eco2-own-checks
 
+# Release 1.3
+# The supervisor's vote request in three copies, a metal-only ECO on the routed database of release 1.2. Its RTL and
+# bench changes are patches on top of release 1.1's patched sources.
+ECO3_DIR ?= build/eco3
+ECO3_CONFIG = signoff/loess_tpg_eco3.toml
+eco3_src = $(ECO3_DIR)/src
+eco3_inputs = $(eco_inputs) eco/rtl_release13.patch $(wildcard eco/bench_release13.patch)
+
+eco3-sources: $(ECO3_DIR)/design.json
+
+$(ECO3_DIR)/design.json: $(eco3_inputs)
+	rm -rf $(eco3_src)
+	mkdir -p $(eco3_src)
+	cp -r rtl tb sim tests $(eco3_src)/
+	patch -p1 -s -d $(eco3_src) < eco/rtl.patch
+	for file in $(sort $(wildcard eco/test*.patch)) eco/rtl_release13.patch $(wildcard eco/bench_release13.patch); do \
+	  if [ -s $$file ]; then patch -p1 -s -d $(eco3_src) < $$file || exit 1; fi; \
+	done
+	$(PYTHON) eco/eco_sources.py --design design.json --src $(eco3_src) \
+	  $(addprefix --add ,$(eco_rtl_added)) $(addprefix --bench-add ,$(eco_bench_added)) \
+	  $(addprefix --plusarg ,$(eco_runs_added)) --out $@
+
 clean:
-	rm -rf $(BUILD_DIR) $(ECO_DIR) $(ECO2_DIR) $(SIGNOFF_OUT)
+	rm -rf $(BUILD_DIR) $(ECO_DIR) $(ECO2_DIR) $(ECO3_DIR) $(SIGNOFF_OUT)
