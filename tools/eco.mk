@@ -117,3 +117,78 @@ eco2-handoff-check:
 
 eco2-handoff-update:
 	$(MAKE) --no-print-directory $(eco2_handoff_vars) handoff-update
+
+# Release 1.3: the supervisor's vote request in three copies, a metal-only ECO on release 1.2's final database.
+# The patched RTL is synthesized with the release's own script, for the equivalence and the netlist benches.
+eco3_dir = $(abspath $(ECO3_DIR))
+eco3_rtl_files = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO3_DIR)/design.json"))["files"]))' 2>/dev/null)
+
+.PHONY: eco3-synth
+
+eco3-synth: eco3-sources
+	$(MAKE) --no-print-directory BUILD_DIR=$(ECO3_DIR) RTL_FILES="$(eco3_rtl_files)" $(eco3_dir)/synth/loess_tpg.v
+	cp $(eco3_dir)/synth/loess_tpg.v $(eco3_dir)/synth.v
+
+ECO3_VARIANT ?= eco3
+eco3_results = $(build_dir)/results/sky130hd/loess_tpg/$(ECO3_VARIANT)
+eco3_logs = $(build_dir)/logs/sky130hd/loess_tpg/$(ECO3_VARIANT)
+eco3_reports = $(build_dir)/reports/sky130hd/loess_tpg/$(ECO3_VARIANT)
+eco3_flow_make = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO3_VARIANT),$(flow_make))
+eco12_results = $(build_dir)/results/sky130hd/loess_tpg/$(ECO2_VARIANT)
+eco12_reports = $(build_dir)/reports/sky130hd/loess_tpg/$(ECO2_VARIANT)
+eco3_lefs = --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef --lef $(eco_sram_lef)
+
+.PHONY: eco3-plan eco3-layout eco3-final
+
+# The fix mapped onto release 1.2's spare cells
+eco3-plan:
+	@[ -f $(eco12_results)/6_final.odb ] || { echo "eco3-plan: release 1.2 has no final database; run make eco2-final"; exit 1; }
+	mkdir -p $(eco3_dir)/plan
+	$(PYTHON) flow/scripts/eco3_plan.py --def $(eco2_dir)/final.def $(eco3_lefs) --patch flow/eco3_patch.toml \
+	  --chains $(eco12_reports)/scan_chains.txt --tcl $(eco3_dir)/plan/pin_moves.tcl \
+	  --json $(eco3_dir)/plan/used_spares.json --register-map $(eco3_dir)/plan/register_map.json \
+	  --report $(eco3_dir)/plan/patch_plan.txt
+
+# ECO stage on release 1.2's final database, in three router sessions: the pin moves, the routing of the nets that
+# gained pins with every other net held, and the database of the spliced result with its checks. Nets that only lost
+# pins are cut back in between.
+eco3-layout: eco3-plan
+	rm -rf $(eco3_results) $(eco3_logs) $(eco3_reports)
+	mkdir -p $(eco3_results) $(eco3_logs) $(eco3_reports)
+	cp $(eco12_results)/6_final.odb $(eco3_results)/6_eco_start.odb
+	cp $(eco12_results)/6_final.sdc $(eco3_results)/6_eco_start.sdc
+	ECO_PIN_MOVES=$(eco3_dir)/plan/pin_moves.tcl $(eco3_flow_make) run \
+	  RUN_SCRIPT=$(abspath flow/scripts/eco_metal_edit.tcl) RUN_LOG_NAME_STEM=6_0_eco_edit
+	@[ -f $(eco3_results)/6_eco_patched.def ] || { echo "eco3-layout: the pin moves wrote no DEF"; exit 1; }
+	$(PYTHON) flow/scripts/def_trim.py --start $(eco2_dir)/final.def --base $(eco3_results)/6_eco_patched.def \
+	  --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef --nets $(eco3_results)/6_eco_cut_nets.txt \
+	  --out $(eco3_results)/6_eco_trimmed.def --route $(eco3_results)/6_eco_route_nets.txt
+	$(eco3_flow_make) run RUN_SCRIPT=$(abspath flow/scripts/eco_metal_route.tcl) RUN_LOG_NAME_STEM=6_0_eco_route
+	@[ -f $(eco3_results)/6_eco_routed.def ] || { echo "eco3-layout: the routing session wrote no DEF"; exit 1; }
+	$(PYTHON) flow/scripts/def_splice.py --base $(eco3_results)/6_eco_trimmed.def \
+	  --routed $(eco3_results)/6_eco_routed.def --nets $(eco3_results)/6_eco_route_nets.txt \
+	  --out $(eco3_results)/6_eco_spliced.def
+	ECO_START_DEF=$(eco2_dir)/final.def $(eco3_flow_make) run RUN_SCRIPT=$(abspath flow/scripts/eco_metal_final.tcl) \
+	  RUN_LOG_NAME_STEM=6_0_eco_final
+	@[ -f $(eco3_results)/6_1_fill.odb ] || { echo "eco3-layout: the ECO stage wrote no database"; exit 1; }
+
+# Final report, DEF, netlist, parasitics and GDS of the variant, by the flow's own last steps
+eco3-final: eco3-layout
+	cp $(eco3_results)/6_1_fill.sdc $(eco3_results)/6_final.sdc
+	$(eco3_flow_make) do-6_report
+	$(eco3_flow_make) do-gds
+	cp $(eco3_results)/6_final.def $(eco3_dir)/final.def
+	$(KLAYOUT) -zz -rd input=$(eco3_results)/6_final.gds -rd output=$(eco3_dir)/final.gds \
+	  -r flow/scripts/gds_pins.py
+
+# Hand-off views of release 1.3, built and read back by the release's own hand-off rules on the variant
+eco3_handoff_vars = FLOW_VARIANT=$(ECO3_VARIANT) HANDOFF_DIR=$(ECO3_DIR)/handoff \
+	HANDOFF_CHECK_OUT=$(ECO3_DIR)/handoff_check HANDOFF_GDS=$(ECO3_DIR)/final.gds HANDOFF_COMMITTED=handoff/eco3
+
+.PHONY: eco3-handoff-check eco3-handoff-update
+
+eco3-handoff-check:
+	$(MAKE) --no-print-directory $(eco3_handoff_vars) handoff-check
+
+eco3-handoff-update:
+	$(MAKE) --no-print-directory $(eco3_handoff_vars) handoff-update
