@@ -102,3 +102,6 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_repair.tcl
 
 # Final report on extracted parasitics
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_summary.tcl
+
+# Release 1.3: the metal-only fix routes its changed nets on these layers alone, below the power straps of met4
+export ECO_ROUTING_LAYERS ?= met1-met3
