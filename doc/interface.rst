@@ -5,7 +5,7 @@ LOESS-TPG interface
 This is what the outside world sees of ``loess_tpg``: the ports, the fast-command stream and its configuration
 packets, the registers, the trigger word and trig_busy, and the readout stream with its events and register replies.
 The design behind it is described in the plan. Everything here can be checked from the ports. The text describes
-release 1.1, and the release notes at the end give what release 1.0 did differently.
+release 1.3, and the release notes at the end give what releases 1.0 to 1.2 did differently.
 
 Clocks and ports
 ================
@@ -429,11 +429,101 @@ no request or acknowledge, and a pending one is one that waited in the pending f
    * - Release of either reset
      - Can add one, because the three copies of a register may leave reset one edge apart.
 
-A disagreement of the supervisor's state, enable or kill copies (on clk_ref) raises a request that is held until
-clk_core runs through its gate, and counts one when the core side first sees it. Further supervisor disagreements
-that come while a request and its acknowledge are up count one more between them. For example, an upset of one state
-copy during a stop of clk_core adds one to CNT_VOTE at the first gated edge after the restart. The supervisor's
-previous samples and synchronizer stages are not counted.
+A disagreement of the supervisor's state, enable or kill copies (on clk_ref) raises a request of the same kind, with
+clk_ref in place of clk_ro. The disagreement goes straight into the request's next state, so the request rises at the
+first clk_ref edge after it, as for a disagreement of the request and pending copies. The supervisor's previous samples
+and synchronizer stages are not counted. The request and pending copies are reset by trees A, B and C of clk_ref, the
+synchronizers and seen copies by trees A, B and C of clk_core, and the count pulse by core tree D. The acknowledge
+synchronizer of copy A holds the acknowledge inverted. It clears to 0, which means acknowledge 1, and behaves as the
+other two.
+
+CNT_VOTE steps at the fifth core edge after the request rises, or at the sixth when the synchronizer takes the request
+one edge late. When no request or acknowledge is up and clk_core runs through its gate, that is at most one clk_ref
+period and six core periods (99.8 ns) after the disagreement. The request falls at the third to fifth clk_ref edge
+after it rose, and the acknowledge falls at the second to fourth clk_ref edge after the request. The next request can
+rise at the following edge, at most 10 clk_ref periods (249.5 ns) after the last one rose. A disagreement that waits in
+the pending flag steps CNT_VOTE at most 10 clk_ref periods and six core periods (324.4 ns) after it, with clk_core
+running through its gate. clk_ref never stops, and a stop of clk_ro does not affect this request.
+
+As for the readout, the table gives the count of one upset with no other request or acknowledge up, unless a row says
+otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Supervisor disagreement
+     - CNT_VOTE
+   * - One upset of one supervisor copy (state, enable or kill), clk_core running through its gate
+     - Exactly one, within 99.8 ns.
+   * - The same while a request or its acknowledge is up
+     - One, through the pending flag, within 324.4 ns. It counts together with any other disagreement already
+       waiting there.
+   * - The same while clk_core is stopped or the core gate is closed
+     - Exactly one, after the restart. The request waits, and CNT_VOTE steps at the fifth gated core edge after the
+       restart.
+   * - The same while clk_ro is stopped or the readout gate is closed
+     - Exactly one, within 99.8 ns.
+   * - One upset of a request or pending copy
+     - Counted as a supervisor disagreement. It raises a request, or sets the pending flag while a request or its
+       acknowledge is up.
+   * - One upset of a seen copy on the core side
+     - One, at the third core edge after the upset.
+   * - One upset of a synchronizer stage of the request or the acknowledge
+     - None. The vote of the other two copies holds.
+   * - Two or more disagreements within one handshake
+     - Two at most, one for the request and one for the pending flag.
+
+The core reset acts on this request as on the readout's. The ref reset clears the supervisor and the request and
+pending copies, and sets the acknowledge synchronizers to 1. It also closes the core gate until the restart (see
+Resets), so a count that the core side has not completed when the gate closes comes after the restart. The times below
+run from the disagreement to the assertion of the reset, with clk_core running through its gate unless a stop is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Reset meets
+     - CNT_VOTE
+   * - Core reset, upset of a supervisor copy during it
+     - Exactly one, after the release. The request waits on clk_ref.
+   * - Core reset 149.7 ns (six clk_ref periods) or more after a single disagreement
+     - None after the release. The request has been counted and has fallen, and the count is cleared with the
+       counter.
+   * - Core reset less than 149.7 ns after a single disagreement
+     - Zero or one after the release.
+   * - Core reset 374.3 ns (15 clk_ref periods) or more after a pending disagreement
+     - None after the release.
+   * - Core reset less than 374.3 ns after a pending disagreement
+     - Zero to two after the release, one for a request still up and one for the pending flag.
+   * - Ref reset, upset of a supervisor copy during it
+     - None. The copies are held in reset, so they never disagree.
+   * - Ref reset 49.9 ns (one clk_ref and two core periods) or more after a single disagreement
+     - One. The first synchronizer stage has taken the request, and the core side counts it.
+   * - Ref reset less than 49.9 ns after a single disagreement
+     - Zero or one. A request that the first synchronizer stage has not taken is discarded. For example, an upset
+       during a clk_core stop followed by a ref reset before the restart counts zero.
+   * - Ref reset 274.5 ns (10 clk_ref and two core periods) or more after a pending disagreement
+     - One.
+   * - Ref reset less than 274.5 ns after a pending disagreement
+     - Zero or one. The reset clears the pending flag.
+   * - Ref reset while the second synchronizer stage or the seen copies hold a request (for example during a
+       clk_core stop)
+     - That request counts one, at the restart if it has not counted before. The acknowledge synchronizers leave
+       reset at 1 and follow the second stage, so no request rises until the core side has dropped the old one and
+       the acknowledge has fallen. Disagreements in the meantime wait in the pending flag and count exactly one,
+       after that.
+   * - Ref reset while only the first synchronizer stage holds a request (clk_core stopped or the core gate closed)
+     - That request counts one at the restart. If a disagreement raises a new request before the restart, the two
+       count one together, because the first stage still holds the old request when the new one reaches it.
+   * - Release of either reset
+     - Can add one, because the three copies of a register may leave reset one edge apart.
+
+The triplication does not cover the count pulse register of either request, the register that collects every vote
+error ahead of CNT_VOTE, or CNT_VOTE itself. They are single flip-flops on core tree D, and an upset of a pulse or
+collecting register can add or lose one count, while an upset of CNT_VOTE changes its value. The register on clk_ro
+that takes the readout disagreement ahead of its request is single too, and an upset there can also add or lose one
+count.
 
 Error injection
 ---------------
@@ -783,15 +873,24 @@ delays the reopening. The protocol models of the event path check this handshake
 Release notes
 =============
 
-This specification describes release 1.1. Release 1.0 (commit 82d48e5) differs only in how CNT_VOTE counts a
-disagreement of the readout registers, which it took through a plain two-flop synchronizer on the gated core clock.
-Its text for CNT_VOTE read as follows.
+This specification describes release 1.3. Release 1.2 (commit 0b86936) has the function of release 1.1 (commit
+e48960a), and release 1.3 differs from them only in the supervisor's vote request. Releases 1.0 to 1.2 held it in
+single flip-flops on the D trees of clk_ref and clk_core: a request and a pending flag, one two-flop synchronizer each
+way and one seen flop. An upset of one of them could add a count or lose one, and a request reached CNT_VOTE one core
+edge sooner than in release 1.3. Release 1.3 keeps these flip-flops as copy A. The text of releases 1.1 and 1.2 for the
+supervisor read as follows.
+
+   A disagreement of the supervisor's state, enable or kill copies (on clk_ref) raises a request that is held until
+   clk_core runs through its gate, and counts one when the core side first sees it. Further supervisor disagreements
+   that come while a request and its acknowledge are up count one more between them. For example, an upset of one
+   state copy during a stop of clk_core adds one to CNT_VOTE at the first gated edge after the restart. The
+   supervisor's previous samples and synchronizer stages are not counted.
+
+Release 1.0 (commit 82d48e5) differs from release 1.1 only in how CNT_VOTE counts a disagreement of the readout
+registers, which it took through a plain two-flop synchronizer on the gated core clock. Its text for CNT_VOTE began as
+follows and went on with the supervisor's text above.
 
    CNT_VOTE counts one for every core cycle in which a triplicated register of the core or readout domain has a
    disagreeing copy. A release of a reset can add one, because the three copies may leave reset one edge apart. A
    readout disagreement reaches the count through a synchronizer on the gated core clock, so one that comes and goes
-   while the core gate is closed is not counted. A disagreement of the supervisor's state, enable or kill copies (on
-   clk_ref) raises a request that is held until clk_core runs through its gate, and counts one when the core side
-   first sees it. Further supervisor disagreements that come while a request and its acknowledge are up count one more
-   between them. For example, an upset of one state copy during a stop of clk_core adds one to CNT_VOTE at the first
-   gated edge after the restart. The supervisor's previous samples and synchronizer stages are not counted.
+   while the core gate is closed is not counted.
