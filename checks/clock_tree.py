@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import functools
 import os
 import re
 import shutil
@@ -16,6 +17,7 @@ ROOT = Path(__file__).resolve().parent.parent
 SCRIPT = ROOT / "checks" / "clock_tree.tcl"
 # A spare flip-flop of an ECO holds its clock pin on a tie cell, so it has no clock and is no sink.
 SPARE = re.compile(r"spare_\d+_\d+_")
+TIE_MASTER = "sky130_fd_sc_hd__conb_1"
 SRAM = "sky130_sram_2kbyte_1rw1r_32x512_8"
 MESSAGE = re.compile(r"\[(WARNING|ERROR|CRITICAL)\b|^(Error|Warning)\b")
 
@@ -115,6 +117,22 @@ def missing_inputs(inputs, mode, corner, def_path=None, sdc=None, spef=None):
     return [str(path) for path in paths if not path.is_file()]
 
 
+@functools.lru_cache(maxsize=None)
+def tied_pins(def_path):
+    """Every instance pin on a net that a tie cell drives, as INSTANCE/PIN."""
+    text = Path(def_path).read_text()
+    ties = set(re.findall(rf"^\s*- (\S+) {TIE_MASTER} ", text, re.M))
+    nets = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
+    if not nets:
+        raise SystemExit(f"clock tree check: {def_path} has no NETS section")
+    found = set()
+    for match in re.finditer(r"^\s*- \S+((?:\s+\( \S+ \S+ \))+)", nets.group(1), re.M):
+        connections = re.findall(r"\( (\S+) (\S+) \)", match.group(1))
+        if any(inst in ties and pin in ("HI", "LO") for inst, pin in connections):
+            found.update(f"{inst.replace(chr(92), '')}/{pin}" for inst, pin in connections)
+    return frozenset(found)
+
+
 # Judgement
 
 def log_messages(log):
@@ -164,7 +182,7 @@ def read_result(path):
     return clocks, pins, notes, unannotated, sources, unparsed, registers, complete
 
 
-def judge(inputs, mode, corner, status, log, result):
+def judge(inputs, mode, corner, status, log, result, tied):
     """Rows of the table and the failures of one session."""
     failures = [(reason, f"{mode} {corner}: {text}") for reason, text in log_messages(log)]
     if status != 0:
@@ -197,7 +215,8 @@ def judge(inputs, mode, corner, status, log, result):
     reached = {}
     for label, cell, kind, branch, clock, source, early, late in pins:
         group = {"gate": "gate", "latch": "latch"}.get(kind, "SRAM" if cell == SRAM else "flip-flop")
-        if group == "flip-flop" and clock == "-" and SPARE.match(label):
+        # A name alone is not enough, because a spare taken into the function by a later ECO keeps its name.
+        if group == "flip-flop" and clock == "-" and SPARE.match(label) and label in tied:
             group = "spare"
         counted[group].add((label, cell))
         if group in ("flip-flop", "SRAM") and branch == "root":
@@ -327,9 +346,10 @@ def check(inputs, work, def_path=None, sdc=None, spef=None, modes=None, corners=
     with ThreadPoolExecutor(max_workers=max(1, jobs or inputs.jobs)) as pool:
         runs = {key: pool.submit(run_session, inputs, *key, work, def_path, sdc and sdc.get(key[0]),
                                  spef and spef.get(key[1])) for key in runnable}
+    tied = tied_pins(Path(def_path or inputs.def_path).resolve()) if runnable else frozenset()
     rows, counted = [], {}
     for key in runnable:
-        session_rows, session_failures, session_counted = judge(inputs, *key, *runs[key].result())
+        session_rows, session_failures, session_counted = judge(inputs, *key, *runs[key].result(), tied)
         rows += session_rows
         failures += session_failures
         if session_counted:

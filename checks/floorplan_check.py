@@ -476,10 +476,13 @@ def self_test(case_dir, def_path, config_path, targets, lefs):
             bad_config.write_text(changed if case["file"] == "config" else config_text)
             failures = run_checks(bad_def, bad_config, targets, lefs)
             rules = {rule for rule, _ in failures}
-            if case["expect"] in rules:
-                print(f"self-test {case['name']}: fails as expected ({case['expect']})")
+            hits = [text for rule, text in failures if rule == case["expect"] and case.get("where", "") in text]
+            if hits:
+                print(f"self-test {case['name']}: fails as expected ({case['expect']}), {hits[0]}")
             else:
                 print(f"self-test {case['name']}: NOT caught, rules failed: {sorted(rules)}")
+                for rule, text in failures:
+                    print(f"    FAIL {rule}: {text}")
                 missed += 1
     print(f"self-test: {len(cases) - missed} of {len(cases)} mutations caught")
     return 1 if missed else 0
