@@ -434,8 +434,8 @@ clk_ref in place of clk_ro. The disagreement goes straight into the request's ne
 first clk_ref edge after it, as for a disagreement of the request and pending copies. The supervisor's previous samples
 and synchronizer stages are not counted. The request and pending copies are reset by trees A, B and C of clk_ref, the
 synchronizers and seen copies by trees A, B and C of clk_core, and the count pulse by core tree D. The acknowledge
-synchronizer of copy A holds the acknowledge inverted. It clears to 0, which means acknowledge 1, and behaves as the
-other two.
+synchronizers of copies A and C hold the acknowledge inverted. They clear to 0, which means acknowledge 1, so all three
+copies leave a ref reset with the acknowledge up, as copy B does.
 
 CNT_VOTE steps at the fifth core edge after the request rises, or at the sixth when the synchronizer takes the request
 one edge late. When no request or acknowledge is up and clk_core runs through its gate, that is at most one clk_ref
