@@ -47,7 +47,7 @@ floorplan-check: flow-place
 	$(PYTHON) checks/floorplan_check.py --def $(placed_def) --config flow/config.mk
 	$(PYTHON) checks/floorplan_check.py --def $(placed_def) --config flow/config.mk --self-test tests/cases/floorplan
 
-ci: bench eco-bench eco2-design unit-tests flow-place equivalence early floorplan-check restart-record-self-test \
+ci: bench eco-bench eco2-design eco3-design unit-tests flow-place equivalence early floorplan-check restart-record-self-test \
 	four-state-self-test scan-kill-proof scan-kill-proof-self-test
 
 # Whole sign-off
@@ -63,7 +63,7 @@ own_self_tests = floorplan-self-test notch-self-test reset-tree-self-test clock-
 	scan-kill-proof-self-test release10-unchanged-self-test
 
 signoff: flow-final
-	$(MAKE) -k handoff-check signoff-run own-checks own-self-tests handoff-self-test eco-signoff eco2-signoff
+	$(MAKE) -k handoff-check signoff-run own-checks own-self-tests handoff-self-test eco-signoff eco2-signoff eco3-signoff
 
 # Release 1.1 after release 1.0: the ECO on the rebuilt 1.0 database, its hand-off views, its sign-off run and the
 # own checks on its layout
@@ -162,10 +162,10 @@ eco-own-checks:
 	$(MAKE) -k $(eco_vote_checks)
 
 # Releases 1.0 and 1.1 rebuilt unchanged: their final DEF and netlist against the hashes of their release runs
-release10-unchanged release11-unchanged: release%-unchanged:
+release10-unchanged release11-unchanged release12-unchanged: release%-unchanged:
 	$(PYTHON) checks/release_hashes.py --expect runs/release$*_hashes.txt
 
-release10-unchanged-self-test release11-unchanged-self-test: release%-unchanged-self-test:
+release10-unchanged-self-test release11-unchanged-self-test release12-unchanged-self-test: release%-unchanged-self-test:
 	$(PYTHON) checks/release_hashes.py --expect runs/release$*_hashes.txt --self-test
 
 # Release 1.2
@@ -262,6 +262,62 @@ $(ECO3_DIR)/design.json: $(eco3_inputs)
 	$(PYTHON) eco/eco_sources.py --design design.json --src $(eco3_src) \
 	  $(addprefix --add ,$(eco_rtl_added)) $(addprefix --bench-add ,$(eco_bench_added)) \
 	  $(addprefix --plusarg ,$(eco_runs_added)) --out $@
+
+# Lock and design checks of the configuration, for CI
+eco3-design: eco3-sources
+	signoff run $(ECO3_CONFIG) --only lock,design -j $(NUM_CORES) --out $(SIGNOFF_OUT)/eco3_design
+
+# Sign-off of release 1.3
+# The own layout checks of release 1.2 run on the 1.3 layout. The spare check holds the used spares to the plan, the
+# reset-tree check places the new copies by the register map, and the clock-tree check measures the arrival shift of
+# each leaf that gained a flip-flop against release 1.2's layout and the plan's estimate.
+eco3_final_netlist = $(BUILD_DIR)/results/sky130hd/loess_tpg/eco3/6_final.v
+eco3_stage_reports = $(BUILD_DIR)/reports/sky130hd/loess_tpg/eco3
+eco3_corners = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+eco3_check_vars = final_def=$(ECO3_DIR)/final.def final_gds=$(ECO3_DIR)/final.gds FLOORPLAN_CHECK_ARGS="--chain-balance 1" \
+	CLOCK_TREE_DEF=$(ECO3_DIR)/final.def CLOCK_TREE_PARASITICS=$(SIGNOFF_OUT)/eco3_full/parasitics \
+	CLOCK_TREE_OUT=$(ECO3_DIR)/clock_tree \
+	CLOCK_TREE_REFERENCE_ARGS="--reference-def $(ECO2_DIR)/final.def \
+	  $(foreach corner,$(eco3_corners),--reference-spef $(corner)=$(SIGNOFF_OUT)/eco2_full/parasitics/$(corner).spef) \
+	  --estimate $(ECO3_DIR)/plan/used_spares.json" \
+	RESET_TREE_ARGS="--register-map $(ECO3_DIR)/plan/register_map.json" \
+	RESET_TIMING_DEF=$(ECO3_DIR)/final.def RESET_TIMING_PARASITICS=$(SIGNOFF_OUT)/eco3_full/parasitics \
+	RESET_TIMING_OUT=$(ECO3_DIR)/reset_timing \
+	SPARE_DEF=$(ECO3_DIR)/final.def SPARE_USED=$(ECO3_DIR)/plan/used_spares.json SPARE_REPORT=$(ECO3_DIR)/spare_cells.txt \
+	SIM_RTL_FILES="$(wildcard $(eco3_src)/rtl/*.sv)" SIM_SYNTH_NETLIST=$(ECO3_DIR)/synth.v \
+	SIM_FINAL_NETLIST=$(eco3_final_netlist) SIM_SCAN_CHAINS=$(eco3_stage_reports)/scan_chains.txt \
+	NETLIST_SIM_BUILD=$(ECO3_DIR)/netlist_sims
+eco3_own_checks = utilization-check notch-check reset-tree-check reset-tree-self-test clock-tree-check \
+	clock-tree-self-test scan-shift four-state reset-timing spare-check spare-check-self-test
+eco3_netlist_checks = restart-record-final-eco3 upset-record-final-eco3 upset-window-final-eco3 vote-count-eco3 \
+	vote-count-release12 release10-unchanged release11-unchanged release12-unchanged release12-unchanged-self-test
+
+eco3-signoff-run:
+	signoff run $(ECO3_CONFIG) --release -j $(NUM_CORES) --out $(SIGNOFF_OUT)/eco3_full
+
+eco3-own-checks:
+	$(MAKE) -k $(eco3_check_vars) $(eco3_own_checks)
+	$(MAKE) -k $(eco3_netlist_checks)
+
+# Release 1.3 after release 1.2: the metal-only ECO on the rebuilt 1.2 database, its hand-off views, its sign-off run
+# and the own checks on its layout and netlists
+eco3-signoff: eco3-final
+	$(MAKE) -k eco3-handoff-check eco3-signoff-run eco3-own-checks
+
+# The records of release 1.1 on the 1.3 netlist, with the patched sources of release 1.3
+eco3_records = RESTART_SRC=$(ECO3_DIR)/src RESTART_DESIGN_JSON=$(ECO3_DIR)/design.json \
+	RESTART_BUILD=$(ECO3_DIR)/restart RESTART_SYNTH=$(ECO3_DIR)/synth.v RESTART_FINAL=$(eco3_final_netlist) \
+	RESTART_PLUSARGS=+idle_stops RESTART_TRACKED="design.json eco rtl sim tb tests" \
+	RESTART_DOCUMENT=runs/restart_record_eco3.rst \
+	UPSET_SRC=$(ECO3_DIR)/src UPSET_DESIGN_JSON=$(ECO3_DIR)/design.json UPSET_BUILD=$(ECO3_DIR)/upset \
+	UPSET_SYNTH=$(ECO3_DIR)/synth.v UPSET_FINAL=$(eco3_final_netlist)
+
+.PHONY: eco3-design eco3-signoff eco3-signoff-run eco3-own-checks restart-record-final-eco3 upset-record-final-eco3 \
+	upset-window-final-eco3
+
+restart-record-final-eco3 upset-record-final-eco3 upset-window-final-eco3: %-final-eco3: eco3-sources
+	@$(MAKE) --no-print-directory $(eco3_records) $*-final
+
 
 clean:
 	rm -rf $(BUILD_DIR) $(ECO_DIR) $(ECO2_DIR) $(ECO3_DIR) $(SIGNOFF_OUT)
