@@ -73,8 +73,8 @@ diff -ruN a/rtl/loess_tpg.sv b/rtl/loess_tpg.sv
 +  // Supervisor vote request
 +  // It works as the readout's request does (vote_request), with three copies of the request and pending flags on
 +  // clk_ref and three request synchronizers and seen copies on the core side. Copy A keeps the flip-flops of the
-+  // single request of release 1.2. The acknowledge synchronizers of copies A and C clear to 0, so they hold the
-+  // acknowledge inverted, because the spare cells near the supervisor have only two flip-flops that set.
++  // single request of release 1.2. The acknowledge synchronizers of copies A and C clear to 0 and hold the
++  // acknowledge inverted, because the spares near the clk_ref tree have three usable flip-flops that set.
 +  assign ref_vote_request = (ref_vote_error_q & ref_vote_error_q_b) | (ref_vote_error_q_b & ref_vote_error_q_c)
 +                          | (ref_vote_error_q & ref_vote_error_q_c);
 +  assign ref_vote_pending_voted = (ref_vote_pending & ref_vote_pending_b) | (ref_vote_pending_b & ref_vote_pending_c)

@@ -106,7 +106,7 @@ reason = "Each copy of the supervisor vote-error request is a clk_ref flop that 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_sync_vote_ref.stage2", "ref_vote_error_sync_b", "ref_vote_error_sync_c"]
-reason = "The second stage of each request synchronizer copy on clk_core is the acknowledge of the supervisor vote-error request. It enters a two-flop synchronizer of its own on clk_ref (u_sync_vote_ack and its copies B and C), and the clk_ref side votes the three synchronized copies. Copies A and C each pass one inverter on their way and hold the acknowledge inverted, because both synchronizers are built from flip-flops that clear to 0: copy A keeps the flip-flops of release 1.2, and copy C takes spare flip-flops, since the clusters within reach hold only the two spares that set, which copy B takes. Each inverter has one input, so it cannot combine two changing signals. The same stages also feed the core side's vote, which is logic inside clk_core."
+reason = "The second stage of each request synchronizer copy on clk_core is the acknowledge of the supervisor vote-error request. It enters a two-flop synchronizer of its own on clk_ref (u_sync_vote_ack and its copies B and C), and the clk_ref side votes the three synchronized copies. Copies A and C each pass one inverter on their way and hold the acknowledge inverted, because both synchronizers are built from flip-flops that clear to 0: copy A keeps the flip-flops of release 1.2, and copy C takes spare flip-flops, since the spare clusters within 200 um of the clk_ref tree hold only three usable flip-flops that set, and copy B takes two of them. Each inverter has one input, so it cannot combine two changing signals. The same stages also feed the core side's vote, which is logic inside clk_core."
 
 [[crossing]]
 scheme = "synchroniser"
