@@ -244,17 +244,26 @@ def main():
     clusters = set(planner["clusters"])
     blocked = {item["instance"] for item in planner.get("blocked", [])}
     spares = defaultdict(list)
+    excluded = []
     ties = {}
     for inst, (master, x, y) in layout.cells.items():
         match = SPARE.match(inst)
-        if match and f"{match.group(1)}_{match.group(2)}" in clusters and inst not in blocked:
+        if match and f"{match.group(1)}_{match.group(2)}" in clusters:
+            if inst in blocked:
+                pin = next(item["pin"] for item in planner["blocked"] if item["instance"] == inst)
+                excluded.append({"instance": inst, "reason": f"pin {pin} has no free met1 track"})
+                continue
             tie_nets = {net for (cell, pin), net in layout.net_of.items() if cell == inst} & layout.upper
-            if not tie_nets:
+            if tie_nets:
+                noun = "tie net" if len(tie_nets) == 1 else "tie nets"
+                excluded.append({"instance": inst, "reason": f"{noun} {', '.join(sorted(tie_nets))} wired on met4"})
+            else:
                 spares[match.group(3)].append(inst)
         if re.match(r"^spare_\d+_\d+_tie_gates$", inst):
             cluster = "_".join(inst.split("_")[1:3])
             if cluster in clusters:
                 ties[cluster] = inst
+    excluded.sort(key=lambda item: item["instance"])
     if set(ties) != clusters:
         fail(f"clusters without a gate tie cell: {sorted(clusters - set(ties))}")
 
@@ -317,13 +326,15 @@ def main():
 
     # Attachment cost of a flip-flop at a spare: its clock leaf and its reset net
     attach = {}
+    clock_tap = {}
     for role in roles:
         for inst in spares[role["type"]]:
             cost = 0.0
             if role["kind"] == "flop":
                 point = layout.place(inst)
                 domain = domains[role["domain"]]
-                cost = (planner["clock"]["tap_weight"] * distance(point, nearest(point, domain["clock_pins"])[0])
+                clock_tap[(role["name"], inst)] = distance(point, nearest(point, domain["clock_pins"])[0])
+                cost = (planner["clock"]["tap_weight"] * clock_tap[(role["name"], inst)]
                         + distance(point, nearest(point, domain["reset_pins"][role["letter"]])[0]))
             attach[(role["name"], inst)] = cost
 
@@ -355,6 +366,11 @@ def main():
         free = sorted(spares[kind], key=lambda inst: (distance(layout.place(inst), anchor), inst))
         for role in [r for r in roles if r["type"] == kind]:
             assignment[role["name"]] = free.pop(0)
+
+    # Wire with each clock tap counted once
+    def plain_wire(assignment):
+        extra = planner["clock"]["tap_weight"] - 1.0
+        return wire(assignment) - extra * sum(clock_tap.get((r["name"], assignment[r["name"]]), 0.0) for r in roles)
 
     # Moves and swaps while the wire shortens
     best = wire(assignment)
@@ -494,6 +510,7 @@ def main():
     chains, chain_domains = read_chains(args.chains, layout, domain_of_flop)
     spare_flops = [(inst, register, domain_name) for inst, register, domain_name, _, _ in flops]
     scan = []
+    chain_lengths = {}
     for domain_name in sorted({d for _, _, d in spare_flops}):
         members = [item for item in spare_flops if item[2] == domain_name]
         domain_chains = sorted(c for c, d in chain_domains.items() if d == domain_name)
@@ -514,7 +531,7 @@ def main():
         else:
             options = [{domain_chains[0]: len(members)}]
 
-        # Links whose net is wired on met4 are left out, as a link that takes a spare is routed again.
+        # Links whose net wired on met4 are left out, as a link that takes a spare is routed again.
         def links(chain, order):
             usable = [index for index in range(1, len(order[chain]))
                       if order[chain][index] in inserted_set
@@ -584,6 +601,7 @@ def main():
                              "following": order[index + 1], "added_um": round(added, 1), "output": output_of[inst],
                              "link_net": link_net, "enable_net": enable_net})
         for chain in domain_chains:
+            chain_lengths[chain] = {"domain": domain_name, "before": lengths[chain], "after": final_lengths[chain]}
             print(f"patch plan: chain {chain} on clk_{domain_name}: {lengths[chain]} -> {final_lengths[chain]}")
 
     # Moves of one pin are merged: the last one wins, and the first one's source is kept.
@@ -609,7 +627,8 @@ def main():
     available = Counter()
     for kind, insts in spares.items():
         available[kind] = len(insts)
-    result = {"start": args.def_path, "clusters": sorted(clusters), "wire_um": round(best, 1), "used": used,
+    result = {"start": args.def_path, "clusters": sorted(clusters), "wire_um": round(plain_wire(assignment), 1),
+              "cost": round(best, 1), "excluded": excluded, "chains": chain_lengths, "used": used,
               "moves": moves, "attachments": attachments, "scan": scan, "ties": sorted(f"{t}/{s}" for t, s in ties_used),
               "clock_estimate": clock_estimate, "need": dict(sorted(need.items())), "available": dict(sorted(available.items())),
               "nets_cut": cut, "nets_joined": joined,
@@ -625,7 +644,13 @@ def main():
         out.write("}\n")
 
     with open(args.report, "w") as out:
-        out.write(f"Estimated wire of the fix: {best:.1f} um (x plus y, half perimeter of each net, clock and reset taps)\n")
+        out.write(f"Estimated wire of the fix: {result['wire_um']:.1f} um (half perimeter of each net, with the clock and "
+                  f"reset taps)\n")
+        out.write(f"Cost that the planner minimized: {best:.1f} um, the same with each clock tap counted "
+                  f"{planner['clock']['tap_weight']:g} times\n")
+        out.write("\nSpares of the clusters left out\n")
+        for item in excluded:
+            out.write(f"{item['instance']:24s} {item['reason']}\n")
         out.write("\nType      need  available\n")
         for kind in sorted(set(need) | set(available)):
             out.write(f"{kind:8s} {need.get(kind, 0):5d} {available.get(kind, 0):10d}\n")
@@ -639,13 +664,17 @@ def main():
         for item in clock_estimate:
             out.write(f"{item['leaf']:26s} {len(item['sinks']):11d} {item['wire_um']:10.1f} {item['load_ff']:10.1f} "
                       f"{item['shift_ps']:11.1f}\n")
+        out.write("\nChain  Clock     Before  After\n")
+        for chain, item in sorted(chain_lengths.items()):
+            out.write(f"{chain:5d}  clk_{item['domain']:5s} {item['before']:6d} {item['after']:6d}\n")
         out.write("\nScan\n")
         for item in scan:
             out.write(f"{item['register']:32s} chain {item['chain']} between {item['previous']} and {item['following']}, "
                       f"{item['added_um']} um\n")
         out.write(f"\n{len(moves)} pin moves, {len(cut)} nets cut, {len(joined)} nets joined, "
                   f"{len(result['new_nets'])} new nets\n")
-    print(f"patch plan: {len(used)} spares, {len(moves)} pin moves, estimated wire {best:.1f} um")
+    print(f"patch plan: {len(used)} spares, {len(moves)} pin moves, estimated wire {result['wire_um']:.1f} um, "
+          f"cost {best:.1f} um")
 
 
 if __name__ == "__main__":
