@@ -75,6 +75,12 @@ population of spare cells for later metal-only fixes (see Spare cells) and puts 
 into the scan chains, so that every functional flip-flop is in a chain again. Neither release 1.0 nor release 1.1
 changes, and both still rebuild from their own sources.
 
+Release 1.3 holds the supervisor's vote request in three copies with voted feedback, as release 1.1 holds the
+readout's. Releases 1.0 to 1.2 held it in single flip-flops, so an upset of one of them could add a count to CNT_VOTE
+or lose one. The fix is made in metal and vias alone on the routed database of release 1.2, from its spare cells
+(see Fix of release 1.3). Its RTL change is a second patch in eco/, applied after release 1.1's, and releases 1.0 to
+1.2 still rebuild from their own sources.
+
 Units and pipeline
 ==================
 
@@ -569,7 +575,7 @@ register. CNT_VOTE counts a disagreement of the state, enable and kill copies, b
 copies may differ for one cycle whenever their input changes, nor of the previous samples, which differ whenever the
 counter copies stand apart. A supervisor disagreement is held as a request on clk_ref until the core side has seen
 it, so it is counted even when it comes while clk_core is stopped or its gate closed (the interface specification,
-CNT_VOTE).
+CNT_VOTE). The request is held in three copies since release 1.3 (see Fix of release 1.3).
 
 The movement is voted per copy, not by voting the three counts bit by bit, because the copies need not stand on
 the same count. clk_core runs at exactly twice clk_ref, so with a fixed phase a core edge can fall in the first
@@ -799,8 +805,9 @@ Triplication
    * - every register of the supervisor, the enable synchronizers and activity counters of the clk_core and clk_ro
        roots, the clk_core root's restart register
      - error counters
-   * - request, pending, synchronizer and seen flops of the readout vote request (release 1.1)
-     - the vote request's count register
+   * - request, pending, synchronizer and seen flops of the readout vote request (release 1.1) and of the
+       supervisor's vote request (release 1.3)
+     - the count registers of the two vote requests
 
 A tmr_reg holds three copies and computes the next state from the majority vote, so a flipped copy is rewritten at
 the next edge. Its mismatch output feeds CNT_VOTE. Control is triplicated because an upset there persists, as a
@@ -815,16 +822,19 @@ The three copies of a register are reset by the A, B and C trees, which share no
 net clears at most one copy. Synthesis keeps every copy, because merging equal registers would fold the three into
 one.
 
-The readout vote request of release 1.1 is control state, so its request and pending flags, its synchronizers and its
-seen flops are held in three copies on trees A, B and C of their own domain. The requirements triplicate control
-registers and state machines with voted feedback, and a request can wait through a whole clock stop, so an upset of a
-single flop there would lose a count or add one. The request and pending copies load their next state from the vote of
-all three. The seen copies load the vote of the three request synchronizers, so a flipped copy is rewritten at the next
-edge in both cases. The synchronizer copies carry no feedback and are voted where they are read, and each acknowledge
-synchronizer reads the second stage of its own request synchronizer. The one-cycle count register and CNT_VOTE stay
-single on tree D, like the other error counters. The count register holds a request's count for one core cycle only, so
-an upset there adds or drops one count, as an upset in the counter's own path does. The reset-tree check must cover the
-21 new flops on trees A, B and C in the ECO layout, as it covers every other copy.
+The two vote requests are control state, so their request and pending flags, their synchronizers and their seen flops
+are held in three copies on trees A, B and C of their own domains, the readout's since release 1.1 and the
+supervisor's since release 1.3. Releases 1.0 to 1.2 held the supervisor's request in single flip-flops on the D trees
+of clk_ref and clk_core. The requirements triplicate control registers and state machines with voted feedback, and a
+request can wait through a whole clock stop, so an upset of a single flop there would lose a count or add one. The
+request and pending copies load their next state from the vote of all three. The seen copies load the vote of the
+three request synchronizers, so a flipped copy is rewritten at the next edge in both cases. The synchronizer copies
+carry no feedback and are voted where they are read, and each acknowledge synchronizer reads the second stage of its
+own request synchronizer. The one-cycle count registers and CNT_VOTE stay single on core tree D, like the other error
+counters. A count register holds a request's count for one core cycle only, so an upset there adds or drops one count,
+as an upset in the counter's own path does. The reset-tree check must cover the copies on trees A, B and C in each ECO
+layout, the 21 new flops of release 1.1 and the 21 flip-flops of the supervisor's request in release 1.3, as it
+covers every other copy.
 
 Vote error collection
 ---------------------
@@ -833,7 +843,10 @@ Every triplicated register has a mismatch output. Those of the core domain are O
 config_regs registers and adds to CNT_VOTE, so a core disagreement steps the counter at the second core edge after
 it, and disagreements in one core cycle count one. The supervisor's and the readout's mismatches are registered in
 their own domain before they cross, so a combinational glitch of a voter is never counted. A supervisor mismatch
-then raises a request on clk_ref that waits for the core side (see Supervisor).
+then raises a request on clk_ref that waits for the core side (see Supervisor). That request works as the readout's
+below, with clk_ref in place of clk_ro, but the supervisor's mismatch enters its next state directly, as the copies'
+own mismatch does. It is held in three copies since release 1.3, while releases 1.0 to 1.2 held it in single
+flip-flops (see Fix of release 1.3).
 
 In release 1.0 the registered readout mismatch (ro_vote_error_q) crossed through one two-flop synchronizer on the
 gated core clock, so a mismatch that came and went while the core gate was closed was lost. Release 1.1 replaces
@@ -1090,8 +1103,9 @@ Spare cells
 ===========
 
 Release 1.2 carries spare gates and flip-flops across the layout, so that a fault found after tapeout can be fixed by
-a change of metal and vias alone. They serve no function in this release. Their inputs are tied, their outputs drive
+a change of metal and vias alone. They serve no function in release 1.2. Their inputs are tied, their outputs drive
 nothing, and the sign-off equivalence proves the 1.2 layout equal to the netlist of release 1.1 with them in place.
+Release 1.3 is the first such fix and takes 42 of them (see Fix of release 1.3).
 They are not logic added to reach a size: they are held out of the cell budget, and a target on the cell area keeps
 their number to the one derived here. Every cell of the layout therefore still serves the function, either now or
 as the reserve from which a later fix of the function is built without new base layers.
@@ -1240,7 +1254,8 @@ the other gates tied.
 Every spare and tie cell is marked dont_touch in the database once it is on the supplies, so that a later repair or a
 sweep of unloaded logic keeps it. That holds for the spare flip-flops too. A dont_touch flip-flop stops the clock tree
 builder, but no tree is built on this database again, and a later run that did build one would lift the mark on the
-spare flip-flops first. The spare flip-flops are in no scan chain, because they hold no state of the function.
+spare flip-flops first. The spare flip-flops are in no scan chain, because they hold no state of the function. A
+fix that takes one puts it into a chain (see below).
 
 Using a spare flip-flop
 -----------------------
@@ -1310,3 +1325,793 @@ swap, and no more. The swap adds 6.256 um2 for each of 16 sdfrtp_1 and 7.5072 um
 cell or antenna diode is allowed for: the stage adds none and reports any cell it adds beyond the spares and the
 swapped flip-flops, so one would fail the goal and be seen. The goal bounds the area from above, and the spare-cell
 check holds the exact count of every spare and tie cell.
+
+Fix of release 1.3
+==================
+
+Release 1.3 holds the supervisor's vote request in three copies with voted feedback, and it is built in metal and
+vias alone on the routed database of release 1.2. Copy A keeps the request's flip-flops of release 1.2 under their
+names. Copies B and C, their voters and the new next-state logic take spare cells from clusters around the inner
+corner. No cell is added or removed, so the cell area stays that of release 1.2.
+
+The RTL change is ``eco/rtl_release13.patch``, applied after release 1.1's patch. Its gate-level form,
+``flow/eco3_patch.toml``, lists every flip-flop and gate of the fix by type and by the nets that it connects, the
+inputs of existing cells that move, the clusters that the fix may draw on and the spares that it must leave alone. The
+patch planner (``flow/scripts/eco3_plan.py``) maps it onto the final DEF of release 1.2. It gives each flip-flop and
+gate the spare of its type that makes the least wire, joins each spare flip-flop to a clock leaf and a reset tree net
+of its domain and letter, and inserts it into a scan chain of its own clock tree. The ECO stage applies the planner's
+pin moves and routes the changed nets. The figures in this section are from the planner's report of the ECO stage
+(``build/eco3/plan``) unless another source is named.
+
+Three copies
+------------
+
+Each copy sits on the reset tree of its letter in its own clock domain. The count register stays single on core
+tree D.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 9 12 19 19 19
+
+   * - Register
+     - Clock
+     - Reset trees
+     - Copy A
+     - Copy B
+     - Copy C
+   * - request
+     - clk_ref
+     - ref A, B, C
+     - ref_vote_error_q
+     - ref_vote_error_q_b
+     - ref_vote_error_q_c
+   * - pending flag
+     - clk_ref
+     - ref A, B, C
+     - ref_vote_pending
+     - ref_vote_pending_b
+     - ref_vote_pending_c
+   * - acknowledge synchronizer, two stages
+     - clk_ref
+     - ref A, B, C
+     - u_sync_vote_ack, inverted
+     - u_sync_vote_ack_b
+     - u_sync_vote_ack_c, inverted
+   * - request synchronizer, two stages
+     - clk_core
+     - core A, B, C
+     - u_sync_vote_ref
+     - u_sync_vote_ref_b
+     - u_sync_vote_ref_c
+   * - seen flag
+     - clk_core
+     - core A, B, C
+     - ref_vote_error_seen
+     - ref_vote_error_seen_b
+     - ref_vote_error_seen_c
+   * - count register
+     - clk_core
+     - core D
+     - ref_vote_count
+     -
+     -
+
+Releases 1.0 to 1.2 held the request in the flip-flops of copy A alone, on ref tree D and core tree D, and counted
+the first core cycle of a synchronized request without a count register.
+
+The request works as the readout's does (see Vote error collection), with clk_ref in place of clk_ro. A disagreement
+of the supervisor's state, enable or kill copies, or of the request and pending copies among themselves, raises the
+request at the next clk_ref edge when neither the vote of the request copies nor that of the acknowledges is up, and
+sets the pending flag otherwise. The three request copies and the three pending copies load one next state, computed
+from the votes of the request, pending and acknowledge copies, so a flipped copy is rewritten at the next clk_ref
+edge. Each request copy crosses to clk_core through a two-flop synchronizer of its own. The seen copies load the vote
+of the three second stages, and the count register is set for one core cycle when that vote is up and the vote of
+the seen copies is not, or when the seen copies disagree. The second stage of each request synchronizer also crosses
+back to clk_ref through the acknowledge synchronizer of its letter, and the vote of the three acknowledges lets the
+request fall.
+
+The acknowledge synchronizers must leave a ref reset with the acknowledge up, as the readout's do. Copy A keeps
+release 1.2's u_sync_vote_ack, whose flip-flops clear to 0. Copy B takes two sdfstp spares, which set, and copy C is
+built like copy A from sdfrtp spares. Of the five sdfstp spares available in the six clusters, only those of clusters
+48, 49 and 58 lie within 200 um of a clk_ref leaf (integration notes, Spare cells), and copies B and C would need
+four. Copies A and C therefore hold the acknowledge inverted. One inverter takes the second stage of the request
+synchronizer to the first acknowledge stage, and another takes the synchronizer's output to the vote, so a clear to 0
+means an acknowledge of 1 and all three copies leave a ref reset with the acknowledge up. An inverter has one input,
+so the crossing still enters a plain two-flop synchronizer.
+
+Every flip-flop of the request except the count register is one of three copies. Each copy feeds the next stage of
+its own letter, and every decision is taken on a vote of three. An upset of a request, pending or seen copy is
+therefore a disagreement like that of any other triplicated register. It counts once, and the copy is rewritten from
+the vote at the next edge of its clock. An upset of a synchronizer stage is outvoted until it has left the
+synchronizer, and it counts nothing. A clock stop changes neither. clk_ref never stops, and while clk_core is stopped
+or its gate closed every core-side copy keeps its value. A flipped one stays outvoted until the first gated edge
+rewrites it or moves it on. The request stays up through the stop, because its acknowledge comes from the second
+stages, which do not move either. Each direction of the handshake has three synchronizers, so a single flipped stage,
+even one held through a stop, can neither acknowledge a request that the core side has not taken nor hold back the
+acknowledge of one that it has. The count register is single, like the readout's, and an upset there adds or drops
+one count. The interface specification (CNT_VOTE) gives the count and the time limits of every case, with clock stops
+and resets, and the vote-count bench runs these cases with each flip-flop of the request upset in turn.
+
+Spare cells taken
+-----------------
+
+The planner takes 42 spare cells, 15 flip-flops and 27 gates, from clusters 36, 48, 49, 57 and 58. Cluster 50 gives
+none. It places the spares to the least cost, which is the wire counted along x plus y over the bounding box of each
+net together with the clock and reset taps, with each clock tap counted four times so that a spare flip-flop sits near
+its leaf. The wire of the chosen placement is 12,462.8 um by that count with each tap counted once, and its cost is
+15,930.1 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 9 9 56
+
+   * - Spare
+     - Cluster
+     - Type
+     - Role
+   * - ``spare_58_0_sdfrtp_1``
+     - 58
+     - sdfrtp
+     - ref_vote_error_q_b, clk_ref, ref tree B
+   * - ``spare_58_0_sdfrtp_0``
+     - 58
+     - sdfrtp
+     - ref_vote_error_q_c, clk_ref, ref tree C
+   * - ``spare_36_0_sdfrtp_0``
+     - 36
+     - sdfrtp
+     - ref_vote_pending_b, clk_ref, ref tree B
+   * - ``spare_36_0_sdfrtp_2``
+     - 36
+     - sdfrtp
+     - ref_vote_pending_c, clk_ref, ref tree C
+   * - ``spare_49_0_sdfstp_0``
+     - 49
+     - sdfstp
+     - u_sync_vote_ack_b.stage1, clk_ref, ref tree B
+   * - ``spare_48_0_sdfstp_0``
+     - 48
+     - sdfstp
+     - u_sync_vote_ack_b.stage2, clk_ref, ref tree B
+   * - ``spare_49_0_sdfrtp_0``
+     - 49
+     - sdfrtp
+     - u_sync_vote_ack_c.stage1, clk_ref, ref tree C
+   * - ``spare_49_0_sdfrtp_2``
+     - 49
+     - sdfrtp
+     - u_sync_vote_ack_c.stage2, clk_ref, ref tree C
+   * - ``spare_57_0_sdfrtp_1``
+     - 57
+     - sdfrtp
+     - u_sync_vote_ref_b.stage1, clk_core, core tree B
+   * - ``spare_57_0_sdfrtp_2``
+     - 57
+     - sdfrtp
+     - u_sync_vote_ref_b.stage2, clk_core, core tree B
+   * - ``spare_58_0_sdfrtp_2``
+     - 58
+     - sdfrtp
+     - u_sync_vote_ref_c.stage1, clk_core, core tree C
+   * - ``spare_49_0_sdfrtp_1``
+     - 49
+     - sdfrtp
+     - u_sync_vote_ref_c.stage2, clk_core, core tree C
+   * - ``spare_48_0_sdfrtp_2``
+     - 48
+     - sdfrtp
+     - ref_vote_error_seen_b, clk_core, core tree B
+   * - ``spare_48_0_sdfrtp_1``
+     - 48
+     - sdfrtp
+     - ref_vote_error_seen_c, clk_core, core tree C
+   * - ``spare_57_0_sdfrtp_0``
+     - 57
+     - sdfrtp
+     - ref_vote_count, clk_core, core tree D
+   * - ``spare_48_0_inv_1``
+     - 48
+     - inv
+     - ``ref_vote_ack_a``, acknowledge of copy A, from u_sync_vote_ack
+   * - ``spare_58_0_inv_1``
+     - 58
+     - inv
+     - ``ref_vote_taken_n_a``, second stage of u_sync_vote_ref inverted, into u_sync_vote_ack
+   * - ``spare_49_0_inv_1``
+     - 49
+     - inv
+     - ``ref_vote_ack_c``, acknowledge of copy C, from u_sync_vote_ack_c
+   * - ``spare_49_0_inv_0``
+     - 49
+     - inv
+     - ``ref_vote_taken_n_c``, second stage of u_sync_vote_ref_c inverted, into u_sync_vote_ack_c
+   * - ``spare_58_0_maj3_0``
+     - 58
+     - maj3
+     - ``ref_vote_request``, vote of the request copies
+   * - ``spare_36_0_maj3_0``
+     - 36
+     - maj3
+     - ``ref_vote_pending_voted``, vote of the pending copies
+   * - ``spare_48_0_maj3_0``
+     - 48
+     - maj3
+     - ``ref_vote_ack``, vote of the acknowledges
+   * - ``spare_58_0_xor2_1``
+     - 58
+     - xor2
+     - ``ref_vote_request_ab``, request copies A and B differ
+   * - ``spare_58_0_xor2_0``
+     - 58
+     - xor2
+     - ``ref_vote_request_bc``, request copies B and C differ
+   * - ``spare_36_0_xor2_1``
+     - 36
+     - xor2
+     - ``ref_vote_pending_ab``, pending copies A and B differ
+   * - ``spare_36_0_xor2_0``
+     - 36
+     - xor2
+     - ``ref_vote_pending_bc``, pending copies B and C differ
+   * - ``spare_58_0_nor2_1``
+     - 58
+     - nor2
+     - ``ref_vote_request_agree``, request copies agree
+   * - ``spare_36_0_nor2_1``
+     - 36
+     - nor2
+     - ``ref_vote_pending_agree``, pending copies agree
+   * - ``spare_58_0_nand2_0``
+     - 58
+     - nand2
+     - ``ref_vote_copies_differ``, request or pending copies differ
+   * - ``spare_49_0_nor2_0``
+     - 49
+     - nor2
+     - ``ref_vote_quiet``, neither the voted pending flag nor a supervisor disagreement
+   * - ``spare_58_0_mux2_1``
+     - 58
+     - mux2
+     - ``ref_vote_raise``, voted pending flag, supervisor disagreement or copies differing
+   * - ``spare_58_0_nor2_0``
+     - 58
+     - nor2
+     - ``ref_vote_idle``, no request up and none to raise
+   * - ``spare_48_0_nor2_0``
+     - 48
+     - nor2
+     - ``ref_vote_request_next``, next state of the request copies
+   * - ``spare_58_0_o21ai_0``
+     - 58
+     - o21ai
+     - ``ref_vote_pending_next_n``, next state of the pending copies, inverted
+   * - ``spare_58_0_inv_0``
+     - 58
+     - inv
+     - ``ref_vote_pending_next``, next state of the pending copies
+   * - ``spare_49_0_maj3_0``
+     - 49
+     - maj3
+     - ``ref_vote_taken``, vote of the request synchronizers
+   * - ``spare_48_0_xor2_1``
+     - 48
+     - xor2
+     - ``ref_vote_seen_ab``, seen copies A and B differ
+   * - ``spare_48_0_xor2_0``
+     - 48
+     - xor2
+     - ``ref_vote_seen_bc``, seen copies B and C differ
+   * - ``spare_48_0_mux2_1``
+     - 48
+     - mux2
+     - ``ref_vote_seen``, vote of the seen copies
+   * - ``spare_48_0_mux2_0``
+     - 48
+     - mux2
+     - ``ref_vote_new``, request taken and not yet seen
+   * - ``spare_48_0_nor2_1``
+     - 48
+     - nor2
+     - ``ref_vote_seen_agree``, seen copies agree
+   * - ``spare_57_0_mux2_0``
+     - 57
+     - mux2
+     - ``ref_vote_count_next``, next state of the count register
+
+Kept cells
+----------
+
+The seven flip-flops of release 1.2 become copy A. They keep their cells, clock leaves and scan links, and each moves
+from tree D to tree A of its domain, the four on clk_ref from ref tree D and the three on clk_core from core tree D.
+Four of them also take a new data input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 18 18 18
+
+   * - Register
+     - Clock leaf
+     - Reset before
+     - Reset after
+     - D input
+   * - ref_vote_error_q
+     - clknet_leaf_0__3137_
+     - ref D (``_3812_``)
+     - ref A (``net5381``)
+     - ``ref_vote_request_next``
+   * - ref_vote_pending
+     - clknet_leaf_0__3137_
+     - ref D (``_3812_``)
+     - ref A (``net5381``)
+     - ``ref_vote_pending_next``
+   * - u_sync_vote_ack.stage1
+     - clknet_leaf_0__3137_
+     - ref D (``_3812_``)
+     - ref A (``net5381``)
+     - ``ref_vote_taken_n_a``
+   * - u_sync_vote_ack.stage2
+     - clknet_leaf_0__3137_
+     - ref D (``_3812_``)
+     - ref A (``net5381``)
+     - unchanged
+   * - u_sync_vote_ref.stage1
+     - clknet_leaf_333__3134_
+     - core D (``net20608``)
+     - core A (``net25768``)
+     - unchanged
+   * - u_sync_vote_ref.stage2
+     - clknet_leaf_333__3134_
+     - core D (``net20608``)
+     - core A (``net25768``)
+     - unchanged
+   * - ref_vote_error_seen
+     - clknet_leaf_359__3134_
+     - core D (``net20608``)
+     - core A (``net25768``)
+     - ``ref_vote_taken``
+
+Two gates of release 1.2 change inputs. remap29511, an inverter of ref_vote_pending in the old next-state logic,
+takes the LO tie net of cluster 36 instead. The gate _4486_ (net ``_3809_``), which gave the pending flag or a
+supervisor disagreement, then gives the supervisor disagreement alone, and the new raise term reads it. remap30085, an
+a2111o_1 in the sum of the core vote errors, had the old first-cycle term (request synchronized and not yet seen) on
+A1 and A2, and takes ref_vote_count on both. The old next-state gates stay in place, because a metal-only fix removes
+no cell, and five nets are left without loads: ``_3811_``, ``_3812_``, ``_3813_``, ``u_config_regs._0895_`` and
+``net26076``.
+
+Nets cut and joined
+-------------------
+
+The planner's 200 pin moves cut 54 nets and join 100, of which 44 are new. A net is cut where it loses a pin and
+joined where it gains one, so a net that does both is in both counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 60
+
+   * - Change
+     - Group
+     - Nets
+   * - cut
+     - tie nets of the 15 spare flip-flops, LO and HI (30)
+     - ``spare_36_0_tie_sdfrtp_0_hi``, ``spare_36_0_tie_sdfrtp_0_lo``, ``spare_36_0_tie_sdfrtp_2_hi``,
+       ``spare_36_0_tie_sdfrtp_2_lo``, ``spare_48_0_tie_sdfrtp_1_hi``, ``spare_48_0_tie_sdfrtp_1_lo``,
+       ``spare_48_0_tie_sdfrtp_2_hi``, ``spare_48_0_tie_sdfrtp_2_lo``, ``spare_48_0_tie_sdfstp_0_hi``,
+       ``spare_48_0_tie_sdfstp_0_lo``, ``spare_49_0_tie_sdfrtp_0_hi``, ``spare_49_0_tie_sdfrtp_0_lo``,
+       ``spare_49_0_tie_sdfrtp_1_hi``, ``spare_49_0_tie_sdfrtp_1_lo``, ``spare_49_0_tie_sdfrtp_2_hi``,
+       ``spare_49_0_tie_sdfrtp_2_lo``, ``spare_49_0_tie_sdfstp_0_hi``, ``spare_49_0_tie_sdfstp_0_lo``,
+       ``spare_57_0_tie_sdfrtp_0_hi``, ``spare_57_0_tie_sdfrtp_0_lo``, ``spare_57_0_tie_sdfrtp_1_hi``,
+       ``spare_57_0_tie_sdfrtp_1_lo``, ``spare_57_0_tie_sdfrtp_2_hi``, ``spare_57_0_tie_sdfrtp_2_lo``,
+       ``spare_58_0_tie_sdfrtp_0_hi``, ``spare_58_0_tie_sdfrtp_0_lo``, ``spare_58_0_tie_sdfrtp_1_hi``,
+       ``spare_58_0_tie_sdfrtp_1_lo``, ``spare_58_0_tie_sdfrtp_2_hi``, ``spare_58_0_tie_sdfrtp_2_lo``
+   * - cut
+     - shared LO tie nets of the gates, one per cluster (5)
+     - ``spare_36_0_tie_gates_lo``, ``spare_48_0_tie_gates_lo``, ``spare_49_0_tie_gates_lo``,
+       ``spare_57_0_tie_gates_lo``, ``spare_58_0_tie_gates_lo``
+   * - cut
+     - old inputs of the kept cells (7)
+     - ``_3123_``, ``_3811_``, ``_3813_``, ``net26076``, ``net4416``, ``ref_vote_pending``, ``u_config_regs._0895_``
+   * - cut
+     - reset tree D nets that copy A leaves (2)
+     - ``_3812_``, ``net20608``
+   * - cut and joined
+     - scan links that pass a pin on to a spare (10)
+     - ``_1333_``, ``_3048_``, ``net27136``, ``u_event_builder._0190_``, ``u_event_builder._0405_``,
+       ``u_raw_writer.trigger_history\[2\]\[0\]``, ``u_reset_ref.u_sync_b.stage1``,
+       ``u_supervisor.u_core.u_activity_sync_b_1.stage1``, ``u_supervisor.u_ro.u_status_sync_a.stage1``,
+       ``u_trigger.g_peak\[1\].u_peak_finder.value_d2\[12\]``
+   * - joined
+     - new nets of the fix (42) and of two HI tie outputs (2)
+     - ``ref_vote_ack``, ``ref_vote_ack_a``, ``ref_vote_ack_b``, ``ref_vote_ack_b_stage1``, ``ref_vote_ack_c``,
+       ``ref_vote_ack_n_c``, ``ref_vote_ack_n_c_stage1``, ``ref_vote_copies_differ``, ``ref_vote_count``,
+       ``ref_vote_count_next``, ``ref_vote_error_q_b``, ``ref_vote_error_q_c``, ``ref_vote_error_seen_b``,
+       ``ref_vote_error_seen_c``, ``ref_vote_error_sync_b``, ``ref_vote_error_sync_c``, ``ref_vote_idle``,
+       ``ref_vote_new``, ``ref_vote_pending_ab``, ``ref_vote_pending_agree``, ``ref_vote_pending_b``,
+       ``ref_vote_pending_bc``, ``ref_vote_pending_c``, ``ref_vote_pending_next``, ``ref_vote_pending_next_n``,
+       ``ref_vote_pending_voted``, ``ref_vote_quiet``, ``ref_vote_raise``, ``ref_vote_request``,
+       ``ref_vote_request_ab``, ``ref_vote_request_agree``, ``ref_vote_request_bc``, ``ref_vote_request_next``,
+       ``ref_vote_seen``, ``ref_vote_seen_ab``, ``ref_vote_seen_agree``, ``ref_vote_seen_bc``,
+       ``ref_vote_sync_b_stage1``, ``ref_vote_sync_c_stage1``, ``ref_vote_taken``, ``ref_vote_taken_n_a``,
+       ``ref_vote_taken_n_c``, ``spare_57_0_tie_gates_hi``, ``spare_58_0_tie_gates_hi``
+   * - joined
+     - clock leaves (15)
+     - ``clknet_leaf_0__3137_``, ``clknet_leaf_1__3137_``, ``clknet_leaf_2__3137_``, ``clknet_leaf_307__3134_``,
+       ``clknet_leaf_311__3134_``, ``clknet_leaf_312__3134_``, ``clknet_leaf_342__3134_``, ``clknet_leaf_343__3134_``,
+       ``clknet_leaf_356__3134_``, ``clknet_leaf_3__3137_``, ``clknet_leaf_407__3134_``, ``clknet_leaf_4__3137_``,
+       ``clknet_leaf_5__3137_``, ``clknet_leaf_6__3137_``, ``clknet_leaf_7__3137_``
+   * - joined
+     - reset tree nets (14)
+     - ``net20671``, ``net21026``, ``net21073``, ``net21152``, ``net21187``, ``net23857``, ``net25763``, ``net25768``,
+       ``net5371``, ``net5372``, ``net5373``, ``net5375``, ``net5377``, ``net5381``
+   * - joined
+     - scan-enable nets (10)
+     - ``net1672``, ``net1690``, ``net1697``, ``net1720``, ``net29045``, ``net29140``, ``net29153``, ``net29162``,
+       ``net29257``, ``net29264``
+   * - joined
+     - existing signals that gain loads (7)
+     - ``_3123_``, ``_3130_``, ``_3809_``, ``ref_vote_error_q``, ``ref_vote_error_seen``, ``ref_vote_pending``,
+       ``spare_36_0_tie_gates_lo``
+
+Need and availability
+---------------------
+
+The patch table names six clusters near the supervisor's flip-flops, the core side and the clk_ref tree: 36, 48, 49
+and 58 in the inner corner, 57 in the west arm and 50 under the notch. Each holds one gate part and one flip-flop
+part (integration notes, Spare cells). The planner leaves out the three spares that the patch table blocks and every
+spare with a tie net on met4 (see Spares that could not be used).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Type
+     - Need
+     - Held by the six clusters
+     - Available to the planner
+   * - sdfrtp
+     - 13
+     - 18
+     - 16
+   * - sdfstp
+     - 2
+     - 6
+     - 5
+   * - maj3
+     - 4
+     - 6
+     - 6
+   * - xor2
+     - 6
+     - 12
+     - 12
+   * - mux2
+     - 4
+     - 12
+     - 11
+   * - nand2
+     - 1
+     - 12
+     - 12
+   * - nor2
+     - 6
+     - 12
+     - 11
+   * - inv
+     - 5
+     - 12
+     - 12
+   * - a21oi
+     - 0
+     - 6
+     - 6
+   * - o21ai
+     - 1
+     - 6
+     - 6
+   * - buf
+     - 0
+     - 6
+     - 6
+   * - total
+     - 42
+     - 108
+     - 103
+
+No type runs short. The tightest are sdfrtp (13 of 16), maj3 (4 of 6) and sdfstp (2 of 5).
+
+Metal and via layers
+--------------------
+
+Every pin of a sky130hd cell, spares included, is drawn on li1 and reached through mcon to met1, so a new net starts
+and ends on met1. Between its pins it must cross release 1.2's routing. The ECO stage routes the changed nets on met1
+to met3 (with via1 and via2), while every other net is held as a fixed obstacle. The frozen table of the sign-off
+configuration holds via3, met4, via4 and met5 as in release 1.2, so the power grid (the met4 and met5 straps) and the
+existing upper wiring stay where they were. The one exception is net20608, the core tree D net that the three kept
+core-side flip-flops leave. Its met1 runs over their reset pins, so it cannot be cut back and is routed again on met1
+to met3, and its old met4 wire and via3 cuts are removed. Nothing is added on via3 or above. Of the nets that the fix
+changes, net20608 is the only one with wiring on met4 in release 1.2.
+
+No smaller set of layers can carry the fix. The pins need mcon and met1, and the new wires must cross release 1.2's
+met1 wiring, so via1 and met2 are needed too. Every net that gains a pin is routed again whole, and 29 of those nets
+have met3 wire and via2 cuts in release 1.2, which go with the rest of the net. met3 and via2 therefore change even
+when the router may not use them. A trial of the ECO stage with met1 and met2 alone (run r22) routed all 106 nets
+without a violation and with the same slack at both corners, but it still changed met3 and via2 on those 29 nets,
+and it put 11.3 mm of the new wire on met1, against 0.4 mm with met3 allowed. Allowing met3 changes no further mask
+and keeps met1 free for pin access, so the stage routes on met1 to met3.
+
+Clock load
+----------
+
+Each spare flip-flop is joined to a clock leaf net of its domain, and the planner estimates the load that it adds by
+the method of Using a spare flip-flop. The wire runs from the spare to the nearest clock pin on the leaf at 0.2 fF
+per um, each spare adds a clock pin of 2.3 fF, and the leaf driver's delay grows by 1.15 ps for each fF at the slow
+corner (the planner's settings in the patch table). The planner puts each spare on the leaf whose arrival it moves
+least, counting what the spares before it have added there, and here no leaf gains more than one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 28 14 14 14
+
+   * - Leaf
+     - Flip-flop added
+     - Wire (um)
+     - Load (fF)
+     - Shift (ps)
+   * - ``clknet_leaf_0__3137_``
+     - ref_vote_error_q_c
+     - 185.0
+     - 39.3
+     - 45.2
+   * - ``clknet_leaf_1__3137_``
+     - u_sync_vote_ack_b.stage2
+     - 200.9
+     - 42.5
+     - 48.9
+   * - ``clknet_leaf_2__3137_``
+     - ref_vote_pending_c
+     - 67.6
+     - 15.8
+     - 18.2
+   * - ``clknet_leaf_3__3137_``
+     - ref_vote_error_q_b
+     - 310.5
+     - 64.4
+     - 74.1
+   * - ``clknet_leaf_4__3137_``
+     - ref_vote_pending_b
+     - 82.1
+     - 18.7
+     - 21.5
+   * - ``clknet_leaf_5__3137_``
+     - u_sync_vote_ack_b.stage1
+     - 126.4
+     - 27.6
+     - 31.7
+   * - ``clknet_leaf_6__3137_``
+     - u_sync_vote_ack_c.stage2
+     - 116.8
+     - 25.7
+     - 29.5
+   * - ``clknet_leaf_7__3137_``
+     - u_sync_vote_ack_c.stage1
+     - 109.9
+     - 24.3
+     - 27.9
+   * - ``clknet_leaf_307__3134_``
+     - ref_vote_count
+     - 24.8
+     - 7.3
+     - 8.3
+   * - ``clknet_leaf_311__3134_``
+     - u_sync_vote_ref_b.stage2
+     - 11.0
+     - 4.5
+     - 5.2
+   * - ``clknet_leaf_312__3134_``
+     - ref_vote_error_seen_b
+     - 13.3
+     - 5.0
+     - 5.7
+   * - ``clknet_leaf_342__3134_``
+     - u_sync_vote_ref_b.stage1
+     - 13.5
+     - 5.0
+     - 5.7
+   * - ``clknet_leaf_343__3134_``
+     - u_sync_vote_ref_c.stage1
+     - 67.6
+     - 15.8
+     - 18.2
+   * - ``clknet_leaf_356__3134_``
+     - ref_vote_error_seen_c
+     - 6.9
+     - 3.7
+     - 4.2
+   * - ``clknet_leaf_407__3134_``
+     - u_sync_vote_ref_c.stage2
+     - 36.3
+     - 9.6
+     - 11.0
+
+The clk_core spares lie 6.9 to 67.6 um from their leaves and move them by 18.2 ps at most. The clk_ref leaves are
+farther from the clusters, and the eight clk_ref spares lie 67.6 to 310.5 um from theirs. The largest estimate,
+74.1 ps on ``clknet_leaf_3__3137_`` for ref_vote_error_q_b in cluster 58, is about half the skew margin of 0.151 ns
+and well above the 20 ps of the 70 um example in Using a spare flip-flop.
+
+These figures are estimates made before layout. The clock-tree check of release 1.3 measures the arrival of each of
+these leaves on the routed 1.3 layout against release 1.2's, compares the shift with the estimate, and its measured
+figure is the one that counts against the skew and insertion-delay limits.
+
+Scan
+----
+
+Each spare flip-flop joins a scan chain of its own clock tree in metal, as in Using a spare flip-flop. It is inserted
+into a hop of the chain. Its SCD takes the hop's link net, the flip-flop after it takes the spare's output on SCD,
+and its SCE joins the scan-enable net of that flip-flop. Each spare goes into the hop where it adds the least wire. The
+eight clk_ref spares go into chain 7, the only chain of that tree, and the seven clk_core spares into the core chains,
+split so that the six stay within one flip-flop of each other. Chain 6 (clk_ro) does not change. The lengths of
+release 1.2 are those of its scan-chain report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 20 20 20
+
+   * - Chain
+     - Clock tree
+     - Release 1.2
+     - Spares added
+     - Release 1.3
+   * - 0
+     - clk_core
+     - 1,462
+     - 1
+     - 1,463
+   * - 1
+     - clk_core
+     - 1,462
+     - 1
+     - 1,463
+   * - 2
+     - clk_core
+     - 1,462
+     - 1
+     - 1,463
+   * - 3
+     - clk_core
+     - 1,461
+     - 2
+     - 1,463
+   * - 4
+     - clk_core
+     - 1,461
+     - 2
+     - 1,463
+   * - 5
+     - clk_core
+     - 1,462
+     - 0
+     - 1,462
+   * - 6
+     - clk_ro
+     - 139
+     - 0
+     - 139
+   * - 7
+     - clk_ref
+     - 108
+     - 8
+     - 116
+
+Loading every chain takes 1,463 clk_scan cycles, one more than in release 1.2, and the chain definitions of the test
+program change with release 1.3. The spares go into these hops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 7 43 12
+
+   * - Register
+     - Spare
+     - Chain
+     - Inserted between
+     - Wire added (um)
+   * - ref_vote_error_seen_c
+     - ``spare_48_0_sdfrtp_1``
+     - 0
+     - ``u_event_builder.u_queue.entries\[3\]\[4\]$_DFFE_PP_`` and
+       ``u_event_builder.u_queue.entries\[0\]\[0\]$_DFFE_PP_``
+     - 115.0
+   * - ref_vote_error_seen_b
+     - ``spare_48_0_sdfrtp_2``
+     - 1
+     - ``u_event_builder.u_queue.entries\[11\]\[3\]$_DFFE_PP_`` and
+       ``u_event_builder.u_queue.entries\[9\]\[3\]$_DFFE_PP_``
+     - 0.0
+   * - u_sync_vote_ref_c.stage2
+     - ``spare_49_0_sdfrtp_1``
+     - 2
+     - ``u_async_fifo.storage\[6\]\[24\]$_DFFE_PP_`` and ``u_async_fifo.u_write_handshake.req_level$_DFF_PP0_``
+     - 0.0
+   * - ref_vote_count
+     - ``spare_57_0_sdfrtp_0``
+     - 3
+     - ``u_config_regs.u_fg.copy_c\[9\]$_DFF_PP1_`` and ``u_fast_cmd.pkt_data\[0\]$_DFFE_PP0P_``
+     - 5.4
+   * - u_sync_vote_ref_c.stage1
+     - ``spare_58_0_sdfrtp_2``
+     - 3
+     - ``u_raw_writer.trigger_history\[2\]\[0\]$_DFFE_PP_`` and ``u_raw_writer.trigger_history\[2\]\[1\]$_DFFE_PP_``
+     - 128.7
+   * - u_sync_vote_ref_b.stage1
+     - ``spare_57_0_sdfrtp_1``
+     - 4
+     - ``spare_57_0_sdfrtp_2`` and ``u_trigger.g_peak\[1\].u_peak_finder.value_d1\[13\]$_DFF_PP0_``
+     - 136.0
+   * - u_sync_vote_ref_b.stage2
+     - ``spare_57_0_sdfrtp_2``
+     - 4
+     - ``u_trigger.g_peak\[1\].u_peak_finder.value_d2\[12\]$_DFF_PP0_`` and ``spare_57_0_sdfrtp_1``
+     - 25.1
+   * - ref_vote_error_q_b
+     - ``spare_58_0_sdfrtp_1``
+     - 7
+     - ``u_reset_ref.u_sync_b.stage1$_DFF_PN0_`` and ``spare_58_0_sdfrtp_0``
+     - 0.0
+   * - ref_vote_error_q_c
+     - ``spare_58_0_sdfrtp_0``
+     - 7
+     - ``spare_58_0_sdfrtp_1`` and ``u_reset_ref.u_sync_c.stage1$_DFF_PN0_``
+     - 250.2
+   * - ref_vote_pending_b
+     - ``spare_36_0_sdfrtp_0``
+     - 7
+     - ``u_supervisor.u_core.u_state.copy_c\[2\]$_DFF_PP0_`` and ``spare_36_0_sdfrtp_2``
+     - 157.8
+   * - ref_vote_pending_c
+     - ``spare_36_0_sdfrtp_2``
+     - 7
+     - ``spare_36_0_sdfrtp_0`` and ``u_supervisor.u_core.previous_c\[0\]$_DFF_PP0_``
+     - 0.0
+   * - u_sync_vote_ack_b.stage1
+     - ``spare_49_0_sdfstp_0``
+     - 7
+     - ``spare_49_0_sdfrtp_0`` and ``spare_49_0_sdfrtp_2``
+     - 1.8
+   * - u_sync_vote_ack_b.stage2
+     - ``spare_48_0_sdfstp_0``
+     - 7
+     - ``u_supervisor.u_core.u_activity_sync_b_1.stage1$_DFF_PP0_`` and
+       ``u_supervisor.u_core.u_activity_sync_b_0.stage1$_DFF_PP0_``
+     - 388.2
+   * - u_sync_vote_ack_c.stage1
+     - ``spare_49_0_sdfrtp_0``
+     - 7
+     - ``u_supervisor.u_ro.u_status_sync_a.stage1$_DFF_PP0_`` and ``spare_49_0_sdfstp_0``
+     - 217.1
+   * - u_sync_vote_ack_c.stage2
+     - ``spare_49_0_sdfrtp_2``
+     - 7
+     - ``spare_49_0_sdfstp_0`` and ``u_supervisor.u_ro.u_status_sync_b.stage1$_DFF_PP0_``
+     - 16.3
+
+The new hops add 1,441.6 um of wire in all, and the longest addition is 388.2 um, for u_sync_vote_ack_b.stage2 in
+chain 7. The sign-off timing of shift mode checks the hold of every new hop, as for release 1.2.
+
+Spares that could not be used
+-----------------------------
+
+Five spares of the six clusters could not be used. The output pins of three of them are covered by release 1.2's
+met1 on every track, so the router finds no access to them while the other nets are held. The patch table blocks
+them:
+
+- spare_36_0_sdfstp_0 (Q)
+- spare_36_0_nor2_0 (Y)
+- spare_36_0_mux2_0 (X)
+
+Two sdfrtp spares, spare_36_0_sdfrtp_1 and spare_48_0_sdfrtp_0, have tie nets wired on met4, as spare_36_0_sdfstp_0
+has as well. A fix cuts the tie nets of every spare that it takes, and cutting these would change the frozen upper
+layers, so the planner leaves the spares out. Cluster 36 lost four of its 18 spares in these two ways and cluster 48
+one.
+
+The lesson for a later spare population is that a spare counts only if its output can be reached and its ties can be
+cut without touching the layers above met3. The routing of the release that places the spares should keep a met1
+access point free over every spare output and keep the tie nets below via3, and the spare-cell check should count a
+spare that fails either as missing.
