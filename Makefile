@@ -62,8 +62,45 @@ own_self_tests = floorplan-self-test notch-self-test reset-tree-self-test clock-
 	four-state-self-test restart-record-self-test upset-record-self-test reset-timing-self-test \
 	scan-kill-proof-self-test release10-unchanged-self-test
 
+# The releases' checks run side by side, each in a make of its own with SIGNOFF_LANE_CORES threads, while the layouts
+# of the later releases build one after the other at NUM_CORES, so that they repeat the release runs exactly. A lane
+# starts once its release's database is written. The clock-tree check of release 1.3 compares with release 1.2's
+# extracted layout, so its own checks wait until the 1.2 sign-off run has ended. Each lane's log and exit status are
+# left in SIGNOFF_OUT/lanes, and the target fails if a layout or a lane failed.
+SIGNOFF_LANE_CORES ?= 3
+signoff_lanes = $(SIGNOFF_OUT)/lanes
+release10_checks = handoff-check signoff-run own-checks own-self-tests handoff-self-test
+release11_checks = eco-handoff-check eco-signoff-run eco-own-checks
+release12_checks = eco2-handoff-check eco2-signoff-run eco2-own-checks
+release13_checks = eco3-handoff-check eco3-signoff-run
+signoff_lane = ( $(MAKE) --no-print-directory -k NUM_CORES=$(SIGNOFF_LANE_CORES) $(2) > $(signoff_lanes)/$(1).log 2>&1; \
+	echo $$? > $(signoff_lanes)/$(1).status ) &
+
 signoff: flow-final
-	$(MAKE) -k handoff-check signoff-run own-checks own-self-tests handoff-self-test eco-signoff eco2-signoff eco3-signoff
+	rm -rf $(signoff_lanes)
+	mkdir -p $(signoff_lanes)
+	@status=0; \
+	$(call signoff_lane,release10,$(release10_checks)) \
+	$(MAKE) --no-print-directory eco-final > $(signoff_lanes)/layout11.log 2>&1 || status=1; \
+	[ $$status = 0 ] && $(call signoff_lane,release11,$(release11_checks)) \
+	[ $$status = 0 ] && { $(MAKE) --no-print-directory eco2-final > $(signoff_lanes)/layout12.log 2>&1 || status=1; }; \
+	[ $$status = 0 ] && ( $(MAKE) --no-print-directory -k NUM_CORES=$(SIGNOFF_LANE_CORES) $(release12_checks) \
+	  > $(signoff_lanes)/release12.log 2>&1; echo $$? > $(signoff_lanes)/release12.status ) & \
+	[ $$status = 0 ] && { $(MAKE) --no-print-directory eco3-synth eco3-final > $(signoff_lanes)/layout13.log 2>&1 \
+	  || status=1; }; \
+	[ $$status = 0 ] && ( $(MAKE) --no-print-directory -k NUM_CORES=$(SIGNOFF_LANE_CORES) $(release13_checks) \
+	  > $(signoff_lanes)/release13.log 2>&1; first=$$?; \
+	  while [ ! -f $(signoff_lanes)/release12.status ]; do sleep 30; done; \
+	  $(MAKE) --no-print-directory -k NUM_CORES=$(SIGNOFF_LANE_CORES) eco3-own-checks >> $(signoff_lanes)/release13.log 2>&1; \
+	  second=$$?; [ $$first = 0 ] && [ $$second = 0 ]; echo $$? > $(signoff_lanes)/release13.status ) & \
+	wait; \
+	for lane in release10 release11 release12 release13; do \
+	  lane_status=$$(cat $(signoff_lanes)/$$lane.status 2> /dev/null || echo missing); \
+	  echo "signoff lane $$lane: exit $$lane_status (log $(signoff_lanes)/$$lane.log)"; \
+	  [ "$$lane_status" = 0 ] || status=1; \
+	done; \
+	[ $$status = 0 ] || echo "signoff: a layout or a lane failed"; \
+	exit $$status
 
 # Release 1.1 after release 1.0: the ECO on the rebuilt 1.0 database, its hand-off views, its sign-off run and the
 # own checks on its layout
@@ -93,11 +130,13 @@ notch-self-test:
 	$(KLAYOUT_PYTHON) checks/notch_gds.py --gds $(final_gds) --self-test
 
 # A, B and C reset trees disjoint from each reset pin
+RESET_TREE_ARGS ?=
+
 reset-tree-check:
-	$(PYTHON) checks/reset_trees.py --def $(final_def)
+	$(PYTHON) checks/reset_trees.py --def $(final_def) $(RESET_TREE_ARGS)
 
 reset-tree-self-test:
-	$(PYTHON) checks/reset_trees.py --def $(final_def) --self-test tests/cases/reset_trees
+	$(PYTHON) checks/reset_trees.py --def $(final_def) --self-test tests/cases/reset_trees $(RESET_TREE_ARGS)
 
 # Release 1.1
 # The ECO's RTL and test changes are patches on a copy of the frozen sources, so that release 1.0 still rebuilds
