@@ -1,4 +1,4 @@
-# Spare cells of release 1.2 against the spare plan
+# Spare cells against the spare plan, and against the used spares of a metal-only fix where SPARE_USED is set
 
 PYTHON ?= python3
 
@@ -6,8 +6,10 @@ SPARE_DEF ?= build/eco2/final.def
 SPARE_PLAN ?= build/eco2/plan/spare_clusters.json
 SPARE_RULES ?= flow/spare_cells.toml
 SPARE_REPORT ?= build/eco2/spare_cells.txt
+SPARE_USED ?=
 
-spare_cells_args = --def $(SPARE_DEF) --plan $(SPARE_PLAN) --rules $(SPARE_RULES)
+spare_cells_args = --def $(SPARE_DEF) --plan $(SPARE_PLAN) --rules $(SPARE_RULES) $(if $(SPARE_USED),--used $(SPARE_USED))
+spare_cells_cases = tests/cases/spare_cells $(if $(SPARE_USED),tests/cases/spare_cells_used)
 
 .PHONY: spare-check spare-check-self-test spare-table
 
@@ -15,7 +17,7 @@ spare-check:
 	$(PYTHON) checks/spare_cells.py $(spare_cells_args) --report $(SPARE_REPORT)
 
 spare-check-self-test:
-	$(PYTHON) checks/spare_cells.py $(spare_cells_args) --self-test tests/cases/spare_cells
+	$(PYTHON) checks/spare_cells.py $(spare_cells_args) $(addprefix --self-test ,$(spare_cells_cases))
 
 # Tables of the integration notes (Spare cells), from a layout that passes; SPARE_RUN names its run
 SPARE_RUN ?=

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Check the spare cells of a routed loess_tpg layout against the spare plan and its rules."""
+"""Check the spare cells of a routed loess_tpg layout against the spare plan and its rules, and against the spares
+that a metal-only fix uses."""
 
 import argparse
 import hashlib
@@ -144,6 +145,40 @@ def read_rules(path):
     return rules
 
 
+def read_used(path):
+    data = Path(path).read_bytes()
+    used = json.loads(data)
+    missing = {"used", "moves", "ties", "need", "new_nets"} - used.keys()
+    if missing:
+        raise ParseError(f"{path} has no {', '.join(sorted(missing))}")
+    spares = {}
+    for item in used["used"]:
+        lacks = {"role", "kind", "type", "instance", "master", "cluster", "pins"} - item.keys()
+        if lacks:
+            raise ParseError(f"used spare {item} lacks {', '.join(sorted(lacks))}")
+        name = unescape(item["instance"])
+        if name in spares:
+            raise ParseError(f"{name} is used twice, by {spares[name]['role']} and {item['role']}")
+        pins = {pin: unescape(net) for pin, net in item["pins"].items()}
+        spares[name] = dict(item, instance=name, pins=pins)
+    if not spares:
+        raise ParseError(f"{path} uses no spare cells")
+    moves = []
+    for move in used["moves"]:
+        if not {"instance", "pin", "from", "to"} <= move.keys() or not move["to"]:
+            raise ParseError(f"pin move {move} lacks an instance, pin or net")
+        moves.append((unescape(move["instance"]), move["pin"], unescape(move["from"] or ""), unescape(move["to"])))
+    constants = set()
+    for entry in used["ties"]:
+        tie, _, level = entry.rpartition("/")
+        if not tie or level not in ("HI", "LO"):
+            raise ParseError(f"cannot read the tie output {entry!r}")
+        constants.add((unescape(tie), level))
+    return dict(path=str(path), sha=hashlib.sha256(data).hexdigest()[:12], spares=spares, moves=moves,
+                ties=constants, need=dict(used["need"]),
+                new_nets=[unescape(net) for net in used["new_nets"]])
+
+
 def default_lefs():
     pdk_root = os.environ.get("PDK_ROOT", "/opt/pdk")
     return [f"{pdk_root}/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef",
@@ -196,12 +231,12 @@ class Netlist:
     def place(self, inst):
         return self.components[inst][1]
 
-    def forward_cone(self, net):
-        """Nets reached from a net through cells that hold no state."""
+    def forward_cone(self, net, skip=frozenset()):
+        """Nets reached from a net through cells that hold no state, not through the pins in skip."""
         nets, queue = {net}, [net]
         while queue:
             for inst, pin in self.loads[queue.pop()]:
-                if inst == "PIN" or self.sequential(inst):
+                if inst == "PIN" or (inst, pin) in skip or self.sequential(inst):
                     continue
                 for out_pin in self.pins(inst, "OUTPUT"):
                     out_net = self.net_of.get((inst, out_pin))
@@ -238,6 +273,10 @@ def tie_of(spare, types):
     if types[kind]["flop"]:
         return f"spare_{cluster}_{unit}_tie_{kind}_{index}"
     return f"spare_{cluster}_{unit}_tie_gates"
+
+
+def tie_level(spare, pin, types):
+    return "HI" if types[spare[2]]["flop"] and pin in ASYNC_PINS else "LO"
 
 
 def parts(planned, flop):
@@ -368,19 +407,22 @@ def check_flop_plan(plan, rules, leaves, failures):
                                  f"({planned['x']}, {planned['y']}), reach {reach:g} um, the rules give {wanted}")
 
 
-def check_pins(netlist, types, spares, ties, failures):
+def check_pins(netlist, types, spares, ties, failures, used=None):
+    listed = used["spares"] if used else {}
     served = defaultdict(set)
     for name, spare in spares.items():
         served[tie_of(spare, types)].add(name)
 
     # Inputs on their own tie
     for name, spare in sorted(spares.items()):
+        if name in listed:
+            continue
         tie = tie_of(spare, types)
         inputs = netlist.pins(name, "INPUT")
         if not inputs:
             failures.add("input", f"{name}: master {netlist.components[name][0]} has no input pins in the LEF")
         for pin in inputs:
-            level = "HI" if types[spare[2]]["flop"] and pin in ASYNC_PINS else "LO"
+            level = tie_level(spare, pin, types)
             net = netlist.net_of.get((name, pin))
             if net is None:
                 failures.add("input", f"{name} {pin} is not connected")
@@ -391,7 +433,10 @@ def check_pins(netlist, types, spares, ties, failures):
                 failures.add("input", f"{name} {pin} is on net {net} driven by {found}, not by {tie} {level}")
 
     # Outputs unloaded
+    unplanned = ", but the plan does not use it" if used else ""
     for name in sorted(spares):
+        if name in listed:
+            continue
         for pin in netlist.pins(name, "OUTPUT"):
             net = netlist.net_of.get((name, pin))
             if net is None:
@@ -399,7 +444,11 @@ def check_pins(netlist, types, spares, ties, failures):
             others = [member for member in netlist.loads[net] + netlist.drivers[net] if member != (name, pin)]
             if others:
                 more = f" and {len(others) - 1} more" if len(others) > 1 else ""
-                failures.add("output", f"{name} {pin} drives net {net} with {' '.join(others[0])}{more}")
+                failures.add("output", f"{name} {pin} drives net {net} with {' '.join(others[0])}{more}{unplanned}")
+
+    # With a fix, the tie outputs are held to its plan instead (check_ties_used).
+    if used:
+        return
 
     # Tie nets private
     # An antenna diode that the router adds to a tie net connects nothing else, so it is allowed there.
@@ -416,19 +465,197 @@ def check_pins(netlist, types, spares, ties, failures):
                 failures.add("tie", f"net {net} of {tie} {pin} also holds {' '.join(strangers[0])}{more}")
 
 
-def check_reach(netlist, spares, ties, failures):
+def check_reach(netlist, spares, ties, failures, used=None):
     """No net holding a spare pin reaches a clock or asynchronous pin of a functional cell."""
     own = spares.keys() | ties.keys()
+    skip = set()
+    if used:
+        # The fix's own pins are functional: a used spare's and every pin that the plan joins to a net, such as an
+        # existing cell held low by a spare tie. The cone is not traced through them, and they count as no hit.
+        own -= used["spares"].keys()
+        skip = {(inst, pin) for inst, pin, _, _ in used["moves"]}
+        skip |= {member for member in netlist.net_of if member[0] in used["spares"]}
     nets = {}
     for (inst, pin), net in netlist.net_of.items():
         if inst in own:
             nets.setdefault(net, (inst, pin))
     for net, (inst, pin) in sorted(nets.items()):
-        hits = [(load, load_pin) for cone_net in netlist.forward_cone(net) for load, load_pin in netlist.loads[cone_net]
-                if load not in own and load != "PIN" and load_pin in ASYNC_PINS | {"CLK", "CLK_N"}]
+        hits = [(load, load_pin) for cone_net in netlist.forward_cone(net, skip)
+                for load, load_pin in netlist.loads[cone_net]
+                if load not in own and load != "PIN" and (load, load_pin) not in skip
+                and load_pin in ASYNC_PINS | {"CLK", "CLK_N"}]
         if hits:
             failures.add("reach", f"net {net} holding {inst} {pin} reaches {hits[0][1]} of {hits[0][0]}"
                                   f"{f' and {len(hits) - 1} more' if len(hits) > 1 else ''}")
+
+
+# Used spares
+
+def tie_driver(netlist, ties, net):
+    drivers = netlist.drivers.get(net, []) if net else []
+    return drivers[0] if len(drivers) == 1 and drivers[0][0] in ties else None
+
+
+def check_used(netlist, types, spares, ties, used, failures):
+    """Each used spare wired as the plan gives, its other pins left on a tie output that the plan uses."""
+    rows = []
+    for name, item in sorted(used["spares"].items(), key=lambda entry: entry[1]["role"]):
+        label = f"{name} ({item['role']})"
+        spare = spares.get(name)
+        if spare is None:
+            failures.add("used", f"{label} is not a spare cell of the layout")
+            continue
+        master = netlist.components[name][0]
+        cluster = f"{spare[0]}_{spare[1]}"
+        if (spare[2], master, cluster) != (item["type"], item["master"], item["cluster"]):
+            failures.add("used", f"{label} is a {spare[2]} ({master}) of cluster {cluster}, the plan gives a "
+                                 f"{item['type']} ({item['master']}) of cluster {item['cluster']}")
+            continue
+        planned = item["pins"]
+        inputs, outputs = netlist.pins(name, "INPUT"), netlist.pins(name, "OUTPUT")
+        unknown = sorted(set(planned) - set(inputs) - set(outputs))
+        if unknown:
+            failures.add("used", f"{label} has no pin {', '.join(unknown)} in the LEF of {master}")
+        nets = {pin: netlist.net_of.get((name, pin)) for pin in inputs + outputs}
+        on_plan = sum(1 for pin, net in planned.items() if nets.get(pin) == net)
+        output_net = next((planned[pin] for pin in outputs if pin in planned), None)
+        rows.append([item["role"], item["type"], name, output_net or "-", len(planned), on_plan])
+
+        # Left tied as a whole
+        held = {pin: tie_driver(netlist, ties, nets[pin]) for pin in inputs}
+        if inputs and all(held.values()) and any(pin in planned and nets[pin] != planned[pin] for pin in inputs):
+            sources = sorted({" ".join(driver) for driver in held.values()})
+            failures.add("used", f"{label} is left tied, every input on {', '.join(sources)}")
+            inputs = []
+
+        for pin in inputs + outputs:
+            net, driver = nets[pin], held.get(pin)
+            if pin in planned:
+                if net == planned[pin]:
+                    continue
+                if net is None:
+                    failures.add("used", f"{label} {pin} is not connected, the plan gives net {planned[pin]}")
+                elif driver:
+                    failures.add("used", f"{label} {pin} is left on net {net} of {' '.join(driver)}, the plan "
+                                         f"gives net {planned[pin]}")
+                else:
+                    failures.add("used", f"{label} {pin} is on net {net}, the plan gives net {planned[pin]}")
+            elif pin in outputs:
+                others = [member for member in netlist.loads[net] + netlist.drivers[net]
+                          if member != (name, pin)] if net else []
+                if others:
+                    failures.add("used", f"{label} {pin} drives net {net}, which the plan does not give it")
+            elif driver is None:
+                where = f"on net {net}" if net else "not connected"
+                failures.add("used", f"{label} {pin} is {where}, the plan leaves it on a tie")
+            elif driver not in used["ties"]:
+                failures.add("used", f"{label} {pin} is left on net {net} of {' '.join(driver)}, a tie output "
+                                     f"that the plan does not use")
+        if output_net is None:
+            failures.add("used", f"{label} has no planned net on its output {', '.join(outputs)}")
+
+    # Spares needed
+    found = Counter(item["type"] for item in used["spares"].values())
+    for kind in sorted(found.keys() | used["need"].keys()):
+        if found[kind] != used["need"].get(kind, 0):
+            failures.add("used", f"the list uses {found[kind]} {kind}, the plan needs {used['need'].get(kind, 0)}")
+    return rows
+
+
+def check_joined(netlist, used, failures):
+    """Every other pin that the plan moves is on its planned net, and the new nets hold nothing else."""
+    planned = defaultdict(set)
+    for inst, pin, _, net in used["moves"]:
+        planned[net].add((inst, pin))
+        if inst in used["spares"]:
+            continue
+        if inst not in netlist.components:
+            failures.add("joined", f"{inst} of the plan is not in the layout")
+            continue
+        found = netlist.net_of.get((inst, pin))
+        if found is None:
+            failures.add("joined", f"{inst} {pin} is not connected, the plan joins it to net {net}")
+        elif found != net:
+            failures.add("joined", f"{inst} {pin} is on net {found}, the plan joins it to net {net}")
+    for net in sorted(used["new_nets"]):
+        members = netlist.loads.get(net, []) + netlist.drivers.get(net, [])
+        extra = sorted(member for member in members if member not in planned[net]
+                       and not DIODE.match(netlist.components.get(member[0], ("",))[0]))
+        if extra:
+            more = f" and {len(extra) - 1} more" if len(extra) > 1 else ""
+            failures.add("joined", f"new net {net} also holds {' '.join(extra[0])}{more}, which the plan does not "
+                                   f"join to it")
+
+
+def check_ties_used(netlist, types, spares, ties, used, failures):
+    """Each tie output holds the spare inputs that it held before the fix, less those that the plan moves off it,
+    and the pins that the plan joins to it."""
+    listed = used["spares"]
+    joins = defaultdict(set)
+    for inst, pin, _, net in used["moves"]:
+        joins[net].add((inst, pin))
+    before, leaving = defaultdict(set), defaultdict(set)
+    for name, spare in spares.items():
+        tie = tie_of(spare, types)
+        moved = listed[name]["pins"] if name in listed else {}
+        for pin in netlist.pins(name, "INPUT"):
+            before[(tie, tie_level(spare, pin, types))].add((name, pin))
+            if pin in moved:
+                leaving[(tie, tie_level(spare, pin, types))].add((name, pin))
+    touched = {tie_of(spares[name], types) for name in listed if name in spares} | {tie for tie, _ in used["ties"]}
+
+    rows = []
+    for tie in sorted(ties):
+        for level in netlist.pins(tie, "OUTPUT"):
+            net = netlist.net_of.get((tie, level))
+            joined = joins.get(net, set()) - {(tie, level)} if net else set()
+            wanted = (before[(tie, level)] - leaving[(tie, level)]) | joined
+            found = set()
+            if net:
+                found = {member for member in netlist.loads[net] + netlist.drivers[net] if member != (tie, level)
+                         and not DIODE.match(netlist.components.get(member[0], ("",))[0])}
+            lost, absent = sorted(wanted - found - joined), sorted(joined - found)
+            extra = sorted(found - wanted)
+            if lost:
+                more = f" and {len(lost) - 1} more" if len(lost) > 1 else ""
+                failures.add("tie", f"{tie} {level} lost {' '.join(lost[0])}{more}, which the plan keeps on it")
+            if absent:
+                more = f" and {len(absent) - 1} more" if len(absent) > 1 else ""
+                failures.add("tie", f"{tie} {level} lacks {' '.join(absent[0])}{more}, which the plan joins to it")
+            if extra:
+                more = f" and {len(extra) - 1} more" if len(extra) > 1 else ""
+                failures.add("tie", f"net {net} of {tie} {level} also holds {' '.join(extra[0])}{more}")
+            if tie in touched and (before[(tie, level)] or joined or found):
+                rows.append([tie, level, net or "-", len(before[(tie, level)]), len(leaving[(tie, level)]),
+                             len(joined), len(wanted), len(found)])
+    return rows
+
+
+def remaining_reach(plan, rules, types, spares, listed, means, populations, results):
+    """Per type, the farthest cell from a cluster that still holds an unused spare of that type."""
+    rows = []
+    for kind, rule in types.items():
+        population, limit = ("flip-flops", rules["flop_distance_um"]) if rule["flop"] \
+            else ("logic cells", rules["distance_um"])
+        placed = [name for name, spare in spares.items() if spare[2] == kind]
+        left = [name for name in placed if name not in listed]
+        group = tuple(sorted({spares[name][0] for name in left if spares[name][0] in plan["clusters"]
+                              and spares[name][0] in means}))
+        key = (population, limit, group)
+        if key not in results:
+            centers = [(cluster, means[cluster]) for cluster in group]
+            worst, far = (-1.0, None, None), []
+            for name, place in populations[population]:
+                gap = nearest(place, centers)[0]
+                if gap > limit:
+                    far.append(name)
+                if gap > worst[0]:
+                    worst = (gap, name, place)
+            results[key] = (worst, far)
+        (gap, name, _), far = results[key]
+        rows.append([kind, len(placed), len(placed) - len(left), len(left), len(group), population, f"{limit:g}",
+                     f"{gap:.1f}" if name and group else "-", len(far)])
+    return rows
 
 
 # Geometry
@@ -530,7 +757,7 @@ def check_distance(netlist, plan, rules, types, spares, ties, means, failures):
                                      f"{'lies' if len(far) == 1 else 'lie'} farther than {limit:g} um "
                                      f"from a cluster holding {kind}, farthest {name} at {gap:.1f} um")
     counts = {population: len(cells) for population, cells in populations.items()}
-    return counts, largest, served
+    return counts, largest, served, populations, results
 
 
 # Clock and reset trees
@@ -570,7 +797,7 @@ def clock_leaf_drivers(netlist, own, failures):
     return leaves, untraced, taps
 
 
-def reset_tree_cells(netlist, failures):
+def reset_tree_cells(netlist, failures, cleared=frozenset(), emptied=None):
     """Cell positions on the nets of each reset tree, from its synchronizer bank to the asynchronous pins."""
     banks = defaultdict(list)
     for inst in netlist.components:
@@ -597,6 +824,10 @@ def reset_tree_cells(netlist, failures):
                         if upstream in cone and upstream not in tree:
                             tree.add(upstream)
                             queue.append(upstream)
+            # A fix can move a tree's last clears and sets to another tree. Such a tree is noted, not failed.
+            if not tree and cone & cleared:
+                emptied.append((domain, letter))
+                continue
             if not tree:
                 failures.add("tree", f"no reset tree {letter.upper()} of {domain} found from u_reset_{domain}"
                                      f".u_sync_{letter}")
@@ -609,21 +840,34 @@ def reset_tree_cells(netlist, failures):
 
 # Checks
 
-def run_checks(layout, plan, rules, lef_pins):
+def run_checks(layout, plan, rules, lef_pins, used=None):
     failures = Failures()
     netlist = Netlist(layout, lef_pins, failures)
     types, spares, ties = spare_population(netlist.components, rules, failures)
     check_counts(plan, rules, types, spares, ties, netlist.components, failures)
-    check_pins(netlist, types, spares, ties, failures)
-    check_reach(netlist, spares, ties, failures)
+    check_pins(netlist, types, spares, ties, failures, used)
+    facts = dict(used=None)
+    if used:
+        facts["used"] = dict(spares=check_used(netlist, types, spares, ties, used, failures),
+                             ties=check_ties_used(netlist, types, spares, ties, used, failures))
+        check_joined(netlist, used, failures)
+    check_reach(netlist, spares, ties, failures, used)
     means = cluster_means(netlist, spares, ties, failures)
     check_spread(netlist, plan, rules, spares, ties, means, failures)
-    counts, largest, served = check_distance(netlist, plan, rules, types, spares, ties, means, failures)
+    counts, largest, served, populations, results = check_distance(netlist, plan, rules, types, spares, ties, means,
+                                                                   failures)
     leaves, untraced, taps = clock_leaf_drivers(netlist, spares.keys() | ties.keys(), failures)
     check_flop_plan(plan, rules, leaves, failures)
-    trees = reset_tree_cells(netlist, failures)
-    facts = dict(types=types, spares=spares, ties=ties, means=means, counts=counts, largest=largest,
+    cleared = {old for _, pin, old, _ in used["moves"] if pin in ASYNC_PINS and old} if used else frozenset()
+    emptied = []
+    trees = reset_tree_cells(netlist, failures, cleared, emptied)
+    facts.update(types=types, spares=spares, ties=ties, means=means, counts=counts, largest=largest,
                  served=served, leaves=leaves, taps=taps, untraced=untraced, trees=trees)
+    if used:
+        facts["used"]["listed"] = used["spares"]
+        facts["used"]["emptied"] = emptied
+        facts["used"]["reach"] = remaining_reach(plan, rules, types, spares, used["spares"], means, populations,
+                                                 results)
     return failures, facts
 
 
@@ -720,16 +964,59 @@ def report_tables(plan, rules, facts):
     notes = [f"{len(near)} of {len(holders)} clusters with flop parts have core A, B and C all within {reach:g} um"]
     tables.append(("Farthest cluster with flop parts from each tree", ["Tree", "Distance (um)", "Cluster"], rows,
                    notes))
+    if facts["used"]:
+        tables += used_tables(plan, facts)
     return tables
 
 
-def write_report(def_path, sha, plan_path, plan, rules, facts, failures, report_path, doc_path=None, run=""):
+def used_tables(plan, facts):
+    types, spares, used = facts["types"], facts["spares"], facts["used"]
+    listed = used["listed"]
+    notes = [f"The fix moves every clear and set off reset tree {letter.upper()} of {domain} (u_reset_{domain}"
+             f".u_sync_{letter}), so that tree is left out of the distances above" for domain, letter in used["emptied"]]
+    tables = [("Used spare cells", ["Role", "Type", "Spare", "Output net", "Planned pins", "Pins as planned"],
+               used["spares"], notes),
+              ("Tie outputs that the fix changes", ["Tie cell", "Output", "Net", "Inputs before the fix",
+                                                    "Planned to leave", "Planned to join", "Planned", "Found"],
+               used["ties"], [])]
+
+    # Unused by cluster
+    left, taken = Counter(), Counter()
+    for name, spare in spares.items():
+        (taken if name in listed else left)[(spare[0], spare[2])] += 1
+    header = ["Cluster", "Region", *types, "Unused", "Used"]
+    rows = []
+    for ident, cluster in sorted(plan["clusters"].items()):
+        row = [ident, cluster["region"], *[left[(ident, kind)] for kind in types]]
+        rows.append(row + [sum(row[2:]), sum(taken[(ident, kind)] for kind in types)])
+    rows.append(["total", "-", *[sum(row[column] for row in rows) for column in range(2, len(header))]])
+    clusters = sorted({cluster for cluster, _ in taken})
+    notes = [f"The fix uses {sum(taken.values())} spare cells, in {counted(len(clusters), 'cluster')} "
+             f"({', '.join(clusters)}), and {sum(left.values())} are left unused"]
+    tables.append(("Unused spare cells by cluster", header, rows, notes))
+
+    # Reach left
+    notes = ["The distances are taken to the clusters that still hold an unused spare of the type, and are reported "
+             "without a rule"]
+    tables.append(("Unused spare cells by type", ["Type", "Placed", "Used", "Unused", "Clusters holding one",
+                                                  "Population", "Rule (um)", "Farthest cell (um)",
+                                                  "Cells beyond the rule"],
+                   used["reach"], notes))
+    return tables
+
+
+def write_report(def_path, sha, plan_path, plan, rules, facts, failures, report_path, doc_path=None, run="",
+                 used=None):
     flop_clusters = sum(1 for cluster in plan["clusters"].values() if cluster["flop_units"])
     head = [f"Layout {def_path} (sha256 {sha}), plan {plan_path}",
             f"{len(plan['clusters'])} clusters, {flop_clusters} of them with flop parts, {len(facts['spares'])} "
             f"spare cells, {len(facts['ties'])} tie cells",
             f"{facts['counts']['logic cells']} logic cells, {facts['counts']['flip-flops']} flip-flops, "
             f"{facts['untraced']} clock leaf nets outside the three trees"]
+    if used:
+        left = sum(1 for name in facts["spares"] if name not in used["spares"])
+        head.append(f"Used spares {used['path']} (sha256 {used['sha']}), {len(used['spares'])} used, "
+                    f"{left} left unused")
     tables = report_tables(plan, rules, facts)
     for line in head:
         print(line)
@@ -751,8 +1038,9 @@ def write_report(def_path, sha, plan_path, plan, rules, facts, failures, report_
         if failures:
             return
         layout = f"run {run}, " if run else ""
-        lines = [f".. Generated by checks/spare_cells.py from the routed layout of {layout}{def_path} (sha256 {sha}). "
-                 "Do not edit.", ""]
+        listing = f" and the used spares of {used['path']} (sha256 {used['sha']})" if used else ""
+        lines = [f".. Generated by checks/spare_cells.py from the routed layout of {layout}{def_path} (sha256 {sha})"
+                 f"{listing}. Do not edit.", ""]
         for title, header, rows, notes in tables:
             lines += [title, "~" * len(title), "", *table_rst(header, rows), ""]
             lines += [f"{line}." for line in notes] + ([""] if notes else [])
@@ -804,8 +1092,27 @@ def without_pin(nets, inst, pin):
             return
 
 
-def mutate(layout, plan, lef_pins, words):
-    """Apply one case line to copies of the layout and the plan."""
+def tie_pin(nets, components, inst, pin):
+    """Put a spare's pin back on its own tie, high for a clear or set and low otherwise."""
+    match = SPARE_CELL.fullmatch(inst)
+    if not match or inst not in components:
+        raise CaseError(f"{inst} is no spare cell of the layout")
+    cluster, unit, kind, index = match.groups()
+    flop = bool(FLOP_MASTER.match(components[inst][0]))
+    tie = f"spare_{cluster}_{unit}_tie_{kind}_{index}" if flop else f"spare_{cluster}_{unit}_tie_gates"
+    level = "HI" if flop and pin in ASYNC_PINS else "LO"
+    if tie not in components:
+        raise CaseError(f"{inst} has no tie cell {tie}")
+    without_pin(nets, inst, pin)
+    net = next((net for net, members in nets.items() if (tie, level) in members), None)
+    if net is None:
+        net = f"{tie}_{level.lower()}"
+        nets[net] = [(tie, level)]
+    nets[net] = nets[net] + [(inst, pin)]
+
+
+def mutate(layout, plan, used, lef_pins, words):
+    """Apply one case line to copies of the layout, the plan and the used spares."""
     layout = dict(layout, components=dict(layout["components"]), nets=dict(layout["nets"]))
     plan = dict(plan, clusters=dict(plan["clusters"]))
     components, nets = layout["components"], layout["nets"]
@@ -862,41 +1169,77 @@ def mutate(layout, plan, lef_pins, words):
             raise CaseError(f"{args[0]} has no component line")
         broken = body[:line.start()] + line.group(0).rstrip(" ;") + body[line.end():]
         layout["components"] = parse_components(broken, declared, layout["units"])
+    elif verb == "tie_pin":
+        tie_pin(nets, components, args[0], args[1])
+    elif verb == "tie_back":
+        pins = lef_pins.get(components[args[0]][0], {})
+        for pin in sorted(pin for pin, kind in pins.items() if kind == "INPUT"):
+            tie_pin(nets, components, args[0], pin)
+        for pin in sorted(pin for pin, kind in pins.items() if kind == "OUTPUT"):
+            without_pin(nets, args[0], pin)
+    elif verb == "unlist":
+        if not used or args[0] not in used["spares"]:
+            raise CaseError(f"{args[0]} is not a used spare")
+        used = dict(used, spares={name: item for name, item in used["spares"].items() if name != args[0]})
     else:
         raise CaseError(f"unknown mutation {verb}")
-    return layout, plan
+    return layout, plan, used
 
 
-def self_test(case_dir, layout, plan, rules, lef_pins):
-    failures, _ = run_checks(layout, plan, rules, lef_pins)
+def by_role(text, used):
+    """Replace each @ROLE of a case line by the spare that the plan gives the role."""
+    def spare(match):
+        found = [name for name, item in used["spares"].items() if item["role"] == match.group(1)] if used else []
+        if len(found) != 1:
+            raise CaseError(f"no used spare has the role {match.group(1)}")
+        return found[0]
+    return re.sub(r"@(\S+)", spare, text)
+
+
+def self_test(case_dirs, layout, plan, rules, lef_pins, used=None):
+    failures, _ = run_checks(layout, plan, rules, lef_pins, used)
     if failures:
         print("\n".join(failures.lines()))
         print("self-test: the unmutated layout fails, so its mutations prove nothing")
         return 1
-    print("self-test unmutated: passes")
+    print("self-test unmutated: passes" + (" with the used spares" if used else ""))
 
-    cases = sorted(Path(case_dir).glob("*.txt"))
-    if not cases:
-        print(f"self-test: {case_dir} holds no cases")
-        return 1
+    cases = []
+    for case_dir in case_dirs:
+        found = sorted(Path(case_dir).glob("*.txt"))
+        if not found:
+            print(f"self-test: {case_dir} holds no cases")
+            return 1
+        cases += found
     missed = 0
     for path in cases:
+        lines = [line.split("#", 1)[0].strip() for line in path.read_text().splitlines()]
+        needs = {word for line in lines if line.startswith("needs ") for word in line.split()[1:]}
+        # A case that needs the used spares counts as missed without them, so that it is never skipped unseen.
+        if needs - {"used"} or ("used" in needs and not used):
+            print(f"self-test {path.stem}: the case needs {', '.join(sorted(needs))}, which this run does not have")
+            missed += 1
+            continue
         steps, expected = [], []
-        for line in path.read_text().splitlines():
-            line = line.split("#", 1)[0].strip()
-            if line.startswith("expect "):
-                expected.append(line[len("expect "):])
-            elif line:
-                steps.append(line.split())
+        try:
+            for line in lines:
+                if line.startswith("expect "):
+                    expected.append(by_role(line[len("expect "):], used))
+                elif line and not line.startswith("needs "):
+                    steps.append(by_role(line, used).split())
+        except CaseError as error:
+            print(f"self-test {path.stem}: {error}")
+            missed += 1
+            continue
         if not steps or not expected:
             print(f"self-test {path.stem}: the case names no mutation or no expected failure")
             missed += 1
             continue
         try:
-            changed, changed_plan = layout, plan
+            changed, changed_plan, changed_used = layout, plan, used
             for words in steps:
-                changed, changed_plan = mutate(changed, changed_plan, lef_pins, words)
-            lines = run_checks(changed, changed_plan, rules, lef_pins)[0].lines()
+                changed, changed_plan, changed_used = mutate(changed, changed_plan, changed_used, lef_pins, words)
+            lines = run_checks(changed, changed_plan, rules, lef_pins, changed_used)[0].lines()
         except ParseError as error:
             lines = [f"FAIL parse: {error}"]
         except (CaseError, KeyError, IndexError, ValueError, TypeError) as error:
@@ -924,10 +1267,11 @@ def main():
     parser.add_argument("--report", metavar="FILE")
     parser.add_argument("--doc", metavar="FILE", help="tables for the integration notes, written only on a pass")
     parser.add_argument("--run", default="", help="run name of the layout, for the tables' first line")
-    parser.add_argument("--self-test", metavar="CASE_DIR")
+    parser.add_argument("--used", metavar="FILE", help="spares that a metal-only fix uses, from its patch plan")
+    parser.add_argument("--self-test", metavar="CASE_DIR", action="append")
     args = parser.parse_args()
     lefs = args.lef or default_lefs()
-    for path in [args.def_path, args.plan, args.rules, *lefs]:
+    for path in [args.def_path, args.plan, args.rules, *([args.used] if args.used else []), *lefs]:
         if not Path(path).is_file():
             print(f"FAIL input: {path} is missing")
             return 1
@@ -939,12 +1283,18 @@ def main():
     except (ParseError, ValueError, tomllib.TOMLDecodeError) as error:
         print(f"FAIL parse: {error}")
         return 1
+    try:
+        used = read_used(args.used) if args.used else None
+    except (ParseError, ValueError, AttributeError, TypeError) as error:
+        print(f"FAIL parse: {args.used}: {type(error).__name__} {error}")
+        return 1
     lef_pins = read_lef_pins(lefs)
     if args.self_test:
-        return self_test(args.self_test, layout, plan, rules, lef_pins)
+        return self_test(args.self_test, layout, plan, rules, lef_pins, used)
 
-    failures, facts = run_checks(layout, plan, rules, lef_pins)
-    write_report(args.def_path, layout["sha"], args.plan, plan, rules, facts, failures, args.report, args.doc, args.run)
+    failures, facts = run_checks(layout, plan, rules, lef_pins, used)
+    write_report(args.def_path, layout["sha"], args.plan, plan, rules, facts, failures, args.report, args.doc, args.run,
+                 used)
     for line in failures.lines():
         print(line)
     print("spare cell check: " + ("FAIL" if failures else "PASS"))
