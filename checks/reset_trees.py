@@ -3,6 +3,7 @@
 copies clears only the root copies of its own letter."""
 
 import argparse
+import json
 import re
 import sys
 import tomllib
@@ -23,6 +24,13 @@ KILL_NAME = re.compile(r"^u_supervisor\.u_(core|ro)\.u_kill\.copy_([abc])\b")
 ROOT_COPY_NAME = re.compile(r"^u_root_(core|ro)\.(?:u_enable_sync_([abc])\.stage[12]|activity_([abc])\[\d\]"
                             r"|gate_open_delayed_([abc]))\$")
 ROOT_SYNC_STAGES = ("stage1", "stage2")
+# The flip-flops of the supervisor's vote request carry no copy letter in their layout names, because copies B and C
+# are spare cells, so they are found through the patch's register map. Copy A keeps the names of release 1.2.
+SYNC_STAGES = (".stage1", ".stage2")
+REQUEST_BASES = {"ref_vote_error_q": ("ref", ("",)), "ref_vote_pending": ("ref", ("",)),
+                 "u_sync_vote_ack": ("ref", SYNC_STAGES), "u_sync_vote_ref": ("core", SYNC_STAGES),
+                 "ref_vote_error_seen": ("core", ("",))}
+REQUEST_COUNT = "ref_vote_count"
 
 
 # Layout reading
@@ -82,6 +90,27 @@ def read_lef_pins(paths):
                 elif words[1] == macro:
                     macro = None
     return pins
+
+
+def request_registers():
+    """Domain and copy letter of every register of the vote request, by its name in the synthesized netlist."""
+    registers = {REQUEST_COUNT: ("core", "d")}
+    for base, (domain, stages) in REQUEST_BASES.items():
+        for letter, suffix in (("a", ""), ("b", "_b"), ("c", "_c")):
+            for stage in stages:
+                registers[f"{base}{suffix}{stage}"] = (domain, letter)
+    return registers
+
+
+def read_register_map(path):
+    try:
+        register_map = json.loads(Path(path).read_text())
+    except json.JSONDecodeError as error:
+        raise SystemExit(f"reset tree check: cannot read the register map {path}: {error}")
+    if not isinstance(register_map, dict) or not all(
+            isinstance(key, str) and isinstance(value, str) for key, value in register_map.items()):
+        raise SystemExit(f"reset tree check: {path} is not a map from register names to cell names")
+    return register_map
 
 
 # Graph
@@ -225,7 +254,29 @@ def data_cone(netlist, flop):
 
 # Checks
 
-def run_checks(def_text, lefs, out=None, paths_file=None):
+def map_registers(register_map, netlist, failures):
+    """Layout cell of every register of the vote request, with its register name, domain and copy letter."""
+    expected = request_registers()
+    for register in sorted(expected.keys() - register_map.keys()):
+        failures.add("map", f"the register map has no {register}")
+
+    mapped = {}
+    for register, name in sorted(register_map.items()):
+        inst = unescape(name)
+        if register not in expected:
+            failures.add("map", f"{register} of the register map is no register of the vote request")
+        elif inst not in netlist.components:
+            failures.add("map", f"{register} maps to {inst}, which is not in the layout")
+        elif not netlist.sequential(inst):
+            failures.add("map", f"{register} maps to {inst} ({netlist.components[inst]}), which is no flip-flop")
+        elif inst in mapped:
+            failures.add("map", f"{register} and {mapped[inst][0]} both map to {inst}")
+        else:
+            mapped[inst] = (register, *expected[register])
+    return mapped
+
+
+def run_checks(def_text, lefs, out=None, paths_file=None, register_map=None):
     failures = Failure()
     components, nets, port_directions = read_connectivity(def_text)
     netlist = Netlist(components, nets, port_directions, read_lef_pins(lefs), failures)
@@ -234,6 +285,13 @@ def run_checks(def_text, lefs, out=None, paths_file=None):
               if COPY_NAME.search(inst) and netlist.sequential(inst)}
     if not copies:
         failures.add("trace", "the layout holds no register copies")
+
+    # Vote request copies
+    mapped = map_registers(register_map, netlist, failures) if register_map is not None else {}
+    for inst, (register, domain, letter) in sorted(mapped.items()):
+        if copies.get(inst, letter) != letter:
+            failures.add("map", f"{inst} is copy {copies[inst]} by its name and {register} of copy {letter}")
+        copies[inst] = letter
 
     reached = {port: forward_reach(netlist, net, set(copies))[1] for port, net in netlist.port_nets.items()}
     memos = defaultdict(dict)
@@ -251,20 +309,35 @@ def run_checks(def_text, lefs, out=None, paths_file=None):
         paths[inst] = (letter, ports, cells)
 
     # Synchronizer of every copy
+    # A mapped register must also be reset from its own domain's bank. The vote count is on the D tree, which is
+    # held to its synchronizer alone and not to the disjointness of the A, B and C trees.
     letters_of_cell = defaultdict(set)
+    trees = {}
     for inst, (letter, ports, cells) in paths.items():
         if not ports:
             failures.add("unreached", f"{inst} is reset by no reset port")
             continue
         syncs = {(m.group(1), m.group(2)) for m in map(SYNC_NAME.match, cells)
                  if m and netlist.sequential(m.string)}
+        trees[inst] = sorted(f"{bank}.u_sync_{sync_letter}" for bank, sync_letter in syncs)
         if not syncs:
             failures.add("synchronizer", f"{inst} is reset from {', '.join(sorted(ports))} without a synchronizer")
-        for bank, sync_letter in sorted(syncs):
-            if sync_letter != letter:
-                failures.add("synchronizer", f"{inst} (copy {letter}) is reset from {bank}.u_sync_{sync_letter}")
-        for cell in cells:
-            letters_of_cell[cell].add(letter)
+        if inst in mapped:
+            register, domain, _ = mapped[inst]
+            own = (f"u_reset_{domain}", letter)
+            if syncs and own not in syncs:
+                failures.add("synchronizer", f"{inst} ({register}, {domain} copy {letter}) is not reset from "
+                             f"{own[0]}.u_sync_{letter}")
+            for bank, sync_letter in sorted(syncs - {own}):
+                failures.add("synchronizer", f"{inst} ({register}, {domain} copy {letter}) is reset from "
+                             f"{bank}.u_sync_{sync_letter}")
+        else:
+            for bank, sync_letter in sorted(syncs):
+                if sync_letter != letter:
+                    failures.add("synchronizer", f"{inst} (copy {letter}) is reset from {bank}.u_sync_{sync_letter}")
+        if letter != "d":
+            for cell in cells:
+                letters_of_cell[cell].add(letter)
 
     # Data inputs of the synchronizers
     # A tie or gate that feeds the first stages of two synchronizers can release or clear both
@@ -292,9 +365,16 @@ def run_checks(def_text, lefs, out=None, paths_file=None):
     if paths_file is not None:
         with open(paths_file, "w") as listing:
             for inst, (letter, ports, cells) in sorted(paths.items()):
-                print(f"{inst} [{','.join(sorted(ports)) or 'none'}] {' '.join(sorted(cells))}", file=listing)
+                if inst not in mapped:
+                    print(f"{inst} [{','.join(sorted(ports)) or 'none'}] {' '.join(sorted(cells))}", file=listing)
+            for inst, (register, domain, letter) in sorted(mapped.items(), key=lambda item: item[1]):
+                _, ports, cells = paths[inst]
+                print(f"{register} = {inst} ({domain} {letter}) tree {','.join(trees.get(inst, [])) or 'none'} "
+                      f"[{','.join(sorted(ports)) or 'none'}] {' '.join(sorted(cells))}", file=listing)
     if out is not None:
         report(paths, letters_of_cell, shared, out)
+        if mapped:
+            report_request(mapped, paths, trees, out)
     return failures
 
 
@@ -360,19 +440,42 @@ def report(paths, letters_of_cell, shared, out):
           f"cells shared between copies {len(shared)}", file=out)
 
 
-def self_test(case_dir, def_path, lefs):
+def report_request(mapped, paths, trees, out):
+    width = max(len(inst) for inst in mapped) + 2
+    print(f"\n{'vote request register':<28}{'cell':<{width}}{'copy':<8}{'tree':<24}{'cells':>6}", file=out)
+    for inst, (register, domain, letter) in sorted(mapped.items(), key=lambda item: item[1]):
+        tree = ",".join(trees.get(inst, [])) or "none"
+        print(f"{register:<28}{inst:<{width}}{domain + ' ' + letter:<8}{tree:<24}{len(paths[inst][2]):>6}", file=out)
+
+
+def mapped_name(pattern, register_map, escape):
+    """Put the layout cell of each <<register>> of a mutation's pattern in its place."""
+    def cell(match):
+        if match.group(1) not in register_map:
+            raise KeyError(match.group(1))
+        return escape(register_map[match.group(1)])
+    return re.sub(r"<<(\w+(?:\.\w+)?)>>", cell, pattern)
+
+
+def self_test(case_dir, def_path, lefs, register_map=None):
     """Every mutation of a passing layout must fail the rule that it names."""
-    cases = tomllib.loads((Path(case_dir) / "mutations.toml").read_text())["mutation"]
+    # The mutations of the vote request run only with a register map, and they alone check against it.
+    cases = [dict(case, mapped=False)
+             for case in tomllib.loads((Path(case_dir) / "mutations.toml").read_text())["mutation"]]
+    if register_map is not None:
+        request_cases = tomllib.loads((Path(case_dir) / "mutations_release13.toml").read_text())["mutation"]
+        cases += [dict(case, mapped=True) for case in request_cases]
 
     # A mutation edits the layout under test, or an excerpt in the case folder named by its base.
     bases = {}
     for case in cases:
         base = case.get("base")
-        if base in bases:
+        key = (base, case["mapped"])
+        if key in bases:
             continue
         path = Path(case_dir) / base if base else Path(def_path)
-        bases[base] = path.read_text()
-        good = run_checks(bases[base], lefs)
+        bases[key] = path.read_text()
+        good = run_checks(bases[key], lefs, register_map=register_map if case["mapped"] else None)
         if good:
             for rule, text in good[:10]:
                 print(f"FAIL {rule}: {text}")
@@ -381,15 +484,26 @@ def self_test(case_dir, def_path, lefs):
 
     missed = 0
     for case in cases:
-        changed = bases[case.get("base")]
-        for edit in case["edit"]:
-            changed, count = re.subn(edit["find"], edit["replace"], changed, count=1, flags=re.M)
+        changed = bases[(case.get("base"), case["mapped"])]
+        case_map = None
+        if case["mapped"]:
+            case_map = dict(register_map, **case.get("map", {}))
+            for register in case.get("unmap", []):
+                case_map.pop(register, None)
+        for edit in case.get("edit", []):
+            try:
+                find = mapped_name(edit["find"], register_map or {}, re.escape)
+                replace = mapped_name(edit["replace"], register_map or {}, lambda name: name.replace("\\", "\\\\"))
+            except KeyError as error:
+                print(f"self-test {case['name']}: the register map has no {error.args[0]}")
+                break
+            changed, count = re.subn(find, replace, changed, count=1, flags=re.M)
             if count != 1:
-                print(f"self-test {case['name']}: the pattern {edit['find']!r} matches nothing")
+                print(f"self-test {case['name']}: the pattern {find!r} matches nothing")
                 break
         else:
             try:
-                failures = run_checks(changed, lefs)
+                failures = run_checks(changed, lefs, register_map=case_map)
             except SystemExit as error:
                 failures = Failure([("trace", str(error))])
             rules = {rule for rule, _ in failures}
@@ -408,16 +522,19 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", action="append")
     parser.add_argument("--paths", metavar="FILE", help="write the reset path of every copy to FILE")
+    parser.add_argument("--register-map", metavar="FILE",
+                        help="JSON map from the vote request's register names to their layout cells")
     parser.add_argument("--self-test", metavar="CASES")
     args = parser.parse_args()
     lefs = args.lef or default_lefs()
-    for path in [args.def_path, *lefs]:
+    for path in [args.def_path, *lefs, *([args.register_map] if args.register_map else [])]:
         if not Path(path).is_file():
             raise SystemExit(f"reset tree check: {path} is missing")
+    register_map = read_register_map(args.register_map) if args.register_map else None
     if args.self_test:
-        return self_test(args.self_test, args.def_path, lefs)
+        return self_test(args.self_test, args.def_path, lefs, register_map)
 
-    failures = run_checks(Path(args.def_path).read_text(), lefs, sys.stdout, args.paths)
+    failures = run_checks(Path(args.def_path).read_text(), lefs, sys.stdout, args.paths, register_map)
     for rule, text in failures:
         print(f"FAIL {rule}: {text}")
     print("reset tree check: " + ("FAIL" if failures else "PASS"))
