@@ -3,6 +3,7 @@
 Fill and decap cells of a routed layout are left out."""
 
 import argparse
+import json
 import struct
 import sys
 import zlib
@@ -12,6 +13,7 @@ from floorplan_check import cell_box, default_lefs, oriented, read_def, read_lef
 COLORS = {
     "die": (236, 236, 236), "macro": (150, 150, 205), "tap": (205, 205, 205), "cell": (60, 145, 60),
     "flop": (35, 95, 205), "driver": (235, 120, 0), "reset": (220, 0, 0), "root": (200, 0, 200), "pin": (0, 0, 0), "spare": (230, 190, 0),
+    "used": (0, 200, 230),
 }
 MINIMUM_PIXELS = {"driver": 3, "reset": 4, "root": 5, "pin": 3, "spare": 3}
 
@@ -41,7 +43,11 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--png", required=True)
     parser.add_argument("--width", type=int, default=900)
+    parser.add_argument("--used", metavar="JSON", help="ECO plan whose used spares are marked")
     args = parser.parse_args()
+    used = set()
+    if args.used:
+        used = {item["instance"] for item in json.load(open(args.used))["used"]}
 
     design = read_def(args.def_path)
     sizes = read_lef_sizes(default_lefs())
@@ -76,7 +82,7 @@ def main():
     for name, (master, place) in design["components"].items():
         if place is None or master not in sizes:
             continue
-        kind = kind_of(name, master)
+        kind = "used" if name in used else kind_of(name, master)
         if kind is not None:
             placed[kind].append(cell_box(master, place, sizes))
     for name, (use, shapes, origin) in design["pins"].items():
@@ -85,6 +91,17 @@ def main():
     for kind in ("macro", "tap", "cell", "flop", "driver", "reset", "root", "spare", "pin"):
         for box in placed[kind]:
             fill(box, COLORS[kind], MINIMUM_PIXELS.get(kind, 1))
+
+    # Used spares as framed squares, since the cells are below a pixel
+    missing = used - {name for name in design["components"]}
+    if missing:
+        print(f"layout picture: used spares not in the DEF: {' '.join(sorted(missing))}", file=sys.stderr)
+        return 1
+    for box in placed["used"]:
+        middle_x, middle_y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        for half, color in ((4.5, (0, 0, 0)), (3.0, COLORS["used"])):
+            size = half / scale
+            fill((middle_x - size, middle_y - size, middle_x + size, middle_y + size), color)
 
     rows = b"".join(b"\x00" + bytes(image[3 * width * line:3 * width * (line + 1)]) for line in range(height))
 
