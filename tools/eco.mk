@@ -180,6 +180,8 @@ eco3-final: eco3-layout
 	cp $(eco3_results)/6_final.def $(eco3_dir)/final.def
 	$(KLAYOUT) -zz -rd input=$(eco3_results)/6_final.gds -rd output=$(eco3_dir)/final.gds \
 	  -r flow/scripts/gds_pins.py
+	$(PYTHON) flow/scripts/eco_wiring_report.py --start $(eco2_dir)/final.def --final $(eco3_dir)/final.def \
+	  --plan $(eco3_dir)/plan/used_spares.json --out $(eco3_reports)/6_eco_wiring.txt
 
 # Hand-off views of release 1.3, built and read back by the release's own hand-off rules on the variant
 eco3_handoff_vars = FLOW_VARIANT=$(ECO3_VARIANT) HANDOFF_DIR=$(ECO3_DIR)/handoff \
