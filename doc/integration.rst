@@ -225,9 +225,11 @@ Every functional flip-flop is in a chain. Release 1.1 had left the 22 flip-flops
 (``u_ro_vote``) outside the chains. Release 1.2 swaps them for scan flip-flops and inserts each into the chain hop
 of its own clock tree nearest to it, 12 on clk_ro into chain 6 and 10 on clk_core into the core chains. The
 boundaries between consecutive core chains then moved along the chain order, so the six core chains differ by one
-flip-flop at most, as in release 1.0. The chain definitions of the test program therefore change with release 1.2,
-and the table above is the 1.2 layout's. The 164 spare flip-flops (section Spare cells) are in no chain. Their SCE
-and SCD pins are tied low, so they hold no pattern and load no chain.
+flip-flop at most, as in release 1.0. The chain definitions of the test program therefore change with release 1.2.
+Release 1.3 joins its 15 used spare flip-flops into the chains of their own trees in metal, 7 on clk_core into the
+core chains, which again differ by one flip-flop at most, and 8 on clk_ref into chain 7. The chain definitions change
+again with release 1.3, and the table above is the 1.3 layout's. The 149 unused spare flip-flops (section Spare
+cells) are in no chain. Their SCE and SCD pins are tied low, so they hold no pattern and load no chain.
 
 Scan mode is entered by raising scan_mode, with clk_scan low, and then scan_en for the shift. Raising scan_mode
 switches every root to clk_scan, blocks the supervisor's kill and holds every register out of reset, so the
@@ -247,10 +249,16 @@ cluster holds one or two gate parts (a majority cell, two XOR2, two MUX2, two NA
 AOI21, an OAI21 and a buf_4 on one tie cell), and clusters within 200 um of a flip-flop clock leaf also a flip-flop
 part (three sdfrtp_1 and one sdfstp_1, each on a tie cell of its own). Spare cells are named
 ``spare_CLUSTER_UNIT_TYPE_INDEX`` and their tie cells ``spare_CLUSTER_UNIT_tie_...``. Their outputs are open, their
-inputs tied low, clears and sets tied high, and clocks tied low. They serve no function in this release, and their
-stuck-at faults cannot be tested, as with any spare population. The tables below come from the spare-cell check on
-the 1.2 layout. The distances are along x plus y, from the cluster's mean position to the nearest cell of each tree.
-A fix that needs a flip-flop on a tree picks a cluster near that tree from the last table.
+inputs tied low, clears and sets tied high, and clocks tied low. An unused spare serves no function, and its
+stuck-at faults cannot be tested, as with any spare population.
+
+Release 1.3 takes 42 of them, 15 flip-flops and 27 gates in clusters 36, 48, 49, 57 and 58, for the three copies of
+the supervisor's vote request, wired in metal and vias alone (plan, Fix of release 1.3). The tables below come from
+the spare-cell check on the 1.3 layout. They list the used spares with their nets and the tie outputs that the fix
+changed, and give the reach of the 1,116 spares that remain. The distances are along x plus y, from the cluster's
+mean position to the nearest cell of each tree. A fix that needs a flip-flop on a tree picks a cluster near that
+tree from the table of distances, and takes the unused ones from the tables that follow it. Release 1.3 moved every
+clear of reset tree D of clk_ref onto tree A, so that tree has no load and is left out of the distances.
 
 .. include:: spare_cells.rst
 
@@ -267,17 +275,20 @@ of the hand-off views does not rest on these estimates. The block's internal sla
 Hand-off views
 ==============
 
-``make handoff`` builds the views of the three releases from their routed databases, release 1.0 into
-``build/loess_tpg/handoff/``, release 1.1 into ``build/eco1/handoff/`` and release 1.2 into ``build/eco2/handoff/``,
-and fails unless each one reads back in OpenROAD, OpenSTA and KLayout and agrees with its routed DEF. The LEF abstract
-and the Liberty views are also committed, release 1.0's in ``handoff/``, release 1.1's in ``handoff/eco1/`` and
-release 1.2's in ``handoff/eco2/``. The releases have the same pins, outline and obstructions. The detailed router
+``make handoff`` builds the views of the four releases from their routed databases, release 1.0 into
+``build/loess_tpg/handoff/``, release 1.1 into ``build/eco1/handoff/``, release 1.2 into ``build/eco2/handoff/`` and
+release 1.3 into ``build/eco3/handoff/``, and fails unless each one reads back in OpenROAD, OpenSTA and KLayout and
+agrees with its routed DEF. The LEF abstract and the Liberty views are also committed, release 1.0's in
+``handoff/``, release 1.1's in ``handoff/eco1/``, release 1.2's in ``handoff/eco2/`` and release 1.3's in
+``handoff/eco3/``. The releases have the same pins, outline and obstructions. Release 1.3 changes no cell and no
+wiring on via3 or above but one reset net's, so its routed DEF differs from release 1.2's only in the wiring of 141
+nets on li1 to met3 and in that net's via3 and met4 (the ECO stage's wiring report, run r22). The detailed router
 rerouted a few port nets beside each ECO's cells (ro_data[1] and ro_sop in 1.1, smp_data[32] among others in 1.2),
 whose antenna areas in the LEF differ slightly, and the timing views differ by the small changes of the rerouted nets.
 Each chain of release 1.2 starts and ends on the same flip-flops as in release 1.1. Each view says in its first line
 that it is generated and by which script, and the sign-off compares the committed copies with the views just built.
 After a new layout, ``make handoff-update`` (``make eco-handoff-update`` for release 1.1, ``make eco2-handoff-update``
-for release 1.2) builds, checks and copies them there.
+for release 1.2, ``make eco3-handoff-update`` for release 1.3) builds, checks and copies them there.
 
 .. list-table::
    :header-rows: 1
