@@ -559,3 +559,91 @@ unloaded cells keeps them. It found sound the spare counts, parts and areas, the
 (every connection kept, each copy on its own reset tree), the frozen except list, the separation of the reset trees
 now and after the fixes the plan describes, the choice of scan enable (after J7), the parity of inverters in the
 chains, and the chain bookkeeping and lengths.
+
+Review of the release 1.3 change
+================================
+
+Release 1.3 puts the supervisor's vote request into three copies by a metal-only ECO on release 1.2's layout, so it
+got the same review. The requirements, the plan with its section on the fix, the integration notes and the change
+(the RTL patch, the gate-level patch, the planner and its outputs, the ECO stage's scripts and the sign-off
+configuration with its frozen table) were given, and nothing else, to a reviewer who had no part in it. The reviewer
+worked the cases by hand and from the kit's Liberty tables, and ran no tool. K1 and K3 are serious.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The planner minimizes wire alone, and the spares are X1 cells in clusters 290 to 470 um apart. A nor2_1 reaches
+       0.5 ns of output transition at ss with about 16 fF, yet ref_vote_request_next, ref_vote_idle, ref_vote_quiet
+       and ref_vote_pending_agree each run at least 300 um between clusters. The kept copy-A flip-flops lie 146 to
+       177 um from the nearest usable spare, at the limit of an sdfrtp_1's drive.
+     - serious
+     - Confirmed on the first layout: the sign-off command counts 130 pins over the 0.5 ns limit at ss (the worst
+       3.006 ns at spare_58_0_mux2_1/S) and 8 over the Liberty capacitance limit (105.6 fF against 50.36 fF at
+       spare_49_0_nor2_0/Y). The first metal-only attempt therefore fails. A second plan must hold every net of
+       the fix to its driver's reach, with spare buffers and inverters as repeaters, or show by count that the spares
+       in reach cannot.
+     - the sign-off command's electrical check on the 1.3 layout (r22)
+   * - K2
+     - The clock estimate assumes that a leaf keeps its wiring and gains a branch, but the stage routes every leaf
+       that gains a sink again whole. It also leaves out the clock-pin slew, and takes its margins from r17 and r19
+       rather than from release 1.2's layout.
+     - minor
+     - The clock-tree check measures the arrival of every leaf that gained a sink on the 1.3 layout against release
+       1.2's and against the estimate, and the sign-off command judges clock slew. The margins are taken from r21.
+     - the clock-tree check with its leaf comparison; the sign-off command's clock check
+   * - K3
+     - A request whose synchronizer copies split by one core edge, as any asynchronous sample may, and are then
+       frozen by a clk_core stop (second stages 1, 1, 0) is acknowledged and falls. A disagreement in the stop sets
+       the pending flag, and an upset of the second stage of copy A (now 0, 1, 0) drops the acknowledge vote, so the
+       pending flag raises the next request before the core side has counted the first. At the restart the two
+       count once. The mirror case withdraws a request before any core edge took it. The readout request of release
+       1.1 has the same structure and the same case.
+     - serious
+     - Not fixed in release 1.3. The fix that the review proposes holds a new request back while the supervisor's
+       core enable is low and for a few clk_ref cycles after it rises, so that the first gated edges resolve a frozen
+       split first. It needs a new patch and is open.
+     - none yet; a vote-count case with the split, the stop, the upset and a second disagreement, on both requests
+   * - K4
+     - Chain 7 runs the acknowledge synchronizers of copies C, B and C on one scan-enable net, and copy C holds the
+       acknowledge inverted. A transient on that net at a clk_ref edge makes copies B and C wrong together, and the
+       vote drops for a cycle. The scan input of u_reset_ref.u_sync_c.stage1 now comes from ref_vote_error_q_c,
+       usually 0, so a transient there pulses ref tree C into reset.
+     - minor
+     - Open. The insertion order should keep copies of one register off one scan-enable net where it can, and feed
+       reset synchronizers' scan inputs from values that are 1 in function. Scan-enable nets join the list of single
+       points in the plan.
+     - none yet
+   * - K5
+     - The configuration has no target of its own for the supervisor request: its bench goal is the readout
+       request's.
+     - minor
+     - The sign-off bench runs at most twelve runs of 40 seconds together, and the supervisor cases take several
+       minutes, so they run in the project's own vote-count check on the 1.3 RTL and both netlists (262 cases, no
+       miscount) and on release 1.2's netlist (27 named cases, each miscounts). The README names that check as the
+       target.
+     - vote-count-eco3, vote-count-release12
+   * - K6
+     - The planner leaves out spares whose tie nets run on met4 without naming them, prints the chain lengths only
+       to the log, and calls a weighted cost the wire of the fix.
+     - minor
+     - Its report now lists every spare that it leaves out with the reason, the chain lengths before and after, and
+       the wire apart from the weighted cost.
+     - the planner's report
+   * - K7
+     - The stated reason for copy C's inverted acknowledge (only two set spares within reach) was wrong: five are in
+       the six clusters, and three of them within 200 um of a clk_ref leaf.
+     - minor
+     - The plan, the RTL comment and the crossing's reason now give the count of three, of which copy B takes two.
+     - by reading
+
+The review found sound the gate equations against the RTL, the next-state logic against the readout request, the
+polarity of the inverted copies, every copy's reset tree and the count on core tree D, the chain lengths and ends,
+the ECO stage's checks, the frozen table and its one exception, and the arithmetic of the clock estimate. It did not
+reach the layout's geometry, the measured skew and hold, or the equivalence run.
