@@ -232,6 +232,7 @@ def main():
     parser.add_argument("--json", required=True, help="used spares and pin moves, for the spare-cell check")
     parser.add_argument("--register-map", required=True, help="register name to layout cell")
     parser.add_argument("--report", required=True, help="plain-text plan")
+    parser.add_argument("--chains-out", required=True, help="scan chains after the fix, in the form of --chains")
     args = parser.parse_args()
 
     patch = tomllib.load(open(args.patch, "rb"))
@@ -511,6 +512,7 @@ def main():
     spare_flops = [(inst, register, domain_name) for inst, register, domain_name, _, _ in flops]
     scan = []
     chain_lengths = {}
+    final_orders = {chain: list(flops_of_chain) for chain, flops_of_chain in chains.items()}
     for domain_name in sorted({d for _, _, d in spare_flops}):
         members = [item for item in spare_flops if item[2] == domain_name]
         domain_chains = sorted(c for c, d in chain_domains.items() if d == domain_name)
@@ -600,6 +602,7 @@ def main():
                 scan.append({"register": register, "instance": inst, "chain": chain, "previous": order[index - 1],
                              "following": order[index + 1], "added_um": round(added, 1), "output": output_of[inst],
                              "link_net": link_net, "enable_net": enable_net})
+        final_orders.update(orders)
         for chain in domain_chains:
             chain_lengths[chain] = {"domain": domain_name, "before": lengths[chain], "after": final_lengths[chain]}
             print(f"patch plan: chain {chain} on clk_{domain_name}: {lengths[chain]} -> {final_lengths[chain]}")
@@ -642,6 +645,10 @@ def main():
         for m in moves:
             out.write(f"  {{{{{m['instance']}}} {m['pin']} {{{m['from'] or ''}}} {{{m['to']}}}}}\n")
         out.write("}\n")
+
+    with open(args.chains_out, "w") as out:
+        for chain in sorted(final_orders):
+            out.writelines(f"{chain} {inst}\n" for inst in final_orders[chain])
 
     with open(args.report, "w") as out:
         out.write(f"Estimated wire of the fix: {result['wire_um']:.1f} um (half perimeter of each net, with the clock and "
