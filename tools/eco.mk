@@ -147,7 +147,7 @@ eco3-plan:
 	$(PYTHON) flow/scripts/eco3_plan.py --def $(eco2_dir)/final.def $(eco3_lefs) --patch flow/eco3_patch.toml \
 	  --chains $(eco12_reports)/scan_chains.txt --tcl $(eco3_dir)/plan/pin_moves.tcl \
 	  --json $(eco3_dir)/plan/used_spares.json --register-map $(eco3_dir)/plan/register_map.json \
-	  --report $(eco3_dir)/plan/patch_plan.txt
+	  --report $(eco3_dir)/plan/patch_plan.txt --chains-out $(eco3_dir)/plan/scan_chains.txt
 
 # ECO stage on release 1.2's final database, in three router sessions: the pin moves, the routing of the nets that
 # gained pins with every other net held, and the database of the spliced result with its checks. Nets that only lost
@@ -155,6 +155,7 @@ eco3-plan:
 eco3-layout: eco3-plan
 	rm -rf $(eco3_results) $(eco3_logs) $(eco3_reports)
 	mkdir -p $(eco3_results) $(eco3_logs) $(eco3_reports)
+	cp $(eco3_dir)/plan/scan_chains.txt $(eco3_reports)/scan_chains.txt
 	cp $(eco12_results)/6_final.odb $(eco3_results)/6_eco_start.odb
 	cp $(eco12_results)/6_final.sdc $(eco3_results)/6_eco_start.sdc
 	ECO_PIN_MOVES=$(eco3_dir)/plan/pin_moves.tcl $(eco3_flow_make) run \
