@@ -11,8 +11,6 @@ fix's register names to the layout's cells.
 import argparse
 import itertools
 import json
-import math
-import random
 import re
 import sys
 import tomllib
@@ -222,144 +220,6 @@ def read_chains(path, layout, domain_of_flop):
     return dict(chains), domains
 
 
-# Liberty: input pin capacitance and the output transition tables
-
-def read_liberty(path, masters):
-    cells = {}
-    stack = []
-    cell = pin = timing = table = None
-    depth = 0
-    pending = ""
-    for line in open(path):
-        text = line.strip()
-        if pending:
-            pending += text
-            if not text.endswith(";"):
-                continue
-            text, pending = pending, ""
-        group = re.match(r"(\w+)\s*\((.*)\)\s*\{\s*$", text)
-        if group:
-            kind, name = group.group(1), group.group(2).strip().strip('"')
-            stack.append(kind)
-            if kind == "cell":
-                cell = cells.setdefault(name, {}) if name in masters else None
-                depth = len(stack)
-            elif cell is not None and kind == "pin" and len(stack) == depth + 1:
-                pin = cell.setdefault(name, {"arcs": []})
-            elif pin is not None and kind == "timing":
-                timing = {}
-                pin["arcs"].append(timing)
-            elif timing is not None and kind in ("rise_transition", "fall_transition"):
-                table = timing.setdefault(kind, {})
-            continue
-        if text.startswith("}"):
-            kind = stack.pop() if stack else None
-            if kind == "cell":
-                cell = None
-            elif kind == "pin" and len(stack) == depth:
-                pin = None
-            elif kind == "timing":
-                timing = None
-            elif kind in ("rise_transition", "fall_transition"):
-                table = None
-            continue
-        if cell is None:
-            continue
-        if re.match(r"(values|index_\d)\s*\(", text) and not text.endswith(";"):
-            pending = text
-            continue
-        if table is not None:
-            values = re.match(r"(index_1|index_2|values)\s*\((.*)\)\s*;", text)
-            if values:
-                table[values.group(1)] = [float(v) for v in re.findall(r"-?\d+\.?\d*(?:[eE]-?\d+)?", values.group(2))]
-            continue
-        attribute = re.match(r"(capacitance|max_capacitance|direction|timing_type)\s*:\s*\"?([^\";]*)\"?\s*;", text)
-        if attribute and pin is not None:
-            if timing is not None:
-                timing[attribute.group(1)] = attribute.group(2)
-            elif len(stack) == depth + 1:
-                pin[attribute.group(1)] = attribute.group(2)
-    return cells
-
-
-def table_value(table, slew, load):
-    def bracket(axis, value):
-        index = max(1, min(len(axis) - 1, next((i for i, a in enumerate(axis) if a >= value), len(axis) - 1)))
-        return index - 1, index, (value - axis[index - 1]) / (axis[index] - axis[index - 1])
-
-    rows, columns = table["index_1"], table["index_2"]
-    values = table["values"]
-    a, b, t = bracket(rows, slew)
-    c, d, u = bracket(columns, load)
-
-    def row(i):
-        return values[i * len(columns) + c] * (1 - u) + values[i * len(columns) + d] * u
-
-    return row(a) * (1 - t) + row(b) * t
-
-
-class Electrical:
-    """Load of a net against what its driver takes at the target transition, at the corner of the Liberty file."""
-
-    def __init__(self, liberty, setting):
-        self.cells = liberty
-        self.target = setting["target_ns"]
-        self.input_slew = setting["input_ns"]
-        self.wire_per_um = setting["wire_ff_per_um"]
-        self.wire_fixed = setting["wire_ff"]
-        self.limits = {}
-
-    def pin_ff(self, master, pin):
-        return float(self.cells.get(master, {}).get(pin, {}).get("capacitance", 0.0)) * 1000
-
-    def limit_ff(self, master, pin):
-        key = (master, pin)
-        if key not in self.limits:
-            self.limits[key] = self.find_limit(master, pin)
-        return self.limits[key]
-
-    def find_limit(self, master, pin):
-        arcs = [arc for arc in self.cells.get(master, {}).get(pin, {}).get("arcs", [])
-                if arc.get("timing_type", "combinational") in ("combinational", "rising_edge", "falling_edge")]
-        tables = [arc[k] for arc in arcs for k in ("rise_transition", "fall_transition") if k in arc]
-        if not tables:
-            return None
-        ceiling = float(self.cells[master][pin].get("max_capacitance", 1.0))
-
-        def worst(load):
-            return max(table_value(t, self.input_slew, load) for t in tables)
-
-        low, high = 0.0, ceiling
-        if worst(high) <= self.target:
-            return high * 1000
-        for _ in range(40):
-            middle = (low + high) / 2
-            if worst(middle) <= self.target:
-                low = middle
-            else:
-                high = middle
-        return low * 1000
-
-    def wire_ff(self, points):
-        return self.wire_fixed + self.wire_per_um * tree_um(points) if len(points) > 1 else 0.0
-
-
-def tree_um(points):
-    """Rectilinear spanning tree over the pins, a little above the Steiner length that the router makes."""
-    if len(points) < 2:
-        return 0.0
-    first, rest = points[0], list(points[1:])
-    reach = [distance(first, p) for p in rest]
-    total = 0.0
-    while rest:
-        index = min(range(len(rest)), key=reach.__getitem__)
-        total += reach[index]
-        joined = rest.pop(index)
-        reach.pop(index)
-        reach = [min(r, distance(joined, p)) for r, p in zip(reach, rest)]
-    return total
-
-
 # Assignment
 
 def main():
@@ -373,7 +233,6 @@ def main():
     parser.add_argument("--register-map", required=True, help="register name to layout cell")
     parser.add_argument("--report", required=True, help="plain-text plan")
     parser.add_argument("--chains-out", required=True, help="scan chains after the fix, in the form of --chains")
-    parser.add_argument("--liberty", help="Liberty file of the corner whose transition limit the plan keeps")
     args = parser.parse_args()
 
     patch = tomllib.load(open(args.patch, "rb"))
@@ -426,145 +285,45 @@ def main():
                 return name
         return None
 
-    # Roles of the fix. A gate with a bypass may be left out, its loads then taking the bypass signal: a repeater
-    # that the search places only where the load needs it.
+    # Roles of the fix
     roles = []
     for flop in patch["flop"]:
         roles.append({"name": flop["register"], "type": flop["type"], "kind": "flop", "domain": flop["domain"],
-                      "letter": flop["letter"], "pins": {"D": flop["d"]}, "output": flop["q"],
-                      "cluster": flop.get("cluster")})
+                      "letter": flop["letter"], "pins": {"D": flop["d"]}, "output": flop["q"]})
     for gate in patch["gate"]:
         roles.append({"name": gate["output"], "type": gate["type"], "kind": "gate", "pins": dict(gate["pins"]),
-                      "output": gate["output"], "bypass": gate.get("bypass"), "cluster": gate.get("cluster")})
-    made = {role["output"]: role for role in roles}
-    required = Counter(role["type"] for role in roles if not role.get("bypass"))
-    for kind, count in required.items():
+                      "output": gate["output"]})
+    need = Counter(role["type"] for role in roles)
+    for kind, count in need.items():
         if len(spares.get(kind, [])) < count:
             fail(f"the fix needs {count} {kind} and the clusters hold {len(spares.get(kind, []))}")
-    for role in roles:
-        for signal in list(role["pins"].values()) + [role.get("bypass")]:
-            if signal and signal not in ("HI", "LO") and signal not in made:
-                inst, _, pin = signal.rpartition("/")
-                if not inst or inst not in layout.cells or (inst, pin) not in layout.net_of:
-                    fail(f"signal {signal} has no driver in the layout")
-    for cell in patch.get("existing", []):
-        for signal in cell["pins"].values():
-            if signal not in ("HI", "LO") and signal not in made:
-                inst, _, pin = signal.rpartition("/")
-                if not inst or inst not in layout.cells or (inst, pin) not in layout.net_of:
-                    fail(f"signal {signal} has no driver in the layout")
 
-    # Electrical model
-    setting = planner.get("electrical")
-    electrical = None
-    if args.liberty:
-        if not setting:
-            fail(f"{args.patch} has no [planner.electrical] table")
-        masters = {cell[0] for cell in layout.cells.values()}
-        electrical = Electrical(read_liberty(args.liberty, masters), setting)
-    penalty = setting["weight_um_per_ff"] if setting else 0.0
+    # Signals: where each one is driven and loaded
+    made = {role["output"]: role for role in roles}
 
-    def cluster_of(inst):
-        match = SPARE.match(inst)
-        return f"{match.group(1)}_{match.group(2)}" if match else None
-
-    def nearest_cluster(inst):
-        point = layout.place(inst)
-        return min(sorted(ties), key=lambda cluster: distance(point, layout.place(ties[cluster])))
-
-    def resolve(signal, assignment):
-        while signal in made and assignment[made[signal]["name"]] is None:
-            signal = made[signal]["bypass"]
-        return signal
-
-    def net_name(signal, cluster, assignment):
-        signal = resolve(signal, assignment)
-        if signal in made:
-            return signal
+    def signal_point(signal, assignment):
         if signal in ("HI", "LO"):
-            tie = ties[cluster]
-            return layout.net_of.get((tie, signal)) or f"{tie}_{signal.lower()}"
+            return None
+        if signal in made:
+            return layout.place(assignment[made[signal]["name"]])
         inst, _, pin = signal.rpartition("/")
-        return layout.net_of[(inst, pin)]
+        if not inst:
+            fail(f"signal {signal} is neither made by the fix nor a pin")
+        return layout.place(inst)
 
-    # Functional pin moves of an assignment: the fix's spares, the existing cells and the tie outputs
-    existing_cluster = {cell["instance"]: nearest_cluster(cell["instance"]) for cell in patch.get("existing", [])}
-
-    def functional_moves(assignment):
-        moves = []
-        ties_used = set()
-        for role in roles:
-            inst = assignment[role["name"]]
-            if inst is None:
-                continue
-            cluster = cluster_of(inst)
-            for pin, signal in role["pins"].items():
-                if resolve(signal, assignment) in ("HI", "LO"):
-                    ties_used.add((ties[cluster], resolve(signal, assignment)))
-                moves.append((inst, pin, net_name(signal, cluster, assignment)))
-            moves.append((inst, OUTPUT_OF[role["type"]], role["output"]))
-        for cell in patch.get("existing", []):
-            cluster = existing_cluster[cell["instance"]]
-            for pin, signal in cell["pins"].items():
-                if resolve(signal, assignment) in ("HI", "LO"):
-                    ties_used.add((ties[cluster], resolve(signal, assignment)))
-                moves.append((cell["instance"], pin, net_name(signal, cluster, assignment)))
-        for tie, signal in sorted(ties_used):
-            moves.append((tie, signal, layout.net_of.get((tie, signal)) or f"{tie}_{signal.lower()}"))
-        return moves, ties_used
-
-    def final_members(moves):
-        moved = {}
-        for inst, pin, net in moves:
-            moved[(inst, pin)] = net
-        touched = set(moved.values()) | {layout.net_of[key] for key in moved if key in layout.net_of}
-        members = {net: [m for m in layout.nets.get(net, []) if m not in moved] for net in touched}
-        for key, net in moved.items():
-            members[net].append(key)
-        return members
-
-    # A spare flip-flop's output will also take the scan input of its chain neighbour: the nearest flip-flop of a
-    # chain on its clock stands in for it while the spares are placed.
-    chains, chain_domains = read_chains(args.chains, layout, domain_of_flop)
-    chain_points = defaultdict(list)
-    for chain, flops in chains.items():
-        if chain_domains[chain]:
-            chain_points[chain_domains[chain]].extend(layout.place(flop) for flop in flops)
-    scan_point = {}
+    nets_of_fix = defaultdict(list)
     for role in roles:
-        if role["kind"] == "flop":
-            for inst in spares[role["type"]]:
-                point = layout.place(inst)
-                scan_point[(role["domain"], inst)] = min(chain_points[role["domain"]], key=lambda p: distance(p, point))
-    flop_role = {role["output"]: role for role in roles if role["kind"] == "flop"}
-    scan_pin_ff = 1.8
-
-    def net_figures(net, members, extra=()):
-        driver = next(((inst, pin) for inst, pin in members if pin in OUTPUT_PINS and inst != "PIN"), None)
-        points = [layout.place(inst) for inst, _ in members if inst != "PIN"] + [p for p, _ in extra]
-        if driver is None or electrical is None:
-            return driver, tree_um(points), None, None
-        load = sum(electrical.pin_ff(layout.master(inst), pin) for inst, pin in members
-                   if inst != "PIN" and (inst, pin) != driver) + sum(ff for _, ff in extra)
-        load += electrical.wire_ff(points)
-        return driver, tree_um(points), load, electrical.limit_ff(layout.master(driver[0]), driver[1])
-
-    # The spanning tree overstates a net of many pins that the router has already built, so an existing net is held
-    # to its own estimate before the fix where that is above the limit.
-    baseline = {}
-
-    def allowed(net, limit):
-        if limit is None or net not in layout.nets:
-            return limit
-        if net not in baseline:
-            baseline[net] = net_figures(net, layout.nets[net])[2] or 0.0
-        return max(limit, baseline[net])
-
-    def scan_extra(net, assignment):
-        role = flop_role.get(net)
-        if role is None or assignment.get(role["name"]) is None:
-            return ()
-        return ((scan_point[(role["domain"], assignment[role["name"]])], scan_pin_ff),)
+        nets_of_fix[role["output"]].append(("driver", role["name"]))
+        for pin, signal in role["pins"].items():
+            nets_of_fix[signal].append(("role", role["name"]))
+    for cell in patch.get("existing", []):
+        for pin, signal in cell["pins"].items():
+            nets_of_fix[signal].append(("cell", cell["instance"]))
+    for signal in nets_of_fix:
+        if signal not in ("HI", "LO") and signal not in made:
+            inst, _, pin = signal.rpartition("/")
+            if not inst or inst not in layout.cells or (inst, pin) not in layout.net_of:
+                fail(f"signal {signal} has no driver in the layout")
 
     # Attachment cost of a flip-flop at a spare: its clock leaf and its reset net
     attach = {}
@@ -580,151 +339,84 @@ def main():
                         + distance(point, nearest(point, domain["reset_pins"][role["letter"]])[0]))
             attach[(role["name"], inst)] = cost
 
-    net_cache = {}
-
-    def net_cost(net, items, extra):
-        key = (net, frozenset(items), extra)
-        if key not in net_cache:
-            _, length, load, limit = net_figures(net, items, extra)
-            limit = allowed(net, limit)
-            net_cache[key] = (length, max(0.0, load - limit) if limit is not None else 0.0)
-        return net_cache[key]
-
-    def evaluate(assignment):
-        moves, _ = functional_moves(assignment)
-        members = final_members(moves)
-        wire = 0.0
-        over = 0.0
-        for net, items in members.items():
-            if net in layout.nets and len(layout.nets[net]) > 12:
-                continue
-            length, excess = net_cost(net, items, scan_extra(net, assignment))
-            wire += length
-            over += excess
+    def wire(assignment):
+        total = 0.0
+        for signal, members in nets_of_fix.items():
+            points = []
+            source = signal_point(signal, assignment)
+            if source is not None:
+                points.append(source)
+            for kind, name in members:
+                if kind == "cell":
+                    points.append(layout.place(name))
+                elif kind == "role":
+                    points.append(layout.place(assignment[name]))
+            if len(points) > 1:
+                xs = [p[0] for p in points]
+                ys = [p[1] for p in points]
+                total += max(xs) - min(xs) + max(ys) - min(ys)
         for role in roles:
-            if assignment[role["name"]] is not None:
-                wire += attach[(role["name"], assignment[role["name"]])]
-        return wire, over
+            total += attach[(role["name"], assignment[role["name"]])]
+        return total
 
-    def cost(assignment):
-        wire, over = evaluate(assignment)
-        return wire + penalty * over
-
-    # First pick: roles by type, each to the free spare nearest the fix's existing cells, the repeaters left out
+    # First pick: roles by type, each to the free spare nearest the fix's existing cells
     anchor_points = [layout.place(cell["instance"]) for cell in patch["existing"] if "register" in cell]
     anchor = (sum(p[0] for p in anchor_points) / len(anchor_points), sum(p[1] for p in anchor_points) / len(anchor_points))
     assignment = {}
-    for kind in sorted({role["type"] for role in roles}):
+    for kind in sorted(need):
         free = sorted(spares[kind], key=lambda inst: (distance(layout.place(inst), anchor), inst))
-        for role in sorted([r for r in roles if r["type"] == kind], key=lambda r: not r.get("cluster")):
-            options = [i for i in free if not role.get("cluster") or cluster_of(i) == role["cluster"]]
-            if role.get("bypass") or not options:
-                if not role.get("bypass"):
-                    fail(f"no free {kind} for {role['name']}")
-                assignment[role["name"]] = None
-                continue
-            assignment[role["name"]] = options[0]
-            free.remove(options[0])
+        for role in [r for r in roles if r["type"] == kind]:
+            assignment[role["name"]] = free.pop(0)
 
     # Wire with each clock tap counted once
     def plain_wire(assignment):
         extra = planner["clock"]["tap_weight"] - 1.0
-        return evaluate(assignment)[0] - extra * sum(clock_tap.get((r["name"], assignment[r["name"]]), 0.0)
-                                                     for r in roles if assignment[r["name"]] is not None)
+        return wire(assignment) - extra * sum(clock_tap.get((r["name"], assignment[r["name"]]), 0.0) for r in roles)
 
-    def candidates(role):
-        if role.get("cluster"):
-            return sorted(i for i in spares[role["type"]] if cluster_of(i) == role["cluster"]) + (
-                [None] if role.get("bypass") else [])
-        return sorted(spares[role["type"]]) + ([None] if role.get("bypass") else [])
-
-    # Whole clusters trade places: every role in one takes the spare of the same type and number in the other, so
-    # that a group of connected roles moves together.
-    def cluster_swap(assignment, first, second):
-        trial = dict(assignment)
-        counterpart = {}
-        for kind, insts in spares.items():
-            here = sorted(i for i in insts if cluster_of(i) == first)
-            there = sorted(i for i in insts if cluster_of(i) == second)
-            for a, b in zip(here, there):
-                counterpart[a], counterpart[b] = b, a
-        for name, inst in assignment.items():
-            if inst is not None and cluster_of(inst) in (first, second):
-                if inst not in counterpart:
-                    return None
-                trial[name] = counterpart[inst]
-        if len({i for i in trial.values() if i is not None}) != len([i for i in trial.values() if i is not None]):
-            return None
-        return trial
-
-    def trial_of(assignment, role, candidate):
-        trial = dict(assignment)
-        if candidate is not None:
-            other = next((r["name"] for r in roles if r["type"] == role["type"] and assignment[r["name"]] == candidate), None)
-            if other:
-                if assignment[role["name"]] is None and not made[other].get("bypass"):
-                    return None
-                trial[other] = assignment[role["name"]]
-        trial[role["name"]] = candidate
-        return trial
-
-    # Moves and swaps while the cost falls, then a seeded anneal that keeps the best placement it meets
-    def descend(assignment, best):
-        improved = True
-        rounds = 0
-        while improved and rounds < 50:
-            improved = False
-            rounds += 1
-            for first, second in itertools.combinations(sorted(clusters), 2):
-                trial = cluster_swap(assignment, first, second)
-                if trial is None:
+    # Moves and swaps while the wire shortens
+    best = wire(assignment)
+    improved = True
+    rounds = 0
+    while improved and rounds < 50:
+        improved = False
+        rounds += 1
+        for role in roles:
+            kind = role["type"]
+            used = {assignment[r["name"]]: r["name"] for r in roles if r["type"] == kind}
+            for candidate in sorted(spares[kind]):
+                if candidate == assignment[role["name"]]:
                     continue
-                value = cost(trial)
-                if value < best - 1e-6:
-                    assignment, best = trial, value
+                trial = dict(assignment)
+                other = used.get(candidate)
+                if other:
+                    trial[other] = assignment[role["name"]]
+                trial[role["name"]] = candidate
+                cost = wire(trial)
+                if cost < best - 1e-6:
+                    assignment, best = trial, cost
+                    used = {assignment[r["name"]]: r["name"] for r in roles if r["type"] == kind}
                     improved = True
-            for role in roles:
-                for candidate in candidates(role):
-                    if candidate == assignment[role["name"]]:
-                        continue
-                    trial = trial_of(assignment, role, candidate)
-                    if trial is None:
-                        continue
-                    value = cost(trial)
-                    if value < best - 1e-6:
-                        assignment, best = trial, value
-                        improved = True
-        return assignment, best
-
-    best = cost(assignment)
-    assignment, best = descend(assignment, best)
-    search = planner.get("search", {})
-    generator = random.Random(search.get("seed", 1))
-    current, current_cost = dict(assignment), best
-    steps = search.get("steps", 0)
-    for step in range(steps):
-        temperature = search.get("start_um", 200.0) * (1.0 - step / steps) + 1.0
-        if generator.random() < 0.05:
-            trial = cluster_swap(current, *generator.sample(sorted(clusters), 2))
-        else:
-            role = generator.choice(roles)
-            candidate = generator.choice(candidates(role))
-            if candidate == current[role["name"]]:
-                continue
-            trial = trial_of(current, role, candidate)
-        if trial is None:
-            continue
-        value = cost(trial)
-        if value < current_cost or generator.random() < math.exp((current_cost - value) / temperature):
-            current, current_cost = trial, value
-            if value < best - 1e-6:
-                assignment, best = dict(trial), value
-    assignment, best = descend(assignment, best)
-    placed = [role for role in roles if assignment[role["name"]] is not None]
-    need = Counter(role["type"] for role in placed)
 
     # Pin moves
     moves = []
+
+    def net_name(signal, role_cluster=None):
+        if signal in made:
+            return signal
+        if signal in ("HI", "LO"):
+            tie = ties[role_cluster]
+            net = layout.net_of.get((tie, signal))
+            return net or f"{tie}_{signal.lower()}"
+        inst, _, pin = signal.rpartition("/")
+        return layout.net_of[(inst, pin)]
+
+    def cluster_of(inst):
+        match = SPARE.match(inst)
+        return f"{match.group(1)}_{match.group(2)}" if match else None
+
+    def nearest_cluster(inst):
+        point = layout.place(inst)
+        return min(sorted(ties), key=lambda cluster: distance(point, layout.place(ties[cluster])))
 
     def move(inst, pin, net, reason):
         old = layout.net_of.get((inst, pin))
@@ -732,9 +424,23 @@ def main():
             return
         moves.append({"instance": inst, "pin": pin, "from": old, "to": net, "reason": reason})
 
-    functional, ties_used = functional_moves(assignment)
-    for inst, pin, net in functional:
-        move(inst, pin, net, "tie" if inst in ties.values() and pin in ("HI", "LO") else "fix")
+    ties_used = set()
+    for role in roles:
+        inst = assignment[role["name"]]
+        cluster = cluster_of(inst)
+        for pin, signal in role["pins"].items():
+            if signal in ("HI", "LO"):
+                ties_used.add((ties[cluster], signal))
+            move(inst, pin, net_name(signal, cluster), "fix")
+        move(inst, OUTPUT_OF[role["type"]], role["output"], "fix")
+    for cell in patch.get("existing", []):
+        cluster = nearest_cluster(cell["instance"])
+        for pin, signal in cell["pins"].items():
+            if signal in ("HI", "LO"):
+                ties_used.add((ties[cluster], signal))
+            move(cell["instance"], pin, net_name(signal, cluster), "fix")
+    for tie, signal in sorted(ties_used):
+        move(tie, signal, layout.net_of.get((tie, signal)) or f"{tie}_{signal.lower()}", "tie")
 
     # Clock and reset of every flip-flop of the fix, spares and kept copies alike
     flops = [(assignment[r["name"]], r["name"], r["domain"], r["letter"], r["type"]) for r in roles if r["kind"] == "flop"]
@@ -763,31 +469,8 @@ def main():
         leaf_choice[inst] = net
         leaf_load[net] += added(net)
 
-    # Reset: the net of the flip-flop's tree and letter with the least wire to it that its driver still carries, with
-    # the pins that earlier flip-flops added counted
-    reset_added = defaultdict(list)
-    reset_options = {}
-    for name, domain in domains.items():
-        for letter, points in domain["reset_pins"].items():
-            reset_options[(name, letter)] = sorted({net for _, net in points})
-
-    def reset_cost(net, inst, pin):
-        point = layout.place(inst)
-        reach = min(distance(point, p) for p, n in domains_points[net])
-        members = [m for m in layout.nets[net] if m[0] != inst] + reset_added[net] + [(inst, pin)]
-        _, _, load, limit = net_figures(net, members)
-        limit = allowed(net, limit)
-        return reach + (penalty * max(0.0, load - limit) if limit is not None else 0.0)
-
-    domains_points = defaultdict(list)
-    for domain in domains.values():
-        for points in domain["reset_pins"].values():
-            for point, net in points:
-                domains_points[net].append((point, net))
-
-    flops = [item for item in flops if item[0] is not None]
     attachments = []
-    for inst, register, domain_name, letter, kind in sorted(flops, key=lambda item: item[1]) + kept:
+    for inst, register, domain_name, letter, kind in flops + kept:
         domain = domains[domain_name]
         point = layout.place(inst)
         reset_pin = "SET_B" if layout.master(inst).endswith("sdfstp_1") else "RESET_B"
@@ -802,8 +485,7 @@ def main():
         if kind is None and current_reset in domain["trees"][letter]:
             reset_net = current_reset
         else:
-            reset_net = min(reset_options[(domain_name, letter)], key=lambda net: reset_cost(net, inst, reset_pin))
-            reset_added[reset_net].append((inst, reset_pin))
+            reset_point, reset_net = nearest(point, domain["reset_pins"][letter])
             move(inst, reset_pin, reset_net, "reset")
         attachments.append({"register": register, "instance": inst, "domain": domain_name, "letter": letter,
                             "clock": clock_net, "reset": reset_net, "reset_pin": reset_pin})
@@ -826,9 +508,8 @@ def main():
 
     # Scan: each spare flip-flop into the link of a chain of its clock tree that adds the least wire. The core chains
     # end within one flip-flop of each other.
+    chains, chain_domains = read_chains(args.chains, layout, domain_of_flop)
     spare_flops = [(inst, register, domain_name) for inst, register, domain_name, _, _ in flops]
-    spare_output = {assignment[r["name"]]: r["output"] for r in roles if r["kind"] == "flop"}
-    base_members = final_members(functional)
     scan = []
     chain_lengths = {}
     final_orders = {chain: list(flops_of_chain) for chain, flops_of_chain in chains.items()}
@@ -862,34 +543,10 @@ def main():
 
         inserted_set = {inst for inst, _, _ in members}
 
-        def link_wire(chain, index, point, order):
+        def link_cost(chain, index, point, order):
             previous, following = order[chain][index - 1], order[chain][index]
             a, b = layout.place(previous), layout.place(following)
             return distance(a, point) + distance(point, b) - distance(a, b)
-
-        # A link's cost is the wire it adds and the load over the limit on the spare's output, which takes the
-        # following scan input, and on the link net, which takes the spare's scan input in its place.
-        def link_cost(chain, index, point, order, inst=None):
-            wire = link_wire(chain, index, point, order)
-            if inst is None or electrical is None:
-                return wire
-            following = order[chain][index]
-            link = layout.net_of[(following, "SCD")]
-            if order[chain][index - 1] in inserted_set:
-                link = spare_output[order[chain][index - 1]]
-            over = 0.0
-            for net, change in ((spare_output[inst], [(following, "SCD")]), (link, [(inst, "SCD")])):
-                items = [m for m in base_members.get(net, layout.nets.get(net, [])) if m != (following, "SCD")] + change
-                _, _, load, limit = net_figures(net, items)
-                limit = allowed(net, limit)
-                if limit is not None:
-                    over += max(0.0, load - limit)
-            return wire + penalty * over
-
-        def best_link(chain, point, order, inst):
-            usable = links(chain, order)
-            shortlist = sorted(usable, key=lambda i: (link_wire(chain, i, point, order), i))[:40]
-            return min(shortlist, key=lambda i: (link_cost(chain, i, point, order, inst), i))
 
         # Each spare's best link in each chain, then the cheapest split between the chains that the balance allows,
         # then the insertions in that split, each into the best link of the order as it then stands
@@ -897,8 +554,7 @@ def main():
         for inst, register, _ in members:
             point = layout.place(inst)
             for chain in domain_chains:
-                index = best_link(chain, point, chains, inst)
-                solo[(inst, chain)] = link_cost(chain, index, point, chains, inst)
+                solo[(inst, chain)] = min(link_cost(chain, index, point, chains) for index in links(chain, chains))
         best_split = None
         for capacity in options:
             for split in itertools.product(domain_chains, repeat=len(members)):
@@ -916,8 +572,8 @@ def main():
         plan = []
         for (inst, register, _), chain in sorted(zip(members, best_split[1]), key=lambda item: item[0][0]):
             point = layout.place(inst)
-            index = best_link(chain, point, order, inst)
-            added = link_wire(chain, index, point, order)
+            index = min(links(chain, order), key=lambda i: (link_cost(chain, i, point, order), i))
+            added = link_cost(chain, index, point, order)
             plan.append((inst, register, chain, order[chain][index - 1], order[chain][index], added))
             order[chain].insert(index, inst)
         best_plan = (sum(item[5] for item in plan), plan, {c: len(order[c]) for c in domain_chains})
@@ -960,29 +616,14 @@ def main():
         merged[key] = item
     moves = [m for m in merged.values() if m["from"] != m["to"]]
 
-    # Load of every net that the moves change, against its driver at the target transition
-    final = final_members([(m["instance"], m["pin"], m["to"]) for m in moves])
-    nets_checked = []
-    for net, items in sorted(final.items()):
-        driver, length, load, limit = net_figures(net, items)
-        if driver is None:
-            continue
-        limit = allowed(net, limit)
-        nets_checked.append({"net": net, "driver": f"{driver[0]}/{driver[1]}", "master": layout.master(driver[0]),
-                             "loads": len(items) - 1, "tree_um": round(length, 1),
-                             "load_ff": None if load is None else round(load, 1),
-                             "limit_ff": None if limit is None else round(limit, 1)})
-    over_limit = [item for item in nets_checked if item["limit_ff"] is not None and item["load_ff"] > item["limit_ff"]]
-    upper_changed = sorted(net for net in final if net in layout.upper)
-
     used = []
-    for role in placed:
+    for role in roles:
         inst = assignment[role["name"]]
         pins = {m["pin"]: m["to"] for m in moves if m["instance"] == inst}
         used.append({"role": role["name"], "kind": role["kind"], "type": role["type"], "instance": inst,
                      "master": layout.master(inst), "cluster": cluster_of(inst), "pins": dict(sorted(pins.items()))})
     register_map = {cell["register"]: cell["instance"] for cell in patch["existing"] if "register" in cell}
-    register_map.update({r["name"]: assignment[r["name"]] for r in placed if r["kind"] == "flop"})
+    register_map.update({r["name"]: assignment[r["name"]] for r in roles if r["kind"] == "flop"})
 
     cut = sorted({m["from"] for m in moves if m["from"]})
     joined = sorted({m["to"] for m in moves})
@@ -993,8 +634,7 @@ def main():
               "cost": round(best, 1), "excluded": excluded, "chains": chain_lengths, "used": used,
               "moves": moves, "attachments": attachments, "scan": scan, "ties": sorted(f"{t}/{s}" for t, s in ties_used),
               "clock_estimate": clock_estimate, "need": dict(sorted(need.items())), "available": dict(sorted(available.items())),
-              "nets_cut": cut, "nets_joined": joined, "loads": nets_checked,
-              "bypassed": sorted(r["name"] for r in roles if assignment[r["name"]] is None),
+              "nets_cut": cut, "nets_joined": joined,
               "new_nets": sorted({m["to"] for m in moves if m["to"] not in layout.nets})}
     json.dump(result, open(args.json, "w"), indent=1)
     json.dump(register_map, open(args.register_map, "w"), indent=1, sort_keys=True)
@@ -1015,10 +655,6 @@ def main():
                   f"reset taps)\n")
         out.write(f"Cost that the planner minimized: {best:.1f} um, the same with each clock tap counted "
                   f"{planner['clock']['tap_weight']:g} times\n")
-        if electrical:
-            out.write(f"Nets over the load that their driver takes at {electrical.target:g} ns: {len(over_limit)}\n")
-        if upper_changed:
-            out.write(f"Changed nets with wiring on met4: {', '.join(upper_changed)}\n")
         out.write("\nSpares of the clusters left out\n")
         for item in excluded:
             out.write(f"{item['instance']:24s} {item['reason']}\n")
@@ -1042,21 +678,8 @@ def main():
         for item in scan:
             out.write(f"{item['register']:32s} chain {item['chain']} between {item['previous']} and {item['following']}, "
                       f"{item['added_um']} um\n")
-        if electrical:
-            out.write(f"\nNet loads (tree of the pins at {electrical.wire_per_um:g} fF/um plus {electrical.wire_fixed:g} fF, "
-                      f"pin capacitance, limit at {electrical.target:g} ns)\n")
-            out.write(f"{'Net':44s} {'Driver':36s} {'Loads':>5s} {'Tree':>7s} {'Load':>6s} {'Limit':>6s}\n")
-            for item in sorted(nets_checked, key=lambda i: -(i["load_ff"] or 0) / (i["limit_ff"] or 1e9)):
-                if item["limit_ff"] is None:
-                    continue
-                flag = "  over" if item["load_ff"] > item["limit_ff"] else ""
-                out.write(f"{item['net']:44s} {item['driver']:36s} {item['loads']:5d} {item['tree_um']:7.1f} "
-                          f"{item['load_ff']:6.1f} {item['limit_ff']:6.1f}{flag}\n")
         out.write(f"\n{len(moves)} pin moves, {len(cut)} nets cut, {len(joined)} nets joined, "
                   f"{len(result['new_nets'])} new nets\n")
-    if electrical:
-        print(f"patch plan: {len(over_limit)} nets over the load limit at {electrical.target:g} ns"
-              + "".join(f"\n  {i['net']} {i['driver']} {i['load_ff']} > {i['limit_ff']} fF" for i in over_limit))
     print(f"patch plan: {len(used)} spares, {len(moves)} pin moves, estimated wire {result['wire_um']:.1f} um, "
           f"cost {best:.1f} um")
 
