@@ -586,9 +586,10 @@ worked the cases by hand and from the kit's Liberty tables, and ran no tool. K1 
      - serious
      - Confirmed on the first layout: the sign-off command counts 130 pins over the 0.5 ns limit at ss (the worst
        3.006 ns at spare_58_0_mux2_1/S) and 8 over the Liberty capacitance limit (105.6 fF against 50.36 fF at
-       spare_49_0_nor2_0/Y). The first metal-only attempt therefore fails. A second plan must hold every net of
-       the fix to its driver's reach, with spare buffers and inverters as repeaters, or show by count that the spares
-       in reach cannot.
+       spare_49_0_nor2_0/Y). A second attempt with a drive model in the planner and repeaters from spares and dead
+       cells of the old logic still left 52 pins over at ss. The count in the plan (Electrical limits and the outcome
+       of the metal-only attempts) shows that the clusters in reach lack the long-reach drivers, so release 1.3 is to
+       be made as an ECO with new cells, which is not yet built.
      - the sign-off command's electrical check on the 1.3 layout (r22)
    * - K2
      - The clock estimate assumes that a leaf keeps its wiring and gains a branch, but the stage routes every leaf
@@ -642,6 +643,17 @@ worked the cases by hand and from the kit's Liberty tables, and ran no tool. K1 
      - minor
      - The plan, the RTL comment and the crossing's reason now give the count of three, of which copy B takes two.
      - by reading
+   * - K8
+     - For the next tapeout: one buf_4 and two inv_2 a cluster cannot carry a triplicated fix whose clusters lie 290
+       to 470 um apart, and no flip-flop part lies within 146 um of the supervisor's and the request's flip-flops.
+     - serious
+     - The plan proposes more long-reach drivers in each gate part, flip-flop parts beside the control flip-flops, and
+       clusters of one domain's control within about 150 um of each other (plan, Electrical limits and the outcome of
+       the metal-only attempts).
+     - the spare-cell check and the planner's drive model on the next spare population
+
+K8 was not one of the reviewer's findings. It follows from K1 and from the two attempts, and is listed here for the
+next spare population.
 
 The review found sound the gate equations against the RTL, the next-state logic against the readout request, the
 polarity of the inverted copies, every copy's reset tree and the count on core tree D, the chain lengths and ends,

@@ -2115,3 +2115,60 @@ The lesson for a later spare population is that a spare counts only if its outpu
 cut without touching the layers above met3. The routing of the release that places the spares should keep a met1
 access point free over every spare output and keep the tie nets below via3, and the spare-cell check should count a
 spare that fails either as missing.
+
+Electrical limits and the outcome of the metal-only attempts
+-------------------------------------------------------------
+
+The plan above keeps the fix's function, its copies and its reset trees, but it does not close the design's
+electrical limits (0.5 ns of transition and the Liberty capacitance limits at every corner). The spares are X1 cells,
+and the clusters that hold them lie 290 to 470 um apart, while the kept copy-A flip-flops lie 146 to 177 um from the
+nearest usable spare anywhere in the layout. From the kit's ss tables, with 0.2 fF for each um of wire, the reach of
+each driver at 0.5 ns is about:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20
+
+   * - Driver
+     - Reach (um)
+   * - nor2_1, xor2_1, o21ai_1, a21oi_1
+     - 40 to 55
+   * - maj3_1, nand2_1, mux2_1
+     - 125 to 150
+   * - sdfrtp_1 (Q)
+     - 155 to 165
+   * - inv_2
+     - 315
+   * - buf_4
+     - 540
+
+Every cluster has one buf_4 and two inv_2, so it can drive at most three nets to another cluster.
+
+The first attempt is the plan above, which minimizes wire alone. Its layout meets every other target of the
+sign-off command, but the electrical check counts 130 pins over the transition limit at ss (the worst 3.006 ns, at
+the select of the raise multiplexer, driven by a nor2_1 over 517 um of wire) and 8 over the capacitance limit (run
+r22). The second attempt gave the planner the drive model above and a cost on every net over its driver's reach,
+with optional buffers from the spares and with dead cells of the old request logic beside copy A (load_slew26084,
+rebuffer4424, u_config_regs._2511_, _4489_ and remap29511) taken as repeaters for copy A's outputs. Its best layout
+still left 52 pins over the limit at ss in the flow's final report, the worst 2.81 ns (run r22).
+
+The count then shows why no arrangement of these clusters can close the limits. The request copies B and C need two
+of the three sdfrtp of a cluster, so neither synchronizer pair of the core side fits beside them, and the copies must
+send ref_vote_error_q_b and _c out of that cluster, take request_next back to copy A's D pin at least 146 um away, and
+either send the pending next state to pending copies that cannot fit there or send the request vote and its
+mismatch term out. That is four nets of 146 um or more from one cluster, against its three long-reach drivers. Cluster
+36 has one more path, through its mux2 into remap29511, but copy A then loses that repeater, and 36's inverters reach
+no other cluster. The count holds for each of the four clusters that can take clk_ref flip-flops (36, 48, 49 and 58).
+With the request copies in two clusters, request_next spans two clusters at least 300 um apart and the acknowledge
+copy B's two sdfstp sit in clusters at least 398 um apart, and each of the arrangements worked through (next state in
+58, in 48, in 49, or each copy beside its synchronizer pair) is short of at least one long-reach driver. That second
+case was worked through by hand for those arrangements, not searched exhaustively.
+
+The spares within reach therefore cannot build this fix within the electrical limits, and release 1.3 is to be made
+as an ECO with new cells on release 1.2's database, as release 1.1 was on release 1.0. That ECO is not yet built.
+
+For the next tapeout, the spare mix should give each cluster more long-reach drivers (two buf_4 and two more inv_2
+in place of an a21oi and an o21ai, for example), place flip-flop parts beside the supervisor's and the vote
+request's flip-flops rather than only within 200 um of a clock leaf, and keep clusters that serve one domain's
+control within about 150 um of each other, so that a triplicated fix can keep each vote and its copies in one
+cluster.
