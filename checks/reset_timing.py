@@ -35,6 +35,7 @@ class Inputs:
         self.openroad = args.openroad
         self.timeout = args.timeout
         self.jobs = args.jobs
+        self.unloaded = set(args.unloaded or [])
         if not self.spef or not self.sdc:
             raise SystemExit("reset timing: give every corner's parasitics (--spef) and every mode's SDC (--sdc)")
 
@@ -124,7 +125,7 @@ def log_errors(log):
     return [line.strip() for line in lines if line.startswith("reset_timing: error:") or MESSAGE.search(line)]
 
 
-def judge(mode, corner, status, log, result):
+def judge(mode, corner, status, log, result, unloaded=()):
     """The session's figures and its failures."""
     where = f"{mode} {corner}"
     failures = [("session", f"{where}: {text}") for text in log_errors(log)]
@@ -149,8 +150,15 @@ def judge(mode, corner, status, log, result):
     for pin, (sync, _) in session.pins.items():
         pins_of[sync].append(pin)
     for sync in session.syncs:
-        if not pins_of[sync]:
+        given = any(sync.startswith(prefix) for prefix in unloaded)
+        if not pins_of[sync] and not given:
             failures.append(("section", f"{where}: {sync} releases no clear or set pin"))
+        if pins_of[sync] and given:
+            failures.append(("section", f"{where}: {sync} releases {len(pins_of[sync])} pins, but is given as "
+                                        f"releasing none"))
+    for prefix in sorted(unloaded):
+        if not any(sync.startswith(prefix) for sync in session.syncs):
+            failures.append(("section", f"{where}: {prefix}, given as releasing no pin, names no synchronizer"))
     if session.untraced:
         failures.append(("untraced", f"{where}: {len(session.untraced)} clear or set pins on no traced reset net "
                                      f"and not tied, first {session.untraced[0]}"))
@@ -348,7 +356,7 @@ def check(inputs, work, modes=None, corners=None, sdc=None, jobs=None):
         runs = {key: pool.submit(run_session, inputs, *key, work, sdc and sdc.get(key[0])) for key in keys}
     sessions, failures = {}, []
     for key in keys:
-        session, session_failures = judge(*key, *runs[key].result())
+        session, session_failures = judge(*key, *runs[key].result(), inputs.unloaded)
         failures += session_failures
         if session is not None:
             sessions[key] = session
@@ -417,6 +425,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each session")
     parser.add_argument("--out", required=True, help="folder for the sessions and reset_timing.rst")
+    parser.add_argument("--unloaded", action="append", metavar="SYNCHRONIZER",
+                        help="a synchronizer (name prefix) that the layout leaves without clear or set pins")
     parser.add_argument("--self-test", metavar="CASES")
     args = parser.parse_args()
     inputs = Inputs(args)
