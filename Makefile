@@ -321,13 +321,14 @@ eco3_check_vars = final_def=$(ECO3_DIR)/final.def final_gds=$(ECO3_DIR)/final.gd
 	  --estimate $(ECO3_DIR)/plan/used_spares.json" \
 	RESET_TREE_ARGS="--register-map $(ECO3_DIR)/plan/register_map.json" \
 	RESET_TIMING_DEF=$(ECO3_DIR)/final.def RESET_TIMING_PARASITICS=$(SIGNOFF_OUT)/eco3_full/parasitics \
-	RESET_TIMING_OUT=$(ECO3_DIR)/reset_timing \
+	RESET_TIMING_OUT=$(ECO3_DIR)/reset_timing RESET_TIMING_ARGS="--unloaded u_reset_ref.u_sync_d." \
 	SPARE_DEF=$(ECO3_DIR)/final.def SPARE_USED=$(ECO3_DIR)/plan/used_spares.json SPARE_REPORT=$(ECO3_DIR)/spare_cells.txt \
 	SIM_RTL_FILES="$(wildcard $(eco3_src)/rtl/*.sv)" SIM_SYNTH_NETLIST=$(ECO3_DIR)/synth.v \
 	SIM_FINAL_NETLIST=$(eco3_final_netlist) SIM_SCAN_CHAINS=$(eco3_stage_reports)/scan_chains.txt \
 	NETLIST_SIM_BUILD=$(ECO3_DIR)/netlist_sims
 eco3_own_checks = utilization-check notch-check reset-tree-check reset-tree-self-test clock-tree-check \
 	clock-tree-self-test scan-shift four-state reset-timing spare-check spare-check-self-test
+eco3_netlist_self_tests = reset-timing-unloaded-self-test
 eco3_netlist_checks = restart-record-final-eco3 upset-record-final-eco3 upset-window-final-eco3 vote-count-eco3 \
 	vote-count-release12 release10-unchanged release11-unchanged release12-unchanged release12-unchanged-self-test
 
@@ -336,7 +337,24 @@ eco3-signoff-run:
 
 eco3-own-checks:
 	$(MAKE) -k $(eco3_check_vars) $(eco3_own_checks)
-	$(MAKE) -k $(eco3_netlist_checks)
+	$(MAKE) -k $(eco3_netlist_checks) $(eco3_netlist_self_tests)
+
+# Release 1.3 moves every clear of ref tree D to tree A, so the reset-timing check is told that u_reset_ref.u_sync_d
+# releases no pin. On release 1.2's layout, where it still does, the same setting must fail.
+reset-timing-unloaded-self-test:
+	@mkdir -p $(ECO3_DIR)
+	@$(MAKE) --no-print-directory RESET_TIMING_DEF=$(ECO2_DIR)/final.def \
+	  RESET_TIMING_PARASITICS=$(SIGNOFF_OUT)/eco2_full/parasitics RESET_TIMING_CORNERS=ss_100C_1v60 \
+	  RESET_TIMING_OUT=$(ECO3_DIR)/reset_timing_unloaded_self_test RESET_TIMING_ARGS="--unloaded u_reset_ref.u_sync_d." \
+	  reset-timing > $(ECO3_DIR)/reset_timing_unloaded_self_test.log 2>&1; \
+	status=$$?; \
+	if [ $$status != 0 ] && grep -q "u_reset_ref.u_sync_d.* pins, but is given as releasing none" \
+	  $(ECO3_DIR)/reset_timing_unloaded_self_test.log; then \
+	  echo "reset timing unloaded self-test: PASS (release 1.2's ref tree D fails the setting)"; \
+	else \
+	  echo "reset timing unloaded self-test: FAIL (exit $$status, see $(ECO3_DIR)/reset_timing_unloaded_self_test.log)"; \
+	  exit 1; \
+	fi
 
 # Release 1.3 after release 1.2: the metal-only ECO on the rebuilt 1.2 database, its hand-off views, its sign-off run
 # and the own checks on its layout and netlists
@@ -351,7 +369,7 @@ eco3_records = RESTART_SRC=$(ECO3_DIR)/src RESTART_DESIGN_JSON=$(ECO3_DIR)/desig
 	UPSET_SRC=$(ECO3_DIR)/src UPSET_DESIGN_JSON=$(ECO3_DIR)/design.json UPSET_BUILD=$(ECO3_DIR)/upset \
 	UPSET_SYNTH=$(ECO3_DIR)/synth.v UPSET_FINAL=$(eco3_final_netlist)
 
-.PHONY: eco3-design eco3-signoff eco3-signoff-run eco3-own-checks restart-record-final-eco3 upset-record-final-eco3 \
+.PHONY: eco3-design eco3-signoff eco3-signoff-run eco3-own-checks reset-timing-unloaded-self-test restart-record-final-eco3 upset-record-final-eco3 \
 	upset-window-final-eco3
 
 restart-record-final-eco3 upset-record-final-eco3 upset-window-final-eco3: %-final-eco3: eco3-sources
