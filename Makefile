@@ -312,13 +312,11 @@ eco3-design: eco3-sources
 # each leaf that gained a flip-flop against release 1.2's layout and the plan's estimate.
 eco3_final_netlist = $(BUILD_DIR)/results/sky130hd/loess_tpg/eco3/6_final.v
 eco3_stage_reports = $(BUILD_DIR)/reports/sky130hd/loess_tpg/eco3
-eco3_corners = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 eco3_check_vars = final_def=$(ECO3_DIR)/final.def final_gds=$(ECO3_DIR)/final.gds FLOORPLAN_CHECK_ARGS="--chain-balance 1" \
 	CLOCK_TREE_DEF=$(ECO3_DIR)/final.def CLOCK_TREE_PARASITICS=$(SIGNOFF_OUT)/eco3_full/parasitics \
 	CLOCK_TREE_OUT=$(ECO3_DIR)/clock_tree \
-	CLOCK_TREE_REFERENCE_ARGS="--reference-def $(ECO2_DIR)/final.def \
-	  $(foreach corner,$(eco3_corners),--reference-spef $(corner)=$(SIGNOFF_OUT)/eco2_full/parasitics/$(corner).spef) \
-	  --estimate $(ECO3_DIR)/plan/used_spares.json" \
+	CLOCK_TREE_REFERENCE_DEF=$(ECO2_DIR)/final.def CLOCK_TREE_REFERENCE_PARASITICS=$(SIGNOFF_OUT)/eco2_full/parasitics \
+	CLOCK_TREE_ESTIMATE=$(ECO3_DIR)/plan/used_spares.json \
 	RESET_TREE_ARGS="--register-map $(ECO3_DIR)/plan/register_map.json" \
 	RESET_TIMING_DEF=$(ECO3_DIR)/final.def RESET_TIMING_PARASITICS=$(SIGNOFF_OUT)/eco3_full/parasitics \
 	RESET_TIMING_OUT=$(ECO3_DIR)/reset_timing RESET_TIMING_ARGS="--unloaded u_reset_ref.u_sync_d." \
