@@ -389,7 +389,8 @@ stay the reference for the block. The README says which run the views come from.
 Open points
 ===========
 
-Each figure below names its run. r17 is the release run of release 1.0 and r21 that of release 1.2.
+Each figure below names its run. r17 is the release run of release 1.0 and r21 that of release 1.2. r22 built the
+first metal-only layout of release 1.3, which is not released.
 
 .. list-table::
    :header-rows: 1
@@ -435,17 +436,31 @@ Each figure below names its run. r17 is the release run of release 1.0 and r21 t
    * - Capture cycles (scan_mode = 1, scan_en = 0) are timed in neither mode
      -
      -
-   * - A spare flip-flop joined to a clock leaf moves that leaf's arrival; the plan's estimate (about 1.1 ps for each
-       fF of wire and pin at ss) has not been tried on a fixed layout, and a fix must run the clock-tree check
-     - about 20 ps at 70 um, 60 ps for three copies on one leaf, against 0.151 ns of skew margin
-     - plan
+   * - A spare flip-flop joined to a clock leaf moves that leaf's arrival by more than the plan's estimate (about
+       1.1 ps for each fF of wire and pin at ss) gives. The estimate leaves out the coupling of the new nets onto the
+       clock trunk, the wire of a leaf routed again whole, and the clkinv_8 drivers of the clk_ref leaves, and a fix
+       must run the clock-tree check with its leaf comparison.
+     - on the 1.3 metal-only layout, 40.0 ps on average at ss against 23.7 ps estimated over 15 leaves; skew 0.449 ns
+       and insertion delay 3.203 ns stay within their limits
+     - r22
    * - Few clusters with spare flip-flops lie near all three core reset trees A, B and C, or near the clk_ro and
        clk_ref trees (section Spare cells)
      - 15 of 34, and 4 of 34
      - r21
-   * - The spare cells' stuck-at faults cannot be tested, and the spare flip-flops are in no chain
-     - 1,158 spare cells
-     - r21
+   * - The spare cells' stuck-at faults cannot be tested, and the unused spare flip-flops are in no chain
+     - 1,158 spare cells in release 1.2; 1,116 left unused in the metal-only layout of release 1.3, whose 15 used
+       spare flip-flops joined the chains
+     - r21, r22
+   * - Release 1.3 as a metal-only ECO misses the transition and capacitance limits. The spares are X1 cells in
+       clusters 290 to 470 um apart, and the count shows that the clusters in reach lack the long-reach drivers
+       (plan, Electrical limits and the outcome of the metal-only attempts). Release 1.3 is to be made with new cells.
+     - 130 pins over 0.5 ns at ss, worst 3.006 ns; 8 over the capacitance limit
+     - r22
+   * - A request of either vote request whose synchronizer copies split by one core edge and are frozen by a clk_core
+       stop, followed by an upset of one second stage and a second disagreement in the stop, counts once for two
+       (review K3)
+     -
+     - by reading
    * - The bunch counter counts the first half of a crossing cut by a stop. It matters only while the bunch number
        is flagged as unsynchronized, until the next BC0.
      -

@@ -2144,8 +2144,8 @@ each driver at 0.5 ns is about:
 
 Every cluster has one buf_4 and two inv_2, so it can drive at most three nets to another cluster.
 
-The first attempt is the plan above, which minimizes wire alone. Its layout meets every other target of the
-sign-off command, but the electrical check counts 130 pins over the transition limit at ss (the worst 3.006 ns, at
+The first attempt is the plan above, which minimizes wire alone. Its layout passes every other check of the
+sign-off command but the record, which waits for a layout of release 1.3 that passes. The electrical check counts 130 pins over the transition limit at ss (the worst 3.006 ns, at
 the select of the raise multiplexer, driven by a nor2_1 over 517 um of wire) and 8 over the capacitance limit (run
 r22). The second attempt gave the planner the drive model above and a cost on every net over its driver's reach,
 with optional buffers from the spares and with dead cells of the old request logic beside copy A (load_slew26084,

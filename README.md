@@ -22,14 +22,17 @@ of spare cells and the vote request's flip-flops in the scan chains.
 | 1.0 | 82d48e5 (layout and checks from 410c206) | the design as signed off first | SIGNOFF PASS with the release bars, r17 (clean checkout of 410c206); rebuilt unchanged and passed again in r19 and r21 |
 | 1.1 | e48960a | a functional ECO on the final database of 1.0, so that CNT_VOTE counts every readout vote disagreement | SIGNOFF PASS with the release bars, r19 (clean checkout of e48960a); rebuilt unchanged and passed again in r21 |
 | 1.2 | 0b86936 | an ECO on the final database of 1.1 with its function: 1,158 spare cells in 64 clusters for metal-only fixes, and every functional flip-flop in a scan chain | SIGNOFF PASS with the release bars, r21 (clean checkout of 0b86936) |
+| 1.3 | not released | the supervisor's vote request in three copies, attempted as a metal-only ECO on the final database of 1.2 with its spare cells | not signed off: the metal-only layout misses the transition and capacitance limits (r22), and the count shows that the spares in reach cannot close them; the ECO with new cells that follows is not built |
 
 A tag does not travel with every clone, so the releases are named here by their commits. The commits after 0b86936
-add only the records of r21 and the documents that name it. Release 1.0 keeps its RTL (`rtl/`), testbench (`tb/`)
+change nothing that releases 1.0 to 1.2 are built from. They add release 1.3's patches, ECO stage, checks and
+records. Release 1.0 keeps its RTL (`rtl/`), testbench (`tb/`)
 and flow settings and scripts as they are, and `make` still rebuilds its database. Release 1.1 is built from them by
 the patches in `eco/` and a scripted ECO on the routed database (records r18 and r19), and release 1.2 by a second
 scripted ECO on 1.1's routed database (records r20 and r21). In r21 the final DEF and netlist of 1.0 hash to r17's
-and those of 1.1 to r19's (`runs/release10_hashes.txt`, `runs/release11_hashes.txt`, own checks
-`release10-unchanged` and `release11-unchanged`).
+and those of 1.1 to r19's, and in r22 all three rebuilt to the same hashes again, with 1.2's DEF equal to r21's
+(`runs/release10_hashes.txt`, `runs/release11_hashes.txt`, `runs/release12_hashes.txt`, own checks
+`release10-unchanged`, `release11-unchanged` and `release12-unchanged`).
 
 In release 1.0 a readout vote disagreement reached CNT_VOTE through a plain synchronizer on the gated core clock, so
 one that came and went while the core gate was closed was not counted. Release 1.1 raises a request, held in three
@@ -46,6 +49,19 @@ are scan flip-flops in the chains, whose six core chains stay equal within one f
 review (review table, J1 to J8). Its two serious findings and two more from the sign-off command were dealt with
 before the layout was final.
 
+Release 1.3 is to hold the supervisor's vote request (clk_ref to clk_core) in three copies with voted feedback, as
+1.1 did for the readout's, so that an upset of any one flip-flop of the request neither adds nor drops a count. Its
+RTL is a second patch (`eco/rtl_release13.patch`) with its testbench cases (`eco/bench_release13.patch`), and the
+interface specification (CNT_VOTE) describes it. It was made first as a metal-only ECO: 42 spare cells wired in
+metal and vias on release 1.2's database, every layer from via3 up unchanged but one reset net's (plan, Fix of
+release 1.3). That layout passes every check of the sign-off command but the electrical one (and the record, which waits for a
+layout that passes): the X1 spares drive nets
+between clusters 290 to 470 um apart, and 130 pins exceed the 0.5 ns transition limit at ss. A second attempt with a
+drive model and repeaters still left 52, and the count in the plan shows that the clusters in reach lack the
+long-reach drivers (review K1 and K8). Release 1.3 is therefore to be made as an ECO with new cells on 1.2's
+database, as 1.1 was on 1.0, and that ECO is not built yet. The review of the change also found a case that still
+drops a count (K3), open for both requests.
+
 ## Status
 
 `make signoff` from a clean checkout of 0b86936 (run r21, 194 minutes on 8 threads) rebuilt release 1.0 to GDS and its
@@ -53,6 +69,12 @@ hand-off views and ran the sign-off command on it with the release bars, then bu
 release 1.2 by its ECO on 1.1's final database, each with its hand-off views read back, the sign-off command with
 the release bars and the own checks on its layout and netlists. All three gave SIGNOFF PASS, and every own check and
 self-test passed. All three releases are signed off.
+
+Release 1.3 is not signed off. In r22 releases 1.0 to 1.2 rebuilt from a clean build folder to the hashes of their
+release runs, and the first metal-only layout of 1.3 went through the sign-off command, which failed it on the
+electrical check alone, and through the own checks (table below). `make signoff` now runs the four releases' checks
+side by side, each in a lane of its own while the later layouts build, but it has not been run from a clean checkout
+since r21: it fails while release 1.3 misses its limits.
 
 The 1.2 ECO added 1,393 cells (1,158 spare cells and 235 tie cells), swapped 22 flip-flops for scan flip-flops (the
 frozen comparison counts them as resized, 17 of them also moved, by up to 24 um), removed none and moved no other
@@ -97,6 +119,35 @@ so their timing at ss and ff and their power are estimates (with a 10% derate on
 Release 1.0's own table stands in `runs/r17_release.rst` and release 1.1's in the README of e48960a and
 `runs/r19_release11.rst`; their figures are unchanged in r21.
 
+## Targets on the first metal-only layout of release 1.3
+
+Figures from r22 on the layout built from a23e079 (the later commits up to 3336270 change no pin move and no
+synthesized gate), from the sign-off command and the own checks. The layout is not signed off.
+
+| Target | Specification | Measured, release 1.3 metal-only layout | Met |
+|---|---|---|---|
+| Layers changed | metal and vias only, base layers kept | li1, mcon, met1, via, met2, via2 and met3 on 141 nets; via3 and met4 only where net20608's old wiring was removed; via4 and met5 unchanged; no cell added, removed, moved or resized (frozen comparison with 1.2's DEF, 11 of 11) | yes |
+| Cell area (the ECO's goal) | at most 1.2's 674,744.64 um2 | 674,744.63 um2, no cell added, removed, moved or resized | yes |
+| Setup at ss, every mode | no negative slack | +1.451 ns func (clk_core 12.475 ns), +2.079 ns shift | yes |
+| Hold at ss and ff, every mode | no negative slack | +0.081 ns at ff in both modes, +0.295 ns at ss | yes |
+| Transition and capacitance | 0.5 ns, Liberty limits, every corner | 130 pins over at ss (worst 3.006 ns), 48 at tt, 29 at ff; 8 over capacitance at ss (worst 105.6 fF against 50.36 fF) | no |
+| Recovery and removal | every corner, every reset net, no exception | 6,908 reset-tree pins timed in func and shift at ss, tt and ff, no exception matching one; worst recovery +3.557 ns (clk_core, ss), worst removal +0.081 ns (clk_ro, ff); ref tree D releases no pin in 1.3 | yes |
+| Skew, per domain and in shift | 0.6 ns at every corner | 0.449 ns worst (clk_core in func and clk_scan in shift, at ss); clk_ref 0.154 ns, up from 0.082 ns in 1.2 | yes |
+| Insertion delay | 3.5 ns at every corner | 3.203 ns worst (clk_scan at ss); clk_core 3.152 ns, up from 3.141 ns | yes |
+| Leaf shift against the plan's estimate | estimate before the layout | the 15 leaves that gained a spare moved by 40.0 ps on average at ss against 23.7 ps estimated; 11 exceed the estimate plus the check's margin at ss, 5 at tt, none at ff | no |
+| Utilization on the L | 46% | 46.26% (3.598 of 7.778 mm2) | yes |
+| Static IR drop | 3% per rail | 0.58% (10.5 mV at tt) | yes |
+| DRC, LVS | clean | 0 DRC violations, LVS matches | yes |
+| Routing, antennas | clean, met1 to met4 | routing check passed, 0 antenna violations | yes |
+| Scan | every functional flip-flop in a chain, core chains within one flip-flop | 9,032 flip-flops in 8 chains (1,463 five times and 1,462 on clk_core, 139 on clk_ro, 116 on clk_ref); the 15 used spare flip-flops joined them; shift passes through every chain of the final netlist | yes |
+| Four-state | no control output unknown after reset | passes on the 1.3 RTL and both netlists | yes |
+| Reset trees A, B, C | share no cell | passes, with the 21 copies of the request on their own trees by the register map and the count on core tree D | yes |
+| Supervisor request cases (the ECO's own target) | no miscount | 262 vote-count cases, 0 miscounts on the 1.3 RTL, synthesized and final netlists; release 1.2's final netlist miscounts all 27 named cases (`vote-count-eco3`, `vote-count-release12`); the sign-off bench cannot run them, so the own check stands in | yes |
+| Missed vote disagreements (1.1's goal) | 0 | 0 in the sign-off bench | yes |
+| Restart record, upset record, window case | as for 1.2 | pass on the 1.3 final netlist | yes |
+| Spare cells | used spares as planned, the rest as in 1.2 | 42 used as the plan says, 1,116 unused and tied; the spare-cell check passes with its 31 self-test cases | yes |
+| Equivalence | final netlist equal to the synthesized 1.3 netlist | proved (6 of 6) | yes |
+
 ## What is closed and what is open
 
 Closed:
@@ -111,17 +162,35 @@ Closed:
 - The vote-count, restart and upset records of release 1.1 pass on the 1.2 netlist.
 - The items closed for releases 1.0 and 1.1 (README of e48960a) hold for all three in r21, whose sign-off runs and
   own checks repeated them on each layout.
+- Releases 1.0, 1.1 and 1.2 rebuild unchanged: in r22 their final DEFs and netlists hash as in their release runs.
+- Release 1.3's function: the RTL patch, the interface specification (CNT_VOTE), the supervisor cases of the
+  vote-count bench on the 1.3 RTL and both netlists, each seen to fail on release 1.2's netlist, and the
+  restart, upset and window records on the 1.3 netlist (r22).
+- The spare-cell, reset-tree, reset-timing and clock-tree checks take an ECO's used spares, register map and
+  unloaded trees, each with self-test cases of its own; the floorplan and clock-tree exclusions of 1.2's spares have
+  their own self-test cases.
 
 Open:
-- A spare flip-flop clocked from a leaf moves that leaf by about 1.1 ps for each fF of wire and pin, about 20 ps at
-  70 um (plan, Using a spare flip-flop). Three copies on one leaf would take about 60 ps of the 0.151 ns skew margin,
-  and the three clusters that serve the isolated flip-flops of the middle channel lie up to 200 um from a leaf. A fix
-  must run the clock-tree check; the estimate has not been tried on a fixed layout.
+- Release 1.3 is not built as it will be released. Its metal-only layout misses the transition and capacitance
+  limits (130 pins over 0.5 ns at ss, `signoff/pending`), a second metal-only attempt left 52, and the count shows
+  that the spares in reach cannot close them (plan, Electrical limits and the outcome of the metal-only attempts;
+  review K1 and K8). It is to be made as an ECO with new cells on release 1.2's database. `make signoff` of the four
+  releases from a clean checkout has not been run.
+- One upset of a request synchronizer's second stage, with the copies split by one core edge and frozen by a clk_core
+  stop and a second disagreement in the stop, counts once for two, in both vote requests (review K3,
+  `signoff/pending`). The scan-enable net shared by acknowledge copies B and C in chain 7 of the metal-only layout is
+  a single point (review K4).
+- The plan's estimate of a leaf's shift (plan, Using a spare flip-flop) is low at ss, and is corrected by the
+  measurement: on the 1.3 metal-only layout the 15 leaves that gained a spare moved by 40.0 ps on average against
+  23.7 ps estimated (1.69 times at ss, 1.04 at tt, 0.65 at ff), and the clock-tree check fails 11 of them at ss on
+  its rule (estimate plus the larger of 10 ps and half the estimate). The method leaves out the coupling of the new
+  nets onto the clock trunk (a median of +11 ps on every clk_core sink), the wire of a leaf routed again whole, and
+  the clkinv_8 drivers of the clk_ref leaves. Skew and insertion delay stay within their limits.
 - Only 15 of the 34 clusters with spare flip-flops lie within 300 um of all three core reset trees A, B and C, and
   only 4 are near the clk_ro and clk_ref trees (integration notes, Spare cells), so a triplicated fix, or one in the
   readout or ref domain, has few clusters to use.
-- The spare cells' stuck-at faults cannot be tested, as with any spare population; the spare flip-flops are in no
-  chain.
+- The spare cells' stuck-at faults cannot be tested, as with any spare population; the unused spare flip-flops are
+  in no chain.
 - The cells of a cluster lie within 60 um of its mean, so the copies of a spare triplicated register can lie up to
   120 um apart (70 um at most in this layout), and a flip-flop's tie cell up to 52 um from it.
 - The two gate-control mutants of 1.0 still count as survivors in the sign-off command's mutant run, for all three
@@ -144,8 +213,8 @@ The test command is `make ci`. It runs, from a clean checkout:
 
 1. `signoff run signoff/loess_tpg.toml --only lock,design,bench,mutants,coverage` (the testbench, its coverage and
    its mutants on the RTL), the same for release 1.1 on the patched sources (`make eco-bench`,
-   `signoff/loess_tpg_eco1.toml`), and the lock and design checks of release 1.2 (`make eco2-design`,
-   `signoff/loess_tpg_eco2.toml`),
+   `signoff/loess_tpg_eco1.toml`), and the lock and design checks of releases 1.2 and 1.3 (`make eco2-design`,
+   `make eco3-design`, `signoff/loess_tpg_eco2.toml`, `signoff/loess_tpg_eco3.toml`),
 2. the event-path unit testbench (`make unit-tests`),
 3. synthesis and the layout flow through placement (`make flow-place`),
 4. equivalence of the placed netlist to the RTL (`make equivalence`),
@@ -156,16 +225,18 @@ The test command is `make ci`. It runs, from a clean checkout:
 
 CI took 18 minutes on 6 threads on a clean clone of 88e5f7a.
 
-`make signoff` (outside CI, 194 minutes on 8 threads) rebuilds release 1.0 from a clean checkout to GDS,
-builds and reads back its hand-off views, runs the whole sign-off command with the release bars into
-`build/signoff/full`, then the project's own checks and their self-tests. It then builds release 1.1 (`make
-eco-final`: the patched sources, their synthesis, the ECO stage on 1.0's final database as the flow variant `eco1`,
-its final report and GDS), builds and reads back its hand-off views, runs `signoff/loess_tpg_eco1.toml` with the
-release bars into `build/signoff/eco1_full`, and runs the own checks on the ECO's layout and netlists (`make
-eco-own-checks`). Last it builds release 1.2 (`make eco2-final`: the spare plan from 1.1's final DEF, the ECO stage
-on 1.1's final database as the flow variant `eco2`, its final report and GDS), builds and reads back its hand-off
-views, runs `signoff/loess_tpg_eco2.toml` with the release bars into `build/signoff/eco2_full`, and runs the own
-checks on its layout and netlist (`make eco2-own-checks`). The own checks:
+`make signoff` (outside CI) rebuilds release 1.0 from a clean checkout to GDS at `NUM_CORES` threads. It then runs
+each release's checks in a lane of its own at `SIGNOFF_LANE_CORES` threads (default 3), while the later releases'
+layouts build one after the other at `NUM_CORES`: release 1.1 (`make eco-final`: the patched sources, their
+synthesis, the ECO stage on 1.0's final database as the flow variant `eco1`), release 1.2 (`make eco2-final`: the
+spare plan and the ECO stage on 1.1's final database as `eco2`) and release 1.3 (`make eco3-synth eco3-final`: the
+sources patched again, their synthesis, the spare plan and the metal-only stage on 1.2's final database as `eco3`).
+A lane builds and reads back its release's hand-off views, runs its sign-off configuration with the release bars
+into `build/signoff/full`, `eco1_full`, `eco2_full` or `eco3_full`, and runs the own checks on its layout and
+netlists (`own-checks` and `own-self-tests`, `eco-own-checks`, `eco2-own-checks`, `eco3-own-checks`). Release 1.3's
+clock-tree check compares with release 1.2's extracted layout, so its own checks wait for the 1.2 sign-off run. Each
+lane's log and exit status stand in `build/signoff/lanes`. r21 ran the three earlier releases one after the other in
+194 minutes on 8 threads; the lanes have not yet been timed from a clean checkout. The own checks:
 
 | Target | What it checks |
 |---|---|
@@ -187,11 +258,18 @@ checks on its layout and netlist (`make eco2-own-checks`). The own checks:
 | `spare-check` | release 1.2's spare cells against the plan: count by type, cluster and region, ties, open outputs, no spare on a clock, reset or scan net, the distance rules; and each cluster's distance to every tree |
 | `chain-balance-self-test` | the floorplan check's chain balance rule (`--chain-balance 1`, used for release 1.2) fails on release 1.1's chains |
 | `restart-record-final-eco2`, `upset-record-final-eco2`, `upset-window-final-eco2`, `vote-count-final-eco2` | release 1.1's records and vote-count cases on the 1.2 netlist |
+| `vote-count-eco3`, `vote-count-release12` | the vote-count cases with the supervisor request's, on the 1.3 RTL and both netlists (the final one through the ECO's register map), and on release 1.2's netlist, where each named case must miscount |
+| `restart-record-final-eco3`, `upset-record-final-eco3`, `upset-window-final-eco3` | the records on the 1.3 netlist with the 1.3 sources |
+| `reset-timing-unloaded-self-test` | the reset-timing setting of release 1.3 (ref tree D releases no pin) fails on release 1.2's layout |
+| `release12-unchanged` | the rebuilt final DEF and netlist of release 1.2 against the hashes of `runs/release12_hashes.txt` |
 
 On release 1.1, `eco-own-checks` runs the checks of the first table from `utilization-check` to `reset-timing` on the
 ECO's DEF, GDS and netlists, then the vote-count and `-eco1` targets. On release 1.2, `eco2-own-checks` runs the same
 checks on its DEF, GDS and netlist (with the chain balance rule), the spare-cell check and its self-test, the
-`-eco2` targets and the rebuild checks of releases 1.0 and 1.1.
+`-eco2` targets and the rebuild checks of releases 1.0 and 1.1. On release 1.3, `eco3-own-checks` runs the same
+layout checks with the used-spare list (`spare-check`), the register map (`reset-tree-check`), the leaf comparison
+with release 1.2 (`clock-tree-check`) and ref tree D given as unloaded (`reset-timing`), with their self-tests, then
+the `-eco3` targets, the 1.3 vote-count cases and the rebuild checks of releases 1.0 to 1.2.
 
 Other targets: `make model` (protocol models, outside CI), `make bench`, `make synth`, `make flow-floorplan`,
 `make flow-cts`, `make flow-route`, `make flow-final`, `make handoff` (GDS, LEF, Liberty, netlist, SPEF and SDC for
@@ -203,7 +281,8 @@ eco-synth`, `make eco-layout`, `make eco-final`, `make eco-handoff-update` (copi
 stage's report), `make restart-record-document-eco1`, and for release 1.2 `make eco2-plan`, `make eco2-layout`, `make
 eco2-final`, `make eco2-handoff-update` (copies the 1.2 views into `handoff/eco2/`), `make eco2-frozen-update` (the
 moved swapped flip-flops from the stage's report) and `make spare-table` (the spare-cell tables of the integration
-notes). Build output goes to `build/`. `NUM_CORES` sets the thread
+notes), and for release 1.3 `make eco3-sources`, `make eco3-synth`, `make eco3-plan`, `make eco3-layout`, `make
+eco3-final` and `make eco3-handoff-update` (copies the 1.3 views into `handoff/eco3/`). Build output goes to `build/`. `NUM_CORES` sets the thread
 count (default 4).
 
 The project needs the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with the sky130hd platform,
@@ -222,9 +301,9 @@ equivalence tools, their versions and which step each runs are listed in `tools/
 | `tools/` | tool calls, synthesis script, tool notes |
 | `checks/` | the project's own layout checks and the layout picture |
 | `model/` | protocol models of the event path |
-| `eco/` | release 1.1: the RTL patch, the test patches and the script that describes the patched sources (release 1.2 has no RTL change) |
-| `signoff/` | sign-off configurations of the three releases, the locked limits, the IR-drop feed points and the ECOs' frozen comparisons |
-| `handoff/` | LEF abstract and Liberty views for chip integration, generated by `make handoff-update`; release 1.1's in `handoff/eco1/`, release 1.2's in `handoff/eco2/` |
+| `eco/` | release 1.1: the RTL patch, the test patches and the script that describes the patched sources (release 1.2 has no RTL change); release 1.3: its RTL and testbench patches |
+| `signoff/` | sign-off configurations of the four releases, the locked limits, the IR-drop feed points and the ECOs' frozen comparisons |
+| `handoff/` | LEF abstract and Liberty views for chip integration, generated by `make handoff-update`; release 1.1's in `handoff/eco1/`, release 1.2's in `handoff/eco2/`, release 1.3's metal-only layout's in `handoff/eco3/` |
 | `doc/` | specification (`plan.rst`), interface, integration notes, design review |
 | `runs/` | run table, records and the recorded sign-off figures |
 | `tests/cases/` | test inputs written by the project |
