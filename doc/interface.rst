@@ -380,6 +380,12 @@ The table gives the count of one upset with no other request or acknowledge up, 
      - One, at the third core edge after the upset.
    * - One upset of a synchronizer stage of the request or the acknowledge
      - None. The vote of the other two copies holds.
+   * - The request synchronizer's copies split by one core edge and frozen by a clk_core stop (second stages 1, 1,
+       0), the request acknowledged and fallen, a new disagreement in the stop, and one upset of the second stage of
+       copy A
+     - One for the two disagreements. The upset drops the acknowledge vote, so the pending flag raises the next
+       request before the core side has counted the first, and at the restart the two count once. This is a known
+       fault of the scheme, not yet fixed.
    * - Two or more disagreements within one handshake
      - Two at most, one for the request and one for the pending flag.
 
@@ -471,6 +477,12 @@ otherwise.
      - One, at the third core edge after the upset.
    * - One upset of a synchronizer stage of the request or the acknowledge
      - None. The vote of the other two copies holds.
+   * - The request synchronizer's copies split by one core edge and frozen by a clk_core stop (second stages 1, 1,
+       0), the request acknowledged and fallen, a new disagreement in the stop, and one upset of the second stage of
+       copy A
+     - One for the two disagreements. The upset drops the acknowledge vote, so the pending flag raises the next
+       request before the core side has counted the first, and at the restart the two count once. This is a known
+       fault of the scheme, not yet fixed.
    * - Two or more disagreements within one handshake
      - Two at most, one for the request and one for the pending flag.
 
