@@ -13,7 +13,8 @@ The picture shows the routed layout of release 1.2 (run r21) on the frozen outli
 flip-flops blue, SRAM pin drivers orange, spare-cell clusters yellow, clock roots and reset synchronizers at the inner
 corner; fill cells left out). It is drawn by `checks/layout_picture.py` from the final DEF. Release 1.1 differs from
 release 1.0 by 51 cells added and 3 removed beside the inner corner, and release 1.2 from release 1.1 by 64 clusters
-of spare cells and the vote request's flip-flops in the scan chains.
+of spare cells and the vote request's flip-flops in the scan chains. The metal-only layout of release 1.3, with its
+42 used spares marked, is drawn in the record of r22.
 
 ## Releases
 
@@ -54,9 +55,9 @@ Release 1.3 is to hold the supervisor's vote request (clk_ref to clk_core) in th
 RTL is a second patch (`eco/rtl_release13.patch`) with its testbench cases (`eco/bench_release13.patch`), and the
 interface specification (CNT_VOTE) describes it. It was made first as a metal-only ECO: 42 spare cells wired in
 metal and vias on release 1.2's database, every layer from via3 up unchanged but one reset net's (plan, Fix of
-release 1.3). That layout passes every check of the sign-off command but the electrical one (and the record, which waits for a
-layout that passes): the X1 spares drive nets
-between clusters 290 to 470 um apart, and 130 pins exceed the 0.5 ns transition limit at ss. A second attempt with a
+release 1.3). That layout passes every check of the sign-off command but the electrical one, and the record, which
+waits for a layout that passes. The X1 spares drive nets between clusters 290 to 470 um apart, and 130 pins exceed
+the 0.5 ns transition limit at ss. A second attempt with a
 drive model and repeaters still left 52, and the count in the plan shows that the clusters in reach lack the
 long-reach drivers (review K1 and K8). Release 1.3 is therefore to be made as an ECO with new cells on 1.2's
 database, as 1.1 was on 1.0, and that ECO is not built yet. The review of the change also found a case that still
@@ -72,7 +73,8 @@ self-test passed. All three releases are signed off.
 
 Release 1.3 is not signed off. In r22 releases 1.0 to 1.2 rebuilt from a clean build folder to the hashes of their
 release runs, and the first metal-only layout of 1.3 went through the sign-off command, which failed it on the
-electrical check alone, and through the own checks (table below). `make signoff` now runs the four releases' checks
+electrical check and on the record check (no figures of 1.3 are recorded), and through the own checks (table below),
+of which the clock-tree check failed on the leaf shifts. `make signoff` now runs the four releases' checks
 side by side, each in a lane of its own while the later layouts build, but it has not been run from a clean checkout
 since r21: it fails while release 1.3 misses its limits.
 
