@@ -127,7 +127,18 @@ vote_release12_cases = sup_running_seen_a sup_running_sync_first_a sup_running_s
 	sup_ref_reset_long_before_sync_second_a sup_ref_reset_long_before_seen_a sup_ref_reset_just_before_sync_first_a \
 	sup_ref_reset_just_before_sync_second_a sup_ref_reset_just_before_seen_a sup_ref_reset_held_taken \
 	sup_ref_reset_held_seen sup_ref_reset_held_ack sup_ack_up_request_a sup_seen_rising_a sup_seen_up_stop_a \
-	sup_pending_clear_a
+	sup_pending_clear_a ro_split_stop_ack_upset ro_split_stop_request_withdrawn
+
+# Known misses
+# These cases reproduce a fault that release 1.3 still has, so they stay in and are expected to miscount. The judge
+# names each one that does, and the verdict fails while any does. A listed case that counts as specified fails the
+# verdict too, so that the list is cleared together with the fix.
+VOTE_KNOWN_MISSES = sup_split_stop_ack_upset sup_split_stop_request_withdrawn ro_split_stop_ack_upset \
+	ro_split_stop_request_withdrawn
+VOTE_KNOWN_REASON = review K3
+
+vote_known = $(addprefix --known-miss ,$(VOTE_KNOWN_MISSES)) \
+	$(if $(VOTE_KNOWN_REASON),--known-reason "$(VOTE_KNOWN_REASON)")
 
 .PHONY: vote-count-eco3 vote-count-eco3-rtl vote-count-eco3-synth vote-count-eco3-final vote-count-release12
 .NOTPARALLEL: vote-count-eco3
@@ -139,18 +150,18 @@ vote-count-eco3: $(foreach design,rtl synth final,$(call vote_eco3_runs,$(design
 	@status=0; \
 	for design in rtl synth final; do \
 	  $(vote_script) judge $(foreach part,$(vote_parts),--build $(vote_build)/eco3-$$design-$(part)) \
-	    --design eco3-$$design || status=1; \
+	    --design eco3-$$design $(vote_known) || status=1; \
 	done; \
 	exit $$status
 
 vote-count-eco3-rtl: $(call vote_eco3_runs,rtl)
-	@$(call vote_eco3_judge,rtl)
+	@$(call vote_eco3_judge,rtl) $(vote_known)
 
 vote-count-eco3-synth: $(call vote_eco3_runs,synth)
-	@$(call vote_eco3_judge,synth)
+	@$(call vote_eco3_judge,synth) $(vote_known)
 
 vote-count-eco3-final: $(call vote_eco3_runs,final)
-	@$(call vote_eco3_judge,final)
+	@$(call vote_eco3_judge,final) $(vote_known)
 
 # Every case named must miscount, and no other may.
 vote-count-release12: $(call vote_eco3_runs,release12)
