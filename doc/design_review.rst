@@ -610,7 +610,8 @@ worked the cases by hand and from the kit's Liberty tables, and ran no tool. K1 
      - Not fixed in release 1.3. The fix that the review proposes holds a new request back while the supervisor's
        core enable is low and for a few clk_ref cycles after it rises, so that the first gated edges resolve a frozen
        split first. It needs a new patch and is open.
-     - none yet; a vote-count case with the split, the stop, the upset and a second disagreement, on both requests
+     - the vote-count cases sup_split_stop_ack_upset, sup_split_stop_request_withdrawn, ro_split_stop_ack_upset and
+       ro_split_stop_request_withdrawn, each counting one for two on the 1.3 RTL and netlists, kept as known misses
    * - K4
      - Chain 7 runs the acknowledge synchronizers of copies C, B and C on one scan-enable net, and copy C holds the
        acknowledge inverted. A transient on that net at a clk_ref edge makes copies B and C wrong together, and the

@@ -459,8 +459,8 @@ first metal-only layout of release 1.3, which is not released.
    * - A request of either vote request whose synchronizer copies split by one core edge and are frozen by a clk_core
        stop, followed by an upset of one second stage and a second disagreement in the stop, counts once for two
        (review K3)
-     -
-     - by reading
+     - 4 vote-count cases count one for two
+     - r22
    * - The bunch counter counts the first half of a crossing cut by a stop. It matters only while the bunch number
        is flagged as unsynchronized, until the next BC0.
      -

@@ -192,15 +192,25 @@ Own checks on the first metal-only layout
    spare cell check: PASS
    clock tree check: FAIL                     (skew and insertion delay pass; 11 leaves shift more than estimated)
    clock tree self-test: PASS                 (13 of 13 bad inputs caught)
-   VOTE COUNT ECO3-RTL PASS                   (262 cases, 0 miscounts)
-   VOTE COUNT ECO3-SYNTH PASS                 (262 cases, 0 miscounts)
-   VOTE COUNT ECO3-FINAL PASS                 (262 cases, 0 miscounts)
-   VOTE COUNT ECO3-RELEASE12 PASS: fails as expected (27 named cases miscount on release 1.2's netlist)
+   VOTE COUNT ECO3-RTL FAIL: 4 known misses (review K3), no other failure
+   VOTE COUNT ECO3-SYNTH FAIL: 4 known misses (review K3), no other failure
+   VOTE COUNT ECO3-FINAL FAIL: 4 known misses (review K3), no other failure
+   vote count eco3-release12: 29 of 29 cases named miscounted
+   VOTE COUNT ECO3-RELEASE12 PASS: fails as expected
    RESTART RECORD PASS
    UPSET RECORD PASS
    WINDOW RECORD PASS
 
-The restart record, the upset record and the window case ran on the 1.3 final netlist with the 1.3 sources. The
+The vote-count bench first ran its 262 cases on the 1.3 RTL and both netlists without a miscount. The four cases of
+review K3 were then added (2fe60c4): for each request, a request whose synchronizer copies split by one core edge and
+are frozen by a clk_core stop, with one upset of a second stage and a second disagreement in the stop, and the mirror
+case. Each counts one where the specification counts two (for example ``sup_split_stop_ack_upset: CNT_VOTE 10
+before, 11 after, counted 1, expected 2 to 2``), on the RTL and both netlists, and the other 262 still pass. The four
+stay in as known misses, so the check fails. The same change made the bench's vote of the supervisor's acknowledge
+invert copy C as well as copy A, as the RTL does. It had inverted copy A only, which no earlier case noticed because
+their copies agreed whenever the bench read the vote. On release 1.2's netlist the two readout cases miscount too and
+joined the named cases; the supervisor case does not, because the single request has no copy to split. The restart
+record, the upset record and the window case ran on the 1.3 final netlist with the 1.3 sources. The
 reset-timing check is told that u_reset_ref.u_sync_d releases no pin in release 1.3, since the fix moves every clear
 of ref tree D onto tree A, and its self-test fails the same setting on release 1.2's layout.
 

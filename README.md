@@ -144,7 +144,7 @@ synthesized gate), from the sign-off command and the own checks. The layout is n
 | Scan | every functional flip-flop in a chain, core chains within one flip-flop | 9,032 flip-flops in 8 chains (1,463 five times and 1,462 on clk_core, 139 on clk_ro, 116 on clk_ref); the 15 used spare flip-flops joined them; shift passes through every chain of the final netlist | yes |
 | Four-state | no control output unknown after reset | passes on the 1.3 RTL and both netlists | yes |
 | Reset trees A, B, C | share no cell | passes, with the 21 copies of the request on their own trees by the register map and the count on core tree D | yes |
-| Supervisor request cases (the ECO's own target) | no miscount | 262 vote-count cases, 0 miscounts on the 1.3 RTL, synthesized and final netlists; release 1.2's final netlist miscounts all 27 named cases (`vote-count-eco3`, `vote-count-release12`); the sign-off bench cannot run them, so the own check stands in | yes |
+| Supervisor request cases (the ECO's own target) | no miscount | 266 vote-count cases on the 1.3 RTL, synthesized and final netlists: 262 count as specified, and the 4 split-and-stop cases of review K3 (2 for each request) count one for two, listed as known misses; release 1.2's final netlist miscounts all 29 named cases (`vote-count-eco3`, `vote-count-release12`); the sign-off bench cannot run them, so the own check stands in | no (K3) |
 | Missed vote disagreements (1.1's goal) | 0 | 0 in the sign-off bench | yes |
 | Restart record, upset record, window case | as for 1.2 | pass on the 1.3 final netlist | yes |
 | Spare cells | used spares as planned, the rest as in 1.2 | 42 used as the plan says, 1,116 unused and tied; the spare-cell check passes with its 31 self-test cases | yes |
@@ -180,7 +180,7 @@ Open:
   releases from a clean checkout has not been run.
 - One upset of a request synchronizer's second stage, with the copies split by one core edge and frozen by a clk_core
   stop and a second disagreement in the stop, counts once for two, in both vote requests (review K3,
-  `signoff/pending`). The scan-enable net shared by acknowledge copies B and C in chain 7 of the metal-only layout is
+  `signoff/pending`). Four vote-count cases reproduce it and stay in as known misses, so `vote-count-eco3` fails. The scan-enable net shared by acknowledge copies B and C in chain 7 of the metal-only layout is
   a single point (review K4).
 - The plan's estimate of a leaf's shift (plan, Using a spare flip-flop) is low at ss, and is corrected by the
   measurement: on the 1.3 metal-only layout the 15 leaves that gained a spare moved by 40.0 ps on average against
