@@ -1428,8 +1428,12 @@ or its gate closed every core-side copy keeps its value. A flipped one stays out
 rewrites it or moves it on. The request stays up through the stop, because its acknowledge comes from the second
 stages, which do not move either. Each direction of the handshake has three synchronizers, so a single flipped stage,
 even one held through a stop, can neither acknowledge a request that the core side has not taken nor hold back the
-acknowledge of one that it has. The count register is single, like the readout's, and an upset there adds or drops
-one count. The interface specification (CNT_VOTE) gives the count and the time limits of every case, with clock stops
+acknowledge of one that it has, as long as the three copies of each stage agreed when the stop came. They may not:
+a request that the synchronizer copies took one core edge apart, frozen by a stop with the second stages at 1, 1, 0,
+is acknowledged by the two copies that hold it, and an upset of one of those two then drops the acknowledge vote
+while the core side has not counted the request. A second disagreement in the stop then counts once with the first
+(review K3). The readout request has the same case, and the fix is open. The count register is single, like the
+readout's, and an upset there adds or drops one count. The interface specification (CNT_VOTE) gives the count and the time limits of every case, with clock stops
 and resets, and the vote-count bench runs these cases with each flip-flop of the request upset in turn.
 
 Spare cells taken
