@@ -225,7 +225,7 @@ The test command is `make ci`. It runs, from a clean checkout:
 7. the self-tests of the restart record and of the four-state reset simulation, which need no layout,
 8. the proof behind the shift-mode hold cut from the kill flops to the clock roots, and its self-test.
 
-CI took 18 minutes on 6 threads on a clean clone of 88e5f7a.
+CI took 27 minutes on 6 threads on a clean clone of 78b7f9e (r22); the same targets but the lock and design checks of release 1.3 took 18 minutes on 6 threads on a clean clone of 88e5f7a.
 
 `make signoff` (outside CI) rebuilds release 1.0 from a clean checkout to GDS at `NUM_CORES` threads. It then runs
 each release's checks in a lane of its own at `SIGNOFF_LANE_CORES` threads (default 3), while the later releases'
