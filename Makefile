@@ -7,7 +7,7 @@ SIGNOFF_OUT = build/signoff
 PYTHON ?= python3
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: all ci bench early floorplan-check model clean signoff signoff-run own-checks own-self-tests \
+.PHONY: all ci ci-benches bench early floorplan-check model clean signoff signoff-run own-checks own-self-tests \
 	utilization-check notch-check reset-tree-check
 
 all: flow-place
@@ -47,8 +47,23 @@ floorplan-check: flow-place
 	$(PYTHON) checks/floorplan_check.py --def $(placed_def) --config flow/config.mk
 	$(PYTHON) checks/floorplan_check.py --def $(placed_def) --config flow/config.mk --self-test tests/cases/floorplan
 
-ci: bench eco-bench eco2-design eco3-design unit-tests flow-place equivalence early floorplan-check restart-record-self-test \
+ci: ci-benches eco2-design eco3-design unit-tests flow-place equivalence early floorplan-check restart-record-self-test \
 	four-state-self-test scan-kill-proof scan-kill-proof-self-test
+
+# The benches of releases 1.0 and 1.1 with their mutants take most of CI and share nothing, so they run side by side,
+# each at half the threads. Their logs follow in order.
+CI_BENCH_CORES ?= $(shell echo $$(( ($(NUM_CORES) + 1) / 2 )))
+
+ci-benches:
+	@mkdir -p $(SIGNOFF_OUT)
+	@status=0; \
+	$(MAKE) --no-print-directory NUM_CORES=$(CI_BENCH_CORES) bench > $(SIGNOFF_OUT)/ci_bench.log 2>&1 & first=$$!; \
+	$(MAKE) --no-print-directory NUM_CORES=$(CI_BENCH_CORES) eco-bench > $(SIGNOFF_OUT)/ci_eco_bench.log 2>&1 & \
+	second=$$!; \
+	wait $$first || status=1; \
+	wait $$second || status=1; \
+	cat $(SIGNOFF_OUT)/ci_bench.log $(SIGNOFF_OUT)/ci_eco_bench.log; \
+	exit $$status
 
 # Whole sign-off
 # The layout is rebuilt from the sources to GDS, the sign-off command judges it, and the project's own checks measure
