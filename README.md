@@ -214,7 +214,7 @@ Open:
 The test command is `make ci`. It runs, from a clean checkout:
 
 1. `signoff run signoff/loess_tpg.toml --only lock,design,bench,mutants,coverage` (the testbench, its coverage and
-   its mutants on the RTL), the same for release 1.1 on the patched sources (`make eco-bench`,
+   its mutants on the RTL) and, side by side with it, the same for release 1.1 on the patched sources (`make eco-bench`,
    `signoff/loess_tpg_eco1.toml`), and the lock and design checks of releases 1.2 and 1.3 (`make eco2-design`,
    `make eco3-design`, `signoff/loess_tpg_eco2.toml`, `signoff/loess_tpg_eco3.toml`),
 2. the event-path unit testbench (`make unit-tests`),
@@ -225,7 +225,9 @@ The test command is `make ci`. It runs, from a clean checkout:
 7. the self-tests of the restart record and of the four-state reset simulation, which need no layout,
 8. the proof behind the shift-mode hold cut from the kill flops to the clock roots, and its self-test.
 
-CI took 27 minutes on 6 threads on a clean clone of 78b7f9e (r22); the same targets but the lock and design checks of release 1.3 took 18 minutes on 6 threads on a clean clone of 88e5f7a.
+CI took 24 minutes on 8 threads on a clean clone of a3ab532 (r22), with the benches of releases 1.0 and 1.1 side by
+side (25 minutes one after the other on 78b7f9e's successor 590a4c3). The mutant runs of the two benches take most
+of it (11 and 15 minutes) and load the machine little, so CI stays above the aim of about 20 minutes.
 
 `make signoff` (outside CI) rebuilds release 1.0 from a clean checkout to GDS at `NUM_CORES` threads. It then runs
 each release's checks in a lane of its own at `SIGNOFF_LANE_CORES` threads (default 3), while the later releases'
