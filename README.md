@@ -226,7 +226,7 @@ The test command is `make ci`. It runs, from a clean checkout:
 8. the proof behind the shift-mode hold cut from the kill flops to the clock roots, and its self-test.
 
 CI took 24 minutes on 8 threads on a clean clone of a3ab532 (r22), with the benches of releases 1.0 and 1.1 side by
-side (25 minutes one after the other on 78b7f9e's successor 590a4c3). The mutant runs of the two benches take most
+side (25 minutes with them one after the other, on 590a4c3). The mutant runs of the two benches take most
 of it (11 and 15 minutes) and load the machine little, so CI stays above the aim of about 20 minutes.
 
 `make signoff` (outside CI) rebuilds release 1.0 from a clean checkout to GDS at `NUM_CORES` threads. It then runs
