@@ -195,3 +195,41 @@ eco3-handoff-check:
 
 eco3-handoff-update:
 	$(MAKE) --no-print-directory $(eco3_handoff_vars) handoff-update
+
+# Release 1.3 with new cells: the same gate-level fix as new cells on release 1.2's final database, by the ECO stage
+# of release 1.1, since the spares in reach cannot carry it within the electrical limits
+ECO3N_DIR ?= build/eco3n
+ECO3N_VARIANT ?= eco3n
+eco3n_dir = $(abspath $(ECO3N_DIR))
+eco3n_results = $(build_dir)/results/sky130hd/loess_tpg/$(ECO3N_VARIANT)
+eco3n_logs = $(build_dir)/logs/sky130hd/loess_tpg/$(ECO3N_VARIANT)
+eco3n_reports = $(build_dir)/reports/sky130hd/loess_tpg/$(ECO3N_VARIANT)
+eco3n_flow_make = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO3N_VARIANT),$(flow_make))
+
+.PHONY: eco3n-plan eco3n-layout eco3n-final
+
+eco3n-plan:
+	@[ -f $(eco12_results)/6_final.odb ] || { echo "eco3n-plan: release 1.2 has no final database; run make eco2-final"; exit 1; }
+	mkdir -p $(eco3n_dir)/plan
+	$(PYTHON) flow/scripts/eco3_cells.py --def $(eco2_dir)/final.def $(eco3_lefs) --patch flow/eco3_patch.toml \
+	  --chains $(eco12_reports)/scan_chains.txt --edits $(eco3n_dir)/plan/eco_edits.tcl \
+	  --chains-out $(eco3n_dir)/plan/scan_chains.txt --register-map $(eco3n_dir)/plan/register_map.json \
+	  --report $(eco3n_dir)/plan/plan.txt
+
+eco3n-layout: eco3n-plan
+	rm -rf $(eco3n_results) $(eco3n_logs) $(eco3n_reports)
+	mkdir -p $(eco3n_results) $(eco3n_logs) $(eco3n_reports)
+	cp $(eco12_results)/6_final.odb $(eco3n_results)/6_eco_start.odb
+	cp $(eco12_results)/6_final.sdc $(eco3n_results)/6_eco_start.sdc
+	ECO_EDITS=$(eco3n_dir)/plan/eco_edits.tcl ECO_SCAN_CHAINS=$(eco12_reports)/scan_chains.txt \
+	  $(eco3n_flow_make) run RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco
+	@[ -f $(eco3n_results)/6_1_fill.odb ] || { echo "eco3n-layout: the ECO stage wrote no database"; exit 1; }
+	cp $(eco3n_dir)/plan/scan_chains.txt $(eco3n_reports)/scan_chains.txt
+
+eco3n-final: eco3n-layout
+	cp $(eco3n_results)/6_1_fill.sdc $(eco3n_results)/6_final.sdc
+	$(eco3n_flow_make) do-6_report
+	$(eco3n_flow_make) do-gds
+	cp $(eco3n_results)/6_final.def $(eco3n_dir)/final.def
+	$(KLAYOUT) -zz -rd input=$(eco3n_results)/6_final.gds -rd output=$(eco3n_dir)/final.gds \
+	  -r flow/scripts/gds_pins.py
