@@ -184,9 +184,10 @@ eco3-final: eco3-layout
 	$(PYTHON) flow/scripts/eco_wiring_report.py --start $(eco2_dir)/final.def --final $(eco3_dir)/final.def \
 	  --plan $(eco3_dir)/plan/used_spares.json --out $(eco3_reports)/6_eco_wiring.txt
 
-# Hand-off views of release 1.3, built and read back by the release's own hand-off rules on the variant
+# Hand-off views of release 1.3's metal-only attempt, read back by the same rules; the committed views are those of
+# release 1.3 with new cells
 eco3_handoff_vars = FLOW_VARIANT=$(ECO3_VARIANT) HANDOFF_DIR=$(ECO3_DIR)/handoff \
-	HANDOFF_CHECK_OUT=$(ECO3_DIR)/handoff_check HANDOFF_GDS=$(ECO3_DIR)/final.gds HANDOFF_COMMITTED=handoff/eco3
+	HANDOFF_CHECK_OUT=$(ECO3_DIR)/handoff_check HANDOFF_GDS=$(ECO3_DIR)/final.gds HANDOFF_COMMITTED=$(ECO3_DIR)/handoff_committed
 
 .PHONY: eco3-handoff-check eco3-handoff-update
 
@@ -233,3 +234,15 @@ eco3n-final: eco3n-layout
 	cp $(eco3n_results)/6_final.def $(eco3n_dir)/final.def
 	$(KLAYOUT) -zz -rd input=$(eco3n_results)/6_final.gds -rd output=$(eco3n_dir)/final.gds \
 	  -r flow/scripts/gds_pins.py
+
+# Hand-off views of release 1.3, built and read back by the release's own hand-off rules on the variant
+eco3n_handoff_vars = FLOW_VARIANT=$(ECO3N_VARIANT) HANDOFF_DIR=$(ECO3N_DIR)/handoff \
+	HANDOFF_CHECK_OUT=$(ECO3N_DIR)/handoff_check HANDOFF_GDS=$(ECO3N_DIR)/final.gds HANDOFF_COMMITTED=handoff/eco3
+
+.PHONY: eco3n-handoff-check eco3n-handoff-update
+
+eco3n-handoff-check:
+	$(MAKE) --no-print-directory $(eco3n_handoff_vars) handoff-check
+
+eco3n-handoff-update:
+	$(MAKE) --no-print-directory $(eco3n_handoff_vars) handoff-update

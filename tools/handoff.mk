@@ -34,11 +34,11 @@ handoff_check_args = --dir $(handoff_dir) --def $(flow_results)/6_final.def \
 
 .PHONY: handoff handoff-views handoff-check handoff-self-test handoff-update
 
-handoff: flow-final eco-final eco2-final eco3-final
+handoff: flow-final eco-final eco2-final eco3-synth eco3n-final
 	$(MAKE) --no-print-directory handoff-check
 	$(MAKE) --no-print-directory eco-handoff-check
 	$(MAKE) --no-print-directory eco2-handoff-check
-	$(MAKE) --no-print-directory eco3-handoff-check
+	$(MAKE) --no-print-directory eco3n-handoff-check
 
 handoff-views: $(handoff_views)
 

@@ -89,16 +89,16 @@ vote-count-self-test: vote-run-rtl vote-run-wrong-expectation $(addprefix vote-r
 # Release 1.3
 # The supervisor request cases beside the readout cases, on the sources of build/eco3. The bench's watchdog of the
 # external run is shorter than all cases together, so every design runs them in VOTE_PARTS parts, each in a folder of
-# its own, and is judged over all of them. The final netlist holds the new copies in spare flip-flops, which the
-# register map of the layout stage names. Release 1.2 has the single supervisor request, and its final netlist must
+# its own, and is judged over all of them. The final netlist is release 1.3's with new cells, whose register map the
+# ECO's edits name. Release 1.2 has the single supervisor request, and its final netlist must
 # miscount every case named here.
 VOTE_ECO3 ?= $(or $(ECO3_DIR),build/eco3)
 VOTE_ECO3_SYNTH ?= $(VOTE_ECO3)/synth.v
-VOTE_ECO3_MAP ?= $(VOTE_ECO3)/plan/register_map.json
+VOTE_ECO3_MAP ?= $(or $(ECO3N_DIR),build/eco3n)/plan/register_map.json
 VOTE_RELEASE12 ?= $(BUILD_DIR)/results/sky130hd/loess_tpg/eco2/6_final.v
 VOTE_PARTS ?= 3
 
-vote_eco3_final = $(BUILD_DIR)/results/sky130hd/loess_tpg/eco3/6_final.v
+vote_eco3_final = $(BUILD_DIR)/results/sky130hd/loess_tpg/eco3n/6_final.v
 vote_parts = $(shell seq 1 $(VOTE_PARTS))
 vote_eco3_runs = $(foreach part,$(vote_parts),vote-run-eco3-$(1)-$(part))
 vote_eco3_judge = $(vote_script) judge $(foreach part,$(vote_parts),--build $(vote_build)/eco3-$(1)-$(part)) \
