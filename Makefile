@@ -87,7 +87,7 @@ signoff_lanes = $(SIGNOFF_OUT)/lanes
 release10_checks = handoff-check signoff-run own-checks own-self-tests handoff-self-test
 release11_checks = eco-handoff-check eco-signoff-run eco-own-checks
 release12_checks = eco2-handoff-check eco2-signoff-run eco2-own-checks
-release13_checks = eco3-handoff-check eco3-signoff-run
+release13_checks = eco3n-handoff-check eco3-signoff-run
 signoff_lane = ( $(MAKE) --no-print-directory -k NUM_CORES=$(SIGNOFF_LANE_CORES) $(2) > $(signoff_lanes)/$(1).log 2>&1; \
 	echo $$? > $(signoff_lanes)/$(1).status ) &
 
@@ -101,12 +101,12 @@ signoff: flow-final
 	[ $$status = 0 ] && { $(MAKE) --no-print-directory eco2-final > $(signoff_lanes)/layout12.log 2>&1 || status=1; }; \
 	[ $$status = 0 ] && ( $(MAKE) --no-print-directory -k NUM_CORES=$(SIGNOFF_LANE_CORES) $(release12_checks) \
 	  > $(signoff_lanes)/release12.log 2>&1; echo $$? > $(signoff_lanes)/release12.status ) & \
-	[ $$status = 0 ] && { $(MAKE) --no-print-directory eco3-synth eco3-final > $(signoff_lanes)/layout13.log 2>&1 \
+	[ $$status = 0 ] && { $(MAKE) --no-print-directory eco3-synth eco3n-final > $(signoff_lanes)/layout13.log 2>&1 \
 	  || status=1; }; \
 	[ $$status = 0 ] && ( $(MAKE) --no-print-directory -k NUM_CORES=$(SIGNOFF_LANE_CORES) $(release13_checks) \
 	  > $(signoff_lanes)/release13.log 2>&1; first=$$?; \
 	  while [ ! -f $(signoff_lanes)/release12.status ]; do sleep 30; done; \
-	  $(MAKE) --no-print-directory -k NUM_CORES=$(SIGNOFF_LANE_CORES) eco3-own-checks >> $(signoff_lanes)/release13.log 2>&1; \
+	  $(MAKE) --no-print-directory -k NUM_CORES=$(SIGNOFF_LANE_CORES) eco3n-own-checks >> $(signoff_lanes)/release13.log 2>&1; \
 	  second=$$?; [ $$first = 0 ] && [ $$second = 0 ]; echo $$? > $(signoff_lanes)/release13.status ) & \
 	wait; \
 	for lane in release10 release11 release12 release13; do \
@@ -350,7 +350,6 @@ eco3-signoff-run:
 
 eco3-own-checks:
 	$(MAKE) -k $(eco3_check_vars) $(eco3_own_checks)
-	$(MAKE) -k $(eco3_netlist_checks) $(eco3_netlist_self_tests)
 
 # Release 1.3 moves every clear of ref tree D to tree A, so the reset-timing check is told that u_reset_ref.u_sync_d
 # releases no pin. On release 1.2's layout, where it still does, the same setting must fail.
@@ -374,13 +373,53 @@ reset-timing-unloaded-self-test:
 eco3-signoff: eco3-final
 	$(MAKE) -k eco3-handoff-check eco3-signoff-run eco3-own-checks
 
+# Release 1.3 with new cells, the release itself: the same layout checks on its DEF, GDS and netlist. The spares are
+# all unused again, so the spare check holds them to release 1.2's rules, and the register map comes from the ECO's
+# edits.
+eco3n_final_netlist = $(BUILD_DIR)/results/sky130hd/loess_tpg/eco3n/6_final.v
+eco3n_stage_reports = $(BUILD_DIR)/reports/sky130hd/loess_tpg/eco3n
+eco3n_check_vars = final_def=$(ECO3N_DIR)/final.def final_gds=$(ECO3N_DIR)/final.gds FLOORPLAN_CHECK_ARGS="--chain-balance 1" \
+	CLOCK_TREE_DEF=$(ECO3N_DIR)/final.def CLOCK_TREE_PARASITICS=$(SIGNOFF_OUT)/eco3_full/parasitics \
+	CLOCK_TREE_OUT=$(ECO3N_DIR)/clock_tree \
+	RESET_TREE_ARGS="--register-map $(ECO3N_DIR)/plan/register_map.json" \
+	RESET_TIMING_DEF=$(ECO3N_DIR)/final.def RESET_TIMING_PARASITICS=$(SIGNOFF_OUT)/eco3_full/parasitics \
+	RESET_TIMING_OUT=$(ECO3N_DIR)/reset_timing RESET_TIMING_ARGS="--unloaded u_reset_ref.u_sync_d." \
+	SPARE_DEF=$(ECO3N_DIR)/final.def SPARE_REPORT=$(ECO3N_DIR)/spare_cells.txt \
+	SIM_RTL_FILES="$(wildcard $(eco3_src)/rtl/*.sv)" SIM_SYNTH_NETLIST=$(ECO3_DIR)/synth.v \
+	SIM_FINAL_NETLIST=$(eco3n_final_netlist) SIM_SCAN_CHAINS=$(eco3n_stage_reports)/scan_chains.txt \
+	NETLIST_SIM_BUILD=$(ECO3N_DIR)/netlist_sims
+eco3n_own_checks = utilization-check notch-check reset-tree-check reset-tree-self-test clock-tree-check \
+	clock-tree-self-test scan-shift four-state reset-timing spare-check spare-check-self-test
+eco3n_netlist_checks = restart-record-final-eco3 upset-record-final-eco3 upset-window-final-eco3 vote-count-eco3 \
+	vote-count-release12 release10-unchanged release11-unchanged release12-unchanged release12-unchanged-self-test \
+	reset-timing-unloaded-self-test
+
+# The frozen comparison lists the cells that the ECO stage removed, taken from its own report.
+eco3n_frozen_reason = Release 1.3 builds the supervisor's vote request in three copies from new cells. The old \
+	request logic that fed the single request (its next state and the first-cycle term of the count) drove only what \
+	the fix replaces, so the ECO stage swept it as unloaded. No cell of the start moved.
+
+eco3n-frozen-update:
+	$(PYTHON) flow/scripts/eco_frozen.py --removed $(eco3n_stage_reports)/6_eco_removed.txt \
+	  --target eco3n-frozen-update --start build/eco2/final.def --keep ports pins pin_order outline placement \
+	  --reason "$(eco3n_frozen_reason)" --out signoff/loess_tpg_eco3.frozen.toml
+
+.PHONY: eco3n-own-checks eco3n-signoff eco3n-frozen-update
+
+eco3n-own-checks:
+	$(MAKE) -k $(eco3n_check_vars) $(eco3n_own_checks)
+	$(MAKE) -k $(eco3n_netlist_checks)
+
+eco3n-signoff: eco3-synth eco3n-final
+	$(MAKE) -k eco3n-handoff-check eco3-signoff-run eco3n-own-checks
+
 # The records of release 1.1 on the 1.3 netlist, with the patched sources of release 1.3
 eco3_records = RESTART_SRC=$(ECO3_DIR)/src RESTART_DESIGN_JSON=$(ECO3_DIR)/design.json \
-	RESTART_BUILD=$(ECO3_DIR)/restart RESTART_SYNTH=$(ECO3_DIR)/synth.v RESTART_FINAL=$(eco3_final_netlist) \
+	RESTART_BUILD=$(ECO3N_DIR)/restart RESTART_SYNTH=$(ECO3_DIR)/synth.v RESTART_FINAL=$(eco3n_final_netlist) \
 	RESTART_PLUSARGS=+idle_stops RESTART_TRACKED="design.json eco rtl sim tb tests" \
 	RESTART_DOCUMENT=runs/restart_record_eco3.rst \
-	UPSET_SRC=$(ECO3_DIR)/src UPSET_DESIGN_JSON=$(ECO3_DIR)/design.json UPSET_BUILD=$(ECO3_DIR)/upset \
-	UPSET_SYNTH=$(ECO3_DIR)/synth.v UPSET_FINAL=$(eco3_final_netlist)
+	UPSET_SRC=$(ECO3_DIR)/src UPSET_DESIGN_JSON=$(ECO3_DIR)/design.json UPSET_BUILD=$(ECO3N_DIR)/upset \
+	UPSET_SYNTH=$(ECO3_DIR)/synth.v UPSET_FINAL=$(eco3n_final_netlist)
 
 .PHONY: eco3-design eco3-signoff eco3-signoff-run eco3-own-checks reset-timing-unloaded-self-test restart-record-final-eco3 upset-record-final-eco3 \
 	upset-window-final-eco3

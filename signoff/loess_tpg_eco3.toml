@@ -1,12 +1,13 @@
-# Release 1.3: the supervisor's vote request in three copies, a metal-only ECO on the routed database of release 1.2
+# Release 1.3: the supervisor's vote request in three copies, an ECO with new cells on the routed database of release
+# 1.2, since the spares in reach cannot carry it within the electrical limits
 include = ["signoff/loess_tpg_eco3.limits.toml", "signoff/loess_tpg.sources.toml", "signoff/loess_tpg_eco3.frozen.toml"]
 design = "build/eco3/design.json"
 
 # The synthesized netlist of the patched sources of release 1.3
 [files]
 synth = "build/eco3/synth.v"
-def = "build/eco3/final.def"
-gds = "build/eco3/final.gds"
+def = "build/eco3n/final.def"
+gds = "build/eco3n/final.gds"
 
 # Modes
 [[mode]]
@@ -106,7 +107,7 @@ reason = "Each copy of the supervisor vote-error request is a clk_ref flop that 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_sync_vote_ref.stage2", "ref_vote_error_sync_b", "ref_vote_error_sync_c"]
-reason = "The second stage of each request synchronizer copy on clk_core is the acknowledge of the supervisor vote-error request. It enters a two-flop synchronizer of its own on clk_ref (u_sync_vote_ack and its copies B and C), and the clk_ref side votes the three synchronized copies. Copies A and C each pass one inverter on their way and hold the acknowledge inverted, because both synchronizers are built from flip-flops that clear to 0: copy A keeps the flip-flops of release 1.2, and copy C takes spare flip-flops, since the spare clusters within 200 um of the clk_ref tree hold only three usable flip-flops that set, and copy B takes two of them. Each inverter has one input, so it cannot combine two changing signals. The same stages also feed the core side's vote, which is logic inside clk_core."
+reason = "The second stage of each request synchronizer copy on clk_core is the acknowledge of the supervisor vote-error request. It enters a two-flop synchronizer of its own on clk_ref (u_sync_vote_ack and its copies B and C), and the clk_ref side votes the three synchronized copies. Copies A and C each pass one inverter on their way and hold the acknowledge inverted, because both synchronizers are built from flip-flops that clear to 0: copy A keeps the flip-flops of release 1.2, and copy C was first laid out on spare flip-flops, since the spare clusters within 200 um of the clk_ref tree hold only three usable flip-flops that set and copy B took two of them. The RTL keeps that form. Each inverter has one input, so it cannot combine two changing signals. The same stages also feed the core side's vote, which is logic inside clk_core."
 
 [[crossing]]
 scheme = "synchroniser"
@@ -124,16 +125,17 @@ reason = "The second stage of each request synchronizer copy on clk_core is the 
 figure = "bench_missed_votes"
 max = 0
 
-# Cell area of release 1.2 (run r21): the fix uses spare cells and adds none.
+# Cell area: release 1.2's bound (run r21) plus the fix's 43 new cells at their planned masters (665.64 um2) and room
+# for 20 buf_4 that the electrical repair may add (150.14 um2). The cells that the stage sweeps are not taken off.
 [[goal]]
 figure = "cell_area_um2"
-max = 674744.64
+max = 675560.42
 
 # Hand-off views of release 1.3
 [[rebuilt]]
 committed = "handoff/eco3/*.lef"
-built = "build/eco3/handoff/*.lef"
+built = "build/eco3n/handoff/*.lef"
 
 [[rebuilt]]
 committed = "handoff/eco3/*.lib"
-built = "build/eco3/handoff/*.lib"
+built = "build/eco3n/handoff/*.lib"
