@@ -2168,11 +2168,37 @@ copy B's two sdfstp sit in clusters at least 398 um apart, and each of the arran
 58, in 48, in 49, or each copy beside its synchronizer pair) is short of at least one long-reach driver. That second
 case was worked through by hand for those arrangements, not searched exhaustively.
 
-The spares within reach therefore cannot build this fix within the electrical limits, and release 1.3 is to be made
-as an ECO with new cells on release 1.2's database, as release 1.1 was on release 1.0. That ECO is not yet built.
+The spares within reach therefore cannot build this fix within the electrical limits, and release 1.3 is made as an
+ECO with new cells on release 1.2's database, as release 1.1 was on release 1.0 (see Release 1.3 with new cells).
 
 For the next tapeout, the spare mix should give each cluster more long-reach drivers (two buf_4 and two more inv_2
 in place of an a21oi and an o21ai, for example), place flip-flop parts beside the supervisor's and the vote
 request's flip-flops rather than only within 200 um of a clock leaf, and keep clusters that serve one domain's
 control within about 150 um of each other, so that a triplicated fix can keep each vote and its copies in one
 cluster.
+
+Release 1.3 with new cells
+--------------------------
+
+The release takes the same gate-level fix, the same kept flip-flops and the same reset trees, but builds the fix
+from new cells. flow/scripts/eco3_cells.py writes the fix in the edit form of release 1.1's ECO stage: 42 new cells
+(13 sdfrtp_1 and 2 sdfstp_1 named after their registers, and the 27 gates) and one conb_1 for the constants, 21 pins of
+kept cells reconnected (the copy-A inputs, the two edited gates, the scan links and the copy-A clears moved to trees
+A), and for each new flip-flop the clock leaves and the reset-tree nets of its letter among which the stage picks the
+nearest once the cell is placed. The stage places each new cell at the mean of what it connects to, legalizes the new
+cells alone with every cell of the start locked, repairs the new logic's slew and load with every cell of the start
+held, and routes only the nets whose pins changed. The spares stay as they are in release 1.2, all of them unused.
+
+The stage swept seven cells of the old request logic that drove only what the fix replaces (_4487_, _4488_,
+_4489_, _4490_, hold34771, load_slew26084 and u_config_regs._2511_), and the repair added 17 buffers. The sign-off
+configuration's frozen table lists the seven, and its goal on the cell area allows release 1.2's area, the 43 new
+cells at their planned masters and 20 buf_4 for the repair (675,560.42 um2).
+
+Each new flip-flop joins a chain of its tree at the link nearest to its estimated place, with the six core chains
+kept within one flip-flop of each other (1,463 five times and 1,462) and chain 7 from 108 to 116, as in the
+metal-only layout. The balance sends two of the core flip-flops into chains that pass farther away, which adds 298
+and 718 um of scan wire.
+
+The metal-only points of the sections above (the spare table, the nets cut and joined, the layers) describe the
+attempt, which the record of r22 keeps. The scheme, the kept flip-flops and their trees, and the scan are the
+release's.
