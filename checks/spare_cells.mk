@@ -7,8 +7,11 @@ SPARE_PLAN ?= build/eco2/plan/spare_clusters.json
 SPARE_RULES ?= flow/spare_cells.toml
 SPARE_REPORT ?= build/eco2/spare_cells.txt
 SPARE_USED ?=
+# Reset trees that the layout leaves without clear or set pins, for example --unloaded-tree ref:d
+SPARE_ARGS ?=
 
-spare_cells_args = --def $(SPARE_DEF) --plan $(SPARE_PLAN) --rules $(SPARE_RULES) $(if $(SPARE_USED),--used $(SPARE_USED))
+spare_cells_args = --def $(SPARE_DEF) --plan $(SPARE_PLAN) --rules $(SPARE_RULES) $(if $(SPARE_USED),--used $(SPARE_USED)) \
+	$(SPARE_ARGS)
 spare_cells_cases = tests/cases/spare_cells $(if $(SPARE_USED),tests/cases/spare_cells_used)
 
 .PHONY: spare-check spare-check-self-test spare-table

@@ -797,7 +797,7 @@ def clock_leaf_drivers(netlist, own, failures):
     return leaves, untraced, taps
 
 
-def reset_tree_cells(netlist, failures, cleared=frozenset(), emptied=None):
+def reset_tree_cells(netlist, failures, cleared=frozenset(), emptied=None, unloaded=frozenset()):
     """Cell positions on the nets of each reset tree, from its synchronizer bank to the asynchronous pins."""
     banks = defaultdict(list)
     for inst in netlist.components:
@@ -825,9 +825,12 @@ def reset_tree_cells(netlist, failures, cleared=frozenset(), emptied=None):
                             tree.add(upstream)
                             queue.append(upstream)
             # A fix can move a tree's last clears and sets to another tree. Such a tree is noted, not failed.
-            if not tree and cone & cleared:
+            if not tree and (cone & cleared or (domain, letter) in unloaded):
                 emptied.append((domain, letter))
                 continue
+            if tree and (domain, letter) in unloaded:
+                failures.add("tree", f"reset tree {letter.upper()} of {domain} is given as unloaded, but reaches "
+                                     f"{len(tree)} nets with clear or set pins")
             if not tree:
                 failures.add("tree", f"no reset tree {letter.upper()} of {domain} found from u_reset_{domain}"
                                      f".u_sync_{letter}")
@@ -840,7 +843,7 @@ def reset_tree_cells(netlist, failures, cleared=frozenset(), emptied=None):
 
 # Checks
 
-def run_checks(layout, plan, rules, lef_pins, used=None):
+def run_checks(layout, plan, rules, lef_pins, used=None, unloaded=frozenset()):
     failures = Failures()
     netlist = Netlist(layout, lef_pins, failures)
     types, spares, ties = spare_population(netlist.components, rules, failures)
@@ -860,9 +863,9 @@ def run_checks(layout, plan, rules, lef_pins, used=None):
     check_flop_plan(plan, rules, leaves, failures)
     cleared = {old for _, pin, old, _ in used["moves"] if pin in ASYNC_PINS and old} if used else frozenset()
     emptied = []
-    trees = reset_tree_cells(netlist, failures, cleared, emptied)
+    trees = reset_tree_cells(netlist, failures, cleared, emptied, unloaded)
     facts.update(types=types, spares=spares, ties=ties, means=means, counts=counts, largest=largest,
-                 served=served, leaves=leaves, taps=taps, untraced=untraced, trees=trees)
+                 served=served, leaves=leaves, taps=taps, untraced=untraced, trees=trees, emptied=emptied)
     if used:
         facts["used"]["listed"] = used["spares"]
         facts["used"]["emptied"] = emptied
@@ -962,6 +965,9 @@ def report_tables(plan, rules, facts):
     rows = [[label, f"{worst[label][0]:.0f}", worst[label][1]] if label in worst else [label, "-", "-"]
             for label, _ in sources]
     notes = [f"{len(near)} of {len(holders)} clusters with flop parts have core A, B and C all within {reach:g} um"]
+    if not facts["used"]:
+        notes += [f"Reset tree {letter.upper()} of {domain} (u_reset_{domain}.u_sync_{letter}) has no clear or set "
+                  f"pin in this layout and is left out" for domain, letter in facts["emptied"]]
     tables.append(("Farthest cluster with flop parts from each tree", ["Tree", "Distance (um)", "Cluster"], rows,
                    notes))
     if facts["used"]:
@@ -1196,8 +1202,8 @@ def by_role(text, used):
     return re.sub(r"@(\S+)", spare, text)
 
 
-def self_test(case_dirs, layout, plan, rules, lef_pins, used=None):
-    failures, _ = run_checks(layout, plan, rules, lef_pins, used)
+def self_test(case_dirs, layout, plan, rules, lef_pins, used=None, unloaded=frozenset()):
+    failures, _ = run_checks(layout, plan, rules, lef_pins, used, unloaded)
     if failures:
         print("\n".join(failures.lines()))
         print("self-test: the unmutated layout fails, so its mutations prove nothing")
@@ -1239,7 +1245,7 @@ def self_test(case_dirs, layout, plan, rules, lef_pins, used=None):
             changed, changed_plan, changed_used = layout, plan, used
             for words in steps:
                 changed, changed_plan, changed_used = mutate(changed, changed_plan, changed_used, lef_pins, words)
-            lines = run_checks(changed, changed_plan, rules, lef_pins, changed_used)[0].lines()
+            lines = run_checks(changed, changed_plan, rules, lef_pins, changed_used, unloaded)[0].lines()
         except ParseError as error:
             lines = [f"FAIL parse: {error}"]
         except (CaseError, KeyError, IndexError, ValueError, TypeError) as error:
@@ -1268,6 +1274,8 @@ def main():
     parser.add_argument("--doc", metavar="FILE", help="tables for the integration notes, written only on a pass")
     parser.add_argument("--run", default="", help="run name of the layout, for the tables' first line")
     parser.add_argument("--used", metavar="FILE", help="spares that a metal-only fix uses, from its patch plan")
+    parser.add_argument("--unloaded-tree", action="append", default=[], metavar="DOMAIN:LETTER",
+                        help="a reset tree that the layout leaves without clear or set pins, such as ref:d")
     parser.add_argument("--self-test", metavar="CASE_DIR", action="append")
     args = parser.parse_args()
     lefs = args.lef or default_lefs()
@@ -1289,10 +1297,11 @@ def main():
         print(f"FAIL parse: {args.used}: {type(error).__name__} {error}")
         return 1
     lef_pins = read_lef_pins(lefs)
+    unloaded = frozenset(tuple(item.split(":")) for item in args.unloaded_tree)
     if args.self_test:
-        return self_test(args.self_test, layout, plan, rules, lef_pins, used)
+        return self_test(args.self_test, layout, plan, rules, lef_pins, used, unloaded)
 
-    failures, facts = run_checks(layout, plan, rules, lef_pins, used)
+    failures, facts = run_checks(layout, plan, rules, lef_pins, used, unloaded)
     write_report(args.def_path, layout["sha"], args.plan, plan, rules, facts, failures, args.report, args.doc, args.run,
                  used)
     for line in failures.lines():
