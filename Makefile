@@ -384,7 +384,7 @@ eco3n_check_vars = final_def=$(ECO3N_DIR)/final.def final_gds=$(ECO3N_DIR)/final
 	RESET_TREE_ARGS="--register-map $(ECO3N_DIR)/plan/register_map.json" \
 	RESET_TIMING_DEF=$(ECO3N_DIR)/final.def RESET_TIMING_PARASITICS=$(SIGNOFF_OUT)/eco3_full/parasitics \
 	RESET_TIMING_OUT=$(ECO3N_DIR)/reset_timing RESET_TIMING_ARGS="--unloaded u_reset_ref.u_sync_d." \
-	SPARE_DEF=$(ECO3N_DIR)/final.def SPARE_REPORT=$(ECO3N_DIR)/spare_cells.txt \
+	SPARE_DEF=$(ECO3N_DIR)/final.def SPARE_REPORT=$(ECO3N_DIR)/spare_cells.txt SPARE_ARGS="--unloaded-tree ref:d" \
 	SIM_RTL_FILES="$(wildcard $(eco3_src)/rtl/*.sv)" SIM_SYNTH_NETLIST=$(ECO3_DIR)/synth.v \
 	SIM_FINAL_NETLIST=$(eco3n_final_netlist) SIM_SCAN_CHAINS=$(eco3n_stage_reports)/scan_chains.txt \
 	NETLIST_SIM_BUILD=$(ECO3N_DIR)/netlist_sims
@@ -392,7 +392,20 @@ eco3n_own_checks = utilization-check notch-check reset-tree-check reset-tree-sel
 	clock-tree-self-test scan-shift four-state reset-timing spare-check spare-check-self-test
 eco3n_netlist_checks = restart-record-final-eco3 upset-record-final-eco3 upset-window-final-eco3 vote-count-eco3 \
 	vote-count-release12 release10-unchanged release11-unchanged release12-unchanged release12-unchanged-self-test \
-	reset-timing-unloaded-self-test
+	reset-timing-unloaded-self-test spare-unloaded-self-test
+
+# The spare check's setting of release 1.3 (ref tree D unloaded) must fail on release 1.2's layout.
+spare-unloaded-self-test:
+	@mkdir -p $(ECO3N_DIR)
+	@$(PYTHON) checks/spare_cells.py --def $(ECO2_DIR)/final.def --plan $(ECO2_DIR)/plan/spare_clusters.json \
+	  --rules flow/spare_cells.toml --unloaded-tree ref:d > $(ECO3N_DIR)/spare_unloaded_self_test.log 2>&1; \
+	status=$$?; \
+	if [ $$status = 1 ] && grep -q "^FAIL tree: reset tree D of ref is given as unloaded" \
+	  $(ECO3N_DIR)/spare_unloaded_self_test.log; then \
+	  echo "spare unloaded self-test: PASS (release 1.2's ref tree D fails the setting)"; \
+	else \
+	  echo "spare unloaded self-test: FAIL (exit $$status, see $(ECO3N_DIR)/spare_unloaded_self_test.log)"; exit 1; \
+	fi
 
 # The frozen comparison lists the cells that the ECO stage removed, taken from its own report.
 eco3n_frozen_reason = Release 1.3 builds the supervisor's vote request in three copies from new cells. The old \
@@ -404,7 +417,7 @@ eco3n-frozen-update:
 	  --target eco3n-frozen-update --start build/eco2/final.def --keep ports pins pin_order outline placement \
 	  --reason "$(eco3n_frozen_reason)" --out signoff/loess_tpg_eco3.frozen.toml
 
-.PHONY: eco3n-own-checks eco3n-signoff eco3n-frozen-update
+.PHONY: eco3n-own-checks eco3n-signoff eco3n-frozen-update spare-unloaded-self-test
 
 eco3n-own-checks:
 	$(MAKE) -k $(eco3n_check_vars) $(eco3n_own_checks)
