@@ -226,10 +226,10 @@ Every functional flip-flop is in a chain. Release 1.1 had left the 22 flip-flops
 of its own clock tree nearest to it, 12 on clk_ro into chain 6 and 10 on clk_core into the core chains. The
 boundaries between consecutive core chains then moved along the chain order, so the six core chains differ by one
 flip-flop at most, as in release 1.0. The chain definitions of the test program therefore change with release 1.2.
-Release 1.3 joins its 15 used spare flip-flops into the chains of their own trees in metal, 7 on clk_core into the
-core chains, which again differ by one flip-flop at most, and 8 on clk_ref into chain 7. The chain definitions change
-again with release 1.3, and the table above is the 1.3 layout's. The 149 unused spare flip-flops (section Spare
-cells) are in no chain. Their SCE and SCD pins are tied low, so they hold no pattern and load no chain.
+Release 1.3 inserts its 15 new flip-flops into the chains of their own trees, 7 on clk_core into the core chains,
+which again differ by one flip-flop at most, and 8 on clk_ref into chain 7. The chain definitions change again with
+release 1.3, and the table above is the 1.3 layout's. The 164 spare flip-flops (section Spare cells) are in no
+chain. Their SCE and SCD pins are tied low, so they hold no pattern and load no chain.
 
 Scan mode is entered by raising scan_mode, with clk_scan low, and then scan_en for the shift. Raising scan_mode
 switches every root to clk_scan, blocks the supervisor's kill and holds every register out of reset, so the
@@ -252,13 +252,14 @@ part (three sdfrtp_1 and one sdfstp_1, each on a tie cell of its own). Spare cel
 inputs tied low, clears and sets tied high, and clocks tied low. An unused spare serves no function, and its
 stuck-at faults cannot be tested, as with any spare population.
 
-Release 1.3 takes 42 of them, 15 flip-flops and 27 gates in clusters 36, 48, 49, 57 and 58, for the three copies of
-the supervisor's vote request, wired in metal and vias alone (plan, Fix of release 1.3). The tables below come from
-the spare-cell check on the 1.3 layout. They list the used spares with their nets and the tie outputs that the fix
-changed, and give the reach of the 1,116 spares that remain. The distances are along x plus y, from the cluster's
-mean position to the nearest cell of each tree. A fix that needs a flip-flop on a tree picks a cluster near that
-tree from the table of distances, and takes the unused ones from the tables that follow it. Release 1.3 moved every
-clear of reset tree D of clk_ref onto tree A, so that tree has no load and is left out of the distances.
+Release 1.3 first tried to build the three copies of the supervisor's vote request from 42 of them in metal and
+vias alone, and that layout missed the transition limit on the long nets between clusters (plan, Electrical limits
+and the outcome of the metal-only attempts). Release 1.3 is built from new cells instead and leaves every spare
+unused and tied, so the spares serve the next fix as they stood in release 1.2. The tables below come from the
+spare-cell check on the 1.3 layout. The distances are along x plus y, from the cluster's mean position to the nearest
+cell of each tree. A fix that needs a flip-flop on a tree picks a cluster near that tree from the last table, and
+should first check the drive of each net between clusters (same section of the plan). Release 1.3 moved every clear
+of reset tree D of clk_ref onto tree A, so that tree has no load and is left out of the distances.
 
 .. include:: spare_cells.rst
 
@@ -280,15 +281,14 @@ Hand-off views
 release 1.3 into ``build/eco3/handoff/``, and fails unless each one reads back in OpenROAD, OpenSTA and KLayout and
 agrees with its routed DEF. The LEF abstract and the Liberty views are also committed, release 1.0's in
 ``handoff/``, release 1.1's in ``handoff/eco1/``, release 1.2's in ``handoff/eco2/`` and release 1.3's in
-``handoff/eco3/``. The releases have the same pins, outline and obstructions. Release 1.3 changes no cell and no
-wiring on via3 or above but one reset net's, so its routed DEF differs from release 1.2's only in the wiring of 141
-nets on li1 to met3 and in that net's via3 and met4 (the ECO stage's wiring report, run r22). The detailed router
+``handoff/eco3/``. The releases have the same pins, outline and obstructions. Release 1.3's views come from its
+layout with new cells (``build/eco3n``). The detailed router
 rerouted a few port nets beside each ECO's cells (ro_data[1] and ro_sop in 1.1, smp_data[32] among others in 1.2),
 whose antenna areas in the LEF differ slightly, and the timing views differ by the small changes of the rerouted nets.
 Each chain of release 1.2 starts and ends on the same flip-flops as in release 1.1. Each view says in its first line
 that it is generated and by which script, and the sign-off compares the committed copies with the views just built.
 After a new layout, ``make handoff-update`` (``make eco-handoff-update`` for release 1.1, ``make eco2-handoff-update``
-for release 1.2, ``make eco3-handoff-update`` for release 1.3) builds, checks and copies them there.
+for release 1.2, ``make eco3n-handoff-update`` for release 1.3) builds, checks and copies them there.
 
 .. list-table::
    :header-rows: 1
@@ -389,8 +389,8 @@ stay the reference for the block. The README says which run the views come from.
 Open points
 ===========
 
-Each figure below names its run. r17 is the release run of release 1.0 and r21 that of release 1.2. r22 built the
-first metal-only layout of release 1.3, which is not released.
+Each figure below names its run. r17 is the release run of release 1.0 and r21 that of release 1.2. r22 built
+release 1.3, first as a metal-only layout, which is not released, and then with new cells.
 
 .. list-table::
    :header-rows: 1
@@ -448,12 +448,12 @@ first metal-only layout of release 1.3, which is not released.
      - 15 of 34, and 4 of 34
      - r21
    * - The spare cells' stuck-at faults cannot be tested, and the unused spare flip-flops are in no chain
-     - 1,158 spare cells in release 1.2; 1,116 left unused in the metal-only layout of release 1.3, whose 15 used
-       spare flip-flops joined the chains
+     - 1,158 spare cells in releases 1.2 and 1.3
      - r21, r22
-   * - Release 1.3 as a metal-only ECO misses the transition and capacitance limits. The spares are X1 cells in
-       clusters 290 to 470 um apart, and the count shows that the clusters in reach lack the long-reach drivers
-       (plan, Electrical limits and the outcome of the metal-only attempts). Release 1.3 is to be made with new cells.
+   * - The spares could not carry release 1.3 in metal alone within the transition and capacitance limits. They are
+       X1 cells in clusters 290 to 470 um apart, and the count shows that the clusters in reach lack the long-reach
+       drivers (plan, Electrical limits and the outcome of the metal-only attempts), so a triplicated fix of this
+       size needs new cells.
      - 130 pins over 0.5 ns at ss, worst 3.006 ns; 8 over the capacitance limit
      - r22
    * - A request of either vote request whose synchronizer copies split by one core edge and are frozen by a clk_core
