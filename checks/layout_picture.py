@@ -44,10 +44,13 @@ def main():
     parser.add_argument("--png", required=True)
     parser.add_argument("--width", type=int, default=900)
     parser.add_argument("--used", metavar="JSON", help="ECO plan whose used spares are marked")
+    parser.add_argument("--mark", metavar="FILE", help="cells to mark, one name a line, such as an ECO's new cells")
     args = parser.parse_args()
     used = set()
     if args.used:
         used = {item["instance"] for item in json.load(open(args.used))["used"]}
+    if args.mark:
+        used |= {line.strip() for line in open(args.mark) if line.strip()}
 
     design = read_def(args.def_path)
     sizes = read_lef_sizes(default_lefs())

@@ -40,6 +40,7 @@ def main():
     parser.add_argument("--chains-out", required=True, help="scan chains after the fix")
     parser.add_argument("--register-map", required=True, help="register name to layout cell")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--cells-out", required=True, help="names of the new cells, one a line")
     args = parser.parse_args()
 
     patch = tomllib.load(open(args.patch, "rb"))
@@ -251,6 +252,8 @@ def main():
     with open(args.chains_out, "w") as out:
         for chain in sorted(orders):
             out.writelines(f"{chain} {inst}\n" for inst in orders[chain])
+    with open(args.cells_out, "w") as out:
+        out.writelines(f"{name}\n" for name in sorted(cells))
     register_map = {c["register"]: c["instance"] for c in patch["existing"] if "register" in c}
     register_map.update({r["register"]: r["name"] for r in roles if "register" in r})
     json.dump(register_map, open(args.register_map, "w"), indent=1, sort_keys=True)
