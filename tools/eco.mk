@@ -215,7 +215,7 @@ eco3n-plan:
 	$(PYTHON) flow/scripts/eco3_cells.py --def $(eco2_dir)/final.def $(eco3_lefs) --patch flow/eco3_patch.toml \
 	  --chains $(eco12_reports)/scan_chains.txt --edits $(eco3n_dir)/plan/eco_edits.tcl \
 	  --chains-out $(eco3n_dir)/plan/scan_chains.txt --register-map $(eco3n_dir)/plan/register_map.json \
-	  --report $(eco3n_dir)/plan/plan.txt
+	  --report $(eco3n_dir)/plan/plan.txt --cells-out $(eco3n_dir)/plan/new_cells.txt
 
 eco3n-layout: eco3n-plan
 	rm -rf $(eco3n_results) $(eco3n_logs) $(eco3n_reports)
