@@ -348,6 +348,7 @@ eco3_netlist_checks = restart-record-final-eco3 upset-record-final-eco3 upset-wi
 eco3-signoff-run:
 	signoff run $(ECO3_CONFIG) --release -j $(NUM_CORES) --out $(SIGNOFF_OUT)/eco3_full
 
+# The own layout checks on the metal-only attempt, which the sign-off configuration no longer describes
 eco3-own-checks:
 	$(MAKE) -k $(eco3_check_vars) $(eco3_own_checks)
 
@@ -367,11 +368,6 @@ reset-timing-unloaded-self-test:
 	  echo "reset timing unloaded self-test: FAIL (exit $$status, see $(ECO3_DIR)/reset_timing_unloaded_self_test.log)"; \
 	  exit 1; \
 	fi
-
-# Release 1.3 after release 1.2: the metal-only ECO on the rebuilt 1.2 database, its hand-off views, its sign-off run
-# and the own checks on its layout and netlists
-eco3-signoff: eco3-final
-	$(MAKE) -k eco3-handoff-check eco3-signoff-run eco3-own-checks
 
 # Release 1.3 with new cells, the release itself: the same layout checks on its DEF, GDS and netlist. The spares are
 # all unused again, so the spare check holds them to release 1.2's rules, and the register map comes from the ECO's
@@ -434,7 +430,7 @@ eco3_records = RESTART_SRC=$(ECO3_DIR)/src RESTART_DESIGN_JSON=$(ECO3_DIR)/desig
 	UPSET_SRC=$(ECO3_DIR)/src UPSET_DESIGN_JSON=$(ECO3_DIR)/design.json UPSET_BUILD=$(ECO3N_DIR)/upset \
 	UPSET_SYNTH=$(ECO3_DIR)/synth.v UPSET_FINAL=$(eco3n_final_netlist)
 
-.PHONY: eco3-design eco3-signoff eco3-signoff-run eco3-own-checks reset-timing-unloaded-self-test restart-record-final-eco3 upset-record-final-eco3 \
+.PHONY: eco3-design eco3-signoff-run eco3-own-checks reset-timing-unloaded-self-test restart-record-final-eco3 upset-record-final-eco3 \
 	upset-window-final-eco3
 
 restart-record-final-eco3 upset-record-final-eco3 upset-window-final-eco3: %-final-eco3: eco3-sources
