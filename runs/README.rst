@@ -210,15 +210,15 @@ global routing above the capacity that the layer adjustments leave.
      - 0
      - 661,437 (1.0), 662,089 (1.1), 674,745 (1.2)
    * - r22
-     - releases 1.0 to 1.2 rebuilt; release 1.3 as a metal-only ECO, two attempts, one sign-off run (electrical
-       check failed)
-     - a23e079 to 3336270
-     - +1.451 (sign-off, 1.3)
+     - releases 1.0 to 1.2 rebuilt; release 1.3 as a metal-only ECO (two attempts, the first through the sign-off
+       command, electrical check failed), then with new cells (SIGNOFF PASS)
+     - a23e079 to the README's 1.3 commit
+     - +1.451 (sign-off, 1.3 with new cells)
      - 0
-     - +0.081 (sign-off, 1.3)
-     - incremental, 106 nets routed, 141 changed
-     - 0; 130 pins over the transition limit
-     - 674,745 (1.3, no cell added)
+     - +0.079 (sign-off, 1.3 with new cells)
+     - incremental, 137 nets (new cells); 106 routed, 141 changed (metal-only)
+     - 0; the metal-only layout had 130 pins over the transition limit
+     - 675,444 (1.3 with new cells), 674,745 (metal-only)
 
 Records
 -------
@@ -256,9 +256,10 @@ Records
 - ``r21_release12.rst``: ``make signoff`` from a clean checkout, the three releases with the release bars, releases
   1.0 and 1.1 rebuilt unchanged, the spare cells by region and type, and the figures of releases 1.1 and 1.2 side by
   side.
-- ``r22_release13_metal_eco.rst``: releases 1.0 to 1.2 rebuilt unchanged, release 1.3 as a metal-only ECO on
-  release 1.2's spare cells, its wiring by layer, the met1 and met2 trial, the sign-off run that failed the
-  electrical check, the second attempt, the own checks and the figures of 1.2 and 1.3 side by side.
+- ``r22_release13.rst``: releases 1.0 to 1.2 rebuilt unchanged, release 1.3 as a metal-only ECO on
+  release 1.2's spare cells (its wiring by layer, the met1 and met2 trial, the sign-off run that failed the
+  electrical check, the leaf shifts, the second attempt and the count), then release 1.3 with new cells, its
+  sign-off and own checks, and the figures of 1.2 and 1.3 side by side.
 - ``release10_hashes.txt``: the hashes of release 1.0's final DEF and netlist from r17.
 - ``release11_hashes.txt``: the hashes of release 1.1's final DEF and netlist from r19.
 - ``release12_hashes.txt``: the hashes of release 1.2's final DEF and netlist, from r22's rebuild, whose DEF has the
@@ -266,6 +267,6 @@ Records
 
 ``signoff.csv`` holds the main figures of release 1.0 from r15 (rows ``loess_tpg``), of release 1.1 from r18
 (rows ``loess_tpg_eco1``) and of release 1.2 from r20 (rows ``loess_tpg_eco2``), written by ``signoff run --record``.
-Release 1.3 has no rows, because no layout of it has passed. The sign-off command compares every later whole run
+Release 1.3's rows (``loess_tpg_eco3``) are from r22, the layout with new cells. The sign-off command compares every later whole run
 of each configuration with its rows.
 

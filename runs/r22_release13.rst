@@ -1,5 +1,5 @@
-r22: release 1.3 as a metal-only ECO on release 1.2's spare cells
-===================================================================
+r22: release 1.3, the metal-only attempts on release 1.2's spare cells and the ECO with new cells
+=================================================================================================
 
 Release 1.3 puts the supervisor's vote request into three copies (plan, Fix of release 1.3). We tried it first as a
 metal-only ECO on release 1.2's final database, with 42 of its spare cells. This run rebuilt releases 1.0, 1.1 and
@@ -11,8 +11,8 @@ netlist (sha256 8c4275a1ee8d before and after). The second attempt is 9d32e37.
 
 The first metal-only layout meets every target but the electrical limits: 130 pins exceed the 0.5 ns transition
 limit at ss. The second attempt left 52. The count in the plan (Electrical limits and the outcome of the metal-only
-attempts) shows that the clusters in reach lack the long-reach drivers, so release 1.3 is to be made as an ECO with
-new cells, which this run did not build.
+attempts) shows that the clusters in reach lack the long-reach drivers, so release 1.3 was then made as an ECO with
+new cells, whose sign-off closes the record.
 
 Releases 1.0 to 1.2 rebuilt unchanged
 -------------------------------------
@@ -369,11 +369,135 @@ Release 1.2's figures are from r21 and those of the 1.3 layout from this run.
      - 74, 0
      - 262 with the supervisor's, 0
 
-.. image:: ../doc/images/loess_tpg_release13.png
+.. image:: ../doc/images/loess_tpg_release13_metal.png
    :alt: Routed layout of the first metal-only attempt of release 1.3, with the 42 used spares marked
 
 The picture is drawn by ``checks/layout_picture.py --used`` from the first attempt's final DEF (sha256 2c5a7f309a21),
 with the 42 used spares as framed cyan squares in clusters 36, 48, 49, 57 and 58 around the inner corner.
 
+Release 1.3 with new cells
+--------------------------
+
+The count closed the metal-only attempts, and release 1.3 was then built as an ECO with new cells (plan, Release 1.3
+with new cells): ``flow/scripts/eco3_cells.py`` writes the same gate-level fix in the edit form of release 1.1's ECO
+stage, and ``make eco3n-final`` runs that stage on release 1.2's final database.
+
+.. code-block:: text
+
+   eco cells: 42 new cells, 21 pins of kept cells reconnected, 44 new nets
+   [INFO FLW-0949] ECO: 7 unloaded cells and 7 empty nets removed
+   [INFO FLW-0952] ECO: repair added load_slew35015 (sky130_fd_sc_hd__buf_4)     (17 buffers in all)
+   [INFO FLW-0950] ECO: 118 nets to route again
+   [INFO ANT-0002] Found 0 net violations.
+
+On the first layout the sign-off electrical check still counted 33 pins over the transition limit at ss, the worst
+0.566 ns, all on one scan-enable net. Each new flip-flop had taken the scan enable of the flip-flop after it in its
+chain, and the balance of the core chains put two of them in chains that pass up to 720 um away, whose enable net
+then ran out to them. The stage now moves each new flip-flop's scan enable to the nearest net of the scan-enable
+tree once the cell is placed (eco3_cells.py names the candidates, as it does for the clock and reset), and the
+second layout passed the electrical check (19 of 19) and the flow's final report showed no slew or capacitance
+violation, with setup +1.366 ns at ss and hold +0.099 ns at ff.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      7 of 7 items passed, 3 s
+   PASS  design       14 of 14 items passed, 7 s
+   PASS  size         2 of 2 items passed, 15 s
+   PASS  structure    6 of 6 items passed, 60 s
+   PASS  bench        15 of 15 items passed, 212 s
+   PASS  equiv        6 of 6 items passed, 240 s
+   PASS  coverage     3 of 3 items passed, 424 s
+   PASS  antenna      1 of 1 items passed, 463 s
+   PASS  crossings    14 of 14 items passed, 532 s
+   PASS  gatesim      18 of 18 items passed, 637 s
+   PASS  placement    4 of 4 items passed, 731 s
+   PASS  frozen       6 of 6 items passed, 754 s
+   PASS  electrical   19 of 19 items passed, 770 s
+   PASS  parasitics   3 of 3 items passed, 776 s
+   PASS  slack        48 of 48 items passed, 783 s
+   PASS  mutants      2 of 2 items passed, 786 s
+   PASS  corners      12 of 12 items passed, 787 s
+   PASS  grid         7 of 7 items passed, 817 s
+   PASS  power        6 of 6 items passed, 923 s
+   PASS  macros       7 of 7 items passed, 1066 s
+   PASS  exceptions   3 of 3 items passed, 1265 s
+   PASS  clocks       13 of 13 items passed, 1269 s
+   PASS  constrained  19 of 19 items passed, 1271 s
+   PASS  sdc          23 of 23 items passed, 1274 s
+   PASS  ir           2 of 2 items passed, 1513 s
+   PASS  routing      6 of 6 items passed, 1547 s
+   PASS  rtl          7 of 7 items passed, 1562 s
+   PASS  lvs          10 of 10 items passed, 2452 s
+   PASS  drc          3 of 3 items passed, 4225 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS loess_tpg_eco3: 31 passed; not applicable: levels, faults, record
+
+The run wrote release 1.3's main figures to ``runs/signoff.csv`` (``--record``), so its record check had nothing to
+compare yet. The frozen comparison with release 1.2's DEF counts 60 cells added, 7 removed, none moved or resized,
+and 137 nets routed again.
+
+Own checks on release 1.3:
+
+.. code-block:: text
+
+   utilization on the L: 46.27% (3.599 of 7.778 mm2)
+   floorplan check: PASS                      (chain balance 1: 1463 1463 1463 1463 1463 1462, 139, 116)
+   scan flops in chains: 9032, outside them: 0, spare flops: 164
+   notch check: PASS
+   register copies 1345, cells on their reset paths 269, cells shared between copies 0
+   reset tree check: PASS                     (with the register map of the new cells)
+   self-test: 24 of 24 mutations caught
+   clock tree check: PASS                     (skew 0.449 ns, insertion 3.202 ns worst, at ss)
+   SCAN SHIFT PASS
+   FOUR STATE PASS
+   reset timing check: PASS                   (6,908 pins; recovery +3.584 ns, removal +0.080 ns worst)
+   spare cell check: PASS                     (all 1,158 spares unused, ref tree D given as unloaded)
+   self-test: 22 of 22 cases caught
+   RESTART RECORD PASS
+   UPSET RECORD PASS
+   WINDOW SUMMARY trials 403 failed 0 setup_errors 0
+   VOTE COUNT ECO3-FINAL FAIL: 4 known misses (review K3), no other failure
+   VOTE COUNT ECO3-RELEASE12 PASS: fails as expected
+   release hashes: PASS                       (releases 1.0, 1.1 and 1.2)
+   reset timing unloaded self-test: PASS (release 1.2's ref tree D fails the setting)
+   spare unloaded self-test: PASS (release 1.2's ref tree D fails the setting)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.2 (r21)
+     - Release 1.3 with new cells (r22)
+   * - Setup at ss, func and shift (ns)
+     - +1.451, +2.081
+     - +1.451, +2.080
+   * - Hold at ff and ss (ns)
+     - +0.079, +0.298
+     - +0.079, +0.297
+   * - Worst recovery and removal (ns)
+     - +3.595, +0.079 (6,893 pins)
+     - +3.584, +0.080 (6,908 pins)
+   * - Skew and insertion delay, worst (ns)
+     - 0.449, 3.196
+     - 0.449, 3.202 (clk_ref skew 0.113)
+   * - Static IR drop, power at tt
+     - 0.58%, 182.67 mW
+     - 0.58%, 182.72 mW
+   * - Cell area (um2), placed cells
+     - 674,744.63, 61,189
+     - 675,444.05, 61,242
+   * - Wire length (um)
+     - 3,485,141
+     - 3,489,009
+   * - DRC, LVS, antennas, router violations
+     - 0, match, 0, 0
+     - 0, match, 0, 0
+
 Not run in r22: the sign-off command on the second attempt's layout; ``make signoff`` of the four releases from a
-clean checkout, since release 1.3 is not built as it will be released; the protocol models (unchanged).
+clean checkout with the release bars, and so its time; the leaf comparison of the clock-tree check on the layout with
+new cells, which has no estimate to compare with; the protocol models (unchanged).

@@ -49,3 +49,20 @@ loess_tpg_eco2,setup_slack_ns,1.45118
 loess_tpg_eco2,synth_cells,39875
 loess_tpg_eco2,timed_endpoints,54053
 loess_tpg_eco2,wire_length_um,3.48514e+06
+loess_tpg_eco3,bench_accept_khz,718
+loess_tpg_eco3,bench_missed_votes,0
+loess_tpg_eco3,bench_restart_recovery_crossings,11
+loess_tpg_eco3,bench_trig_latency_cycles,11
+loess_tpg_eco3,cell_area_um2,675444
+loess_tpg_eco3,core_area_um2,1.00693e+07
+loess_tpg_eco3,die_area_um2,1.02076e+07
+loess_tpg_eco3,excepted_endpoints,1043
+loess_tpg_eco3,exceptions,30
+loess_tpg_eco3,hold_slack_ns,0.079453
+loess_tpg_eco3,max_delays_ns,14.475
+loess_tpg_eco3,period_ns,12.475
+loess_tpg_eco3,power_mw,182.722
+loess_tpg_eco3,setup_slack_ns,1.45118
+loess_tpg_eco3,synth_cells,39955
+loess_tpg_eco3,timed_endpoints,54143
+loess_tpg_eco3,wire_length_um,3.48901e+06

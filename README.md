@@ -7,14 +7,16 @@ a 78-word event on each accept, through two more SRAMs and an asynchronous FIFO 
 block, `loess_tpg`, in sky130hd at clk_core 80.16 MHz: about 40,000 cells and ten 512x32 SRAMs on an L-shaped
 outline around a fixed northeast notch, with three asynchronous clocks that stop and restart and triplicated control.
 
-![Routed layout, release 1.2 (run r21)](doc/images/loess_tpg_routed.png)
+![Routed layout, release 1.3 (run r22)](doc/images/loess_tpg_routed.png)
 
-The picture shows the routed layout of release 1.2 (run r21) on the frozen outline (macros blue-grey, logic green,
+The picture shows the routed layout of release 1.3 (run r22) on the frozen outline (macros blue-grey, logic green,
 flip-flops blue, SRAM pin drivers orange, spare-cell clusters yellow, clock roots and reset synchronizers at the inner
-corner; fill cells left out). It is drawn by `checks/layout_picture.py` from the final DEF. Release 1.1 differs from
-release 1.0 by 51 cells added and 3 removed beside the inner corner, and release 1.2 from release 1.1 by 64 clusters
-of spare cells and the vote request's flip-flops in the scan chains. The metal-only layout of release 1.3, with its
-42 used spares marked, is drawn in the record of r22.
+corner, the 43 cells that release 1.3 adds framed in cyan beside the supervisor's flip-flops; fill cells left out). It
+is drawn by `checks/layout_picture.py --mark` from the final DEF and the ECO's list of new cells. Release 1.1 differs
+from release 1.0 by 51 cells added and 3 removed beside the inner corner, release 1.2 from release 1.1 by 64 clusters
+of spare cells and the vote request's flip-flops in the scan chains, and release 1.3 from release 1.2 by the new
+cells and 17 repair buffers, with 7 cells of the old request logic gone. The metal-only attempt at release 1.3, with its 42 used spares marked, is drawn in the
+record of r22.
 
 ## Releases
 
@@ -23,7 +25,7 @@ of spare cells and the vote request's flip-flops in the scan chains. The metal-o
 | 1.0 | 82d48e5 (layout and checks from 410c206) | the design as signed off first | SIGNOFF PASS with the release bars, r17 (clean checkout of 410c206); rebuilt unchanged and passed again in r19 and r21 |
 | 1.1 | e48960a | a functional ECO on the final database of 1.0, so that CNT_VOTE counts every readout vote disagreement | SIGNOFF PASS with the release bars, r19 (clean checkout of e48960a); rebuilt unchanged and passed again in r21 |
 | 1.2 | 0b86936 | an ECO on the final database of 1.1 with its function: 1,158 spare cells in 64 clusters for metal-only fixes, and every functional flip-flop in a scan chain | SIGNOFF PASS with the release bars, r21 (clean checkout of 0b86936) |
-| 1.3 | not released | the supervisor's vote request in three copies, attempted as a metal-only ECO on the final database of 1.2 with its spare cells | not signed off: the metal-only layout misses the transition and capacitance limits (r22), and the count shows that the spares in reach cannot close them; the ECO with new cells that follows is not built |
+| 1.3 | this README's commit (layout inputs from 6bc8c41) | the supervisor's vote request in three copies, as an ECO with new cells on the final database of 1.2, after two metal-only attempts on its spare cells that missed the electrical limits | SIGNOFF PASS without the release bars, r22 (`signoff run --record`); its run with the release bars from a clean checkout is open |
 
 A tag does not travel with every clone, so the releases are named here by their commits. The commits after 0b86936
 change nothing that releases 1.0 to 1.2 are built from. They add release 1.3's patches, ECO stage, checks and
@@ -50,18 +52,18 @@ are scan flip-flops in the chains, whose six core chains stay equal within one f
 review (review table, J1 to J8). Its two serious findings and two more from the sign-off command were dealt with
 before the layout was final.
 
-Release 1.3 is to hold the supervisor's vote request (clk_ref to clk_core) in three copies with voted feedback, as
-1.1 did for the readout's, so that an upset of any one flip-flop of the request neither adds nor drops a count. Its
-RTL is a second patch (`eco/rtl_release13.patch`) with its testbench cases (`eco/bench_release13.patch`), and the
-interface specification (CNT_VOTE) describes it. It was made first as a metal-only ECO: 42 spare cells wired in
-metal and vias on release 1.2's database, every layer from via3 up unchanged but one reset net's (plan, Fix of
-release 1.3). That layout passes every check of the sign-off command but the electrical one, and the record, which
-waits for a layout that passes. The X1 spares drive nets between clusters 290 to 470 um apart, and 130 pins exceed
-the 0.5 ns transition limit at ss. A second attempt with a
-drive model and repeaters still left 52, and the count in the plan shows that the clusters in reach lack the
-long-reach drivers (review K1 and K8). Release 1.3 is therefore to be made as an ECO with new cells on 1.2's
-database, as 1.1 was on 1.0, and that ECO is not built yet. The review of the change also found a case that still
-drops a count (K3), open for both requests.
+Release 1.3 holds the supervisor's vote request (clk_ref to clk_core) in three copies with voted feedback, as 1.1
+did for the readout's, so that an upset of any one flip-flop of the request adds or drops no count. Its RTL is a
+second patch (`eco/rtl_release13.patch`) with its testbench cases (`eco/bench_release13.patch`), and the interface
+specification (CNT_VOTE) describes it. It was made first as a metal-only ECO: 42 spare cells wired in metal and vias
+on release 1.2's database, every layer from via3 up unchanged but one reset net's (plan, Fix of release 1.3). That
+layout passed every check of the sign-off command but the electrical one: the X1 spares drive nets between clusters
+290 to 470 um apart, and 130 pins exceeded the 0.5 ns transition limit at ss. A second attempt with a drive model
+and repeaters still left 52, and the count in the plan shows that the clusters in reach lack the long-reach drivers
+(review K1 and K8). Release 1.3 is therefore made as an ECO with new cells on 1.2's database, as 1.1 was on 1.0
+(`make eco3n-final`; plan, Release 1.3 with new cells): 42 new cells and a tie cell, 17 repair buffers, 7 cells of
+the old request logic swept, every other cell of 1.2 where it was, the spares unused. The review of the change also
+found a case that still drops a count (K3), in both requests, which four vote-count cases reproduce.
 
 ## Status
 
@@ -71,12 +73,11 @@ release 1.2 by its ECO on 1.1's final database, each with its hand-off views rea
 the release bars and the own checks on its layout and netlists. All three gave SIGNOFF PASS, and every own check and
 self-test passed. All three releases are signed off.
 
-Release 1.3 is not signed off. In r22 releases 1.0 to 1.2 rebuilt from a clean build folder to the hashes of their
-release runs, and the first metal-only layout of 1.3 went through the sign-off command, which failed it on the
-electrical check and on the record check (no figures of 1.3 are recorded), and through the own checks (table below),
-of which the clock-tree check failed on the leaf shifts. `make signoff` now runs the four releases' checks
-side by side, each in a lane of its own while the later layouts build, but it has not been run from a clean checkout
-since r21: it fails while release 1.3 misses its limits.
+In r22 releases 1.0 to 1.2 rebuilt from a clean build folder to the hashes of their release runs. The first
+metal-only layout of 1.3 went through the sign-off command, which failed it on the electrical check, and release 1.3
+was then built with new cells. Its sign-off run (r22) gave SIGNOFF PASS on 31 checks, the record's figures being written by that run, and every own check passed but the vote-count cases of review K3, which stay in as known misses. `make signoff` now runs the four
+releases' checks side by side, each in a lane of its own while the later layouts build, but it has not been run from
+a clean checkout since r21, so release 1.3 has not had its run with the release bars.
 
 The 1.2 ECO added 1,393 cells (1,158 spare cells and 235 tie cells), swapped 22 flip-flops for scan flip-flops (the
 frozen comparison counts them as resized, 17 of them also moved, by up to 24 um), removed none and moved no other
@@ -121,34 +122,34 @@ so their timing at ss and ff and their power are estimates (with a 10% derate on
 Release 1.0's own table stands in `runs/r17_release.rst` and release 1.1's in the README of e48960a and
 `runs/r19_release11.rst`; their figures are unchanged in r21.
 
-## Targets on the first metal-only layout of release 1.3
+## Targets and results, release 1.3
 
-Figures from r22 on the layout built from a23e079 (the later commits up to 3336270 change no pin move and no
-synthesized gate), from the sign-off command and the own checks. The layout is not signed off.
+Sign-off figures are from the sign-off command on release 1.3's layout with new cells in r22 (commit 2c467b6 to the commit of this README; the layout's inputs are those of 6bc8c41),
+own figures from the project's scripts on the same layout and netlists. The metal-only attempts and their figures,
+and the figures of releases 1.2 and 1.3 side by side, stand in `runs/r22_release13.rst`.
 
-| Target | Specification | Measured, release 1.3 metal-only layout | Met |
+| Target | Specification | Measured, release 1.3 | Met |
 |---|---|---|---|
-| Layers changed | metal and vias only, base layers kept | li1, mcon, met1, via, met2, via2 and met3 on 141 nets; via3 and met4 only where net20608's old wiring was removed; via4 and met5 unchanged; no cell added, removed, moved or resized (frozen comparison with 1.2's DEF, 11 of 11) | yes |
-| Cell area (the ECO's goal) | at most 1.2's 674,744.64 um2 | 674,744.63 um2, no cell added, removed, moved or resized | yes |
-| Setup at ss, every mode | no negative slack | +1.451 ns func (clk_core 12.475 ns), +2.079 ns shift | yes |
-| Hold at ss and ff, every mode | no negative slack | +0.081 ns at ff in both modes, +0.295 ns at ss | yes |
-| Transition and capacitance | 0.5 ns, Liberty limits, every corner | 130 pins over at ss (worst 3.006 ns), 48 at tt, 29 at ff; 8 over capacitance at ss (worst 105.6 fF against 50.36 fF) | no |
-| Recovery and removal | every corner, every reset net, no exception | 6,908 reset-tree pins timed in func and shift at ss, tt and ff, no exception matching one; worst recovery +3.557 ns (clk_core, ss), worst removal +0.081 ns (clk_ro, ff); ref tree D releases no pin in 1.3 | yes |
-| Skew, per domain and in shift | 0.6 ns at every corner | 0.449 ns worst (clk_core in func and clk_scan in shift, at ss); clk_ref 0.154 ns, up from 0.082 ns in 1.2 | yes |
-| Insertion delay | 3.5 ns at every corner | 3.203 ns worst (clk_scan at ss); clk_core 3.152 ns, up from 3.141 ns | yes |
-| Leaf shift against the plan's estimate | estimate before the layout | the 15 leaves that gained a spare moved by 40.0 ps on average at ss against 23.7 ps estimated; 11 exceed the estimate plus the check's margin at ss, 5 at tt, none at ff | no |
-| Utilization on the L | 46% | 46.26% (3.598 of 7.778 mm2) | yes |
+| Frozen start | release 1.2's ports, pins, pin order, outline and placement kept | kept; 43 cells and 17 repair buffers added, 7 swept cells of the old request logic removed (listed in the frozen table), no cell of 1.2 moved | yes |
+| Cell area (the ECO's goal) | at most 675,560.42 um2 (1.2's bound, the 43 new cells at their masters, 20 buf_4 for repair) | 675,444.05 um2 | yes |
+| Setup at ss, every mode | no negative slack | +1.451 ns func (clk_core 12.475 ns), +2.080 ns shift | yes |
+| Hold at ss and ff, every mode | no negative slack | +0.079 ns at ff in both modes, +0.297 ns at ss | yes |
+| Transition and capacitance | 0.5 ns, Liberty limits, every corner | no pin over at any corner (19 of 19 items) | yes |
+| Recovery and removal | every corner, every reset net, no exception | 6,908 reset-tree pins timed in func and shift at ss, tt and ff, no exception matching one; worst recovery +3.584 ns (clk_core, ss), worst removal +0.080 ns (clk_ro, ff); ref tree D releases no pin in 1.3 | yes |
+| Skew, per domain and in shift | 0.6 ns at every corner | 0.449 ns worst (clk_core in func and clk_scan in shift, at ss); clk_ref 0.113 ns | yes |
+| Insertion delay | 3.5 ns at every corner | 3.202 ns worst (clk_scan at ss); clk_core 3.143 ns | yes |
+| Utilization on the L | 46% | 46.27% (3.599 of 7.778 mm2) | yes |
 | Static IR drop | 3% per rail | 0.58% (10.5 mV at tt) | yes |
-| DRC, LVS | clean | 0 DRC violations, LVS matches | yes |
-| Routing, antennas | clean, met1 to met4 | routing check passed, 0 antenna violations | yes |
-| Scan | every functional flip-flop in a chain, core chains within one flip-flop | 9,032 flip-flops in 8 chains (1,463 five times and 1,462 on clk_core, 139 on clk_ro, 116 on clk_ref); the 15 used spare flip-flops joined them; shift passes through every chain of the final netlist | yes |
+| DRC, LVS | clean | 0 DRC violations (KLayout deck), LVS matches | yes |
+| Routing, antennas | clean, met1 to met4 | 0 router violations, 0 antenna violations; 137 nets routed again | yes |
+| Scan | every functional flip-flop in a chain, core chains within one flip-flop | 9,032 flip-flops in 8 chains (1,463 five times and 1,462 on clk_core, 139 on clk_ro, 116 on clk_ref), the 15 new ones among them; shift passes through every chain of the final netlist | yes |
 | Four-state | no control output unknown after reset | passes on the 1.3 RTL and both netlists | yes |
-| Reset trees A, B, C | share no cell | passes, with the 21 copies of the request on their own trees by the register map and the count on core tree D | yes |
+| Reset trees A, B, C | share no cell | passes, with the 21 copies of the request on their own trees by the register map and the count on core tree D; ref tree D has no load | yes |
+| Equivalence | final netlist equal to the synthesized 1.3 netlist | proved (6 of 6) | yes |
 | Supervisor request cases (the ECO's own target) | no miscount | 266 vote-count cases on the 1.3 RTL, synthesized and final netlists: 262 count as specified, and the 4 split-and-stop cases of review K3 (2 for each request) count one for two, listed as known misses; release 1.2's final netlist miscounts all 29 named cases (`vote-count-eco3`, `vote-count-release12`); the sign-off bench cannot run them, so the own check stands in | no (K3) |
 | Missed vote disagreements (1.1's goal) | 0 | 0 in the sign-off bench | yes |
-| Restart record, upset record, window case | as for 1.2 | pass on the 1.3 final netlist | yes |
-| Spare cells | used spares as planned, the rest as in 1.2 | 42 used as the plan says, 1,116 unused and tied; the spare-cell check passes with its 31 self-test cases | yes |
-| Equivalence | final netlist equal to the synthesized 1.3 netlist | proved (6 of 6) | yes |
+| Restart record, upset record, window case | as for 1.2 | pass on the 1.3 final netlist: 20 + 20 stops, recovery 11 crossings, no short gated pulse; 0 upset violations; window case 0 failed | yes |
+| Spare cells | as in 1.2 | 1,158 spares unused and tied, held to release 1.2's rules with ref tree D given as unloaded | yes |
 
 ## What is closed and what is open
 
@@ -165,6 +166,7 @@ Closed:
 - The items closed for releases 1.0 and 1.1 (README of e48960a) hold for all three in r21, whose sign-off runs and
   own checks repeated them on each layout.
 - Releases 1.0, 1.1 and 1.2 rebuild unchanged: in r22 their final DEFs and netlists hash as in their release runs.
+- Release 1.3 with new cells: SIGNOFF PASS in r22, with its hand-off views (`handoff/eco3/`) read back and compared, its figures recorded in `runs/signoff.csv`, and its own layout and netlist checks passing.
 - Release 1.3's function: the RTL patch, the interface specification (CNT_VOTE), the supervisor cases of the
   vote-count bench on the 1.3 RTL and both netlists, each seen to fail on release 1.2's netlist, and the
   restart, upset and window records on the 1.3 netlist (r22).
@@ -173,21 +175,22 @@ Closed:
   their own self-test cases.
 
 Open:
-- Release 1.3 is not built as it will be released. Its metal-only layout misses the transition and capacitance
-  limits (130 pins over 0.5 ns at ss, `signoff/pending`), a second metal-only attempt left 52, and the count shows
-  that the spares in reach cannot close them (plan, Electrical limits and the outcome of the metal-only attempts;
-  review K1 and K8). It is to be made as an ECO with new cells on release 1.2's database. `make signoff` of the four
-  releases from a clean checkout has not been run.
+- Release 1.3 has not had its release run: `make signoff` of the four releases from a clean checkout, with the
+  release bars, and its time. Its metal-only attempt missed the transition and capacitance limits (130 pins over
+  0.5 ns at ss), a second one left 52, and the count shows that the spares in reach cannot close them (plan,
+  Electrical limits and the outcome of the metal-only attempts; review K1 and K8), so the release uses new cells.
 - One upset of a request synchronizer's second stage, with the copies split by one core edge and frozen by a clk_core
   stop and a second disagreement in the stop, counts once for two, in both vote requests (review K3,
-  `signoff/pending`). Four vote-count cases reproduce it and stay in as known misses, so `vote-count-eco3` fails. The scan-enable net shared by acknowledge copies B and C in chain 7 of the metal-only layout is
-  a single point (review K4).
+  `signoff/pending`). Four vote-count cases reproduce it and stay in as known misses, so `vote-count-eco3` fails.
+  A scan-enable net shared by acknowledge copies B and C in one chain is a single point (review K4, seen on the
+  metal-only layout and not checked on the layout with new cells).
 - The plan's estimate of a leaf's shift (plan, Using a spare flip-flop) is low at ss, and is corrected by the
   measurement: on the 1.3 metal-only layout the 15 leaves that gained a spare moved by 40.0 ps on average against
   23.7 ps estimated (1.69 times at ss, 1.04 at tt, 0.65 at ff), and the clock-tree check fails 11 of them at ss on
   its rule (estimate plus the larger of 10 ps and half the estimate). The method leaves out the coupling of the new
   nets onto the clock trunk (a median of +11 ps on every clk_core sink), the wire of a leaf routed again whole, and
-  the clkinv_8 drivers of the clk_ref leaves. Skew and insertion delay stay within their limits.
+  the clkinv_8 drivers of the clk_ref leaves. Skew and insertion delay stayed within their limits. The release with
+  new cells does not use the estimate.
 - Only 15 of the 34 clusters with spare flip-flops lie within 300 um of all three core reset trees A, B and C, and
   only 4 are near the clk_ro and clk_ref trees (integration notes, Spare cells), so a triplicated fix, or one in the
   readout or ref domain, has few clusters to use.
@@ -233,12 +236,13 @@ of it (11 and 15 minutes) and load the machine little, so CI stays above the aim
 each release's checks in a lane of its own at `SIGNOFF_LANE_CORES` threads (default 3), while the later releases'
 layouts build one after the other at `NUM_CORES`: release 1.1 (`make eco-final`: the patched sources, their
 synthesis, the ECO stage on 1.0's final database as the flow variant `eco1`), release 1.2 (`make eco2-final`: the
-spare plan and the ECO stage on 1.1's final database as `eco2`) and release 1.3 (`make eco3-synth eco3-final`: the
-sources patched again, their synthesis, the spare plan and the metal-only stage on 1.2's final database as `eco3`).
+spare plan and the ECO stage on 1.1's final database as `eco2`) and release 1.3 (`make eco3-synth eco3n-final`: the
+sources patched again, their synthesis, and the ECO stage with new cells on 1.2's final database as `eco3n`).
 A lane builds and reads back its release's hand-off views, runs its sign-off configuration with the release bars
 into `build/signoff/full`, `eco1_full`, `eco2_full` or `eco3_full`, and runs the own checks on its layout and
-netlists (`own-checks` and `own-self-tests`, `eco-own-checks`, `eco2-own-checks`, `eco3-own-checks`). Release 1.3's
-clock-tree check compares with release 1.2's extracted layout, so its own checks wait for the 1.2 sign-off run. Each
+netlists (`own-checks` and `own-self-tests`, `eco-own-checks`, `eco2-own-checks`, `eco3n-own-checks`). Release 1.3's
+own checks wait for the 1.2 sign-off run, as the clock-tree comparison of an ECO made on 1.2's layout may need its
+extracted layout. Each
 lane's log and exit status stand in `build/signoff/lanes`. r21 ran the three earlier releases one after the other in
 194 minutes on 8 threads; the lanes have not yet been timed from a clean checkout. The own checks:
 
@@ -273,7 +277,10 @@ checks on its DEF, GDS and netlist (with the chain balance rule), the spare-cell
 `-eco2` targets and the rebuild checks of releases 1.0 and 1.1. On release 1.3, `eco3-own-checks` runs the same
 layout checks with the used-spare list (`spare-check`), the register map (`reset-tree-check`), the leaf comparison
 with release 1.2 (`clock-tree-check`) and ref tree D given as unloaded (`reset-timing`), with their self-tests, then
-the `-eco3` targets, the 1.3 vote-count cases and the rebuild checks of releases 1.0 to 1.2.
+the `-eco3` targets, the 1.3 vote-count cases and the rebuild checks of releases 1.0 to 1.2. That describes the
+metal-only attempt. On release 1.3 itself, `eco3n-own-checks` runs them on the layout with new cells, with all spares
+held to release 1.2's rules (ref tree D given as unloaded) and the register map of the new cells, and
+`spare-unloaded-self-test` fails that setting on release 1.2's layout.
 
 Other targets: `make model` (protocol models, outside CI), `make bench`, `make synth`, `make flow-floorplan`,
 `make flow-cts`, `make flow-route`, `make flow-final`, `make handoff` (GDS, LEF, Liberty, netlist, SPEF and SDC for
@@ -286,7 +293,9 @@ stage's report), `make restart-record-document-eco1`, and for release 1.2 `make 
 eco2-final`, `make eco2-handoff-update` (copies the 1.2 views into `handoff/eco2/`), `make eco2-frozen-update` (the
 moved swapped flip-flops from the stage's report) and `make spare-table` (the spare-cell tables of the integration
 notes), and for release 1.3 `make eco3-sources`, `make eco3-synth`, `make eco3-plan`, `make eco3-layout`, `make
-eco3-final` and `make eco3-handoff-update` (copies the 1.3 views into `handoff/eco3/`). Build output goes to `build/`. `NUM_CORES` sets the thread
+eco3-final` (the metal-only attempt), `make eco3n-plan`, `make eco3n-layout`, `make eco3n-final`, `make
+eco3n-handoff-update` (copies the 1.3 views into `handoff/eco3/`) and `make eco3n-frozen-update` (the swept cells from
+the stage's report). Build output goes to `build/`. `NUM_CORES` sets the thread
 count (default 4).
 
 The project needs the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with the sky130hd platform,
@@ -307,7 +316,7 @@ equivalence tools, their versions and which step each runs are listed in `tools/
 | `model/` | protocol models of the event path |
 | `eco/` | release 1.1: the RTL patch, the test patches and the script that describes the patched sources (release 1.2 has no RTL change); release 1.3: its RTL and testbench patches |
 | `signoff/` | sign-off configurations of the four releases, the locked limits, the IR-drop feed points and the ECOs' frozen comparisons |
-| `handoff/` | LEF abstract and Liberty views for chip integration, generated by `make handoff-update`; release 1.1's in `handoff/eco1/`, release 1.2's in `handoff/eco2/`, release 1.3's metal-only layout's in `handoff/eco3/` |
+| `handoff/` | LEF abstract and Liberty views for chip integration, generated by `make handoff-update`; release 1.1's in `handoff/eco1/`, release 1.2's in `handoff/eco2/`, release 1.3's in `handoff/eco3/` |
 | `doc/` | specification (`plan.rst`), interface, integration notes, design review |
 | `runs/` | run table, records and the recorded sign-off figures |
 | `tests/cases/` | test inputs written by the project |
