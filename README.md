@@ -25,11 +25,11 @@ record of r22.
 | 1.0 | 82d48e5 (layout and checks from 410c206) | the design as signed off first | SIGNOFF PASS with the release bars, r17 (clean checkout of 410c206); rebuilt unchanged and passed again in r19 and r21 |
 | 1.1 | e48960a | a functional ECO on the final database of 1.0, so that CNT_VOTE counts every readout vote disagreement | SIGNOFF PASS with the release bars, r19 (clean checkout of e48960a); rebuilt unchanged and passed again in r21 |
 | 1.2 | 0b86936 | an ECO on the final database of 1.1 with its function: 1,158 spare cells in 64 clusters for metal-only fixes, and every functional flip-flop in a scan chain | SIGNOFF PASS with the release bars, r21 (clean checkout of 0b86936) |
-| 1.3 | this README's commit (layout inputs from 6bc8c41) | the supervisor's vote request in three copies, as an ECO with new cells on the final database of 1.2, after two metal-only attempts on its spare cells that missed the electrical limits | SIGNOFF PASS without the release bars, r22 (`signoff run --record`); its run with the release bars from a clean checkout is open |
+| 1.3 | 2af3e0a (layout from 1c593bc) | the supervisor's vote request in three copies, as an ECO with new cells on the final database of 1.2, after two metal-only attempts on its spare cells that missed the electrical limits | SIGNOFF PASS without the release bars, r22 (`signoff run --record`); its run with the release bars from a clean checkout is open |
 
 A tag does not travel with every clone, so the releases are named here by their commits. The commits after 0b86936
-change nothing that releases 1.0 to 1.2 are built from. They add release 1.3's patches, ECO stage, checks and
-records. Release 1.0 keeps its RTL (`rtl/`), testbench (`tb/`)
+change nothing that releases 1.0 to 1.2 are built from. They add release 1.3's patches, ECO stages, checks and
+records, and the commits after 2af3e0a add only records and the documents that name them. Release 1.0 keeps its RTL (`rtl/`), testbench (`tb/`)
 and flow settings and scripts as they are, and `make` still rebuilds its database. Release 1.1 is built from them by
 the patches in `eco/` and a scripted ECO on the routed database (records r18 and r19), and release 1.2 by a second
 scripted ECO on 1.1's routed database (records r20 and r21). In r21 the final DEF and netlist of 1.0 hash to r17's
@@ -124,7 +124,8 @@ Release 1.0's own table stands in `runs/r17_release.rst` and release 1.1's in th
 
 ## Targets and results, release 1.3
 
-Sign-off figures are from the sign-off command on release 1.3's layout with new cells in r22 (commit 2c467b6 to the commit of this README; the layout's inputs are those of 6bc8c41),
+Sign-off figures are from the sign-off command on release 1.3's layout with new cells in r22 (the layout built from
+1c593bc; the commits up to 2af3e0a change none of its inputs),
 own figures from the project's scripts on the same layout and netlists. The metal-only attempts and their figures,
 and the figures of releases 1.2 and 1.3 side by side, stand in `runs/r22_release13.rst`.
 
