@@ -167,7 +167,9 @@ Closed:
 - The items closed for releases 1.0 and 1.1 (README of e48960a) hold for all three in r21, whose sign-off runs and
   own checks repeated them on each layout.
 - Releases 1.0, 1.1 and 1.2 rebuild unchanged: in r22 their final DEFs and netlists hash as in their release runs.
-- Release 1.3 with new cells: SIGNOFF PASS in r22, with its hand-off views (`handoff/eco3/`) read back and compared, its figures recorded in `runs/signoff.csv`, and its own layout and netlist checks passing.
+- Release 1.3 with new cells: SIGNOFF PASS in r22 (without the release bars), with its hand-off views
+  (`handoff/eco3/`) read back and compared, its figures recorded in `runs/signoff.csv`, and its own layout and
+  netlist checks passing, but for the four vote-count cases of review K3, which stay in as known misses.
 - Release 1.3's function: the RTL patch, the interface specification (CNT_VOTE), the supervisor cases of the
   vote-count bench on the 1.3 RTL and both netlists, each seen to fail on release 1.2's netlist, and the
   restart, upset and window records on the 1.3 netlist (r22).
