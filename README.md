@@ -131,6 +131,7 @@ and the figures of releases 1.2 and 1.3 side by side, stand in `runs/r22_release
 
 | Target | Specification | Measured, release 1.3 | Met |
 |---|---|---|---|
+| Layers changed | an ECO with new cells, after the metal-only attempts | the base layers where the 60 cells are added and the 7 swept, and the wiring of the 137 nets routed again (met1 to met4); met5 and the power grid unchanged | — |
 | Frozen start | release 1.2's ports, pins, pin order, outline and placement kept | kept; 43 cells and 17 repair buffers added, 7 swept cells of the old request logic removed (listed in the frozen table), no cell of 1.2 moved | yes |
 | Cell area (the ECO's goal) | at most 675,560.42 um2 (1.2's bound, the 43 new cells at their masters, 20 buf_4 for repair) | 675,444.05 um2 | yes |
 | Setup at ss, every mode | no negative slack | +1.451 ns func (clk_core 12.475 ns), +2.080 ns shift | yes |
