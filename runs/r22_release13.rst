@@ -436,6 +436,17 @@ violation, with setup +1.366 ns at ss and hold +0.099 ns at ff.
    N/A   record       17 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS loess_tpg_eco3: 31 passed; not applicable: levels, faults, record
 
+The stage's wiring against release 1.2's DEF, from ``flow/scripts/eco_wiring_report.py`` run by hand on the two DEFs:
+
+.. code-block:: text
+
+   met1               3040.1           3991.0       950.9            0           0           137
+   met2               3157.1           5009.4      1852.2            0           0           132
+   met3               2141.0           2512.3       371.3            0           0            64
+   met4                199.9            893.5       693.6            0           0            18
+   Layers that changed: li1 mcon met1 via met2 via2 met3 via3 met4
+   Layers unchanged: via4 met5
+
 The run wrote release 1.3's main figures to ``runs/signoff.csv`` (``--record``), so its record check had nothing to
 compare yet. The frozen comparison with release 1.2's DEF counts 60 cells added, 7 removed, none moved or resized,
 and 137 nets routed again.
