@@ -461,7 +461,3 @@ release 1.3, first as a metal-only layout, which is not released, and then with 
        (review K3)
      - 4 vote-count cases count one for two
      - r22
-   * - The bunch counter counts the first half of a crossing cut by a stop. It matters only while the bunch number
-       is flagged as unsynchronized, until the next BC0.
-     -
-     -

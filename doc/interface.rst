@@ -143,9 +143,10 @@ half came before the gate opened. It is not part of a sampled crossing either, a
 the last crossing sampled before the stop.
 
 The bunch number has 12 bits. A BC0 captured in crossing X gives X bunch number 0, and later crossings count up and
-wrap from 3563 to 0. After a core reset or a clk_core restart the bunch number keeps counting (from 0 after a reset,
-from where it stopped after a restart) but is unsynchronized, which the event header and STATUS[3] show, until the
-next BC0.
+wrap from 3563 to 0. The bunch counter counts the first half of a cut crossing, so a BC0 there gives the first
+crossing after the restart number 1, unsynchronized. After a core reset or a clk_core restart the bunch number keeps
+counting (after a core reset the first crossing sampled has bunch number 1, and after a restart it goes on from where
+it stopped) but is unsynchronized, which the event header and STATUS[3] show, until the next BC0.
 
 The event number has 12 bits. Every accept that is taken (not dropped) gets the current value, which then increments.
 ECR sets it to 0, so the next accept taken gets number 0. A core reset also sets it to 0.
@@ -209,11 +210,13 @@ The assembler follows these rules:
   restart is discarded without being counted.
 * A byte with start = 1 always begins a new packet. A packet that it cuts short (fewer than six bytes) is discarded
   and counted in CNT_CRC.
+* A packet byte with start = 0 while no packet is open is discarded and not counted.
 * A packet with a bad CRC is discarded and counted in CNT_CRC.
 
 A write takes effect so that every crossing whose first half is captured 6 or more core cycles after the packet's last
 byte uses the new value. Units may switch sooner, never later. A register read answers with the value left by every
-earlier packet.
+earlier packet. It returns the value that the register holds after the third core edge following the capture of the
+packet's last byte.
 
 Registers
 =========
@@ -259,7 +262,7 @@ even-parity bit per field.
    * - 0x005
      - COMMAND
      - w, pulse
-     - [0] start BIST, [1] clear error counters. Reads 0.
+     - [0] start BIST, [1] clear every counter, CNT_EVENTS included. Reads 0.
      -
    * - 0x010
      - STATUS
@@ -325,8 +328,8 @@ even-parity bit per field.
      - 0
 
 The counters have 16 bits. All but CNT_EVENTS saturate at 0xFFFF. They are cleared by a core reset and by
-COMMAND[1]. STATUS[3] is 1 from reset until the first BC0, and STATUS[4] is 1 after any reset until the FIFO has
-reopened.
+COMMAND[1]. STATUS[3] is 1 from reset until the first BC0, and STATUS[4] is 1 after a core or readout reset until the
+FIFO has reopened.
 
 CNT_VOTE
 --------
@@ -628,8 +631,9 @@ The trigger system must obey three rules, and with them no accept is dropped and
 
 Let P be the accepts queued plus the events being built, and F the free event slots (13 in an empty buffer). An accept
 is taken if F - P >= 1, the accept queue (16 entries) has room, no BIST is pending or running, and it is the first
-accept of its crossing. Otherwise it is dropped, CNT_DROPPED increments, and the next event built carries the
-dropped flag.
+accept of its crossing. Otherwise it is dropped, CNT_DROPPED increments, and the event of the next accept taken
+carries the dropped flag. An accept on the first half of a crossing cut by a stop and one in the first crossing
+sampled after the restart both count as first accepts, so both are taken.
 
 trig_busy = 1 when any of these holds:
 
@@ -639,7 +643,10 @@ trig_busy = 1 when any of these holds:
 * the core domain is in reset
 * the core gate is closed
 
-trig_busy reflects an accept at most 4 core cycles after the accept is captured. The plan derives both thresholds.
+trig_busy reflects an accept at most 4 core cycles after the accept is captured, and falls at the latest at the first
+core edge after its last condition clears. It falls one edge later at the end of a core reset, and when a change of L
+clears the age condition, because L reaches the age condition through a register that a core reset sets to busy.
+The plan derives both thresholds.
 
 Raw buffer codewords
 ====================
@@ -662,7 +669,8 @@ d4 at 9 and so on). The low macro of a pair holds codeword[31:0] and the high ma
      - d[14k+13 : 14k] = field 12+k (k = 0 to 2), d[54] present flag, d[53:42] trigger bits, d[56:55] = 0
 
 The trigger bits in the rows of crossing X belong to trig(X-8), with bits [11:0] in the half-0 row and [23:12] in
-the half-1 row. The present flag is 1 if trig(X-8) was produced, and otherwise d[54:42] = 0.
+the half-1 row. The present flag is 1 if trig(X-8) was computed, also when a stop kept it from the port, and otherwise
+d[54:42] = 0.
 
 The builder decodes each codeword it reads:
 
@@ -694,9 +702,9 @@ An event is 78 words.
    * - Word
      - Content
    * - 0
-     - [31:28] 0xA, [27] bunch number unsynchronized, [26] an accept was dropped since the previous event, [25] some
-       crossing of the event or a trigger row is stale, [24] some codeword had a double error, [23:12] event number,
-       [11:0] bunch number of crossing n
+     - [31:28] 0xA, [27] the accept's crossing had an unsynchronized bunch number, [26] an accept was dropped since
+       the previous accept taken, [25] some crossing of the event or a trigger row is stale, [24] some codeword had a
+       double error, [23:12] event number, [11:0] bunch number of the accept's crossing less L, modulo 3564
    * - 1
      - [31] trigger word missing (not produced, stale or double error), [30] trigger word corrected, [29:24] 0,
        [23:0] trig_word(n), 0 when missing
@@ -778,7 +786,8 @@ Where requests meet
        some stages and the new one in later stages. The order is free inside that window. An accept uses the
        ACCEPT_LATENCY in force when it is taken.
    * - Accept against a BIST request or a running BIST
-     - An accept captured while the BIST is pending or running is dropped, counted and flagged in the next event.
+     - An accept captured while the BIST is pending or running is dropped, counted and flagged in the event of the
+       next accept taken.
        Accepts taken before the request are built and drained first, because BIST waits for an empty builder and
        buffer. Accepts in flight when COMMAND[0] lands find no reserve, so the trigger system should hold accepts
        before it requests a BIST.

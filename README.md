@@ -209,9 +209,8 @@ Open:
   missed vote disagreements is 0 by construction; the handshake's latency bounds are derived, not simulated.
 - From release 1.0 and unchanged: global routing ends with 3 gcell edges one track above the adjusted capacity, all
   with free tracks (r13, r14); the core tree's depth is not monotonic in the leaf-cluster setting (r14); the other
-  surviving mutants (r17); the bunch counter counts the first half of a crossing cut by a stop while it is flagged
-  unsynchronized; the hand-off timing views hold no on-chip variation in their clock-to-output arcs and the timer
-  drops false paths at ports (integration notes, Open points); the protocol models run outside CI (about 23
+  surviving mutants (r17); the hand-off timing views hold no on-chip variation in their clock-to-output arcs and the
+  timer drops false paths at ports (integration notes, Open points); the protocol models run outside CI (about 23
   minutes); the SRAM macros have typical views only, so their timing at ss and ff, the power and the IR drop are
   estimates. The skew check judges the mean of the early and late arrival, as sign-off does; with the 5% derate the
   latest late arrival is 3.357 ns in shift at ss (r21).
