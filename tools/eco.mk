@@ -246,3 +246,68 @@ eco3n-handoff-check:
 
 eco3n-handoff-update:
 	$(MAKE) --no-print-directory $(eco3n_handoff_vars) handoff-update
+
+# Release 1.4: the repair of the age rule, of trig_busy at a reopening, of a ref reset inside a stop and of the kill's
+# release, an ECO with new cells on release 1.3's final database. The patched RTL is synthesized with the release's
+# own script, the plan takes the layout to it, and the stage is the one of release 1.1.
+eco4_dir = $(abspath $(ECO4_DIR))
+eco4_rtl_files = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO4_DIR)/design.json"))["files"]))' 2>/dev/null)
+
+.PHONY: eco4-synth
+
+eco4-synth: eco4-sources
+	$(MAKE) --no-print-directory BUILD_DIR=$(ECO4_DIR) RTL_FILES="$(eco4_rtl_files)" $(eco4_dir)/synth/loess_tpg.v
+	cp $(eco4_dir)/synth/loess_tpg.v $(eco4_dir)/synth.v
+
+ECO4_VARIANT ?= eco4
+eco4_results = $(build_dir)/results/sky130hd/loess_tpg/$(ECO4_VARIANT)
+eco4_logs = $(build_dir)/logs/sky130hd/loess_tpg/$(ECO4_VARIANT)
+eco4_reports = $(build_dir)/reports/sky130hd/loess_tpg/$(ECO4_VARIANT)
+eco4_flow_make = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO4_VARIANT),$(flow_make))
+eco13_results = $(build_dir)/results/sky130hd/loess_tpg/$(ECO3N_VARIANT)
+eco13_reports = $(build_dir)/reports/sky130hd/loess_tpg/$(ECO3N_VARIANT)
+
+.PHONY: eco4-plan eco4-layout eco4-final
+
+# Plan: the edits that take release 1.3's final netlist to the patched netlist, with the added registers in the chains
+eco4-plan: eco4-synth
+	@[ -f $(eco13_results)/6_final.odb ] || { echo "eco4-plan: release 1.3 has no final database; run make eco3n-final"; exit 1; }
+	mkdir -p $(eco4_dir)/plan
+	$(PYTHON) flow/scripts/eco_plan.py --layout $(eco13_results)/6_final.v --def $(eco3n_dir)/final.def \
+	  --new $(eco4_dir)/synth.v --liberty $(eco_cell_lib) --lef $(eco_sram_lef) --prefix eco4_ \
+	  --keep 'spare_*' --keep 'u_reset_ref.u_sync_d.*' \
+	  --chains $(eco13_reports)/scan_chains.txt --chains-out $(eco4_dir)/plan/scan_chains.txt \
+	  --out $(eco4_dir)/plan/eco_edits.tcl --report $(eco4_dir)/plan/eco_plan.txt
+
+# ECO stage on release 1.3's final database, written as the flow variant's filled database
+eco4-layout: eco4-plan
+	rm -rf $(eco4_results) $(eco4_logs) $(eco4_reports)
+	mkdir -p $(eco4_results) $(eco4_logs) $(eco4_reports)
+	cp $(eco13_results)/6_final.odb $(eco4_results)/6_eco_start.odb
+	cp $(eco13_results)/6_final.sdc $(eco4_results)/6_eco_start.sdc
+	ECO_EDITS=$(eco4_dir)/plan/eco_edits.tcl ECO_SCAN_CHAINS=$(eco13_reports)/scan_chains.txt \
+	  $(eco4_flow_make) run RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco
+	@[ -f $(eco4_results)/6_1_fill.odb ] || { echo "eco4-layout: the ECO stage wrote no database"; exit 1; }
+	cp $(eco4_dir)/plan/scan_chains.txt $(eco4_reports)/scan_chains.txt
+
+# Final report, DEF, netlist, parasitics and GDS of the variant, by the flow's own last steps
+eco4-final: eco4-layout
+	cp $(eco4_results)/6_1_fill.sdc $(eco4_results)/6_final.sdc
+	$(eco4_flow_make) do-6_report
+	$(eco4_flow_make) do-gds
+	cp $(eco4_results)/6_final.def $(eco4_dir)/final.def
+	$(KLAYOUT) -zz -rd input=$(eco4_results)/6_final.gds -rd output=$(eco4_dir)/final.gds \
+	  -r flow/scripts/gds_pins.py
+
+# Hand-off views of release 1.4, built and read back by the release's own hand-off rules on the variant
+eco4_handoff_vars = FLOW_VARIANT=$(ECO4_VARIANT) HANDOFF_DIR=$(ECO4_DIR)/handoff \
+	HANDOFF_CHECK_OUT=$(ECO4_DIR)/handoff_check HANDOFF_GDS=$(ECO4_DIR)/final.gds HANDOFF_COMMITTED=handoff/eco4 \
+	HANDOFF_CONSTRAINTS=constraints/eco4
+
+.PHONY: eco4-handoff-check eco4-handoff-update
+
+eco4-handoff-check:
+	$(MAKE) --no-print-directory $(eco4_handoff_vars) handoff-check
+
+eco4-handoff-update:
+	$(MAKE) --no-print-directory $(eco4_handoff_vars) handoff-update

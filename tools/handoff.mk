@@ -5,6 +5,7 @@ HANDOFF_CHECK_OUT ?= $(BUILD_DIR)/handoff_check
 HANDOFF_GDS ?= $(BUILD_DIR)/final.gds
 HANDOFF_CORNERS ?= ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES ?= func shift
+HANDOFF_CONSTRAINTS ?= constraints
 
 # The functional SDC holds the scan inputs by case analysis and defines no clk_scan, so the functional
 # timing views give these ports no arcs.
@@ -34,11 +35,12 @@ handoff_check_args = --dir $(handoff_dir) --def $(flow_results)/6_final.def \
 
 .PHONY: handoff handoff-views handoff-check handoff-self-test handoff-update
 
-handoff: flow-final eco-final eco2-final eco3-synth eco3n-final
+handoff: flow-final eco-final eco2-final eco3-synth eco3n-final eco4-final
 	$(MAKE) --no-print-directory handoff-check
 	$(MAKE) --no-print-directory eco-handoff-check
 	$(MAKE) --no-print-directory eco2-handoff-check
 	$(MAKE) --no-print-directory eco3n-handoff-check
+	$(MAKE) --no-print-directory eco4-handoff-check
 
 handoff-views: $(handoff_views)
 
@@ -78,7 +80,7 @@ $(handoff_dir)/loess_tpg_%.spef: $(flow_results)/6_final.odb flow/scripts/handof
 	mv $@.part $@
 
 # Stand-alone constraints, one mode a session with every corner loaded
-$(handoff_dir)/loess_tpg_%.sdc: constraints/loess_tpg_%.sdc $(handoff_spefs) flow/scripts/handoff_constraints.tcl
+$(handoff_dir)/loess_tpg_%.sdc: $(HANDOFF_CONSTRAINTS)/loess_tpg_%.sdc $(handoff_spefs) flow/scripts/handoff_constraints.tcl
 	$(call handoff_session,handoff_constraints,sdc_$*) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
 	  HANDOFF_DIR=$(handoff_dir) HANDOFF_SDC=$(abspath $<) HANDOFF_SDC_OUT=$@.part
 	mv $@.part $@
