@@ -437,5 +437,122 @@ restart-record-final-eco3 upset-record-final-eco3 upset-window-final-eco3: %-fin
 	@$(MAKE) --no-print-directory $(eco3_records) $*-final
 
 
+# Release 1.4
+# The repair of the age rule, of trig_busy at a reopening, of a ref reset inside a clock stop and of the kill's release,
+# an ECO with new cells on the routed database of release 1.3. Its RTL and bench changes are patches on top of release
+# 1.3's patched sources.
+ECO4_DIR ?= build/eco4
+ECO4_CONFIG = signoff/loess_tpg_eco4.toml
+eco4_src = $(ECO4_DIR)/src
+eco4_patches = eco/rtl_release13.patch eco/bench_release13.patch eco/rtl_release14.patch eco/bench_release14.patch
+eco4_inputs = $(eco_inputs) $(eco4_patches)
+eco4_runs_added = +test=age_burst +test=reopen_busy +test=ref_stop
+
+eco4-sources: $(ECO4_DIR)/design.json
+
+$(ECO4_DIR)/design.json: $(eco4_inputs)
+	rm -rf $(eco4_src)
+	mkdir -p $(eco4_src)
+	cp -r rtl tb sim tests $(eco4_src)/
+	patch -p1 -s -d $(eco4_src) < eco/rtl.patch
+	for file in $(sort $(wildcard eco/test*.patch)) $(eco4_patches); do \
+	  if [ -s $$file ]; then patch -p1 -s -d $(eco4_src) < $$file || exit 1; fi; \
+	done
+	$(PYTHON) eco/eco_sources.py --design design.json --src $(eco4_src) \
+	  $(addprefix --add ,$(eco_rtl_added)) $(addprefix --bench-add ,$(eco_bench_added)) \
+	  $(addprefix --plusarg ,$(eco_runs_added) $(eco4_runs_added)) --out $@
+
+# Lock and design checks of the configuration, for CI
+eco4-design: eco4-sources
+	signoff run $(ECO4_CONFIG) --only lock,design -j $(NUM_CORES) --out $(SIGNOFF_OUT)/eco4_design
+
+# The bench of release 1.4 on its RTL
+eco4-bench: eco4-sources
+	signoff run $(ECO4_CONFIG) --only lock,design,bench -j $(NUM_CORES) --out $(SIGNOFF_OUT)/eco4_bench
+
+# The frozen comparison lists the cells that the ECO stage removed, taken from its own report.
+eco4_reports_dir = $(BUILD_DIR)/reports/sky130hd/loess_tpg/eco4
+eco4_frozen_reason = Release 1.4 replaces the next-state logic of both clock monitors, the busy limits of the event \
+	builder and the clears of the roots with new cells, and drops the builder's fourth age-limit bit, which the \
+	repaired limit no longer needs. The old logic drove only what the repair replaces, so the ECO stage swept it as \
+	unloaded. No cell of the start moved.
+
+eco4-frozen-update:
+	$(PYTHON) flow/scripts/eco_frozen.py --removed $(eco4_reports_dir)/6_eco_removed.txt \
+	  --target eco4-frozen-update --start build/eco3n/final.def --keep ports pins pin_order outline placement \
+	  --reason "$(eco4_frozen_reason)" --out signoff/loess_tpg_eco4.frozen.toml
+
+eco4-signoff-run:
+	signoff run $(ECO4_CONFIG) --release -j $(NUM_CORES) --out $(SIGNOFF_OUT)/eco4_full
+
+# Own checks of release 1.4
+# The layout checks of release 1.3 run on the 1.4 layout with the constraints of release 1.4. The reset-timing check
+# also requires every kill copy to reach its root through the kill synchronizer of its own letter alone, so that the
+# roots' clears are reset-tree pins, timed for recovery and removal like the others.
+eco4_final_netlist = $(BUILD_DIR)/results/sky130hd/loess_tpg/eco4/6_final.v
+eco4_check_vars = final_def=$(ECO4_DIR)/final.def final_gds=$(ECO4_DIR)/final.gds FLOORPLAN_CHECK_ARGS="--chain-balance 1" \
+	CLOCK_TREE_DEF=$(ECO4_DIR)/final.def CLOCK_TREE_PARASITICS=$(SIGNOFF_OUT)/eco4_full/parasitics \
+	CLOCK_TREE_OUT=$(ECO4_DIR)/clock_tree CLOCK_TREE_CONSTRAINTS=constraints/eco4 \
+	RESET_TREE_ARGS="--register-map $(ECO3N_DIR)/plan/register_map.json" \
+	RESET_TIMING_DEF=$(ECO4_DIR)/final.def RESET_TIMING_PARASITICS=$(SIGNOFF_OUT)/eco4_full/parasitics \
+	RESET_TIMING_OUT=$(ECO4_DIR)/reset_timing RESET_TIMING_CONSTRAINTS=constraints/eco4 \
+	RESET_TIMING_ARGS="--unloaded u_reset_ref.u_sync_d. --kill-synchronized" \
+	SPARE_DEF=$(ECO4_DIR)/final.def SPARE_REPORT=$(ECO4_DIR)/spare_cells.txt SPARE_ARGS="--unloaded-tree ref:d" \
+	SIM_RTL_FILES="$(wildcard $(eco4_src)/rtl/*.sv)" SIM_SYNTH_NETLIST=$(ECO4_DIR)/synth.v \
+	SIM_FINAL_NETLIST=$(eco4_final_netlist) SIM_SCAN_CHAINS=$(eco4_reports_dir)/scan_chains.txt \
+	NETLIST_SIM_BUILD=$(ECO4_DIR)/netlist_sims
+eco4_own_checks = utilization-check notch-check reset-tree-check reset-tree-self-test clock-tree-check \
+	clock-tree-self-test scan-shift four-state reset-timing spare-check spare-check-self-test
+eco4_netlist_checks = restart-record-final-eco4 upset-record-final-eco4 upset-window-final-eco4 vote-count-eco4 \
+	scan-kill-proof-eco4 scan-kill-proof-eco4-self-test reset-timing-kill-self-test
+
+eco4-own-checks:
+	$(MAKE) -k $(eco4_check_vars) $(eco4_own_checks)
+	$(MAKE) -k $(eco4_netlist_checks)
+
+eco4-signoff: eco4-final
+	$(MAKE) -k eco4-handoff-check eco4-signoff-run eco4-own-checks
+
+# The kill rule of the reset-timing check must fail on release 1.3's layout, whose kill copies clear the roots' flops
+# straight from clk_ref. The flow's own parasitics of that layout serve, since the rule reads only which pins each
+# kill copy reaches.
+reset-timing-kill-self-test:
+	@mkdir -p $(ECO4_DIR)/reset_timing_kill_self_test
+	@ln -sfn $(abspath $(BUILD_DIR))/results/sky130hd/loess_tpg/eco3n/6_final.spef \
+	  $(ECO4_DIR)/reset_timing_kill_self_test/ss_100C_1v60.spef
+	@$(MAKE) --no-print-directory RESET_TIMING_DEF=$(ECO3N_DIR)/final.def \
+	  RESET_TIMING_PARASITICS=$(ECO4_DIR)/reset_timing_kill_self_test RESET_TIMING_CORNERS=ss_100C_1v60 \
+	  RESET_TIMING_OUT=$(ECO4_DIR)/reset_timing_kill_self_test/out \
+	  RESET_TIMING_ARGS="--unloaded u_reset_ref.u_sync_d. --kill-synchronized" \
+	  reset-timing > $(ECO4_DIR)/reset_timing_kill_self_test.log 2>&1; \
+	status=$$?; \
+	if [ $$status != 0 ] && grep -q "which is not a kill synchronizer of its own letter" \
+	  $(ECO4_DIR)/reset_timing_kill_self_test.log; then \
+	  echo "reset timing kill self-test: PASS (release 1.3's kill copies fail the rule)"; \
+	else \
+	  echo "reset timing kill self-test: FAIL (exit $$status, see $(ECO4_DIR)/reset_timing_kill_self_test.log)"; \
+	  exit 1; \
+	fi
+
+# The records of release 1.1 on the 1.4 netlist, with the patched sources of release 1.4
+eco4_records = RESTART_SRC=$(ECO4_DIR)/src RESTART_DESIGN_JSON=$(ECO4_DIR)/design.json \
+	RESTART_BUILD=$(ECO4_DIR)/restart RESTART_SYNTH=$(ECO4_DIR)/synth.v RESTART_FINAL=$(eco4_final_netlist) \
+	RESTART_PLUSARGS=+idle_stops RESTART_TRACKED="design.json eco rtl sim tb tests" \
+	RESTART_DOCUMENT=runs/restart_record_eco4.rst \
+	UPSET_SRC=$(ECO4_DIR)/src UPSET_DESIGN_JSON=$(ECO4_DIR)/design.json UPSET_BUILD=$(ECO4_DIR)/upset \
+	UPSET_SYNTH=$(ECO4_DIR)/synth.v UPSET_FINAL=$(eco4_final_netlist)
+
+restart-record-final-eco4 upset-record-final-eco4 upset-window-final-eco4: %-final-eco4: eco4-sources
+	@$(MAKE) --no-print-directory $(eco4_records) $*-final
+
+# The vote-count cases of release 1.3 on the 1.4 RTL and netlists, whose vote request is release 1.3's
+vote-count-eco4: eco4-sources
+	@$(MAKE) --no-print-directory VOTE_ECO3=$(ECO4_DIR) VOTE_BUILD=build/vote_count_eco4 \
+	  vote_eco3_final=$(eco4_final_netlist) vote-count-eco3
+
+.PHONY: eco4-sources eco4-design eco4-bench eco4-frozen-update eco4-signoff-run eco4-own-checks eco4-signoff \
+	reset-timing-kill-self-test restart-record-final-eco4 upset-record-final-eco4 upset-window-final-eco4 \
+	vote-count-eco4
+
 clean:
-	rm -rf $(BUILD_DIR) $(ECO_DIR) $(ECO2_DIR) $(ECO3_DIR) $(SIGNOFF_OUT)
+	rm -rf $(BUILD_DIR) $(ECO_DIR) $(ECO2_DIR) $(ECO3_DIR) $(ECO3N_DIR) $(ECO4_DIR) $(SIGNOFF_OUT)

@@ -79,7 +79,7 @@ set chains_in [open $::env(ECO_SCAN_CHAINS) r]
 set chains_out [open $::env(REPORTS_DIR)/scan_chains.txt w]
 set dropped 0
 while { [gets $chains_in line] >= 0 } {
-  if { [lsearch -exact $eco_removed [lindex $line 1]] >= 0 } {
+  if { [lsearch -exact $eco_removed [lindex [split $line] 1]] >= 0 } {
     incr dropped
     continue
   }
@@ -309,7 +309,11 @@ foreach inst $new_insts {
     }
     set best {}
     foreach name [dict get $eco_tree_nets [$net getName]] {
-      set candidate [find_net $name]
+      # A tree net that lost every load to the edits was removed with the dead logic.
+      set candidate [$block findNet $name]
+      if { $candidate == "NULL" } {
+        continue
+      }
       set point [driver_point $candidate]
       if { $point == {} } {
         continue

@@ -5,13 +5,16 @@ Every net of both netlists gets a signature by random simulation, with the regis
 ports as inputs of the same name in both. A register of the new netlist that the layout lacks is new, and one whose
 input nets changed signature is changed. The fan-in cones of their inputs are copied from the new netlist until they
 reach a net whose signature the layout already has, which is then used as it is. Registers that only the layout has
-are removed, and their place in a scan chain is bridged. The plan is written as a Tcl script of database edits.
+are removed, and their place in a scan chain is bridged. Given the scan chains of the layout, each added register
+becomes its scan twin and joins a chain of its clock. The plan is written as a Tcl script of database edits.
 """
 import argparse
+import fnmatch
 import hashlib
+import itertools
 import re
 import sys
-from collections import defaultdict
+from collections import Counter, defaultdict
 
 import numpy as np
 
@@ -457,7 +460,13 @@ def main():
     parser.add_argument("--prefix", default="eco1_", help="prefix of the names of copied gates and nets")
     parser.add_argument("--out", required=True, help="Tcl script of the edits")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--keep", action="append", default=[],
+                        help="pattern of layout registers that the new netlist lacks and that stay as they are")
+    parser.add_argument("--chains", help="scan chains of the layout, one 'chain flip-flop' a line")
+    parser.add_argument("--chains-out", help="scan chains after the ECO, with the added registers")
     args = parser.parse_args()
+    if bool(args.chains) != bool(args.chains_out):
+        raise SystemExit("eco plan: --chains and --chains-out go together")
 
     library = Library(args.liberty, args.lef)
     layout = Netlist(args.layout)
@@ -469,7 +478,8 @@ def main():
     def is_register(netlist, name):
         return library.cells[netlist.cells[name][0]]["sequential"]
 
-    layout_registers = {register_key(n): n for n in layout.cells if is_register(layout, n)}
+    layout_registers = {register_key(n): n for n in layout.cells if is_register(layout, n)
+                        and not any(fnmatch.fnmatchcase(n, pattern) for pattern in args.keep)}
     new_registers = {register_key(n): n for n in new.cells if is_register(new, n)}
 
     # Layout nets by signature, with their driver and load places
@@ -722,6 +732,173 @@ def main():
                 elif re.match(r"sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal)", cell_master):
                     frontier.append(layout.cells[cell][1]["X"])
 
+    # Scan
+    # Each added register becomes its scan twin and joins a chain of its clock at the link that adds the least wire,
+    # with the chains of one clock kept within one flip-flop of each other. A register's place is estimated as the
+    # stage places it, from the cells on its nets. The new register takes the scan input of the flip-flop that
+    # follows it, buffers included, and its scan enable.
+    scan_plan = []
+    orders = {}
+    if args.chains:
+        chains = defaultdict(list)
+        for line in open(args.chains):
+            words = line.split()
+            if not words:
+                continue
+            if len(words) != 2 or not words[0].isdigit():
+                raise SystemExit(f"eco plan: cannot read scan chain line '{line.strip()}'")
+            chains[int(words[0])].append(words[1].replace("\\", ""))
+        removed_names = {layout_registers[key] for key in removed}
+        orders = {chain: [flop for flop in flops if flop not in removed_names] for chain, flops in chains.items()}
+        bridged = {cell for cell, _, _ in bridges}
+
+        def clock_root(net):
+            for _ in range(64):
+                driver = layout_sig.drivers.get(net)
+                if not driver or driver[0] in ("port", "assign"):
+                    return net
+                master = layout.cells[driver[0]][0]
+                if not re.match(r"sky130_fd_sc_hd__(clkbuf|clkinv|buf|inv|clkdlybuf4s)", master):
+                    return net
+                net = layout.cells[driver[0]][1]["A"]
+            raise SystemExit(f"eco plan: clock net {net} does not reach a root")
+
+        chain_domain = {}
+        root_chains = defaultdict(Counter)
+        for chain, flops in orders.items():
+            roots = Counter()
+            for flop in flops:
+                if flop not in layout.cells:
+                    raise SystemExit(f"eco plan: scan chain flip-flop {flop} is not in the layout")
+                root = clock_root(layout.cells[flop][1]["CLK"])
+                roots[root] += 1
+                root_chains[root][chain] += 1
+            chain_domain[chain] = roots.most_common(1)[0][0]
+
+        def cell_points(cell_name, estimates):
+            points = []
+            for pin, net in created_cells[cell_name][2].items():
+                if net in reused_nets.values() or net in layout_sig.loads or net in layout_sig.drivers:
+                    members = [layout_sig.drivers.get(net)] if len(layout_sig.loads.get(net, [])) > 12 else \
+                        [layout_sig.drivers.get(net)] + layout_sig.loads.get(net, [])
+                    points += [locations[m[0]] for m in members if m and m[0] in locations]
+                for other, (_, _, other_pins) in created_cells.items():
+                    if other != cell_name and net in other_pins.values() and other in estimates:
+                        points.append(estimates[other])
+            return points
+
+        estimates = {name: anchor for name in created_cells}
+        for _ in range(4):
+            for name in created_cells:
+                points = cell_points(name, estimates)
+                if points:
+                    estimates[name] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+
+        def place_of(flop):
+            if flop in locations:
+                return locations[flop]
+            return estimates[flop]
+
+        scan_in = {}
+        scan_enable = {}
+        for flop in (f for flops in orders.values() for f in flops):
+            pins = layout.cells[flop][1]
+            if "SCD" not in pins or "SCE" not in pins:
+                raise SystemExit(f"eco plan: chain flip-flop {flop} has no scan pins")
+            scan_in[flop] = pins["SCD"]
+            scan_enable[flop] = pins["SCE"]
+        layout_reconnect = {(cell, pin): index for index, (cell, pin, _) in enumerate(reconnect)}
+        def link_cost(chain, index, point):
+            previous, following = place_of(orders[chain][index - 1]), place_of(orders[chain][index])
+            return abs(previous[0] - point[0]) + abs(previous[1] - point[1]) + \
+                abs(point[0] - following[0]) + abs(point[1] - following[1]) - \
+                abs(previous[0] - following[0]) - abs(previous[1] - following[1])
+
+        def best_link(chain, point):
+            links = [(link_cost(chain, index, point), index) for index in range(1, len(orders[chain]))
+                     if orders[chain][index] not in bridged]
+            return min(links)
+
+        # Chains for the added registers of each clock: the split over the chains that keeps them within one
+        # flip-flop and adds the least wire, judged on each register's best link in each chain
+        new_by_domain = defaultdict(list)
+        for key in added:
+            name = new_registers[key]
+            target, master, pins = created_cells[name]
+            scan_master = re.sub(r"__df(rtp|stp|xtp|rbp|sbp|rtn)_", r"__sdf\1_", master)
+            if scan_master == master or scan_master not in library.cells:
+                raise SystemExit(f"eco plan: added register {name} ({master}) has no scan twin")
+            root = clock_root(pins["CLK"]) if pins["CLK"] in layout_sig.drivers else None
+            domains = root_chains.get(root)
+            if not domains:
+                raise SystemExit(f"eco plan: the clock of added register {name} reaches no scan chain")
+            created_cells[name] = (target, scan_master, pins)
+            new_by_domain[chain_domain[domains.most_common(1)[0][0]]].append(name)
+        assignment = {}
+        for domain, names in sorted(new_by_domain.items()):
+            domain_chains = sorted(chain for chain in orders if chain_domain[chain] == domain)
+            costs = {(name, chain): best_link(chain, estimates[name])[0] for name in names for chain in domain_chains}
+            total = sum(len(orders[chain]) for chain in domain_chains) + len(names)
+            low = total // len(domain_chains)
+            best = None
+            for highs in itertools.combinations(domain_chains, total - low * len(domain_chains)):
+                room = {chain: low + (chain in highs) - len(orders[chain]) for chain in domain_chains}
+                if any(value < 0 for value in room.values()):
+                    continue
+                order = sorted(names, key=lambda n: -(max(costs[(n, c)] for c in domain_chains)
+                                                      - min(costs[(n, c)] for c in domain_chains)))
+                found = {}
+
+                def search(index, spent, chosen):
+                    if best is not None and spent >= best[0]:
+                        return
+                    if found and spent >= found["cost"]:
+                        return
+                    if index == len(order):
+                        found["cost"] = spent
+                        found["split"] = dict(chosen)
+                        return
+                    name = order[index]
+                    for chain in sorted(domain_chains, key=lambda c: costs[(name, c)]):
+                        if room[chain] > 0:
+                            room[chain] -= 1
+                            chosen[name] = chain
+                            search(index + 1, spent + costs[(name, chain)], chosen)
+                            del chosen[name]
+                            room[chain] += 1
+
+                search(0, 0.0, {})
+                if found and (best is None or found["cost"] < best[0]):
+                    best = (found["cost"], found["split"])
+            if best is None:
+                raise SystemExit(f"eco plan: the chains of clock {domain} cannot be balanced within one flip-flop")
+            assignment.update(best[1])
+
+        for key in added:
+            name = new_registers[key]
+            target, master, pins = created_cells[name]
+            chain = assignment[name]
+            added_um, index = best_link(chain, estimates[name])
+            following = orders[chain][index]
+            pins["SCD"] = scan_in[following]
+            pins["SCE"] = scan_enable[following]
+            scan_in[name] = pins["SCD"]
+            scan_enable[name] = pins["SCE"]
+            own_output = pins["Q"]
+            scan_in[following] = own_output
+            if following in created_cells:
+                created_cells[following][2]["SCD"] = own_output
+            elif (following, "SCD") in layout_reconnect:
+                reconnect[layout_reconnect[(following, "SCD")]] = (following, "SCD", own_output)
+            else:
+                layout_reconnect[(following, "SCD")] = len(reconnect)
+                reconnect.append((following, "SCD", own_output))
+            orders[chain].insert(index, name)
+            scan_plan.append((name, chain, added_um))
+        with open(args.chains_out, "w") as out:
+            for chain in sorted(orders):
+                out.writelines(f"{chain} {def_name(flop)}\n" for flop in orders[chain])
+
     # Tcl edits
     lines = ["# Generated by flow/scripts/eco_plan.py from the routed layout and the new netlist. Do not edit."]
     lines.append(f"set eco_anchor {{{anchor[0]:.3f} {anchor[1]:.3f}}}" if anchor else "set eco_anchor {}")
@@ -775,6 +952,12 @@ def main():
             print(f"  uses {layout_net} for {net}", file=report)
         for cell, pin, net in bridges:
             print(f"  scan bridge {cell}/{pin} to {net}", file=report)
+        if args.chains:
+            print(f"scan: {len(scan_plan)} added registers in the chains", file=report)
+            for name, chain, added_um in scan_plan:
+                print(f"  chain {chain} {name} {added_um:.1f} um", file=report)
+            for chain in sorted(orders):
+                print(f"  chain {chain} {len(orders[chain])} flip-flops", file=report)
     print(open(args.report).read().split("\n  ")[0])
 
 
