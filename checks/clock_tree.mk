@@ -12,6 +12,7 @@ CLOCK_TREE_DEF ?= $(BUILD_DIR)/final.def
 CLOCK_TREE_VIEWS ?= $(BUILD_DIR)/views
 CLOCK_TREE_PARASITICS ?= $(SIGNOFF_OUT)/full/parasitics
 CLOCK_TREE_OUT ?= $(BUILD_DIR)/clock_tree
+CLOCK_TREE_CONSTRAINTS ?= constraints
 
 # Leaf shift of a metal-only fix against the layout it was made on, off while CLOCK_TREE_REFERENCE_DEF is empty
 CLOCK_TREE_REFERENCE_DEF ?=
@@ -28,8 +29,8 @@ clock_tree_args = --def $(CLOCK_TREE_DEF) \
 	--sram-lef $(CLOCK_TREE_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
 	--sram-lib $(CLOCK_TREE_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
 	$(foreach corner,$(CLOCK_TREE_CORNERS),--spef $(corner)=$(CLOCK_TREE_PARASITICS)/$(corner).spef) \
-	--sdc func=constraints/loess_tpg_func.sdc --clocks func=clk_core,clk_ro,clk_ref \
-	--sdc shift=constraints/loess_tpg_shift.sdc --clocks shift=clk_scan \
+	--sdc func=$(CLOCK_TREE_CONSTRAINTS)/loess_tpg_func.sdc --clocks func=clk_core,clk_ro,clk_ref \
+	--sdc shift=$(CLOCK_TREE_CONSTRAINTS)/loess_tpg_shift.sdc --clocks shift=clk_scan \
 	--skew-ns $(CLOCK_SKEW_NS) --insertion-ns $(CLOCK_INSERTION_NS) \
 	--jobs $(NUM_CORES) --out $(CLOCK_TREE_OUT) $(CLOCK_TREE_REFERENCE_ARGS)
 

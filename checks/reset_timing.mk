@@ -10,6 +10,7 @@ RESET_TIMING_DEF ?= $(BUILD_DIR)/final.def
 RESET_TIMING_VIEWS ?= $(BUILD_DIR)/views
 RESET_TIMING_PARASITICS ?= $(SIGNOFF_OUT)/full/parasitics
 RESET_TIMING_OUT ?= build/reset_timing
+RESET_TIMING_CONSTRAINTS ?= constraints
 # Synchronizers that the layout leaves without clear or set pins, for example --unloaded u_reset_ref.u_sync_d.
 RESET_TIMING_ARGS ?=
 
@@ -17,7 +18,7 @@ reset_timing_args = --def $(RESET_TIMING_DEF) \
 	--sram-lef $(RESET_TIMING_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
 	--sram-lib $(RESET_TIMING_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
 	$(foreach corner,$(RESET_TIMING_CORNERS),--spef $(corner)=$(RESET_TIMING_PARASITICS)/$(corner).spef) \
-	--sdc func=constraints/loess_tpg_func.sdc --sdc shift=constraints/loess_tpg_shift.sdc \
+	--sdc func=$(RESET_TIMING_CONSTRAINTS)/loess_tpg_func.sdc --sdc shift=$(RESET_TIMING_CONSTRAINTS)/loess_tpg_shift.sdc \
 	--jobs $(RESET_TIMING_JOBS) --out $(RESET_TIMING_OUT) $(RESET_TIMING_ARGS)
 
 .PHONY: reset-timing reset-timing-self-test

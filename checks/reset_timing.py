@@ -36,6 +36,7 @@ class Inputs:
         self.timeout = args.timeout
         self.jobs = args.jobs
         self.unloaded = set(args.unloaded or [])
+        self.kill_synchronized = args.kill_synchronized
         if not self.spef or not self.sdc:
             raise SystemExit("reset timing: give every corner's parasitics (--spef) and every mode's SDC (--sdc)")
 
@@ -125,7 +126,10 @@ def log_errors(log):
     return [line.strip() for line in lines if line.startswith("reset_timing: error:") or MESSAGE.search(line)]
 
 
-def judge(mode, corner, status, log, result, unloaded=()):
+KILL_SYNC = re.compile(r"^u_root_(\w+)\.u_kill_sync_([abc])\.stage[12]\b")
+
+
+def judge(mode, corner, status, log, result, unloaded=(), kill_synchronized=False):
     """The session's figures and its failures."""
     where = f"{mode} {corner}"
     failures = [("session", f"{where}: {text}") for text in log_errors(log)]
@@ -165,6 +169,25 @@ def judge(mode, corner, status, log, result, unloaded=()):
     for key in (("port", name) for name in ("rst_core_n", "rst_ro_n", "rst_ref_n")):
         if key not in session.inputs:
             failures.append(("section", f"{where}: reset port {key[1]} reaches no synchronizer"))
+
+    # The kill in step with the root clocks: each kill copy reaches only the reset synchronizer of its own letter in
+    # a root, and every root has all three, so that the root's clears are reset-tree pins timed like any other.
+    if kill_synchronized:
+        kill_trees = {(domain, tree) for domain, tree, _ in session.syncs.values() if tree.startswith("kill_")}
+        for domain in ("core", "ro"):
+            for letter in "abc":
+                if (domain, f"kill_{letter}") not in kill_trees:
+                    failures.append(("kill", f"{where}: the {domain} root has no kill synchronizer {letter}"))
+        for (group, name), pins in session.inputs.items():
+            if group != "kill":
+                continue
+            letter = re.search(r"copy_([abc])\b", name)
+            for pin in pins:
+                match = KILL_SYNC.match(pin)
+                if not match or not letter or match.group(2) != letter.group(1):
+                    failures.append(("kill", f"{where}: kill {name} clears {pin}, which is not a kill synchronizer "
+                                             f"of its own letter"))
+                    break
 
     # Exceptions
     for index in session.exceptions:
@@ -253,8 +276,10 @@ def count_rows(sessions):
             if set(clocks) != set(sync_clocks):
                 crossing[domain] += 1
         for domain, clock in DOMAINS.items():
-            rows.append([mode, clock] + [str(counts[(domain, tree)]) for tree in TREES]
-                        + [str(sum(counts[(domain, tree)] for tree in TREES)), str(crossing[domain])])
+            kill = sum(count for (name, tree), count in counts.items() if name == domain and tree.startswith("kill_"))
+            rows.append([mode, clock] + [str(counts[(domain, tree)]) for tree in TREES] + [str(kill)]
+                        + [str(sum(count for (name, _), count in counts.items() if name == domain)),
+                           str(crossing[domain])])
     return rows
 
 
@@ -333,7 +358,7 @@ def write_report(inputs, sessions, failures, path):
     lines += table(["Mode", "Domain (clock at the pins)", "Pins"] + [f"Recovery {corner}" for corner in corners]
                    + [f"Removal {corner}" for corner in corners], rows)
     lines += ["Reset-tree pins by tree (the same at every corner), and those clocked apart from their synchronizer.", ""]
-    lines += table(["Mode", "Domain", "A", "B", "C", "D", "All", "Other clock"], count_rows(sessions))
+    lines += table(["Mode", "Domain", "A", "B", "C", "D", "Kill", "All", "Other clock"], count_rows(sessions))
     lines += ["Timing exceptions of each mode and the reset-tree pins that each matches, at every corner.", ""]
     lines += table(["Mode", "Line", "Exception", "Reset-tree pins"], exception_rows(sessions, inputs.sdc),
                    [8, 6, 70, 16])
@@ -356,7 +381,7 @@ def check(inputs, work, modes=None, corners=None, sdc=None, jobs=None):
         runs = {key: pool.submit(run_session, inputs, *key, work, sdc and sdc.get(key[0])) for key in keys}
     sessions, failures = {}, []
     for key in keys:
-        session, session_failures = judge(*key, *runs[key].result(), inputs.unloaded)
+        session, session_failures = judge(*key, *runs[key].result(), inputs.unloaded, inputs.kill_synchronized)
         failures += session_failures
         if session is not None:
             sessions[key] = session
@@ -427,6 +452,8 @@ def main():
     parser.add_argument("--out", required=True, help="folder for the sessions and reset_timing.rst")
     parser.add_argument("--unloaded", action="append", metavar="SYNCHRONIZER",
                         help="a synchronizer (name prefix) that the layout leaves without clear or set pins")
+    parser.add_argument("--kill-synchronized", action="store_true",
+                        help="each supervisor kill copy must reach only the root's kill synchronizer of its letter")
     parser.add_argument("--self-test", metavar="CASES")
     args = parser.parse_args()
     inputs = Inputs(args)

@@ -354,14 +354,20 @@ foreach exception $::recorded::exceptions {
 
 # Reset synchronizers and the trees they release
 puts "reset_timing: step trees [clock format [clock seconds] -format %T]"
+# A root that passes the kill through reset synchronizers of its own (u_kill_sync_a to _c) has a tree for each.
 set syncs [get_cells -quiet u_reset_*.u_sync_*.stage2*]
 if {![llength $syncs]} { error "no reset synchronizer matches u_reset_*.u_sync_*.stage2*" }
+lappend syncs {*}[get_cells -quiet u_root_*.u_kill_sync_*.stage2*]
 set traced {}
 set tree_starts {}
 array set tree_graph {}
 foreach sync $syncs {
     set name [get_full_name $sync]
-    if {![regexp {^u_reset_(\w+)\.u_sync_([abcd])\.} $name -> domain tree]} { error "cannot read the tree of $name" }
+    if {[regexp {^u_root_(\w+)\.u_kill_sync_([abc])\.} $name -> domain letter]} {
+        set tree kill_$letter
+    } elseif {![regexp {^u_reset_(\w+)\.u_sync_([abcd])\.} $name -> domain tree]} {
+        error "cannot read the tree of $name"
+    }
     set clock_pin [register_clock_pin $sync]
     set outputs [get_pins -of_objects $sync -filter "direction == output"]
     set start_clocks [pin_clocks $clock_pin]

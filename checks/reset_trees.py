@@ -15,15 +15,19 @@ from floorplan_check import Failure, default_lefs, statements, unescape
 RESET_PORTS = ("rst_core_n", "rst_ro_n", "rst_ref_n")
 ASYNC_PINS = {"RESET_B", "SET_B"}
 CLOCK_PINS = {"CLK", "CLK_N", "GATE", "GATE_N"}
-# Register copies: tmr_reg and tmr_fanout copies, the supervisor's previous samples and synchronizer stages, and the
-# vote-error request's synchronizer stages and seen flags, which are held per copy outside those modules.
-COPY_NAME = re.compile(r"\.(?:copy_|previous_|u_status_sync_|u_activity_sync_|u_ack_sync_|u_request_sync_|seen_)"
+# Register copies: tmr_reg and tmr_fanout copies, the supervisor's previous samples and synchronizer stages, its ref
+# reset hold flops (since release 1.4), and the vote-error request's synchronizer stages and seen flags, which are
+# held per copy outside those modules.
+COPY_NAME = re.compile(r"\.(?:copy_|previous_|u_status_sync_|u_activity_sync_|u_ack_sync_|u_request_sync_|seen_|hold_)"
                        r"([abc])(?:_\d)?\b")
 SYNC_NAME = re.compile(r"^(u_reset_\w+)\.u_sync_([abcd])\.")
 KILL_NAME = re.compile(r"^u_supervisor\.u_(core|ro)\.u_kill\.copy_([abc])\b")
 ROOT_COPY_NAME = re.compile(r"^u_root_(core|ro)\.(?:u_enable_sync_([abc])\.stage[12]|activity_([abc])\[\d\]"
                             r"|gate_open_delayed_([abc]))\$")
 ROOT_SYNC_STAGES = ("stage1", "stage2")
+# Since release 1.4 each kill copy clears a reset synchronizer of its own letter in the root, whose output clears
+# the root copies.
+KILL_SYNC_NAME = re.compile(r"^u_root_(core|ro)\.u_kill_sync_([abc])\.stage([12])\$")
 # The flip-flops of the supervisor's vote request carry no copy letter in their layout names, because copies B and C
 # are spare cells, so they are found through the patch's register map. Copy A keeps the names of release 1.2.
 SYNC_STAGES = (".stage1", ".stage2")
@@ -382,15 +386,21 @@ def check_kill_copies(netlist, failures):
     """Every root copy is cleared by the supervisor's kill copy of its own letter alone, through cells of its own."""
     kills = {}
     roots = {}
+    kill_syncs = {}
     for inst in netlist.components:
         if not netlist.sequential(inst):
             continue
         kill = KILL_NAME.match(inst)
         root = ROOT_COPY_NAME.match(inst)
+        kill_sync = KILL_SYNC_NAME.match(inst)
         if kill:
             kills[kill.groups()] = inst
         elif root:
             roots[inst] = (root.group(1), next(letter for letter in root.groups()[1:] if letter))
+        elif kill_sync:
+            roots[inst] = (kill_sync.group(1), kill_sync.group(2))
+            if kill_sync.group(3) == "2":
+                kill_syncs[inst] = (kill_sync.group(1), kill_sync.group(2))
 
     # Expected copies
     for domain in ("core", "ro"):
@@ -402,8 +412,13 @@ def check_kill_copies(netlist, failures):
                 if not any(inst.startswith(prefix) for inst in roots):
                     failures.add("kill", f"no enable synchronizer copy {letter} ({stage}) in the {domain} root")
 
-    # Clear of every root copy
+    # Clear of every root copy, through the kill synchronizers that a kill copy clears
     reach = {key: register_fanout(netlist, inst) for key, inst in kills.items()}
+    for key, nets in reach.items():
+        for sync in sorted(kill_syncs):
+            clear_nets = {netlist.net_of[(sync, pin)] for pin in ASYNC_PINS if (sync, pin) in netlist.net_of}
+            if clear_nets & nets:
+                nets |= register_fanout(netlist, sync)
     memos = defaultdict(dict)
     letters_of_cell = defaultdict(set)
     users = defaultdict(set)
