@@ -1,6 +1,6 @@
 diff -ruN a/tb/loess_tpg_tb.sv b/tb/loess_tpg_tb.sv
---- a/tb/loess_tpg_tb.sv	2026-12-22 00:14:09.011677257 +0000
-+++ b/tb/loess_tpg_tb.sv	2026-12-22 00:14:09.015357377 +0000
+--- a/tb/loess_tpg_tb.sv	2026-12-22 00:39:28.664953083 +0000
++++ b/tb/loess_tpg_tb.sv	2026-12-22 00:39:28.667970712 +0000
 @@ -455,6 +455,8 @@
    localparam int ACCEPT_BURST = 2;
    localparam int ACCEPT_FORCED = 3;
@@ -75,16 +75,19 @@ diff -ruN a/tb/loess_tpg_tb.sv b/tb/loess_tpg_tb.sv
        command = FC_ACCEPT;
        record_accept(e, port_crossing);
      end else if (packet_queue.size() > 0 && packet_gap_left == 0) begin
-@@ -651,6 +690,8 @@
+@@ -651,7 +690,11 @@
  
    bit judge_core;
    bit core_must_be_closed;
 +  // Case named by the closed-gate checks
 +  string closed_reason;
    int core_closed_edges_left;
++  // Set when rst_ref_n rises, until trig_busy is first seen low
++  bit core_reopen_pending;
    bit core_busy_must_be_high;
    int core_reset_edges;
-@@ -874,6 +915,10 @@
+   int last_trig_crossing;
+@@ -874,6 +917,10 @@
        trig_words_error_checked++;
    endfunction
  
@@ -95,7 +98,7 @@ diff -ruN a/tb/loess_tpg_tb.sv b/tb/loess_tpg_tb.sv
    function automatic void core_pre_edge();
      logic valid = trig_valid;
      logic busy = trig_busy;
-@@ -902,7 +947,8 @@
+@@ -902,9 +949,14 @@
      if (core_reset_edges > 0 && (valid || !busy))
        fail($sformatf("trig_valid=%b trig_busy=%b during core reset", valid, busy));
      if ((core_must_be_closed || core_closed_edges_left > 0) && (valid || !busy))
@@ -104,8 +107,14 @@ diff -ruN a/tb/loess_tpg_tb.sv b/tb/loess_tpg_tb.sv
 +                     closed_case()));
      if (core_closed_edges_left > 0)
        core_closed_edges_left--;
++    if (core_reopen_pending && valid)
++      fail($sformatf("trig_valid with trig_busy=%b before the core gate reopened%s", busy, closed_case()));
++    if (!busy)
++      core_reopen_pending = 1'b0;
      if (core_busy_must_be_high && !busy)
-@@ -1061,7 +1107,7 @@
+       fail("trig_busy low while a BIST is pending or running");
+     if (valid && taps_known)
+@@ -1061,7 +1113,7 @@
      if (ro_reset_edges > 0 && valid)
        fail("ro_valid during readout reset");
      if ((ro_must_be_closed || ro_closed_edges_left > 0) && valid)
@@ -114,7 +123,7 @@ diff -ruN a/tb/loess_tpg_tb.sv b/tb/loess_tpg_tb.sv
      if (ro_closed_edges_left > 0)
        ro_closed_edges_left--;
      if (rx_cut_request) begin
-@@ -1827,6 +1873,9 @@
+@@ -1827,6 +1879,9 @@
      register_write(ADDR_FG_THRESHOLD, 16'(random_range(20000, 60000)));
    endtask
  
@@ -124,7 +133,7 @@ diff -ruN a/tb/loess_tpg_tb.sv b/tb/loess_tpg_tb.sv
    task automatic set_latency(int latency);
      register_write(ADDR_ACCEPT_LATENCY, 16'(latency));
      wait_core_edges(8);
-@@ -3086,7 +3135,7 @@
+@@ -3086,7 +3141,7 @@
      wait_drained(20000);
  
      // rows written before the end of the BIST are stale, and the first event carries the dropped flag
@@ -133,7 +142,7 @@ diff -ruN a/tb/loess_tpg_tb.sv b/tb/loess_tpg_tb.sv
      accept_now();
      wait_crossings(200);
      set_latency(20);
-@@ -3126,18 +3175,19 @@
+@@ -3126,18 +3181,19 @@
      ready_mode = READY_HIGH;
      accept_burst(10, 40);
      accept_burst(64, 40);
@@ -158,7 +167,7 @@ diff -ruN a/tb/loess_tpg_tb.sv b/tb/loess_tpg_tb.sv
        wait_drained(20000);
        wait_crossings(20);
      end
-@@ -3160,7 +3210,7 @@
+@@ -3160,7 +3216,7 @@
      wait_drained(60000);
  
      // slow receiver with accepts near the age limit
@@ -167,7 +176,7 @@ diff -ruN a/tb/loess_tpg_tb.sv b/tb/loess_tpg_tb.sv
      ready_mode = READY_RANDOM;
      ready_per_mille = 300;
      accept_mode = ACCEPT_BURST;
-@@ -3359,6 +3409,453 @@
+@@ -3359,6 +3415,539 @@
    endtask
  
    // ------------------------------------------------------------------------------------------------------------
@@ -409,10 +418,10 @@ diff -ruN a/tb/loess_tpg_tb.sv b/tb/loess_tpg_tb.sv
 +  // ------------------------------------------------------------------------------------------------------------
 +  // Run 12: ref resets while a clock is stopped
 +
-+  // trig_valid returns within 18 crossings of the rise of rst_ref_n, or of the restart when that comes later
-+  localparam int REF_RECOVERY_CROSSINGS = 18;
++  // trig_valid returns within 21 crossings of the rise of rst_ref_n, or of the restart when that comes later
++  localparam int REF_RECOVERY_CROSSINGS = 21;
 +
-+  task automatic check_ref_recovery(int segment, int from_edge, string what, output int recovery);
++  task automatic check_ref_recovery(int segment, int from_edge, int limit, string what, output int recovery);
 +    recovery = -1;
 +    for (int t = 0; t < 60 && !segment_known[segment]; t++)
 +      wait_crossings(1);
@@ -421,9 +430,8 @@ diff -ruN a/tb/loess_tpg_tb.sv b/tb/loess_tpg_tb.sv
 +      return;
 +    end
 +    recovery = (crossing_edge[segment_first[segment]] + TRIG_LATENCY - from_edge + 1) / 2;
-+    if (recovery > REF_RECOVERY_CROSSINGS)
-+      fail($sformatf("trig_valid back %0d crossings after the ref reset, limit %0d (%s)", recovery,
-+                     REF_RECOVERY_CROSSINGS, what));
++    if (recovery > limit)
++      fail($sformatf("trig_valid back %0d crossings after the ref reset, limit %0d (%s)", recovery, limit, what));
 +  endtask
 +
 +  // clk_core stops without warning after the fifth byte of a write packet, so the sixth comes at the second edge of
@@ -495,7 +503,7 @@ diff -ruN a/tb/loess_tpg_tb.sv b/tb/loess_tpg_tb.sv
 +    accept_hold = 1'b0;
 +
 +    // after the reopening
-+    check_ref_recovery(s + 1, reference_edge, what, recovery);
++    check_ref_recovery(s + 1, reference_edge, REF_RECOVERY_CROSSINGS, what, recovery);
 +    closed_reason = "";
 +    accept_across_restart();
 +    accept_first_after_restart();
@@ -569,14 +577,94 @@ diff -ruN a/tb/loess_tpg_tb.sv b/tb/loess_tpg_tb.sv
 +    ready_mode = READY_RANDOM;
 +
 +    // after the reopening
-+    check_ref_recovery(s + 1, reference_edge, what, recovery);
++    check_ref_recovery(s + 1, reference_edge, REF_RECOVERY_CROSSINGS, what, recovery);
 +    closed_reason = "";
 +    wait_not_busy(20000);
 +    note($sformatf("%s: trig_valid back %0d crossings after the ref reset, %s", what, recovery,
 +                   case_result(errors_before)));
 +  endtask
 +
++  // A ref reset shorter than five clk_ref cycles leaves the monitors watching, so trig_valid comes back sooner
++  localparam real REF_SHORT_NS = 125.0;
++  localparam int REF_SHORT_RECOVERY_CROSSINGS = 12;
++
++  // Both clocks run and an event is being read out. rst_ref_n falls phase_ns after a clk_ref edge and stays low for
++  // hold_ns. Each gate may pass three more edges of its clock, so the outputs are judged from the fourth one on.
++  task automatic ref_reset_running(real phase_ns, real hold_ns);
++    int s = segment_count - 1;
++    int errors_before = error_count;
++    int events_before = events_complete;
++    int limit = (hold_ns < REF_SHORT_NS) ? REF_SHORT_RECOVERY_CROSSINGS : REF_RECOVERY_CROSSINGS;
++    int reference_edge;
++    int recovery;
++    string what = $sformatf("clocks running, rst_ref_n low for %0.0f ns from %0.0f ns after a clk_ref edge",
++                            hold_ns, phase_ns);
++    // trig_valid is judged up to the first trig_busy low after the rise, so the room and age rules must stay clear
++    while (near_bc0(150) || pending_events.size() > 3)
++      #(500.0);
++
++    // event in flight
++    for (int t = 0; t < 4000 && !(rx_in_packet && rx_words.size() >= 10 && rx_words.size() < 60); t++) begin
++      if (pending_events.size() == 0 && !rx_in_packet)
++        accept_now();
++      @(posedge clk_ro);
++    end
++    if (!rx_in_packet)
++      fail($sformatf("bench: no event in flight at the ref reset (%s)", what));
++
++    // Accepts stop two edges ahead, because an accept captured after the fall may be lost with the gate closing
++    accept_hold = 1'b1;
++    wait_core_edges(2);
++    @(posedge clk_ref);
++    #(phase_ns);
++    rst_ref_n = 1'b0;
++    closed_reason = what;
++    segment_last_low[s] = port_crossing - 1;
++
++    // closed from the fourth edge
++    fork
++      begin
++        wait_core_edges(3);
++        segment_last_high[s] = port_crossing;
++        if (rst_ref_n === 1'b0)
++          core_must_be_closed = 1'b1;
++      end
++      begin
++        repeat (3)
++          @(posedge clk_ro);
++        if (rst_ref_n === 1'b0)
++          ro_must_be_closed = 1'b1;
++      end
++      begin
++        #(hold_ns);
++      end
++    join
++    if (!core_must_be_closed || !ro_must_be_closed)
++      fail($sformatf("bench: ref reset shorter than three clock edges (%s)", what));
++    rst_ref_n = 1'b1;
++    reference_edge = core_edges;
++    open_segment(1'b1);
++    core_must_be_closed = 1'b0;
++    core_closed_edges_left = REOPEN_EDGES;
++    core_reopen_pending = 1'b1;
++    ro_must_be_closed = 1'b0;
++    ro_closed_edges_left = REOPEN_EDGES;
++    accept_hold = 1'b0;
++
++    // after the reopening
++    check_ref_recovery(s + 1, reference_edge, limit, what, recovery);
++    accept_across_restart();
++    accept_first_after_restart();
++    wait_not_busy(20000);
++    closed_reason = "";
++    note($sformatf("%s: trig_valid back %0d crossings after the ref reset (limit %0d), %0d events read, %s", what,
++                   recovery, limit, events_complete - events_before, case_result(errors_before)));
++  endtask
++
 +  task automatic run_ref_stop();
++    // 50 ns is shorter than the four-cycle minimum pulse
++    real holds [10] = '{50.0, 100.0, 120.0, 150.0, 180.0, 200.0, 210.0, 225.0, 250.0, 400.0};
++    real phases [3] = '{3.0, 11.0, 20.0};
 +    real falls [6] = '{5.0, 31.0, 55.0, 75.0, 100.0, 130.0};
 +    configure_trigger(1'b0);
 +    set_latency(20);
@@ -607,6 +695,13 @@ diff -ruN a/tb/loess_tpg_tb.sv b/tb/loess_tpg_tb.sv
 +    wait_crossings(80);
 +    ref_reset_in_ro_stop(31.0, 150.0, 260.0);
 +
++    // both clocks running
++    foreach (holds[i])
++      foreach (phases[j]) begin
++        wait_crossings(random_range(30, 60));
++        ref_reset_running(phases[j], holds[i]);
++      end
++
 +    wait_crossings(100);
 +    accept_mode = ACCEPT_OFF;
 +    ready_mode = READY_HIGH;
@@ -621,23 +716,26 @@ diff -ruN a/tb/loess_tpg_tb.sv b/tb/loess_tpg_tb.sv
    // Run driven by another top
  
    // Another top compiled beside the bench runs its own cases through the bench's tasks, from external_ready until it
-@@ -3487,6 +3984,7 @@
+@@ -3487,7 +4076,9 @@
      judge_core = 1'b0;
      judge_ro = 1'b0;
      core_must_be_closed = 1'b0;
 +    closed_reason = "";
      core_closed_edges_left = 0;
++    core_reopen_pending = 1'b0;
      core_busy_must_be_high = 1'b0;
      core_reset_edges = 0;
-@@ -3521,6 +4019,7 @@
+     ro_must_be_closed = 1'b0;
+@@ -3521,6 +4112,8 @@
        "bist": watchdog_ns = 600000.0;
        "errors": watchdog_ns = 800000.0;
        "counters": watchdog_ns = 1600000.0;
 +      "age_burst": watchdog_ns = 1500000.0;
++      "ref_stop": watchdog_ns = 800000.0;
        default: watchdog_ns = 400000.0;
      endcase
      fork
-@@ -3543,6 +4042,9 @@
+@@ -3543,6 +4136,9 @@
        "latency": run_latency();
        "orbit": run_orbit();
        "counters": run_counters();

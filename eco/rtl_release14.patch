@@ -272,7 +272,7 @@ diff -ruN a/rtl/clock_root.sv b/rtl/clock_root.sv
      if (!clear_a_n) begin
 diff -ruN a/rtl/clock_supervisor.sv b/rtl/clock_supervisor.sv
 --- a/rtl/clock_supervisor.sv	2026-12-21 23:47:43.064124405 +0000
-+++ b/rtl/clock_supervisor.sv	2026-12-21 23:48:50.944795990 +0000
++++ b/rtl/clock_supervisor.sv	2026-12-22 00:32:24.508998933 +0000
 @@ -1,6 +1,8 @@
  // Clock supervisor on clk_ref, one gate controller each for clk_core and clk_ro
  
@@ -283,7 +283,7 @@ diff -ruN a/rtl/clock_supervisor.sv b/rtl/clock_supervisor.sv
    input  logic clk,
    input  logic rst_a_n,
    input  logic rst_b_n,
-@@ -30,6 +32,72 @@
+@@ -30,6 +32,74 @@
  
    logic core_vote_error;
    logic ro_vote_error;
@@ -334,7 +334,9 @@ diff -ruN a/rtl/clock_supervisor.sv b/rtl/clock_supervisor.sv
 +  // The monitors go on watching their clocks for the first WATCH_CYCLES clk_ref cycles of a ref reset, so that a clock
 +  // that stopped just before the reset, or while its gate was closing, is still killed before it can run again. Only
 +  // a longer reset clears them. The delay lines have no reset, because they must count inside the reset, and they are
-+  // defined once the reset has lasted WATCH_CYCLES cycles.
++  // defined once the reset has lasted WATCH_CYCLES cycles. Each watch reset comes from the last flop of its line
++  // alone, because a gate that also took the reset tree could glitch when the line fills at the edge where the reset
++  // is released.
 +  (* keep *)
 +  always_ff @(posedge clk) begin
 +    delay_a <= {delay_a[WATCH_CYCLES-2:0], 1'b1} & {WATCH_CYCLES{hold_a}};
@@ -350,13 +352,13 @@ diff -ruN a/rtl/clock_supervisor.sv b/rtl/clock_supervisor.sv
 +    delay_c <= {delay_c[WATCH_CYCLES-2:0], 1'b1} & {WATCH_CYCLES{hold_c}};
 +  end
 +
-+  assign watch_a_n = rst_a_n | ~delay_a[WATCH_CYCLES-1];
-+  assign watch_b_n = rst_b_n | ~delay_b[WATCH_CYCLES-1];
-+  assign watch_c_n = rst_c_n | ~delay_c[WATCH_CYCLES-1];
++  assign watch_a_n = ~delay_a[WATCH_CYCLES-1];
++  assign watch_b_n = ~delay_b[WATCH_CYCLES-1];
++  assign watch_c_n = ~delay_c[WATCH_CYCLES-1];
  
    // Core clock from the PLL
    clock_monitor u_core (
-@@ -37,6 +105,10 @@
+@@ -37,6 +107,10 @@
      .rst_a_n    (rst_a_n),
      .rst_b_n    (rst_b_n),
      .rst_c_n    (rst_c_n),
@@ -367,7 +369,7 @@ diff -ruN a/rtl/clock_supervisor.sv b/rtl/clock_supervisor.sv
      .status     (pll_lock),
      .activity_a (core_activity_a),
      .activity_b (core_activity_b),
-@@ -56,6 +128,10 @@
+@@ -56,6 +130,10 @@
      .rst_a_n    (rst_a_n),
      .rst_b_n    (rst_b_n),
      .rst_c_n    (rst_c_n),
