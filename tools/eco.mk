@@ -277,7 +277,8 @@ eco4-plan: eco4-synth
 	  --new $(eco4_dir)/synth.v --liberty $(eco_cell_lib) --lef $(eco_sram_lef) --prefix eco4_ \
 	  --keep 'spare_*' --keep 'u_reset_ref.u_sync_d.*' \
 	  --chains $(eco13_reports)/scan_chains.txt --chains-out $(eco4_dir)/plan/scan_chains.txt \
-	  --out $(eco4_dir)/plan/eco_edits.tcl --report $(eco4_dir)/plan/eco_plan.txt
+	  --out $(eco4_dir)/plan/eco_edits.tcl --report $(eco4_dir)/plan/eco_plan.txt \
+	  --cells-out $(eco4_dir)/plan/new_cells.txt
 
 # ECO stage on release 1.3's final database, written as the flow variant's filled database
 eco4-layout: eco4-plan
@@ -286,7 +287,8 @@ eco4-layout: eco4-plan
 	cp $(eco13_results)/6_final.odb $(eco4_results)/6_eco_start.odb
 	cp $(eco13_results)/6_final.sdc $(eco4_results)/6_eco_start.sdc
 	ECO_EDITS=$(eco4_dir)/plan/eco_edits.tcl ECO_SCAN_CHAINS=$(eco13_reports)/scan_chains.txt \
-	  $(eco4_flow_make) run RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco
+	  ECO_HELD_CELLS='eco4_tie_*' $(eco4_flow_make) run RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) \
+	  RUN_LOG_NAME_STEM=6_0_eco
 	@[ -f $(eco4_results)/6_1_fill.odb ] || { echo "eco4-layout: the ECO stage wrote no database"; exit 1; }
 	cp $(eco4_dir)/plan/scan_chains.txt $(eco4_reports)/scan_chains.txt
 
