@@ -47,8 +47,9 @@ floorplan-check: flow-place
 	$(PYTHON) checks/floorplan_check.py --def $(placed_def) --config flow/config.mk
 	$(PYTHON) checks/floorplan_check.py --def $(placed_def) --config flow/config.mk --self-test tests/cases/floorplan
 
-ci: ci-benches eco2-design eco3-design unit-tests flow-place equivalence early floorplan-check restart-record-self-test \
-	four-state-self-test scan-kill-proof scan-kill-proof-self-test
+ci: ci-benches eco2-design eco3-design eco4-design unit-tests flow-place equivalence early floorplan-check \
+	restart-record-self-test four-state-self-test scan-kill-proof scan-kill-proof-self-test scan-kill-proof-eco4 \
+	scan-kill-proof-eco4-self-test
 
 # The benches of releases 1.0 and 1.1 with their mutants take most of CI and share nothing, so they run side by side,
 # each at half the threads. Their logs follow in order.

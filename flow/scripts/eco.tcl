@@ -349,8 +349,35 @@ set before_repair [dict create]
 foreach inst [$block getInsts] {
   dict set before_repair [$inst getName] 1
 }
+set new_names [lmap inst $new_insts { $inst getName }]
+
+# New cells that match ECO_HELD_CELLS are held too, such as the tie cell of each copy's synchronizer, which the
+# repair would otherwise merge into one tie for all three copies.
+set held_new {}
+if { [info exists ::env(ECO_HELD_CELLS)] } {
+  foreach inst $new_insts {
+    if { [string match $::env(ECO_HELD_CELLS) [$inst getName]] } {
+      $inst setDoNotTouch 1
+      lappend held_new $inst
+    }
+  }
+}
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
+foreach inst $held_new {
+  $inst setDoNotTouch 0
+}
+
+# The repair may remove a new buffer that it finds redundant, so the new cells are found again by name.
+set new_insts {}
+foreach name $new_names {
+  set inst [$block findInst $name]
+  if { $inst != "NULL" } {
+    lappend new_insts $inst
+  } else {
+    utl::info FLW 953 "ECO: repair removed $name"
+  }
+}
 foreach inst [$block getInsts] {
   if { ![dict exists $before_repair [$inst getName]] } {
     lappend new_insts $inst

@@ -460,6 +460,7 @@ def main():
     parser.add_argument("--prefix", default="eco1_", help="prefix of the names of copied gates and nets")
     parser.add_argument("--out", required=True, help="Tcl script of the edits")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--cells-out", help="names of the new cells, one a line")
     parser.add_argument("--keep", action="append", default=[],
                         help="pattern of layout registers that the new netlist lacks and that stay as they are")
     parser.add_argument("--chains", help="scan chains of the layout, one 'chain flip-flop' a line")
@@ -505,10 +506,15 @@ def main():
         pins = {pin for _, pin in layout_sig.loads.get(net, [])}
         return pins
 
+    def flop_clock(net):
+        """A clock net that reaches flip-flop clock pins, not only a clock gate or the tree's own buffers."""
+        return any(pin == "CLK" and re.match(r"sky130_fd_sc_hd__s?e?df", layout.cells[cell][0])
+                   for cell, pin in layout_sig.loads.get(net, []))
+
     def pick(candidates, near, pin):
         """Choose the layout net that carries a signal, nearest the new cell, and a leaf of a tree for clocks."""
         if pin in ("CLK", "GATE", "clk0", "clk1"):
-            leaves = [net for net in candidates if "CLK" in net_kind(net)]
+            leaves = [net for net in candidates if flop_clock(net)]
             candidates = leaves or candidates
         elif pin in ("RESET_B", "SET_B"):
             leaves = [net for net in candidates if net_kind(net) & {"RESET_B", "SET_B"}]
@@ -613,8 +619,9 @@ def main():
 
     def tree_nets(candidates, pin):
         """Every net of a clock or reset tree that reaches pins of this kind: the ECO picks the nearest."""
-        kinds = {"CLK"} if pin == "CLK" else {"RESET_B", "SET_B"}
-        return sorted(net for net in candidates if net_kind(net) & kinds)
+        if pin == "CLK":
+            return sorted(net for net in candidates if flop_clock(net))
+        return sorted(net for net in candidates if net_kind(net) & {"RESET_B", "SET_B"})
 
     created_cells = {}
     created_nets = {}
@@ -623,6 +630,8 @@ def main():
     def new_net_name(net):
         return args.prefix + re.sub(r"[^\w.]", "_", net)
 
+    tie_count = [0]
+
     def resolve(net, near, pin):
         """The layout net that carries a net of the new netlist, copying its driver when there is none."""
         if net in created_nets:
@@ -630,6 +639,15 @@ def main():
         if net in ("1'b0", "1'b1", "1'h0", "1'h1"):
             raise SystemExit(f"eco plan: a constant reaches the copied logic at {pin}")
         driver = new_sig.drivers.get(net)
+        # A constant gets a tie cell of its own beside each pin, since a tie net of the layout may lie far away.
+        if driver and driver[0] not in ("port", "assign") and \
+                re.match(r"sky130_fd_sc_hd__conb_", new.cells[driver[0]][0]):
+            tie_count[0] += 1
+            tie = f"{args.prefix}tie_{tie_count[0]}"
+            tie_net = f"{tie}_{driver[1].lower()}"
+            created_cells[tie] = (tie, new.cells[driver[0]][0], {driver[1]: tie_net})
+            created_nets[tie_net] = tie_net
+            return tie_net
         candidates = []
         support = new_sig.support(net)
         if not support & only_new:
@@ -708,6 +726,22 @@ def main():
         near = locations.get(layout_name, anchor)
         for pin in pins:
             reconnect.append((layout_name, pin, resolve(connections[pin], near, pin)))
+
+    # Outputs whose function changed: the layout's port buffer takes the new cone
+    changed_ports = []
+    for port in new.outputs:
+        if port.startswith("scan_out"):
+            continue
+        if port not in layout_sig.values:
+            raise SystemExit(f"eco plan: the layout has no output {port}")
+        if new_sig.key(port) == layout_sig.key(port) and not new_sig.support(port) & only_new:
+            continue
+        driver = layout_sig.drivers.get(port)
+        if not driver or driver[0] in ("port", "assign") or \
+                not re.match(r"sky130_fd_sc_hd__(buf|clkbuf)_", layout.cells[driver[0]][0]):
+            raise SystemExit(f"eco plan: output {port} has no port buffer in the layout")
+        reconnect.append((driver[0], "A", resolve(port, locations.get(driver[0], anchor), "A")))
+        changed_ports.append(port)
 
     # Scan chain bridges around removed registers
     bridges = []
@@ -895,6 +929,23 @@ def main():
                 reconnect.append((following, "SCD", own_output))
             orders[chain].insert(index, name)
             scan_plan.append((name, chain, added_um))
+
+        # The added registers of each scan-enable net take it through buffers of their own, at most eight neighbours
+        # on each, so that the net of the start gains few loads and each new branch stays short.
+        by_enable = defaultdict(list)
+        for name, _, _ in scan_plan:
+            by_enable[created_cells[name][2]["SCE"]].append(name)
+        index = 0
+        for enable, names in sorted(by_enable.items()):
+            names = sorted(names, key=lambda n: (estimates[n][0], estimates[n][1], n))
+            for start in range(0, len(names), 8):
+                index += 1
+                buffer = f"{args.prefix}scan_enable_{index}"
+                branch = f"{buffer}_x"
+                created_cells[buffer] = (buffer, "sky130_fd_sc_hd__buf_4", {"A": enable, "X": branch})
+                created_nets[branch] = branch
+                for name in names[start:start + 8]:
+                    created_cells[name][2]["SCE"] = branch
         with open(args.chains_out, "w") as out:
             for chain in sorted(orders):
                 out.writelines(f"{chain} {def_name(flop)}\n" for flop in orders[chain])
@@ -928,6 +979,9 @@ def main():
         lines.append(f"  {{{tcl_quote(def_name(cell))} {pin} {tcl_quote(def_name(net))}}}")
     lines.append("}")
     open(args.out, "w").write("\n".join(lines) + "\n")
+    if args.cells_out:
+        with open(args.cells_out, "w") as out:
+            out.writelines(f"{def_name(target)}\n" for target, _, _ in sorted(created_cells.values()))
 
     with open(args.report, "w") as report:
         print(f"layout netlist {args.layout}: {len(layout.cells)} cells, {len(layout_registers)} registers",
@@ -952,6 +1006,7 @@ def main():
             print(f"  uses {layout_net} for {net}", file=report)
         for cell, pin, net in bridges:
             print(f"  scan bridge {cell}/{pin} to {net}", file=report)
+        print(f"outputs changed {len(changed_ports)}: {' '.join(changed_ports) or 'none'}", file=report)
         if args.chains:
             print(f"scan: {len(scan_plan)} added registers in the chains", file=report)
             for name, chain, added_um in scan_plan:
