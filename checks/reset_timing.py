@@ -276,7 +276,8 @@ def count_rows(sessions):
             if set(clocks) != set(sync_clocks):
                 crossing[domain] += 1
         for domain, clock in DOMAINS.items():
-            kill = sum(count for (name, tree), count in counts.items() if name == domain and tree.startswith("kill_"))
+            kill = sum(count for (name, tree), count in counts.items()
+                       if name == domain and tree.startswith(("kill_", "watch_")))
             rows.append([mode, clock] + [str(counts[(domain, tree)]) for tree in TREES] + [str(kill)]
                         + [str(sum(count for (name, _), count in counts.items() if name == domain)),
                            str(crossing[domain])])
@@ -358,7 +359,7 @@ def write_report(inputs, sessions, failures, path):
     lines += table(["Mode", "Domain (clock at the pins)", "Pins"] + [f"Recovery {corner}" for corner in corners]
                    + [f"Removal {corner}" for corner in corners], rows)
     lines += ["Reset-tree pins by tree (the same at every corner), and those clocked apart from their synchronizer.", ""]
-    lines += table(["Mode", "Domain", "A", "B", "C", "D", "Kill", "All", "Other clock"], count_rows(sessions))
+    lines += table(["Mode", "Domain", "A", "B", "C", "D", "Kill and watch", "All", "Other clock"], count_rows(sessions))
     lines += ["Timing exceptions of each mode and the reset-tree pins that each matches, at every corner.", ""]
     lines += table(["Mode", "Line", "Exception", "Reset-tree pins"], exception_rows(sessions, inputs.sdc),
                    [8, 6, 70, 16])

@@ -15,10 +15,11 @@ from floorplan_check import Failure, default_lefs, statements, unescape
 RESET_PORTS = ("rst_core_n", "rst_ro_n", "rst_ref_n")
 ASYNC_PINS = {"RESET_B", "SET_B"}
 CLOCK_PINS = {"CLK", "CLK_N", "GATE", "GATE_N"}
-# Register copies: tmr_reg and tmr_fanout copies, the supervisor's previous samples and synchronizer stages, its ref
-# reset hold flops (since release 1.4), and the vote-error request's synchronizer stages and seen flags, which are
-# held per copy outside those modules.
-COPY_NAME = re.compile(r"\.(?:copy_|previous_|u_status_sync_|u_activity_sync_|u_ack_sync_|u_request_sync_|seen_|hold_)"
+# Register copies: tmr_reg and tmr_fanout copies, the supervisor's previous samples and synchronizer stages, and the
+# vote-error request's synchronizer stages and seen flags, which are held per copy outside those modules. Since
+# release 1.4 the supervisor's hold flops and watch delay lines lie on the reset paths of the monitor's copies, so the
+# letters of those copies hold them to one tree each.
+COPY_NAME = re.compile(r"\.(?:copy_|previous_|u_status_sync_|u_activity_sync_|u_ack_sync_|u_request_sync_|seen_)"
                        r"([abc])(?:_\d)?\b")
 SYNC_NAME = re.compile(r"^(u_reset_\w+)\.u_sync_([abcd])\.")
 KILL_NAME = re.compile(r"^u_supervisor\.u_(core|ro)\.u_kill\.copy_([abc])\b")
