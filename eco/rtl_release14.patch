@@ -272,8 +272,8 @@ diff -ruN a/rtl/clock_root.sv b/rtl/clock_root.sv
      if (!clear_a_n) begin
 diff -ruN a/rtl/clock_supervisor.sv b/rtl/clock_supervisor.sv
 --- a/rtl/clock_supervisor.sv	2026-12-21 23:47:43.064124405 +0000
-+++ b/rtl/clock_supervisor.sv	2026-12-22 00:32:24.508998933 +0000
-@@ -1,6 +1,8 @@
++++ b/rtl/clock_supervisor.sv	2026-12-22 00:59:57.708817426 +0000
+@@ -1,10 +1,13 @@
  // Clock supervisor on clk_ref, one gate controller each for clk_core and clk_ro
  
 -module clock_supervisor (
@@ -283,7 +283,12 @@ diff -ruN a/rtl/clock_supervisor.sv b/rtl/clock_supervisor.sv
    input  logic clk,
    input  logic rst_a_n,
    input  logic rst_b_n,
-@@ -30,6 +32,74 @@
+   input  logic rst_c_n,
++  input  logic scan_mode,
+   input  logic pll_lock,
+   input  logic ser_trained,
+   input  logic [1:0] core_activity_a,
+@@ -30,6 +33,74 @@
  
    logic core_vote_error;
    logic ro_vote_error;
@@ -336,7 +341,7 @@ diff -ruN a/rtl/clock_supervisor.sv b/rtl/clock_supervisor.sv
 +  // a longer reset clears them. The delay lines have no reset, because they must count inside the reset, and they are
 +  // defined once the reset has lasted WATCH_CYCLES cycles. Each watch reset comes from the last flop of its line
 +  // alone, because a gate that also took the reset tree could glitch when the line fills at the edge where the reset
-+  // is released.
++  // is released. Scan mode holds it released, since the line's flops shift scan data.
 +  (* keep *)
 +  always_ff @(posedge clk) begin
 +    delay_a <= {delay_a[WATCH_CYCLES-2:0], 1'b1} & {WATCH_CYCLES{hold_a}};
@@ -352,13 +357,13 @@ diff -ruN a/rtl/clock_supervisor.sv b/rtl/clock_supervisor.sv
 +    delay_c <= {delay_c[WATCH_CYCLES-2:0], 1'b1} & {WATCH_CYCLES{hold_c}};
 +  end
 +
-+  assign watch_a_n = ~delay_a[WATCH_CYCLES-1];
-+  assign watch_b_n = ~delay_b[WATCH_CYCLES-1];
-+  assign watch_c_n = ~delay_c[WATCH_CYCLES-1];
++  assign watch_a_n = ~delay_a[WATCH_CYCLES-1] | scan_mode;
++  assign watch_b_n = ~delay_b[WATCH_CYCLES-1] | scan_mode;
++  assign watch_c_n = ~delay_c[WATCH_CYCLES-1] | scan_mode;
  
    // Core clock from the PLL
    clock_monitor u_core (
-@@ -37,6 +107,10 @@
+@@ -37,6 +108,10 @@
      .rst_a_n    (rst_a_n),
      .rst_b_n    (rst_b_n),
      .rst_c_n    (rst_c_n),
@@ -369,7 +374,7 @@ diff -ruN a/rtl/clock_supervisor.sv b/rtl/clock_supervisor.sv
      .status     (pll_lock),
      .activity_a (core_activity_a),
      .activity_b (core_activity_b),
-@@ -56,6 +130,10 @@
+@@ -56,6 +131,10 @@
      .rst_a_n    (rst_a_n),
      .rst_b_n    (rst_b_n),
      .rst_c_n    (rst_c_n),
@@ -413,7 +418,7 @@ diff -ruN a/rtl/event_builder.sv b/rtl/event_builder.sv
  
 diff -ruN a/rtl/loess_tpg.sv b/rtl/loess_tpg.sv
 --- a/rtl/loess_tpg.sv	2026-12-21 23:47:43.065485076 +0000
-+++ b/rtl/loess_tpg.sv	2026-12-21 23:47:56.112154536 +0000
++++ b/rtl/loess_tpg.sv	2026-12-22 01:00:05.299013938 +0000
 @@ -34,6 +34,7 @@
    logic core_clk;
    logic core_gate_open;
@@ -422,7 +427,15 @@ diff -ruN a/rtl/loess_tpg.sv b/rtl/loess_tpg.sv
    logic [1:0] core_activity_a;
    logic [1:0] core_activity_b;
    logic [1:0] core_activity_c;
-@@ -806,12 +807,23 @@
+@@ -298,6 +299,7 @@
+     .rst_a_n         (ref_rst_a_n),
+     .rst_b_n         (ref_rst_b_n),
+     .rst_c_n         (ref_rst_c_n),
++    .scan_mode       (scan_mode),
+     .pll_lock        (pll_lock),
+     .ser_trained     (ser_trained),
+     .core_activity_a (core_activity_a),
+@@ -806,12 +808,23 @@
                           | builder_vote_error | event_buffer_vote_error | fifo_write_vote_error | bist_vote_error
                           | ro_vote_count | ref_vote_count;
  
