@@ -125,12 +125,12 @@ reason = "The second stage of each request synchronizer copy on clk_core is the 
 figure = "bench_missed_votes"
 max = 0
 
-# Cell area: release 1.3's measured area (675,444.05 um2, run r22) plus the 172 new cells of the ECO plan at their
-# masters (2,090.76 um2) and room for 60 buf_4 that the electrical repair may add (450.43 um2). The cells that the
+# Cell area: release 1.3's measured area (675,444.05 um2, run r22) plus the 187 new cells of the ECO plan at their
+# masters (2,187.10 um2) and room for 60 buf_4 that the electrical repair may add (450.43 um2). The cells that the
 # stage sweeps are not taken off.
 [[goal]]
 figure = "cell_area_um2"
-max = 677985.24
+max = 678081.58
 
 # Hand-off views of release 1.4
 [[rebuilt]]
