@@ -287,7 +287,7 @@ eco4-layout: eco4-plan
 	cp $(eco13_results)/6_final.odb $(eco4_results)/6_eco_start.odb
 	cp $(eco13_results)/6_final.sdc $(eco4_results)/6_eco_start.sdc
 	ECO_EDITS=$(eco4_dir)/plan/eco_edits.tcl ECO_SCAN_CHAINS=$(eco13_reports)/scan_chains.txt \
-	  ECO_HELD_CELLS='eco4_tie_*' $(eco4_flow_make) run RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) \
+	  ECO_HELD_CELLS='eco4_tie_*' ECO_SLEW_MARGIN=25 $(eco4_flow_make) run RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) \
 	  RUN_LOG_NAME_STEM=6_0_eco
 	@[ -f $(eco4_results)/6_1_fill.odb ] || { echo "eco4-layout: the ECO stage wrote no database"; exit 1; }
 	cp $(eco4_dir)/plan/scan_chains.txt $(eco4_reports)/scan_chains.txt

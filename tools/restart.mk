@@ -41,7 +41,7 @@ restart_options = --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= \
 	-v $(restart_cells)/primitives.v -v $(restart_cells)/sky130_fd_sc_hd.v
 
 restart_record = $(PYTHON) $(restart_src)tests/restart/restart_record.py --build $(restart_build) \
-	--modes $(restart_modes) --stops $(RESTART_STOPS) --seed $(RESTART_SEED)
+	--modes $(restart_modes) --stops $(RESTART_STOPS) --seed $(RESTART_SEED) $(RESTART_RECORD_ARGS)
 
 # Designs
 restart-run-rtl: restart_design = $(restart_design_files)
