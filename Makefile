@@ -539,7 +539,7 @@ reset-timing-kill-self-test:
 eco4_records = RESTART_SRC=$(ECO4_DIR)/src RESTART_DESIGN_JSON=$(ECO4_DIR)/design.json \
 	RESTART_BUILD=$(ECO4_DIR)/restart RESTART_SYNTH=$(ECO4_DIR)/synth.v RESTART_FINAL=$(eco4_final_netlist) \
 	RESTART_PLUSARGS=+idle_stops RESTART_TRACKED="design.json eco rtl sim tb tests" \
-	RESTART_DOCUMENT=runs/restart_record_eco4.rst \
+	RESTART_DOCUMENT=runs/restart_record_eco4.rst RESTART_RECORD_ARGS="--reopen-crossings 7" \
 	UPSET_SRC=$(ECO4_DIR)/src UPSET_DESIGN_JSON=$(ECO4_DIR)/design.json UPSET_BUILD=$(ECO4_DIR)/upset \
 	UPSET_SYNTH=$(ECO4_DIR)/synth.v UPSET_FINAL=$(eco4_final_netlist)
 

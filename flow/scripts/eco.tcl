@@ -362,8 +362,10 @@ if { [info exists ::env(ECO_HELD_CELLS)] } {
     }
   }
 }
+# The margin keeps the routed new nets under the limits that the repair judges on placement estimates.
+set slew_margin [expr { [info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 20 }]
 estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin $slew_margin -cap_margin 20
 foreach inst $held_new {
   $inst setDoNotTouch 0
 }

@@ -17,9 +17,10 @@ ACCEPT_KHZ_MIN = 500
 TIMEOUT_EXIT = 124
 
 # Per-stop rules. The stop length is the bench's shortest legal stop, and a gate must pass its first edge within
-# 6 crossings (of 24.95 ns) of the port clock's first edge after the restart.
+# 6 crossings (of 24.95 ns) of the port clock's first edge after the restart, 7 since release 1.4 (--reopen-crossings).
 MIN_STOP_NS = 200.0
-REOPEN_LIMIT_NS = 6 * 24.95
+CROSSING_NS = 24.95
+REOPEN_LIMIT_NS = 6 * CROSSING_NS
 STOP_KEYS = ("warn_ns", "length_ns", "bench_length_ns", "port_pulses_after_gate", "recovery_crossings",
              "port_recovery_crossings", "mid_event", "accepts_taken", "events_read", "words_lost", "words_repeated",
              "reopen_ns", "min_high_ns", "min_low_ns", "limit_ns", "unknown")
@@ -702,6 +703,8 @@ def main():
     parser.add_argument("--netlists", nargs="+", required=True)
     parser.add_argument("--modes", nargs="+", default=list(MODES))
     parser.add_argument("--stops", type=int, default=20, help="stops of each of clk_core and clk_ro")
+    parser.add_argument("--reopen-crossings", type=int, default=6,
+                        help="crossings from a port clock's first edge after a restart to its gate's first edge")
     parser.add_argument("--seed", default="1")
     parser.add_argument("--summary", type=Path, help="write the summary with the verdict line here")
     parser.add_argument("--document", type=Path,
@@ -715,6 +718,8 @@ def main():
     parser.add_argument("--expect-only", metavar="PATTERN",
                         help="self-test: pass only if the record fails and every failure matches PATTERN")
     args = parser.parse_args()
+    global REOPEN_LIMIT_NS
+    REOPEN_LIMIT_NS = args.reopen_crossings * CROSSING_NS
 
     names = args.netlists
     not_run = []
