@@ -78,7 +78,7 @@ reason = "Each copy of the supervisor's gate enable enters a two-flop synchroniz
 [[crossing]]
 scheme = "reset"
 from = ["u_supervisor.u_core.u_kill.copy_a", "u_supervisor.u_core.u_kill.copy_b", "u_supervisor.u_core.u_kill.copy_c", "u_supervisor.u_ro.u_kill.copy_a", "u_supervisor.u_ro.u_kill.copy_b", "u_supervisor.u_ro.u_kill.copy_c"]
-reason = "Each copy of the supervisor's kill clears only the enable synchronizer, activity counter and (in the core root) restart register copies of its own letter in one root. After a stop the copies rise once that root's activity counter has stood still for two clk_ref cycles and fall two cycles later, all within the stop of at least eight clk_ref cycles that the clock sources guarantee, so no clock edge meets either change. After a ref reset the copies rise at the first clk_ref edge after the synchronized reset and fall two cycles later, and the root clock may be running then, so a root edge can meet the release. This is safe because the enable request was low through the whole synchronized reset, so every enable synchronizer copy already holds 0 and the gate is closed, and a counter copy that leaves its clear one edge later than the others only stands a step behind them, which the monitor tolerates because it judges the movement of each copy against that copy's own previous sample. A copy raised by an upset while the clock runs clears one copy only, which the majority cell and the movement vote outvote."
+reason = "Each copy of the supervisor's kill clears only the enable synchronizer, activity counter and (in the core root) restart register copies of its own letter in one root. After a stop the copies rise once that root's activity counter has stood still for two clk_ref cycles and fall two cycles later, all within the stop of at least eight clk_ref cycles that the clock sources guarantee, so no clock edge meets either change. After a ref reset the copies rise at the first clk_ref edge after the synchronized reset and fall two cycles later, and the root clock may be running then, so a root edge can meet the release. This is safe when the enable request was low through the whole synchronized reset with the clock running, so that every enable synchronizer copy already holds 0 and the gate is closed, and a counter copy that leaves its clear one edge later than the others only stands a step behind them, which the monitor tolerates because it judges the movement of each copy against that copy's own previous sample. A copy raised by an upset while the clock runs clears one copy only, which the majority cell and the movement vote outvote. It does not hold for a clock that stopped without warning shortly before the ref reset, whose synchronizer copies still hold 1, so that it passes two edges if it restarts inside the reset, and the release of the kill is not timed; both are repaired in release 1.4 (review M3 and M4)."
 
 # Async FIFO
 [[crossing]]
