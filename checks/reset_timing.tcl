@@ -360,8 +360,8 @@ if {![llength $syncs]} { error "no reset synchronizer matches u_reset_*.u_sync_*
 lappend syncs {*}[get_cells -quiet u_root_*.u_kill_sync_*.stage2*]
 # Since release 1.4 the last flop of each of the supervisor's watch delay lines resets the clock monitors' copies of
 # its letter.
-foreach letter {a b c} {
-    lappend syncs {*}[get_cells -quiet "u_supervisor.delay_${letter}\\\[9\\\]*"]
+foreach cell [get_cells -quiet u_supervisor.delay_*] {
+    if {[regexp {^u_supervisor\.delay_[abc]\\?\[9\\?\]} [get_full_name $cell]]} { lappend syncs $cell }
 }
 set traced {}
 set tree_starts {}
@@ -370,7 +370,7 @@ foreach sync $syncs {
     set name [get_full_name $sync]
     if {[regexp {^u_root_(\w+)\.u_kill_sync_([abc])\.} $name -> domain letter]} {
         set tree kill_$letter
-    } elseif {[regexp {^u_supervisor\.delay_([abc])\[} $name -> letter]} {
+    } elseif {[regexp {^u_supervisor\.delay_([abc])\\?\[} $name -> letter]} {
         set domain ref
         set tree watch_$letter
     } elseif {![regexp {^u_reset_(\w+)\.u_sync_([abcd])\.} $name -> domain tree]} {
