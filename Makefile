@@ -89,6 +89,7 @@ release10_checks = handoff-check signoff-run own-checks own-self-tests handoff-s
 release11_checks = eco-handoff-check eco-signoff-run eco-own-checks
 release12_checks = eco2-handoff-check eco2-signoff-run eco2-own-checks
 release13_checks = eco3n-handoff-check eco3-signoff-run
+release14_checks = eco4-handoff-check eco4-signoff-run eco4-own-checks
 signoff_lane = ( $(MAKE) --no-print-directory -k NUM_CORES=$(SIGNOFF_LANE_CORES) $(2) > $(signoff_lanes)/$(1).log 2>&1; \
 	echo $$? > $(signoff_lanes)/$(1).status ) &
 
@@ -109,8 +110,11 @@ signoff: flow-final
 	  while [ ! -f $(signoff_lanes)/release12.status ]; do sleep 30; done; \
 	  $(MAKE) --no-print-directory -k NUM_CORES=$(SIGNOFF_LANE_CORES) eco3n-own-checks >> $(signoff_lanes)/release13.log 2>&1; \
 	  second=$$?; [ $$first = 0 ] && [ $$second = 0 ]; echo $$? > $(signoff_lanes)/release13.status ) & \
+	[ $$status = 0 ] && { $(MAKE) --no-print-directory eco4-synth eco4-final > $(signoff_lanes)/layout14.log 2>&1 \
+	  || status=1; }; \
+	[ $$status = 0 ] && $(call signoff_lane,release14,$(release14_checks)) \
 	wait; \
-	for lane in release10 release11 release12 release13; do \
+	for lane in release10 release11 release12 release13 release14; do \
 	  lane_status=$$(cat $(signoff_lanes)/$$lane.status 2> /dev/null || echo missing); \
 	  echo "signoff lane $$lane: exit $$lane_status (log $(signoff_lanes)/$$lane.log)"; \
 	  [ "$$lane_status" = 0 ] || status=1; \

@@ -981,7 +981,7 @@ def main():
     open(args.out, "w").write("\n".join(lines) + "\n")
     if args.cells_out:
         with open(args.cells_out, "w") as out:
-            out.writelines(f"{def_name(target)}\n" for target, _, _ in sorted(created_cells.values()))
+            out.writelines(f"{target}\n" for target, _, _ in sorted(created_cells.values()))
 
     with open(args.report, "w") as report:
         print(f"layout netlist {args.layout}: {len(layout.cells)} cells, {len(layout_registers)} registers",
