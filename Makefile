@@ -221,10 +221,10 @@ eco-own-checks:
 	$(MAKE) -k $(eco_vote_checks)
 
 # Releases 1.0 and 1.1 rebuilt unchanged: their final DEF and netlist against the hashes of their release runs
-release10-unchanged release11-unchanged release12-unchanged: release%-unchanged:
+release10-unchanged release11-unchanged release12-unchanged release13-unchanged release14-unchanged: release%-unchanged:
 	$(PYTHON) checks/release_hashes.py --expect runs/release$*_hashes.txt
 
-release10-unchanged-self-test release11-unchanged-self-test release12-unchanged-self-test: release%-unchanged-self-test:
+release10-unchanged-self-test release11-unchanged-self-test release12-unchanged-self-test release13-unchanged-self-test release14-unchanged-self-test: release%-unchanged-self-test:
 	$(PYTHON) checks/release_hashes.py --expect runs/release$*_hashes.txt --self-test
 
 # Release 1.2
@@ -509,7 +509,8 @@ eco4_check_vars = final_def=$(ECO4_DIR)/final.def final_gds=$(ECO4_DIR)/final.gd
 eco4_own_checks = utilization-check notch-check reset-tree-check reset-tree-self-test clock-tree-check \
 	clock-tree-self-test scan-shift four-state reset-timing spare-check spare-check-self-test
 eco4_netlist_checks = restart-record-final-eco4 upset-record-final-eco4 upset-window-final-eco4 vote-count-eco4 \
-	scan-kill-proof-eco4 scan-kill-proof-eco4-self-test reset-timing-kill-self-test
+	scan-kill-proof-eco4 scan-kill-proof-eco4-self-test reset-timing-kill-self-test release10-unchanged \
+	release11-unchanged release12-unchanged release13-unchanged release14-unchanged
 
 eco4-own-checks:
 	$(MAKE) -k $(eco4_check_vars) $(eco4_own_checks)

@@ -66,3 +66,20 @@ loess_tpg_eco3,setup_slack_ns,1.45118
 loess_tpg_eco3,synth_cells,39955
 loess_tpg_eco3,timed_endpoints,54143
 loess_tpg_eco3,wire_length_um,3.48901e+06
+loess_tpg_eco4,bench_accept_khz,696
+loess_tpg_eco4,bench_missed_votes,0
+loess_tpg_eco4,bench_restart_recovery_crossings,12
+loess_tpg_eco4,bench_trig_latency_cycles,11
+loess_tpg_eco4,cell_area_um2,677630
+loess_tpg_eco4,core_area_um2,1.00693e+07
+loess_tpg_eco4,die_area_um2,1.02076e+07
+loess_tpg_eco4,excepted_endpoints,983
+loess_tpg_eco4,exceptions,30
+loess_tpg_eco4,hold_slack_ns,0.060505
+loess_tpg_eco4,max_delays_ns,14.475
+loess_tpg_eco4,period_ns,12.475
+loess_tpg_eco4,power_mw,180.645
+loess_tpg_eco4,setup_slack_ns,1.4511
+loess_tpg_eco4,synth_cells,39878
+loess_tpg_eco4,timed_endpoints,54347
+loess_tpg_eco4,wire_length_um,3.5018e+06
