@@ -154,8 +154,9 @@ Second review
        so it went stale first while busy stayed low.
      - serious
      - The age rule is taken over the newest accept that can still arrive, behind every queued accept and every
-       accept in flight (L + 20 (P + 4) > 249).
-     - test=latency (bursts at L = 160 and at 150 with a slow receiver, no stale flag)
+       accept in flight. Release 1.4 counts one accept more than the first fix did (L + 20 (P + 5) > 249, L up to
+       149), because five accepts can follow the last low decision (row M1).
+     - test=latency (bursts at L = 149 with a slow receiver, no stale flag), test=age_burst
    * - S2
      - Accepts already in flight when trig_busy rose were dropped, although room had been reserved for them, because
        busy itself was the drop condition.
@@ -660,3 +661,110 @@ The review found sound the gate equations against the RTL, the next-state logic 
 polarity of the inverted copies, every copy's reset tree and the count on core tree D, the chain lengths and ends,
 the ECO stage's checks, the frozen table and its one exception, and the arithmetic of the clock estimate. It did not
 reach the layout's geometry, the measured skew and hold, or the equivalence run.
+
+Faults of release 1.3
+=====================
+
+Four points of the specification and the requirements failed on release 1.3, three of them in simulation of its RTL
+and one in its constraints. Release 1.4 repairs them as one ECO with new cells on the 1.3 layout. Each new bench run
+fails on release 1.3 and passes on release 1.4 (run r23).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The age rule counted one build short. With L = 86, an idle block and ro_ready high, accepts on the first half
+       of nine consecutive crossings (trig_busy first seen high at edge a + 12, the last accept at a + 16 as TR3
+       allows) were all taken, and the ninth event read crossing n + 2 as stale (header 0xAA0087AD, word 76 =
+       0xC000C000). The same burst gave stale events at L = 29, 48-49, 67-69, 86-89, 105-109, 124-129 and 143-149.
+     - serious
+     - Five accepts can follow the last decision that leaves trig_busy low, in either half, so the rule counts
+       P + 5 builds (L + 20 (P + 5) > 249). L is supported up to 149, since at 150 and above trig_busy never falls
+       (plan, Age rule and Accept latency range).
+     - test=age_burst (28 latencies from 10 to 149, first halves, second halves and a second half then first
+       halves, at the TR3 limit), test=latency at L = 149
+   * - M2
+     - trig_busy showed its value from before a gate closure for two samples at the reopening. With L = 64 and
+       ro_ready low, eight events waiting and a ninth accept at edge a, a stop after a + 1 or a + 2 gave trig_busy = 0
+       at the first two samples after the reopening, 11 and more port cycles after the accept. The same happened with
+       a single accept at L = 160.
+     - serious
+     - The restart cycle and the three gated cycles after it are forced busy (reopen_busy in loess_tpg), and the
+       interface states that the four cycles of the reflection rule are port-clock cycles.
+     - test=reopen_busy (stops and pll_lock closures after a + 1 to a + 4, room and age rules)
+   * - M3
+     - A ref reset inside an unwarned stop let the restarted clock through the gate. clk_core stopped at t0,
+       rst_ref_n fell at t0 + 31 ns for 585 ns and clk_core ran again at t0 + 345 ns: the first restarted edge gave
+       trig_valid = 1 with a word from before the stop, and two gated edges passed without the restart handling. The
+       same on clk_ro gave ro_valid = 1. The ref reset had cleared the kill before the monitor raised it.
+     - serious
+     - A ref reset clears only the enable copies at once and holds the monitors closed, and the monitors go on
+       watching their clocks for the first ten clk_ref edges of the reset, so a stopped clock is still killed. A ref
+       reset of 8 clk_ref cycles or more then clears them (plan, Supervisor).
+     - test=ref_stop (ref resets 5 to 130 ns into stops of clk_core and clk_ro, restarts inside and after the
+       reset), make four-state, the restart and upset records on release 1.4
+   * - M4
+     - Recovery and removal were not timed on the 27 root flip-flops that the kill clears, because the kill reached
+       their clear pins straight from clk_ref under the crossing bound, while the README reported them met on every
+       reset net. After a ref reset the kill is released against a running root.
+     - serious
+     - Each kill copy enters a reset synchronizer of its own on the root clock, which releases those flip-flops in
+       step with the clock, so their clears are reset nets with no exception (plan, Clock roots and Resets).
+     - make reset-timing with the kill rule on release 1.4, its kill self-test on release 1.3's layout, the sign-off
+       slack check
+
+
+Review of the release 1.4 change
+================================
+
+The repair of M1 to M4 changes the supervisor's reset and the roots' clears, which is a change of the architecture.
+The requirements, the plan with its changed sections, and the RTL patch with the RTL after it were given, and nothing
+else, to a reviewer who had no part in them. Cases were worked by hand and in simulations outside the repository
+(random ref resets and stops, single upsets, the age rule against a worst-case trigger system, and power-up in four
+states). No serious fault was found. The age rule, the reopen forcing, the watch and kill under resets and upsets,
+and the restart figures were found sound. N3 was found in the reading of the documents that followed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - Each watch reset was the OR of the reset tree and the delay line's last stage. A ref reset low across exactly
+       eight clk_ref edges fills the line at the edge where the tree is released, and the line's flop is faster than
+       the tree, so all three watch resets were asserted for about 0.6 ns at once. That is a runt clear of every
+       monitor copy, which timing does not see.
+     - minor
+     - Each watch reset is the inverted output of the line's last flop alone, released one edge after the hold. The
+       monitors leave a long ref reset two clk_ref cycles after the reset tree is released, and trig_valid is back
+       within 21 crossings of the release
+       (plan, Supervisor and Restart timing). The three watch nets are listed among the reset nets.
+     - test=ref_stop (resets of 50 to 400 ns with both clocks running, at three phases), make reset-timing (watch
+       trees timed for recovery and removal)
+   * - N2
+     - The hold lasts until the third edge after rst_ref_n rises and the delay line counts those edges too, so ref
+       resets from about 8 cycles already cleared the monitors, while the plan said ten cycles. A 224.6 ns reset took
+       the long path, 17 crossings and not 12.
+     - minor
+     - The plan and the interface specification state what the RTL does: a ref reset of 8 clk_ref cycles or more
+       always clears the monitors, one shorter than 5 never does, and one in between may. The recovery bound is 12
+       crossings below 5 cycles and 21 otherwise.
+     - test=ref_stop (recovery 10 to 11 crossings at 150 ns and below, 18 to 19 from 180 ns)
+   * - N3
+     - Leaving scan mode with rst_ref_n asserted cleared the supervisor's kill flops at once until release 1.3. The
+       kill flops are now cleared by the watch resets, which scan mode holds released and a ref reset asserts only
+       after ten clk_ref edges, so a kill flop that holds a pattern bit when scan_mode falls clears a root that runs.
+     - minor
+     - The integration notes ask that clk_core and clk_ro stay stopped while rst_ref_n stays asserted for twelve
+       clk_ref cycles after scan mode is left. The block cannot enforce it, so it stands among the open points.
+     - by reading only; the scan shift check covers shift, not the exit

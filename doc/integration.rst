@@ -2,10 +2,11 @@
 LOESS-TPG integration
 =========================
 
-LOESS-TPG is a hard block of the front-end ASIC in sky130hd. It is an L of 7.78 mm2 (bounding box 3775 x 2704 um) that wraps the northeast notch
-where the PLL, the link receiver and the serializers sit, and it takes its three clocks from them. These notes say
-what the chip must provide: the clock and status behaviour of the PLL and the serializer, the notch, the pins and
-supplies, and the views that the block hands over. Port behaviour is specified in the interface specification.
+LOESS-TPG is a hard block of the front-end ASIC in sky130hd. It is an L of 7.78 mm2 (bounding box 3775 x 2704 um) that
+wraps the northeast notch where the PLL, the link receiver and the serializers sit, and it takes its three clocks from
+them. These notes say what the chip must provide: the clock and status behaviour of the PLL and the serializer, the
+notch, the pins and supplies, and the views that the block hands over. Port behaviour is specified in the interface
+specification.
 
 Outline and notch
 =================
@@ -132,7 +133,7 @@ The block needs the following of the clock sources.
   because the root synchronizers see every pulse, and in an unwarned stop so does the core until the gate closes.
 * Every stop lasts at least 8 clk_ref cycles (200 ns), counted from the last edge before the stop to the first edge
   after it. A pause longer than one clk_ref cycle may be taken for a stop, so it must then last the full 200 ns. The
-  plan derives this from the activity monitor's worst response. A shorter stop could let the monitor clear the root's
+  plan derives this from the activity monitor's worst response. A shorter stop could let the kill clear the root's
   enable synchronizer after the clock has restarted.
 * For a warned stop, the PLL drops pll_lock (the serializer drops ser_trained) and keeps the clock running at least
   5 clk_ref cycles (125 ns) longer, so that the gate has closed before the last edge. The status needs three clk_ref
@@ -146,10 +147,11 @@ The block needs the following of the clock sources.
 * clk_scan is held low whenever scan_mode is 0. A transient on scan_mode then switches the root muxes to a low
   clock, which can cut a pulse short but never adds one.
 
-After a restart the first gated edge comes at most 6 crossings after the clock's first edge, and trig_valid is back
-at the fixed latency at most 12 crossings after it (the plan, section Restart timing). The restart record measured
-11 crossings on the RTL and on the synthesized and routed netlists (r12 and r17), against the limit of 16. A ref reset
-restarts the supervisor as well, so after one trig_valid returns at most 18 crossings after rst_ref_n rises.
+After a restart the first gated edge comes at most 7 crossings after the clock's first edge, and trig_valid is back
+at the fixed latency at most 13 crossings after it (the plan, section Restart timing). The restart record measured
+12 crossings on the final netlist of release 1.4 (r23), against the limit of 16. After a ref reset, trig_valid
+returns at most 21 crossings after rst_ref_n rises, and at most 12 after a ref reset shorter than 5 clk_ref cycles,
+which leaves the supervisor's clock monitors running.
 
 Resets
 ======
@@ -159,7 +161,11 @@ with any clock stopped. Each is asserted asynchronously and released inside the 
 synchronizers, so the release of a reset whose clock is stopped takes effect at that clock's second edge (the third
 if the release meets the first edge's setup window), and the first transfer is taken at the next edge. While a
 domain is in reset, no port of that domain takes a transfer. A reset pulse must last at least four cycles of its
-domain's clock, which is the shortest pulse that the testbench drives. Shorter pulses are not verified.
+domain's clock, the shortest pulse that the testbench drives on rst_core_n and rst_ro_n. The testbench also drives
+rst_ref_n pulses down to two clk_ref cycles (50 ns), which behave as specified. At power-up rst_ref_n must be held
+for at least twelve clk_ref cycles (300 ns). The supervisor's clock monitors watch their clocks through the first ten
+clk_ref edges of a ref reset and are cleared by a ref reset of 8 clk_ref cycles or more, and their delay lines, which
+have no reset, are defined once a ref reset has lasted ten edges.
 
 .. list-table::
    :header-rows: 1
@@ -180,15 +186,18 @@ domain's clock, which is the shortest pulse that the testbench drives. Shorter p
    * - rst_ref_n
      - clk_ref
      - Closes both root gates, with the outputs forced as for a stop, until the supervisor has seen status and
-       activity again. The first gated edges come about 10 crossings after rst_ref_n rises.
+       activity again. A running clock's gate passes at most three more root edges, and a clock that stops or
+       restarts inside the reset gets no gated edge before the reopening. The first gated edges come at most 6
+       crossings after rst_ref_n rises, or 15 after a reset of 5 clk_ref cycles or more.
 
 The interface specification gives the outcome of each reset alone in full.
 
 Inside the block, a reset net runs from a synchronizer's output to the clear and set pins that it releases, and
 recovery and removal are timed on every one of them at every corner in both modes, with no timing exception on any.
-The port nets themselves are asynchronous inputs of the synchronizers and are held to 2 ns from the pin to the
-synchronizers' clear pins, with no hold check. The supervisor's kill nets into the clock roots are bounded in the
-same way, at one core period (the plan, section Resets).
+The reset nets include the clears of the 27 root flip-flops behind the kill synchronizers and those of the clock
+monitors behind the watch resets. The port nets themselves are asynchronous inputs of the synchronizers and are held
+to 2 ns from the pin to the synchronizers' clear pins, with no hold check. The supervisor's kill copies enter the kill
+synchronizers of the clock roots and are bounded in the same way, at one core period (the plan, section Resets).
 
 Supplies
 ========
@@ -236,10 +245,13 @@ switches every root to clk_scan, blocks the supervisor's kill and holds every re
 functional clocks may keep running. Only shift is timed. Capture cycles (scan_mode = 1, scan_en = 0) belong to
 neither mode of the block's constraints.
 
-Scan mode must be left with rst_ref_n asserted. The supervisor's kill flops sit on the clk_ref chain and may hold a
-pattern bit, and the kill that scan mode blocks would otherwise clear a running root the moment scan_mode falls.
-Asserting rst_ref_n clears them, and releasing it afterwards restarts the supervisor as after any ref reset. The other
-registers still hold pattern data, so the chip also resets clk_core and clk_ro before functional use.
+Scan mode must be left with rst_ref_n asserted and with clk_core and clk_ro stopped, and rst_ref_n must then stay
+asserted for at least twelve clk_ref cycles before either clock runs again. The supervisor's kill flops sit on the
+clk_ref chain and may hold a pattern bit, and the kill that scan mode blocks would otherwise clear a running root the
+moment scan_mode falls. The kill flops are cleared by the monitors' watch resets, which a ref reset asserts only once
+it has lasted ten clk_ref edges, so until then the roots' clocks must not run. Releasing rst_ref_n afterwards
+restarts the supervisor as after any ref reset. The other registers still hold pattern data, so the chip also resets
+clk_core and clk_ro before functional use.
 
 Spare cells
 ===========
@@ -252,14 +264,15 @@ part (three sdfrtp_1 and one sdfstp_1, each on a tie cell of its own). Spare cel
 inputs tied low, clears and sets tied high, and clocks tied low. An unused spare serves no function, and its
 stuck-at faults cannot be tested, as with any spare population.
 
-Release 1.3 first tried to build the three copies of the supervisor's vote request from 42 of them in metal and
-vias alone, and that layout missed the transition limit on the long nets between clusters (plan, Electrical limits
-and the outcome of the metal-only attempts). Release 1.3 is built from new cells instead and leaves every spare
-unused and tied, so the spares serve the next fix as they stood in release 1.2. The tables below come from the
-spare-cell check on the 1.3 layout. The distances are along x plus y, from the cluster's mean position to the nearest
-cell of each tree. A fix that needs a flip-flop on a tree picks a cluster near that tree from the last table, and
-should first check the drive of each net between clusters (same section of the plan). Release 1.3 moved every clear
-of reset tree D of clk_ref onto tree A, so that tree has no load and is left out of the distances.
+Release 1.3 first tried to build the three copies of the supervisor's vote request from 42 of them in metal and vias
+alone, and that layout missed the transition limit on the long nets between clusters (plan, Electrical limits and the
+outcome of the metal-only attempts). Release 1.3 is built from new cells instead and leaves every spare unused and
+tied, so the spares serve the next fix as they stood in release 1.2, and release 1.4, also built with new cells,
+leaves them so too. The tables below come from the spare-cell check on the 1.4 layout. The distances are along x plus
+y, from the cluster's mean position to the nearest cell of each tree. A fix that needs a flip-flop on a tree picks a
+cluster near that tree from the last table, and should first check the drive of each net between clusters (same
+section of the plan). Release 1.3 moved every clear of reset tree D of clk_ref onto tree A, so that tree has no load
+and is left out of the distances.
 
 .. include:: spare_cells.rst
 
@@ -276,19 +289,21 @@ of the hand-off views does not rest on these estimates. The block's internal sla
 Hand-off views
 ==============
 
-``make handoff`` builds the views of the four releases from their routed databases, release 1.0 into
-``build/loess_tpg/handoff/``, release 1.1 into ``build/eco1/handoff/``, release 1.2 into ``build/eco2/handoff/`` and
-release 1.3 into ``build/eco3/handoff/``, and fails unless each one reads back in OpenROAD, OpenSTA and KLayout and
-agrees with its routed DEF. The LEF abstract and the Liberty views are also committed, release 1.0's in
-``handoff/``, release 1.1's in ``handoff/eco1/``, release 1.2's in ``handoff/eco2/`` and release 1.3's in
-``handoff/eco3/``. The releases have the same pins, outline and obstructions. Release 1.3's views come from its
-layout with new cells (``build/eco3n``). The detailed router
+``make handoff`` builds the views of the releases from their routed databases, release 1.0 into
+``build/loess_tpg/handoff/``, release 1.1 into ``build/eco1/handoff/``, release 1.2 into ``build/eco2/handoff/``,
+release 1.3 into ``build/eco3n/handoff/`` and release 1.4 into ``build/eco4/handoff/``, and fails unless each one reads
+back in OpenROAD, OpenSTA and KLayout and agrees with its routed DEF. The LEF abstract and the Liberty views are also
+committed, release 1.0's in ``handoff/``, release 1.1's in ``handoff/eco1/``, release 1.2's in ``handoff/eco2/``,
+release 1.3's in ``handoff/eco3/`` and release 1.4's in ``handoff/eco4/``. The releases have the same pins, outline
+and obstructions. Release 1.3's views come from its layout with new cells (``build/eco3n``), and release 1.4's SDC
+copies are taken from ``constraints/eco4``. The detailed router
 rerouted a few port nets beside each ECO's cells (ro_data[1] and ro_sop in 1.1, smp_data[32] among others in 1.2),
 whose antenna areas in the LEF differ slightly, and the timing views differ by the small changes of the rerouted nets.
 Each chain of release 1.2 starts and ends on the same flip-flops as in release 1.1. Each view says in its first line
 that it is generated and by which script, and the sign-off compares the committed copies with the views just built.
 After a new layout, ``make handoff-update`` (``make eco-handoff-update`` for release 1.1, ``make eco2-handoff-update``
-for release 1.2, ``make eco3n-handoff-update`` for release 1.3) builds, checks and copies them there.
+for release 1.2, ``make eco3n-handoff-update`` for release 1.3, ``make eco4-handoff-update`` for release 1.4) builds,
+checks and copies them there.
 
 .. list-table::
    :header-rows: 1
@@ -460,4 +475,9 @@ release 1.3, first as a metal-only layout, which is not released, and then with 
        stop, followed by an upset of one second stage and a second disagreement in the stop, counts once for two
        (review K3)
      - 4 vote-count cases count one for two
-     - r22
+     - r22, r23
+   * - Two rules of release 1.4 that the block cannot enforce: rst_ref_n held for twelve clk_ref cycles at power-up,
+       and clk_core and clk_ro kept stopped for twelve clk_ref cycles of ref reset after scan mode is left (sections
+       Resets and Test; review N3)
+     -
+     - r23

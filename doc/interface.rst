@@ -237,7 +237,7 @@ even-parity bit per field.
    * - 0x000
      - ACCEPT_LATENCY
      - rw, TMR
-     - [7:0] accept latency L in crossings, supported 10 to 160
+     - [7:0] accept latency L in crossings, supported 10 to 149
      - 64
    * - 0x001
      - PEAK_THRESHOLD
@@ -489,10 +489,10 @@ otherwise.
    * - Two or more disagreements within one handshake
      - Two at most, one for the request and one for the pending flag.
 
-The core reset acts on this request as on the readout's. The ref reset clears the supervisor and the request and
-pending copies, and sets the acknowledge synchronizers to 1. It also closes the core gate until the restart (see
-Resets), so a count that the core side has not completed when the gate closes comes after the restart. The times below
-run from the disagreement to the assertion of the reset, with clk_core running through its gate unless a stop is named.
+The core reset acts on this request as on the readout's. The ref reset clears the request and pending copies, and sets
+the acknowledge synchronizers to 1. It also closes the core gate until the restart (see Resets), so a count that the
+core side has not completed when the gate closes comes after the restart. The times below run from the disagreement to
+the assertion of the reset, with clk_core running through its gate unless a stop is named.
 
 .. list-table::
    :header-rows: 1
@@ -625,9 +625,9 @@ covers crossings n-2 to n+2.
 The trigger system must obey three rules, and with them no accept is dropped and every event is read out intact:
 
 * TR1: at most one accept per crossing.
-* TR2: L is 10 to 160 and does not change while accepts are queued.
-* TR3: once trig_busy = 1 is seen at a core edge, no accept is captured more than 4 core cycles after that edge, until
-  trig_busy = 0 is seen again.
+* TR2: L is 10 to 149 and does not change while accepts are queued.
+* TR3: once trig_busy = 1 is seen at an edge of the port clock clk_core, no accept is captured more than 4 cycles of
+  that clock after that edge, until trig_busy = 0 is seen again.
 
 Let P be the accepts queued plus the events being built, and F the free event slots (13 in an empty buffer). An accept
 is taken if F - P >= 1, the accept queue (16 entries) has room, no BIST is pending or running, and it is the first
@@ -638,15 +638,15 @@ sampled after the restart both count as first accepts, so both are taken.
 trig_busy = 1 when any of these holds:
 
 * F - P < 5
-* L + 20 (P + 4) > 249
+* L + 20 (P + 5) > 249
 * a BIST is pending or running
 * the core domain is in reset
-* the core gate is closed
+* the core gate is closed, or the core is in its restart cycle or one of the three gated cycles after it
 
-trig_busy reflects an accept at most 4 core cycles after the accept is captured, and falls at the latest at the first
-core edge after its last condition clears. It falls one edge later at the end of a core reset, and when a change of L
-clears the age condition, because L reaches the age condition through a register that a core reset sets to busy.
-The plan derives both thresholds.
+trig_busy reflects an accept at most 4 cycles of the port clock clk_core after the accept is captured, also when the
+core gate closes and reopens in between, and falls at the latest at the first core edge after its last condition
+clears. It falls one edge later at the end of a core reset, and when a change of L clears the age condition, because
+L reaches the age condition through a register that a core reset sets to busy. The plan derives both thresholds.
 
 Raw buffer codewords
 ====================
@@ -823,7 +823,7 @@ Clock stops
 
 A gate closes when its status input (pll_lock for clk_core, ser_trained for clk_ro) falls, which is a warned stop, or
 when the supervisor sees the clock stop, which is an unwarned stop. It reopens when status is high and the clock has
-been running for two consecutive clk_ref cycles, and the first gated edge then comes at most 6 crossings after the
+been running for two consecutive clk_ref cycles, and the first gated edge then comes at most 7 crossings after the
 port clock's first edge. The minimum length of a stop, and what the PLL and the serializer must do around it, are
 given in the integration notes.
 
@@ -880,8 +880,13 @@ and smp_data are ignored, and during a readout reset ro_valid = 0 and ro_ready i
        buffer and leave complete after the FIFO reopens. Their event numbers show which events were lost or cut.
    * - rst_ref_n
      - Both gates close, with the outputs forced as for a stop, until the supervisor has seen status and activity
-       again. The first gated edges come about 10 crossings after rst_ref_n rises. Samples and commands of those
-       crossings are lost, and both restarts behave as after a stop.
+       again. A gate whose clock runs passes at most three more edges of its root clock after rst_ref_n falls, and
+       its outputs are forced at every later edge. A clock that is stopped, or that stops or restarts while
+       rst_ref_n is low, gets no gated edge until the supervisor reopens its gate after the reset. The first gated
+       edges come at most 6 crossings after rst_ref_n rises when the reset lasted less than 5 clk_ref cycles
+       (125 ns), and at most 15 after a longer one, which may clear the supervisor's monitors (from 8 cycles it
+       always does). Samples and commands of those crossings are lost, and both restarts behave as after a stop. At
+       power-up rst_ref_n must be held for at least twelve clk_ref cycles.
 
 The FIFO reopens after a reset handshake. Each side sends three levels from plain flip-flops through two-flop
 synchronizers: request, acknowledge and hold. A reset sets its side's hold level at once. The other side sees hold,
@@ -894,11 +899,18 @@ delays the reopening. The protocol models of the event path check this handshake
 Release notes
 =============
 
-This specification describes release 1.3. Release 1.2 (commit 0b86936) has the function of release 1.1 (commit
-e48960a), and release 1.3 differs from them only in the supervisor's vote request. Releases 1.0 to 1.2 held it in
-single flip-flops on the D trees of clk_ref and clk_core: a request and a pending flag, one two-flop synchronizer each
-way and one seen flop. An upset of one of them could add a count or lose one, and a request reached CNT_VOTE one core
-edge sooner than in release 1.3. Release 1.3 keeps these flip-flops as copy A. The text of releases 1.1 and 1.2 for the
+This specification describes release 1.4. Release 1.3 differs from it in three points of its function, each a fault of
+release 1.3. In release 1.3 ACCEPT_LATENCY is supported up to 160 and the age condition reads L + 20 (P + 4) > 249,
+which lets a burst at the TR1 and TR3 limits read stale rows. trig_busy is not forced in the restart cycle and the
+three gated cycles after a reopening, so it can show its value from before a closure for two samples. A ref reset that
+falls inside an unwarned stop, before the supervisor has killed the stopped root, lets the clock that restarts inside
+the reset pass two gated edges with the outputs not forced. Release 1.4 also asks that rst_ref_n be held for twelve
+clk_ref cycles at power-up, and that clk_core and clk_ro stay stopped for twelve clk_ref cycles of ref reset after
+scan mode is left (integration notes). Release 1.2 (commit 0b86936) has the function of release 1.1 (commit e48960a),
+and release 1.3 differs from them only in the supervisor's vote request. Releases 1.0 to 1.2 held it in single
+flip-flops on the D trees of clk_ref and clk_core: a request and a pending flag, one two-flop synchronizer each way
+and one seen flop. An upset of one of them could add a count or lose one, and a request reached CNT_VOTE one core edge
+sooner than in release 1.3. Release 1.3 keeps these flip-flops as copy A. The text of releases 1.1 and 1.2 for the
 supervisor read as follows.
 
    A disagreement of the supervisor's state, enable or kill copies (on clk_ref) raises a request that is held until

@@ -396,27 +396,38 @@ Busy round trip and the room rule
 
 Let P be the accepts queued plus the events being built, and F the free event slots. An accept is reflected in
 trig_busy at most 4 core cycles after it is captured, and the trigger system stops within 4 core cycles of seeing
-trig_busy high (rule TR3). When trig_busy is seen high at an edge e, the decision behind it counted the accepts
-captured up to e - 4, and accepts can still be captured up to e + 4. Those 8 cycles are 4 crossings, and at one
-accept per crossing at most 4 accepts are in flight that the decision did not see. Each of them needs a free slot, and
-an accept is taken while F - P >= 1. Busy must therefore be high whenever F - P < 4 + 1 = 5. In the RTL the accept
-reaches trig_busy after 3 cycles, one inside the bound.
+trig_busy high (rule TR3). Both counts are cycles of the port clock, which the trigger system sees. When trig_busy is
+seen high at an edge e, the decision behind it counted the accepts captured up to e - 4, and accepts can still be
+captured up to e + 4. After the last decision that leaves trig_busy low, accepts can therefore be captured from
+e - 4 to e + 4, and at one accept per crossing there are at most five of them, when the first falls in a second half
+and the other four in the first halves of the next crossings. Each needs a free slot, and an accept is taken while
+F - P >= 1, so busy must be high whenever F - P < 5. In the RTL the accept reaches trig_busy after 3 gated cycles,
+one inside the bound.
+
+A gate closure stretches that count, because the port clock runs on while the gated cycles stop. An accept captured
+one or two gated cycles before a closure has not reached trig_busy_q when the gate closes, and the register still
+shows its older value when the gate reopens. The restart cycle and the three gated cycles after it are therefore
+forced busy at the output, so that trig_busy is high at every port sample from the fourth after the accept on, across
+the closure.
 
 Age rule
 --------
 
 A queued accept ages while the events ahead of it are built. Building an event takes about 39 cycles of reads and
-writes (19.5 crossings), and events start at most 40 cycles apart, so we count 20 crossings per event. The newest
-accept that can still be taken arrives behind the P events already counted and the other in-flight accepts, so at
-most P + 4 builds, its own included, finish within 20 (P + 4) crossings. Its oldest crossing n - 2 is then at most
-L + 2 + 20 (P + 4) crossings old, plus 2 crossings for the 4-cycle lag of the count behind the port. A row is stale
-at 254 crossings (256 rows less the guard of two), so the age must stay at or below 253.
+writes (19.5 crossings), and events start at most 40 cycles apart, so we count 20 crossings per event. Let P0 be the
+count of the last decision that leaves trig_busy low. As in the room rule, five accepts can follow it: the one that
+raises the count, captured four cycles before trig_busy is first seen high, and four more in the cycles that TR3
+still allows, in either half. The newest of them is therefore build P0 + 5, its own included, and finishes within
+20 (P0 + 5) crossings. Its oldest crossing n - 2 is then at most L + 2 + 20 (P0 + 5) crossings old, plus 2 crossings
+for the 4-cycle lag of the count behind the port. A row is stale at 254 crossings (256 rows less the guard of two),
+so the age must stay at or below 253. For the count P of any decision that leaves trig_busy low:
 
 ::
 
-   L + 20 (P + 4) + 2 + 2 <= 253, or L + 20 (P + 4) <= 249
+   L + 20 (P + 5) + 2 + 2 <= 253, or L + 20 (P + 5) <= 249
 
-trig_busy is therefore high when L + 20 (P + 4) > 249. The RTL compares L + 20 P with 169, which is the same rule.
+trig_busy is therefore high when L + 20 (P + 5) > 249. The RTL compares P with (149 - L) / 20, which is the same
+rule.
 
 Accept latency range
 --------------------
@@ -427,9 +438,11 @@ in the first half of crossing n + L is decoded and queued, and with the builder 
 in cycle 2 (n + L) + 5 at the earliest. That read must not come before the write, so 2L + 5 >= 19, or L >= 7. We
 specify L >= 10, which keeps three crossings of margin for later changes to either pipeline.
 
-The age rule sets the upper end. With no event outstanding, L + 80 <= 249 allows L up to 169. We support up to
-160, which leaves 9 crossings of margin, and at which trig_busy rises as soon as one event is outstanding. At the
-reset value L = 64 the rule allows P up to 5 (64 + 20 x 9 = 244), so bursts are absorbed there.
+The age rule sets the upper end. With no event outstanding, L + 100 <= 249 allows L up to 149, and we support L up
+to 149. The rule has no margin beyond those in its terms, which are 20 crossings counted per build against 19.5 and
+the full lag of the count. At L = 149 trig_busy rises as soon as one event is outstanding, and at L = 150 and above
+it does not fall. At the reset value L = 64 the rule allows P up to 4 (64 + 20 x 9 = 244), so bursts are absorbed
+there.
 
 Readout capacity
 ----------------
@@ -452,6 +465,9 @@ consecutive clk_ref cycles. The worst case counted from the port clock's first e
    * - Step
      - clk_ref cycles
      - core cycles
+   * - Kill synchronizers release the counter copies, two core edges after the restart
+     - 1
+     -
    * - First clk_ref edge that reliably samples the moving counter
      - 1
      -
@@ -471,20 +487,25 @@ consecutive clk_ref cycles. The worst case counted from the port clock's first e
      -
      - 1
    * - Total
-     - 4 crossings
+     - 5 crossings
      - 2 crossings
 
-The first gated edge therefore comes at most 6 crossings after the port clock's first edge. The first whole crossing
+The first gated edge therefore comes at most 7 crossings after the port clock's first edge. The first whole crossing
 is captured at that edge or one cycle later, and its trigger word appears 11 cycles after that, so trig_valid returns
-at the fixed latency at most 6 + 0.5 + 5.5 = 12 crossings after the first edge, 4 inside the limit of 16.
+at the fixed latency at most 7 + 0.5 + 5.5 = 13 crossings after the first edge, 3 inside the limit of 16. The first
+row comes from the kill synchronizers, which hold the counters cleared for two root edges after a restart.
 
-After a ref reset the supervisor starts in its kill state, so the gates reopen later. The reset synchronizer takes
-2 clk_ref cycles, the kill state 3, the first reliable sample of the moving counter 2 and its second stage 1, the
-two good samples 1 more and the enable register 1, so the enable rises at most 10 clk_ref cycles after rst_ref_n
-rises, and the first gated edge follows within 2 crossings. trig_valid is back at the fixed latency at most
-10 + 2 + 0.5 + 5.5 = 18 crossings after rst_ref_n rises, also when clk_core restarts at the same moment. The limit of
-16 crossings is for a restart of clk_core with clk_ref running and the supervisor out of reset; a ref reset is a reset
-of the supervisor, and its own figure is the one given here.
+After a ref reset that clears the monitors (possible from 5 clk_ref cycles, certain from 8, see Supervisor) the
+supervisor starts in its kill state, so the gates reopen later. The reset synchronizer takes 2 clk_ref cycles, the
+hold 1 and the watch reset 1 more, the kill state 3, the kill synchronizers' release of the counters 1, the first
+reliable sample of the moving counter 2 and its second stage 1, the two good samples 1 more and the enable register 1,
+so the enable rises at most 13 clk_ref cycles after rst_ref_n rises, and the first gated edge follows within 2
+crossings. trig_valid is back at the fixed latency at most 13 + 2 + 0.5 + 5.5 = 21 crossings after rst_ref_n rises,
+also when clk_core restarts at the same moment. A ref reset shorter than 5 cycles leaves the monitors watching, and
+the enable rises at the fourth clk_ref edge after rst_ref_n rises (two for the reset synchronizer, one for the hold
+and one for the enable register), so trig_valid is back within 4 + 2 + 0.5 + 5.5 = 12 crossings. The limit of 16
+crossings is for a restart of clk_core with clk_ref running and the supervisor out of reset; a ref reset is a reset of
+the supervisor, and its own figure is the one given here.
 
 Minimum stop
 ------------
@@ -511,11 +532,14 @@ asynchronously (the kill). Counted from the last edge before the stop, in clk_re
    * - Kill held for two cycles and released
      - 7
 
-The kill is released at most 7 clk_ref cycles after the last edge. A clock that restarted before then would have its
-enable synchronizer cleared while it runs. With one more cycle for the release of the clear, every stop must last at
-least 8 clk_ref cycles (8 x 24.95 ns = 200 ns). This is a rule on the PLL and the serializer, stated in the
-integration notes, because the block cannot enforce it. The kill after a ref reset is the one case where the kill
-may meet a running clock, and the Supervisor section explains why that is safe.
+The kill rises at most 5 clk_ref cycles after the last edge and is released 2 cycles later. A clock that restarted
+before the kill rose would have its enable synchronizer cleared while it runs, which can cut a gated pulse. The
+release is timed on the root clock by the kill synchronizers (Clock roots), so a clock that restarts while the kill is
+high has the root's flops held cleared until two root edges after the kill falls, and its gate stays closed until the
+supervisor reopens it. Every stop must last at least 8 clk_ref cycles (8 x 24.95 ns = 200 ns), the rule of release
+1.0, which leaves three cycles over the kill's rise. This is a rule on the PLL and the serializer, stated in the
+integration notes, because the block cannot enforce it. A ref reset that falls inside a stop does not clear the
+monitor before it has killed that clock (see Supervisor).
 
 Clocks, resets and restart
 ==========================
@@ -543,15 +567,19 @@ clk_ref never stops, and its root (free_clock_root) holds only the scan mux and 
 high. The gate cell is kept so that the clk_ref tree starts from the same two cells as the gated trees, which are
 balanced with it in shift mode.
 
-Every flop that a kill copy clears is thus a synchronizer stage, a restart copy fed straight from that
-synchronizer, or a counter copy fed from itself. The sign-off's crossing check holds the flops behind a kill to
-this structure. On the synthesized netlist of 9e75b45, where the counter copies stepped from their vote and the
-restart copies took gate_open, it failed the kill entries.
+The kill also comes as three copies. Each kill copy enters a reset synchronizer of its own on the ungated root clock
+(``u_kill_sync_a`` to ``_c``, the reset_sync of the reset banks). The kill clears the synchronizer at once, and its
+output releases the root's flops two root edges after the kill falls, so the clear nets behind it are synchronized
+reset nets like the domains' own, timed for recovery and removal (Resets). Kill synchronizer A clears enable
+synchronizer A, counter copy A and restart copy A and nothing else, and so on for B and C. These are 15 flip-flops in
+the clk_core root and 12 in the clk_ro root. While scan_mode is 1 the root ignores every kill copy, each through a
+gate of its own, because the kill flops sit on a scan chain and would otherwise clear the root's flops in the middle
+of a shift, and the synchronizer's scan bypass holds its output released.
 
-The kill also comes as three copies. Kill copy A clears enable synchronizer A, counter copy A and restart copy A and
-nothing else, and so on for B and C. While scan_mode is 1 the root ignores every kill copy, each through a gate of
-its own, because the kill flops sit on a scan chain and would otherwise clear the root's flops in the middle of a
-shift.
+Every flop that a kill synchronizer clears is thus an enable synchronizer stage, a restart copy fed straight from
+that synchronizer, or a counter copy fed from itself. The sign-off's crossing check requires this structure of the
+flops behind each kill. On the synthesized netlist of 9e75b45, where the counter copies stepped from their vote
+and the restart copies took gate_open, it failed the kill entries.
 
 The reset synchronizers and the enable synchronizers are ordinary sinks of the tree and are balanced with its leaves. In
 shift mode every register is clocked by clk_scan through the three roots, and the three trees are balanced to one
@@ -564,7 +592,8 @@ The supervisor on clk_ref has one clock_monitor per supervised clock. It synchro
 ser_trained) and the three copies of the activity counter. Each copy is moving when its sample differs from that
 copy's previous sample, and the counter is moving when at least two copies are.
 
-Every register of the monitor is held in three copies on reset trees A, B and C. The status input has three
+Every register of the monitor is held in three copies, on reset trees A, B and C for the enable copies and on the
+watch resets A, B and C for the others (see below). The status input has three
 two-flop synchronizers, every bit of every counter copy has its own, and the state machine reads the bitwise vote
 of the three status samples. When the status changes, the copies may resolve it on different edges, and the vote
 then gives the old or the new value, as a single synchronizer would. The state is a tmr_reg. Each counter copy has
@@ -601,45 +630,72 @@ and the other two copies outvote it.
      - no movement in two consecutive samples
      - KILL
    * - OPEN
-     - status low
+     - status low, or the hold
      - CLOSED
    * - CLOSED
      - no movement in two consecutive samples
      - KILL
    * - CLOSED
-     - status high and moving in two consecutive cycles
+     - status high and moving in two consecutive cycles, and no hold
      - OPEN
    * - KILL
-     - after two cycles, three after a ref reset
+     - after two cycles, three after a watch reset
      - STOPPED
    * - STOPPED
-     - status high and moving in two consecutive cycles
+     - status high and moving in two consecutive cycles, and no hold
      - OPEN
 
-The enable is high only in OPEN, and the kill, which clears the root's enable synchronizers and activity counters
-asynchronously, only in KILL. A ref reset puts the monitor in KILL with the kill output low, and the enable falls at
-once. The synchronized reset ends at the second clk_ref edge after rst_ref_n rises, so it lasts the reset pulse plus
-a little more than one clk_ref cycle at the least, and the kill rises at the next edge, at least two clk_ref cycles
-(49.9 ns) after the enable fell. A running clock's gate closes through its enable synchronizers in two root cycles
-(25.0 ns at clk_core, 31.3 ns at clk_ro), so the kill meets a gate that is already closed. From reset the kill lasts
-two cycles, and the monitor leaves KILL one cycle later than after a stop, once the activity synchronizers hold
-samples taken after the clear.
+The enable is high only in OPEN, and the kill, which clears the root's kill synchronizers and through them its enable
+synchronizers and activity counters, only in KILL. A warned stop (status falls first) closes the gate through the
+synchronizer before the clock stops. An unwarned stop is caught by the activity monitor, and the kill keeps the first
+edges after the restart out of the core, because the synchronizer would otherwise still hold 1.
 
-After a stop the kill is released while the clock is still stopped (see Minimum stop). After a ref reset it is not:
-the supervised clock may be running, so a root edge can meet the release of a kill copy. The enable synchronizer
-copies are safe, because they already hold 0 and the enable is still low. The counter copies may leave their clear
-one edge apart, so copies A and B can take their first step one edge before C and stand a step apart until the next
-kill. The per-copy movement vote above tolerates that offset. A warned stop (status falls first) closes the gate
-through the synchronizer before the clock stops. An unwarned stop is caught by the activity monitor, and the kill
-keeps the first edges after the restart out of the core, because the synchronizer would otherwise still hold 1.
+A ref reset clears the three enable copies at once. Three hold flops (hold_a to hold_c in clock_supervisor), set by
+the reset trees A, B and C and cleared one edge after the reset ends, are voted into a hold that moves OPEN to CLOSED
+and keeps CLOSED and STOPPED from opening. The watch resets clear everything else in the monitors: the synchronizers,
+the previous samples, the state and the kill copies. Each watch reset is the inverted output of the last flop of a
+delay line of its own letter, WATCH_CYCLES = 10 flops on clk_ref that shift in the hold and have no reset, because
+they must count inside the reset, and scan mode holds it released. The monitors thus go on watching both clocks
+through the first ten clk_ref edges of a ref reset. The watch reset is asserted at the tenth edge after rst_ref_n
+falls (the eleventh when the line's first stage misses the first edge) if the hold is still up, and released one edge
+after the hold, since the line clears behind it. The hold lasts until the third edge after rst_ref_n rises, so a ref
+reset of 8 clk_ref cycles (200 ns) or more always clears the monitors, one shorter than 5 cycles (125 ns) never does,
+and one in between may or may not. The watch reset comes from one flop and not from a gate that also takes the reset
+tree, because such a gate could glitch when the line fills at the edge where the tree is released.
+
+This matters for a clock that stops without warning just before the ref reset, or while its gate is closing. Its
+enable synchronizers still hold 1, so without a kill its first edges after the restart would pass the gate, with
+outputs not forced and no restart pulse. A monitor cleared at once by the reset would lose the kill that it was about
+to raise, for example with a ref reset 31 ns after the last clk_core edge and a restart 345 ns after it. Ten edges
+cover these cases. A running clock's gate closes through its enable synchronizers within three root edges of the
+enable's fall (37.4 ns at clk_core, 46.9 ns at clk_ro, one edge lost to metastability), and a clock that stops before
+that is killed within 5 clk_ref cycles of its last edge (Minimum stop). That kill is registered at most 46.9 + 5 x
+24.95 = 171.7 ns after rst_ref_n falls, by its seventh clk_ref edge. The watch reset is asserted at the tenth edge at
+the earliest, so each such kill lasts at least two cycles. A clock that stops after its gate has closed holds 0 in its
+synchronizers, and the enable stays low through the reset, so it can restart at any time inside the reset and no edge
+reaches the core.
+
+A ref reset that clears the monitors leaves them in KILL. The kill rises at the first edge after the watch reset ends,
+when every enable synchronizer has held 0 for at least ten clk_ref cycles or sees no edge, so it cuts no pulse, and
+the kill synchronizers release the roots in step with their clocks. From reset the kill lasts two cycles, and the
+monitor leaves KILL one cycle later than after a stop, once the activity synchronizers hold samples taken after the
+clear. A ref reset that does not clear them leaves the monitors watching. They have sampled status and movement
+through the reset, so they reopen the gates at the first edge after the hold ends. Either way the core gate reopens
+through its restart pulse, so both restarts behave as after a stop. The delay lines are defined only once a reset has
+lasted ten edges, so rst_ref_n must be held for at least twelve clk_ref cycles (300 ns) at power-up (integration
+notes).
+
+The counter copies may leave their kill synchronizers' clear one edge apart, so copies A and B can take their first
+step one edge before C and stand a step apart until the next kill. The per-copy movement vote above tolerates that
+offset.
 
 Outputs while a gate is closed
 ------------------------------
 
-The gate_open of each root, the majority of its enable synchronizers, also gates the outputs. trig_valid is ANDed with the core root's and
-trig_busy ORed with its inverse, and ro_valid is ANDed with the readout root's. A receiver whose own clock still
-runs therefore never takes a frozen word twice, and the trigger system holds its accepts while the core gate is
-closed.
+The gate_open of each root, the majority of its enable synchronizers, also gates the outputs. trig_valid is ANDed with
+the core root's and trig_busy ORed with its inverse, and ro_valid is ANDed with the readout root's. A receiver whose
+own clock still runs therefore never takes a frozen word twice, and the trigger system holds its accepts while the
+core gate is closed.
 
 Restart
 -------
@@ -742,15 +798,18 @@ the four first stages would be a common point of the trees. In scan mode the syn
 inactive, so the tester holds every register out of reset. The forcing gates of A, B and C share the scan_mode net,
 but a transient there can only hold the trees out of reset, never clear a copy.
 
-A reset net is the net from a reset synchronizer's output, through its scan bypass gate and the buffers of its tree,
-to the clear and set pins that it releases. There are twelve, one for each of the trees A, B, C and D of clk_core,
-clk_ro and clk_ref. The reset that a domain carries into the other side of the async FIFO is a handshake of levels
-through two-flop synchronizers, and the far side clears its own pointer from its own tree, so no reset net crosses
-between clocks. Every reset net is timed for recovery and removal at every corner (ss_100C_1v60, tt_025C_1v80 and
-ff_n40C_1v95) in both modes, and no timing exception matches any of them. For this reason shift mode holds scan_mode
-at the root muxes and root gates only, not at its port, because a constant at the port would pass the bypass gates and
-remove every check on the trees. The port is timed as a scan input instead. ``make reset-timing`` measures this on the
-routed layout and fails if any exception matches a reset-tree pin or any such pin lacks either check.
+A reset net is the net from a reset synchronizer's output, or from the last flop of a watch delay line, through its
+scan bypass gate and the buffers of its tree, to the clear and set pins that it releases. There are twelve for the
+trees A, B, C and D of clk_core, clk_ro and clk_ref, six from the kill synchronizers of the clk_core and clk_ro roots,
+which clear the 27 flip-flops of the roots' enable synchronizers, restart copies and activity counters, and three from
+the supervisor's watch delay lines, which clear the clock monitors' copies of their letter. The reset that a domain
+carries into the other side of the async FIFO is a handshake of levels through two-flop synchronizers, and the far
+side clears its own pointer from its own tree, so no reset net crosses between clocks. Every reset net is timed for
+recovery and removal at every corner (ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95) in both modes, and no timing
+exception matches any of them. For this reason shift mode holds scan_mode at the root muxes and root gates only, not
+at its port, because a constant at the port would pass the bypass gates and remove every check on the trees. The port
+is timed as a scan input instead. ``make reset-timing`` measures this on the routed layout and fails if any exception
+matches a reset-tree pin or any such pin lacks either check.
 
 Two other kinds of net clear registers asynchronously. They are the asynchronous inputs of synchronizers, so they are
 bounded as crossings, with the reason in the SDC and a ``[[crossing]]`` entry in the sign-off configuration.
@@ -766,14 +825,11 @@ bounded as crossings, with the reason in the SDC and a ``[[crossing]]`` entry in
      - both stages of the port's four reset synchronizers, placed at the pin
      - at most 2 ns from the port (``set_max_delay -ignore_clock_latency``), hold check cut, in both modes
    * - the supervisor's kill copies, on clk_ref
-     - the enable synchronizers and activity counters of the clk_core and clk_ro roots, and the clk_core root's
-       restart copies
+     - both stages of the three kill synchronizers of the clk_core root and of the clk_ro root
      - at most 12.475 ns, the bound of every crossing from clk_ref, hold check cut, in both modes (in shift mode by
-       a bound of its own on the roots' clear pins, since all registers are then on clk_scan)
+       a bound of its own on the kill synchronizers' clear pins, since all registers are then on clk_scan)
 
-A release on a port net that meets a clock edge is absorbed by the synchronizer's second stage. The kill is released
-while its root's clock is stopped, or after a ref reset while its gate is closed and the clock may be running (see
-Supervisor).
+A release on a port net or a kill net that meets a clock edge is absorbed by the synchronizer's second stage.
 
 The four synchronizers of a domain can release on different edges, one cycle apart, because the port's release is
 asynchronous. A triplicated register whose copy A leaves reset one cycle before B and C is outvoted for that cycle,
@@ -953,8 +1009,9 @@ a readout reset in the stop. The bounds above hold for a disagreement that meets
 Timing exceptions
 =================
 
-The constraints (``constraints/loess_tpg_func.sdc`` and ``constraints/loess_tpg_shift.sdc``) hold no blanket false
-path and no clock group. Each exception carries its reason beside it in the SDC. The classes are these.
+The constraints (``constraints/loess_tpg_func.sdc`` and ``constraints/loess_tpg_shift.sdc``, and their copies in
+``constraints/eco4`` for release 1.4, which differ in the kill's bound in shift and in comments) hold no blanket
+false path and no clock group. Each exception carries its reason beside it in the SDC. The classes are these.
 
 .. list-table::
    :header-rows: 1
@@ -967,8 +1024,8 @@ path and no clock group. Each exception carries its reason beside it in the SDC.
        scan_mode is held at 1 only on the root muxes' select and the gates' test enable, so that the reset
        synchronizers' scan bypass does not make the reset trees constant and their recovery and removal stay timed.
        scan_mode itself is then timed as a scan input.
-   * - set_max_delay with the hold check cut, from the supervisor's kill flops to the root flops' reset pins, in
-       shift
+   * - set_max_delay with the hold check cut, from the supervisor's kill flops to the reset pins of the roots'
+       kill synchronizers, in shift
      - An exception inside one clock (clk_scan). Each root flop is cleared only through a clear net that is held
        released while scan_mode is 1, which ``checks/scan_kill_proof.tcl`` proves on the RTL, so the kill cannot
        reach a reset pin in shift. The bound keeps the kill's functional crossing bound.
@@ -994,10 +1051,10 @@ Floorplan
 Outline
 -------
 
-The die is the L with vertices (0, 0), (3775, 0), (3775, 1354), (1975, 1354), (1975, 2704) and (0, 2704) in um,
-frozen at RTL freeze (see Area). The notch above (1975, 1354) belongs to the PLL, the link receiver and the serializers, and no shape of ours on any
-layer, power straps included, enters it. Metal over the PLL's inductor would shift its frequency. The core area is
-the same L, about 10 um inside every edge.
+The die is the L with vertices (0, 0), (3775, 0), (3775, 1354), (1975, 1354), (1975, 2704) and (0, 2704) in um, frozen
+at RTL freeze (see Area). The notch above (1975, 1354) belongs to the PLL, the link receiver and the serializers, and
+no shape of ours on any layer, power straps included, enters it. Metal over the PLL's inductor would shift its
+frequency. The core area is the same L, about 10 um inside every edge.
 
 .. list-table::
    :header-rows: 1
@@ -1419,22 +1476,23 @@ synchronizer to the first acknowledge stage, and another takes the synchronizer'
 means an acknowledge of 1 and all three copies leave a ref reset with the acknowledge up. An inverter has one input,
 so the crossing still enters a plain two-flop synchronizer.
 
-Every flip-flop of the request except the count register is one of three copies. Each copy feeds the next stage of
-its own letter, and every decision is taken on a vote of three. An upset of a request, pending or seen copy is
-therefore a disagreement like that of any other triplicated register. It counts once, and the copy is rewritten from
-the vote at the next edge of its clock. An upset of a synchronizer stage is outvoted until it has left the
-synchronizer, and it counts nothing. A clock stop changes neither. clk_ref never stops, and while clk_core is stopped
-or its gate closed every core-side copy keeps its value. A flipped one stays outvoted until the first gated edge
-rewrites it or moves it on. The request stays up through the stop, because its acknowledge comes from the second
-stages, which do not move either. Each direction of the handshake has three synchronizers, so a single flipped stage,
-even one held through a stop, can neither acknowledge a request that the core side has not taken nor hold back the
-acknowledge of one that it has, as long as the three copies of each stage agreed when the stop came. They may not:
-a request that the synchronizer copies took one core edge apart, frozen by a stop with the second stages at 1, 1, 0,
-is acknowledged by the two copies that hold it, and an upset of one of those two then drops the acknowledge vote
-while the core side has not counted the request. A second disagreement in the stop then counts once with the first
-(review K3). The readout request has the same case, and the fix is open. The count register is single, like the
-readout's, and an upset there adds or drops one count. The interface specification (CNT_VOTE) gives the count and the time limits of every case, with clock stops
-and resets, and the vote-count bench runs these cases with each flip-flop of the request upset in turn.
+Every flip-flop of the request except the count register is one of three copies. Each copy feeds the next stage of its
+own letter, and every decision is taken on a vote of three. An upset of a request, pending or seen copy is therefore a
+disagreement like that of any other triplicated register. It counts once, and the copy is rewritten from the vote at
+the next edge of its clock. An upset of a synchronizer stage is outvoted until it has left the synchronizer, and it
+counts nothing. A clock stop changes neither. clk_ref never stops, and while clk_core is stopped or its gate closed
+every core-side copy keeps its value. A flipped one stays outvoted until the first gated edge rewrites it or moves it
+on. The request stays up through the stop, because its acknowledge comes from the second stages, which do not move
+either. Each direction of the handshake has three synchronizers, so a single flipped stage, even one held through a
+stop, can neither acknowledge a request that the core side has not taken nor hold back the acknowledge of one that it
+has, as long as the three copies of each stage agreed when the stop came. They may not: a request that the
+synchronizer copies took one core edge apart, frozen by a stop with the second stages at 1, 1, 0, is acknowledged by
+the two copies that hold it, and an upset of one of those two then drops the acknowledge vote while the core side has
+not counted the request. A second disagreement in the stop then counts once with the first (review K3). The readout
+request has the same case, and the fix is open. The count register is single, like the readout's, and an upset there
+adds or drops one count. The interface specification (CNT_VOTE) gives the count and the time limits of every case,
+with clock stops and resets, and the vote-count bench runs these cases with each flip-flop of the request upset in
+turn.
 
 Spare cells taken
 -----------------
@@ -2148,13 +2206,14 @@ each driver at 0.5 ns is about:
 
 Every cluster has one buf_4 and two inv_2, so it can drive at most three nets to another cluster.
 
-The first attempt is the plan above, which minimizes wire alone. Its layout passes every other check of the
-sign-off command but the record, which waits for a layout of release 1.3 that passes. The electrical check counts 130 pins over the transition limit at ss (the worst 3.006 ns, at
-the select of the raise multiplexer, driven by a nor2_1 over 517 um of wire) and 8 over the capacitance limit (run
-r22). The second attempt gave the planner the drive model above and a cost on every net over its driver's reach,
-with optional buffers from the spares and with dead cells of the old request logic beside copy A (load_slew26084,
-rebuffer4424, u_config_regs._2511_, _4489_ and remap29511) taken as repeaters for copy A's outputs. Its best layout
-still left 52 pins over the limit at ss in the flow's final report, the worst 2.81 ns (run r22).
+The first attempt is the plan above, which minimizes wire alone. Its layout passes every other check of the sign-off
+command but the record, which waits for a layout of release 1.3 that passes. The electrical check counts 130 pins over
+the transition limit at ss (the worst 3.006 ns, at the select of the raise multiplexer, driven by a nor2_1 over 517 um
+of wire) and 8 over the capacitance limit (run r22). The second attempt gave the planner the drive model above and a
+cost on every net over its driver's reach, with optional buffers from the spares and with dead cells of the old
+request logic beside copy A (load_slew26084, rebuffer4424, u_config_regs._2511_, _4489_ and remap29511) taken as
+repeaters for copy A's outputs. Its best layout still left 52 pins over the limit at ss in the flow's final report,
+the worst 2.81 ns (run r22).
 
 The count then shows why no arrangement of these clusters can close the limits. The request copies B and C need two
 of the three sdfrtp of a cluster, so neither synchronizer pair of the core side fits beside them, and the copies must
@@ -2202,3 +2261,47 @@ and 718 um of scan wire.
 The metal-only points of the sections above (the spare table, the nets cut and joined, the layers) describe the
 attempt, which the record of r22 keeps. The scheme, the kept flip-flops and their trees, and the scan are the
 release's.
+
+Release 1.4
+===========
+
+Release 1.4 repairs four faults of release 1.3 (review table, M1 to M4): the age rule counts P + 5 builds and L goes
+up to 149 (Age rule, Accept latency range), trig_busy is forced high in the restart cycle and the three gated cycles
+after a reopening (Busy round trip and the room rule), a ref reset lets the clock monitors watch through its first ten
+clk_ref edges (Supervisor), and each kill copy reaches its root through a kill synchronizer, so that the roots'
+clears are timed reset nets (Clock roots, Resets). The RTL and bench changes are patches on release 1.3's
+(``eco/rtl_release14.patch``, ``eco/bench_release14.patch``), and the constraints of release 1.4 stand in
+``constraints/eco4``.
+
+The repair adds 48 flip-flops: the 12 stages of the six kill synchronizers, the three hold flops and the 30 stages of
+the three delay lines on clk_ref, and the three reopen_busy flops. The 33 new clk_ref flip-flops alone are more than
+the spares near the clk_ref tree could give (integration notes, Spare cells), so the release is an ECO with new cells
+on release 1.3's final database, as 1.1 and 1.3 were. A new layout of the whole block was not needed, because every
+change is local to the supervisor, the roots, the builder's busy limits and one output, and an ECO keeps the rest of
+release 1.3 as it was signed off, its spare cells included.
+
+The ECO is planned by release 1.1's planner (``flow/scripts/eco_plan.py``), which compares release 1.3's final
+netlist with the synthesized netlist of the 1.4 RTL by random simulation. A register that the layout lacks is added,
+one whose input pins changed their signature is changed, and the cones behind those pins, and behind any output
+whose signature changed (trig_busy), are copied from the new netlist until they reach a net that the layout already
+has. For release 1.4 the planner also leaves the spare cells and ref tree D's unloaded synchronizer as they are, gives
+each constant pin a tie cell of its own (a layout net of the same constant may lie far away, and one tie must not
+serve the three copies of a synchronizer), and puts the added registers into the scan chains. Each becomes its scan
+twin and joins a chain of its clock at the link that adds the least wire, with the added registers split so that one
+clock's chains differ by at most one flip-flop, and each scan-enable net reaches the added registers through new
+buffers that drive eight at most. The plan adds 48 registers, removes one (the builder's fourth age-limit bit, which
+the new limit does not need), changes the pins of 128, and copies 139 cells (117 gates of the new logic and of
+trig_busy's output, 9 tie cells and 13 scan-enable buffers).
+
+The stage is release 1.1's (``flow/scripts/eco.tcl``). Every cell of the start stays where it is, the new cells are
+placed at the mean of what they connect to and legalized alone, the clock and reset pins take the nearest leaf of
+their tree, the new logic is repaired with every cell of the start held, and only the nets whose pins changed are
+routed again. The repair leaves the new tie cells as they are, and works with a slew margin of 25% (20% for the
+earlier releases), because at 20% three new nets routed to 0.508 ns at ss. A new clock pin takes only a leaf that
+reaches flip-flop clock pins, since the root net before the gate also has a clock pin (the gate's) and would give the
+new flip-flops a clock a nanosecond early. The stage swept 74 cells of the old logic (the frozen table lists them),
+added 104 repair buffers, and routed 500 nets again.
+
+The core chains end at 1,465 once and 1,464 five times, chain 6 (clk_ro) at 145 and chain 7 (clk_ref) at 149. The
+balance sends five of the nine core flip-flops into chains that pass away from the inner corner, which adds up to
+1,068 um of scan wire for one of them and 2,396 um for all 48.
