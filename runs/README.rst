@@ -219,6 +219,16 @@ global routing above the capacity that the layer adjustments leave.
      - incremental, 137 nets (new cells); 106 routed, 141 changed (metal-only)
      - 0; the metal-only layout had 130 pins over the transition limit
      - 675,444 (1.3 with new cells), 674,745 (metal-only)
+   * - r23
+     - releases 1.0 to 1.3 rebuilt; release 1.4 as an ECO with new cells on 1.3 (seven layouts, the last through
+       the sign-off command with --record and then with the release bars)
+     - 59679d0 (layout)
+     - +1.451 (sign-off)
+     - 0
+     - +0.061 (sign-off, removal at ff; hold +0.082)
+     - incremental, 500 nets
+     - 0
+     - 677,630
 
 Records
 -------
@@ -260,6 +270,9 @@ Records
   release 1.2's spare cells (its wiring by layer, the met1 and met2 trial, the sign-off run that failed the
   electrical check, the leaf shifts, the second attempt and the count), then release 1.3 with new cells, its
   sign-off and own checks, and the figures of 1.2 and 1.3 side by side.
+- ``r23_release14.rst``: release 1.4, the four faults of release 1.3 reproduced by the new testbench runs, the review,
+  the layouts that failed and their fixes, the ECO, its sign-off and own checks, and the figures of 1.3 and 1.4 side
+  by side.
 - ``release10_hashes.txt``: the hashes of release 1.0's final DEF and netlist from r17.
 - ``release11_hashes.txt``: the hashes of release 1.1's final DEF and netlist from r19.
 - ``release12_hashes.txt``: the hashes of release 1.2's final DEF and netlist, from r22's rebuild, whose DEF has the
@@ -267,6 +280,7 @@ Records
 
 ``signoff.csv`` holds the main figures of release 1.0 from r15 (rows ``loess_tpg``), of release 1.1 from r18
 (rows ``loess_tpg_eco1``) and of release 1.2 from r20 (rows ``loess_tpg_eco2``), written by ``signoff run --record``.
-Release 1.3's rows (``loess_tpg_eco3``) are from r22, the layout with new cells. The sign-off command compares every later whole run
+Release 1.3's rows (``loess_tpg_eco3``) are from r22, the layout with new cells, and release 1.4's
+(``loess_tpg_eco4``) from r23. The sign-off command compares every later whole run
 of each configuration with its rows.
 

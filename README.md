@@ -7,16 +7,16 @@ a 78-word event on each accept, through two more SRAMs and an asynchronous FIFO 
 block, `loess_tpg`, in sky130hd at clk_core 80.16 MHz: about 40,000 cells and ten 512x32 SRAMs on an L-shaped
 outline around a fixed northeast notch, with three asynchronous clocks that stop and restart and triplicated control.
 
-![Routed layout, release 1.3 (run r22)](doc/images/loess_tpg_routed.png)
+![Routed layout, release 1.4 (run r23)](doc/images/loess_tpg_routed.png)
 
-The picture shows the routed layout of release 1.3 (run r22) on the frozen outline (macros blue-grey, logic green,
+The picture shows the routed layout of release 1.4 (run r23) on the frozen outline (macros blue-grey, logic green,
 flip-flops blue, SRAM pin drivers orange, spare-cell clusters yellow, clock roots and reset synchronizers at the inner
-corner, the 43 cells that release 1.3 adds framed in cyan beside the supervisor's flip-flops; fill cells left out). It
-is drawn by `checks/layout_picture.py --mark` from the final DEF and the ECO's list of new cells. Release 1.1 differs
-from release 1.0 by 51 cells added and 3 removed beside the inner corner, release 1.2 from release 1.1 by 64 clusters
-of spare cells and the vote request's flip-flops in the scan chains, and release 1.3 from release 1.2 by the new
-cells and 17 repair buffers, with 7 cells of the old request logic gone. The metal-only attempt at release 1.3, with its 42 used spares marked, is drawn in the
-record of r22.
+corner, the 187 cells that the release 1.4 ECO plans framed in cyan, most of them beside the supervisor and the roots;
+fill cells left out). It is drawn by `checks/layout_picture.py --mark` from the final DEF and the ECO's list of new
+cells. Release 1.1 differs from release 1.0 by 51 cells added and 3 removed beside the inner corner, release 1.2 from
+release 1.1 by 64 clusters of spare cells and the vote request's flip-flops in the scan chains, release 1.3 from
+release 1.2 by 43 new cells and 17 repair buffers, and release 1.4 from release 1.3 by 187 new cells and 104 repair
+buffers, with 74 cells of the old logic gone. Release 1.3's picture is `doc/images/loess_tpg_release13.png`.
 
 ## Releases
 
@@ -25,11 +25,15 @@ record of r22.
 | 1.0 | 82d48e5 (layout and checks from 410c206) | the design as signed off first | SIGNOFF PASS with the release bars, r17 (clean checkout of 410c206); rebuilt unchanged and passed again in r19 and r21 |
 | 1.1 | e48960a | a functional ECO on the final database of 1.0, so that CNT_VOTE counts every readout vote disagreement | SIGNOFF PASS with the release bars, r19 (clean checkout of e48960a); rebuilt unchanged and passed again in r21 |
 | 1.2 | 0b86936 | an ECO on the final database of 1.1 with its function: 1,158 spare cells in 64 clusters for metal-only fixes, and every functional flip-flop in a scan chain | SIGNOFF PASS with the release bars, r21 (clean checkout of 0b86936) |
-| 1.3 | 2af3e0a (layout from 1c593bc) | the supervisor's vote request in three copies, as an ECO with new cells on the final database of 1.2, after two metal-only attempts on its spare cells that missed the electrical limits | SIGNOFF PASS without the release bars, r22 (`signoff run --record`); its run with the release bars from a clean checkout is open |
+| 1.3 | 2af3e0a (layout from 1c593bc) | the supervisor's vote request in three copies, as an ECO with new cells on the final database of 1.2, after two metal-only attempts on its spare cells that missed the electrical limits | SIGNOFF PASS without the release bars, r22 (`signoff run --record`); four faults found later (review M1 to M4), repaired in 1.4 |
+| 1.4 | 3529599 (layout from 59679d0) | the repair of the age rule, of trig_busy at a gate reopening, of a ref reset inside an unwarned stop, and of the kill's untimed release, as an ECO with new cells on the final database of 1.3 | SIGNOFF PASS with the release bars, r23 (32 checks, the record of figures among them, on the layout of 59679d0) |
 
 A tag does not travel with every clone, so the releases are named here by their commits. The commits after 0b86936
-change nothing that releases 1.0 to 1.2 are built from. They add release 1.3's patches, ECO stages, checks and
-records, and the commits after 2af3e0a add only records and the documents that name them. Release 1.0 keeps its RTL (`rtl/`), testbench (`tb/`)
+change nothing that releases 1.0 to 1.2 are built from, and the commits after 3529599 add only records and the
+documents that name them. They add release 1.3's and 1.4's patches, ECO stages, checks
+and records. Release 1.4's changes to the shared ECO stage and planner are settings and additions that leave the
+edits of releases 1.1 and 1.3 as they were, and only the reasons written in the older sign-off configurations
+changed. Release 1.0 keeps its RTL (`rtl/`), testbench (`tb/`)
 and flow settings and scripts as they are, and `make` still rebuilds its database. Release 1.1 is built from them by
 the patches in `eco/` and a scripted ECO on the routed database (records r18 and r19), and release 1.2 by a second
 scripted ECO on 1.1's routed database (records r20 and r21). In r21 the final DEF and netlist of 1.0 hash to r17's
@@ -65,62 +69,71 @@ and repeaters still left 52, and the count in the plan shows that the clusters i
 the old request logic swept, every other cell of 1.2 where it was, the spares unused. The review of the change also
 found a case that still drops a count (K3), in both requests, which four vote-count cases reproduce.
 
+Release 1.4 repairs four faults that release 1.3 still had (review table, M1 to M4, each with a testbench run that
+fails on 1.3 and passes on 1.4). The age rule counted one build short, so a burst at the TR1 and TR3 limits gave
+stale events at L = 29, 48, 67, 86 and more; it now counts P + 5 builds, and ACCEPT_LATENCY is supported up to 149
+instead of 160 (`age_burst`). trig_busy showed its value from before a gate closure for two samples at the reopening;
+the restart cycle and the three gated cycles after it are now forced busy (`reopen_busy`). A ref reset inside an
+unwarned stop took away the kill that the stopped root waited for, so the restarted clock passed two edges with the
+outputs not forced; the clock monitors now watch through the first ten clk_ref edges of a ref reset (`ref_stop`).
+The kill cleared 27 root flip-flops straight from clk_ref, so recovery and removal were not timed on them; each kill
+copy now enters a reset synchronizer on its root clock, and the reset-timing check covers those clears. Its RTL and
+testbench are patches (`eco/rtl_release14.patch`, `eco/bench_release14.patch`), its constraints stand in
+`constraints/eco4`, and it is built by release 1.1's planner and stage on release 1.3's database (`make eco4-final`;
+plan, Release 1.4): 48 new flip-flops in the scan chains, 139 copied cells, 104 repair buffers, 74 cells swept,
+every other cell of 1.3 where it was, the spares unused. The change had its own review (N1 and N2, both fixed).
+
 ## Status
 
-`make signoff` from a clean checkout of 0b86936 (run r21, 194 minutes on 8 threads) rebuilt release 1.0 to GDS and its
-hand-off views and ran the sign-off command on it with the release bars, then built release 1.1 by its ECO, and
-release 1.2 by its ECO on 1.1's final database, each with its hand-off views read back, the sign-off command with
-the release bars and the own checks on its layout and netlists. All three gave SIGNOFF PASS, and every own check and
-self-test passed. All three releases are signed off.
+Release 1.4 was built in r23 from a clean build folder, in which releases 1.0 to 1.2 rebuilt to the hashes of their
+release runs (`release10-unchanged` to `release12-unchanged`). r22 recorded no hash of release 1.3's layout, so r23's
+rebuild of it gives `runs/release13_hashes.txt`, and release 1.4's layout gives `runs/release14_hashes.txt`
+(`release13-unchanged`, `release14-unchanged`). Its sign-off run with `--record` (SIGNOFF PASS, 31 checks) wrote its figures, and a second run with the release bars gave SIGNOFF PASS on 32 checks, the record among them, in 38 minutes on 8 threads. Every own check and self-test of release 1.4 passed but the vote-count cases of review K3, which stay in as known misses. Release 1.4 is signed off.
 
-In r22 releases 1.0 to 1.2 rebuilt from a clean build folder to the hashes of their release runs. The first
-metal-only layout of 1.3 went through the sign-off command, which failed it on the electrical check, and release 1.3
-was then built with new cells. Its sign-off run (r22) gave SIGNOFF PASS on 31 checks, the record's figures being written by that run, and every own check passed but the vote-count cases of review K3, which stay in as known misses. `make signoff` now runs the four
-releases' checks side by side, each in a lane of its own while the later layouts build, but it has not been run from
-a clean checkout since r21, so release 1.3 has not had its run with the release bars.
+Releases 1.0 to 1.2 are signed off with the release bars (r17, r19, r21: `make signoff` from a clean checkout of
+0b86936, 194 minutes on 8 threads, SIGNOFF PASS for all three and every own check and self-test passing). Release 1.3
+passed its sign-off run without the release bars (r22), and four faults were found in it later (M1 to M4); its
+targets table below marks the one that its constraints hid. `make signoff` runs the releases' checks side by side,
+each in a lane of its own, but has not been run from a clean checkout since r21. The targets tables of releases 1.0
+to 1.2 stand in `runs/r17_release.rst` and in the README of e48960a and of 0b86936.
 
-The 1.2 ECO added 1,393 cells (1,158 spare cells and 235 tie cells), swapped 22 flip-flops for scan flip-flops (the
-frozen comparison counts them as resized, 17 of them also moved, by up to 24 um), removed none and moved no other
-cell. It routed 482 nets again; the detailed router also rerouted neighbours, so the frozen comparison counts 900.
+## Targets and results, release 1.4
 
-## Targets and results, release 1.2
+Sign-off figures are from the sign-off command on release 1.4's layout in r23 (the run with the release bars), own figures from the
+project's scripts on the same layout and netlists (r23, layout of 59679d0). Release 1.3's figures beside them stand in
+`runs/r23_release14.rst`.
 
-Every figure names its run (see `runs/`) and the commit it was made from. Sign-off figures are from the sign-off
-command on the routed layout of release 1.2 in r21 (0b86936), own figures from the project's scripts under the same
-`make signoff`. The side-by-side figures of releases 1.1 and 1.2 are in `runs/r21_release12.rst`.
-
-| Target | Specification | Measured, release 1.2 | Run, commit |
+| Target | Specification | Measured, release 1.4 | Met |
 |---|---|---|---|
-| Cells | planned 40,000, at most 80,000 | 39,875 after synthesis (release 1.1's netlist, the same function); the layout adds 1,158 spare and 235 tie cells | r21, 0b86936 |
-| FIR_TAPS | 4 to 6, nearest 40,000 cells | 4 (39,735 cells; 5 taps 41,825, 6 taps 43,383) | r01, 777a63f |
-| Die area | at most 10,207,600 um2 (frozen outline) | 10,207,600 um2, outline, pins, pin order and the placement of every 1.1 cell kept (frozen check, 17 swapped flip-flops excepted) | r21, 0b86936 |
-| Cell area (the ECO's goal) | at most 1.1's 662,088.75 um2 plus the spare parts and scan swap, 674,744.64 um2 | 674,744.63 um2 | r21, 0b86936 |
-| Setup at ss, every mode | no negative slack | +1.451 ns func (clk_core 12.475 ns), +2.081 ns shift | r21, 0b86936 |
-| Hold at ss and ff, every mode | no negative slack | +0.079 ns at ff in both modes, +0.298 ns at ss | r21, 0b86936 |
-| Recovery and removal | every corner, every reset net, no exception | 6,893 reset-tree pins of the 12 synchronizers timed in func and shift at ss, tt and ff, none matched by any of the 30 exceptions; worst recovery +3.595 ns (clk_core, ss), worst removal +0.079 ns (clk_ro, ff) | r21, own check |
-| Utilization on the L | 46% | 46.26% (3.598 of 7.778 mm2) | r21, own check |
-| Skew, per domain and in shift | 0.6 ns at every corner | 0.449 ns worst (clk_core in func and clk_scan in shift, at ss) | r21, own check |
-| Insertion delay | 3.5 ns at every corner | 3.196 ns worst (clk_scan at ss); clk_core 3.141 ns | r21, own check |
-| Static IR drop | 3% per rail | 0.58% (10.5 mV at tt), fed at the straps' outer ends | r21, 0b86936 |
-| Power (workload, tt) | estimate | 182.7 mW, of which the ten SRAMs 100.8 mW | r21, 0b86936 |
-| DRC, LVS | clean | 0 DRC violations (KLayout deck), LVS matches | r21, 0b86936 |
-| Routing, antennas | clean, met1 to met4 | 0 router violations, 0 antenna violations | r21, 0b86936 |
-| Scan | every functional flip-flop in a chain, chains as in 1.0 | 9,017 flip-flops in 8 chains (1,462, 1,462, 1,462, 1,461, 1,461, 1,462 on clk_core, 139 on clk_ro, 108 on clk_ref), shift passes through every chain of the routed netlist; 164 spare flip-flops outside | r21, own checks |
-| Spare cells (the plan's rules) | every logic cell within 300 um of every gate type, every flip-flop within 300 um of a spare flip-flop, inputs tied, outputs open, on no tree | 274.6 um and 273.6 um at most; 64 clusters, 71 gate and 41 flip-flop parts, all inputs tied, no output loaded, none on a clock, reset or scan net | r21, own check |
-| Trigger latency | at most 15 core cycles | 11 | r21, bench and restart record |
-| Sustained accept rate | at least 500 kHz | 718 kHz (sign-off bench), 936 kHz in the restart record, outside the intervals drained for the idle stops | r21, 0b86936 |
-| Recovery after a restart | at most 16 crossings | 11 crossings on the 1.2 netlist, 20 + 20 stops, 10 of each clock meeting the readout idle | r21, restart record |
-| Gated clock pulses | none shorter than half a period | shortest high phase equals the port's (6.238, 7.812, 12.475 ns) | r21, restart record |
-| Single upsets on the gate control | no gated pulse cut, dropped or added | 123 flops upset one copy at a time at four phases of the port clock on the 1.2 netlist: 0 violations; out-of-step window case, 0 failed | r21, upset record |
-| Reset trees A, B, C | share no cell | 0 shared cells over 1,323 register copies, kill copies each clearing only their own root copies | r21, own check |
-| Missed vote disagreements (1.1's goal) | 0 | 0 in the sign-off bench; 0 missed in the 74 vote-count cases on the 1.2 netlist | r21, 0b86936 |
-| Coverage | 90% of lines and branches | 99.01% lines, 98.88% branches | r21, 0b86936 |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30 and 17 of 20 (the same survivors as 1.0 and 1.1) | r21, 0b86936 |
-
-The design is flat, so flat timing across levels does not arise. The SRAM macros have a typical Liberty view only,
-so their timing at ss and ff and their power are estimates (with a 10% derate on their cells at every corner).
-Release 1.0's own table stands in `runs/r17_release.rst` and release 1.1's in the README of e48960a and
-`runs/r19_release11.rst`; their figures are unchanged in r21.
+| Layers changed | an ECO with new cells | the base layers where 291 cells are added and 74 swept, and the wiring of the 500 nets routed again (met1 to met4); met5 and the power grid unchanged | — |
+| Frozen start | release 1.3's ports, pins, pin order, outline and placement kept | kept; 187 planned cells and 104 repair buffers added, 74 cells of the old logic removed (listed in the frozen table), no cell of 1.3 moved | yes |
+| Cell area (the ECO's goal) | at most 678,081.58 um2 (1.3's area, the 187 new cells at their masters, 60 buf_4 for repair) | 677,629.90 um2 | yes |
+| Setup at ss, every mode | no negative slack | +1.451 ns func (clk_core 12.475 ns), +11.456 ns shift | yes |
+| Hold at ss and ff, every mode | no negative slack | +0.082 ns at ff in func, +0.093 ns in shift | yes |
+| Transition and capacitance | 0.5 ns, Liberty limits, every corner | no pin over at any corner (19 of 19 items) | yes |
+| Recovery and removal | every corner, every reset net, no exception | 6,940 reset-tree pins timed in func and shift at ss, tt and ff, no exception matching one, among them the 27 root flip-flops behind the kill synchronizers and the 90 monitor copies behind the watch resets; worst recovery +3.568 ns (clk_core, ss), worst removal +0.061 ns (clk_ref, ff), +0.063 ns on the kill and watch trees | yes |
+| Skew, per domain and in shift | 0.6 ns at every corner | 0.449 ns worst (clk_core in func and clk_scan in shift, at ss); clk_ref 0.189 ns | yes |
+| Insertion delay | 3.5 ns at every corner | 3.209 ns worst (clk_scan at ss); clk_core 3.149 ns | yes |
+| Utilization on the L | 46% | 46.30% (3.601 of 7.778 mm2) | yes |
+| Static IR drop | 3% per rail | 0.57% (10.3 mV at tt) | yes |
+| DRC, LVS | clean | 0 DRC violations (KLayout deck), LVS matches | yes |
+| Routing, antennas | clean, met1 to met4 | 0 router violations, 0 opens or shorts, 0 antenna violations; 500 nets routed again | yes |
+| Scan | every functional flip-flop in a chain, core chains within one flip-flop | 9,079 flip-flops in 8 chains (1,465 once and 1,464 five times on clk_core, 145 on clk_ro, 149 on clk_ref), the 48 new ones among them; shift passes through every chain of the final netlist | yes |
+| Four-state | no control output unknown after reset | passes on the 1.4 RTL and both netlists | yes |
+| Reset trees A, B, C | share no cell | passes, 1,345 register copies, the monitors' copies through the hold flop and delay line of their own letter, each kill copy through its own kill synchronizer | yes |
+| Equivalence | final netlist equal to the synthesized 1.4 netlist | proved (6 of 6), and the final netlist matches the 1.4 RTL (7 of 7) | yes |
+| The age rule (M1) | no stale event at the TR1 to TR3 limits, L from 10 to 149 | `age_burst` passes on the 1.4 RTL and both netlists (28 latencies, both halves); it fails on 1.3 at 29, 48-49, 67-69, 86-89, 105-109, 124-129, 143-149 | yes |
+| trig_busy at a reopening (M2) | high at every port sample from the fourth after an accept | `reopen_busy` passes (stops and pll_lock closures after a+1 to a+4); fails on 1.3 after a+1 and a+2 | yes |
+| A ref reset inside a stop (M3) | gates closed, outputs forced until the reopening, restarts as after a stop | `ref_stop` passes (clk_core and clk_ro stopped, resets 5 to 130 ns after the last edge, and 30 resets with both clocks running); fails on 1.3 in 12 of 16 cases | yes |
+| Cells | planned 40,000, at most 80,000 | 39,878 after synthesis of the 1.4 sources; the layout adds the spare, tie and repair cells | yes |
+| Trigger latency | at most 15 core cycles | 11 | yes |
+| Sustained accept rate | at least 500 kHz | 696 kHz (sign-off bench), 1,027 kHz in the restart record | yes |
+| Recovery after a restart | at most 16 crossings | 12 crossings on the 1.4 netlist, 20 + 20 stops, gates reopening within 172 ns; after a ref reset 19 at most in the bench (plan bound 21) | yes |
+| Gated clock pulses | none shorter than half a period | shortest high phase equals the port's (6.238, 7.812, 12.475 ns) | yes |
+| Single upsets on the gate control | no gated pulse cut, dropped or added | upset record and window case pass on the 1.4 netlist | yes |
+| Supervisor request cases | no miscount | as in 1.3: the 4 split-and-stop cases of review K3 count one for two, listed as known misses | no (K3) |
+| Missed vote disagreements (1.1's goal) | 0 | 0 in the sign-off bench | yes |
+| Spare cells | as in 1.2 | 1,158 spares unused and tied, held to release 1.2's rules with ref tree D given as unloaded | yes |
 
 ## Targets and results, release 1.3
 
@@ -137,7 +150,7 @@ and the figures of releases 1.2 and 1.3 side by side, stand in `runs/r22_release
 | Setup at ss, every mode | no negative slack | +1.451 ns func (clk_core 12.475 ns), +2.080 ns shift | yes |
 | Hold at ss and ff, every mode | no negative slack | +0.079 ns at ff in both modes, +0.297 ns at ss | yes |
 | Transition and capacitance | 0.5 ns, Liberty limits, every corner | no pin over at any corner (19 of 19 items) | yes |
-| Recovery and removal | every corner, every reset net, no exception | 6,908 reset-tree pins timed in func and shift at ss, tt and ff, no exception matching one; worst recovery +3.584 ns (clk_core, ss), worst removal +0.080 ns (clk_ro, ff); ref tree D releases no pin in 1.3 | yes |
+| Recovery and removal | every corner, every reset net, no exception | 6,908 reset-tree pins timed in func and shift at ss, tt and ff, no exception matching one; worst recovery +3.584 ns (clk_core, ss), worst removal +0.080 ns (clk_ro, ff); ref tree D releases no pin in 1.3. The 27 root flip-flops that the supervisor's kill clears (enable synchronizers, restart and activity copies) were left out: their clears came straight from clk_ref under the crossing bound, with no recovery or removal check (review M4) | no |
 | Skew, per domain and in shift | 0.6 ns at every corner | 0.449 ns worst (clk_core in func and clk_scan in shift, at ss); clk_ref 0.113 ns | yes |
 | Insertion delay | 3.5 ns at every corner | 3.202 ns worst (clk_scan at ss); clk_core 3.143 ns | yes |
 | Utilization on the L | 46% | 46.27% (3.599 of 7.778 mm2) | yes |
@@ -156,7 +169,17 @@ and the figures of releases 1.2 and 1.3 side by side, stand in `runs/r22_release
 ## What is closed and what is open
 
 Closed:
-- All three releases signed off with the release bars from one clean checkout (r21), with the committed hand-off
+- Release 1.4: SIGNOFF PASS with the release bars (r23), its hand-off views (`handoff/eco4/`) read back and compared,
+  its figures recorded in `runs/signoff.csv`, and its own layout and netlist checks passing, but for the four
+  vote-count cases of review K3.
+- The four faults of release 1.3 (review M1 to M4) are repaired in release 1.4, each with a testbench run that fails on
+  release 1.3 and passes on 1.4 (age_burst, reopen_busy, ref_stop) or, for the constraints, with the reset-timing
+  check's kill rule, which fails on release 1.3's layout; recovery and removal are timed on the 27 root flip-flops
+  behind the kill synchronizers and on the clock monitors' copies behind the watch resets, with no exception on any.
+- The interface specification states in ten places what release 1.3 already did (bunch counting, stray packet bytes,
+  the event header's fields, the dropped flag, the present flag, accepts around a cut crossing, the fall of
+  trig_busy, the timing of a register read, COMMAND[1] and STATUS[4]).
+- All three releases 1.0 to 1.2 signed off with the release bars from one clean checkout (r21), with the committed hand-off
   views of each (`handoff/`, `handoff/eco1/`, `handoff/eco2/`) compared with the views just built, and the figures
   of `runs/signoff.csv`.
 - Releases 1.0 and 1.1 rebuild unchanged: the final DEF and netlist of r21 hash to r17's and r19's.
@@ -179,13 +202,14 @@ Closed:
   their own self-test cases.
 
 Open:
-- Release 1.3 has not had its release run: `make signoff` of the four releases from a clean checkout, with the
-  release bars, and its time. Its metal-only attempt missed the transition and capacitance limits (130 pins over
+- `make signoff` of the five releases from a clean checkout, with the release bars, and its time. Release 1.3 was
+  signed off without the release bars only (r22), and release 1.4 replaces it. Release 1.3's metal-only attempt missed the transition and capacitance limits (130 pins over
   0.5 ns at ss), a second one left 52, and the count shows that the spares in reach cannot close them (plan,
   Electrical limits and the outcome of the metal-only attempts; review K1 and K8), so the release uses new cells.
 - One upset of a request synchronizer's second stage, with the copies split by one core edge and frozen by a clk_core
   stop and a second disagreement in the stop, counts once for two, in both vote requests (review K3,
-  `signoff/pending`). Four vote-count cases reproduce it and stay in as known misses, so `vote-count-eco3` fails.
+  `signoff/pending`). Four vote-count cases reproduce it and stay in as known misses, so `vote-count-eco3` and
+  `vote-count-eco4` fail. Release 1.4 does not change the vote requests.
   A scan-enable net shared by acknowledge copies B and C in one chain is a single point (review K4, seen on the
   metal-only layout and not checked on the layout with new cells).
 - The plan's estimate of a leaf's shift (plan, Using a spare flip-flop) is low at ss, and is corrected by the
@@ -202,7 +226,14 @@ Open:
   in no chain.
 - The cells of a cluster lie within 60 um of its mean, so the copies of a spare triplicated register can lie up to
   120 um apart (70 um at most in this layout), and a flip-flop's tie cell up to 52 um from it.
-- The two gate-control mutants of 1.0 still count as survivors in the sign-off command's mutant run, for all three
+- Release 1.4 asks two things of the chip that the block cannot enforce: rst_ref_n held for at least twelve clk_ref
+  cycles at power-up, because the watch delay lines have no reset and are defined only once a ref reset has lasted
+  ten edges (integration notes, Resets), and clk_core and clk_ro kept stopped for twelve clk_ref cycles of ref reset
+  after scan mode is left, because the kill flops may hold a pattern bit until the watch resets clear them (review
+  N3; integration notes, Test).
+- The chain balance sends five of release 1.4's nine new core flip-flops into far chains, with up to 1,068 um of scan
+  wire for one of them, which the stage's repair buffers.
+- The two gate-control mutants of 1.0 still count as survivors in the sign-off command's mutant run, for all
   releases; the project's vote-count self-test catches them (README of e48960a).
 - From release 1.1: a request held in the core side's first synchronizer stage alone at a clk_core stop, followed by a
   readout reset and a new disagreement before the restart, counts one for the two; the sign-off bench's figure of
@@ -221,29 +252,34 @@ The test command is `make ci`. It runs, from a clean checkout:
 
 1. `signoff run signoff/loess_tpg.toml --only lock,design,bench,mutants,coverage` (the testbench, its coverage and
    its mutants on the RTL) and, side by side with it, the same for release 1.1 on the patched sources (`make eco-bench`,
-   `signoff/loess_tpg_eco1.toml`), and the lock and design checks of releases 1.2 and 1.3 (`make eco2-design`,
-   `make eco3-design`, `signoff/loess_tpg_eco2.toml`, `signoff/loess_tpg_eco3.toml`),
+   `signoff/loess_tpg_eco1.toml`), and the lock and design checks of releases 1.2, 1.3 and 1.4 (`make eco2-design`,
+   `make eco3-design`, `make eco4-design`, `signoff/loess_tpg_eco2.toml`, `signoff/loess_tpg_eco3.toml`,
+   `signoff/loess_tpg_eco4.toml`),
 2. the event-path unit testbench (`make unit-tests`),
 3. synthesis and the layout flow through placement (`make flow-place`),
 4. equivalence of the placed netlist to the RTL (`make equivalence`),
 5. `signoff run --early` on the placed DEF (`make early`),
 6. the floorplan and scan check on the placed DEF, and its self-test on mutated layouts (`make floorplan-check`),
 7. the self-tests of the restart record and of the four-state reset simulation, which need no layout,
-8. the proof behind the shift-mode hold cut from the kill flops to the clock roots, and its self-test.
+8. the proof behind the shift-mode hold cut from the kill flops to the clock roots, and its self-test, for the roots
+   of release 1.0 and of release 1.4 (`scan-kill-proof-eco4`).
 
-CI took 24 minutes on 8 threads on a clean clone of a3ab532 (r22), with the benches of releases 1.0 and 1.1 side by
-side (25 minutes with them one after the other, on 590a4c3). The mutant runs of the two benches take most
-of it (11 and 15 minutes) and load the machine little, so CI stays above the aim of about 20 minutes.
+CI took 12.5 minutes on 8 threads on a clean clone of 4b592bc (r23), with the benches of releases 1.0 and 1.1 side by
+side; its last landing before release 1.4 (4436464) took 25 minutes, on a busier machine. The mutant runs of the two
+benches take most of it (6 and 8 minutes in r23).
 
 `make signoff` (outside CI) rebuilds release 1.0 from a clean checkout to GDS at `NUM_CORES` threads. It then runs
 each release's checks in a lane of its own at `SIGNOFF_LANE_CORES` threads (default 3), while the later releases'
 layouts build one after the other at `NUM_CORES`: release 1.1 (`make eco-final`: the patched sources, their
 synthesis, the ECO stage on 1.0's final database as the flow variant `eco1`), release 1.2 (`make eco2-final`: the
-spare plan and the ECO stage on 1.1's final database as `eco2`) and release 1.3 (`make eco3-synth eco3n-final`: the
-sources patched again, their synthesis, and the ECO stage with new cells on 1.2's final database as `eco3n`).
+spare plan and the ECO stage on 1.1's final database as `eco2`), release 1.3 (`make eco3-synth eco3n-final`: the
+sources patched again, their synthesis, and the ECO stage with new cells on 1.2's final database as `eco3n`) and
+release 1.4 (`make eco4-synth eco4-final`: its patches, their synthesis, the planner and the ECO stage with new cells
+on 1.3's final database as `eco4`).
 A lane builds and reads back its release's hand-off views, runs its sign-off configuration with the release bars
-into `build/signoff/full`, `eco1_full`, `eco2_full` or `eco3_full`, and runs the own checks on its layout and
-netlists (`own-checks` and `own-self-tests`, `eco-own-checks`, `eco2-own-checks`, `eco3n-own-checks`). Release 1.3's
+into `build/signoff/full`, `eco1_full`, `eco2_full`, `eco3_full` or `eco4_full`, and runs the own checks on its layout
+and netlists (`own-checks` and `own-self-tests`, `eco-own-checks`, `eco2-own-checks`, `eco3n-own-checks`,
+`eco4-own-checks`). Release 1.3's
 own checks wait for the 1.2 sign-off run, as the clock-tree comparison of an ECO made on 1.2's layout may need its
 extracted layout. Each
 lane's log and exit status stand in `build/signoff/lanes`. r21 ran the three earlier releases one after the other in
@@ -273,6 +309,9 @@ lane's log and exit status stand in `build/signoff/lanes`. r21 ran the three ear
 | `restart-record-final-eco3`, `upset-record-final-eco3`, `upset-window-final-eco3` | the records on the 1.3 netlist with the 1.3 sources |
 | `reset-timing-unloaded-self-test` | the reset-timing setting of release 1.3 (ref tree D releases no pin) fails on release 1.2's layout |
 | `release12-unchanged` | the rebuilt final DEF and netlist of release 1.2 against the hashes of `runs/release12_hashes.txt` |
+| `reset-timing-kill-self-test` | the reset-timing check's kill rule of release 1.4 (every kill copy reaches its root only through its own kill synchronizer) fails on release 1.3's layout |
+| `restart-record-final-eco4`, `upset-record-final-eco4`, `upset-window-final-eco4`, `vote-count-eco4` | the records and vote-count cases on the 1.4 netlist with the 1.4 sources (the restart record with the gate's first edge within 7 crossings) |
+| `scan-kill-proof-eco4` | scan mode holds the kill synchronizers' inputs and the roots' clears released in release 1.4's root, with its self-test |
 
 On release 1.1, `eco-own-checks` runs the checks of the first table from `utilization-check` to `reset-timing` on the
 ECO's DEF, GDS and netlists, then the vote-count and `-eco1` targets. On release 1.2, `eco2-own-checks` runs the same
@@ -283,7 +322,9 @@ with release 1.2 (`clock-tree-check`) and ref tree D given as unloaded (`reset-t
 the `-eco3` targets, the 1.3 vote-count cases and the rebuild checks of releases 1.0 to 1.2. That describes the
 metal-only attempt. On release 1.3 itself, `eco3n-own-checks` runs them on the layout with new cells, with all spares
 held to release 1.2's rules (ref tree D given as unloaded) and the register map of the new cells, and
-`spare-unloaded-self-test` fails that setting on release 1.2's layout.
+`spare-unloaded-self-test` fails that setting on release 1.2's layout. On release 1.4, `eco4-own-checks` runs the
+same layout checks with release 1.4's constraints (`constraints/eco4`) and the reset-timing check's kill rule, then
+the `-eco4` records, the vote-count cases, the scan-kill proof of its root and the kill rule's self-test.
 
 Other targets: `make model` (protocol models, outside CI), `make bench`, `make synth`, `make flow-floorplan`,
 `make flow-cts`, `make flow-route`, `make flow-final`, `make handoff` (GDS, LEF, Liberty, netlist, SPEF and SDC for
@@ -298,7 +339,9 @@ moved swapped flip-flops from the stage's report) and `make spare-table` (the sp
 notes), and for release 1.3 `make eco3-sources`, `make eco3-synth`, `make eco3-plan`, `make eco3-layout`, `make
 eco3-final` (the metal-only attempt), `make eco3n-plan`, `make eco3n-layout`, `make eco3n-final`, `make
 eco3n-handoff-update` (copies the 1.3 views into `handoff/eco3/`) and `make eco3n-frozen-update` (the swept cells from
-the stage's report). Build output goes to `build/`. `NUM_CORES` sets the thread
+the stage's report), and for release 1.4 `make eco4-sources`, `make eco4-bench`, `make eco4-synth`, `make eco4-plan`,
+`make eco4-layout`, `make eco4-final`, `make eco4-handoff-update` (copies the 1.4 views into `handoff/eco4/`) and
+`make eco4-frozen-update`. Build output goes to `build/`. `NUM_CORES` sets the thread
 count (default 4).
 
 The project needs the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with the sky130hd platform,
@@ -312,14 +355,14 @@ equivalence tools, their versions and which step each runs are listed in `tools/
 | `rtl/` | SystemVerilog, one module per file; top `loess_tpg.sv` |
 | `tb/` | top-level testbench and reference model |
 | `sim/` | behavioural model of the SRAM macro for simulation |
-| `constraints/` | SDC for the modes func and shift |
+| `constraints/` | SDC for the modes func and shift; release 1.4's in `constraints/eco4/` |
 | `flow/` | layout settings and hooks |
 | `tools/` | tool calls, synthesis script, tool notes |
 | `checks/` | the project's own layout checks and the layout picture |
 | `model/` | protocol models of the event path |
-| `eco/` | release 1.1: the RTL patch, the test patches and the script that describes the patched sources (release 1.2 has no RTL change); release 1.3: its RTL and testbench patches |
-| `signoff/` | sign-off configurations of the four releases, the locked limits, the IR-drop feed points and the ECOs' frozen comparisons |
-| `handoff/` | LEF abstract and Liberty views for chip integration, generated by `make handoff-update`; release 1.1's in `handoff/eco1/`, release 1.2's in `handoff/eco2/`, release 1.3's in `handoff/eco3/` |
+| `eco/` | release 1.1: the RTL patch, the test patches and the script that describes the patched sources (release 1.2 has no RTL change); release 1.3 and release 1.4: their RTL and testbench patches |
+| `signoff/` | sign-off configurations of the five releases, the locked limits, the IR-drop feed points and the ECOs' frozen comparisons |
+| `handoff/` | LEF abstract and Liberty views for chip integration, generated by `make handoff-update`; release 1.1's in `handoff/eco1/`, release 1.2's in `handoff/eco2/`, release 1.3's in `handoff/eco3/`, release 1.4's in `handoff/eco4/` |
 | `doc/` | specification (`plan.rst`), interface, integration notes, design review |
 | `runs/` | run table, records and the recorded sign-off figures |
 | `tests/cases/` | test inputs written by the project |
