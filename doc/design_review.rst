@@ -619,10 +619,11 @@ worked the cases by hand and from the kit's Liberty tables, and ran no tool. K1 
        vote drops for a cycle. The scan input of u_reset_ref.u_sync_c.stage1 now comes from ref_vote_error_q_c,
        usually 0, so a transient there pulses ref tree C into reset.
      - minor
-     - Open. The insertion order should keep copies of one register off one scan-enable net where it can, and feed
-       reset synchronizers' scan inputs from values that are 1 in function. Scan-enable nets join the list of single
-       points in the plan.
-     - none yet
+     - Seen on the metal-only layout. On the layouts with new cells (releases 1.3 and 1.4) the acknowledge
+       synchronizers of copies A, B and C take three different scan-enable nets, and u_reset_ref.u_sync_c.stage1
+       takes its scan input from u_reset_ref.u_sync_b.stage1. The insertion order should still keep copies of one
+       register off one scan-enable net in later ECOs.
+     - the final DEFs of releases 1.3 and 1.4, read in r23 (no check of its own)
    * - K5
      - The configuration has no target of its own for the supervisor request: its bench goal is the readout
        request's.

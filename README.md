@@ -210,8 +210,9 @@ Open:
   stop and a second disagreement in the stop, counts once for two, in both vote requests (review K3,
   `signoff/pending`). Four vote-count cases reproduce it and stay in as known misses, so `vote-count-eco3` and
   `vote-count-eco4` fail. Release 1.4 does not change the vote requests.
-  A scan-enable net shared by acknowledge copies B and C in one chain is a single point (review K4, seen on the
-  metal-only layout and not checked on the layout with new cells).
+  A scan-enable net shared by acknowledge copies B and C was a single point of the metal-only layout (review K4); on
+  the layouts of releases 1.3 and 1.4 the three copies take different scan-enable nets, which r23 read from their
+  DEFs, and no check of the project holds later layouts to it.
 - The plan's estimate of a leaf's shift (plan, Using a spare flip-flop) is low at ss, and is corrected by the
   measurement: on the 1.3 metal-only layout the 15 leaves that gained a spare moved by 40.0 ps on average against
   23.7 ps estimated (1.69 times at ss, 1.04 at tt, 0.65 at ff), and the clock-tree check fails 11 of them at ss on
