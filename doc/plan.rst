@@ -79,7 +79,12 @@ Release 1.3 holds the supervisor's vote request in three copies with voted feedb
 readout's. Releases 1.0 to 1.2 held it in single flip-flops, so an upset of one of them could add a count to CNT_VOTE
 or lose one. The fix is made in metal and vias alone on the routed database of release 1.2, from its spare cells
 (see Fix of release 1.3). Its RTL change is a second patch in eco/, applied after release 1.1's, and releases 1.0 to
-1.2 still rebuild from their own sources.
+1.2 still rebuild from their own sources. The metal-only layout missed the electrical limits, so release 1.3 is made
+with new cells.
+
+Release 1.4 repairs the age rule, trig_busy at a gate reopening, a ref reset inside an unwarned stop, and the
+release of the kill, which is now timed on the root clocks (see Release 1.4). It is an ECO with new cells on the
+routed database of release 1.3, with a third RTL patch and constraints of its own.
 
 Units and pipeline
 ==================
