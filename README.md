@@ -179,7 +179,7 @@ Closed:
 - The interface specification states in ten places what release 1.3 already did (bunch counting, stray packet bytes,
   the event header's fields, the dropped flag, the present flag, accepts around a cut crossing, the fall of
   trig_busy, the timing of a register read, COMMAND[1] and STATUS[4]).
-- All three releases 1.0 to 1.2 signed off with the release bars from one clean checkout (r21), with the committed hand-off
+- Releases 1.0 to 1.2 signed off with the release bars from one clean checkout (r21), with the committed hand-off
   views of each (`handoff/`, `handoff/eco1/`, `handoff/eco2/`) compared with the views just built, and the figures
   of `runs/signoff.csv`.
 - Releases 1.0 and 1.1 rebuild unchanged: the final DEF and netlist of r21 hash to r17's and r19's.
