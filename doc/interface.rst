@@ -138,9 +138,10 @@ belongs to crossing X.
 A gate closure can fall between the two halves of a crossing. Its first half is then not part of a sampled crossing
 and is not counted, so the first crossing sampled after the restart takes the index that the cut crossing had, and
 the crossings sampled before and after the stop have consecutive indices. A command byte captured in the first half
-of a cut crossing belongs to that index. The first capture after a restart can also be a second half whose first
-half came before the gate opened. It is not part of a sampled crossing either, and a command byte in it belongs to
-the last crossing sampled before the stop.
+of a cut crossing belongs to that index. An accept there carries that half's bunch number and unsynchronized flag
+in its event header, in place of the index's. The flag is the one from before the stop. The first capture after a
+restart can also be a second half whose first half came before the gate opened. It is not part of a sampled crossing
+either, and a command byte in it belongs to the last crossing sampled before the stop.
 
 The bunch number has 12 bits. A BC0 captured in crossing X gives X bunch number 0, and later crossings count up and
 wrap from 3563 to 0. The bunch counter counts the first half of a cut crossing, so a BC0 there gives the first
