@@ -232,6 +232,9 @@ Open:
   ten edges (integration notes, Resets), and clk_core and clk_ro kept stopped for twelve clk_ref cycles of ref reset
   after scan mode is left, because the kill flops may hold a pattern bit until the watch resets clear them (review
   N3; integration notes, Test).
+- The testbench leaves the event header's bunch number and unsynchronized flag unchecked when the accept's crossing n
+  lies before a clk_core restart, and sends no accept in the first half of a cut crossing on purpose. The header of
+  such an accept (interface specification, Sampling and counters) rests on a reading of the fast-command decoder.
 - The chain balance sends five of release 1.4's nine new core flip-flops into far chains, with up to 1,068 um of scan
   wire for one of them, which the stage's repair buffers.
 - The two gate-control mutants of 1.0 still count as survivors in the sign-off command's mutant run, for all
